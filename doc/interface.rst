@@ -1,0 +1,470 @@
+Falakro-AGG interface
+=====================
+
+This document specifies what you see at the ports and registers of
+``falakro_agg``. It is written so that a testbench can be built from it
+alone. The pipeline, floorplan and clocking behind it are in the plan.
+
+Ports
+-----
+
+Every port is synchronous to the clock in the table, except the resets,
+which are asserted asynchronously and released through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 941 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     -
+     - APB reset, active low
+   * - ``row_valid``
+     - in
+     - 1
+     - core_clk
+     - A beat of eight rows is offered
+   * - ``row_ready``
+     - out
+     - 1
+     - core_clk
+     - The slice takes the beat on offer
+   * - ``row_data``
+     - in
+     - 648
+     - core_clk
+     - Eight rows of 81 bits
+   * - ``drain_tvalid``
+     - out
+     - 1
+     - core_clk
+     - A result beat is offered
+   * - ``drain_tready``
+     - in
+     - 1
+     - core_clk
+     - The result merger takes the beat
+   * - ``drain_tdata``
+     - out
+     - 96
+     - core_clk
+     - Group index, count and sum
+   * - ``drain_tlast``
+     - out
+     - 1
+     - core_clk
+     - Last group of the batch (index 1,023)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - apb_clk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - Read data, valid while ``apb_pready`` is high
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_clk
+     - Ends the access
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - Refused access, valid while ``apb_pready`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - Scan chain outputs, 0 in the RTL
+
+The scan chains are inserted after synthesis. Chains 0 to 14 are clocked
+by ``core_clk`` and chain 15 by ``apb_clk``. In the RTL, ``scan_out`` is
+tied to 0 and ``scan_in`` drives nothing. Hold ``scan_en`` and
+``test_mode`` at 0 for every functional test.
+
+Row stream
+----------
+
+A beat is transferred on a rising edge of ``core_clk`` at which both
+``row_valid`` and ``row_ready`` are high. ``row_data`` is sampled only
+then. ``row_ready`` comes from a register and never depends
+combinationally on ``row_valid``, so you can offer a beat and wait for
+``row_ready``, or wait for ``row_ready`` and then offer a beat.
+
+Row r of a beat occupies ``row_data[81*r+80 : 81*r]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits within the row
+     - Field
+   * - 15:0
+     - Code 0 (``c0``), unsigned
+   * - 31:16
+     - Code 1 (``c1``), unsigned
+   * - 47:32
+     - Code 2 (``c2``), unsigned
+   * - 79:48
+     - Measure, 32-bit two's complement
+   * - 80
+     - Selection bit
+
+``row_ready`` is high only while a batch is open and every lane has room
+for one more row. It falls while the lanes are full, for example when
+every row of several beats maps to one bank, and you must then hold the
+beat. Every beat offered while ``row_ready`` is high is taken whole. No
+row is ever refused or lost once its beat is taken, except by the row
+cap or a core reset.
+
+Row outcome
+~~~~~~~~~~~
+
+The radixes ``r0``, ``r1`` and ``r2`` are the values of RADIX0 to RADIX2
+when the batch was started. Each row of a taken beat has exactly one of
+these outcomes, decided in row order (row 0 of a beat first, then the
+rows of later beats):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - Selection bit is 0
+     - Dropped silently. No counter changes.
+   * - Selected, and ROWS already holds 65,535
+     - Dropped at the cap. DROPPED counts it (saturating at 65,535) and
+       STATUS.CAPPED is set. Its codes are not checked.
+   * - Selected, and some code ``cn`` is not below ``rn``
+     - ROWS and ERRORS count it. No group changes.
+   * - Otherwise
+     - ROWS counts it, and group ``g = c0 + r0*(c1 + r1*c2)`` adds the
+       measure, sign-extended to 48 bits, to its sum and 1 to its count.
+
+Sums are 48-bit two's complement and counts 16 bits. Because a batch
+aggregates at most 65,535 rows of 32-bit measures, neither can wrap.
+
+Drain stream
+------------
+
+The drain stream is AXI4-Stream. A beat is transferred on a rising edge
+of ``core_clk`` at which both ``drain_tvalid`` and ``drain_tready`` are
+high. Once ``drain_tvalid`` is high, it stays high, and ``drain_tdata``
+and ``drain_tlast`` stay unchanged, until the beat is transferred (a
+core reset aside). ``drain_tready`` may be held low for any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``drain_tdata`` bits
+     - Field
+   * - 9:0
+     - Group index
+   * - 15:10
+     - Zero
+   * - 31:16
+     - Count of rows aggregated into the group
+   * - 95:32
+     - Sum, sign-extended from 48 to 64 bits
+
+After CLOSE, the drain sends exactly 1,024 beats, one for each group, in
+index order from 0 to 1,023, including groups that are outside the
+configured range or have a count of zero. ``drain_tlast`` is high on
+the beat of group 1,023 only. With ``drain_tready`` held high, the drain
+sends one beat every cycle after its pipeline has filled.
+
+A beat with group index 0 always starts a new result. A core reset can
+stop a drain before its last beat, and the next batch's drain then
+starts again at index 0. The result merger must discard a result that
+was not ended by ``drain_tlast``.
+
+Registers
+---------
+
+The registers are 32 bits wide and sit on the APB port. ``apb_paddr``
+is a byte address, and bits 1:0 are ignored. Bits not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - COMMAND
+     - W
+     - 0
+     - Write 1 for START or 2 for CLOSE. Any other value is refused.
+       Reads return 0.
+   * - 0x004
+     - STATUS
+     - R
+     - 0
+     - Bits 2:0, STATE (0 CLEAR, 1 IDLE, 2 OPEN, 3 FLUSH, 4 DRAIN).
+       Bit 8, CAPPED: a row of this batch was dropped at the cap.
+   * - 0x008
+     - RADIX0
+     - RW
+     - 1
+     - Bits 10:0, radix of code 0, from 1 to 1,024
+   * - 0x00C
+     - RADIX1
+     - RW
+     - 1
+     - Bits 10:0, radix of code 1, from 1 to 1,024
+   * - 0x010
+     - RADIX2
+     - RW
+     - 1
+     - Bits 10:0, radix of code 2, from 1 to 1,024
+   * - 0x014
+     - ROWS
+     - R
+     - 0
+     - Bits 15:0, selected rows taken into the batch, out-of-range rows
+       included
+   * - 0x018
+     - ERRORS
+     - R
+     - 0
+     - Bits 15:0, selected rows with an out-of-range code
+   * - 0x01C
+     - DROPPED
+     - R
+     - 0
+     - Bits 15:0, selected rows dropped at the cap, saturating at 65,535
+
+ROWS, ERRORS and DROPPED count the rows of the current batch, or of the
+last one until the next START. They follow the rows as they are taken,
+so a read while rows are flowing returns a value from within the last
+few cycles.
+
+Batch states
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATE
+     - Name
+     - Meaning
+     - Leaves for
+   * - 0
+     - CLEAR
+     - The banks write zeros to all 128 entries, 128 cycles after each
+       core reset
+     - IDLE
+   * - 1
+     - IDLE
+     - No batch. Radixes can be written.
+     - OPEN on START
+   * - 2
+     - OPEN
+     - Beats are taken
+     - FLUSH on CLOSE
+   * - 3
+     - FLUSH
+     - No beat is taken. The lanes, the crossbar and the bank pipelines
+       finish the rows already taken.
+     - DRAIN once they are empty
+   * - 4
+     - DRAIN
+     - The drain reads and clears every group
+     - IDLE once the beat of group 1,023 is transferred
+
+Commands in each state
+~~~~~~~~~~~~~~~~~~~~~~
+
+A refused access ends with ``apb_pslverr`` high and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - CLEAR
+     - IDLE
+     - OPEN
+     - FLUSH
+     - DRAIN
+   * - Write RADIXn, value 1 to 1,024
+     - refused
+     - taken
+     - refused
+     - refused
+     - refused
+   * - Write RADIXn, value 0 or above 1,024
+     - refused
+     - refused
+     - refused
+     - refused
+     - refused
+   * - START
+     - refused
+     - taken if ``r0*r1*r2`` is at most 1,024, else refused
+     - refused
+     - refused
+     - refused
+   * - CLOSE
+     - refused
+     - refused
+     - taken
+     - refused
+     - refused
+   * - Write COMMAND, other value
+     - refused
+     - refused
+     - refused
+     - refused
+     - refused
+   * - Read any register
+     - taken
+     - taken
+     - taken
+     - taken
+     - taken
+   * - Write STATUS, ROWS, ERRORS or DROPPED
+     - refused
+     - refused
+     - refused
+     - refused
+     - refused
+   * - Read or write an unmapped address
+     - refused, reads 0
+     - refused, reads 0
+     - refused, reads 0
+     - refused, reads 0
+     - refused, reads 0
+
+START clears ROWS, ERRORS, DROPPED and CAPPED, and opens the batch. An
+access of any kind that arrives while the core domain is in reset
+is refused. An access never waits for the batch: it ends within a fixed
+number of cycles of both clocks.
+
+APB port
+--------
+
+The APB port follows the APB3 protocol, with wait states. Every access
+crosses into the core clock domain and back, so ``apb_pready`` rises
+about five ``apb_clk`` cycles after the setup phase. Start an access
+only with ``apb_psel`` high and ``apb_penable`` low for one cycle (the
+setup phase), then raise ``apb_penable`` and hold every APB input until
+``apb_pready`` is high.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Rows of one beat, or of nearby beats, map to one bank
+     - The bank takes one update a cycle. The order in which lanes win
+       the bank is free, and the results do not depend on it.
+   * - Several updates to one group in flight at once
+     - Each is added exactly once. A run of updates to one group is
+       taken one a cycle.
+   * - The drain and the entry it clears
+     - Each group is read once and left at zero, so the next batch
+       starts from zero in every group.
+   * - CLOSE while rows are still in the lanes
+     - Every row taken before CLOSE is aggregated before the drain starts.
+   * - APB access against a batch state
+     - As in the table of commands above
+   * - Rows beyond the cap
+     - As in the table of row outcomes above
+
+Resets
+------
+
+Each reset can be asserted alone. Assert it on a rising edge of its own
+clock, or together with the resets of the neighbouring blocks. It can be
+as short as one cycle of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` asserted alone
+     - At the first ``core_clk`` edge at which the reset is seen,
+       ``row_ready`` and ``drain_tvalid`` fall. A transfer completed on
+       that edge is the last one, and its rows are dropped with the rest.
+       The batch ends, and every row in flight and every group sum is
+       lost. The radixes return to 1 and every counter to 0. A drain in
+       progress stops without ``drain_tlast``. After the release, the
+       slice spends 128 cycles in CLEAR and then enters IDLE.
+   * - APB access while the core domain is in reset
+     - Refused with ``apb_pslverr``. This holds for an access that was
+       already waiting when the reset asserted, even if the core had
+       already acted on it, and for a reset too short for ``apb_clk`` to
+       sample. The core never acts on a request from before its reset.
+   * - ``apb_rst_n`` asserted alone
+     - ``apb_pready`` falls at the first ``apb_clk`` edge at which the
+       reset is seen. The batch, the registers and the drain carry on.
+       An access cut by the reset may or may not have taken effect, so
+       read STATUS before you repeat it.
+   * - Access phase open when ``apb_rst_n`` is released
+     - If ``apb_psel`` and ``apb_penable`` are both high when the APB
+       reset ends, the slave ends that access with ``apb_pslverr`` at
+       once and does not issue it.
+   * - First access after a reset ends
+     - Served normally, from the first ``apb_clk`` cycle after the
+       release. In CLEAR, only reads are taken.
+
+Throughput
+----------
+
+With the drain idle and the row stream offered a beat every cycle, the
+slice aggregates at least half a row a lane a cycle (4 rows a cycle at
+eight lanes) when the groups are uniformly random over every configured
+group, and 1 row a cycle when every row hits one group.
