@@ -1,0 +1,157 @@
+Falakro-AGG design review
+=========================
+
+The plan was reviewed for faults in normal operation, at its limits, on
+errors and resets, and against its timing, area and clock budgets. Each
+row gives a case that fails on the unfixed plan, how serious it is, what
+was changed, and the test or run that shows the fix. R12 to R15 came
+from a second reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``row_ready`` dropped when fewer than eight rows of the cap
+       remain, a batch of 8,191 full beats (65,528 rows) can never send
+       its last beat of seven selected rows, and the column-scan block
+       waits for good.
+     - Serious
+     - Every beat is taken. Selected rows are counted in row order, and
+       each one past the 65,535th is dropped, counted in DROPPED and
+       flags CAPPED.
+     - Bench run of the row cap, which fills a batch to exactly 65,535
+       selected rows with a partly unselected last beat, then offers
+       more
+   * - R2
+     - START is acknowledged by the core and the core reset falls before
+       ``apb_clk`` samples the acknowledge. The access stalls through the
+       reset and then replays, opening a batch with reset radixes.
+     - Serious
+     - The core reset state is carried into ``apb_clk``, a waiting access
+       ends with ``apb_pslverr``, and ``agg_regs`` takes a request only
+       after seeing it low.
+     - Bench run of the core reset, with a reset during an APB write and
+       an APB read, and an access in the first cycle after the reset
+   * - R3
+     - An idle lane's clock gate is closed during reset, so its queue
+       pointers keep their power-up values and the first row pops a
+       random entry.
+     - Serious
+     - Every gate enable includes the active reset of its domain.
+     - Gate-level simulation from random starts, and the bench run of one
+       row into an idle slice
+   * - R4
+     - START is taken while the last batch's drain is stalled, and a new
+       row adds into a group that has not been drained yet.
+     - Serious
+     - Radix writes and START are taken only in IDLE, CLOSE only in OPEN.
+       Everything else is refused and changes nothing.
+     - Bench run of the commands in every batch state, with the drain
+       stalled
+   * - R5
+     - A lane pops its last row and its gate closes while the lane bus
+       still holds valid, so the bank takes the same update on every idle
+       cycle.
+     - Serious
+     - The lane bus valid lasts one cycle, and the lane's gate stays open
+       while it is set.
+     - Bench run of one row into an idle slice, followed by idle cycles
+   * - R6
+     - Below eight lanes, lanes 0 and 1 take two rows of each beat, and
+       one credit cannot cover them. A fixed row-to-lane map also gives
+       0.43 rows a lane a cycle at six lanes.
+     - Serious
+     - Below eight lanes a rotating two-beat row buffer is needed. The
+       slice stays at eight lanes, where row r goes to lane r.
+     - The model's throughput run for six, seven and eight lanes, and the
+       bench's two throughput runs at eight
+   * - R7
+     - A clock trunk from the west pin puts the east end about 150 ps
+       late, so with the SRAMs clocked 50 ps early only 30 ps are left
+       for all flops.
+     - Serious
+     - The clock is carried unloaded to the middle of the strip and a
+       balanced tree drives the columns from there. Macro hold is met by
+       delay cells on the inputs.
+     - The project's skew script at both corners, and the sign-off clock
+       check
+   * - R8
+     - Computing ``row_ready`` from the credit register gives 0.51 rows a
+       lane a cycle, leaving almost no margin.
+     - Serious
+     - The ``row_ready`` register is loaded from the next credit values.
+     - The model's comparison of both forms, and the bench's uniform
+       throughput run
+   * - R9
+     - With mirrored macro pairs, banks 3 and 4 cover the middle of the
+       south edge, where the drain pins must go.
+     - Minor
+     - All macros face west at the east side of their columns. The drain
+       pins sit over bank 4's logic channel.
+     - The floorplan check script (pin sides and macro orientation)
+   * - R10
+     - A reset asserted 20 ps before an edge makes ``row_ready`` fall in
+       the neighbour's capture window.
+     - Minor
+     - Each reset is asserted on its clock's edge or with the
+       neighbours' resets, and the handshake outputs come from
+       registers (R15).
+     - The integration rules in the plan, and the reset bound in the
+       constraints
+   * - R11
+     - The plan quoted 250 um of ``row_ready`` fan-out and the wrong
+       macro outline.
+     - Minor
+     - The fan-out is about 128 um each way from the middle, and the
+       path that binds is ``row_valid`` into the valid bits. The macro is
+       8.36 um by 33.6 um.
+     - Placed timing of the row input paths
+   * - R12
+     - A core reset of 2 ns during an APB read is never sampled by the
+       two-flop synchronizer in ``apb_clk``, and it clears the
+       acknowledge. The APB side keeps its request up, the core waits to
+       see it low, and ``apb_pready`` never rises.
+     - Serious
+     - The core reset sets a flag that stays set until the APB side has
+       acknowledged it, and the APB side ends any waiting access with
+       ``apb_pslverr`` while it sees the flag.
+     - Bench run of the core reset, with a one-cycle reset pulse during
+       an APB read
+   * - R13
+     - The APB reset falls after the core took a CLOSE but before the
+       acknowledge returned. The master holds ``apb_psel`` and
+       ``apb_penable`` high through the reset, and a slave that waits for
+       a setup phase hangs, while one that restarts repeats the command.
+     - Serious
+     - An access phase open when the APB reset ends is ended at once with
+       ``apb_pslverr`` and not issued, and the interrupted write may have
+       taken effect, so you read STATUS.
+     - Bench run of the APB reset, with the master holding its access
+       through the reset
+   * - R14
+     - A core reset stops a drain after 500 beats, and the next batch's
+       1,024 beats end with ``drain_tlast``. A merger that frames by
+       ``drain_tlast`` alone merges the lost groups into the new result.
+     - Serious
+     - A beat with index 0 always starts a new result, and the merger
+       discards any result not ended by ``drain_tlast``. Stated in the
+       interface document.
+     - Bench run of the core reset during a drain, which checks that the
+       next drain starts at index 0
+   * - R15
+     - With the handshakes gated by the reset synchronizer directly,
+       ``row_ready`` has 18 ps after the 470 ps arrival of the reset, and
+       ``apb_pready`` misses its budget by 0.3 ns, so the neighbour can
+       sample a changing handshake.
+     - Serious
+     - The handshake outputs come from registers reset by the
+       synchronizer, and the logic behind them is reset one cycle later,
+       so no reset reaches a port without a register.
+     - Placed timing of the port paths, and the bench runs of each reset
+       alone in mid-traffic

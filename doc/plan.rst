@@ -1,0 +1,425 @@
+Falakro-AGG plan
+================
+
+Falakro-AGG is the group-by aggregation slice of the columnar analytics
+accelerator. It takes a beat of eight rows from the column-scan block,
+turns each selected row's three dictionary codes into a group index, and
+adds the row's measure and a count into one of 1,024 groups held in eight
+SRAM banks. When the batch is closed, the drain streams every group to
+the result merger and clears it. The slice is a flat ASAP7 hard macro,
+``falakro_agg``, clocked at 1.0625 GHz (941 ps). The chip carries 16
+copies, one for each query pipe, and groups beyond this slice's 1,024 go
+to the chip's hash-aggregation path.
+
+This document is the specification of the block. What you see at the
+ports and registers, including every ordering rule that a testbench
+needs, is in the interface document. The reference model in ``model/``
+follows both.
+
+Function
+--------
+
+A beat carries eight rows of 81 bits. A row holds three 16-bit codes
+(``c0``, ``c1``, ``c2``), a 32-bit signed measure and a selection bit.
+An unselected row has no effect. A selected row whose code ``cn`` is not
+below the radix ``rn`` is counted as an error and is not aggregated.
+Every other row adds its measure to the 48-bit sum and 1 to the 16-bit
+count of group
+
+.. math::
+
+   g = c_0 + r_0 (c_1 + r_1 c_2)
+
+Group ``g`` lives in bank ``g[2:0]`` at entry ``g[9:3]``. Each bank is
+one 1R1W 128x64 SRAM whose word holds the sum in bits 47:0 and the count
+in bits 63:48. A batch takes at most 65,535 selected rows, so neither
+field can wrap. Selected rows are counted in row order, and a selected
+row past the 65,535th is dropped, counted and flagged. Every beat offered
+while ``row_ready`` is high is taken, because a registered ready cannot
+see the beat on offer and holding the last beat back would stall a legal
+batch of 65,529 to 65,535 rows.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Function
+   * - Lane
+     - ``agg_lane``
+     - ``LANES`` (8)
+     - Input row register, index unit, four-entry queue, lane bus
+       register
+   * - Index unit
+     - ``agg_index``
+     - one a lane
+     - Range checks and the mixed-radix index in one cycle
+   * - Crossbar
+     - ``agg_xbar``
+     - 1
+     - Bank requests, one round-robin arbiter a bank, grants to lanes
+   * - Bank
+     - ``agg_bank``
+     - 8
+     - Read-modify-write pipeline with forwarding, drain and clear
+       access, one SRAM
+   * - Drain
+     - ``agg_drain``
+     - 1
+     - Read-and-clear sweep, output skid buffer, AXI4-Stream port
+   * - Control
+     - ``agg_ctrl``
+     - 1
+     - Batch state, credits and ``row_ready``, row cap, counters
+   * - Register block
+     - ``agg_regs``
+     - 1
+     - Configuration and status registers, core half of the APB
+       handshake
+   * - APB slave
+     - ``agg_apb``
+     - 1
+     - APB3 protocol in the ``apb_clk`` domain
+   * - Wrappers
+     - ``agg_sram_1r1w``, ``agg_clock_gate``, ``agg_sync``,
+       ``agg_reset_sync``
+     - as used
+     - SRAM macro, ICG cell, two-flop synchronizer, reset synchronizer
+
+Row r of a beat always goes to lane r. ``LANES`` stays at 8, the value
+that the first synthesis gives (see Size). The lane count can only be
+lowered together with a rotating two-beat row buffer, because a fixed
+row-to-lane map below eight lanes gives 0.43 rows a lane a cycle at six
+lanes, under the requirement.
+
+Pipeline and latencies
+----------------------
+
+Cycles count ``core_clk`` edges from the edge that takes the beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Register
+   * - 0
+     - Beat taken
+     - Lane input row register
+   * - 1
+     - Index formed, range checked
+     - Lane queue entry (7-bit entry, 3-bit bank, 32-bit measure)
+   * - g (2 or later)
+     - Bank grant, head popped
+     - Lane bus register (valid, entry, measure, bank)
+   * - g+1
+     - Crossbar transport
+     - Bank input register B
+   * - g+2
+     - SRAM read issued from B
+     - Stage A, with the registered forward selects
+   * - g+3
+     - Accumulate
+     - Stage W (entry, 48-bit sum, 16-bit count)
+   * - g+4
+     - Write-back from W
+     - Stage W2 holds the written word one more cycle
+
+Bank grant to write-back takes four cycles, within the limit of five.
+The fifth is held in reserve for a second transport register.
+
+The index unit computes ``c0 + r0*c1 + r01*c2`` in its expanded form,
+where ``r01 = r0*r1`` is formed in the register block while the slice is
+idle. Only the low 10 bits are formed, which is exact because a valid
+index is below ``r0*r1*r2``, at most 1,024. This keeps the index to one
+stage. A second stage ahead of the queue would cost about 0.02 rows a
+lane a cycle, and two would leave no margin.
+
+The accumulate loop is one cycle. Its operand is the SRAM read data, the
+sum in W when the update one ahead hit the same entry, or the sum in W2
+when the update two ahead did. W2 is needed because a read and a write
+of one entry on the same edge return the old data. The selects are
+compared while the update moves from B to A, so only a registered
+select, a three-input mux, the 48-bit add and the 16-bit increment lie
+in the loop. A run of updates to one group retires one a cycle.
+
+The lane queue is a FIFO whose head requests its bank. Each bank's
+arbiter grants one requesting lane a cycle by round robin, and the
+granted lane pops its head in the same cycle. The lane bus valid lasts
+one cycle. The request, grant and pop loop is one cycle, so the arbiters
+sit at the middle of the strip. Updates to different groups commute, so
+the order in which lanes win a bank changes no result.
+
+``row_ready`` is a register. The control unit keeps four credits a lane,
+takes one for each row taken and returns it when the row leaves the
+queue or is dropped. The ``row_ready`` register is loaded from the next
+credit values, after this cycle's accepts, drops and pops, and is high
+only if every lane will hold a credit. Computing it from the credit
+register instead loses about 0.04 rows a lane a cycle. The reference
+model's figures are in the run record of the model's throughput.
+
+Batch control
+-------------
+
+After reset and the SRAM clear the slice is idle. You write the three
+radixes, each from 1 to 1,024, and then START. Radix writes and START
+are taken only while idle, which is after the drain's last beat has been
+handed off and after the SRAM clear. CLOSE is taken only while a batch
+is open. A START whose radix product exceeds 1,024, and every command or
+radix write in the wrong state, is refused with ``apb_pslverr`` and
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Left
+   * - CLEAR
+     - On each core reset. Every bank writes zeros to its 128 entries.
+     - After 128 cycles, to IDLE
+   * - IDLE
+     - After CLEAR or a drain
+     - On START, to OPEN
+   * - OPEN
+     - On START. Beats are taken.
+     - On CLOSE, to FLUSH
+   * - FLUSH
+     - On CLOSE. No beat is taken.
+     - When every lane, the crossbar and every bank pipeline are empty,
+       to DRAIN
+   * - DRAIN
+     - The drain reads and clears one group a cycle in index order
+     - When the beat of group 1,023 is handed off, to IDLE
+
+The drain sends 1,024 beats, counts of zero included, and stalls with
+``drain_tready``. Its read pipeline issues a read only when the output
+skid buffer has room for every read in flight, so a stall never loses a
+read. The drain writes zero into each entry as it reads it, so the next
+batch starts from zero without a separate clear.
+
+Registers
+---------
+
+The register block sits in the ``core_clk`` domain. The interface
+document gives every field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Purpose
+   * - 0x000
+     - COMMAND
+     - START (1) and CLOSE (2)
+   * - 0x004
+     - STATUS
+     - Batch state and the cap flag
+   * - 0x008 to 0x010
+     - RADIX0 to RADIX2
+     - Radixes of the three codes
+   * - 0x014
+     - ROWS
+     - Selected rows of the batch
+   * - 0x018
+     - ERRORS
+     - Rows with an out-of-range code
+   * - 0x01C
+     - DROPPED
+     - Rows dropped at the cap
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Domain
+   * - core_clk
+     - ``core_clk``
+     - 941 ps
+     - 10 ns
+     - Everything but the APB slave
+   * - apb_clk
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - ``agg_apb`` and its half of the handshake
+
+The two clocks are asynchronous. Setup uncertainty is 3% of each period
+(28 ps and 300 ps) and hold uncertainty 8 ps. The modes are ``func``,
+with ``scan_en`` and ``test_mode`` held at 0, and ``shift``, with both
+held at 1 and every clock at 10 ns.
+
+Each domain has its own active-low reset, ``core_rst_n`` and
+``apb_rst_n``. Each is asserted asynchronously and released through a
+reset synchronizer of its own domain. Only the synchronizer flops have
+an asynchronous clear, because ASAP7's scan flop has none. In
+``test_mode`` the synchronizer is bypassed, so the reset follows its
+port.
+
+The handshake outputs ``row_ready``, ``drain_tvalid`` and ``apb_pready``
+come straight from registers. Each of these registers takes its
+synchronous reset from the synchronizer output, and the rest of the
+domain takes its reset from one more register stage, one cycle later. A
+handshake therefore falls at the first edge at which the reset is seen,
+and a transfer completed on that edge lands in logic that is reset on
+the next edge and drops it with everything else. No port takes a
+transfer while the logic behind it is in reset, and no reset reaches a
+port without passing a register. You must assert each reset on an edge
+of its own clock or together with the neighbours' resets, because the
+synchronizer's output changes asynchronously at assertion.
+
+A ``core_clk`` reset alone ends the batch, drops every row and group
+sum, returns the radixes to 1 and the counters to 0, stops a drain
+without ``drain_tlast``, and starts the SRAM clear. A beat with group
+index 0 always starts a new result, and the result merger discards a
+result not ended by ``drain_tlast``.
+
+The registers live in the ``core_clk`` domain. Each APB access crosses
+by a four-phase request and acknowledge handshake through two-flop
+synchronizers. Address, write data and read data are held while their
+request or acknowledge is up, so they cross as qualified data. The core
+domain's reset is carried to ``apb_clk`` by a flag that the core reset
+sets and that stays set until the APB side has acknowledged it, so even
+a reset too short for ``apb_clk`` to sample is seen. While the APB side
+sees the flag, a waiting or new access ends with ``apb_pslverr`` and
+issues nothing. After its reset, ``agg_regs`` takes a request only after
+it has seen the request low, so a request from before the reset never
+runs after it. The read data and response registers of the APB side are
+not cleared by the core reset.
+
+An ``apb_clk`` reset alone leaves the batch running. An access cut by it
+may or may not have taken effect. If ``apb_psel`` and ``apb_penable``
+are both high when the reset ends, the slave ends that access at once
+with ``apb_pslverr`` and issues nothing, and it never raises a new
+request while the acknowledge of the last one is still up.
+
+Scan and clock gating
+---------------------
+
+Full scan covers every flop but the reset synchronizers. The scan ports
+``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+stand in the RTL, with ``scan_out`` tied low. The flow swaps each flop
+for its scan twin after the floorplan and stitches 16 chains by location
+after the first global placement. Chains 0 to 14 are clocked by
+``core_clk`` and chain 15 by ``apb_clk``, so no chain mixes the clocks,
+and no chain ends on a synchronizer's first stage. ``scan_en`` gets a
+buffer tree.
+
+Every lane and every bank has a clock gate, ``ICGx1_ASAP7_75t_R`` behind
+``agg_clock_gate``. A lane's gate is open while the lane holds or is
+taking rows or its lane bus holds a valid update. A bank's gate is open
+while it has an update in flight or a clear or drain is running. Every
+gate is also open while its domain is in reset, because the logic flops
+are reset synchronously. The gate's test enable is ``scan_en``.
+
+Memories
+--------
+
+Each bank is one ``fakeregfile_128x64``, the platform's 1R1W 128x64
+register file (8.36 um by 33.6 um, 280.9 um2; its Liberty gives 275.2).
+All its pins are on the west edge on M4. It has only a typical timing
+view, so timing derates it by 10%. Its clock-to-output is 218 ps, and
+its setup and hold are 50 ps at every corner. Both clock pins take the
+bank's gated clock, and the write mask is tied high. The platform ships
+no usable model for it, so the project's own model in ``models/`` has
+the LEF's pins and returns the old data when one entry is read and
+written on the same edge. Figures that rest on this macro's typical view
+are estimates.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip between the column-scan block on the north
+long edge and the result merger on the south long edge. It is sized at
+the first synthesis so that standard cells plus the eight macros fill
+54% of the core.
+
+- The row pins run along the north edge in bit order, row 0 at the west
+  end. Lane r is a column under the pins of row r, with its input
+  register under the pins, then the index unit and the queue. Each
+  column is one eighth of the strip.
+- The crossbar is a horizontal band under the lanes. The arbiters and
+  the credit logic sit at the middle of the strip, next to
+  ``row_valid`` and ``row_ready``, which are placed at the middle of the
+  north edge.
+- The eight SRAMs stand flush with the south core edge, one at the east
+  side of each lane's column, all in orientation N with their pins
+  facing west, so that each bank's logic lies west of its macro under
+  its lane. No row narrower than 14 um is left between macros.
+- The drain runs along the south band. Its output register and pins sit
+  at the middle of the south edge, over bank 4's logic channel.
+- APB, clocks, resets and scan sit on the west edge, with ``agg_apb``,
+  ``agg_regs`` and the reset synchronizers at the west end.
+
+The lane input registers, the lane bus registers and the bank B and W
+registers are placed by script in bit-ordered columns aligned to their
+pins, and fixed before detailed placement. A second script compares
+their final places with their slots.
+
+The power grid uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and
+M9 as the main grid, with the block's supply pins on M9. M5 straps cross
+the SRAMs to reach their M4 supply pins. Signals route on M1 to M7 only.
+
+The ``core_clk`` pin is on the west edge, but the clock is carried
+unloaded to the middle of the strip and a balanced tree drives the lane
+and bank columns from there. A tree rooted at the west end would put the
+east end about 150 ps late. Skew among all ``core_clk`` sinks, SRAM
+clock pins included, stays within 80 ps at each corner. The SRAMs may be
+clocked ahead of their bank's flops only by what the measured flop skew
+leaves inside 80 ps, and the rest of the macro's 50 ps hold is met by
+delay cells on its inputs.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or quantity
+     - Derivation
+     - Budget
+   * - Row input port to lane input register
+     - 941 - 425 (outside) - 28 (uncertainty)
+     - 488 ps
+   * - ``row_valid`` to the eight input valid bits
+     - The data registers load whenever ``row_ready`` is high, so only
+       the valid bits see ``row_valid``
+     - 488 ps
+   * - Drain output register to port
+     - 941 - 375 - 28
+     - 538 ps
+   * - Accumulate loop
+     - 941 - 28, of which the SRAM's clock-to-output takes
+       218 x 1.1 = 240
+     - 673 ps for mux, add and setup
+   * - ``row_ready`` fan-out
+     - About 128 um each way from the middle of the strip
+     - One cycle
+   * - Lane bus to bank B
+     - Up to 7/8 of the strip
+     - One cycle
+   * - Skew within ``core_clk``
+     - Port registers within 5% of the period of their mean at sign-off
+     - 80 ps
+   * - Static IR drop
+     - 2.5% of the supply, with 3 mW for each SRAM
+     - 2.5% per rail
+   * - SLVT share
+     - The product's leakage budget
+     - 28% of cells
+
+The first count by unit estimated about 36,000 cells before scan, hold
+repair and the clock tree, which usually add 20 to 30%, against the
+requirement of about 50,000 placed cells. The count of the first
+synthesis and the outline that it gives are in the run records.
