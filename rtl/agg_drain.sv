@@ -1,0 +1,168 @@
+// Drain and clear sweep
+
+module agg_drain
+  import agg_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   handshake_reset,
+  input  logic                   clearing,
+  input  logic                   draining,
+  output logic [BANKS-1:0]       sweep_valid,
+  output logic [6:0]             sweep_entry,
+  input  logic [BANKS-1:0][63:0] bank_read_data,
+  output logic                   clear_done,
+  output logic                   drain_done,
+  output logic                   drain_tvalid,
+  input  logic                   drain_tready,
+  output logic [95:0]            drain_tdata,
+  output logic                   drain_tlast
+);
+
+  localparam int FIFO_DEPTH = 3;
+
+  logic [10:0]      sweep_q;
+  logic             clear_issue;
+  logic             drain_issue;
+  logic [2:0]       held;
+  logic             room;
+
+  logic             read1_valid_q;
+  logic [2:0]       read1_bank_q;
+  logic             read2_valid_q;
+  logic [2:0]       read2_bank_q;
+  logic [63:0]      arrival;
+
+  logic [FIFO_DEPTH-1:0][63:0] fifo_q;
+  logic [1:0]       fifo_write_q;
+  logic [1:0]       fifo_read_q;
+  logic [1:0]       fifo_count_q;
+  logic             fifo_busy;
+  logic             fifo_push;
+  logic             fifo_pop;
+  logic [63:0]      fifo_head;
+
+  logic             out_valid_q;
+  logic             out_last_q;
+  logic [9:0]       out_index_q;
+  logic [47:0]      out_sum_q;
+  logic [15:0]      out_count_q;
+  logic             out_free;
+  logic             out_load;
+  logic [63:0]      out_next;
+
+  // Sweep counter: entries 0 to 127 of every bank in CLEAR, groups 0 to 1,023 in DRAIN
+  always_ff @(posedge clk) begin
+    if (reset | ~(clearing | draining)) begin
+      sweep_q <= '0;
+    end else if (clear_issue | drain_issue) begin
+      sweep_q <= sweep_q + 1'b1;
+    end
+  end
+
+  assign clear_done = sweep_q[7];
+
+  // Read a group only when the output and its buffer can take every read in flight
+  assign held = {2'd0, out_valid_q} + {1'd0, fifo_count_q} + {2'd0, read1_valid_q} + {2'd0, read2_valid_q};
+  assign room = held <= 3'd3;
+
+  assign clear_issue = clearing & ~sweep_q[7];
+  assign drain_issue = draining & ~sweep_q[10] & room;
+
+  always_comb begin
+    sweep_valid = '0;
+    if (clear_issue) begin
+      sweep_valid = '1;
+    end else if (drain_issue) begin
+      sweep_valid[sweep_q[2:0]] = 1'b1;
+    end
+  end
+
+  assign sweep_entry = clearing ? sweep_q[6:0] : sweep_q[9:3];
+
+  // Follow each read through the bank's B and A stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read1_valid_q <= 1'b0;
+      read2_valid_q <= 1'b0;
+    end else begin
+      read1_valid_q <= drain_issue;
+      read2_valid_q <= read1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_bank_q <= sweep_q[2:0];
+    read2_bank_q <= read1_bank_q;
+  end
+
+  assign arrival = bank_read_data[read2_bank_q];
+
+  // Buffer behind the output register
+  assign out_free = ~out_valid_q | drain_tready;
+  assign fifo_busy = fifo_count_q != '0;
+  assign fifo_pop = out_free & fifo_busy;
+  assign fifo_push = read2_valid_q & (fifo_busy | ~out_free);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+      if (fifo_push & (fifo_write_q == 2'(slot))) begin
+        fifo_q[slot] <= arrival;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_write_q <= '0;
+      fifo_read_q <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write_q <= (fifo_write_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_write_q + 1'b1;
+      end
+      if (fifo_pop) begin
+        fifo_read_q <= (fifo_read_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_read_q + 1'b1;
+      end
+      fifo_count_q <= fifo_count_q + {1'b0, fifo_push} - {1'b0, fifo_pop};
+    end
+  end
+
+  // Output register, which drives the stream directly
+  assign out_load = out_free & (fifo_busy | read2_valid_q);
+  assign fifo_head = fifo_read_q[1] ? fifo_q[2] : (fifo_read_q[0] ? fifo_q[1] : fifo_q[0]);
+  assign out_next = fifo_busy ? fifo_head : arrival;
+
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q <= out_load;
+      out_last_q <= out_load & (out_index_q == 10'd1022);
+    end
+  end
+
+  // The index wraps from 1,023 to 0 on the first beat of a drain
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_index_q <= '1;
+    end else if (out_load) begin
+      out_index_q <= out_index_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_sum_q <= out_next[63:16];
+      out_count_q <= out_next[15:0];
+    end
+  end
+
+  assign drain_done = out_valid_q & drain_tready & out_last_q;
+
+  assign drain_tvalid = out_valid_q;
+  assign drain_tlast = out_last_q;
+  assign drain_tdata = {{16{out_sum_q[47]}}, out_sum_q, out_count_q, 6'd0, out_index_q};
+
+endmodule

@@ -1,0 +1,181 @@
+// Configuration and status registers
+
+module agg_regs
+  import agg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        request,
+  input  logic [9:0]  address,
+  input  logic        write,
+  input  logic [31:0] write_data,
+  output logic        acknowledge,
+  output logic [31:0] read_data,
+  output logic        error,
+  output logic        reset_flag,
+  input  logic        reset_flag_ack,
+  input  logic [2:0]  state,
+  input  logic [15:0] rows,
+  input  logic [15:0] errors,
+  input  logic [15:0] dropped,
+  input  logic        capped,
+  output logic        start,
+  output logic        close,
+  output logic [10:0] radix0,
+  output logic [10:0] radix1,
+  output logic [10:0] radix2,
+  output logic [9:0]  product01
+);
+
+  localparam logic [2:0] REG_COMMAND = 3'd0;
+  localparam logic [2:0] REG_STATUS = 3'd1;
+  localparam logic [2:0] REG_RADIX0 = 3'd2;
+  localparam logic [2:0] REG_RADIX1 = 3'd3;
+  localparam logic [2:0] REG_RADIX2 = 3'd4;
+  localparam logic [2:0] REG_ROWS = 3'd5;
+  localparam logic [2:0] REG_ERRORS = 3'd6;
+  localparam logic [2:0] REG_DROPPED = 3'd7;
+
+  localparam logic [31:0] COMMAND_START = 32'd1;
+  localparam logic [31:0] COMMAND_CLOSE = 32'd2;
+
+  logic        armed_q;
+  logic        acknowledge_q;
+  logic [31:0] read_data_q;
+  logic        error_q;
+  logic        reset_flag_q;
+
+  logic [10:0] radix0_q;
+  logic [10:0] radix1_q;
+  logic [10:0] radix2_q;
+  logic [21:0] product01_full;
+  logic [10:0] product01_q;
+  logic        product01_large_q;
+  logic [21:0] product012_full;
+  logic        start_allowed_q;
+
+  logic        answer;
+  logic        access;
+  logic        mapped;
+  logic [2:0]  register_index;
+  logic        idle;
+  logic        radix_value_ok;
+  logic        start_command;
+  logic        close_command;
+  logic        radix_write;
+  logic        taken;
+  logic [31:0] read_value;
+
+  // Take a request only after seeing the request line low since reset. A
+  // request still high from before the reset is answered with an error, so
+  // it never runs and the APB side never waits on it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed_q <= 1'b0;
+    end else if (~request) begin
+      armed_q <= 1'b1;
+    end
+  end
+
+  assign answer = request & ~acknowledge_q;
+  assign access = answer & armed_q;
+
+  // Decode
+  assign mapped = address[9:3] == '0;
+  assign register_index = address[2:0];
+  assign idle = state == STATE_IDLE;
+  assign radix_value_ok = (write_data != '0) & (write_data <= 32'd1024);
+
+  assign start_command = (register_index == REG_COMMAND) & (write_data == COMMAND_START) & idle & start_allowed_q;
+  assign close_command = (register_index == REG_COMMAND) & (write_data == COMMAND_CLOSE) & (state == STATE_OPEN);
+  assign radix_write = ((register_index == REG_RADIX0) | (register_index == REG_RADIX1) | (register_index == REG_RADIX2)) & idle & radix_value_ok;
+
+  assign taken = mapped & (write ? (start_command | close_command | radix_write) : 1'b1);
+
+  always_comb begin
+    case (register_index)
+      REG_STATUS: read_value = {23'd0, capped, 5'd0, state};
+      REG_RADIX0: read_value = {21'd0, radix0_q};
+      REG_RADIX1: read_value = {21'd0, radix1_q};
+      REG_RADIX2: read_value = {21'd0, radix2_q};
+      REG_ROWS: read_value = {16'd0, rows};
+      REG_ERRORS: read_value = {16'd0, errors};
+      REG_DROPPED: read_value = {16'd0, dropped};
+      default: read_value = '0;
+    endcase
+  end
+
+  // Answer the access and hold the answer until the request drops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acknowledge_q <= 1'b0;
+    end else if (answer) begin
+      acknowledge_q <= 1'b1;
+    end else if (~request) begin
+      acknowledge_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      read_data_q <= (armed_q & mapped & ~write) ? read_value : '0;
+      error_q <= ~(armed_q & taken);
+    end
+  end
+
+  assign acknowledge = acknowledge_q;
+  assign read_data = read_data_q;
+  assign error = error_q;
+
+  // Commands
+  assign start = access & write & mapped & start_command;
+  assign close = access & write & mapped & close_command;
+
+  // Radixes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      radix0_q <= 11'd1;
+      radix1_q <= 11'd1;
+      radix2_q <= 11'd1;
+    end else if (access & write & mapped & radix_write) begin
+      if (register_index == REG_RADIX0) begin
+        radix0_q <= write_data[10:0];
+      end
+      if (register_index == REG_RADIX1) begin
+        radix1_q <= write_data[10:0];
+      end
+      if (register_index == REG_RADIX2) begin
+        radix2_q <= write_data[10:0];
+      end
+    end
+  end
+
+  assign radix0 = radix0_q;
+  assign radix1 = radix1_q;
+  assign radix2 = radix2_q;
+
+  // Radix products, registered; the radixes are held for several cycles of
+  // the APB handshake before a START can follow a write
+  assign product01_full = radix0_q * radix1_q;
+  assign product012_full = product01_q * radix2_q;
+
+  always_ff @(posedge clk) begin
+    product01_q <= product01_full[10:0];
+    product01_large_q <= product01_full > 22'd1024;
+    start_allowed_q <= ~product01_large_q & (product012_full <= 22'd1024);
+  end
+
+  assign product01 = product01_q[9:0];
+
+  // Core reset flag for the APB side, held until that side has seen it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_flag_q <= 1'b1;
+    end else if (reset_flag_ack) begin
+      reset_flag_q <= 1'b0;
+    end
+  end
+
+  assign reset_flag = reset_flag_q;
+
+endmodule

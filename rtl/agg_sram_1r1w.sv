@@ -1,0 +1,25 @@
+// Bank SRAM, 128 words of 64 bits
+
+module agg_sram_1r1w (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk     (clk),
+    .wclk     (clk),
+    .ren_in   (read_enable),
+    .wen_in   (write_enable),
+    .raddr_in (read_address),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in ({64{1'b1}}),
+    .rdata_out(read_data)
+  );
+
+endmodule

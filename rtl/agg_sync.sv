@@ -1,0 +1,21 @@
+// Two-flop synchronizer
+
+module agg_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clk) begin
+    stage1_q <= data_in;
+    stage2_q <= stage1_q;
+  end
+
+  assign data_out = stage2_q;
+
+endmodule

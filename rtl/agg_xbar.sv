@@ -1,0 +1,82 @@
+// Lane-to-bank crossbar
+
+module agg_xbar
+  import agg_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic [LANES-1:0]             request_valid,
+  input  logic [LANES-1:0][2:0]        request_bank,
+  output logic [LANES-1:0]             grant,
+  input  logic [LANES-1:0]             bus_valid,
+  input  logic [LANES-1:0][2:0]        bus_bank,
+  input  logic [LANES-1:0][6:0]        bus_entry,
+  input  logic [LANES-1:0][31:0]       bus_measure,
+  output logic [BANKS-1:0]             update_valid,
+  output logic [BANKS-1:0][6:0]        update_entry,
+  output logic [BANKS-1:0][31:0]       update_measure
+);
+
+  logic [BANKS-1:0][LANES-1:0] bank_grant;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [LANES-1:0] requests;
+    logic [LANES-1:0] masked;
+    logic [LANES-1:0] first_masked;
+    logic [LANES-1:0] first_any;
+    logic [LANES-1:0] granted;
+    logic [LANES-1:0] granted_shifted;
+    logic [LANES-1:0] priority_q;
+    logic [LANES-1:0] select;
+
+    // Collect the queue heads that want this bank
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_request
+      assign requests[lane] = request_valid[lane] & (request_bank[lane] == 3'(bank));
+    end
+
+    // Grant round robin, starting after the lane served last
+    assign masked = requests & priority_q;
+    assign first_masked = masked & (~masked + 1'b1);
+    assign first_any = requests & (~requests + 1'b1);
+    assign granted = (masked != '0) ? first_masked : first_any;
+    assign granted_shifted = granted << 1;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        priority_q <= '0;
+      end else if (requests != '0) begin
+        priority_q <= ~(granted_shifted - 1'b1);
+      end
+    end
+
+    assign bank_grant[bank] = granted;
+
+    // Carry the lane bus addressed to this bank; with no such lane every
+    // field is zero, which the bank relies on for its sweep steps
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+      assign select[lane] = bus_valid[lane] & (bus_bank[lane] == 3'(bank));
+    end
+
+    assign update_valid[bank] = select != '0;
+
+    always_comb begin
+      update_entry[bank] = '0;
+      update_measure[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        update_entry[bank] = update_entry[bank] | ({7{select[lane]}} & bus_entry[lane]);
+        update_measure[bank] = update_measure[bank] | ({32{select[lane]}} & bus_measure[lane]);
+      end
+    end
+  end
+
+  // Return each lane its grant from whichever bank it asked
+  always_comb begin
+    grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      grant = grant | bank_grant[bank];
+    end
+  end
+
+endmodule
