@@ -1,0 +1,74 @@
+# Floorplan
+source [file join [file dirname [info script]] lib.tcl]
+
+load_netlist
+
+# Size the strip from the synthesized cell and macro area
+log_step "outline"
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# Solve (aspect * h - 2m)(h - 2m) = core area for the die height h, then round to whole rows
+set m2 [expr {2.0 * $core_margin}]
+set a $die_aspect
+set b [expr {-$m2 * ($a + 1.0)}]
+set c [expr {$m2 * $m2 - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set rows [expr {round(($die_height - $m2) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + $m2}]
+set die_width [expr {$die_aspect * $die_height}]
+set core_width [expr {$die_width - $m2}]
+set sites [expr {int(floor($core_width / $site_width + 1e-6))}]
+set core_width [expr {$sites * $site_width}]
+
+puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height $core_width $core_height $rows]
+puts [format "utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $tracks_script
+
+# Place each bank's SRAM flush with the south core edge, at the east side of its lane column
+log_step "macros"
+set core [[block] getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set column_width [expr {$core_width / $lane_count}]
+set srams [instances_of $sram_master]
+if {[llength $srams] != $lane_count} {
+  error "found [llength $srams] $sram_master instances, expected $lane_count"
+}
+foreach sram $srams {
+  set name [$sram getName]
+  if {![regexp $sram_bank_pattern [string map {\\ ""} $name] -> bank]} {
+    error "no bank number in $name"
+  }
+  set width [microns [[$sram getMaster] getWidth]]
+  set x [expr {$core_lx + ($bank + 1) * $column_width - $width}]
+  set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+  place_macro -macro_name $name -location [list $x $core_ly] -orientation R0 -exact
+  $sram setPlacementStatus FIRM
+  puts [format "bank %d  %-40s at %.3f %.3f" $bank $name $x $core_ly]
+}
+
+# Cut rows under the macros and their halos, then add end caps and taps
+log_step "taps"
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_stage 2_1_floorplan
