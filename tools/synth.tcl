@@ -1,6 +1,7 @@
 # Synthesis of falakro_agg
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set out_dir $::env(SYNTH_OUT)
+file mkdir $out_dir
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -31,7 +32,8 @@ synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
+report_estimate > $out_dir/synth_estimate.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record $out_dir/synth_registers.tsv
-write_netlist -flat -paths $out_dir/1_synth.v
-write_netlist $out_dir/1_synth_modules.v
+write_netlist -flat -paths $out_dir/falakro_agg.v
+write_netlist $out_dir/falakro_agg_modules.v

@@ -1,8 +1,11 @@
 # Tool commands for the flow
 
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,R L SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) $(LIB_DIR)/fakeregfile_128x64.lib
+
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH = SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(SDC_FILE)) \
+SYNTH = SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(SDC_FILE)) \
 	gatesyn $(SYNTH_SCRIPT)
 
 # Place and route, from the flow's Tcl
@@ -11,7 +14,9 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # Pictures come from OpenROAD, since the router draws none
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-# Equivalence
-EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out --findings $(EQ_DIR)/in/reference.findings \
-	-o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES))
-EQ_CHECK = eqcheck --config job.yaml
+# Equivalence, in the real folder because the checker refuses paths through links
+EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out \
+	--lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(LIB_DIR)/fakeregfile_128x64.lib \
+	--findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES))
+EQ_JOB = sed "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+EQ_CHECK = cd $(EQ_DIR) && eqcheck --config job.yaml
