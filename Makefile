@@ -5,6 +5,9 @@ BUILD := build/flow
 THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+EQ_DIR = $(realpath build)/flow/eq
+EARLY_DIR := build/signoff/early
 
 include tools/tools.mk
 
@@ -17,8 +20,8 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins scan bitslice gplace stitch place image \
-	ci-flow check-flow eqcheck early check-floorplan check-slots report-paths clean-flow FORCE
+.PHONY: all synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
+	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE
 
 all: place
 
@@ -29,81 +32,112 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-# Run one stage script, keep its log and show the tail of a failure
-define run_stage
+# Run one command as a stage, keep its log and show the tail of a failure
+define run_logged
 	@mkdir -p $(LOGS)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	$(2) > $(abspath $(LOGS))/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 # Synthesis
-synth: $(BUILD)/1_synth.v
+synth: $(SYNTH_NETLIST)
 $(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/1_synth.v: $(STAMPS)/1_synth
-	@mkdir -p $(LOGS)
-	@echo "== 1_synth"
-	@start=$$(date +%s); \
-	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }; \
-	echo "1_synth took $$(( $$(date +%s) - start )) s"
+$(SYNTH_NETLIST): $(STAMPS)/1_synth
+	$(call run_logged,1_synth,$(SYNTH))
 	@grep "FLOW-040" $(LOGS)/1_synth.log
-	python3 scripts/count_cells.py $(BUILD)/1_synth_modules.v > $(BUILD)/1_synth_units.txt
-	@cat $(BUILD)/1_synth_units.txt
+	@python3 scripts/count_cells.py $(BUILD)/synth/$(DESIGN)_modules.v | tee $(BUILD)/synth/units.txt
 
 # Floorplan, power grid, pins and scan swap
 floorplan: $(BUILD)/2_1_floorplan.odb
-$(STAMPS)/2_1_floorplan: $(BUILD)/1_synth.v $(SDC_FILE) flow/floorplan.tcl $(FLOW_LIB) FORCE
+$(STAMPS)/2_1_floorplan: $(SYNTH_NETLIST) $(SDC_FILE) flow/floorplan.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
-	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
+	$(call run_logged,2_1_floorplan,$(PNR) flow/floorplan.tcl)
 
 pdn: $(BUILD)/2_2_pdn.odb
 $(STAMPS)/2_2_pdn: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/2_2_pdn.odb: $(STAMPS)/2_2_pdn
-	$(call run_stage,2_2_pdn,flow/pdn.tcl)
+	$(call run_logged,2_2_pdn,$(PNR) flow/pdn.tcl)
 
 pins: $(BUILD)/2_3_pins.odb
 $(STAMPS)/2_3_pins: $(BUILD)/2_2_pdn.odb flow/pins.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/2_3_pins.odb: $(STAMPS)/2_3_pins
-	$(call run_stage,2_3_pins,flow/pins.tcl)
+	$(call run_logged,2_3_pins,$(PNR) flow/pins.tcl)
 
 scan: $(BUILD)/2_4_scan.odb
 $(STAMPS)/2_4_scan: $(BUILD)/2_3_pins.odb flow/scan_swap.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/2_4_scan.odb: $(STAMPS)/2_4_scan
-	$(call run_stage,2_4_scan,flow/scan_swap.tcl)
+	$(call run_logged,2_4_scan,$(PNR) flow/scan_swap.tcl)
 
 # Bit slices, global placement, scan stitching and placement with repair
 bitslice: $(BUILD)/3_1_bitslice.odb
 $(STAMPS)/3_1_bitslice: $(BUILD)/2_4_scan.odb flow/bitslice.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_1_bitslice.odb: $(STAMPS)/3_1_bitslice
-	$(call run_stage,3_1_bitslice,flow/bitslice.tcl)
+	$(call run_logged,3_1_bitslice,$(PNR) flow/bitslice.tcl)
 
 gplace: $(BUILD)/3_2_gplace.odb
 $(STAMPS)/3_2_gplace: $(BUILD)/3_1_bitslice.odb $(SDC_FILE) flow/global_place.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_2_gplace.odb: $(STAMPS)/3_2_gplace
-	$(call run_stage,3_2_gplace,flow/global_place.tcl)
+	$(call run_logged,3_2_gplace,$(PNR) flow/global_place.tcl)
 
 stitch: $(BUILD)/3_3_stitch.odb
 $(STAMPS)/3_3_stitch: $(BUILD)/3_2_gplace.odb flow/scan_stitch.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_3_stitch.odb: $(STAMPS)/3_3_stitch
-	$(call run_stage,3_3_stitch,flow/scan_stitch.tcl)
+	$(call run_logged,3_3_stitch,$(PNR) flow/scan_stitch.tcl)
 
 place: $(BUILD)/3_4_place.odb
 $(STAMPS)/3_4_place: $(BUILD)/3_3_stitch.odb $(SDC_FILE) flow/place.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
-	$(call run_stage,3_4_place,flow/place.tcl)
+	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
+
+# Reports and picture of the placed design
+report-paths: $(BUILD)/3_4_place.odb
+	$(call run_logged,report_paths,$(PNR) flow/report_paths.tcl)
+	python3 scripts/paths_by_unit.py $(BUILD)/reports/placed_paths.txt | tee $(BUILD)/reports/placed_paths_by_unit.txt
+
+image: $(BUILD)/3_4_place.odb
+	$(call run_logged,image,IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_WIDTH=1000 IMAGE_PNG=doc/placed.png $(IMAGE) flow/image.tcl)
+	@ls -l doc/placed.png
+
+# Checks
+check-slots: $(BUILD)/3_4_place.odb
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
+
+check-floorplan: $(BUILD)/3_4_place.odb
+	python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
+
+ci-flow: $(BUILD)/3_3_stitch.odb
+	$(call run_logged,ci_checks,CHECK_STAGE=3_3_stitch CHECKS="constraints macros supplies" $(PNR) flow/ci_checks.tcl)
+	$(call run_logged,ci_grid,CHECK_STAGE=3_1_bitslice CHECKS=grid $(PNR) flow/ci_checks.tcl)
+	@grep -h "^FAIL\|passed on" $(LOGS)/ci_checks.log $(LOGS)/ci_grid.log
+
+eqcheck: $(BUILD)/3_3_stitch.odb
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(call run_logged,eq_netlist,NETLIST_STAGE=3_3_stitch NETLIST_FILE=$(EQ_DIR)/in/stitched.v $(PNR) flow/write_netlist.tcl)
+	python3 scripts/strip_ports.py $(EQ_DIR)/in/stitched.v $(EQ_DIR)/in/netlist.v --port scan_out
+	$(EQ_REFERENCE)
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	$(EQ_JOB)
+	$(call run_logged,eqcheck,$(EQ_CHECK))
+	@grep -h "Verdict" $(LOGS)/eqcheck.log
+
+early: $(BUILD)/3_4_place.odb
+	@test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_place.def --out $(EARLY_DIR)
 
 FORCE:
 
 clean-flow:
-	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/1_synth.v
+	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth

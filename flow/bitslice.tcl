@@ -89,13 +89,18 @@ proc place_slot {inst x index} {
   lappend ::slots [list [$inst getName] $x $y $orient]
 }
 
-# Sort the registers of each group by unit and bit
+# Collect the registers of each group with unit, bit and place
 set members {}
 foreach inst [[block] getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  foreach {group pattern anchor values} $slice_groups {
-    if {[regexp $pattern $name -> unit bit]} {
-      dict lappend members $group [list $unit $bit $inst]
+  foreach {group anchor values patterns} $slice_groups {
+    foreach {pattern place} $patterns {
+      if {[regexp $pattern $name -> unit bit]} {
+        if {$bit eq ""} {
+          set bit 0
+        }
+        dict lappend members $group [list $unit $bit $inst $place]
+      }
     }
   }
 }
@@ -111,12 +116,22 @@ proc pin_center_y {inst pin} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-foreach {group pattern anchor values} $slice_groups {
+foreach {group anchor values patterns} $slice_groups {
   log_step "$group"
   if {![dict exists $members $group]} {
-    error "no register matches $pattern"
+    error "no register of $group matches"
   }
-  set registers [lsort -integer -index 1 [lsort -integer -index 0 [dict get $members $group]]]
+
+  # Turn a numeric place into the bit's position in the unit
+  set registers {}
+  foreach register [dict get $members $group] {
+    lassign $register unit bit inst place
+    if {[string is integer -strict $place]} {
+      set bit [expr {$bit + $place}]
+    }
+    lappend registers [list $unit $bit $inst $place]
+  }
+  set registers [lsort -integer -index 1 [lsort -integer -index 0 $registers]]
   set top_row [expr {($core_uy - $core_ly) / $row_step - 1}]
   switch $anchor {
     row_pins {
@@ -161,16 +176,14 @@ foreach {group pattern anchor values} $slice_groups {
       # Line bits up with their macro pins, west of the halo
       set west [dbu [dict get $values west]]
       foreach register $registers {
-        lassign $register unit bit inst
+        lassign $register unit bit inst place
         set sram [dict get $srams $unit]
-        set pin ""
-        foreach {low high name offset} [dict get $values pins] {
-          if {$bit >= $low && $bit <= $high} {
-            set pin "$name\[[expr {$bit - $low + $offset}]\]"
-          }
+        lassign $place pin offset
+        if {$offset ne ""} {
+          set pin "$pin\[[expr {$bit + $offset}]\]"
         }
-        if {$pin eq ""} {
-          error "no macro pin for [$inst getName]"
+        if {[$sram findITerm $pin] eq "NULL"} {
+          error "no macro pin $pin for [$inst getName]"
         }
         set width [[$inst getMaster] getWidth]
         set x [expr {[[$sram getBBox] xMin] - $halo - $west - $width}]

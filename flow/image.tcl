@@ -7,10 +7,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Show cells and macros, with the power grid dimmed to the top layers
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Nets/Power" visible [expr {$::env(IMAGE_POWER) ? "true" : "false"}]
-gui::set_display_controls "Nets/Ground" visible [expr {$::env(IMAGE_POWER) ? "true" : "false"}]
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Tracks/*" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
+# Show cells and macros over the top supply layers only
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+lappend options -display_option {"Misc/Instances/Names" false}
+lappend options -display_option {"Tracks/Pref" false}
+lappend options -display_option {"Tracks/Non Pref" false}
+save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

@@ -30,7 +30,7 @@ proc load_netlist {} {
     read_lef $lef
   }
   read_timing
-  read_verilog $::build_dir/1_synth.v
+  read_verilog $::build_dir/synth/$::design.v
   link_design $::design
   read_constraints
 }

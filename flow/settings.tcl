@@ -6,7 +6,7 @@ set die_aspect 4.0
 set core_margin 0.54
 set lane_count 8
 set sram_master fakeregfile_128x64
-set sram_bank_pattern {gen_bank\[([0-9]+)\]}
+set sram_bank_pattern {g_bank\[([0-9]+)\]}
 set macro_halo 1.08
 set tap_distance 20
 set signal_layers M2-M7
@@ -36,15 +36,32 @@ set scan_enable_port scan_en
 set scan_chain_count 16
 set scan_apb_chain 15
 set scan_clocks {core_clk apb_clk}
-set reset_sync_pattern {*u_*reset*.stage_q*}
-set sync_first_stage_pattern {*u_*sync*.stage_q\[0\]*}
+set reset_sync_pattern {u_*_reset.stage*_q*}
+set sync_first_stage_pattern {u_sync_*.stage1_q*}
 
-# Bit slices: group, register pattern giving unit and bit, anchor kind, anchor values
+# Bit slices: group, anchor kind, anchor values, then each register pattern (giving unit and bit) with its place
 set slice_groups {
-  lane_input {^gen_lane\[([0-9]+)\]\.u_lane\.row_q\[([0-9]+)\]} row_pins {port row_data row_stride 2}
-  lane_bus {^gen_lane\[([0-9]+)\]\.u_lane\.bus_q\[([0-9]+)\]} lane_band {above_macros 2.0 levels 2 row_stride 2}
-  bank_w {^gen_bank\[([0-9]+)\]\.u_bank\.w_q\[([0-9]+)\]} macro_pins {pins {0 63 wdata_in 0} west 0.0}
-  bank_b {^gen_bank\[([0-9]+)\]\.u_bank\.b_q\[([0-9]+)\]} macro_pins {pins {32 38 raddr_in 0 0 31 rdata_out 16} west 3.0}
+  lane_input row_pins {port row_data row_stride 2} {
+    {^g_lane\[([0-9]+)\]\.u_lane\.row_q\[([0-9]+)\]} 0
+  }
+  lane_bus lane_band {above_macros 2.0 levels 2 row_stride 2} {
+    {^g_lane\[([0-9]+)\]\.u_lane\.bus_measure_q\[([0-9]+)\]} 0
+    {^g_lane\[([0-9]+)\]\.u_lane\.bus_entry_q\[([0-9]+)\]} 32
+    {^g_lane\[([0-9]+)\]\.u_lane\.bus_bank_q\[([0-9]+)\]} 39
+    {^g_lane\[([0-9]+)\]\.u_lane\.bus_valid_q()\$} 42
+  }
+  bank_w macro_pins {west 0.0} {
+    {^g_bank\[([0-9]+)\]\.u_bank\.w_count_q\[([0-9]+)\]} {wdata_in 0}
+    {^g_bank\[([0-9]+)\]\.u_bank\.w_sum_q\[([0-9]+)\]} {wdata_in 16}
+    {^g_bank\[([0-9]+)\]\.u_bank\.w_entry_q\[([0-9]+)\]} {waddr_in 0}
+    {^g_bank\[([0-9]+)\]\.u_bank\.w_valid_q()\$} {wen_in}
+  }
+  bank_b macro_pins {west 3.0} {
+    {^g_bank\[([0-9]+)\]\.u_bank\.b_measure_q\[([0-9]+)\]} {rdata_out 16}
+    {^g_bank\[([0-9]+)\]\.u_bank\.b_entry_q\[([0-9]+)\]} {raddr_in 0}
+    {^g_bank\[([0-9]+)\]\.u_bank\.b_valid_q()\$} {ren_in}
+    {^g_bank\[([0-9]+)\]\.u_bank\.b_update_q()\$} {ren_in}
+  }
 }
 set slice_search_um 15.0
 
