@@ -100,15 +100,17 @@ $(STAMPS)/3_4_place: $(BUILD)/3_3_stitch.odb $(SDC_FILE) flow/place.tcl $(FLOW_L
 $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
 	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
+	$(call run_logged,place_grid,CHECK_STAGE=3_4_place CHECKS="grid supplies" $(PNR) flow/ci_checks.tcl)
 
 # Reports and picture of the placed design
 report-paths: $(BUILD)/3_4_place.odb
-	$(call run_logged,report_paths,$(PNR) flow/report_paths.tcl)
-	python3 scripts/paths_by_unit.py $(BUILD)/reports/placed_paths.txt | tee $(BUILD)/reports/placed_paths_by_unit.txt
+	$(call run_logged,report_paths,REPORT_STAGE=3_4_place $(PNR) flow/report_paths.tcl)
+	@grep -A3 "== summary" $(LOGS)/report_paths.log
+	@python3 scripts/paths_by_unit.py $(BUILD)/reports/placed_paths.tsv | tee $(BUILD)/reports/placed_paths_by_unit.txt
 
 image: $(BUILD)/3_4_place.odb
-	$(call run_logged,image,IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_WIDTH=1000 IMAGE_PNG=doc/placed.png $(IMAGE) flow/image.tcl)
-	@ls -l doc/placed.png
+	$(call run_logged,image,IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_WIDTH=900 IMAGE_PNG=doc/placed.png $(IMAGE) flow/image.tcl)
+	@size=$$(stat -c %s doc/placed.png); echo "doc/placed.png is $$size bytes"; test $$size -lt 300000
 
 # Checks
 check-slots: $(BUILD)/3_4_place.odb
@@ -119,7 +121,7 @@ check-floorplan: $(BUILD)/3_4_place.odb
 
 ci-flow: $(BUILD)/3_3_stitch.odb
 	$(call run_logged,ci_checks,CHECK_STAGE=3_3_stitch CHECKS="constraints macros supplies" $(PNR) flow/ci_checks.tcl)
-	$(call run_logged,ci_grid,CHECK_STAGE=3_1_bitslice CHECKS=grid $(PNR) flow/ci_checks.tcl)
+	$(call run_logged,ci_grid,CHECK_STAGE=2_2_pdn CHECKS=grid $(PNR) flow/ci_checks.tcl)
 	@grep -h "^FAIL\|passed on" $(LOGS)/ci_checks.log $(LOGS)/ci_grid.log
 
 eqcheck: $(BUILD)/3_3_stitch.odb

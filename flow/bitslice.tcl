@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] lib.tcl]
 
 load_stage 2_4_scan
 
+# Buffer the ports now, since a held register takes no buffer on its pins later
+log_step "port buffers"
+buffer_ports
+
 set core [[block] getCoreArea]
 set core_lx [$core xMin]
 set core_ly [$core yMin]

@@ -117,7 +117,7 @@ if {"supplies" in $checks} {
 }
 
 if {"grid" in $checks} {
-  # Check that each grid reaches every pin of the placed cells, which needs them in rows
+  # Check that each grid reaches every pin of the cells in rows; run it on a stage whose placed cells are all legal
   log_step "grid"
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {

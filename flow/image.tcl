@@ -9,7 +9,7 @@ read_def $::env(IMAGE_DEF)
 
 # Show cells and macros over the top supply layers only
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 lappend options -display_option {"Misc/Instances/Names" false}

@@ -91,8 +91,9 @@ dict for {chain flops} $chains {
   dict set chains $chain $flops
 }
 
-# Wire scan_in to the first flop, each QN to the next SI, and the last QN to scan_out
+# Buffer scan_in into the first flop, chain each QN to the next SI, and move scan_out's buffer onto the last QN
 log_step "stitch"
+set port_buffer [[ord::get_db] findMaster $scan_port_buffer]
 set freed {}
 set file [open $build_dir/scan_chains.tsv w]
 puts $file "chain\tposition\tinstance\tclock"
@@ -102,11 +103,19 @@ dict for {chain flops} $chains {
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     error "no scan ports for chain $chain"
   }
-  set net [$in_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "scan_in\[$chain\]"]
-    $in_port connect $net
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create [block] "scan_in\[$chain\]"]
+    $in_port connect $in_net
   }
+  set buffer [odb::dbInst_create [block] $port_buffer "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create [block] "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $net
+  lassign [center [lindex $flops 0 0]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   set position 0
   foreach flop $flops {
     set inst [lindex $flop 0]
@@ -127,13 +136,28 @@ dict for {chain flops} $chains {
     puts $file "$chain\t$position\t[$inst getName]\t[clock_source [$inst findITerm CLK]]"
     incr position
   }
-  lappend freed [$out_port getNet]
-  $out_port connect $net
+
+  set out_net [$out_port getNet]
+  set driver ""
+  foreach pin [$out_net getITerms] {
+    if {[$pin isOutputSignal] && [[$pin getInst] findITerm A] ne "NULL"} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq ""} {
+    lappend freed $out_net
+    $out_port connect $net
+  } else {
+    set input [$driver findITerm A]
+    lappend freed [$input getNet]
+    $input disconnect
+    $input connect $net
+  }
   puts "chain $chain: $position flops"
 }
 close $file
 
-# Remove the cells that drove scan_out in the RTL, back to the tie cells
+# Remove the tie cells that drove scan_out in the RTL
 proc remove_if_unread {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return
@@ -160,8 +184,10 @@ proc remove_if_unread {net} {
     }
   }
 }
-foreach net $freed {
+foreach net [lsort -unique $freed] {
   remove_if_unread $net
 }
+
+connect_supplies
 
 save_stage 3_3_stitch

@@ -36,6 +36,7 @@ set scan_enable_port scan_en
 set scan_chain_count 16
 set scan_apb_chain 15
 set scan_clocks {core_clk apb_clk}
+set scan_port_buffer BUFx2_ASAP7_75t_R
 set reset_sync_pattern {u_*_reset.stage*_q*}
 set sync_first_stage_pattern {u_sync_*.stage1_q*}
 
@@ -68,5 +69,10 @@ set slice_search_um 15.0
 # Placement
 set place_density 0.66
 set setup_margin 0
+set tie_separation 0.2
 set slew_margin 10
 set cap_margin 10
+
+# Reports
+set report_endpoints 5000
+set report_slack_max 150

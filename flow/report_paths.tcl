@@ -1,0 +1,28 @@
+# Placed timing report
+source [file join [file dirname [info script]] lib.tcl]
+
+load_stage $::env(REPORT_STAGE)
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+
+log_step "summary"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Write the worst path to each of the most critical endpoints, one line each, for grouping by unit
+set ends [find_timing_paths -path_delay max -group_path_count $report_endpoints -endpoint_path_count 1 -slack_max $report_slack_max]
+set file [open $reports/placed_paths.tsv w]
+puts $file "startpoint\tendpoint\tslack_ps\tclock"
+foreach end $ends {
+  set clock [get_property $end endpoint_clock]
+  set clock_name [expr {$clock eq "" ? "none" : [get_property $clock full_name]}]
+  puts $file [join [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+    [format %.1f [get_property $end slack]] $clock_name] "\t"]
+}
+close $file
+puts "[llength $ends] endpoints below $report_slack_max ps written"
+
+# Keep the worst paths in full
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/placed_checks.txt
