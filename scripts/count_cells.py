@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from units import unit_of as path_unit
+
 UNITS = {
     "agg_lane": "lane",
     "agg_index": "lane",
@@ -62,11 +64,53 @@ def count(modules, module, unit, totals, vt):
             vt[match.group(1) if match else "macro"] += 1
 
 
+def count_placed(path):
+    """Count a placed DEF by instance path, leaving out taps and end caps."""
+    totals = Counter()
+    vt = Counter()
+    area_cells = 0
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
+            if inside and match:
+                name, master = match.groups()
+                if master.startswith("TAPCELL"):
+                    continue
+                totals[path_unit(name)] += 1
+                suffix = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+                vt[suffix.group(1) if suffix else "macro"] += 1
+    if not totals:
+        sys.exit(f"error: no components in {path}")
+    return totals, vt
+
+
+def print_counts(totals, vt, order):
+    total = sum(totals.values())
+    print(f"{'unit':<10} {'cells':>7} {'share':>6}")
+    for unit in order + sorted(set(totals) - set(order)):
+        if totals[unit]:
+            print(f"{unit:<10} {totals[unit]:>7} {100.0 * totals[unit] / total:>5.1f}%")
+    print(f"{'total':<10} {total:>7}")
+    cells = sum(vt[k] for k in ("L", "R", "SL"))
+    print(f"threshold  LVT {vt['L']}, RVT {vt['R']}, SLVT {vt['SL']} ({100.0 * vt['SL'] / cells:.1f}% of cells)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", help="netlist that keeps the unit modules")
+    parser.add_argument("netlist", help="netlist that keeps the unit modules, or a placed DEF")
     parser.add_argument("--top", default="falakro_agg")
     args = parser.parse_args()
+
+    if args.netlist.endswith(".def"):
+        totals, vt = count_placed(args.netlist)
+        print_counts(totals, vt, ORDER[:-1] + ["sram", "added"])
+        return
 
     modules = read_modules(args.netlist)
     if args.top not in modules:
@@ -78,14 +122,7 @@ def main():
     totals = Counter()
     vt = Counter()
     count(modules, args.top, "top", totals, vt)
-    total = sum(totals.values())
-    print(f"{'unit':<10} {'cells':>7} {'share':>6}")
-    for unit in ORDER:
-        if totals[unit]:
-            print(f"{unit:<10} {totals[unit]:>7} {100.0 * totals[unit] / total:>5.1f}%")
-    print(f"{'total':<10} {total:>7}")
-    cells = sum(vt[k] for k in ("L", "R", "SL"))
-    print(f"threshold  LVT {vt['L']}, RVT {vt['R']}, SLVT {vt['SL']} ({100.0 * vt['SL'] / cells:.1f}% of cells)")
+    print_counts(totals, vt, ORDER)
 
 
 if __name__ == "__main__":

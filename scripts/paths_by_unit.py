@@ -3,32 +3,10 @@
 
 import argparse
 import csv
-import re
 import sys
 from collections import defaultdict
 
-UNITS = [
-    (r"^g_bank\[(\d+)\]\.u_bank\.u_sram\.", "sram"),
-    (r"^g_lane\[(\d+)\]\.u_lane\.", "lane"),
-    (r"^g_bank\[(\d+)\]\.u_bank\.", "bank"),
-    (r"^u_xbar\.", "crossbar"),
-    (r"^u_drain\.", "drain"),
-    (r"^u_ctrl\.", "ctrl"),
-    (r"^u_regs\.", "regs"),
-    (r"^u_apb\.", "apb"),
-    (r"^u_sync_|^u_\w+_reset\.", "wrappers"),
-    (r"^(row|drain|apb|scan)_", "port {0}_"),
-    (r"^(core|apb)_(clk|rst_n)$", "port {0}"),
-]
-
-
-def unit_of(name):
-    for pattern, unit in UNITS:
-        match = re.match(pattern, name)
-        if match:
-            return unit.format(*match.groups()) if "{" in unit else unit
-    return "other"
-
+from units import unit_of
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
