@@ -20,10 +20,13 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
+.PHONY: all ci synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE
 
 all: place
+
+# Flow pieces of CI
+ci: ci-flow eqcheck check-floorplan early
 
 # Rewrite a stamp only when the content of its inputs changes, so that stages rerun on content, not dates
 define stamp

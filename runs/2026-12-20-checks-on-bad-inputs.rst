@@ -1,0 +1,64 @@
+Flow checks on bad inputs
+=========================
+
+Each check of the flow was run once on an input spoiled by hand, to see
+it fail. The inputs were made from the placed design of the first
+placement run and kept in ``build/flow/bad``.
+
+Floorplan check
+---------------
+
+A copy of the placed DEF had bank 0's SRAM turned to FS and
+``row_data[0]`` moved to the south edge, and a copy of the chain table
+had the first flop of chain 0 on apb_clk::
+
+  python3 scripts/check_floorplan.py --placed build/flow/bad/placed_bad.def \
+      --chains build/flow/bad/chains_bad.tsv
+
+  FAIL bank 0 orientation FS, FIXED
+  FAIL 648 row_data pins on the north/south edge
+  FAIL chain 0: 340 flops on apb_clk/core_clk
+  3 floorplan checks failed
+
+It exited with 1.
+
+Bit-slice check
+---------------
+
+A copy of the placed DEF had ``g_lane[3].u_lane.row_q[7]`` moved by
+0.54 um::
+
+  python3 scripts/check_slots.py build/flow/bitslice_slots.tsv build/flow/bad/slot_moved.def
+
+  moved    g_lane\[3\].u_lane.row_q\[7\]$_DFF_P_ from (76842, 48870, 'FS') to (77382, 48870, 'FS')
+  1 of 1896 registers away from their slots
+
+It exited with 1.
+
+CI flow checks
+--------------
+
+A database of the stitched design had bank 1's SRAM moved onto bank 0's
+and unfixed, and one flop's VDD pin cut off. The constraints read with it
+added a false path from a port that does not exist::
+
+  FLOW_SDC=build/flow/bad/bad.sdc CHECK_STAGE=bad_stage \
+      CHECKS="constraints macros supplies" laypnr -exit flow/ci_checks.tcl
+
+  [WARNING STA-0366] port 'no_such_port' not found.
+  FAIL 2 constraint lines match nothing
+  FAIL g_bank\[0\].u_bank.u_sram.u_macro overlaps g_bank\[1\].u_bank.u_sram.u_macro
+  FAIL g_bank\[1\].u_bank.u_sram.u_macro is not fixed (PLACED)
+  FAIL 33 supply pins off their nets
+  5 flow checks failed on bad_stage
+
+It exited with 1. Of the 33 supply pins, 32 were a real fault: the stitch
+had left the scan input buffers that it makes off the supplies. The
+stitch now connects them, and the same check on the stitched design
+passes. With constraints that only create core_clk, the same script
+reported 91 unclocked register pins and failed.
+
+The grid check failed once on a real input: run after global placement,
+it found VDD and VSS cut into over 300 parts, because port buffers stood
+at their pins, off the rows. It now runs on the grid stage, where every
+placed cell is legal, and again on the placed design.

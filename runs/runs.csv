@@ -1,0 +1,3 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+first-synthesis,2026-12-20,9fbd5d8,synthesis,17,,,,,5154.8,19747,"RTL 62c0dc2 and constraints f9518df; slack is the synthesis estimate of the layout (FLOW-040); area includes the eight SRAMs; SLVT 7.5% of cells"
+first-placement,2026-12-20,9fbd5d8,placement,39.8,0,18.9,,,5773,21570,"same inputs; SS with 5% derates and 3% uncertainty, ideal clocks, placement wire estimate; cells exclude taps and end caps; 60.2% utilization after repair; SLVT 7.2%"
