@@ -2,6 +2,7 @@
 
 set constraint_folder [file dirname [info script]]
 
+# Set the functional periods
 set core_period 941
 set apb_period 10000
 source [file join $constraint_folder clocks.sdc]
@@ -19,6 +20,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
+# Budget each interface against its clock
 set row_budget 425
 source [file join $constraint_folder row_stream.sdc]
 set drain_budget 375
@@ -27,5 +29,6 @@ set apb_budget 5000
 source [file join $constraint_folder apb.sdc]
 source [file join $constraint_folder test_ports.sdc]
 
+# Bound the resets and the crossings
 source [file join $constraint_folder resets.sdc]
 source [file join $constraint_folder crossings.sdc]

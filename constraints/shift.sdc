@@ -2,6 +2,7 @@
 
 set constraint_folder [file dirname [info script]]
 
+# Clock both domains at 10 ns for shifting
 set core_period 10000
 set apb_period 10000
 source [file join $constraint_folder clocks.sdc]
@@ -28,5 +29,6 @@ set apb_budget [expr {$apb_period / 2.0}]
 source [file join $constraint_folder apb.sdc]
 source [file join $constraint_folder test_ports.sdc]
 
+# Bound the resets and the crossings
 source [file join $constraint_folder resets.sdc]
 source [file join $constraint_folder crossings.sdc]
