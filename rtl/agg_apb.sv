@@ -23,7 +23,7 @@ module agg_apb (
   output logic        reset_flag_ack
 );
 
-  localparam logic [2:0] WAIT_LIMIT = 3'd4;
+  localparam logic [2:0] WAIT_LIMIT = 3'd7;
 
   logic        setup_seen_q;
   logic        reset_starting;
@@ -43,8 +43,7 @@ module agg_apb (
   logic        waiting;
   logic        may_issue;
   logic        issue;
-  logic        refuse_waiting;
-  logic        refuse_pending;
+  logic        refuse;
   logic        complete;
 
   // Remember whether the access on the bus had a setup phase. This flop has
@@ -74,14 +73,16 @@ module agg_apb (
   assign reset_flag_ack = flag_ack_q;
 
   // Issue only with the core out of reset and the last handshake finished.
-  // While the core reset flag is up, an access waits a few cycles, because
-  // the flag stays up briefly after the reset ends, and is then refused.
+  // A core reset flag that stays up for WAIT_LIMIT cycles means a long core
+  // reset, and the access is refused. A shorter one is left to the core,
+  // which answers a request from before its reset with an error, so both
+  // sides always agree on the outcome and an access that starts just after
+  // a reset is served.
   assign may_issue = ~reset_flag & ~flag_ack_q & ~acknowledge;
   assign waiting = busy_q & ~request_q;
-  assign refuse_waiting = waiting & reset_flag & (wait_q == WAIT_LIMIT);
-  assign issue = (begin_access | (waiting & ~refuse_waiting)) & may_issue;
-  assign refuse_pending = busy_q & request_q & reset_flag;
-  assign complete = busy_q & request_q & ~reset_flag & acknowledge;
+  assign refuse = busy_q & reset_flag & (wait_q == WAIT_LIMIT);
+  assign issue = (begin_access | waiting) & may_issue & ~refuse;
+  assign complete = busy_q & request_q & acknowledge & ~reset_flag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -91,17 +92,17 @@ module agg_apb (
     end else begin
       if (begin_access) begin
         busy_q <= 1'b1;
-      end else if (refuse_waiting | refuse_pending | complete) begin
+      end else if (refuse | complete) begin
         busy_q <= 1'b0;
       end
       if (issue) begin
         request_q <= 1'b1;
-      end else if (refuse_pending | complete) begin
+      end else if (refuse | complete) begin
         request_q <= 1'b0;
       end
-      if (begin_access) begin
+      if (begin_access | ~reset_flag) begin
         wait_q <= '0;
-      end else if (waiting & reset_flag) begin
+      end else if (busy_q) begin
         wait_q <= wait_q + 1'b1;
       end
     end
@@ -127,8 +128,8 @@ module agg_apb (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
-      pready_q <= refuse_waiting | refuse_pending | complete | orphan;
-      pslverr_q <= refuse_waiting | refuse_pending | orphan | (complete & error);
+      pready_q <= refuse | complete | orphan;
+      pslverr_q <= refuse | orphan | (complete & error);
     end
   end
 

@@ -11,6 +11,7 @@ module agg_ctrl
   input  logic             row_valid,
   output logic             row_ready,
   input  logic [LANES-1:0] row_taken,
+  input  logic [LANES-1:0][2:0] queue_count,
   input  logic [LANES-1:0] row_selected,
   input  logic [LANES-1:0] row_in_range,
   output logic [LANES-1:0] row_capped,
@@ -38,9 +39,9 @@ module agg_ctrl
   logic                       row_ready_q;
   logic                       accept;
 
-  logic [LANES-1:0][2:0]      occupancy_q;
-  logic [LANES-1:0][2:0]      occupancy_next;
-  logic [LANES-1:0]           lane_has_room;
+  logic [LANES-1:0]           room_if_accept;
+  logic [LANES-1:0]           room_if_idle;
+  logic                       opening;
   logic                       lanes_empty;
   logic                       pipeline_empty;
 
@@ -49,7 +50,6 @@ module agg_ctrl
   logic [LANES-1:0]           kept;
   logic [LANES-1:0]           pushed;
   logic [LANES-1:0]           errored;
-  logic [LANES-1:0]           released;
   logic [COUNT_BITS-1:0]      kept_count;
   logic [COUNT_BITS-1:0]      error_count;
   logic [COUNT_BITS-1:0]      capped_count;
@@ -124,7 +124,6 @@ module agg_ctrl
   assign kept = row_selected & ~row_capped;
   assign pushed = kept & row_in_range;
   assign errored = kept & ~row_in_range;
-  assign released = row_taken & ~pushed;
 
   always_comb begin
     kept_count = '0;
@@ -159,36 +158,35 @@ module agg_ctrl
   assign dropped = dropped_q;
   assign capped = capped_q;
 
-  // Credits: each lane holds at most four rows between its input register
-  // and its queue; a row is released when it is dropped or granted
+  // Credits. A lane holds at most four rows, one in its input register and
+  // the rest in its queue. The input register empties on every edge, so the
+  // queue counts after this edge decide whether every lane can take a row.
+  // The accept and the grants come late in the cycle, so every outcome is
+  // prepared and they only select.
   assign accept = row_ready_q & row_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
-    assign occupancy_next[lane] = occupancy_q[lane] + {2'd0, accept} - {2'd0, released[lane]} - {2'd0, grant[lane]};
-    assign lane_has_room[lane] = occupancy_next[lane] <= 3'd3;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      occupancy_q <= '0;
-    end else begin
-      occupancy_q <= occupancy_next;
-    end
+    logic [2:0] queued;
+    assign queued = queue_count[lane] + {2'd0, pushed[lane]};
+    assign room_if_accept[lane] = grant[lane] ? (queued <= 3'd3) : (queued <= 3'd2);
+    assign room_if_idle[lane] = grant[lane] | (queued <= 3'd3);
   end
 
   // Load row_ready from the credits the lanes will hold after this edge
+  assign opening = ~reset & (state_next == STATE_OPEN);
+
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       row_ready_q <= 1'b0;
     end else begin
-      row_ready_q <= ~reset & (state_next == STATE_OPEN) & (&lane_has_room);
+      row_ready_q <= opening & (accept ? (&room_if_accept) : (&room_if_idle));
     end
   end
 
   assign row_ready = row_ready_q;
 
   // Flush is over once no row is held anywhere
-  assign lanes_empty = (occupancy_q == '0) & (bus_valid == '0);
+  assign lanes_empty = (row_taken == '0) & (queue_count == '0) & (bus_valid == '0);
   assign pipeline_empty = lanes_empty & (bank_busy == '0);
 
 endmodule

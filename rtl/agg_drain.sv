@@ -38,8 +38,13 @@ module agg_drain
   logic [1:0]       fifo_read_q;
   logic [1:0]       fifo_count_q;
   logic             fifo_busy;
-  logic             fifo_push;
-  logic             fifo_pop;
+  logic             out_has_data;
+  logic             write_if_free;
+  logic [1:0]       write_next;
+  logic [1:0]       read_next;
+  logic [1:0]       count_if_free;
+  logic [1:0]       count_if_held;
+  logic [9:0]       index_next;
   logic [63:0]      fifo_head;
 
   logic             out_valid_q;
@@ -48,7 +53,6 @@ module agg_drain
   logic [47:0]      out_sum_q;
   logic [15:0]      out_count_q;
   logic             out_free;
-  logic             out_load;
   logic [63:0]      out_next;
 
   // Sweep counter: entries 0 to 127 of every bank in CLEAR, groups 0 to 1,023 in DRAIN
@@ -98,15 +102,21 @@ module agg_drain
 
   assign arrival = bank_read_data[read2_bank_q];
 
-  // Buffer behind the output register
+  // Buffer behind the output register. Every arrival is written at the
+  // write pointer, which only moves when the word must wait. drain_tready
+  // comes late, so it only selects between outcomes prepared without it.
   assign out_free = ~out_valid_q | drain_tready;
   assign fifo_busy = fifo_count_q != '0;
-  assign fifo_pop = out_free & fifo_busy;
-  assign fifo_push = read2_valid_q & (fifo_busy | ~out_free);
+  assign out_has_data = fifo_busy | read2_valid_q;
+  assign write_if_free = read2_valid_q & fifo_busy;
+  assign write_next = (fifo_write_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_write_q + 2'd1;
+  assign read_next = (fifo_read_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_read_q + 2'd1;
+  assign count_if_free = fifo_busy ? fifo_count_q - {1'b0, ~read2_valid_q} : fifo_count_q;
+  assign count_if_held = fifo_count_q + {1'b0, read2_valid_q};
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      if (fifo_push & (fifo_write_q == 2'(slot))) begin
+      if (read2_valid_q & (fifo_write_q == 2'(slot))) begin
         fifo_q[slot] <= arrival;
       end
     end
@@ -117,19 +127,17 @@ module agg_drain
       fifo_write_q <= '0;
       fifo_read_q <= '0;
       fifo_count_q <= '0;
+    end else if (out_free) begin
+      fifo_write_q <= write_if_free ? write_next : fifo_write_q;
+      fifo_read_q <= fifo_busy ? read_next : fifo_read_q;
+      fifo_count_q <= count_if_free;
     end else begin
-      if (fifo_push) begin
-        fifo_write_q <= (fifo_write_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_write_q + 1'b1;
-      end
-      if (fifo_pop) begin
-        fifo_read_q <= (fifo_read_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_read_q + 1'b1;
-      end
-      fifo_count_q <= fifo_count_q + {1'b0, fifo_push} - {1'b0, fifo_pop};
+      fifo_write_q <= read2_valid_q ? write_next : fifo_write_q;
+      fifo_count_q <= count_if_held;
     end
   end
 
   // Output register, which drives the stream directly
-  assign out_load = out_free & (fifo_busy | read2_valid_q);
   assign fifo_head = fifo_read_q[1] ? fifo_q[2] : (fifo_read_q[0] ? fifo_q[1] : fifo_q[0]);
   assign out_next = fifo_busy ? fifo_head : arrival;
 
@@ -138,22 +146,24 @@ module agg_drain
       out_valid_q <= 1'b0;
       out_last_q <= 1'b0;
     end else if (out_free) begin
-      out_valid_q <= out_load;
-      out_last_q <= out_load & (out_index_q == 10'd1022);
+      out_valid_q <= out_has_data;
+      out_last_q <= out_has_data & (out_index_q == 10'd1022);
     end
   end
 
   // The index wraps from 1,023 to 0 on the first beat of a drain
+  assign index_next = out_index_q + {9'd0, out_has_data};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       out_index_q <= '1;
-    end else if (out_load) begin
-      out_index_q <= out_index_q + 1'b1;
+    end else if (out_free) begin
+      out_index_q <= index_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (out_free) begin
       out_sum_q <= out_next[63:16];
       out_count_q <= out_next[15:0];
     end

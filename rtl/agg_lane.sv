@@ -13,12 +13,14 @@ module agg_lane
   input  logic [10:0]         radix1,
   input  logic [10:0]         radix2,
   input  logic [9:0]          product01,
+  input  logic                wide0,
+  input  logic                wide01,
   input  logic                row_capped,
   output logic                row_taken,
   output logic                row_selected,
   output logic                row_in_range,
-  output logic                request_valid,
-  output logic [2:0]          request_bank,
+  output logic [2:0]          queue_count,
+  output logic [BANKS-1:0]    request,
   input  logic                grant,
   output logic                bus_valid,
   output logic [2:0]          bus_bank,
@@ -28,6 +30,13 @@ module agg_lane
 
   logic                lane_clk;
   logic                gate_enable;
+
+  logic [10:0]         radix0_q;
+  logic [10:0]         radix1_q;
+  logic [10:0]         radix2_q;
+  logic [9:0]          product01_q;
+  logic                wide0_q;
+  logic                wide01_q;
 
   logic [ROW_BITS-1:0] row_q;
   logic                row_valid_q;
@@ -41,8 +50,16 @@ module agg_lane
   logic [QUEUE_DEPTH-1:0][31:0] queue_measure_q;
   logic [1:0]                   write_pointer_q;
   logic [1:0]                   read_pointer_q;
+  logic [1:0]                   next_pointer;
   logic [2:0]                   count_q;
+  logic [2:0]                   count_kept;
+  logic [2:0]                   count_popped;
   logic                         queue_busy;
+
+  logic [BANKS-1:0]    request_q;
+  logic [BANKS-1:0]    request_kept;
+  logic [BANKS-1:0]    request_popped;
+  logic [BANKS-1:0]    request_pushed;
 
   logic                bus_valid_q;
   logic [2:0]          bus_bank_q;
@@ -60,8 +77,20 @@ module agg_lane
     .gated_clk(lane_clk)
   );
 
-  // Input row register; the data is only read when the valid bit is set,
-  // so it loads on every lane clock and row_valid reaches the valid bit alone
+  // Keep a copy of the configuration in the lane, because the registers sit
+  // at the far end of the strip. It only changes in IDLE, so the copy taken
+  // with a beat is already current.
+  always_ff @(posedge lane_clk) begin
+    radix0_q <= radix0;
+    radix1_q <= radix1;
+    radix2_q <= radix2;
+    product01_q <= product01;
+    wide0_q <= wide0;
+    wide01_q <= wide01;
+  end
+
+  // Input row register. The data is only read with the valid bit, so it
+  // loads on every lane clock and row_valid reaches the valid bit alone.
   always_ff @(posedge lane_clk) begin
     row_q <= row_data;
   end
@@ -78,10 +107,12 @@ module agg_lane
     .code0    (row_q[15:0]),
     .code1    (row_q[31:16]),
     .code2    (row_q[47:32]),
-    .radix0   (radix0),
-    .radix1   (radix1),
-    .radix2   (radix2),
-    .product01(product01),
+    .radix0   (radix0_q),
+    .radix1   (radix1_q),
+    .radix2   (radix2_q),
+    .product01(product01_q),
+    .wide0    (wide0_q),
+    .wide01   (wide01_q),
     .in_range (in_range),
     .index    (index)
   );
@@ -100,6 +131,11 @@ module agg_lane
     end
   end
 
+  // Prepare both outcomes of the grant, which arrives late in the cycle
+  assign next_pointer = read_pointer_q + 2'd1;
+  assign count_kept = count_q + {2'd0, push};
+  assign count_popped = count_q + {2'd0, push} - 3'd1;
+
   always_ff @(posedge lane_clk) begin
     if (reset) begin
       write_pointer_q <= '0;
@@ -107,15 +143,39 @@ module agg_lane
       count_q <= '0;
     end else begin
       write_pointer_q <= write_pointer_q + {1'b0, push};
-      read_pointer_q <= read_pointer_q + {1'b0, grant};
-      count_q <= count_q + {2'd0, push} - {2'd0, grant};
+      read_pointer_q <= grant ? next_pointer : read_pointer_q;
+      count_q <= grant ? count_popped : count_kept;
     end
   end
 
-  assign request_valid = queue_busy;
-  assign request_bank = queue_bank_q[read_pointer_q];
+  // Head request, one bit a bank, registered for the next cycle: the queued
+  // head if one remains, else the row pushed now
+  always_comb begin
+    request_pushed = '0;
+    request_pushed[index[2:0]] = push;
+    request_kept = request_q;
+    if (~queue_busy) begin
+      request_kept = request_pushed;
+    end
+    request_popped = request_pushed;
+    if (count_q > 3'd1) begin
+      request_popped = '0;
+      request_popped[queue_bank_q[next_pointer]] = 1'b1;
+    end
+  end
 
-  // Lane bus register; valid for the one cycle after a grant
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      request_q <= '0;
+    end else begin
+      request_q <= grant ? request_popped : request_kept;
+    end
+  end
+
+  assign request = request_q;
+  assign queue_count = count_q;
+
+  // Lane bus register, valid for the one cycle after a grant
   always_ff @(posedge lane_clk) begin
     if (reset) begin
       bus_valid_q <= 1'b0;

@@ -5,6 +5,7 @@ module agg_regs
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        handshake_reset,
   input  logic        request,
   input  logic [9:0]  address,
   input  logic        write,
@@ -24,7 +25,9 @@ module agg_regs
   output logic [10:0] radix0,
   output logic [10:0] radix1,
   output logic [10:0] radix2,
-  output logic [9:0]  product01
+  output logic [9:0]  product01,
+  output logic        wide0,
+  output logic        wide01
 );
 
   localparam logic [2:0] REG_COMMAND = 3'd0;
@@ -66,18 +69,19 @@ module agg_regs
   logic        taken;
   logic [31:0] read_value;
 
-  // Take a request only after seeing the request line low since reset. A
-  // request still high from before the reset is answered with an error, so
-  // it never runs and the APB side never waits on it.
+  // Take a request only after seeing the request line low once the
+  // synchronizer has released. The synchronized request then shows any
+  // request raised before the reset, and such a request is answered with an
+  // error, so it never runs and the APB side never waits on it.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (handshake_reset) begin
       armed_q <= 1'b0;
     end else if (~request) begin
       armed_q <= 1'b1;
     end
   end
 
-  assign answer = request & ~acknowledge_q;
+  assign answer = ~reset & request & ~acknowledge_q;
   assign access = answer & armed_q;
 
   // Decode
@@ -166,6 +170,10 @@ module agg_regs
   end
 
   assign product01 = product01_q[9:0];
+
+  // Flag the radixes from 32 up, above which the lanes multiply by the code
+  assign wide0 = radix0_q[10:5] != '0;
+  assign wide01 = product01_q[10:5] != '0;
 
   // Core reset flag for the APB side, held until that side has seen it
   always_ff @(posedge clk) begin

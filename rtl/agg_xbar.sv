@@ -7,8 +7,7 @@ module agg_xbar
 ) (
   input  logic                         clk,
   input  logic                         reset,
-  input  logic [LANES-1:0]             request_valid,
-  input  logic [LANES-1:0][2:0]        request_bank,
+  input  logic [LANES-1:0][BANKS-1:0] request,
   output logic [LANES-1:0]             grant,
   input  logic [LANES-1:0]             bus_valid,
   input  logic [LANES-1:0][2:0]        bus_bank,
@@ -24,30 +23,44 @@ module agg_xbar
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [LANES-1:0] requests;
     logic [LANES-1:0] masked;
-    logic [LANES-1:0] first_masked;
-    logic [LANES-1:0] first_any;
+    logic             any_masked;
+    logic [LANES-1:0] masked_below;
+    logic [LANES-1:0] requests_below;
     logic [LANES-1:0] granted;
-    logic [LANES-1:0] granted_shifted;
+    logic [LANES-1:0] granted_below;
     logic [LANES-1:0] priority_q;
     logic [LANES-1:0] select;
 
     // Collect the queue heads that want this bank
     for (genvar lane = 0; lane < LANES; lane++) begin : g_request
-      assign requests[lane] = request_valid[lane] & (request_bank[lane] == 3'(bank));
+      assign requests[lane] = request[lane][bank];
     end
 
-    // Grant round robin, starting after the lane served last
+    // Grant round robin: the first requester after the lane served last,
+    // else the first requester. Each lane looks at all lanes below it at
+    // once, to keep the grant a few gates deep.
     assign masked = requests & priority_q;
-    assign first_masked = masked & (~masked + 1'b1);
-    assign first_any = requests & (~requests + 1'b1);
-    assign granted = (masked != '0) ? first_masked : first_any;
-    assign granted_shifted = granted << 1;
+    assign any_masked = masked != '0;
 
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+      if (lane == 0) begin : g_first
+        assign masked_below[lane] = 1'b0;
+        assign requests_below[lane] = 1'b0;
+        assign granted_below[lane] = 1'b0;
+      end else begin : g_other
+        assign masked_below[lane] = masked[lane-1:0] != '0;
+        assign requests_below[lane] = requests[lane-1:0] != '0;
+        assign granted_below[lane] = granted[lane-1:0] != '0;
+      end
+      assign granted[lane] = any_masked ? (masked[lane] & ~masked_below[lane]) : (requests[lane] & ~requests_below[lane]);
+    end
+
+    // Give priority next to the lanes above the one granted
     always_ff @(posedge clk) begin
       if (reset) begin
         priority_q <= '0;
       end else if (requests != '0) begin
-        priority_q <= ~(granted_shifted - 1'b1);
+        priority_q <= granted_below;
       end
     end
 

@@ -46,13 +46,15 @@ module falakro_agg
   logic [10:0]             radix1;
   logic [10:0]             radix2;
   logic [9:0]              product01;
+  logic                    wide0;
+  logic                    wide01;
 
   logic [LANES-1:0]        row_taken;
   logic [LANES-1:0]        row_selected;
   logic [LANES-1:0]        row_in_range;
   logic [LANES-1:0]        row_capped;
-  logic [LANES-1:0]        request_valid;
-  logic [LANES-1:0][2:0]   request_bank;
+  logic [LANES-1:0][2:0]   queue_count;
+  logic [LANES-1:0][BANKS-1:0] request;
   logic [LANES-1:0]        grant;
   logic [LANES-1:0]        bus_valid;
   logic [LANES-1:0][2:0]   bus_bank;
@@ -136,12 +138,14 @@ module falakro_agg
       .radix1       (radix1),
       .radix2       (radix2),
       .product01    (product01),
+      .wide0        (wide0),
+      .wide01       (wide01),
       .row_capped   (row_capped[lane]),
       .row_taken    (row_taken[lane]),
       .row_selected (row_selected[lane]),
       .row_in_range (row_in_range[lane]),
-      .request_valid(request_valid[lane]),
-      .request_bank (request_bank[lane]),
+      .queue_count  (queue_count[lane]),
+      .request      (request[lane]),
       .grant        (grant[lane]),
       .bus_valid    (bus_valid[lane]),
       .bus_bank     (bus_bank[lane]),
@@ -155,8 +159,7 @@ module falakro_agg
   ) u_xbar (
     .clk           (core_clk),
     .reset         (core_reset),
-    .request_valid (request_valid),
-    .request_bank  (request_bank),
+    .request       (request),
     .grant         (grant),
     .bus_valid     (bus_valid),
     .bus_bank      (bus_bank),
@@ -209,6 +212,7 @@ module falakro_agg
     .row_valid      (row_valid),
     .row_ready      (row_ready_q),
     .row_taken      (row_taken),
+    .queue_count    (queue_count),
     .row_selected   (row_selected),
     .row_in_range   (row_in_range),
     .row_capped     (row_capped),
@@ -233,6 +237,7 @@ module falakro_agg
   agg_regs u_regs (
     .clk           (core_clk),
     .reset         (core_reset),
+    .handshake_reset(core_handshake_reset),
     .request       (core_request),
     .address       (apb_address),
     .write         (apb_write),
@@ -252,7 +257,9 @@ module falakro_agg
     .radix0        (radix0),
     .radix1        (radix1),
     .radix2        (radix2),
-    .product01     (product01)
+    .product01     (product01),
+    .wide0         (wide0),
+    .wide01        (wide01)
   );
 
   // Handshake crossings; address, data and the answer are held while their
