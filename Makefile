@@ -6,7 +6,7 @@ THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
-EQ_DIR = $(realpath build)/flow/eq
+EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eq
 EARLY_DIR := build/signoff/early
 
 include tools/tools.mk

@@ -81,14 +81,17 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $scan_apb_chain [loop_order [dict get $domains [lindex $scan_clocks 1]]]
 
-# Keep a synchronizer's first stage off the end of a chain
+# Move the last flop that is no synchronizer's first stage to the end of each chain
 dict for {chain flops} $chains {
-  set end [expr {[llength $flops] - 1}]
-  while {$end > 0 && [string match $sync_first_stage_pattern [string map {\\ ""} [[lindex $flops $end 0] getName]]]} {
-    set flops [lreplace $flops [expr {$end - 1}] $end [lindex $flops $end] [lindex $flops [expr {$end - 1}]]]
-    incr end -1
+  set keep [expr {[llength $flops] - 1}]
+  while {$keep >= 0 && [string match $sync_first_stage_pattern [string map {\\ ""} [[lindex $flops $keep 0] getName]]]} {
+    incr keep -1
   }
-  dict set chains $chain $flops
+  if {$keep < 0} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  set last [lindex $flops $keep]
+  dict set chains $chain [concat [lreplace $flops $keep $keep] [list $last]]
 }
 
 # Buffer scan_in into the first flop, chain each QN to the next SI, and move scan_out's buffer onto the last QN

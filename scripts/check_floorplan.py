@@ -245,22 +245,22 @@ def check_pins(check, placed, settings, sizes):
     check.expect(supply == {"M9"}, f"supply pins on {'/'.join(sorted(supply)) or 'no layer'}")
 
 
-def trace_driver(layout, inst, pin):
-    """Follow a pin back through buffers to the flop output or port that drives it."""
-    for _ in range(20):
-        net = layout.pin_nets.get((inst, pin))
-        if net is None:
-            return None
-        drivers = [(i, p) for i, p in layout.nets[net] if i == "PIN" or p in OUTPUT_PINS]
+def trace_net(layout, net, port=None):
+    """Follow a net back through buffers and pairs of inverters to the flop output or input port that drives it."""
+    inverted = False
+    for _ in range(40):
+        drivers = [(i, p) for i, p in layout.nets.get(net, []) if (i == "PIN" and p != port) or p in OUTPUT_PINS]
         if len(drivers) != 1:
             return None
         inst, pin = drivers[0]
         if inst == "PIN":
-            return ("PIN", pin)
+            return None if inverted else ("PIN", pin)
         master = layout.components[inst][0]
-        if not master.startswith("BUF"):
-            return (inst, pin)
-        pin = "A"
+        if master.startswith("INV"):
+            inverted = not inverted
+        elif not master.startswith("BUF"):
+            return None if inverted else (inst, pin)
+        net = layout.pin_nets.get((inst, "A"))
     return None
 
 
@@ -288,18 +288,14 @@ def check_scan(check, placed, chains_path, settings):
         previous = ("PIN", f"scan_in[{chain}]")
         broken = 0
         for _, name, _ in flops:
-            if trace_driver(placed, name, "SI") != previous:
+            if trace_net(placed, placed.pin_nets.get((name, "SI"))) != previous:
                 broken += 1
             previous = (name, "QN")
             in_chains.add(name)
-        out_net = placed.pins.get(f"scan_out[{chain}]")
-        out_driver = None
-        for net, pins in placed.nets.items():
-            if ("PIN", f"scan_out[{chain}]") in pins:
-                drivers = [(i, p) for i, p in pins if i != "PIN" and p in OUTPUT_PINS]
-                if drivers:
-                    out_driver = trace_driver(placed, drivers[0][0], "A") if placed.components[drivers[0][0]][0].startswith("BUF") else drivers[0]
-        check.expect(broken == 0 and out_net is not None and out_driver == previous,
+        out_port = f"scan_out[{chain}]"
+        out_nets = [net for net, pins in placed.nets.items() if ("PIN", out_port) in pins]
+        out_driver = trace_net(placed, out_nets[0], out_port) if len(out_nets) == 1 else None
+        check.expect(broken == 0 and out_driver == previous,
                      f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] ({broken} broken links)")
 
     scan_flops = {n for n, c in placed.components.items() if c[0].startswith("SDF")}
