@@ -74,7 +74,7 @@ In a fresh clone the floorplan check failed on chain 7, which ended on
 synchronizer had landed at the end of the chain, and the stitch only
 swapped the last two flops, so one of them stayed last. The stitch now
 moves the last flop that is no first stage to the end. The same run
-showed 18 links that the check could not follow, where timing repair had
+showed 19 links that the check could not follow, where timing repair had
 put a pair of inverters between a QN and the next SI; the check now
 follows inverter pairs and checks their parity. After both fixes the
 check passed in the clone.
