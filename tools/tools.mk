@@ -7,6 +7,7 @@ SLOW_LIBS := $(foreach vt,R L SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(SDC_FILE)) \
 	gatesyn $(SYNTH_SCRIPT)
+SYNTH_SUMMARY = grep "FLOW-040"
 
 # Place and route, from the flow's Tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
@@ -20,3 +21,4 @@ EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out \
 	--findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES))
 EQ_JOB = sed "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 EQ_CHECK = cd $(EQ_DIR) && eqcheck --config job.yaml
+EQ_SUMMARY = grep -h "Verdict"
