@@ -50,7 +50,7 @@ $(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_NETLIST): $(STAMPS)/1_synth
 	$(call run_logged,1_synth,$(SYNTH))
-	@grep "FLOW-040" $(LOGS)/1_synth.log
+	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log
 	@python3 scripts/count_cells.py $(BUILD)/synth/$(DESIGN)_modules.v | tee $(BUILD)/synth/units.txt
 
 # Floorplan, power grid, pins and scan swap
@@ -135,8 +135,8 @@ eqcheck: $(BUILD)/3_3_stitch.odb
 	$(EQ_REFERENCE)
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	$(EQ_JOB)
-	$(call run_logged,eqcheck,$(EQ_CHECK))
-	@grep -h "Verdict" $(LOGS)/eqcheck.log
+	$(call run_logged,equivalence,$(EQ_CHECK))
+	@$(EQ_SUMMARY) $(LOGS)/equivalence.log
 
 early: $(BUILD)/3_4_place.odb
 	@test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }

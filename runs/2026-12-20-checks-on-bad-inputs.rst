@@ -43,9 +43,8 @@ and unfixed, and one flop's VDD pin cut off. The constraints read with it
 added a false path from a port that does not exist::
 
   FLOW_SDC=build/flow/bad/bad.sdc CHECK_STAGE=bad_stage \
-      CHECKS="constraints macros supplies" laypnr -exit flow/ci_checks.tcl
+      CHECKS="constraints macros supplies" $(PNR) flow/ci_checks.tcl
 
-  [WARNING STA-0366] port 'no_such_port' not found.
   FAIL 2 constraint lines match nothing
   FAIL g_bank\[0\].u_bank.u_sram.u_macro overlaps g_bank\[1\].u_bank.u_sram.u_macro
   FAIL g_bank\[1\].u_bank.u_sram.u_macro is not fixed (PLACED)

@@ -91,7 +91,7 @@ Four faults were found on the way and fixed in the flow.
      - Before
      - After
    * - Held bit-slice registers take no port buffer
-     - 648 ``row_data`` inputs unbuffered (RSZ-0085)
+     - 648 ``row_data`` inputs unbuffered
      - 697 input buffers, placed before the registers are held
    * - Scan input buffers made by the stitch had no supplies
      - 32 supply pins off their nets

@@ -6,12 +6,8 @@ was run with ``make synth`` at the SS corner, with LVT, RVT and SLVT
 cells, registers kept by name and polarity, and the unit modules kept in
 place so that every cell carries its unit's path. It took 8 s on 8
 threads. The netlist has 19,747 cells, 4,782 of them registers, and an
-area of 5,154.8 um2 with the eight SRAMs.
-
-::
-
-  Note: [FLOW-040] 19747 cells, 4782 of them registers, area 5154.8; the clock of 941 ps
-  is met with 17 ps to spare, by an estimate of the layout
+area of 5,154.8 um2 with the eight SRAMs. By synthesis's own estimate of
+the layout, the 941 ps clock is met with 17 ps to spare.
 
 Count by unit
 -------------
@@ -90,5 +86,5 @@ for taps. A smaller netlist would break that rule, which
 Unchecked
 ---------
 
-The estimate's slack rests on gatesyn's model of the layout. Placed
+The estimate's slack rests on synthesis's model of the layout. Placed
 timing is in the placement record of the same day.
