@@ -46,9 +46,9 @@ module agg_apb (
   logic        refuse;
   logic        complete;
 
-  // Remember whether the access on the bus had a setup phase. This flop has
-  // no reset so that it also sees a setup phase during the last cycles of an
-  // APB reset; the edge that first sees a reset clears it.
+  // Remember whether the access on the bus had a setup phase. The flop has
+  // no reset, so that it also sees a setup phase in the last cycles of an
+  // APB reset, and the edge that first sees a reset clears it.
   assign reset_starting = handshake_reset & ~reset;
 
   always_ff @(posedge clk) begin

@@ -52,9 +52,9 @@ module agg_bank (
     .gated_clk(bank_clk)
   );
 
-  // Stage B: take an update from the crossbar, or a clear or drain step.
-  // The crossbar drives update_measure to zero when it has no update, so a
-  // sweep step adds nothing.
+  // Take an update from the crossbar into B, or a clear or drain step. The
+  // crossbar drives update_measure to zero when it has no update, so a sweep
+  // step adds nothing.
   always_ff @(posedge bank_clk) begin
     if (reset) begin
       b_valid_q <= 1'b0;
@@ -73,7 +73,7 @@ module agg_bank (
   assign match_a = a_valid_q & (a_entry_q == b_entry_q);
   assign match_w = w_valid_q & (w_entry_q == b_entry_q);
 
-  // Stage A: the read is in flight, the operand selects are registered
+  // Register the operand selects in A while the read is in flight
   always_ff @(posedge bank_clk) begin
     if (reset) begin
       a_valid_q <= 1'b0;
@@ -91,14 +91,14 @@ module agg_bank (
     a_from_memory_q <= b_update_q & ~match_a & ~match_w;
   end
 
-  // Pick the newest copy of the entry; a sweep step selects none and writes zero
+  // Pick the newest copy of the entry. A sweep step selects none and writes zero.
   assign operand = ({64{a_from_memory_q}} & read_data)
                  | ({64{a_from_w_q}} & {w_sum_q, w_count_q})
                  | ({64{a_from_w2_q}} & {w2_sum_q, w2_count_q});
 
   assign addend = {{16{a_measure_q[31]}}, a_measure_q};
 
-  // Stage W: accumulate, written back on the next edge
+  // Accumulate into W, written back on the next edge
   always_ff @(posedge bank_clk) begin
     if (reset) begin
       w_valid_q <= 1'b0;
@@ -113,7 +113,7 @@ module agg_bank (
     w_count_q <= operand[15:0] + {15'd0, a_increment_q};
   end
 
-  // Stage W2: keep the written word, which a read on the same edge misses
+  // Keep the written word in W2, because a read on the same edge misses it
   always_ff @(posedge bank_clk) begin
     w2_sum_q <= w_sum_q;
     w2_count_q <= w_count_q;

@@ -5,33 +5,33 @@ module agg_ctrl
 #(
   parameter int LANES = 8
 ) (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             handshake_reset,
-  input  logic             row_valid,
-  output logic             row_ready,
-  input  logic [LANES-1:0] row_taken,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  handshake_reset,
+  input  logic                  row_valid,
+  output logic                  row_ready,
+  input  logic [LANES-1:0]      row_taken,
   input  logic [LANES-1:0][2:0] queue_count,
-  input  logic [LANES-1:0] row_selected,
-  input  logic [LANES-1:0] row_in_range,
-  output logic [LANES-1:0] row_capped,
-  input  logic [LANES-1:0] grant,
-  input  logic [LANES-1:0] bus_valid,
-  input  logic [BANKS-1:0] bank_busy,
-  input  logic             start,
-  input  logic             close,
-  input  logic             clear_done,
-  input  logic             drain_done,
-  output logic [2:0]       state,
-  output logic             clearing,
-  output logic             draining,
-  output logic [15:0]      rows,
-  output logic [15:0]      errors,
-  output logic [15:0]      dropped,
-  output logic             capped
+  input  logic [LANES-1:0]      row_selected,
+  input  logic [LANES-1:0]      row_in_range,
+  output logic [LANES-1:0]      row_capped,
+  input  logic [LANES-1:0]      grant,
+  input  logic [LANES-1:0]      bus_valid,
+  input  logic [BANKS-1:0]      bank_busy,
+  input  logic                  start,
+  input  logic                  close,
+  input  logic                  clear_done,
+  input  logic                  drain_done,
+  output logic [2:0]            state,
+  output logic                  clearing,
+  output logic                  draining,
+  output logic [15:0]           rows,
+  output logic [15:0]           errors,
+  output logic [15:0]           dropped,
+  output logic                  capped
 );
 
-  // Wide enough for one count per lane
+  // Wide enough to count one row a lane
   localparam int COUNT_BITS = 4;
 
   logic [2:0]                 state_q;
@@ -107,8 +107,8 @@ module agg_ctrl
   assign clearing = state_q == STATE_CLEAR;
   assign draining = state_q == STATE_DRAIN;
 
-  // Row cap: only the last eight rows below 65,535 need a check, and there
-  // the rows left are the complement of the low bits of the count
+  // Check the cap only within eight rows of 65,535, where the rows left are
+  // the complement of the low bits of the count
   assign near_cap = &rows_q[15:3];
   assign remaining = near_cap ? {1'b0, ~rows_q[2:0]} : 4'd8;
 
@@ -158,11 +158,9 @@ module agg_ctrl
   assign dropped = dropped_q;
   assign capped = capped_q;
 
-  // Credits. A lane holds at most four rows, one in its input register and
-  // the rest in its queue. The input register empties on every edge, so the
-  // queue counts after this edge decide whether every lane can take a row.
-  // The accept and the grants come late in the cycle, so every outcome is
-  // prepared and they only select.
+  // Count credits. A lane holds at most four rows, one in its input
+  // register and the rest in its queue. The accept and the grants come late
+  // in the cycle, so both outcomes are prepared and they only select.
   assign accept = row_ready_q & row_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit

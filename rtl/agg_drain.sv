@@ -55,7 +55,7 @@ module agg_drain
   logic             out_free;
   logic [63:0]      out_next;
 
-  // Sweep counter: entries 0 to 127 of every bank in CLEAR, groups 0 to 1,023 in DRAIN
+  // Count entries 0 to 127 of every bank in CLEAR, and groups 0 to 1,023 in DRAIN
   always_ff @(posedge clk) begin
     if (reset | ~(clearing | draining)) begin
       sweep_q <= '0;

@@ -148,8 +148,8 @@ module agg_lane
     end
   end
 
-  // Head request, one bit a bank, registered for the next cycle: the queued
-  // head if one remains, else the row pushed now
+  // Register the head request one bit a bank. It names the queued head if
+  // one remains, else the row pushed now.
   always_comb begin
     request_pushed = '0;
     request_pushed[index[2:0]] = push;

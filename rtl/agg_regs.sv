@@ -158,8 +158,8 @@ module agg_regs
   assign radix1 = radix1_q;
   assign radix2 = radix2_q;
 
-  // Radix products, registered; the radixes are held for several cycles of
-  // the APB handshake before a START can follow a write
+  // Register the radix products. A START reaches the core many cycles after
+  // the last radix write, because every access is a full handshake.
   assign product01_full = radix0_q * radix1_q;
   assign product012_full = product01_q * radix2_q;
 

@@ -7,7 +7,7 @@ module agg_xbar
 ) (
   input  logic                         clk,
   input  logic                         reset,
-  input  logic [LANES-1:0][BANKS-1:0] request,
+  input  logic [LANES-1:0][BANKS-1:0]  request,
   output logic [LANES-1:0]             grant,
   input  logic [LANES-1:0]             bus_valid,
   input  logic [LANES-1:0][2:0]        bus_bank,
@@ -36,9 +36,9 @@ module agg_xbar
       assign requests[lane] = request[lane][bank];
     end
 
-    // Grant round robin: the first requester after the lane served last,
-    // else the first requester. Each lane looks at all lanes below it at
-    // once, to keep the grant a few gates deep.
+    // Grant round robin, to the first requester after the lane served last
+    // or else to the first requester. Each lane looks at all lanes below it
+    // at once, to keep the grant a few gates deep.
     assign masked = requests & priority_q;
     assign any_masked = masked != '0;
 
@@ -66,8 +66,8 @@ module agg_xbar
 
     assign bank_grant[bank] = granted;
 
-    // Carry the lane bus addressed to this bank; with no such lane every
-    // field is zero, which the bank relies on for its sweep steps
+    // Carry the lane bus addressed to this bank. With no such lane every
+    // field is zero, which the bank relies on for its sweep steps.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_select
       assign select[lane] = bus_valid[lane] & (bus_bank[lane] == 3'(bank));
     end

@@ -95,9 +95,9 @@ module falakro_agg
   logic                    apb_reset_flag_ack;
   logic                    core_reset_flag_ack;
 
-  // Core reset: the synchronizer output resets the port handshakes, and a
-  // stage one cycle later resets the rest, so a beat taken on the edge that
-  // first sees the reset lands in logic that is then cleared
+  // Reset the port handshakes from the synchronizer and the rest of the
+  // logic one cycle later. A beat taken on the edge that first sees the reset
+  // then lands in logic that is cleared on the next edge.
   agg_reset_sync u_core_reset (
     .clk        (core_clk),
     .reset_in_n (core_rst_n),
@@ -262,8 +262,8 @@ module falakro_agg
     .wide01        (wide01)
   );
 
-  // Handshake crossings; address, data and the answer are held while their
-  // request or acknowledge is up, so they cross without synchronizers
+  // Synchronize the handshakes. Address, data and the answer are held while
+  // their request or acknowledge is up, so they cross without synchronizers.
   agg_sync #(
     .WIDTH(2)
   ) u_sync_to_core (
