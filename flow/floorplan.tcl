@@ -64,6 +64,21 @@ foreach sram $srams {
   puts [format "bank %d  %-40s at %.3f %.3f" $bank $name $x $core_ly]
 }
 
+# Shift the M4 tracks onto the SRAM pins, which the south-flush place leaves between the kit's tracks
+set master [[ord::get_db] findMaster $sram_master]
+set pin_box [[lindex [[$master findMTerm "rdata_out\[0\]"] getMPins] 0] getBBox]
+set pin_y [expr {$core_ly + [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+set m4 [[ord::get_db] getTech]
+set m4 [$m4 findLayer M4]
+set m4_grid [[block] findTrackGrid $m4]
+lassign [$m4_grid getGridPatternX 0] x_origin x_count x_step
+lassign [$m4_grid getGridPatternY 0] y_origin y_count y_step
+set m4_pitch [microns $y_step]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset [microns $x_origin] -x_pitch [microns $x_step] \
+  -y_offset [expr {fmod($pin_y, $m4_pitch)}] -y_pitch $m4_pitch
+puts [format "M4 tracks every %.3f um from %.3f um" $m4_pitch [expr {fmod($pin_y, $m4_pitch)}]]
+
 # Cut rows under the macros and their halos, then add end caps and taps
 log_step "taps"
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -10,13 +10,14 @@ proc log_step {text} {
   puts "\n== $text"
 }
 
-# Read libraries, constraints and wire values for timing
+# Read libraries
 proc read_timing {} {
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty $lib
   }
 }
 
+# Read constraints, wire values and barred cells
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::rc_script
@@ -42,12 +43,14 @@ proc load_stage {stage} {
   read_constraints
 }
 
+# Save a stage as a database and a DEF
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
   puts "saved $stage"
 }
 
+# Connect every supply pin to its net
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -58,6 +61,7 @@ proc block {} {
   return [ord::get_db_block]
 }
 
+# Convert between microns and database units
 proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }

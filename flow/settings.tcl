@@ -9,6 +9,8 @@ set sram_master fakeregfile_128x64
 set sram_bank_pattern {g_bank\[([0-9]+)\]}
 set macro_halo 1.08
 set tap_distance 20
+
+# Route signals from M2, because M1 carries the cell pins and rails, and keep M8 and M9 for power
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -68,6 +70,7 @@ set slice_search_um 15.0
 
 # Placement
 set place_density 0.66
+set slvt_share_limit 0.28
 set setup_margin 0
 set tie_separation 0.2
 set slew_margin 10

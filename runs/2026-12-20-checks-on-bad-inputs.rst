@@ -20,7 +20,12 @@ had the first flop of chain 0 on apb_clk::
   FAIL chain 0: 340 flops on apb_clk/core_clk
   3 floorplan checks failed
 
-It exited with 1.
+It exited with 1. Once the check also held the SLVT share to 28% of
+cells, a copy of the placed DEF with every cell renamed to its SLVT twin
+failed it::
+
+  FAIL SLVT 22535 of 22535 cells, 100.0% (limit 28%)
+  1 floorplan checks failed
 
 Bit-slice check
 ---------------

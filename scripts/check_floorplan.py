@@ -307,6 +307,19 @@ def check_scan(check, placed, chains_path, settings):
     check.expect(not plain, f"no plain flop outside the reset synchronizers {plain[:3]}")
 
 
+def check_thresholds(check, placed, settings):
+    print("threshold mix")
+    flavors = defaultdict(int)
+    for master, *_ in placed.components.values():
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        if match and not master.startswith("TAPCELL"):
+            flavors[match.group(1)] += 1
+    cells = sum(flavors.values())
+    share = flavors["SL"] / cells if cells else 1.0
+    limit = float(settings["slvt_share_limit"])
+    check.expect(share <= limit, f"SLVT {flavors['SL']} of {cells} cells, {100 * share:.1f}% (limit {100 * limit:.0f}%)")
+
+
 def check_layers(check, settings, limits_path):
     print("routing layers")
     for key in ("signal_layers", "clock_layers"):
@@ -347,6 +360,7 @@ def main():
     check_macros(check, placed, settings, sizes)
     check_pins(check, placed, settings, sizes)
     check_scan(check, placed, chains_path, settings)
+    check_thresholds(check, placed, settings)
     check_layers(check, settings, args.limits)
 
     if check.failures:
