@@ -15,7 +15,8 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC_FILE)
 export FLOW_THREADS := $(THREADS)
 
-FLOW_LIB := flow/lib.tcl flow/platform.tcl flow/settings.tcl
+SDC_FILES := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc))
+FLOW_LIB := flow/lib.tcl flow/platform.tcl flow/settings.tcl $(SDC_FILES)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
@@ -46,7 +47,7 @@ endef
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
-$(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_NETLIST): $(STAMPS)/1_synth
 	$(call run_logged,1_synth,$(SYNTH))
@@ -55,7 +56,7 @@ $(SYNTH_NETLIST): $(STAMPS)/1_synth
 
 # Floorplan, power grid, pins and scan swap
 floorplan: $(BUILD)/2_1_floorplan.odb
-$(STAMPS)/2_1_floorplan: $(SYNTH_NETLIST) $(SDC_FILE) flow/floorplan.tcl $(FLOW_LIB) FORCE
+$(STAMPS)/2_1_floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(call run_logged,2_1_floorplan,$(PNR) flow/floorplan.tcl)
@@ -86,7 +87,7 @@ $(BUILD)/3_1_bitslice.odb: $(STAMPS)/3_1_bitslice
 	$(call run_logged,3_1_bitslice,$(PNR) flow/bitslice.tcl)
 
 gplace: $(BUILD)/3_2_gplace.odb
-$(STAMPS)/3_2_gplace: $(BUILD)/3_1_bitslice.odb $(SDC_FILE) flow/global_place.tcl $(FLOW_LIB) FORCE
+$(STAMPS)/3_2_gplace: $(BUILD)/3_1_bitslice.odb flow/global_place.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_2_gplace.odb: $(STAMPS)/3_2_gplace
 	$(call run_logged,3_2_gplace,$(PNR) flow/global_place.tcl)
@@ -98,7 +99,7 @@ $(BUILD)/3_3_stitch.odb: $(STAMPS)/3_3_stitch
 	$(call run_logged,3_3_stitch,$(PNR) flow/scan_stitch.tcl)
 
 place: $(BUILD)/3_4_place.odb
-$(STAMPS)/3_4_place: $(BUILD)/3_3_stitch.odb $(SDC_FILE) flow/place.tcl $(FLOW_LIB) FORCE
+$(STAMPS)/3_4_place: $(BUILD)/3_3_stitch.odb flow/place.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
 	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
