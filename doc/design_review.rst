@@ -65,7 +65,8 @@ from a second reading of the plan against the requirements.
    * - R6
      - Below eight lanes, lanes 0 and 1 take two rows of each beat, and
        one credit cannot cover them. A fixed row-to-lane map also gives
-       0.43 rows a lane a cycle at six lanes.
+       0.490 rows a lane a cycle at six lanes and 0.444 at seven in the
+       reference model (0.428 and 0.385 with the register-based ready).
      - Serious
      - Below eight lanes a rotating two-beat row buffer is needed. The
        slice stays at eight lanes, where row r goes to lane r.
@@ -82,8 +83,10 @@ from a second reading of the plan against the requirements.
      - The project's skew script at both corners, and the sign-off clock
        check
    * - R8
-     - Computing ``row_ready`` from the credit register gives 0.51 rows a
-       lane a cycle, leaving almost no margin.
+     - Computing ``row_ready`` from the credit register gives 0.531 rows
+       a lane a cycle in the reference model, and 0.478 where the
+       register must also hold a spare beat's credits, against 0.550 from
+       the next credit values.
      - Serious
      - The ``row_ready`` register is loaded from the next credit values.
      - The model's comparison of both forms, and the bench's uniform

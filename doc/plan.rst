@@ -93,8 +93,8 @@ Units
 Row r of a beat always goes to lane r. ``LANES`` stays at 8, the value
 that the first synthesis gives (see Size). The lane count can only be
 lowered together with a rotating two-beat row buffer, because a fixed
-row-to-lane map below eight lanes gives 0.43 rows a lane a cycle at six
-lanes, under the requirement.
+row-to-lane map below eight lanes gives 0.490 rows a lane a cycle at six
+lanes and 0.444 at seven in the reference model, under the requirement.
 
 Pipeline and latencies
 ----------------------
@@ -159,8 +159,11 @@ takes one for each row taken and returns it when the row leaves the
 queue or is dropped. The ``row_ready`` register is loaded from the next
 credit values, after this cycle's accepts, drops and pops, and is high
 only if every lane will hold a credit. Computing it from the credit
-register instead loses about 0.04 rows a lane a cycle. The reference
-model's figures are in the run record of the model's throughput.
+register instead loses 0.019 rows a lane a cycle, and 0.072 if the
+register must also hold a spare beat's credits. The reference model
+gives 0.550 rows a lane a cycle for uniformly spread groups and 1 row a
+cycle for one hot group, against 0.5 and 1 required (run record of the
+model's throughput).
 
 Batch control
 -------------
