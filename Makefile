@@ -21,13 +21,29 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
+.PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE
 
 all: place
 
-# Flow pieces of CI
-ci: ci-flow eqcheck check-floorplan early
+# Continuous integration: every step runs, and the summary counts them
+CI_STEPS := model-test bench ci-flow eqcheck check-floorplan early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model tests
+model-test:
+	python3 model/test_model.py
+
+# Function sign-off on the RTL: lock, design description and testbench
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
 
 # Rewrite a stamp only when the content of its inputs changes, so that stages rerun on content, not dates
 define stamp
