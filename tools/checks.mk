@@ -1,0 +1,6 @@
+# Simulator command for the own checks
+
+# Run in four states with the cell models' specify blocks off, so that the
+# kit's models give zero-delay cells. {top}, {files} and {seed} are filled in
+# by scripts/simulation.py.
+CHECK_SIMULATOR = poppy sim -nospecify --threads 4 --seed {seed} --top {top} -f {files}
