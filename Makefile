@@ -159,6 +159,8 @@ early: $(BUILD)/3_4_place.odb
 	@test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_place.def --out $(EARLY_DIR)
 
+include checks.mk
+
 FORCE:
 
 clean-flow:

@@ -1,0 +1,54 @@
+# Own checks: scan shift, reset, SLVT share and starting utilization
+
+include tools/checks.mk
+
+CHECKS := build/checks
+PLACED_DB := $(BUILD)/3_4_place.odb
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+PLACED_NETLIST := $(CHECKS)/3_4_place.v
+CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
+CHECK_FLOORPLAN ?= $(BUILD)/2_1_floorplan.def
+CHECK_RTL ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+OWN_CHECKS := check-scan check-reset check-slvt check-util
+
+.PHONY: check-own $(OWN_CHECKS)
+
+# Write the placed netlist while there is no final one. The checks judge the
+# layout that is built and never start the flow, so a missing database fails.
+$(PLACED_NETLIST): THREADS := 4
+$(PLACED_NETLIST): export FLOW_THREADS := 4
+$(PLACED_NETLIST): FORCE
+	@test -f $(PLACED_DB) || { echo "$(PLACED_DB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@test $@ -nt $(PLACED_DB) || { echo "writing $@"; \
+		NETLIST_STAGE=3_4_place NETLIST_FILE=$(abspath $@) $(PNR) flow/write_netlist.tcl > $(CHECKS)/3_4_place_netlist.log 2>&1 \
+		|| { tail -20 $(CHECKS)/3_4_place_netlist.log; rm -f $@; exit 1; }; }
+
+CHECK_INPUTS := $(filter $(PLACED_NETLIST),$(CHECK_NETLIST))
+
+check-scan: $(CHECK_INPUTS)
+	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/scan
+
+check-reset: $(CHECK_INPUTS)
+	python3 scripts/check_reset.py --rtl $(CHECK_RTL) --netlist $(CHECK_NETLIST) \
+		--simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset
+
+check-slvt: $(CHECK_INPUTS)
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+check-util:
+	python3 scripts/check_util.py $(CHECK_FLOORPLAN)
+
+# Run every own check, whatever the earlier ones gave, and count them
+check-own:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+		echo "$$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
