@@ -19,18 +19,21 @@ module agg_apb (
   input  logic        acknowledge,
   input  logic [31:0] read_data,
   input  logic        error,
-  input  logic        reset_flag,
-  output logic        reset_flag_ack
+  input  logic        core_held,
+  input  logic        core_ready
 );
 
-  localparam logic [2:0] WAIT_LIMIT = 3'd7;
+  localparam logic [2:0] WAIT_LIMIT = 3'd4;
 
+  logic        setup_now;
+  logic        setup1_q;
+  logic        setup2_q;
   logic        setup_seen_q;
-  logic        reset_starting;
+  logic        setup_valid;
+  logic        reset_ending;
   logic        busy_q;
   logic        request_q;
   logic [2:0]  wait_q;
-  logic        flag_ack_q;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
@@ -46,43 +49,39 @@ module agg_apb (
   logic        refuse;
   logic        complete;
 
-  // Remember whether the access on the bus had a setup phase. The flop has
-  // no reset, so that it also sees a setup phase in the last cycles of an
-  // APB reset, and the edge that first sees a reset clears it.
-  assign reset_starting = handshake_reset & ~reset;
+  // Remember whether the access on the bus had a setup phase after the last
+  // APB reset ended. These flops have no reset, so that they also see the
+  // cycles in which the synchronizer is still releasing. In the first cycle
+  // after it releases, only a setup phase on one of the last two edges,
+  // which the synchronizer took to release, came after the reset.
+  assign setup_now = psel & ~penable;
+  assign reset_ending = reset & ~handshake_reset;
+  assign setup_valid = reset_ending ? (setup1_q | setup2_q) : setup_seen_q;
 
   always_ff @(posedge clk) begin
-    setup_seen_q <= psel & (~penable | (setup_seen_q & ~pready_q)) & ~reset_starting;
+    setup1_q <= setup_now;
+    setup2_q <= setup1_q;
+    setup_seen_q <= setup_now | (psel & setup_valid & ~pready_q);
   end
 
   // Start on a setup phase, or on an access phase whose setup phase was seen
-  // while the logic was still in reset. An access phase with no setup phase
-  // was cut by a reset, and is ended at once with an error.
+  // while the logic was still in reset. An access phase with no such setup
+  // phase was open when the reset ended, and is refused at once.
   assign begin_access = ~reset & ~busy_q & ~pready_q & psel & (~penable | setup_seen_q);
-  assign orphan = ~reset & ~busy_q & ~pready_q & psel & penable & ~setup_seen_q;
+  assign orphan = ~busy_q & ~pready_q & psel & penable & ~setup_valid;
 
-  // Acknowledge the core reset flag
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flag_ack_q <= 1'b0;
-    end else begin
-      flag_ack_q <= reset_flag;
-    end
-  end
-
-  assign reset_flag_ack = flag_ack_q;
-
-  // Issue only with the core out of reset and the last handshake finished.
-  // A core reset flag that stays up for WAIT_LIMIT cycles means a long core
-  // reset, and the access is refused. A shorter one is left to the core,
-  // which answers a request from before its reset with an error, so both
-  // sides always agree on the outcome and an access that starts just after
-  // a reset is served.
-  assign may_issue = ~reset_flag & ~flag_ack_q & ~acknowledge;
+  // Issue only with both domains out of reset and the last handshake
+  // finished. The logic still runs on the edge that first sees an APB reset,
+  // and a request raised there would reach the core. core_ready falls as
+  // soon as core_rst_n does, so an access already issued is refused even if
+  // the core has acted on it. An access not yet issued waits for the core,
+  // unless core_held shows that the core is held in reset, and it is then
+  // refused after WAIT_LIMIT cycles.
+  assign may_issue = ~handshake_reset & core_ready & ~acknowledge;
   assign waiting = busy_q & ~request_q;
-  assign refuse = busy_q & reset_flag & (wait_q == WAIT_LIMIT);
+  assign refuse = (waiting & core_held & (wait_q == WAIT_LIMIT)) | (busy_q & request_q & ~core_ready);
   assign issue = (begin_access | waiting) & may_issue & ~refuse;
-  assign complete = busy_q & request_q & acknowledge & ~reset_flag;
+  assign complete = busy_q & request_q & acknowledge & core_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -100,9 +99,9 @@ module agg_apb (
       end else if (refuse | complete) begin
         request_q <= 1'b0;
       end
-      if (begin_access | ~reset_flag) begin
+      if (begin_access | ~core_held) begin
         wait_q <= '0;
-      end else if (busy_q) begin
+      end else if (waiting) begin
         wait_q <= wait_q + 1'b1;
       end
     end

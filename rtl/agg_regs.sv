@@ -13,8 +13,6 @@ module agg_regs
   output logic        acknowledge,
   output logic [31:0] read_data,
   output logic        error,
-  output logic        reset_flag,
-  input  logic        reset_flag_ack,
   input  logic [2:0]  state,
   input  logic [15:0] rows,
   input  logic [15:0] errors,
@@ -46,7 +44,6 @@ module agg_regs
   logic        acknowledge_q;
   logic [31:0] read_data_q;
   logic        error_q;
-  logic        reset_flag_q;
 
   logic [10:0] radix0_q;
   logic [10:0] radix1_q;
@@ -57,7 +54,6 @@ module agg_regs
   logic [21:0] product012_full;
   logic        start_allowed_q;
 
-  logic        answer;
   logic        access;
   logic        mapped;
   logic [2:0]  register_index;
@@ -70,9 +66,9 @@ module agg_regs
   logic [31:0] read_value;
 
   // Take a request only after seeing the request line low once the
-  // synchronizer has released. The synchronized request then shows any
-  // request raised before the reset, and such a request is answered with an
-  // error, so it never runs and the APB side never waits on it.
+  // synchronizer has released, so that a request raised before the reset
+  // never runs. The APB side refuses such a request, because it sees every
+  // core reset, and then drops it.
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       armed_q <= 1'b0;
@@ -81,8 +77,7 @@ module agg_regs
     end
   end
 
-  assign answer = ~reset & request & ~acknowledge_q;
-  assign access = answer & armed_q;
+  assign access = ~reset & request & ~acknowledge_q & armed_q;
 
   // Decode
   assign mapped = address[9:3] == '0;
@@ -113,7 +108,7 @@ module agg_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge_q <= 1'b0;
-    end else if (answer) begin
+    end else if (access) begin
       acknowledge_q <= 1'b1;
     end else if (~request) begin
       acknowledge_q <= 1'b0;
@@ -121,9 +116,9 @@ module agg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (answer) begin
-      read_data_q <= (armed_q & mapped & ~write) ? read_value : '0;
-      error_q <= ~(armed_q & taken);
+    if (access) begin
+      read_data_q <= (mapped & ~write) ? read_value : '0;
+      error_q <= ~taken;
     end
   end
 
@@ -174,16 +169,5 @@ module agg_regs
   // Flag the radixes from 32 up, above which the lanes multiply by the code
   assign wide0 = radix0_q[10:5] != '0;
   assign wide01 = product01_q[10:5] != '0;
-
-  // Core reset flag for the APB side, held until that side has seen it
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_flag_q <= 1'b1;
-    end else if (reset_flag_ack) begin
-      reset_flag_q <= 1'b0;
-    end
-  end
-
-  assign reset_flag = reset_flag_q;
 
 endmodule

@@ -90,10 +90,8 @@ module falakro_agg
   logic                    apb_acknowledge;
   logic [31:0]             core_read_data;
   logic                    core_error;
-  logic                    core_reset_flag;
-  logic                    apb_reset_flag;
-  logic                    apb_reset_flag_ack;
-  logic                    core_reset_flag_ack;
+  logic                    core_held_n;
+  logic                    core_ready;
 
   // Reset the port handshakes from the synchronizer and the rest of the
   // logic one cycle later. A beat taken on the edge that first sees the reset
@@ -101,6 +99,7 @@ module falakro_agg
   agg_reset_sync u_core_reset (
     .clk        (core_clk),
     .reset_in_n (core_rst_n),
+    .release_in (1'b1),
     .test_mode  (test_mode),
     .reset_out_n(core_reset_n_sync)
   );
@@ -115,8 +114,27 @@ module falakro_agg
   agg_reset_sync u_apb_reset (
     .clk        (apb_clk),
     .reset_in_n (apb_rst_n),
+    .release_in (1'b1),
     .test_mode  (test_mode),
     .reset_out_n(apb_reset_n_sync)
+  );
+
+  // Show the core reset on the APB side at once, as long as the port is
+  // held (core_held_n) and until the core logic has left reset (core_ready)
+  agg_reset_sync u_core_held_reset (
+    .clk        (apb_clk),
+    .reset_in_n (core_rst_n),
+    .release_in (1'b1),
+    .test_mode  (test_mode),
+    .reset_out_n(core_held_n)
+  );
+
+  agg_reset_sync u_core_ready_reset (
+    .clk        (apb_clk),
+    .reset_in_n (core_rst_n),
+    .release_in (~core_reset),
+    .test_mode  (test_mode),
+    .reset_out_n(core_ready)
   );
 
   assign apb_handshake_reset = ~apb_reset_n_sync;
@@ -245,8 +263,6 @@ module falakro_agg
     .acknowledge   (core_acknowledge),
     .read_data     (core_read_data),
     .error         (core_error),
-    .reset_flag    (core_reset_flag),
-    .reset_flag_ack(core_reset_flag_ack),
     .state         (state),
     .rows          (rows),
     .errors        (errors),
@@ -264,20 +280,16 @@ module falakro_agg
 
   // Synchronize the handshakes. Address, data and the answer are held while
   // their request or acknowledge is up, so they cross without synchronizers.
-  agg_sync #(
-    .WIDTH(2)
-  ) u_sync_to_core (
+  agg_sync u_sync_to_core (
     .clk     (core_clk),
-    .data_in ({apb_request, apb_reset_flag_ack}),
-    .data_out({core_request, core_reset_flag_ack})
+    .data_in (apb_request),
+    .data_out(core_request)
   );
 
-  agg_sync #(
-    .WIDTH(2)
-  ) u_sync_to_apb (
+  agg_sync u_sync_to_apb (
     .clk     (apb_clk),
-    .data_in ({core_acknowledge, core_reset_flag}),
-    .data_out({apb_acknowledge, apb_reset_flag})
+    .data_in (core_acknowledge),
+    .data_out(apb_acknowledge)
   );
 
   agg_apb u_apb (
@@ -299,8 +311,8 @@ module falakro_agg
     .acknowledge    (apb_acknowledge),
     .read_data      (core_read_data),
     .error          (core_error),
-    .reset_flag     (apb_reset_flag),
-    .reset_flag_ack (apb_reset_flag_ack)
+    .core_held      (~core_held_n),
+    .core_ready     (core_ready)
   );
 
   // Scan chains are stitched after synthesis
