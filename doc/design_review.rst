@@ -121,9 +121,11 @@ from a second reading of the plan against the requirements.
        acknowledge. The APB side keeps its request up, the core waits to
        see it low, and ``apb_pready`` never rises.
      - Serious
-     - The core reset sets a flag that stays set until the APB side has
-       acknowledged it, and the APB side ends any waiting access with
-       ``apb_pslverr`` while it sees the flag.
+     - The core reset clears two reset synchronizers in the
+       ``apb_clk`` domain asynchronously, so any pulse is seen there, and
+       an access already issued ends with ``apb_pslverr``. A flag held
+       until acknowledged was tried first, and the bench showed a reset
+       up to about 32 ns before ``apb_pready`` still answered OKAY.
      - Bench run of the core reset, with a one-cycle reset pulse during
        an APB read
    * - R13

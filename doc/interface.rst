@@ -385,8 +385,8 @@ A refused access ends with ``apb_pslverr`` high and changes nothing.
      - refused, reads 0
 
 START clears ROWS, ERRORS, DROPPED and CAPPED, and opens the batch. An
-access of any kind that arrives while the core domain is in reset
-is refused. An access never waits for the batch: it ends within a fixed
+access that meets a core reset is refused as the table of resets below
+gives. An access never waits for the batch: it ends within a fixed
 number of cycles of both clocks.
 
 APB port
@@ -443,11 +443,16 @@ as short as one cycle of its clock.
        lost. The radixes return to 1 and every counter to 0. A drain in
        progress stops without ``drain_tlast``. After the release, the
        slice spends 128 cycles in CLEAR and then enters IDLE.
-   * - APB access while the core domain is in reset
-     - Refused with ``apb_pslverr``. This holds for an access that was
-       already waiting when the reset asserted, even if the core had
-       already acted on it, and for a reset too short for ``apb_clk`` to
-       sample. The core never acts on a request from before its reset.
+   * - APB access already issued when ``core_rst_n`` asserts
+     - Refused with ``apb_pslverr``, even if the core had already acted
+       on it. This holds for a reset too short for ``apb_clk`` to
+       sample, because the reset clears the APB side's view of the core
+       asynchronously. The core never acts on a request from before its
+       reset.
+   * - APB access that starts while ``core_rst_n`` is asserted
+     - Refused with ``apb_pslverr`` once it has waited five ``apb_clk``
+       cycles with the reset still asserted. An access that starts while
+       the core is leaving reset waits for it and is then served.
    * - ``apb_rst_n`` asserted alone
      - ``apb_pready`` falls at the first ``apb_clk`` edge at which the
        reset is seen. The batch, the registers and the drain carry on.

@@ -292,14 +292,18 @@ The registers live in the ``core_clk`` domain. Each APB access crosses
 by a four-phase request and acknowledge handshake through two-flop
 synchronizers. Address, write data and read data are held while their
 request or acknowledge is up, so they cross as qualified data. The core
-domain's reset is carried to ``apb_clk`` by a flag that the core reset
-sets and that stays set until the APB side has acknowledged it, so even
-a reset too short for ``apb_clk`` to sample is seen. While the APB side
-sees the flag, a waiting or new access ends with ``apb_pslverr`` and
-issues nothing. After its reset, ``agg_regs`` takes a request only after
-it has seen the request low, so a request from before the reset never
-runs after it. The read data and response registers of the APB side are
-not cleared by the core reset.
+reset also clears two reset synchronizers in the ``apb_clk`` domain
+asynchronously, so even a pulse too short for ``apb_clk`` to sample is
+seen there. The first follows the reset port, and the second is released
+only once the core logic has left reset. An access already issued when
+the second falls ends with ``apb_pslverr``, even if the core had acted on
+it. An access that starts while the first shows the reset waits five
+``apb_clk`` cycles and is then refused, and one that starts while the
+core is leaving reset waits for the second and is served. After its
+reset, ``agg_regs`` takes a request only after it has seen the request
+low, so a request from before the reset never runs after it. The read
+data and response registers of the APB side are not cleared by the core
+reset.
 
 An ``apb_clk`` reset alone leaves the batch running. An access cut by it
 may or may not have taken effect. If ``apb_psel`` and ``apb_penable``
