@@ -9,8 +9,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks c
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Bound paths from core_clk to apb_clk to one apb_clk period. Read data and response are held while the acknowledge is
-# up, and the APB side reads them only after the acknowledge has passed its two-flop synchronizer. The core reset flag
-# crosses through a synchronizer of its own.
+# up, and the APB side reads them only after the acknowledge has passed its two-flop synchronizer. The core reset
+# reaches the APB side through reset synchronizers of its own, bounded in resets.sdc.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $apb_period
 # Drop their hold checks for the same reason
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
