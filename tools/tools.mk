@@ -15,6 +15,9 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # Pictures come from OpenROAD, since the router draws none
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# Clock skew is timed by OpenROAD, apart from the layout tool
+TIMER = openroad -no_splash -exit
+
 # Equivalence, in the real folder because the checker refuses paths through links
 EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out \
 	--lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(LIB_DIR)/fakeregfile_128x64.lib \
