@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Clock skew report"""
+
+import argparse
+import os
+import re
+import shlex
+import statistics
+import subprocess
+import sys
+
+BANK = re.compile(r"^g_bank\[(\d+)\]")
+
+
+def start_corner(args, corner):
+    table = os.path.join(args.out, f"arrivals_{corner}.tsv")
+    log = os.path.join(args.out, f"arrivals_{corner}.log")
+    if os.path.exists(table):
+        os.remove(table)
+    env = dict(os.environ)
+    env.update({
+        "SKEW_CORNER": corner,
+        "SKEW_CLOCK": args.clock,
+        "SKEW_DEF": args.layout,
+        "SKEW_SDC": args.sdc,
+        "SKEW_PARASITICS": args.parasitics,
+        "SKEW_OUT": table,
+    })
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_skew.tcl")
+    command = shlex.split(args.timer) + [script]
+    print(f"timing {corner}: {' '.join(command)}", flush=True)
+    output = open(log, "w")
+    return subprocess.Popen(command, env=env, stdout=output, stderr=subprocess.STDOUT), table, log
+
+
+def finish_corner(corner, job):
+    process, table, log = job
+    returncode = process.wait()
+    if returncode != 0:
+        sys.exit(f"error: the timer exited with {returncode} at {corner}, see {log}")
+    if not os.path.exists(table):
+        sys.exit(f"error: no arrivals written at {corner}, see {log}")
+    return read_arrivals(table, corner)
+
+
+def read_arrivals(path, corner):
+    sinks = []
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["pin", "cell", "early_ps", "late_ps"]:
+            sys.exit(f"error: {path} has an unknown header {header}")
+        for number, line in enumerate(table, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                sys.exit(f"error: {path}:{number} has {len(fields)} fields")
+            pin, cell, early, late = fields
+            try:
+                early = float(early)
+                late = float(late)
+            except ValueError:
+                sys.exit(f"error: {path}:{number} has no arrival at {pin} ({early}, {late}) at {corner}")
+            if abs(early) > 1e6 or abs(late) > 1e6:
+                sys.exit(f"error: {pin} is not reached by the clock at {corner}")
+            sinks.append((pin.replace("\\", ""), cell, early, late))
+    if not sinks:
+        sys.exit(f"error: no sinks in {path}")
+    return sinks
+
+
+def judge(corner, sinks, args):
+    middle = {pin: (early + late) / 2 for pin, _, early, late in sinks}
+    macros = [pin for pin, cell, _, _ in sinks if cell == args.macro]
+    if not macros:
+        sys.exit(f"error: no {args.macro} clock pin among the sinks at {corner}")
+    times = sorted(middle.values())
+    skew = times[-1] - times[0]
+    late_skew = max(s[3] for s in sinks) - min(s[3] for s in sinks)
+    early_skew = max(s[2] for s in sinks) - min(s[2] for s in sinks)
+    earliest = min(middle, key=middle.get)
+    latest = max(middle, key=middle.get)
+    lines = [
+        f"corner {corner}",
+        f"  sinks            {len(sinks)} ({len(macros)} {args.macro} clock pins)",
+        f"  insertion (ps)   min {times[0]:.1f}  mean {statistics.mean(times):.1f}  max {times[-1]:.1f}",
+        f"  skew (ps)        {skew:.1f} midway between early and late, limit {args.limit:.1f}",
+        f"  skew, late only  {late_skew:.1f}",
+        f"  skew, early only {early_skew:.1f}",
+        f"  earliest         {middle[earliest]:.1f} {earliest}",
+        f"  latest           {middle[latest]:.1f} {latest}",
+    ]
+
+    # Lead of each SRAM over the flops of its own bank
+    banks = {}
+    for pin, cell, _, _ in sinks:
+        match = BANK.match(pin)
+        if match and cell != args.macro:
+            banks.setdefault(match.group(1), []).append(middle[pin])
+    for pin in sorted(macros):
+        match = BANK.match(pin)
+        if match and match.group(1) in banks:
+            flops = banks[match.group(1)]
+            lead = statistics.mean(flops) - middle[pin]
+            lines.append(f"  bank {match.group(1)} {pin.split('/')[-1]:5s} leads its {len(flops)} flops by {lead:.1f} ps on average, "
+                         f"{max(flops) - middle[pin]:.1f} at most")
+    return skew, "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="DEF of the layout with its clock tree")
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--macro", default="fakeregfile_128x64", help="macro whose clock pins are sinks too")
+    parser.add_argument("--limit", type=float, default=80.0, help="largest skew in ps")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--parasitics", choices=["extract", "estimate"], default="extract")
+    parser.add_argument("--timer", default="openroad -no_splash -exit")
+    parser.add_argument("--out", default="build/flow/reports/skew")
+    args = parser.parse_args()
+
+    if not os.path.exists(args.layout):
+        sys.exit(f"error: {args.layout} does not exist")
+    args.layout = os.path.abspath(args.layout)
+    args.sdc = os.path.abspath(args.sdc)
+    os.makedirs(args.out, exist_ok=True)
+
+    # Time the corners side by side, each in a session of its own
+    jobs = {corner: start_corner(args, corner) for corner in args.corners}
+    misses = 0
+    report = []
+    for corner in args.corners:
+        skew, text = judge(corner, finish_corner(corner, jobs[corner]), args)
+        print(text, flush=True)
+        report.append(text)
+        if skew > args.limit:
+            print(f"FAIL {args.clock} skew {skew:.1f} ps at {corner}, limit {args.limit:.1f} ps")
+            misses += 1
+        else:
+            print(f"PASS {args.clock} skew {skew:.1f} ps at {corner}, limit {args.limit:.1f} ps")
+
+    with open(os.path.join(args.out, "clock_skew.txt"), "w") as summary:
+        summary.write("\n".join(report) + "\n")
+    if misses:
+        print(f"{misses} of {len(args.corners)} corners over the skew limit")
+        return 1
+    print(f"skew within {args.limit:.1f} ps at every corner")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
