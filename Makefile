@@ -22,9 +22,10 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
-	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE
+	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE \
+	cts cts-repair grt route eco final gds views routed-image skew signoff
 
-all: place
+all: final
 
 # Continuous integration: every step runs, and the summary counts them
 CI_STEPS := model-test bench ci-flow eqcheck check-floorplan early
@@ -121,6 +122,96 @@ $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
 	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
 	$(call run_logged,place_grid,CHECK_STAGE=3_4_place CHECKS="grid supplies" $(PNR) flow/ci_checks.tcl)
+
+# Clock tree and its timing repair
+cts: $(BUILD)/4_1_cts.odb
+$(STAMPS)/4_1_cts: $(BUILD)/3_4_place.odb flow/cts.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/4_1_cts.odb: $(STAMPS)/4_1_cts
+	$(call run_logged,4_1_cts,$(PNR) flow/cts.tcl)
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/4_1_cts.def
+
+cts-repair: $(BUILD)/4_2_cts_repair.odb
+$(STAMPS)/4_2_cts_repair: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair
+	$(call run_logged,4_2_cts_repair,$(PNR) flow/cts_repair.tcl)
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/4_2_cts_repair.def
+
+# Global and detailed routing
+grt: $(BUILD)/5_1_grt.odb
+$(STAMPS)/5_1_grt: $(BUILD)/4_2_cts_repair.odb flow/global_route.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(call run_logged,5_1_grt,$(PNR) flow/global_route.tcl)
+
+route: $(BUILD)/5_2_route.odb
+$(STAMPS)/5_2_route: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(call run_logged,5_2_route,$(PNR) flow/detail_route.tcl)
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/5_2_route.def
+
+# ECO on the routed design
+eco: $(BUILD)/6_1_eco.odb
+$(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
+	$(call run_logged,6_1_eco,$(PNR) flow/eco.tcl)
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/6_1_eco.def
+
+# Final layout, netlist and constraints
+FINAL := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+final: $(FINAL)/$(DESIGN).def
+$(STAMPS)/6_2_final: $(BUILD)/6_1_eco.odb flow/final.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(FINAL)/$(DESIGN).def: $(STAMPS)/6_2_final
+	$(call run_logged,6_2_final,$(PNR) flow/final.tcl)
+	@grep "violations in the final" $(LOGS)/6_2_final.log
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $@
+
+# Merge the cell layouts into the routed layout; the SRAMs have no layout in the platform and stay black boxes
+gds: $(FINAL)/$(DESIGN).gds
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/gds_merge.py
+	$(call run_logged,gds,python3 scripts/gds_merge.py $< $@ --top $(DESIGN) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--allow-empty 'fakeregfile_.*')
+	@tail -1 $(LOGS)/gds.log
+
+# Timing views at each corner, each in a session of its own, and the abstract
+VIEW_SDC_DIR := $(BUILD)/views/constraints
+views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib
+$(VIEW_SDC_DIR)/func.sdc: $(SDC_FILES)
+	@mkdir -p $(VIEW_SDC_DIR)
+	cp $(SDC_FILES) $(VIEW_SDC_DIR)
+	sed -i '/set_driving_cell/d' $(VIEW_SDC_DIR)/*.sdc
+$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
+	$(call run_logged,views_slow,VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc VIEW_LEF=$(FINAL)/$(DESIGN).lef \
+		$(PNR) flow/views.tcl)
+$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
+	$(call run_logged,views_fast,VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc $(PNR) flow/views.tcl)
+
+# Picture of the routed design
+routed-image: $(FINAL)/$(DESIGN).def
+	$(call run_logged,routed_image,IMAGE_DEF=$< IMAGE_WIDTH=700 IMAGE_PNG=doc/routed.png IMAGE_HIDE="M1 M8 M9 V1 V7 V8" \
+		$(IMAGE) flow/image.tcl)
+	@size=$$(stat -c %s doc/routed.png); echo "doc/routed.png is $$size bytes"; test $$size -lt 300000
+
+# Clock skew over every core_clk sink at SS and FF, on extracted wires
+skew: $(FINAL)/$(DESIGN).def
+	python3 scripts/clock_skew.py $< --sdc $(SDC_FILE) --timer "$(TIMER)" --out $(BUILD)/reports/skew
+
+# Full sign-off from a clean checkout: the layout to GDS, the views, the sign-off command, then the project's own checks
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory skew || status=1; \
+	$(MAKE) -q check-own >/dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) --no-print-directory check-own || status=1; fi; \
+	test $$status -eq 0
 
 # Reports and picture of the placed design
 report-paths: $(BUILD)/3_4_place.odb

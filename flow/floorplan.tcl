@@ -48,6 +48,10 @@ set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
 set column_width [expr {$core_width / $lane_count}]
 set srams [instances_of $sram_master]
+
+# Read the M5 track grid, whose place against the SRAM pins decides how the router reaches them
+set m5_grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 if {[llength $srams] != $lane_count} {
   error "found [llength $srams] $sram_master instances, expected $lane_count"
 }
@@ -59,6 +63,16 @@ foreach sram $srams {
   set width [microns [[$sram getMaster] getWidth]]
   set x [expr {$core_lx + ($bank + 1) * $column_width - $width}]
   set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+
+  # Step west by whole sites until the pins' edge lies a set distance east of an M5 track. With a track over the
+  # pins, the router reaches them by vias on M5 at the macro edge, and those vias break the spacing rules.
+  set steps 0
+  while {([dbu $x] - $m5_origin) % $m5_step != [dbu $sram_pin_track_offset]} {
+    set x [expr {$x - $site_width}]
+    if {[incr steps] > $m5_step} {
+      error "no site puts $name at $sram_pin_track_offset um from an M5 track"
+    }
+  }
   place_macro -macro_name $name -location [list $x $core_ly] -orientation R0 -exact
   $sram setPlacementStatus FIRM
   puts [format "bank %d  %-40s at %.3f %.3f" $bank $name $x $core_ly]

@@ -17,6 +17,31 @@ proc read_timing {} {
   }
 }
 
+# Time the functional mode at SS and FF and the shift mode at FF, each mode from its own constraints
+proc read_timing_scenes {} {
+  foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_mode_constraints {} {
+  set folder [file dirname $::env(FLOW_SDC)]
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    read_sdc [file join $folder $sdc]
+  }
+  set_mode [lindex $::timing_modes 0]
+}
+
+proc define_timing_scenes {} {
+  foreach {scene mode corner} $::timing_scenes {
+    define_scene $scene -mode $mode -liberty [concat [set ::${corner}_libs] $::macro_libs]
+  }
+  source $::rc_script
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
 # Read constraints, wire values and barred cells
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
@@ -41,6 +66,33 @@ proc load_stage {stage} {
   read_timing
   read_db $::build_dir/$stage.odb
   read_constraints
+}
+
+# Start a stage behind the clock tree, in every mode and corner and with propagated clocks
+proc load_clocked_stage {stage} {
+  set ::clock_tree_built 1
+  read_timing_scenes
+  read_db $::build_dir/$stage.odb
+  read_mode_constraints
+  define_timing_scenes
+}
+
+# Extract the routed wires and time with them
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Report setup and hold slack in each scene
+proc report_scene_slacks {} {
+  foreach {scene mode corner} $::timing_scenes {
+    foreach {delay check} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
+      set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      puts [format "%-12s %-6s worst slack %s" $scene $check $worst]
+    }
+  }
 }
 
 # Save a stage as a database and a DEF

@@ -18,6 +18,9 @@ foreach vt {R L SL} {
   lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
 
+# Collect FF libraries for the hold corner, the same files as at SS
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 # Keep the macro library last because the first library sets the time unit
 set macro_libs [list $lib_dir/fakeregfile_128x64.lib]
 
@@ -27,8 +30,10 @@ set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Bar weak cells with poor pin access, and flops without a scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* DLL*}

@@ -8,6 +8,7 @@ set lane_count 8
 set sram_master fakeregfile_128x64
 set sram_bank_pattern {g_bank\[([0-9]+)\]}
 set macro_halo 1.08
+set sram_pin_track_offset 0.012
 set tap_distance 20
 
 # Route signals from M2, because M1 carries the cell pins and rails, and keep M8 and M9 for power
@@ -75,6 +76,40 @@ set setup_margin 0
 set tie_separation 0.2
 set slew_margin 10
 set cap_margin 10
+
+# Clock tree: trunk and spine buffers, spine height over the SRAM halos in um, and the leaf trees
+set clock_port core_clk
+set apb_clock_port apb_clk
+set clock_wire_layer M5
+set clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set clock_tree_buffer BUFx12f_ASAP7_75t_R
+set clock_trunk_step 125.0
+set clock_spine_above_macros 1.0
+set clock_max_skew 40
+set clock_cluster_size 20
+
+# Timing repair behind the clock tree, in ps
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# Routing: share of each layer kept back for the detailed router at global routing. M6 keeps less, because it is the
+# only horizontal layer over the SRAMs and carries long straight runs with few pins. Repair margins are in ps.
+set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
+set route_setup_margin 5
+set route_hold_margin 5
+
+# ECO repair on extracted wires, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5
+set case_analysis_ports {scan_en test_mode}
+
+# Timing modes with their constraint files, and the scenes that time them from the clock tree on
+set timing_modes {func func.sdc shift shift.sdc}
+set timing_scenes {
+  func_slow func slow
+  func_fast func fast
+  shift_fast shift fast
+}
 
 # Reports
 set report_endpoints 5000

@@ -1,0 +1,28 @@
+# Final layout, netlist and constraints
+source [file join [file dirname [info script]] lib.tcl]
+
+load_clocked_stage 6_1_eco
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# Check the routed wires and the placement once more
+log_step "checks"
+check_placement
+set report $build_dir/reports/final_drc.rpt
+drt::check_drc -output_file $report
+set file [open $report]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "$violations routing violations in the final layout"
+puts "[check_antennas] antenna violations in the final layout"
+
+# Leave taps and fillers out of the netlist, which carry no function
+log_step "write"
+write_def $final_dir/$design.def
+write_db $final_dir/$design.odb
+write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $final_dir/$design.v
+foreach {mode sdc} $timing_modes {
+  set_mode $mode
+  write_sdc $final_dir/${design}_$mode.sdc
+}
+puts "wrote the final views to $final_dir"
