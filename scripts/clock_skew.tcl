@@ -20,12 +20,19 @@ foreach lib [concat $libs $macro_libs] {
 }
 read_def $::env(SKEW_DEF)
 
-# Time with the built tree, on extracted wires where the layout is routed
+# Time with the built tree, on extracted wires where the layout is routed. The timer sees extracted wires only through
+# a SPEF file, and without them the tree reads about a third faster.
 set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)
 source $rc_script
 if {$::env(SKEW_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rcx_rules
+  set spef [file rootname $::env(SKEW_OUT)].spef
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction wrote no parasitics to $spef"
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
