@@ -2,3 +2,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 first-synthesis,2026-12-20,9fbd5d8,synthesis,17,,,,,5154.8,19747,"RTL 62c0dc2 and constraints f9518df; slack is the synthesis estimate of the layout; area includes the eight SRAMs; SLVT 7.5% of cells"
 first-placement,2026-12-20,9fbd5d8,placement,39.8,0,18.9,,,5773,21570,"same inputs; SS with 5% derates and 3% uncertainty, ideal clocks, placement wire estimate; cells exclude taps and end caps; 60.2% utilization after repair; SLVT 7.2%"
 second-placement,2026-12-20,f65b1f4,placement,35.7,0,18.4,,,5906,22343,"RTL 9399a1d (20,545 cells in synthesis, SLVT 7.8%); ideal clocks; 60.3% utilization after repair; SLVT 8.9%; early sign-off PARTIAL with lock, placement, exceptions, constrained and sdc passed"
+clock-tree,2026-12-20,0c6965b,clock tree,18.9,0,10.0,,,6268,26129,"RTL 5f592bf; worst over func SS and FF and shift FF on the placement estimate after repair at the tree; 3,247 hold buffers; skew 19.5 ps at SS and 14.1 ps at FF on the routed tree"
+first-route,2026-12-20,0c6965b,detailed route,,,,0,575,,,"trial before the SRAM step of 0c6965b; 575 router violations left at the pins of banks 3 and 5; global routing 1,111 tracks over a kept share of 0.25 and no edge over its tracks"
+routed,2026-12-20,324b77d,final,24.1,0,11.5,0,0,6322,26667,"RTL 5f592bf; sign-off's setup slack at SS and hold slack at FF; electrical, slack and clocks passed; 11 tracks over the kept share at global routing; 3,737 hold buffers; SLVT 3.8%; 64% utilization"
