@@ -1,0 +1,2 @@
+-f tb/rtl.f
+tb/falakro_agg_tb.sv

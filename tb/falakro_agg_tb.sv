@@ -1,0 +1,1772 @@
+`timescale 1ns/1ps
+
+// Falakro-AGG top-level testbench
+
+module falakro_agg_tb;
+
+  // Register map
+  localparam logic [11:0] COMMAND_ADDRESS = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+  localparam logic [11:0] RADIX0_ADDRESS = 12'h008;
+  localparam logic [11:0] RADIX1_ADDRESS = 12'h00C;
+  localparam logic [11:0] RADIX2_ADDRESS = 12'h010;
+  localparam logic [11:0] ROWS_ADDRESS = 12'h014;
+  localparam logic [11:0] ERRORS_ADDRESS = 12'h018;
+  localparam logic [11:0] DROPPED_ADDRESS = 12'h01C;
+
+  // Commands and batch states
+  localparam logic [31:0] COMMAND_START = 32'd1;
+  localparam logic [31:0] COMMAND_CLOSE = 32'd2;
+  localparam int STATE_CLEAR = 0;
+  localparam int STATE_IDLE = 1;
+  localparam int STATE_OPEN = 2;
+  localparam int STATE_FLUSH = 3;
+  localparam int STATE_DRAIN = 4;
+
+  // Sizes and limits
+  localparam int GROUPS = 1024;
+  localparam int ROW_CAP = 65535;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int APB_TIMEOUT_CYCLES = 200;
+  localparam int APB_RESET_RESPONSE_CYCLES = 4;
+  localparam int ROW_STALL_LIMIT = 2000;
+  localparam int ERROR_LIMIT = 10;
+  localparam int SLOW_PERIOD_PS = 50000;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.941;
+  int normal_period_ps = 941;
+  int core_period_ps = 941;
+  realtime watchdog_ns = 100000.0;
+  bit test_ready = 1'b0;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+
+  always begin
+    #((core_period_ps - core_period_ps / 2) / 1000.0);
+    core_clk = 1'b1;
+    #((core_period_ps / 2) / 1000.0);
+    core_clk = 1'b0;
+  end
+
+  // Start apb_clk at an odd phase so that its edges walk across core_clk
+  initial begin
+    #3.217;
+    forever begin
+      apb_clk = 1'b1;
+      #5.0;
+      apb_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // Design ports
+  logic row_valid = 1'b0;
+  logic [647:0] row_data = '0;
+  wire row_ready;
+  wire drain_tvalid;
+  logic drain_tready = 1'b0;
+  wire [95:0] drain_tdata;
+  wire drain_tlast;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  falakro_agg dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .row_valid(row_valid),
+    .row_ready(row_ready),
+    .row_data(row_data),
+    .drain_tvalid(drain_tvalid),
+    .drain_tready(drain_tready),
+    .drain_tdata(drain_tdata),
+    .drain_tlast(drain_tlast),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Cycle and reset edge counts
+  longint core_cycle = 0;
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  bit core_reset_done = 1'b0;
+  bit apb_reset_done = 1'b0;
+  longint core_release_cycle = 0;
+  realtime apb_release_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n)
+      core_reset_edges++;
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n)
+      apb_reset_edges++;
+  end
+
+  // Error reporting
+  int error_count = 0;
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Print the verdict ahead of the first $error, because the simulator may stop the run at it
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count == 1)
+      $display("BENCH FAIL");
+    $error("%s", text);
+    if (error_count >= ERROR_LIMIT)
+      finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%t] %s", $realtime, text);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard
+  //--------------------------------------------------------------------------
+
+  longint model_sum [GROUPS];
+  int model_count [GROUPS];
+  int model_rows = 0;
+  int model_errors = 0;
+  int model_dropped = 0;
+  bit model_capped = 1'b0;
+  int radix_view [3] = '{1, 1, 1};
+  int batch_radix [3] = '{1, 1, 1};
+
+  bit batch_accepting = 1'b0;
+  bit drain_expected = 1'b0;
+  int drain_index = 0;
+  int drains_completed = 0;
+  longint beats_taken = 0;
+
+  function automatic void clear_groups();
+    for (int group = 0; group < GROUPS; group++) begin
+      model_sum[group] = 0;
+      model_count[group] = 0;
+    end
+  endfunction
+
+  function automatic void clear_counters();
+    model_rows = 0;
+    model_errors = 0;
+    model_dropped = 0;
+    model_capped = 1'b0;
+  endfunction
+
+  // Apply the row outcomes of one taken beat, row 0 first
+  function automatic void apply_beat(logic [647:0] beat);
+    for (int row = 0; row < 8; row++) begin
+      logic [80:0] fields;
+      int code [3];
+      longint measure;
+      int group;
+      fields = beat[81 * row +: 81];
+      if (!fields[80])
+        continue;
+      if (model_rows == ROW_CAP) begin
+        if (model_dropped < ROW_CAP)
+          model_dropped++;
+        model_capped = 1'b1;
+        continue;
+      end
+      model_rows++;
+      code[0] = int'(fields[15:0]);
+      code[1] = int'(fields[31:16]);
+      code[2] = int'(fields[47:32]);
+      if (code[0] >= batch_radix[0] || code[1] >= batch_radix[1] || code[2] >= batch_radix[2]) begin
+        model_errors++;
+        continue;
+      end
+      measure = longint'(signed'(fields[79:48]));
+      group = code[0] + batch_radix[0] * (code[1] + batch_radix[1] * code[2]);
+      model_sum[group] += measure;
+      model_count[group]++;
+    end
+  endfunction
+
+  // Return to the state after a core reset
+  function automatic void reset_model();
+    clear_groups();
+    clear_counters();
+    radix_view = '{1, 1, 1};
+    batch_accepting = 1'b0;
+    drain_expected = 1'b0;
+    drain_index = 0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Row stream driver
+  //--------------------------------------------------------------------------
+
+  logic [647:0] beat_queue [$];
+  int row_gap_percent = 0;
+  bit row_taken_pending = 1'b0;
+  bit row_stop_request = 1'b0;
+  int row_stall_cycles = 0;
+
+  // Drive on the falling edge and decide on the transfer at the next rising edge
+  always @(negedge core_clk) begin
+    if (row_taken_pending) begin
+      row_valid = 1'b0;
+      row_taken_pending = 1'b0;
+    end
+    if (row_stop_request) begin
+      row_valid = 1'b0;
+      row_stop_request = 1'b0;
+    end
+    if (!row_valid && beat_queue.size() != 0 && $urandom_range(99) >= row_gap_percent) begin
+      row_data = beat_queue.pop_front();
+      row_valid = 1'b1;
+    end
+
+    if (!core_rst_n) begin
+      if (core_reset_edges > 0 && row_ready !== 1'b0)
+        fail("row_ready is not low while core_rst_n is asserted");
+    end else if (core_reset_done) begin
+      if ($isunknown(row_ready))
+        fail("row_ready is unknown");
+      else if (row_ready && !batch_accepting)
+        fail("row_ready is high while no batch is open");
+    end
+
+    if (row_valid && row_ready === 1'b1) begin
+      row_taken_pending = 1'b1;
+      row_stall_cycles = 0;
+      if (core_rst_n) begin
+        apply_beat(row_data);
+        beats_taken++;
+      end
+    end else if (row_valid && batch_accepting && core_rst_n) begin
+      row_stall_cycles++;
+      if (row_stall_cycles == ROW_STALL_LIMIT)
+        fail($sformatf("row stream stalled for %0d cycles in an open batch", ROW_STALL_LIMIT));
+    end else begin
+      row_stall_cycles = 0;
+    end
+  end
+
+  // Withdraw the beat on offer and every queued beat
+  task automatic rows_stop();
+    beat_queue.delete();
+    row_stop_request = 1'b1;
+    @(negedge core_clk);
+    #0.02;
+  endtask
+
+  task automatic wait_rows_sent(int limit_cycles = 100000);
+    longint start_cycle;
+    start_cycle = core_cycle;
+    while (beat_queue.size() != 0 || row_valid) begin
+      @(negedge core_clk);
+      #0.02;
+      if (core_cycle - start_cycle > limit_cycles) begin
+        fail("queued beats were not taken");
+        rows_stop();
+        return;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Drain monitor
+  //--------------------------------------------------------------------------
+
+  int tready_low_percent = 0;
+  bit tready_hold_low = 1'b0;
+  int tready_stop_index = GROUPS;
+  bit drain_held = 1'b0;
+  logic [95:0] drain_held_data;
+  logic drain_held_last;
+  longint drain_first_cycle = 0;
+  bit drain_tready_dropped = 1'b0;
+
+  function automatic logic choose_tready();
+    if (tready_hold_low)
+      return 1'b0;
+    if (drain_index >= tready_stop_index)
+      return 1'b0;
+    if (tready_low_percent > 0 && $urandom_range(99) < tready_low_percent)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void take_drain_beat(logic [95:0] data, logic last);
+    int index;
+    int count;
+    longint sum;
+    index = int'(data[9:0]);
+    count = int'(data[31:16]);
+    sum = longint'(data[95:32]);
+    if (index != drain_index) begin
+      fail($sformatf("drain beat has group %0d, expected group %0d", index, drain_index));
+      index = drain_index;
+    end
+    if (data[15:10] != 6'd0)
+      fail($sformatf("drain group %0d: bits 15:10 are 0x%0h, expected 0", index, data[15:10]));
+    if (count != model_count[index] || sum != model_sum[index])
+      fail($sformatf("drain group %0d: count %0d sum %0d, expected count %0d sum %0d",
+                     index, count, sum, model_count[index], model_sum[index]));
+    if (last !== (index == GROUPS - 1))
+      fail($sformatf("drain group %0d: tlast is %b", index, last));
+    model_sum[index] = 0;
+    model_count[index] = 0;
+
+    if (drain_index == 0) begin
+      drain_first_cycle = core_cycle;
+      drain_tready_dropped = 1'b0;
+    end
+    if (drain_index == GROUPS - 1) begin
+      if (!drain_tready_dropped && core_cycle - drain_first_cycle != GROUPS - 1)
+        fail($sformatf("drain took %0d cycles from group 0 to group 1023 with drain_tready high, expected 1023",
+                       core_cycle - drain_first_cycle));
+      drain_index = 0;
+      drain_expected = 1'b0;
+      drains_completed++;
+    end else begin
+      drain_index++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    drain_tready = choose_tready();
+    if (drain_expected && drain_index > 0 && !drain_tready)
+      drain_tready_dropped = 1'b1;
+    #0.01;
+
+    if (drain_held && core_rst_n) begin
+      if (drain_tvalid !== 1'b1)
+        fail($sformatf("drain_tvalid fell before group %0d was taken", drain_held_data[9:0]));
+      else if (drain_tdata !== drain_held_data || drain_tlast !== drain_held_last)
+        fail($sformatf("drain_tdata or drain_tlast changed while group %0d was stalled", drain_held_data[9:0]));
+    end
+    drain_held = 1'b0;
+
+    // A beat taken on the edge that first sees the reset is dropped with the rest
+    if (!core_rst_n) begin
+      if (core_reset_edges > 0 && drain_tvalid !== 1'b0)
+        fail("drain_tvalid is not low while core_rst_n is asserted");
+    end else if (core_reset_done) begin
+      if ($isunknown(drain_tvalid)) begin
+        fail("drain_tvalid is unknown");
+      end else if (drain_tvalid) begin
+        if (!drain_expected)
+          fail($sformatf("drain beat of group %0d with no batch closed", drain_tdata[9:0]));
+        else if (drain_tready)
+          take_drain_beat(drain_tdata, drain_tlast);
+        else begin
+          drain_held = 1'b1;
+          drain_held_data = drain_tdata;
+          drain_held_last = drain_tlast;
+        end
+      end
+    end
+  end
+
+  task automatic wait_for_drain(int limit_cycles = 6000);
+    int target;
+    longint start_cycle;
+    target = drains_completed + 1;
+    start_cycle = core_cycle;
+    while (drains_completed < target) begin
+      @(negedge core_clk);
+      #0.02;
+      if (core_cycle - start_cycle > limit_cycles) begin
+        fail($sformatf("drain did not finish within %0d cycles, next group %0d", limit_cycles, drain_index));
+        return;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB master
+  //--------------------------------------------------------------------------
+
+  bit apb_waiting = 1'b0;
+  bit apb_abandon_on_reset = 1'b0;
+  bit apb_abandoned = 1'b0;
+  realtime apb_ready_time = 0.0;
+
+  always @(negedge apb_clk) begin
+    #0.01;
+    if (!apb_rst_n) begin
+      if (apb_reset_edges > 0 && apb_pready !== 1'b0)
+        fail("apb_pready is not low while apb_rst_n is asserted");
+    end else if (apb_reset_done && $isunknown(apb_pready)) begin
+      fail("apb_pready is unknown");
+    end
+  end
+
+  // One process drives the bus, so that each access is a short request to it
+  bit apb_request = 1'b0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_response_data;
+  bit apb_response_error;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write ? data : 32'd0;
+    if (apb_request)
+      fail("bench: two APB accesses at once");
+    apb_request = 1'b1;
+    wait (!apb_request);
+    read_data = apb_response_data;
+    error = apb_response_error;
+  endtask
+
+  // Setup phase, then an access phase held until apb_pready
+  initial forever begin
+    int waited;
+    wait (apb_request);
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = apb_request_write;
+    apb_paddr = apb_request_address;
+    apb_pwdata = apb_request_data;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    apb_waiting = 1'b1;
+    apb_abandoned = 1'b0;
+    waited = 0;
+    forever begin
+      #0.01;
+      if (apb_abandon_on_reset && !apb_rst_n) begin
+        apb_abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited > APB_TIMEOUT_CYCLES) begin
+        fail($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", apb_request_write ? "write" : "read",
+                       apb_request_address, APB_TIMEOUT_CYCLES));
+        apb_abandoned = 1'b1;
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    apb_waiting = 1'b0;
+    if (apb_abandoned) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_response_data = '0;
+      apb_response_error = 1'b1;
+    end else begin
+      apb_response_data = apb_prdata;
+      apb_response_error = apb_pslverr;
+      apb_ready_time = $realtime;
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    apb_request = 1'b0;
+  end
+
+  function automatic string taken_text(bit error);
+    return error ? "refused" : "taken";
+  endfunction
+
+  // Checked accesses also run in one process, which keeps each call short
+  bit check_request = 1'b0;
+  bit check_write;
+  logic [11:0] check_address;
+  logic [31:0] check_data;
+  bit check_expect_error;
+  bit check_value;
+  string check_label;
+
+  task automatic checked_access(bit write, logic [11:0] address, logic [31:0] data, bit expect_error, bit compare,
+                                string label);
+    check_write = write;
+    check_address = address;
+    check_data = data;
+    check_expect_error = expect_error;
+    check_value = compare;
+    check_label = label;
+    check_request = 1'b1;
+    wait (!check_request);
+  endtask
+
+  initial forever begin
+    logic [31:0] read_data;
+    bit error;
+    wait (check_request);
+    apb_transfer(check_write, check_address, check_data, read_data, error);
+    if (error !== check_expect_error)
+      fail($sformatf("%s: %s of 0x%03h was %s, expected %s", check_label, check_write ? "write" : "read",
+                     check_address, taken_text(error), taken_text(check_expect_error)));
+    else if (check_value && read_data !== check_data)
+      fail($sformatf("%s: read of 0x%03h gave 0x%0h, expected 0x%0h", check_label, check_address, read_data,
+                     check_data));
+    check_request = 1'b0;
+  end
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, bit expect_error, string label);
+    checked_access(1'b1, address, data, expect_error, 1'b0, label);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, output bit error);
+    apb_transfer(1'b0, address, 32'd0, data, error);
+  endtask
+
+  task automatic check_read(logic [11:0] address, logic [31:0] expected, bit expect_error, string label);
+    checked_access(1'b0, address, expected, expect_error, 1'b1, label);
+  endtask
+
+  task automatic read_status(output int state, output bit capped);
+    logic [31:0] data;
+    bit error;
+    read_register(STATUS_ADDRESS, data, error);
+    if (error)
+      fail("STATUS read refused");
+    if (data[31:9] != 0 || data[7:3] != 0)
+      fail($sformatf("STATUS reads 0x%0h, with bits set outside STATE and CAPPED", data));
+    state = int'(data[2:0]);
+    capped = data[8];
+  endtask
+
+  task automatic expect_state(int expected, string label);
+    int state;
+    bit capped;
+    read_status(state, capped);
+    if (state != expected)
+      fail($sformatf("%s: STATE is %0d, expected %0d", label, state, expected));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register and batch steps
+  //--------------------------------------------------------------------------
+
+  function automatic logic [11:0] radix_address(int n);
+    return RADIX0_ADDRESS + 12'(4 * n);
+  endfunction
+
+  function automatic int radix_product();
+    return radix_view[0] * radix_view[1] * radix_view[2];
+  endfunction
+
+  task automatic set_radixes(int r0, int r1, int r2);
+    int value [3];
+    value = '{r0, r1, r2};
+    for (int n = 0; n < 3; n++) begin
+      write_register(radix_address(n), value[n], 1'b0, "radix write in IDLE");
+      radix_view[n] = value[n];
+    end
+  endtask
+
+  task automatic check_radixes(string label);
+    for (int n = 0; n < 3; n++)
+      check_read(radix_address(n), radix_view[n], 1'b0, $sformatf("%s, RADIX%0d", label, n));
+  endtask
+
+  task automatic start_batch();
+    logic [31:0] data;
+    bit error;
+    batch_accepting = 1'b1;
+    clear_counters();
+    batch_radix = radix_view;
+    apb_transfer(1'b1, COMMAND_ADDRESS, COMMAND_START, data, error);
+    if (error) begin
+      fail($sformatf("START refused in IDLE with radixes %0d x %0d x %0d", radix_view[0], radix_view[1],
+                     radix_view[2]));
+      batch_accepting = 1'b0;
+    end
+  endtask
+
+  task automatic close_batch();
+    logic [31:0] data;
+    bit error;
+    drain_expected = 1'b1;
+    apb_transfer(1'b1, COMMAND_ADDRESS, COMMAND_CLOSE, data, error);
+    if (error) begin
+      fail("CLOSE refused in an open batch");
+      drain_expected = 1'b0;
+    end
+    batch_accepting = 1'b0;
+  endtask
+
+  task automatic check_counters(string label, int expected_state = STATE_IDLE);
+    int state;
+    bit capped;
+    check_read(ROWS_ADDRESS, model_rows, 1'b0, {label, ", ROWS"});
+    check_read(ERRORS_ADDRESS, model_errors, 1'b0, {label, ", ERRORS"});
+    check_read(DROPPED_ADDRESS, model_dropped, 1'b0, {label, ", DROPPED"});
+    read_status(state, capped);
+    if (state != expected_state)
+      fail($sformatf("%s: STATE is %0d, expected %0d", label, state, expected_state));
+    if (capped != model_capped)
+      fail($sformatf("%s: CAPPED is %0d, expected %0d", label, capped, model_capped));
+  endtask
+
+  task automatic finish_batch(string label, int drain_limit = 6000);
+    wait_rows_sent();
+    repeat (20) @(negedge core_clk);
+    check_counters({label, " before CLOSE"}, STATE_OPEN);
+    close_batch();
+    wait_for_drain(drain_limit);
+    check_counters(label);
+    note($sformatf("%s: %0d rows, %0d errors, %0d dropped, drain checked", label, model_rows, model_errors,
+                   model_dropped));
+  endtask
+
+  task automatic wait_core_cycles(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  bit pready_at_core_reset = 1'b0;
+  bit waiting_at_core_reset = 1'b0;
+
+  function automatic void assert_core_reset();
+    pready_at_core_reset = (apb_pready === 1'b1);
+    waiting_at_core_reset = apb_waiting;
+    core_rst_n = 1'b0;
+    core_reset_edges = 0;
+    drain_held = 1'b0;
+    reset_model();
+  endfunction
+
+  // Assert on a rising edge and release just after an apb_clk rising edge, so that an access begun at once
+  // has its setup phase in the first apb_clk cycle after the release
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #0.01;
+    assert_core_reset();
+    repeat (cycles) @(posedge core_clk);
+    @(posedge apb_clk);
+    @(posedge core_clk);
+    #0.01;
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    core_reset_done = 1'b1;
+  endtask
+
+  // One core_clk cycle, too short for apb_clk to sample
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #0.01;
+    assert_core_reset();
+    @(posedge core_clk);
+    #0.01;
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(posedge apb_clk);
+    #0.01;
+    apb_rst_n = 1'b0;
+    apb_reset_edges = 0;
+    repeat (cycles) @(posedge apb_clk);
+    #0.01;
+    apb_rst_n = 1'b1;
+    apb_release_time = $realtime;
+    apb_reset_done = 1'b1;
+  endtask
+
+  // Poll STATUS until CLEAR ends, and check that it lasts at least 128 cycles
+  task automatic wait_clear_done(bit first_read_in_clear = 1'b1);
+    int state;
+    bit capped;
+    bit first;
+    first = 1'b1;
+    forever begin
+      read_status(state, capped);
+      if (first && first_read_in_clear && state != STATE_CLEAR)
+        fail($sformatf("STATE is %0d just after a core reset, expected CLEAR", state));
+      first = 1'b0;
+      if (capped)
+        fail("CAPPED is set after a core reset");
+      if (state == STATE_IDLE) begin
+        if (core_cycle - core_release_cycle < CLEAR_CYCLES)
+          fail($sformatf("IDLE read %0d cycles after the core reset ended, before the 128-cycle clear",
+                         core_cycle - core_release_cycle));
+        return;
+      end
+      if (state != STATE_CLEAR)
+        fail($sformatf("STATE is %0d after a core reset, expected CLEAR or IDLE", state));
+      if (core_cycle - core_release_cycle > CLEAR_CYCLES + 400) begin
+        fail("CLEAR did not end");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_reset_values(string label);
+    check_radixes(label);
+    check_counters(label);
+  endtask
+
+  task automatic power_on();
+    repeat (10) @(posedge core_clk);
+    fork
+      apb_reset(3);
+      core_reset(0);
+    join
+    core_reset_done = 1'b1;
+    wait_clear_done();
+    check_reset_values("after power-on reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Stimulus
+  //--------------------------------------------------------------------------
+
+  // Row generators, in a class so that the simulator keeps them out of line
+  class beat_maker;
+
+    static function int random_measure();
+      case ($urandom_range(9))
+        0: return int'(32'h8000_0000);
+        1: return int'(32'h7fff_ffff);
+        2: return -1;
+        3: return int'($urandom_range(200)) - 100;
+        default: return int'($urandom);
+      endcase
+    endfunction
+
+    static function logic [80:0] make_row(bit selected, int c0, int c1, int c2, int measure);
+      return {selected, 32'(measure), 16'(c2), 16'(c1), 16'(c0)};
+    endfunction
+
+    static function logic [80:0] row_for_group(int r0, int r1, int group, int measure, bit selected);
+      return make_row(selected, group % r0, (group / r0) % r1, group / (r0 * r1), measure);
+    endfunction
+
+    static function int out_of_range_code(int radix);
+      case ($urandom_range(3))
+        0: return radix;
+        1: return 16'hffff;
+        default: return int'($urandom_range(16'hffff, radix));
+      endcase
+    endfunction
+
+    // A row of a uniformly random group, or with one code out of range
+    static function logic [80:0] random_row(int r0, int r1, int r2, int select_percent, int error_percent);
+      logic [80:0] row;
+      int n;
+      row = row_for_group(r0, r1, int'($urandom_range(r0 * r1 * r2 - 1)), random_measure(),
+                          $urandom_range(99) < select_percent);
+      if ($urandom_range(99) < error_percent) begin
+        n = int'($urandom_range(2));
+        case (n)
+          0: row[15:0] = 16'(out_of_range_code(r0));
+          1: row[31:16] = 16'(out_of_range_code(r1));
+          default: row[47:32] = 16'(out_of_range_code(r2));
+        endcase
+      end
+      return row;
+    endfunction
+
+    static function logic [647:0] random_beat(int r0, int r1, int r2, int select_percent, int error_percent);
+      logic [647:0] beat;
+      for (int row = 0; row < 8; row++)
+        beat[81 * row +: 81] = random_row(r0, r1, r2, select_percent, error_percent);
+      return beat;
+    endfunction
+
+    static function logic [647:0] group_beat(int r0, int r1, int group, int measure);
+      logic [647:0] beat;
+      for (int row = 0; row < 8; row++)
+        beat[81 * row +: 81] = row_for_group(r0, r1, group, measure, 1'b1);
+      return beat;
+    endfunction
+
+    // Row r goes to a random group of bank r, so that no two lanes meet at a bank
+    static function logic [647:0] striped_beat(int r0, int r1, int r2, int error_percent);
+      logic [647:0] beat;
+      for (int row = 0; row < 8; row++) begin
+        beat[81 * row +: 81] = row_for_group(r0, r1, 8 * int'($urandom_range(r0 * r1 * r2 / 8 - 1)) + row,
+                                             random_measure(), 1'b1);
+        if ($urandom_range(99) < error_percent)
+          beat[81 * row +: 16] = 16'(out_of_range_code(r0));
+      end
+      return beat;
+    endfunction
+
+  endclass
+
+  function automatic int random_measure();
+    return beat_maker::random_measure();
+  endfunction
+
+  function automatic logic [80:0] make_row(bit selected, int c0, int c1, int c2, int measure);
+    return beat_maker::make_row(selected, c0, c1, c2, measure);
+  endfunction
+
+  function automatic logic [80:0] row_for_group(int group, int measure);
+    return beat_maker::row_for_group(radix_view[0], radix_view[1], group, measure, 1'b1);
+  endfunction
+
+  function automatic logic [647:0] random_beat(int select_percent, int error_percent);
+    return beat_maker::random_beat(radix_view[0], radix_view[1], radix_view[2], select_percent, error_percent);
+  endfunction
+
+  function automatic logic [647:0] group_beat(int group, int measure);
+    return beat_maker::group_beat(radix_view[0], radix_view[1], group, measure);
+  endfunction
+
+  function automatic logic [647:0] striped_beat(int error_percent);
+    return beat_maker::striped_beat(radix_view[0], radix_view[1], radix_view[2], error_percent);
+  endfunction
+
+  task automatic queue_random_beats(int beats, int select_percent, int error_percent);
+    repeat (beats)
+      beat_queue.push_back(random_beat(select_percent, error_percent));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Throughput runs
+  //--------------------------------------------------------------------------
+
+  task automatic measure_uniform(int r0, int r1, int r2, int beats, int first, int last, bit print_window,
+                                 output real lane_rate);
+    longint base;
+    longint cycle_first;
+    realtime time_first;
+    note($sformatf("uniform groups over %0d x %0d x %0d, %0d beats", r0, r1, r2, beats));
+    row_gap_percent = 0;
+    tready_low_percent = 0;
+    set_radixes(r0, r1, r2);
+    start_batch();
+    base = beats_taken;
+    repeat (beats)
+      beat_queue.push_back(random_beat(100, 0));
+    wait (beats_taken >= base + first);
+    cycle_first = core_cycle;
+    time_first = $realtime;
+    wait (beats_taken >= base + last);
+    lane_rate = real'(last - first) / real'(core_cycle - cycle_first);
+    if (print_window) begin
+      $display("FIGURE workload_from_ns %0.1f", time_first);
+      $display("FIGURE workload_to_ns %0.1f", $realtime);
+    end
+    note($sformatf("%0d beats in %0d cycles, %0.4f rows a lane a cycle", last - first,
+                   core_cycle - cycle_first, lane_rate));
+    finish_batch($sformatf("uniform %0d x %0d x %0d", r0, r1, r2));
+  endtask
+
+  task automatic test_workload();
+    real lane_rate;
+    watchdog_ns = 40000.0;
+    measure_uniform(16, 8, 8, 2400, 200, 2200, 1'b1, lane_rate);
+    $display("FIGURE uniform_rows_per_lane_cycle %0.4f", lane_rate);
+    measure_uniform(7, 5, 6, 900, 100, 800, 1'b0, lane_rate);
+  endtask
+
+  task automatic test_hot();
+    longint base;
+    longint cycle_first;
+    real rate;
+    watchdog_ns = 30000.0;
+
+    note("every row in group 517 of 16 x 8 x 8");
+    set_radixes(16, 8, 8);
+    start_batch();
+    base = beats_taken;
+    repeat (200)
+      beat_queue.push_back(group_beat(517, random_measure()));
+    repeat (200)
+      beat_queue.push_back(group_beat(517, int'(32'h8000_0000)));
+    wait (beats_taken >= base + 40);
+    cycle_first = core_cycle;
+    wait (beats_taken >= base + 360);
+    rate = 320.0 * 8.0 / real'(core_cycle - cycle_first);
+    note($sformatf("320 beats in %0d cycles", core_cycle - cycle_first));
+    $display("FIGURE hot_rows_per_cycle %0.4f", rate);
+    finish_batch("hot group 517");
+
+    note("every row in group 0 of 1 x 1 x 1, largest positive measure");
+    set_radixes(1, 1, 1);
+    start_batch();
+    repeat (150)
+      beat_queue.push_back(group_beat(0, int'(32'h7fff_ffff)));
+    finish_batch("hot group 0");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Drain backpressure
+  //--------------------------------------------------------------------------
+
+  task automatic test_drain();
+    watchdog_ns = 40000.0;
+
+    note("random drain_tready, half low");
+    set_radixes(8, 8, 16);
+    start_batch();
+    queue_random_beats(300, 90, 5);
+    tready_low_percent = 50;
+    finish_batch("drain with random stalls", 8000);
+
+    note("long drain stalls, at group 0, inside the sweep and at group 1023");
+    set_radixes(3, 7, 11);
+    start_batch();
+    queue_random_beats(200, 80, 10);
+    wait_rows_sent();
+    tready_low_percent = 0;
+    tready_stop_index = 0;
+    close_batch();
+    wait_core_cycles(300);
+    expect_state(STATE_DRAIN, "drain stalled before group 0");
+    for (int stall = 0; stall < 4; stall++) begin
+      tready_stop_index = (stall == 3) ? GROUPS - 1 : 100 + stall * 300 + int'($urandom_range(150));
+      wait (drain_index == tready_stop_index);
+      wait_core_cycles(50 + int'($urandom_range(350)));
+    end
+    tready_stop_index = GROUPS;
+    wait_for_drain();
+    check_counters("drain with long stalls");
+
+    note("drain_tready low nine cycles in ten");
+    set_radixes(32, 32, 1);
+    start_batch();
+    queue_random_beats(150, 100, 0);
+    tready_low_percent = 90;
+    finish_batch("drain with heavy stalls", 20000);
+    tready_low_percent = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Code ranges and radix limits
+  //--------------------------------------------------------------------------
+
+  task automatic start_refused(int r0, int r1, int r2);
+    set_radixes(r0, r1, r2);
+    write_register(COMMAND_ADDRESS, COMMAND_START, 1'b1, $sformatf("START with radixes %0d x %0d x %0d", r0, r1, r2));
+    check_counters($sformatf("after START refused for %0d x %0d x %0d", r0, r1, r2));
+  endtask
+
+  task automatic range_batch(int r0, int r1, int r2, int beats);
+    logic [647:0] beat;
+    set_radixes(r0, r1, r2);
+    start_batch();
+    queue_random_beats(beats, 70, 25);
+
+    // Offer the edges of every code range
+    for (int n = 0; n < 3; n++) begin
+      beat = random_beat(100, 0);
+      beat[81 * 0 + 16 * n +: 16] = 16'(radix_view[n] - 1);
+      beat[81 * 1 + 16 * n +: 16] = 16'(radix_view[n]);
+      beat[81 * 2 + 16 * n +: 16] = 16'hffff;
+      beat[81 * 3 + 16 * n +: 16] = 16'(radix_view[n] + 1);
+      beat[81 * 4 + 80] = 1'b0;
+      beat[81 * 4 + 16 * n +: 16] = 16'hffff;
+      beat_queue.push_back(beat);
+    end
+    finish_batch($sformatf("ranges of %0d x %0d x %0d", r0, r1, r2));
+  endtask
+
+  task automatic test_range();
+    watchdog_ns = 60000.0;
+
+    note("out-of-range and unselected rows at the radix limits");
+    range_batch(1, 1, 1024, 80);
+    range_batch(1024, 1, 1, 80);
+    range_batch(1, 1024, 1, 80);
+    range_batch(1, 1, 1, 40);
+    range_batch(10, 10, 10, 80);
+    range_batch(2, 512, 1, 60);
+
+    note("radix values outside 1 to 1,024");
+    for (int n = 0; n < 3; n++) begin
+      write_register(radix_address(n), 32'd0, 1'b1, $sformatf("RADIX%0d = 0", n));
+      write_register(radix_address(n), 32'd1025, 1'b1, $sformatf("RADIX%0d = 1025", n));
+      write_register(radix_address(n), 32'd2047, 1'b1, $sformatf("RADIX%0d = 2047", n));
+    end
+    check_radixes("after refused radix writes");
+
+    note("radix addresses with bits 1:0 set");
+    write_register(RADIX2_ADDRESS | 12'h3, 32'd4, 1'b0, "RADIX2 at 0x013");
+    radix_view[2] = 4;
+    check_read(RADIX2_ADDRESS | 12'h2, 32'd4, 1'b0, "RADIX2 at 0x012");
+    check_read(STATUS_ADDRESS | 12'h1, STATE_IDLE, 1'b0, "STATUS at 0x005");
+
+    note("START with a radix product above 1,024");
+    start_refused(33, 32, 1);
+    start_refused(1024, 2, 1);
+    start_refused(2, 2, 257);
+    start_refused(1024, 1024, 1024);
+    start_refused(1, 1024, 2);
+    range_batch(4, 4, 64, 60);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Row cap
+  //--------------------------------------------------------------------------
+
+  task automatic test_cap();
+    logic [647:0] beat;
+    watchdog_ns = 120000.0;
+
+    note("fill a batch to exactly 65,535 selected rows, last beat partly unselected");
+    set_radixes(8, 16, 8);
+    start_batch();
+    for (int index = 0; index < 8191; index++)
+      beat_queue.push_back(striped_beat(index % 8 == 0 ? 2 : 0));
+    beat = striped_beat(0);
+    beat[81 * 5 + 80] = 1'b0;
+    beat_queue.push_back(beat);
+    wait_rows_sent();
+    wait_core_cycles(20);
+    if (model_rows != ROW_CAP || model_dropped != 0)
+      fail("bench: the fill did not reach 65,535 rows");
+    check_counters("at 65,535 rows", STATE_OPEN);
+
+    note("offer rows past the cap");
+    beat = striped_beat(40);
+    beat_queue.push_back(beat);
+    beat = random_beat(0, 0);
+    beat_queue.push_back(beat);
+    beat = random_beat(50, 50);
+    beat_queue.push_back(beat);
+    queue_random_beats(20, 100, 0);
+    finish_batch("cap reached on a beat boundary");
+
+    note("cap reached inside a beat, then DROPPED saturates");
+    set_radixes(1024, 1, 1);
+    start_batch();
+    for (int index = 0; index < 8191; index++) begin
+      beat = '0;
+      for (int row = 0; row < 8; row++)
+        beat[81 * row +: 81] = row_for_group(8 * ((17 * row + 3) % 128) + row,
+                                             index % 5 == 0 ? int'(32'h7fff_ffff) : int'(32'h8000_0000));
+      beat_queue.push_back(beat);
+    end
+    beat = random_beat(0, 0);
+    beat[81 * 1 + 80] = 1'b1;
+    beat[81 * 6 + 80] = 1'b1;
+    beat_queue.push_back(beat);
+    beat_queue.push_back(random_beat(100, 20));
+    wait_rows_sent();
+    wait_core_cycles(20);
+    if (model_rows != ROW_CAP || model_dropped != 3)
+      fail("bench: the second fill did not cross the cap inside a beat");
+    check_counters("cap inside a beat", STATE_OPEN);
+    repeat (8192)
+      beat_queue.push_back(random_beat(100, 10));
+    finish_batch("DROPPED saturated", 8000);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Commands in every batch state
+  //--------------------------------------------------------------------------
+
+  localparam int PROBES = 23;
+  localparam int WRITE_PROBES = 17;
+  localparam int PROBE_START = 0;
+  localparam int PROBE_CLOSE = 1;
+
+  task automatic probe_access(int index, output bit write, output logic [11:0] address, output logic [31:0] data);
+    write = 1'b1;
+    data = 32'd0;
+    case (index)
+      0: begin address = COMMAND_ADDRESS; data = COMMAND_START; end
+      1: begin address = COMMAND_ADDRESS; data = COMMAND_CLOSE; end
+      2: begin address = COMMAND_ADDRESS; data = 32'd0; end
+      3: begin address = COMMAND_ADDRESS; data = 32'd3; end
+      4: begin address = COMMAND_ADDRESS; data = 32'h8000_0001; end
+      5: begin address = RADIX0_ADDRESS; data = 32'd5; end
+      6: begin address = RADIX1_ADDRESS; data = 32'd1024; end
+      7: begin address = RADIX2_ADDRESS; data = 32'd3; end
+      8: begin address = RADIX0_ADDRESS; data = 32'd0; end
+      9: begin address = RADIX1_ADDRESS; data = 32'd1025; end
+      10: begin address = RADIX2_ADDRESS; data = 32'd2047; end
+      11: begin address = STATUS_ADDRESS; data = 32'd1; end
+      12: begin address = ROWS_ADDRESS; data = 32'h1234; end
+      13: begin address = ERRORS_ADDRESS; data = 32'h55; end
+      14: begin address = DROPPED_ADDRESS; data = 32'h66; end
+      15: begin address = 12'h020; data = 32'hffff_ffff; end
+      16: begin address = 12'hffc; data = 32'd1; end
+      17: begin address = 12'h020; write = 1'b0; end
+      18: begin address = 12'h800; write = 1'b0; end
+      19: begin address = COMMAND_ADDRESS; write = 1'b0; end
+      20: begin address = STATUS_ADDRESS; write = 1'b0; end
+      21: begin address = RADIX1_ADDRESS; write = 1'b0; end
+      default: begin address = ROWS_ADDRESS; write = 1'b0; end
+    endcase
+  endtask
+
+  // Run one probe in a known state. A radix write in IDLE is the only probe that is taken, besides reads.
+  task automatic run_probe(int index, int state, bit check_value, output bit radix_taken);
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    bit expect_error;
+    logic [31:0] expected;
+    string label;
+    probe_access(index, write, address, data);
+    label = $sformatf("probe %0d in state %0d", index, state);
+    apb_transfer(write, address, data, read_data, error);
+    radix_taken = 1'b0;
+    if (write) begin
+      expect_error = !(state == STATE_IDLE && address >= RADIX0_ADDRESS && address <= RADIX2_ADDRESS &&
+                       data >= 1 && data <= 1024);
+      if (error !== expect_error)
+        fail($sformatf("%s: write of 0x%0h to 0x%03h was %s, expected %s", label, data, address,
+                       taken_text(error), taken_text(expect_error)));
+      if (!error && address >= RADIX0_ADDRESS && address <= RADIX2_ADDRESS) begin
+        radix_view[(address - RADIX0_ADDRESS) / 4] = int'(data);
+        radix_taken = 1'b1;
+      end
+    end else begin
+      expect_error = !(address <= DROPPED_ADDRESS);
+      case (address)
+        COMMAND_ADDRESS: expected = 32'd0;
+        STATUS_ADDRESS: expected = 32'(state);
+        RADIX1_ADDRESS: expected = 32'(radix_view[1]);
+        ROWS_ADDRESS: expected = 32'(model_rows);
+        default: expected = 32'd0;
+      endcase
+      if (error !== expect_error)
+        fail($sformatf("%s: read of 0x%03h was %s, expected %s", label, address, taken_text(error),
+                       taken_text(expect_error)));
+      else if (check_value && read_data !== expected)
+        fail($sformatf("%s: read of 0x%03h gave 0x%0h, expected 0x%0h", label, address, read_data, expected));
+    end
+  endtask
+
+  // Run every probe but the skipped one in a state that holds still
+  task automatic probe_steady_state(int state, int skipped, bit check_value);
+    bit radix_taken;
+    for (int index = 0; index < PROBES; index++)
+      if (index != skipped)
+        run_probe(index, state, check_value, radix_taken);
+    expect_state(state, $sformatf("after the probes in state %0d", state));
+  endtask
+
+  // Fill the lanes with rows of bank 0 on a slow clock, then CLOSE while they are full
+  task automatic enter_flush();
+    set_radixes(1024, 1, 1);
+    start_batch();
+    core_period_ps = SLOW_PERIOD_PS;
+    repeat (12)
+      beat_queue.push_back(group_beat(8 * int'($urandom_range(127)), random_measure()));
+    wait_core_cycles(8);
+    close_batch();
+    rows_stop();
+  endtask
+
+  task automatic leave_flush();
+    core_period_ps = normal_period_ps;
+    wait_for_drain();
+    check_counters("after the FLUSH probes");
+  endtask
+
+  task automatic enter_clear();
+    core_period_ps = SLOW_PERIOD_PS;
+    core_reset(3);
+  endtask
+
+  task automatic leave_clear();
+    core_period_ps = normal_period_ps;
+    wait_clear_done(1'b0);
+  endtask
+
+  // Probe a short state with the writes, and count a probe only when STATUS still shows that state after it
+  task automatic probe_passing_state(int state);
+    int index;
+    int seen;
+    bit capped;
+    bit radix_taken;
+    int rounds;
+    logic [31:0] data;
+    bit error;
+    index = 0;
+    rounds = 0;
+    while (index < WRITE_PROBES) begin
+      rounds++;
+      if (rounds > 24) begin
+        fail($sformatf("could not hold state %0d for the probes", state));
+        return;
+      end
+      if (state == STATE_FLUSH)
+        enter_flush();
+      else
+        enter_clear();
+      expect_state(state, $sformatf("entering state %0d for probes", state));
+      while (index < WRITE_PROBES) begin
+        run_probe(index, state, 1'b0, radix_taken);
+        read_status(seen, capped);
+        if (seen == state) begin
+          index++;
+          continue;
+        end
+        // The probe may have met the next state, where a radix write is taken
+        for (int n = 0; n < 3; n++) begin
+          read_register(radix_address(n), data, error);
+          if (int'(data) != radix_view[n]) begin
+            note($sformatf("RADIX%0d was written as CLEAR ended", n));
+            radix_view[n] = int'(data);
+          end
+        end
+        break;
+      end
+      if (state == STATE_FLUSH)
+        leave_flush();
+      else
+        leave_clear();
+      note($sformatf("%0d of %0d probes confirmed in state %0d", index, WRITE_PROBES, state));
+    end
+  endtask
+
+  task automatic test_commands();
+    watchdog_ns = 400000.0;
+
+    note("probes in IDLE");
+    set_radixes(16, 8, 8);
+    probe_steady_state(STATE_IDLE, PROBE_START, 1'b1);
+    check_radixes("after the IDLE probes");
+    check_counters("after the IDLE probes");
+    write_register(COMMAND_ADDRESS, COMMAND_START, 1'b1, "START with radixes 5 x 1024 x 3");
+    expect_state(STATE_IDLE, "after START was refused");
+
+    note("probes in OPEN while rows flow");
+    set_radixes(16, 8, 8);
+    start_batch();
+    row_gap_percent = 30;
+    queue_random_beats(800, 90, 5);
+    probe_steady_state(STATE_OPEN, PROBE_CLOSE, 1'b0);
+    check_radixes("after the OPEN probes");
+    row_gap_percent = 0;
+    finish_batch("batch with probes in OPEN");
+
+    note("probes in DRAIN, stalled after group 300");
+    set_radixes(4, 16, 16);
+    start_batch();
+    queue_random_beats(200, 90, 5);
+    wait_rows_sent();
+    tready_stop_index = 300;
+    close_batch();
+    wait (drain_index == 300);
+    wait_core_cycles(20);
+    probe_steady_state(STATE_DRAIN, -1, 1'b1);
+    check_radixes("after the DRAIN probes");
+    check_counters("after the DRAIN probes", STATE_DRAIN);
+    tready_stop_index = GROUPS;
+    wait_for_drain();
+    check_counters("after the stalled drain");
+
+    note("batch after the DRAIN probes starts from zero");
+    set_radixes(16, 8, 8);
+    start_batch();
+    queue_random_beats(100, 100, 0);
+    finish_batch("batch after the DRAIN probes");
+
+    note("probes in FLUSH, on a slow core_clk");
+    probe_passing_state(STATE_FLUSH);
+    check_radixes("after the FLUSH probes");
+
+    note("probes in CLEAR, on a slow core_clk");
+    probe_passing_state(STATE_CLEAR);
+    check_radixes("after the CLEAR probes");
+    check_counters("after the CLEAR probes");
+
+    set_radixes(8, 8, 16);
+    start_batch();
+    queue_random_beats(100, 90, 10);
+    finish_batch("batch after the CLEAR probes");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset
+  //--------------------------------------------------------------------------
+
+  // Reset the core while an access waits, some cycles into its access phase
+  task automatic core_reset_during_access(bit write, logic [11:0] address, logic [31:0] data, int delay_cycles,
+                                          bit pulse);
+    logic [31:0] read_data;
+    bit error;
+    string label;
+    label = $sformatf("%s of 0x%03h with a core reset %s %0d cycles into the access phase",
+                      write ? "write" : "read", address, pulse ? "pulse" : "", delay_cycles);
+    if (write && address == COMMAND_ADDRESS && data == COMMAND_START)
+      batch_accepting = 1'b1;
+    fork
+      apb_transfer(write, address, data, read_data, error);
+      begin
+        wait (apb_waiting);
+        repeat (delay_cycles) @(posedge core_clk);
+        if (pulse)
+          core_reset_pulse();
+        else
+          core_reset(3);
+      end
+    join
+    if (waiting_at_core_reset && !pready_at_core_reset) begin
+      if (!error)
+        fail($sformatf("%s: ended without apb_pslverr", label));
+      note($sformatf("%s: refused", label));
+    end else begin
+      if (error)
+        fail($sformatf("%s: answered before the reset, but refused", label));
+      note($sformatf("%s: answered before the reset", label));
+    end
+    core_reset_done = 1'b1;
+    wait_clear_done(1'b0);
+    check_reset_values($sformatf("after the %s", label));
+  endtask
+
+  task automatic test_core_reset();
+    int delays [10];
+    logic [31:0] data;
+    bit error;
+    watchdog_ns = 100000.0;
+
+    note("core reset while rows flow");
+    set_radixes(16, 8, 8);
+    start_batch();
+    queue_random_beats(400, 90, 5);
+    wait (beats_taken >= 100);
+    core_reset(4);
+    rows_stop();
+    wait_clear_done();
+    check_reset_values("after a core reset while rows flow");
+    set_radixes(4, 4, 64);
+    start_batch();
+    queue_random_beats(50, 100, 0);
+    finish_batch("batch after a reset while rows flowed");
+
+    note("core reset during a drain");
+    set_radixes(8, 8, 16);
+    start_batch();
+    queue_random_beats(200, 90, 5);
+    wait_rows_sent();
+    tready_low_percent = 30;
+    close_batch();
+    wait (drain_index >= 400);
+    core_reset(2);
+    tready_low_percent = 0;
+    wait_clear_done();
+    check_reset_values("after a core reset during a drain");
+    set_radixes(32, 32, 1);
+    start_batch();
+    queue_random_beats(100, 100, 0);
+    finish_batch("batch after a reset during a drain");
+
+    note("write in the first cycle after a core reset, in CLEAR");
+    core_reset(3);
+    write_register(RADIX0_ADDRESS, 32'd9, 1'b1, "RADIX0 write in the first cycle after a core reset");
+    wait_clear_done(1'b0);
+    check_reset_values("after the write in CLEAR");
+
+    note("core reset during APB writes and reads");
+    delays = '{0, 1, 3, 6, 10, 15, 21, 28, 36, 45};
+    for (int index = 0; index < 10; index++)
+      core_reset_during_access(1'b1, COMMAND_ADDRESS, COMMAND_START, delays[index], index % 3 == 1);
+    for (int index = 0; index < 4; index++)
+      core_reset_during_access(1'b1, RADIX0_ADDRESS, 32'd7, delays[2 * index + 1], index % 2 == 0);
+    for (int index = 0; index < 6; index++)
+      core_reset_during_access(1'b0, ROWS_ADDRESS, 32'd0, delays[2 * index % 10 + 2], index % 2 == 0);
+
+    note("accesses while the core is held in reset");
+    fork
+      core_reset(600);
+      begin
+        wait (!core_rst_n);
+        wait_core_cycles(20);
+        read_register(STATUS_ADDRESS, data, error);
+        if (!error)
+          fail("STATUS read in core reset ended without apb_pslverr");
+        write_register(RADIX1_ADDRESS, 32'd5, 1'b1, "RADIX1 write in core reset");
+        write_register(COMMAND_ADDRESS, COMMAND_START, 1'b1, "START in core reset");
+        read_register(ROWS_ADDRESS, data, error);
+        if (!error)
+          fail("ROWS read in core reset ended without apb_pslverr");
+      end
+    join
+    wait_clear_done();
+    check_reset_values("after the long core reset");
+
+    note("one-row batch after the resets");
+    set_radixes(16, 8, 8);
+    start_batch();
+    queue_random_beats(60, 90, 10);
+    finish_batch("batch after the core resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB reset
+  //--------------------------------------------------------------------------
+
+  // The release is just after an apb_clk edge and apb_pready is sampled half a cycle before the edge it ends on
+  task automatic check_reset_response(string label, bit error);
+    int edges;
+    edges = int'((apb_ready_time - apb_release_time) / 10.0 + 0.5);
+    if (!error)
+      fail($sformatf("%s: ended without apb_pslverr", label));
+    if (edges > APB_RESET_RESPONSE_CYCLES)
+      fail($sformatf("%s: the access ended on apb_clk edge %0d after the release, expected at once (edge %0d at most)",
+                     label, edges, APB_RESET_RESPONSE_CYCLES));
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit error;
+    watchdog_ns = 60000.0;
+
+    note("APB reset while rows flow, then a read in the first cycle after it");
+    set_radixes(8, 16, 8);
+    start_batch();
+    row_gap_percent = 20;
+    queue_random_beats(500, 90, 5);
+    wait (beats_taken >= 100);
+    apb_reset(3);
+    check_read(STATUS_ADDRESS, STATE_OPEN, 1'b0, "STATUS in the first cycle after an APB reset");
+    wait_rows_sent();
+    row_gap_percent = 0;
+
+    note("APB reset during a drain");
+    tready_low_percent = 40;
+    close_batch();
+    wait (drain_index >= 300);
+    apb_reset(5);
+    check_read(ROWS_ADDRESS, model_rows, 1'b0, "ROWS in the first cycle after an APB reset in DRAIN");
+    wait_for_drain(8000);
+    tready_low_percent = 0;
+    check_counters("after an APB reset during a drain");
+
+    note("APB reset cutting a read, with the master leaving the access");
+    apb_abandon_on_reset = 1'b1;
+    fork
+      read_register(ROWS_ADDRESS, data, error);
+      begin
+        wait (apb_waiting);
+        @(posedge apb_clk);
+        apb_reset(2);
+      end
+    join
+    apb_abandon_on_reset = 1'b0;
+    if (!apb_abandoned)
+      note("the read ended before the APB reset");
+    check_read(STATUS_ADDRESS, STATE_IDLE, 1'b0, "STATUS in the first cycle after the cut read");
+
+    note("APB reset during a radix write held through the reset");
+    fork
+      apb_transfer(1'b1, RADIX0_ADDRESS, 32'd9, data, error);
+      begin
+        wait (apb_waiting);
+        @(posedge apb_clk);
+        apb_reset(3);
+      end
+    join
+    if (apb_ready_time < apb_release_time) begin
+      note("the write ended before the APB reset");
+    end else begin
+      check_reset_response("RADIX0 write held through an APB reset", error);
+    end
+    read_register(RADIX0_ADDRESS, data, error);
+    if (error || (data != 32'(radix_view[0]) && data != 32'd9))
+      fail($sformatf("RADIX0 reads 0x%0h after the write cut by an APB reset, expected %0d or 9", data,
+                     radix_view[0]));
+    radix_view[0] = int'(data);
+
+    note("accesses begun during APB resets of 2 to 6 cycles and held through the release");
+    for (int cycles = 2; cycles <= 6; cycles++) begin
+      fork
+        apb_reset(cycles);
+        begin
+          wait (!apb_rst_n);
+          apb_transfer(1'b1, RADIX1_ADDRESS, 32'(70 + cycles), data, error);
+          check_reset_response($sformatf("RADIX1 write begun in an APB reset of %0d cycles", cycles), error);
+        end
+      join
+      read_register(RADIX1_ADDRESS, data, error);
+      if (error || data != 32'(radix_view[1]))
+        fail($sformatf("RADIX1 reads 0x%0h after a write begun in an APB reset of %0d cycles, expected %0d (not issued)",
+                       data, cycles, radix_view[1]));
+      radix_view[1] = int'(data);
+      fork
+        apb_reset(cycles);
+        begin
+          wait (!apb_rst_n);
+          apb_transfer(1'b1, COMMAND_ADDRESS, COMMAND_START, data, error);
+          check_reset_response($sformatf("START begun in an APB reset of %0d cycles", cycles), error);
+        end
+      join
+      expect_state(STATE_IDLE, $sformatf("after a START begun in an APB reset of %0d cycles", cycles));
+    end
+
+    note("write in the first cycle after an APB reset");
+    apb_reset(2);
+    write_register(RADIX2_ADDRESS, 32'd4, 1'b0, "RADIX2 write in the first cycle after an APB reset");
+    radix_view[2] = 4;
+    check_radixes("after the APB resets");
+
+    set_radixes(16, 8, 8);
+    start_batch();
+    queue_random_beats(100, 90, 5);
+    finish_batch("batch after the APB resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // One row into an idle slice
+  //--------------------------------------------------------------------------
+
+  task automatic test_single_row();
+    logic [647:0] beat;
+    int group;
+    watchdog_ns = 40000.0;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane % 2 == 0) begin
+        core_reset(3);
+        wait_clear_done();
+      end
+      set_radixes(16, 8, 8);
+      start_batch();
+      beat = random_beat(0, 30);
+      group = 8 * int'($urandom_range(127)) + ((lane + 3) % 8);
+      beat[81 * lane +: 81] = row_for_group(group, random_measure());
+      wait_core_cycles(50);
+      beat_queue.push_back(beat);
+      wait_rows_sent();
+      wait_core_cycles(200);
+      close_batch();
+      wait_for_drain();
+      check_counters($sformatf("one row in lane %0d", lane));
+      note($sformatf("one row in lane %0d to group %0d checked", lane, group));
+    end
+
+    note("one out-of-range row into an idle slice");
+    set_radixes(16, 8, 8);
+    start_batch();
+    beat = random_beat(0, 0);
+    beat[81 * 2 +: 81] = make_row(1'b1, 3, 8, 1, 12345);
+    beat_queue.push_back(beat);
+    wait_rows_sent();
+    wait_core_cycles(200);
+    close_batch();
+    wait_for_drain();
+    check_counters("one out-of-range row");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random regression
+  //--------------------------------------------------------------------------
+
+  task automatic random_radixes();
+    int value [3];
+    int first;
+    value[0] = int'($urandom_range(1024, 1));
+    value[1] = int'($urandom_range(1024 / value[0], 1));
+    value[2] = int'($urandom_range(1024 / (value[0] * value[1]), 1));
+    first = int'($urandom_range(2));
+    set_radixes(value[first], value[(first + 1) % 3], value[(first + 2) % 3]);
+  endtask
+
+  task automatic test_random();
+    int beats;
+    int event_kind;
+    bit radix_taken;
+    watchdog_ns = 60000.0;
+
+    for (int batch = 0; batch < 6; batch++) begin
+      random_radixes();
+      note($sformatf("random batch %0d over %0d x %0d x %0d", batch, radix_view[0], radix_view[1], radix_view[2]));
+      start_batch();
+      beats = int'($urandom_range(400, 50));
+      row_gap_percent = int'($urandom_range(60));
+      tready_low_percent = int'($urandom_range(80));
+      if ($urandom_range(3) == 0)
+        repeat (beats)
+          beat_queue.push_back(group_beat(int'($urandom_range(radix_product() - 1)), random_measure()));
+      else
+        queue_random_beats(beats, int'($urandom_range(100)), int'($urandom_range(30)));
+
+      // Refused commands and resets while rows flow
+      event_kind = int'($urandom_range(5));
+      if (event_kind <= 2) begin
+        run_probe(PROBE_START, STATE_OPEN, 1'b0, radix_taken);
+        run_probe(5 + int'($urandom_range(5)), STATE_OPEN, 1'b0, radix_taken);
+      end else if (event_kind == 3) begin
+        wait_core_cycles(int'($urandom_range(200)));
+        apb_reset(int'($urandom_range(4, 1)));
+        expect_state(STATE_OPEN, "after an APB reset in a random batch");
+      end else if (event_kind == 4) begin
+        wait_core_cycles(int'($urandom_range(300)));
+        core_reset(int'($urandom_range(4, 1)));
+        rows_stop();
+        wait_clear_done(1'b0);
+        check_reset_values("after a core reset in a random batch");
+        continue;
+      end
+      finish_batch($sformatf("random batch %0d", batch), 20000);
+    end
+    row_gap_percent = 0;
+    tready_low_percent = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run control
+  //--------------------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      normal_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+      core_period_ps = normal_period_ps;
+    end
+    void'($urandom(seed));
+    note($sformatf("test %s, seed %0d, core_clk %0d ps, apb_clk 10 ns", test_name, seed, core_period_ps));
+    clear_groups();
+
+    // Assert both resets before the first clock edge, so that the synchronizers see a falling edge
+    #0.1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    power_on();
+    test_ready = 1'b1;
+    if (!(test_name inside {"workload", "hot", "drain", "range", "cap", "commands", "core_reset", "apb_reset",
+                            "single_row", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // Give each test its own process, which keeps the simulator's code for each one apart
+  task automatic end_test();
+    note($sformatf("test %s done", test_name));
+    finish_run();
+  endtask
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "hot") begin
+      test_hot();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "drain") begin
+      test_drain();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "range") begin
+      test_range();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "cap") begin
+      test_cap();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "commands") begin
+      test_commands();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "single_row") begin
+      test_single_row();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "random") begin
+      test_random();
+      end_test();
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    do
+      #1000;
+    while ($realtime < watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    finish_run();
+  end
+
+endmodule
