@@ -1405,7 +1405,7 @@ module falakro_agg_tb;
     for (int index = 0; index < 4; index++)
       core_reset_during_access(1'b1, RADIX0_ADDRESS, 32'd7, delays[2 * index + 1], index % 2 == 0);
     for (int index = 0; index < 6; index++)
-      core_reset_during_access(1'b0, ROWS_ADDRESS, 32'd0, delays[2 * index % 10 + 2], index % 2 == 0);
+      core_reset_during_access(1'b0, ROWS_ADDRESS, 32'd0, delays[(2 * index + 2) % 10], index % 2 == 0);
 
     note("accesses while the core is held in reset");
     fork
