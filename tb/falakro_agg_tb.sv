@@ -233,6 +233,14 @@ module falakro_agg_tb;
     drain_index = 0;
   endfunction
 
+  // Keep the selected-row count of recent cycles, to bound a ROWS read taken while rows flow
+  int rows_history [256];
+
+  always @(negedge core_clk) begin
+    #0.02;
+    rows_history[core_cycle % 256] = model_rows;
+  end
+
   //--------------------------------------------------------------------------
   // Row stream driver
   //--------------------------------------------------------------------------
@@ -629,6 +637,20 @@ module falakro_agg_tb;
     batch_accepting = 1'b0;
   endtask
 
+  // Rows taken four cycles before the request must be counted, and none taken after the answer
+  task automatic check_rows_in_flight(string label);
+    longint request_cycle;
+    int lower;
+    logic [31:0] data;
+    bit error;
+    request_cycle = core_cycle;
+    lower = rows_history[(request_cycle - 4) % 256];
+    read_register(ROWS_ADDRESS, data, error);
+    if (error || int'(data) < lower || int'(data) > model_rows)
+      fail($sformatf("%s: ROWS read while rows flow gave %0d (%s), expected %0d to %0d", label, data,
+                     taken_text(error), lower, model_rows));
+  endtask
+
   task automatic check_counters(string label, int expected_state = STATE_IDLE);
     int state;
     bit capped;
@@ -898,7 +920,11 @@ module falakro_agg_tb;
     watchdog_ns = 40000.0;
     measure_uniform(16, 8, 8, 2400, 200, 2200, 1'b1, lane_rate);
     $display("FIGURE uniform_rows_per_lane_cycle %0.4f", lane_rate);
+    if (lane_rate < 0.5)
+      fail($sformatf("uniform throughput over 1,024 groups is %0.4f rows a lane a cycle, below 0.5", lane_rate));
     measure_uniform(7, 5, 6, 900, 100, 800, 1'b0, lane_rate);
+    if (lane_rate < 0.5)
+      fail($sformatf("uniform throughput over 210 groups is %0.4f rows a lane a cycle, below 0.5", lane_rate));
   endtask
 
   task automatic test_hot();
@@ -921,6 +947,8 @@ module falakro_agg_tb;
     rate = 320.0 * 8.0 / real'(core_cycle - cycle_first);
     note($sformatf("320 beats in %0d cycles", core_cycle - cycle_first));
     $display("FIGURE hot_rows_per_cycle %0.4f", rate);
+    if (rate < 1.0)
+      fail($sformatf("throughput into one group is %0.4f rows a cycle, below 1", rate));
     finish_batch("hot group 517");
 
     note("every row in group 0 of 1 x 1 x 1, largest positive measure");
@@ -1092,6 +1120,13 @@ module falakro_agg_tb;
     repeat (8192)
       beat_queue.push_back(random_beat(100, 10));
     finish_batch("DROPPED saturated", 8000);
+
+    note("the next START clears CAPPED and DROPPED");
+    set_radixes(16, 8, 8);
+    start_batch();
+    check_counters("just after START", STATE_OPEN);
+    queue_random_beats(30, 90, 10);
+    finish_batch("batch after a capped batch");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1134,7 +1169,7 @@ module falakro_agg_tb;
   endtask
 
   // Run one probe in a known state. A radix write in IDLE is the only probe that is taken, besides reads.
-  task automatic run_probe(int index, int state, bit check_value, output bit radix_taken);
+  task automatic run_probe(int index, int state, bit check_rows, output bit radix_taken);
     bit write;
     logic [11:0] address;
     logic [31:0] data;
@@ -1169,17 +1204,17 @@ module falakro_agg_tb;
       if (error !== expect_error)
         fail($sformatf("%s: read of 0x%03h was %s, expected %s", label, address, taken_text(error),
                        taken_text(expect_error)));
-      else if (check_value && read_data !== expected)
+      else if ((check_rows || address != ROWS_ADDRESS) && read_data !== expected)
         fail($sformatf("%s: read of 0x%03h gave 0x%0h, expected 0x%0h", label, address, read_data, expected));
     end
   endtask
 
   // Run every probe but the skipped one in a state that holds still
-  task automatic probe_steady_state(int state, int skipped, bit check_value);
+  task automatic probe_steady_state(int state, int skipped, bit check_rows);
     bit radix_taken;
     for (int index = 0; index < PROBES; index++)
       if (index != skipped)
-        run_probe(index, state, check_value, radix_taken);
+        run_probe(index, state, check_rows, radix_taken);
     expect_state(state, $sformatf("after the probes in state %0d", state));
   endtask
 
@@ -1274,7 +1309,9 @@ module falakro_agg_tb;
     start_batch();
     row_gap_percent = 30;
     queue_random_beats(800, 90, 5);
+    check_rows_in_flight("before the OPEN probes");
     probe_steady_state(STATE_OPEN, PROBE_CLOSE, 1'b0);
+    check_rows_in_flight("after the OPEN probes");
     check_radixes("after the OPEN probes");
     row_gap_percent = 0;
     finish_batch("batch with probes in OPEN");
@@ -1564,7 +1601,8 @@ module falakro_agg_tb;
       set_radixes(16, 8, 8);
       start_batch();
       beat = random_beat(0, 30);
-      group = 8 * int'($urandom_range(127)) + ((lane + 3) % 8);
+      // Entry 0 of a bank is drained within its first cycles, so a late write-back shows there
+      group = 8 * (lane % 2 == 0 ? 0 : int'($urandom_range(127))) + ((lane + 3) % 8);
       beat[81 * lane +: 81] = row_for_group(group, random_measure());
       wait_core_cycles(50);
       beat_queue.push_back(beat);
@@ -1624,6 +1662,7 @@ module falakro_agg_tb;
 
       // Refused commands and resets while rows flow
       event_kind = int'($urandom_range(5));
+      check_rows_in_flight($sformatf("random batch %0d", batch));
       if (event_kind <= 2) begin
         run_probe(PROBE_START, STATE_OPEN, 1'b0, radix_taken);
         run_probe(5 + int'($urandom_range(5)), STATE_OPEN, 1'b0, radix_taken);
