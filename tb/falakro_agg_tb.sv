@@ -951,12 +951,19 @@ module falakro_agg_tb;
       fail($sformatf("throughput into one group is %0.4f rows a cycle, below 1", rate));
     finish_batch("hot group 517");
 
-    note("every row in group 0 of 1 x 1 x 1, largest positive measure");
+    // Close while the lanes are full, so that the drain starts on the group still being updated
+    note("every row in group 0 of 1 x 1 x 1, largest positive measure, closed while rows flow");
     set_radixes(1, 1, 1);
     start_batch();
+    base = beats_taken;
     repeat (150)
       beat_queue.push_back(group_beat(0, int'(32'h7fff_ffff)));
-    finish_batch("hot group 0");
+    wait (beats_taken >= base + 100);
+    close_batch();
+    rows_stop();
+    wait_for_drain();
+    check_counters("hot group 0 closed while rows flow");
+    note($sformatf("hot group 0 closed after %0d beats, drain checked", beats_taken - base));
   endtask
 
   //--------------------------------------------------------------------------
