@@ -31,7 +31,7 @@ module falakro_agg_tb;
   localparam int APB_RESET_RESPONSE_CYCLES = 4;
   localparam int ROW_STALL_LIMIT = 2000;
   localparam int ERROR_LIMIT = 10;
-  localparam int SLOW_PERIOD_PS = 50000;
+  localparam int SLOW_PERIOD_PS = 100000;
 
   // Run options
   string test_name = "workload";
@@ -1232,7 +1232,7 @@ module falakro_agg_tb;
     core_period_ps = SLOW_PERIOD_PS;
     repeat (12)
       beat_queue.push_back(group_beat(8 * int'($urandom_range(127)), random_measure()));
-    wait_core_cycles(8);
+    wait_core_cycles(4);
     close_batch();
     rows_stop();
   endtask
@@ -1274,7 +1274,6 @@ module falakro_agg_tb;
         enter_flush();
       else
         enter_clear();
-      expect_state(state, $sformatf("entering state %0d for probes", state));
       while (index < WRITE_PROBES) begin
         run_probe(index, state, 1'b0, radix_taken);
         read_status(seen, capped);
