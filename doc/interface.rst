@@ -283,6 +283,10 @@ is a byte address, and bits 1:0 are ignored. Bits not listed read as 0.
      - 0
      - Bits 15:0, selected rows dropped at the cap, saturating at 65,535
 
+A radix write is taken only if the whole 32-bit write value lies from 1
+to 1,024, so a value with any bit above bit 10 set is refused. COMMAND
+takes exactly the values 1 and 2.
+
 ROWS, ERRORS and DROPPED count the rows of the current batch, or of the
 last one until the next START. They follow the rows as they are taken,
 so a read while rows are flowing returns a value from within the last
