@@ -426,7 +426,53 @@ Sizes and margins
      - The product's leakage budget
      - 28% of cells
 
-The first count by unit estimated about 36,000 cells before scan, hold
-repair and the clock tree, which usually add 20 to 30%, against the
-requirement of about 50,000 placed cells. The count of the first
-synthesis and the outline that it gives are in the run records.
+The plan's first estimate by unit was about 36,000 cells before scan,
+hold repair and the clock tree, which usually add 20 to 30%, against the
+requirement of about 50,000 placed cells. Synthesis at the SS corner
+gives far fewer. The table shows the first synthesis (RTL 62c0dc2, run
+record of the first synthesis) and the synthesis of the RTL as it now
+stands (c8c259b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - First synthesis
+     - RTL c8c259b
+   * - Lanes (8)
+     - 12,000
+     - 8,726
+     - 9,679
+   * - Crossbar
+     - 6,000
+     - 2,068
+     - 1,994
+   * - Banks (8)
+     - 14,400
+     - 5,780
+     - 5,846
+   * - Drain
+     - 1,500
+     - 1,373
+     - 1,386
+   * - Control, registers, APB, wrappers and top
+     - 2,000
+     - 1,800
+     - 1,702
+   * - Total
+     - 36,000
+     - 19,747
+     - 20,607
+
+``LANES`` can be set from 6 to 8. Eight lanes give the count nearest to
+50,000, and the reference model gives 0.550 rows a lane a cycle at that
+value, so ``LANES`` is 8. Scan, hold repair and the clock tree take the
+routed design to about 26,700 cells. Nothing is added to reach a size,
+so the block stays at about half of the requirement's estimate.
+
+The outline follows from the synthesized area at 54% starting
+utilization. At RTL c8c259b the synthesized cells and the eight SRAMs
+take 5,266 um2, which gives a core of about 9,750 um2 and a 4:1 die of
+about 200 um by 50 um, against the 255 um by 64 um estimated from the
+first count.
