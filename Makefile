@@ -42,9 +42,9 @@ ci:
 model-test:
 	python3 model/test_model.py
 
-# Function sign-off on the RTL: lock, design description and testbench
+# Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and throughput goals
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
 
 # Rewrite a stamp only when the content of its inputs changes, so that stages rerun on content, not dates
 define stamp
