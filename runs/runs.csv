@@ -5,3 +5,4 @@ second-placement,2026-12-20,f65b1f4,placement,35.7,0,18.4,,,5906,22343,"RTL 9399
 clock-tree,2026-12-20,0c6965b,clock tree,18.9,0,10.0,,,6268,26129,"RTL 5f592bf; worst over func SS and FF and shift FF on the placement estimate after repair at the tree; 3,247 hold buffers; skew 19.5 ps at SS and 14.1 ps at FF on the routed tree"
 first-route,2026-12-20,0c6965b,detailed route,,,,0,575,,,"trial before the SRAM step of 0c6965b; 575 router violations left at the pins of banks 3 and 5; global routing 1,111 tracks over a kept share of 0.25 and no edge over its tracks"
 routed,2026-12-20,324b77d,final,24.1,0,11.5,0,0,6322,26667,"RTL 5f592bf; sign-off's setup slack at SS and hold slack at FF; electrical, slack and clocks passed; 11 tracks over the kept share at global routing; 3,737 hold buffers; SLVT 3.8%; 64% utilization"
+first-signoff,2026-12-20,324b77d,final,20.8,0,12.3,0,0,6303,26693,"RTL c8c259b; sign-off's setup slack at SS and hold slack at FF; 27 checks passed and crossings failed (no [[crossing]] entries); 41 tracks over the kept share at global routing, 193 after repair; skew 22.3 ps at SS and 17.2 ps at FF; 3,888 hold buffers; SLVT 2.6%; 64.2% utilization; IR drop 1.20%"
