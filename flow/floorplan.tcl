@@ -61,18 +61,11 @@ foreach sram $srams {
     error "no bank number in $name"
   }
   set width [microns [[$sram getMaster] getWidth]]
-  set x [expr {$core_lx + ($bank + 1) * $column_width - $width}]
-  set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+  set x [dbu [expr {$core_lx + ($bank + 1) * $column_width - $width}]]
 
-  # Step west by whole sites until the pins' edge lies a set distance east of an M5 track. With a track over the
-  # pins, the router reaches them by vias on M5 at the macro edge, and those vias break the spacing rules.
-  set steps 0
-  while {([dbu $x] - $m5_origin) % $m5_step != [dbu $sram_pin_track_offset]} {
-    set x [expr {$x - $site_width}]
-    if {[incr steps] > $m5_step} {
-      error "no site puts $name at $sram_pin_track_offset um from an M5 track"
-    }
-  }
+  # Move west by less than one M5 pitch, so that the pins' edge lies a set distance east of an M5 track. With a track
+  # over the pins, the router reaches them by vias on M5 at the macro edge, and those vias break the spacing rules.
+  set x [microns [expr {$x - ($x - $m5_origin - [dbu $sram_pin_track_offset]) % $m5_step}]]
   place_macro -macro_name $name -location [list $x $core_ly] -orientation R0 -exact
   $sram setPlacementStatus FIRM
   puts [format "bank %d  %-40s at %.3f %.3f" $bank $name $x $core_ly]
