@@ -476,3 +476,12 @@ utilization. At RTL c8c259b the synthesized cells and the eight SRAMs
 take 5,266 um2, which gives a core of about 9,750 um2 and a 4:1 die of
 about 200 um by 50 um, against the 255 um by 64 um estimated from the
 first count.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c8c259b. From that commit on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message. The outline is fixed with it: a die of 200.88 um by
+50.22 um (10,088 um2) with a core of 199.80 um by 49.14 um, which the
+synthesized area of that commit gives at 54% starting utilization.
