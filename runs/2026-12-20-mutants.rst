@@ -59,6 +59,6 @@ Survivors
 Unchecked
 ---------
 
-No proof that mutants 12, 28 and 100 change no output was run by the
-project. Sign-off's own proof left them undecided or found a change, so
-they count as survivors.
+The project ran no proof of its own that these mutants change no
+output. Sign-off replaces a mutant that it proves changes no output, and
+it did not replace these four, so they count as survivors.
