@@ -24,6 +24,12 @@ set a $die_aspect
 set b [expr {-$m2 * ($a + 1.0)}]
 set c [expr {$m2 * $m2 - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+puts [format "die height %.3f um for %.1f%% utilization" $die_height [expr {100.0 * $core_utilization}]]
+
+# Keep the outline fixed at RTL freeze, so that later netlists fit the same strip
+if {[info exists frozen_die_height]} {
+  set die_height $frozen_die_height
+}
 set rows [expr {round(($die_height - $m2) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + $m2}]

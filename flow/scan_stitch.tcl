@@ -97,6 +97,11 @@ dict for {chain flops} $chains {
 # Buffer scan_in into the first flop, chain each QN to the next SI, and move scan_out's buffer onto the last QN
 log_step "stitch"
 set port_buffer [[ord::get_db] findMaster $scan_port_buffer]
+set out_gate [[ord::get_db] findMaster $scan_out_gate]
+set scan_enable_net [[[block] findBTerm $scan_enable_port] getNet]
+if {$scan_enable_net eq "NULL"} {
+  error "$scan_enable_port drives nothing"
+}
 set freed {}
 set file [open $build_dir/scan_chains.tsv w]
 puts $file "chain\tposition\tinstance\tclock"
@@ -139,6 +144,17 @@ dict for {chain flops} $chains {
     puts $file "$chain\t$position\t[$inst getName]\t[clock_source [$inst findITerm CLK]]"
     incr position
   }
+
+  # Gate the chain's output with the scan enable, so that scan_out stays low in functional mode as in the RTL
+  set gate [odb::dbInst_create [block] $out_gate "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create [block] "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $gated
+  lassign [center [lindex $flops end 0]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set net $gated
 
   set out_net [$out_port getNet]
   set driver ""

@@ -3,6 +3,9 @@
 # Floorplan
 set core_utilization 0.54
 set die_aspect 4.0
+
+# Die height fixed at RTL freeze (c8c259b): a die of 200.88 by 50.22 um
+set frozen_die_height 50.22
 set core_margin 0.54
 set lane_count 8
 set sram_master fakeregfile_128x64
@@ -40,6 +43,7 @@ set scan_chain_count 16
 set scan_apb_chain 15
 set scan_clocks {core_clk apb_clk}
 set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 set reset_sync_pattern {u_*_reset.stage*_q*}
 set sync_first_stage_pattern {u_sync_*.stage1_q*}
 

@@ -258,7 +258,7 @@ def trace_net(layout, net, port=None):
         master = layout.components[inst][0]
         if master.startswith("INV"):
             inverted = not inverted
-        elif not master.startswith("BUF"):
+        elif not master.startswith("BUF") and not inst.startswith("scan_out_gate_"):
             return None if inverted else (inst, pin)
         net = layout.pin_nets.get((inst, "A"))
     return None
