@@ -10,7 +10,7 @@ CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NET
 CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
 CHECK_FLOORPLAN ?= $(BUILD)/2_1_floorplan.def
 CHECK_RTL ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
-OWN_CHECKS := check-scan check-reset check-slvt check-util
+OWN_CHECKS := check-scan check-reset check-slvt check-util check-reset-ports
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -40,6 +40,16 @@ check-slvt: $(CHECK_INPUTS)
 
 check-util:
 	python3 scripts/check_util.py $(CHECK_FLOORPLAN)
+
+# Reset ports reach the port handshakes only through the handshake registers
+RESET_PORT_STAGE ?= $(if $(wildcard $(BUILD)/6_1_eco.odb),6_1_eco,3_4_place)
+check-reset-ports:
+	@test -f $(BUILD)/$(RESET_PORT_STAGE).odb || { echo "$(BUILD)/$(RESET_PORT_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@echo "reset paths to the port handshakes in $(RESET_PORT_STAGE)"
+	@CHECK_STAGE=$(RESET_PORT_STAGE) CHECK_FROM="core_rst_n apb_rst_n" CHECK_TO="row_ready drain_tvalid apb_pready" \
+		$(PNR) flow/reset_ports.tcl > $(CHECKS)/reset_ports.log 2>&1 || { tail -8 $(CHECKS)/reset_ports.log; exit 1; }
+	@tail -7 $(CHECKS)/reset_ports.log
 
 # Run every own check, whatever the earlier ones gave, and count them
 check-own:
