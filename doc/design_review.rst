@@ -158,5 +158,6 @@ from a second reading of the plan against the requirements.
      - The handshake outputs come from registers reset by the
        synchronizer, and the logic behind them is reset one cycle later,
        so no reset reaches a port without a register.
-     - Placed timing of the port paths, and the bench runs of each reset
+     - The own check of reset paths to the port handshakes (none found),
+       placed timing of the port paths, and the bench runs of each reset
        alone in mid-traffic
