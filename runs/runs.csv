@@ -7,3 +7,4 @@ first-route,2026-12-20,0c6965b,detailed route,,,,0,575,,,"trial before the SRAM 
 routed,2026-12-20,324b77d,final,24.1,0,11.5,0,0,6322,26667,"RTL 5f592bf; sign-off's setup slack at SS and hold slack at FF; electrical, slack and clocks passed; 11 tracks over the kept share at global routing; 3,737 hold buffers; SLVT 3.8%; 64% utilization"
 first-signoff,2026-12-20,324b77d,final,20.8,0,12.3,0,0,6303,26693,"RTL c8c259b; sign-off's setup slack at SS and hold slack at FF; 27 checks passed and crossings failed (no [[crossing]] entries); 41 tracks over the kept share at global routing, 193 after repair; skew 22.3 ps at SS and 17.2 ps at FF; 3,888 hold buffers; SLVT 2.6%; 64.2% utilization; IR drop 1.20%"
 sram-column-edge,2026-12-20,db13527,final,30.0,0,10.7,0,0,6263,26136,"RTL c8c259b; SRAMs moved by under one M5 pitch; sign-off PASS with 28 checks and --record; 21 tracks over the kept share at global routing, 9 after repair; skew 21.2 ps at SS and 14.5 ps at FF; 3,437 hold buffers; SLVT 4.2%; 63.8% utilization; IR drop 1.22%"
+signoff-pass,2026-12-20,12c22e1,final,26.5,0,10.1,0,0,6280,26294,"RTL c8c259b; SIGNOFF PASS with 29 checks; own checks 5 of 5; 11 gcell edges over the held-back share, none over their tracks; skew 28.3 ps at SS and 18.1 ps at FF; SLVT 2.9%; 64.0% utilization; IR drop 1.22%"
