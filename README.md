@@ -11,31 +11,31 @@ port. It is a flat ASAP7 hard macro, `falakro_agg`, at 1.0625 GHz
 
 ![Routed layout](doc/routed.png)
 
-The routed strip, drawn from the final layout of the first whole
-sign-off run (RTL c8c259b). The eight SRAMs stand on the south edge, the
-row pins run along the north edge, and the lanes, crossbar and bank
-logic fill the channels between the macros.
+The routed strip, drawn from the final layout of the run that signed
+off (commit 12c22e1, RTL c8c259b). The eight SRAMs stand on the south
+edge, the row pins run along the north edge, and the lanes, crossbar
+and bank logic fill the channels between the macros.
 
 ## Targets and results
 
-The figures come from the first whole sign-off run (record
-`runs/2026-12-20-first-signoff.rst`, flow commit 324b77d, RTL c8c259b)
-unless the row names another run. Figures that rest on the SRAMs'
-typical-only timing view are estimates.
+The figures come from the whole sign-off run of commit 12c22e1 (record
+`runs/2026-12-20-signoff-pass.rst`, RTL c8c259b) unless the row names
+another run. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, core_clk at SS, routed | 941 ps, slack not negative | +20.8 ps | first-signoff | 324b77d |
-| Hold at FF, routed | slack not negative | +12.3 ps | first-signoff | 324b77d |
-| Uniform throughput | 0.5 rows a lane a cycle | 0.5525 (bench), 0.550 (model) | first-signoff, model_throughput | 324b77d, 0350f41 |
-| Hot-group throughput | 1 row a cycle | 1.000 (bench and model) | first-signoff, model_throughput | 324b77d, 0350f41 |
-| Skew within core_clk | 80 ps | 22.3 ps at SS, 17.2 ps at FF | first-signoff | 324b77d |
-| Starting utilization | 54% | 54.0% | first-signoff | 324b77d |
-| SLVT share | at most 28% of cells | 2.6% | first-signoff | 324b77d |
-| Static IR drop | 2.5% per rail | 1.20% | first-signoff | 324b77d |
-| Routed on M1 to M7, power on M8 and M9 | no violation | 0 router and DRC violations | first-signoff | 324b77d |
-| Bit slices | no displaced register | 0 of 1,896 moved | first-signoff | 324b77d |
-| Cells | about 50,000 | 20,599 synthesized, 26,693 routed | first-signoff | 324b77d |
+| Setup, core_clk at SS, routed | 941 ps, slack not negative | +26.5 ps | signoff-pass | 12c22e1 |
+| Hold at FF, routed | slack not negative | +10.1 ps | signoff-pass | 12c22e1 |
+| Uniform throughput | 0.5 rows a lane a cycle | 0.5525 (bench), 0.550 (model) | signoff-pass, model_throughput | 12c22e1, 0350f41 |
+| Hot-group throughput | 1 row a cycle | 1.000 (bench and model) | signoff-pass, model_throughput | 12c22e1, 0350f41 |
+| Skew within core_clk | 80 ps | 28.3 ps at SS, 18.1 ps at FF | signoff-pass | 12c22e1 |
+| Starting utilization | 54% | 54.1% | signoff-pass | 12c22e1 |
+| SLVT share | at most 28% of cells | 2.9% | signoff-pass | 12c22e1 |
+| Static IR drop | 2.5% per rail | 1.22% | signoff-pass | 12c22e1 |
+| Routed on M1 to M7, power on M8 and M9 | no violation | 0 router and DRC violations | signoff-pass | 12c22e1 |
+| Bit slices | no displaced register | 0 of 1,896 moved | signoff-pass | 12c22e1 |
+| Cells | about 50,000 | 20,599 synthesized, 26,294 routed | signoff-pass | 12c22e1 |
 
 Runs and their records are in `runs/` (`runs/runs.csv` is the table of
 runs, `runs/signoff.csv` the recorded sign-off figures).
@@ -43,22 +43,24 @@ runs, `runs/signoff.csv` the recorded sign-off figures).
 ## What is closed and what is open
 
 The RTL is frozen at c8c259b, with a die of 200.88 um by 50.22 um. The
-whole sign-off has run on the routed design in both modes. It is not
-signed off: see `signoff/pending` for each open item with its figure.
+whole sign-off of commit 12c22e1 gave SIGNOFF PASS in both modes at the
+slow, typical and fast corners, and the project's own checks (clock
+skew, scan shift, four-state reset, SLVT share, starting utilization and
+reset paths to the port handshakes) all passed. Nothing is pending.
 
-- The own four-state reset check fails on the routed netlist, because
-  seven of the sixteen `scan_out` bits come from chain flops that no
-  reset clears and stay unknown in functional mode. The RTL passes.
+Still open, and not judged by any check:
+
 - Four mutants survive (27 of 30 and 19 of 20 are caught, above both
-  bars): a clock gate's test enable stuck at 1, an SRAM write clock
-  inverted, a bank's stage A left out of its busy flag, and a bank's
-  stage A valid left unreset. No bench run has found an output that
-  they change; the run record of the bench lists what was tried.
+  bars). No bench run has found an output that they change
+  (`runs/2026-12-20-mutants.rst`).
 - The synthesized design has about 20,600 cells, well under the
   requirement's estimate of 50,000, with the lane count already at its
   largest value of 8. Nothing is added to reach a size.
 - The SRAM macros have no layout, so they are black boxes in the GDS,
-  DRC and LVS, and their timing views are typical only.
+  DRC and LVS, and their timing and power views are typical only.
+- The hand-off views are the GDS, LEF, final netlist, constraints and
+  Liberty and SPEF at SS and FF. A typical-corner view and the pin
+  order written for the two neighbours are not built yet.
 
 ## Using it
 
