@@ -66,3 +66,14 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through reset synchronizers, core_rst_n through one in each clock domain"
+
+# Code that the functional bench cannot reach
+[[coverage.exclude]]
+module = "agg_ctrl"
+text = ["default: begin"]
+reason = "the batch state register holds only the five coded states, so no input reaches the default item"
+
+[[coverage.exclude]]
+module = "agg_reset_sync"
+text = ["test_mode ? reset_in_n"]
+reason = "the reset bypass acts only with test_mode at 1, which every functional run holds at 0; the scan shift check runs with it"
