@@ -23,7 +23,7 @@ LOGS := $(BUILD)/logs
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE \
-	cts cts-repair grt route eco final gds views routed-image skew signoff
+	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order
 
 all: final
 
@@ -206,7 +206,12 @@ skew: $(FINAL)/$(DESIGN).def
 	python3 scripts/clock_skew.py $< --sdc $(SDC_FILE) --timer "$(TIMER)" --out $(BUILD)/reports/skew
 
 # Full sign-off from a clean checkout: the layout to GDS, the views, the sign-off command, then the project's own checks
-signoff: gds views
+# Pin order for the column-scan block and the result merger
+pin-order: $(FINAL)/$(DESIGN)_pins.csv
+$(FINAL)/$(DESIGN)_pins.csv: $(FINAL)/$(DESIGN).def scripts/pin_order.py
+	python3 scripts/pin_order.py $< $@ --expect 868
+
+signoff: gds views pin-order
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory skew || status=1; \

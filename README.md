@@ -58,9 +58,10 @@ Still open, and not judged by any check:
   largest value of 8. Nothing is added to reach a size.
 - The SRAM macros have no layout, so they are black boxes in the GDS,
   DRC and LVS, and their timing and power views are typical only.
-- The hand-off views are the GDS, LEF, final netlist, constraints and
-  Liberty and SPEF at SS and FF. A typical-corner view and the pin
-  order written for the two neighbours are not built yet.
+- The hand-off views are the GDS, LEF, final netlist, constraints,
+  Liberty and SPEF at SS and FF, and the pin order by edge for the two
+  neighbours (`make pin-order`). A typical-corner timing view is not
+  built yet.
 
 ## Using it
 
