@@ -87,6 +87,14 @@ the share held back for the detailed router (each by one track, all
 with free tracks), at the middle of the strip where the arbiters and
 the credit logic meet.
 
+Pin order
+---------
+
+``make pin-order`` (commit 5884674) was run afterwards on the same final
+DEF. It found 650 pins on the north edge, 99 on the south edge and 119
+on the west edge, 868 in all. Run once with ``--expect 870``, it printed
+``FAIL expected 870 signal pins, found 868`` and exited with 1.
+
 Unchecked
 ---------
 
