@@ -22,13 +22,13 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
-	ci-flow eqcheck early check-floorplan check-slots clean-flow FORCE \
+	ci-flow equivalence early check-floorplan check-slots clean-flow FORCE \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order
 
 all: final
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS := model-test bench ci-flow eqcheck check-floorplan early
+CI_STEPS := model-test bench ci-flow equivalence check-floorplan early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -240,7 +240,7 @@ ci-flow: $(BUILD)/3_3_stitch.odb
 	$(call run_logged,ci_grid,CHECK_STAGE=2_2_pdn CHECKS=grid $(PNR) flow/ci_checks.tcl)
 	@grep -h "^FAIL\|passed on" $(LOGS)/ci_checks.log $(LOGS)/ci_grid.log
 
-eqcheck: $(BUILD)/3_3_stitch.odb
+equivalence: $(BUILD)/3_3_stitch.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(call run_logged,eq_netlist,NETLIST_STAGE=3_3_stitch NETLIST_FILE=$(EQ_DIR)/in/stitched.v $(PNR) flow/write_netlist.tcl)

@@ -56,7 +56,7 @@ RTL was that of commit c8c259b in both runs.
 
 The layout from synthesis to the GDS, the views, the skew report and the
 picture took 5 min 8 s. The CI steps of the flow (``ci-flow``,
-``eqcheck``, ``early``, ``check-floorplan``) passed on it.
+``equivalence``, ``early``, ``check-floorplan``) passed on it.
 
 Sign-off
 --------
