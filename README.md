@@ -84,7 +84,8 @@ placed design. It took under 6 minutes on a clean clone.
 `make final` runs the flow from synthesis to the final DEF, netlist and
 GDS. `make signoff` rebuilds everything from a clean checkout, runs the
 whole sign-off and then the project's own checks (clock skew, scan
-shift, four-state reset, SLVT share and starting utilization).
+shift, four-state reset, SLVT share, starting utilization and reset
+paths to the port handshakes).
 
 ## Documents
 
