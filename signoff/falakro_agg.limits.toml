@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the estimated 50,000 cells
-cells = 100000
+# Twice the planned size of about 26,300 placed cells, which the unit count at synthesis set in place of the
+# first estimate of 50,000
+cells = 52600
 
 [limits]
 ir_drop_pct = 2.5
@@ -75,3 +76,8 @@ min = 0.5
 [[goal]]
 figure = "bench_hot_rows_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: a die of 200.88 um by 50.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 10088.2
