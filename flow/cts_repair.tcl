@@ -8,7 +8,7 @@ estimate_parasitics -placement
 log_step "repair setup"
 repair_timing -setup -setup_margin $cts_setup_margin
 log_step "repair hold"
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement
 connect_supplies

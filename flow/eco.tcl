@@ -35,7 +35,7 @@ set_mode [lindex $timing_modes 0]
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 read_mode_constraints
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement
 connect_supplies

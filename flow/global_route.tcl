@@ -20,7 +20,7 @@ report_scene_slacks
 log_step "repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement
 connect_supplies

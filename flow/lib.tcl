@@ -49,6 +49,13 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Repair hold with the hold cells freed, then bar them again
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::dont_use_cells
+}
+
 # Start a stage from the synthesized netlist
 proc load_netlist {} {
   read_lef $::tech_lef

@@ -96,6 +96,10 @@ set clock_cluster_size 20
 set cts_setup_margin 10
 set cts_hold_margin 10
 
+# Free the kit's hold cells for hold repair alone. The barred-cell list keeps them out for their pin access, and with
+# plain buffers each row input took a chain of three or four. The slowest flavor gives the most delay for its area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Routing: share of each layer kept back for the detailed router at global routing. M6 keeps less, because it is the
 # only horizontal layer over the SRAMs and carries long straight runs with few pins. Repair margins are in ps.
 set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
