@@ -1,2 +1,3 @@
 -f tb/rtl.f
 tb/falakro_agg_tb.sv
+tb/trace.sv
