@@ -1,0 +1,335 @@
+"""Falakro-AGG trace replay tests"""
+
+import os
+import random
+import shutil
+import sys
+import tempfile
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from falakro_model import (
+    CLOSE,
+    COMMAND,
+    DROPPED,
+    ERRORS,
+    IDLE,
+    OPEN,
+    RADIX0,
+    RADIX1,
+    RADIX2,
+    ROWS,
+    START,
+    STATUS,
+    Slice,
+    pack_beat,
+    pack_row,
+)
+from replay import HEADER, TraceError, replay_trace
+
+WORK = tempfile.mkdtemp(prefix="falakro_replay_")
+
+
+class TraceWriter:
+    """Writes a trace as the bench would, with the model giving the slice's answers"""
+
+    def __init__(self):
+        self.lines = [HEADER]
+        self.cycle = 0
+        self.model = Slice()
+
+    def add(self, text):
+        self.lines.append(f"{self.cycle} {text}")
+
+    def power_on(self):
+        self.add("core_reset 0")
+        self.add("apb_reset 0")
+        self.model.assert_reset()
+        self.cycle = 15
+        self.add("core_reset 1")
+        self.model.release_reset()
+        self.cycle = 46
+        self.add("apb_reset 1")
+        self.cycle = 200
+        self.model.finish_clear()
+
+    def access(self, write, address, data=0, length=40):
+        self.add(f"apb_begin {int(write)} {address:03x} {data:08x}")
+        self.cycle += length
+        if write:
+            error = self.model.apb_write(address, data)
+            read_data = 0
+        else:
+            read_data, error = self.model.apb_read(address)
+        self.add(f"apb_end {int(write)} {address:03x} {data:08x} {read_data:08x} {int(error)}")
+        self.cycle += 20
+
+    def beat(self, rows):
+        self.cycle += 1
+        self.model.take_beat(rows)
+        self.add(f"row {pack_beat(rows):0162x}")
+
+    def drain(self):
+        for data, last in self.model.drain_all():
+            self.cycle += 1
+            self.add(f"drain {data:024x} {int(last)}")
+
+    def save(self, name, end=True):
+        if end:
+            self.add("end")
+        path = os.path.join(WORK, name)
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+        return path
+
+
+def batch_trace():
+    writer = TraceWriter()
+    writer.power_on()
+    writer.access(False, STATUS)
+    for address, radix in ((RADIX0, 4), (RADIX1, 4), (RADIX2, 4)):
+        writer.access(True, address, radix)
+    writer.access(True, COMMAND, START)
+
+    rng = random.Random(3)
+    for _ in range(40):
+        rows = [pack_row(rng.randrange(5), rng.randrange(4), rng.randrange(4), rng.randint(-1000, 1000),
+                         rng.random() < 0.9) for _ in range(8)]
+        writer.beat(rows)
+    writer.cycle += 10
+    for address in (ROWS, ERRORS, DROPPED, STATUS):
+        writer.access(False, address)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    writer.cycle += 10
+    for address in (STATUS, ROWS):
+        writer.access(False, address)
+    return writer
+
+
+def replayed(path):
+    counts, problem = replay_trace(path)
+    return problem
+
+
+def edited(path, name, edit):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    lines = edit(lines)
+    altered = os.path.join(WORK, name)
+    with open(altered, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return altered
+
+
+def first_index(lines, word):
+    return next(index for index, line in enumerate(lines) if f" {word} " in line)
+
+
+# Whole traces
+def test_clean_trace_matches():
+    path = batch_trace().save("clean.trace")
+    counts, problem = replay_trace(path)
+    assert problem is None, problem
+    assert counts["row beats"] == 40
+    assert counts["drain beats"] == 1024
+    assert counts["counter reads"] == 7
+
+
+def test_altered_sum_is_caught():
+    path = batch_trace().save("clean.trace")
+
+    def change_sum(lines):
+        index = next(index for index, line in enumerate(lines) if " drain " in line and line.split()[2][7] != "0")
+        fields = lines[index].split()
+        fields[2] = fields[2][:15] + format(int(fields[2][15], 16) ^ 1, "x") + fields[2][16:]
+        lines[index] = " ".join(fields)
+        return lines
+
+    problem = replayed(edited(path, "sum.trace", change_sum))
+    assert problem and "drain beat gave group" in problem, problem
+
+
+def test_dropped_row_beat_is_caught():
+    path = batch_trace().save("clean.trace")
+
+    def drop_beat(lines):
+        del lines[first_index(lines, "row") + 5]
+        return lines
+
+    problem = replayed(edited(path, "dropped.trace", drop_beat))
+    assert problem and ("read of" in problem or "drain beat" in problem), problem
+
+
+def test_altered_counter_read_is_caught():
+    path = batch_trace().save("clean.trace")
+
+    def change_errors(lines):
+        index = next(index for index, line in enumerate(lines) if " apb_end 0 018 " in line)
+        fields = lines[index].split()
+        fields[5] = f"{int(fields[5], 16) + 1:08x}"
+        lines[index] = " ".join(fields)
+        return lines
+
+    problem = replayed(edited(path, "errors.trace", change_errors))
+    assert problem and "read of ERRORS" in problem, problem
+
+
+def test_refusal_of_a_taken_write_is_caught():
+    path = batch_trace().save("clean.trace")
+
+    def refuse_start(lines):
+        index = next(index for index, line in enumerate(lines) if " apb_end 1 000 00000001 " in line)
+        lines[index] = lines[index][:-1] + "1"
+        return lines
+
+    problem = replayed(edited(path, "start.trace", refuse_start))
+    assert problem and "was refused, the model has it taken" in problem, problem
+
+
+# Traces that cannot be judged
+def test_broken_traces_fail():
+    path = batch_trace().save("clean.trace")
+    checks = {
+        "unparsed.trace": lambda lines: lines[:30] + ["310 row 12x"] + lines[30:],
+        "unknown.trace": lambda lines: lines[:30] + [lines[30].replace(" row ", " row x", 1)[:-1]] + lines[31:],
+        "noend.trace": lambda lines: lines[:-1],
+        "header.trace": lambda lines: lines[1:],
+        "late.trace": lambda lines: lines + ["99999 end"],
+    }
+    for name, edit in checks.items():
+        try:
+            replayed(edited(path, name, edit))
+        except TraceError as error:
+            print(f"  {name}: {error}")
+        else:
+            raise AssertionError(f"{name} was judged")
+
+    empty = os.path.join(WORK, "empty.trace")
+    open(empty, "w").close()
+    for missing in (empty, os.path.join(WORK, "absent.trace")):
+        try:
+            replayed(missing)
+        except TraceError as error:
+            print(f"  {os.path.basename(missing)}: {error}")
+        else:
+            raise AssertionError(f"{missing} was judged")
+
+
+def test_trace_without_comparisons_fails():
+    writer = TraceWriter()
+    writer.power_on()
+    writer.access(True, RADIX0, 4)
+    problem = replayed(writer.save("nothing.trace"))
+    assert problem and problem.startswith("nothing compared"), problem
+
+
+# Resets and the states that the ports do not show
+def reset_edge_trace(name, delay):
+    writer = batch_trace()
+    writer.access(True, COMMAND, START)
+    rows = [pack_row(1, 1, 1, 5)] * 8
+    writer.beat(rows)
+    writer.add("core_reset 0")
+    writer.model.assert_reset()
+    writer.cycle += delay
+    writer.add(f"row {pack_beat(rows):0162x}")
+    return writer.save(name)
+
+
+def test_beat_on_the_reset_edge_is_lost():
+    counts, problem = replay_trace(reset_edge_trace("edge.trace", 1))
+    assert problem is None, problem
+    assert counts["beats lost to reset"] == 1
+
+    problem = replayed(reset_edge_trace("late_beat.trace", 3))
+    assert problem and "3 cycles into a core reset" in problem, problem
+
+
+def test_clear_lasts_at_least_128_cycles():
+    writer = TraceWriter()
+    writer.power_on()
+    writer.cycle = 50
+    writer.add("apb_begin 0 004 00000000")
+    writer.cycle = 100
+    writer.add(f"apb_end 0 004 00000000 {IDLE:08x} 0")
+    writer.cycle = 300
+    writer.access(False, ROWS)
+    writer.access(True, COMMAND, START)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    problem = replayed(writer.save("short_clear.trace"))
+    assert problem and "read of STATUS" in problem, problem
+
+
+def test_write_cut_by_an_apb_reset_is_followed_both_ways():
+    for radix in (1, 7):
+        writer = TraceWriter()
+        writer.power_on()
+        writer.add("apb_begin 1 008 00000007")
+        writer.cycle += 10
+        writer.add("apb_reset 0")
+        writer.cycle += 30
+        writer.add("apb_reset 1")
+        writer.cycle += 30
+        writer.model.radix[0] = radix
+        writer.access(False, RADIX0)
+        writer.access(True, COMMAND, START)
+        writer.access(False, STATUS)
+        writer.access(True, COMMAND, CLOSE)
+        writer.drain()
+        problem = replayed(writer.save(f"cut_{radix}.trace"))
+        assert problem is None, (radix, problem)
+
+    writer.lines = [line.replace("apb_end 0 008 00000000 00000007", "apb_end 0 008 00000000 00000005")
+                    for line in writer.lines]
+    problem = replayed(writer.save("cut_wrong.trace", end=False))
+    assert problem and "read of RADIX0" in problem, problem
+
+
+def test_counter_read_while_rows_flow_takes_any_recent_value():
+    writer = TraceWriter()
+    writer.power_on()
+    writer.access(True, COMMAND, START)
+    rows = [pack_row(0, 0, 0, 1)] * 8
+    writer.add("apb_begin 0 014 00000000")
+    for _ in range(30):
+        writer.beat(rows)
+    writer.add(f"apb_end 0 014 00000000 {8 * 12:08x} 0")
+    writer.cycle += 20
+    writer.access(False, ROWS)
+    writer.access(True, COMMAND, CLOSE)
+    assert writer.model.state != OPEN
+    writer.drain()
+    problem = replayed(writer.save("flowing.trace"))
+    assert problem is None, problem
+
+    writer.lines = [line.replace(f"apb_end 0 014 00000000 {8 * 12:08x}", f"apb_end 0 014 00000000 {8 * 12 + 3:08x}")
+                    for line in writer.lines]
+    problem = replayed(writer.save("flowing_wrong.trace", end=False))
+    assert problem and "read of ROWS" in problem, problem
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
+    passed = 0
+    failed = 0
+    for name, function in tests:
+        print(f"{name} ...", flush=True)
+        try:
+            function()
+        except Exception:
+            traceback.print_exc()
+            print(f"FAIL {name}")
+            failed += 1
+        else:
+            print(f"PASS {name}")
+            passed += 1
+    shutil.rmtree(WORK)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
