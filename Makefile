@@ -22,13 +22,13 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
-	ci-flow equivalence early check-floorplan check-slots clean-flow FORCE \
+	ci-flow equivalence early check-floorplan check-slots clean-flow replay FORCE \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order
 
 all: final
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS := model-test bench ci-flow equivalence check-floorplan early
+CI_STEPS := model-test replay bench ci-flow equivalence check-floorplan early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -41,6 +41,31 @@ ci:
 # Reference model tests
 model-test:
 	python3 model/test_model.py
+
+# Bench runs traced at the ports and replayed through the reference model, which
+# must give every drained beat and register read of each run
+REPLAY := build/replay
+REPLAY_SEEDS := 2 3 4 5 6 7 8 9
+replay:
+	python3 model/test_replay.py
+	@rm -rf $(REPLAY)/runs && mkdir -p $(REPLAY)/runs
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(REPLAY)/runs.txt
+	@for seed in $(REPLAY_SEEDS); do echo "+test=random +seed=$$seed"; done >> $(REPLAY)/runs.txt
+	@failed=0; traces=; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
+		seed=$$(echo "$$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+		trace=$(REPLAY)/runs/$$name.trace; \
+		traces="$$traces $$trace"; \
+		start=$$(date +%s%N); \
+		$(call TRACE_SIMULATOR,$${seed:-1}) $$plusargs +period_ns=0.941 +trace=$$trace > $(REPLAY)/runs/$$name.log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(REPLAY)/runs/$$name.log | tail -n 1); \
+		echo "$$plusargs: $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status, $${verdict:-no verdict}"; \
+		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(REPLAY)/runs.txt; \
+	python3 model/replay.py $$traces || failed=$$((failed + 1)); \
+	test $$failed -eq 0
 
 # Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and throughput goals
 bench:
