@@ -1,0 +1,659 @@
+Falakro-AGG integration
+=======================
+
+``falakro_agg`` is a flat ASAP7 hard macro of 200.88 um by 50.22 um,
+closed at 941 ps on ``core_clk``. The chip carries 16 copies, one for
+each query pipe. Each copy lies between its column-scan block, which
+abuts the north edge and sends the row stream, and its result merger,
+which abuts the south edge and takes the drain stream. APB, both clocks,
+both resets and scan come from the chip on the west edge. What the block
+does at its ports is specified in the interface document, and its
+floorplan and clocking in the plan.
+
+The figures in the tables below come from the run signoff-pass, the
+whole sign-off of commit 12c22e1 (RTL c8c259b), whose record is "Whole
+sign-off after the scan output gates", unless a row names another
+source. Figures that the record does not quote were read from the
+reports of that run or measured on its final layout, as the last
+section describes. A later sign-off from a clean checkout will replace
+them, so only the tables carry run figures. Figures that rest on the
+SRAMs' typical-only views are estimates and are marked so.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 200.88 um by 50.22 um (3,720 sites by 186 rows), origin at the
+       lower-left corner
+   * - Core
+     - 199.80 um by 49.14 um, 0.54 um inside the die on each side
+   * - North edge
+     - Abuts the column-scan block
+   * - South edge
+     - Abuts the result merger
+   * - West edge
+     - APB, clocks, resets and scan from the chip
+   * - East edge
+     - No pins
+   * - Orientation
+     - N, or FN (mirrored about the vertical axis)
+   * - Copies
+     - 16 instances of the same cell, ``falakro_agg``
+
+Place each copy with its north edge against its column-scan block and
+its south edge against its result merger. In orientation N the APB,
+clock, reset and scan pins face west. FN keeps the row pins on the north edge and the drain
+pins on the south edge, but it reverses the order along both long edges
+and moves the APB, clock, reset and scan pins to the east edge. S and FS would put the row
+pins on the south edge, so they do not fit between the two neighbours.
+Note that a mirrored copy also moves the supply straps (see Power), so
+its x must suit your grid as well as your tracks.
+
+Route no chip wire across the block. It uses M1 to M7 for its signals
+and M8 and M9 for its power grid.
+
+Pins
+----
+
+The block has 868 signal pins and a VDD and a VSS pin. Places are pin
+centres in the block's frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span and spacing
+     - Order
+   * - North
+     - M5
+     - 650
+     - x from 0.684 to 200.172 um, 0.288 to 0.336 um apart
+     - From the west, ``row_data[0]`` to ``row_data[323]`` (rows 0 to
+       3 in bit order), ``row_valid`` at x = 100.284 um, ``row_ready``
+       at x = 100.572 um, then ``row_data[324]`` to ``row_data[647]``
+   * - South
+     - M5
+     - 99
+     - x from 100.524 to 115.884 um, over bank 4's logic, 0.144 to
+       0.192 um apart
+     - From the west, ``drain_tdata[0]`` to ``drain_tdata[47]``,
+       ``drain_tvalid``, ``drain_tready``, ``drain_tlast``, then
+       ``drain_tdata[48]`` to ``drain_tdata[95]``
+   * - West
+     - M4
+     - 119
+     - y from 0.744 to 49.464 um, 0.384 to 0.432 um apart
+     - From the south, ``scan_out[15]`` to ``scan_out[0]``,
+       ``scan_in[15]`` to ``scan_in[0]``, ``test_mode``, ``scan_en``,
+       ``apb_rst_n``, ``apb_clk``, ``core_rst_n``, ``core_clk``,
+       ``apb_pslverr``, ``apb_pready``, ``apb_prdata[31:0]``,
+       ``apb_pwdata[31:0]``, ``apb_paddr[11:0]`` (each from bit 31 or
+       11 down), ``apb_pwrite``, ``apb_penable``, ``apb_psel``
+   * - Top
+     - M9
+     - VDD, VSS
+     - Nine straps each, see Power
+     -
+
+``make handoff`` writes the pin order as three files. The north file
+is for the column-scan block, the south file for the result merger and
+the west file for the chip's nets. Each lists the pins of its edge in
+order, with name, direction, layer, centre, offset along the edge and
+pitch from the pin before. Its header gives the size of the pin shapes,
+the block's track grid on that layer, and where a pin lands in the chip
+for a copy placed in N or in FN. A copy at (X, Y) in N has a pin at
+(X + x, Y + y), and in FN at (X + 200.88 - x, Y + y). The neighbours'
+pins must meet these shapes at the shared edge, on the same layer.
+
+The north and south pins lie on the block's M5 tracks, which have the
+kit's offset and pitch (x = 0.012 + 0.048n um in the block's frame).
+They stay on the kit's tracks in the chip when X is a multiple of
+0.048 um in N, or 0.024 um more than such a multiple in FN. The block's
+M4 tracks are shifted by 12 nm from the kit's so that they meet the SRAM
+pins, and the west pins lie on them (y = 0.024 + 0.048n um). A copy whose Y is 0.036 um above a multiple of
+0.048 um puts the west pins on the kit's M4 tracks.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at y = 16.008 um and ``apb_clk``
+at y = 15.192 um, both on M4. Inside the block, one buffer at the
+``core_clk`` pin drives an unloaded trunk to the root at the middle of
+the strip. From there a balanced spine feeds one tap in each of the
+eight lane columns, and the leaf trees, the lane and bank clock gates and
+the SRAM clock pins hang below the taps. ``apb_clk`` has a small tree of
+its own at the west end. The timing assumes that each clock pin, like
+the other inputs, is driven by a ``BUFx4_ASAP7_75t_R``.
+
+.. list-table:: Clock insertion from the pin (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks, min / mean / max
+     - Mean at the port registers
+     - Source
+   * - core_clk
+     - SS
+     - 262.9 / 278.7 / 291.3
+     - 278.7
+     - signoff-pass, skew report and sign-off report
+   * - core_clk
+     - TT
+     - 192.5 / 202.6 / 213.4
+     - 202.6
+     - measured for this guide, and signoff-pass sign-off report
+   * - core_clk
+     - FF
+     - 151.2 / 159.2 / 169.3
+     - 159.2
+     - signoff-pass, skew report and sign-off report
+   * - apb_clk
+     - SS
+     - not measured
+     - 64.6
+     - signoff-pass, sign-off report
+   * - apb_clk
+     - TT
+     - not measured
+     - 44.0
+     - signoff-pass, sign-off report
+   * - apb_clk
+     - FF
+     - not measured
+     - 32.9
+     - signoff-pass, sign-off report
+
+.. list-table:: Skew and slew of core_clk (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Limit
+     - Source
+   * - Skew over 5,104 sinks, SRAM clock pins included
+     - 28.3
+     - 20.9
+     - 18.1
+     - 80
+     - signoff-pass (SS, FF), measured for this guide (TT)
+   * - Spread of the 754 port registers about their mean
+     - 15.5
+     - 9.8
+     - 7.0
+     - 47.05 (5% of the period)
+     - signoff-pass, sign-off report
+   * - Clock slew at the register pins
+     -
+     - 30.2
+     -
+     - 60
+     - signoff-pass, sign-off report
+
+The port budgets below count from the mean clock arrival at the block's
+port registers, not from the clock pin. Your clock tree must therefore
+bring ``core_clk`` to each neighbour's port registers at the time it
+reaches this block's ``core_clk`` pin plus the mean in the table, at
+each corner, and bring ``apb_clk`` to the APB master in the same way.
+Any imbalance comes out of the port slack given below. A neighbour that
+is clocked early by some amount loses that much of the hold slack on the
+block's inputs from it and of the setup slack on the block's outputs to
+it. A neighbour clocked late loses the same amount of input setup slack
+and output hold slack.
+
+Port budgets
+------------
+
+The outside budget is the time, counted from the reference arrival,
+that the neighbour may use. For a block input this is the neighbour's
+clock-to-output and wire, and for a block output its wire and setup. The
+inside budget is the period less the outside budget and the setup
+uncertainty (3% of the period, 28 ps on ``core_clk`` and 300 ps on
+``apb_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Inside
+   * - ``row_data``, ``row_valid`` (in)
+     - core_clk
+     - 425 ps
+     - 0
+     - 488 ps
+   * - ``row_ready`` (out)
+     - core_clk
+     - 425 ps
+     - 0
+     - 488 ps
+   * - ``drain_tready`` (in)
+     - core_clk
+     - 375 ps
+     - 0
+     - 538 ps
+   * - ``drain_tvalid``, ``drain_tdata``, ``drain_tlast`` (out)
+     - core_clk
+     - 375 ps
+     - 0
+     - 538 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata`` (in)
+     - apb_clk
+     - 5 ns
+     - 0
+     - 4.7 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
+     - apb_clk
+     - 5 ns
+     - 0
+     - 4.7 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[14:0]``,
+       ``scan_out[14:0]``
+     - core_clk
+     - 470.5 ps (half the period)
+     - 0
+     - 442 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - apb_clk
+     - 5 ns
+     - 0
+     - 4.7 ns
+   * - ``core_rst_n``, ``apb_rst_n``
+     - none
+     - see Resets
+     -
+     -
+
+In the scan shift mode both clocks run at 10 ns and each port has an
+outside budget of 5 ns. The minimum outside delay is 0 at all ports.
+The block assumes that a neighbour's output may change as soon as
+the reference clock edge, with no credit for its clock-to-output, and it
+asks no hold time of a neighbour's input beyond that edge. The inputs
+are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and the outputs to
+carry 4 fF each.
+
+.. list-table:: Worst slack at the ports (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+     - Worst path
+   * - Row inputs
+     - 54.6
+     - 13.9
+     - ``row_valid`` to ``u_ctrl.row_ready_q`` (setup),
+       ``row_data[563]`` to lane 6's input register (hold)
+   * - ``row_ready``
+     - 150.4
+     - 119.1
+     - ``u_ctrl.row_ready_q`` to the pin
+   * - ``drain_tready``
+     - 82.3
+     - 32.7
+     - The pin to the drain's skid buffer and output registers
+   * - Drain outputs
+     - 288.8
+     - 51.5
+     - The drain's output registers to the pins
+   * - APB inputs
+     - 4,165.8
+     - 11.7
+     - ``apb_penable`` (setup), ``apb_pwdata[0]`` (hold) into
+       ``u_apb``
+   * - APB outputs
+     - 4,485.1
+     - 57.7
+     - ``u_apb.prdata_q`` to the pins
+
+These were measured for this guide on the final layout of signoff-pass.
+That timing differs from sign-off's by a few picoseconds. Sign-off gave
+158.8 ps of setup at ``row_ready`` at SS, where the table has 150.4 ps,
+and 50.8 ps of hold at the drain outputs at FF, where it has 51.5 ps.
+
+Resets
+------
+
+Each domain has an active-low reset, ``core_rst_n`` and ``apb_rst_n``.
+Each is asserted asynchronously and released through a reset
+synchronizer of its own clock. A reset can be as short as one cycle of
+its clock. You must assert each reset either on a rising edge of its own
+clock or together with the resets of the neighbouring blocks (review
+finding R10). The synchronizer output changes asynchronously at
+assertion, and a reset asserted just before an edge would make
+``row_ready`` fall inside the column-scan block's capture window. The
+block bounds the path from each reset pin to its synchronizers (and in
+``test_mode`` to the flops) to one period of its clock, 941 ps and
+10 ns, with hold and removal cut.
+
+The handshake outputs ``row_ready``, ``drain_tvalid`` and ``apb_pready``
+come straight from registers, which take their reset from the
+synchronizer. The logic behind them is reset one cycle later. A
+handshake therefore falls at the first edge at which the reset is seen,
+and no reset reaches a pin without passing a register (finding R15,
+shown by the check of reset paths to the port handshakes). In
+``test_mode`` the synchronizers are bypassed and each reset follows its
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Row stream
+     - Drain stream
+     - APB
+   * - ``core_rst_n`` alone
+     - ``row_ready`` falls at the first ``core_clk`` edge at which the
+       reset is seen. A beat taken on that edge is lost with the rest of
+       the batch. ``row_ready`` stays low through the reset, the
+       128-cycle SRAM clear and IDLE, until the next START.
+     - ``drain_tvalid`` falls at the same edge. A drain in progress stops
+       without ``drain_tlast`` (R14).
+     - An access already issued ends with ``apb_pslverr``, even for a
+       pulse too short for ``apb_clk`` to sample (R12). One that starts
+       during the reset is refused after five ``apb_clk`` cycles. One
+       that starts while the core leaves reset waits and is served. In
+       CLEAR only reads are taken.
+   * - ``apb_rst_n`` alone
+     - No change
+     - No change
+     - ``apb_pready`` falls at the first ``apb_clk`` edge at which the
+       reset is seen. An access cut by it may or may not have taken
+       effect. An access phase still open when the reset ends is refused
+       at once with ``apb_pslverr`` and not issued (R13).
+   * - Both, or with the neighbours
+     - As for ``core_rst_n``
+     - As for ``core_rst_n``
+     - Both rows above apply
+
+A core reset alone ends the batch, so the rows in flight and the group
+sums of the slice are lost, and the column-scan block must treat
+the batch as gone. The result merger must start a new result at each
+beat with group index 0 and discard any result that ``drain_tlast`` did
+not end (R14). After an APB reset alone, software must read STATUS
+before it repeats an access that the reset cut (R13).
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Its pins are
+vertical M9 straps, 1.6 um wide, that run over the full height of the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres in the block's frame, N
+     - Strap centres in the block's frame, FN
+   * - VDD
+     - x = 22.14 + 21.6k um, k = 0 to 8
+     - x = 5.94 + 21.6k um, k = 0 to 8
+   * - VSS
+     - x = 11.34 + 21.6k um, k = 0 to 8
+     - x = 16.74 + 21.6k um, k = 0 to 8
+
+Each net repeats every 21.6 um, and VDD and VSS alternate every
+10.8 um. Inside, the M9 straps feed M8 straps of the same width every
+10.8 um for each net, then M7, M6 and M5 straps and the M1 and M2
+rails. Your grid must feed all nine straps of each net on that 21.6 um
+pitch, because the block's drop was analysed with an ideal supply at
+each strap.
+
+The static IR-drop limit of the specification is 2.5% of the supply for
+each rail. That is the block's share, counted from its M9 straps inward.
+Your grid's drop up to the straps adds to it, so the drop at a cell of
+the block is the drop of your grid at the strap plus the block's own.
+The analysis takes the SRAMs' typical Liberty power plus 3 mW for each
+SRAM, the specification's estimate, so the drop and the power below are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Static drop, VDD
+     - 1.03% (7.2 mV at 0.70 V), worst at bank 0's SRAM
+     - signoff-pass, sign-off report
+   * - Static drop, VSS
+     - 1.22% (8.5 mV), worst at bank 7's SRAM
+     - signoff-pass
+   * - Power on the workload, TT, functional mode
+     - 65.1 mW (estimate)
+     - signoff-pass
+   * - Of it, SRAMs
+     - 54.8 mW (estimate)
+     - signoff-pass
+   * - Of it, sequential, combinational and clock tree
+     - 5.4, 2.8 and 2.1 mW
+     - signoff-pass, sign-off report
+   * - 16 copies on the same workload
+     - 1,042 mW (estimate)
+     - 16 times the block's figure
+
+The workload is the bench's uniform run (``+test=workload``), with
+uniformly spread groups and ``row_valid`` held high at 941 ps. It was
+simulated without cell delays, so glitch power is left out.
+
+Scan
+----
+
+Full scan covers all flops but the eight reset synchronizer flops. The
+16 chains run from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` against ``scan_in``
+     - Source
+   * - 0 to 13
+     - core_clk
+     - 339
+     - inverted
+     - signoff-pass, stitch table and scan shift check
+   * - 14
+     - core_clk
+     - 340
+     - same polarity
+     - signoff-pass
+   * - 15
+     - apb_clk
+     - 88
+     - same polarity
+     - signoff-pass
+
+The 16 chains hold 5,174 flops. No chain mixes the two clocks. For
+shifting, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
+10 ns, as the shift mode's constraints time them. ``scan_en`` also opens
+the lane and bank clock gates and is distributed by a buffer tree.
+``test_mode`` bypasses the reset synchronizers, so each reset follows its
+pin and the tester controls it. Each ``scan_out`` bit is its chain's
+last flop gated by ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en``
+is 0, as in the RTL. In functional mode hold both ``scan_en`` and
+``test_mode`` at 0.
+
+SRAM macros
+-----------
+
+Each bank is one ``fakeregfile_128x64``, the platform's 1R1W 128x64
+register file of 8.36 um by 33.6 um. All eight stand in orientation N
+flush with the south core edge, at the east side of their lane columns,
+with their pins on M4 at their west edge. Their supply pins on M4 are
+reached by M5 straps that cross each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Origin in the block's frame (um)
+   * - 0
+     - ``g_bank[0].u_bank.u_sram.u_macro``
+     - (17.112, 0.540)
+   * - 1
+     - ``g_bank[1].u_bank.u_sram.u_macro``
+     - (42.120, 0.540)
+   * - 2
+     - ``g_bank[2].u_bank.u_sram.u_macro``
+     - (67.080, 0.540)
+   * - 3
+     - ``g_bank[3].u_bank.u_sram.u_macro``
+     - (92.040, 0.540)
+   * - 4
+     - ``g_bank[4].u_bank.u_sram.u_macro``
+     - (117.048, 0.540)
+   * - 5
+     - ``g_bank[5].u_bank.u_sram.u_macro``
+     - (142.008, 0.540)
+   * - 6
+     - ``g_bank[6].u_bank.u_sram.u_macro``
+     - (166.968, 0.540)
+   * - 7
+     - ``g_bank[7].u_bank.u_sram.u_macro``
+     - (191.976, 0.540)
+
+The platform ships the macro without a layout, and its timing and power
+views are typical only. The block's GDS therefore holds an empty cell
+named ``fakeregfile_128x64``, placed eight times, and the block's DRC
+and LVS took each macro as its LEF pins alone. Timing derates the macro
+by 10% for want of slow and fast views, so each path through an SRAM
+(the accumulate loop from the read data, and the 50 ps hold on its
+inputs, met by delay cells) is an estimate.
+
+Your GDS merge must supply a layout for the cell ``fakeregfile_128x64``
+with the outline and pins of the platform's LEF, its origin at the
+LEF's origin. One definition serves all 128 instances in the 16 copies.
+The chip's DRC and LVS are then the first check of the SRAM area and of
+the wiring into its pins. A memory with another outline or other pins
+needs a new layout of the block. Once slow and fast views of the real
+memory exist, the block must be timed again with them.
+
+Views
+-----
+
+``make handoff`` collects the views of the final layout in one folder
+(``build/handoff``), with a manifest. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - Content
+   * - GDS
+     -
+     - Routed layout with the standard cells merged, SRAM cells empty
+   * - LEF
+     -
+     - Abstract with the outline, the 868 signal pins as placed and the
+       supply straps on M9
+   * - Liberty
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - Timing model of the ports, one corner per file, written without
+       the port driving cells
+   * - Netlist
+     -
+     - Final Verilog netlist, without taps and fillers
+   * - SPEF
+     - SS, TT, FF
+     - Parasitics extracted from the final layout
+   * - SDC
+     - func, shift
+     - The block's constraints in each mode
+   * - Pin order
+     - north, south, west
+     - The three files described under Pins
+   * - Manifest
+     -
+     - Size and sha256 of each file, the git commit and the sign-off run
+       that the views come from
+
+Because the Liberty models leave out the port driving cells, the chip's
+constraints must give the real drivers and loads at the block's pins.
+The run signoff-pass built the Liberty models and SPEF at SS and FF
+only. The TT views come from ``make handoff`` and have not been through
+a whole sign-off run.
+
+Known limits
+------------
+
+- The SRAMs have no layout and only typical views. Paths through them,
+  the power and the IR drop are estimates, and the SRAM area has not
+  been through DRC or LVS.
+- The DRC deck of sign-off ran on 36 of the die's 126 windows. ASAP7 has
+  no antenna rules and no LVS deck, so LVS traced the metal to the cell
+  pins and extracted no device.
+- Sign-off's equivalence of the routed netlist with the RTL rests 339 of
+  16,855 compare points on 20,000 random cycles instead of a proof.
+- The block was timed alone. Flat timing with its neighbours and the
+  chip's clock tree, and DRC across the shared edges, are for the chip
+  to run.
+- The power comes from a simulation without cell delays and leaves out
+  glitch power. Only the TT corner was analysed.
+- No test patterns were made for the chains. The scan check shifts
+  through every chain on the final netlist, but capture was not
+  simulated.
+- Four mutants of the RTL survive the bench (record "Mutants on the
+  RTL").
+- The flow has changed since commit 12c22e1 (hold repair now uses the
+  kit's hold cells), so the next sign-off will give other figures.
+
+Where the figures come from
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - What was read, and how
+   * - signoff-pass
+     - The record "Whole sign-off after the scan output gates" of the
+       run of commit 12c22e1 (RTL c8c259b): setup and hold slack, skew
+       at SS and FF, the mean insertion at SS, the power and its SRAM
+       share, the worst IR drop, the scan flop count.
+   * - signoff-pass, sign-off report
+     - The report that the sign-off command wrote in that run, for
+       figures that the record does not quote: the drop on each rail,
+       the power by group, the mean arrival at the port registers at
+       each corner and for ``apb_clk``, the port register spread and the
+       clock slew.
+   * - signoff-pass, skew report
+     - The project's clock skew report of that run, for the minimum and
+       maximum insertion at SS and FF.
+   * - signoff-pass, stitch table and scan shift check
+     - The chain table that the stitch wrote in that run, and the scan
+       check's lines on the final netlist, for each chain's length and
+       polarity.
+   * - measured for this guide
+     - The insertion and skew at TT came from the skew report's timer
+       script, run once in OpenROAD with the platform's TT libraries on
+       the final DEF of signoff-pass with extracted wires. The script
+       offers only SS and FF, so a copy with the TT library list was
+       run outside the repository. Its mean, 202.6 ps, equals
+       sign-off's mean at the port registers. The port slack came from
+       OpenROAD on the same DEF with the functional constraints, the
+       tree built and the SPEF of the SS and FF views, taking the worst
+       path from or to each group of pins.
+   * - not given
+     - The insertion of ``apb_clk`` over all its sinks, the port slack
+       at TT (the run wrote no TT parasitics), and power at SS and FF.
+
+The reports of a run stay in the build folder and are not committed, so
+the next run overwrites them.
