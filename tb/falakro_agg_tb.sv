@@ -1038,6 +1038,9 @@ module falakro_agg_tb;
     finish_batch($sformatf("ranges of %0d x %0d x %0d", r0, r1, r2));
   endtask
 
+  localparam logic [31:0] WIDE_RADIX_VALUES [6] = '{32'h0000_0805, 32'h0000_0c00, 32'h0001_0010, 32'h0400_0001,
+                                                    32'h8000_0400, 32'hffff_f803};
+
   task automatic test_range();
     watchdog_ns = 60000.0;
 
@@ -1056,6 +1059,15 @@ module falakro_agg_tb;
       write_register(radix_address(n), 32'd2047, 1'b1, $sformatf("RADIX%0d = 2047", n));
     end
     check_radixes("after refused radix writes");
+
+    // Set bits above bit 10 over low bits that alone would be a valid radix
+    note("radix values with bits above bit 10 set");
+    for (int n = 0; n < 3; n++) begin
+      foreach (WIDE_RADIX_VALUES[index])
+        write_register(radix_address(n), WIDE_RADIX_VALUES[index], 1'b1,
+                       $sformatf("RADIX%0d = 0x%08h", n, WIDE_RADIX_VALUES[index]));
+    end
+    check_radixes("after refused wide radix writes");
 
     note("radix addresses with bits 1:0 set");
     write_register(RADIX2_ADDRESS | 12'h3, 32'd4, 1'b0, "RADIX2 at 0x013");
