@@ -32,6 +32,7 @@ module falakro_agg_tb;
   localparam int ROW_STALL_LIMIT = 2000;
   localparam int ERROR_LIMIT = 10;
   localparam int SLOW_PERIOD_PS = 100000;
+  localparam int WRITE_BACK_EDGES = 6;
 
   // Run options
   string test_name = "workload";
@@ -192,8 +193,10 @@ module falakro_agg_tb;
     model_capped = 1'b0;
   endfunction
 
-  // Apply the row outcomes of one taken beat, row 0 first
-  function automatic void apply_beat(logic [647:0] beat);
+  // Apply the row outcomes of one taken beat, row 0 first, and tell whether a group was updated
+  function automatic bit apply_beat(logic [647:0] beat);
+    bit updated;
+    updated = 1'b0;
     for (int row = 0; row < 8; row++) begin
       logic [80:0] fields;
       int code [3];
@@ -220,7 +223,9 @@ module falakro_agg_tb;
       group = code[0] + batch_radix[0] * (code[1] + batch_radix[1] * code[2]);
       model_sum[group] += measure;
       model_count[group]++;
+      updated = 1'b1;
     end
+    return updated;
   endfunction
 
   // Return to the state after a core reset
@@ -250,6 +255,7 @@ module falakro_agg_tb;
   bit row_taken_pending = 1'b0;
   bit row_stop_request = 1'b0;
   int row_stall_cycles = 0;
+  longint last_update_edge = 0;
 
   // Drive on the falling edge and decide on the transfer at the next rising edge
   always @(negedge core_clk) begin
@@ -280,7 +286,8 @@ module falakro_agg_tb;
       row_taken_pending = 1'b1;
       row_stall_cycles = 0;
       if (core_rst_n) begin
-        apply_beat(row_data);
+        if (apply_beat(row_data))
+          last_update_edge = core_cycle + 1;
         beats_taken++;
       end
     end else if (row_valid && batch_accepting && core_rst_n) begin
@@ -432,6 +439,7 @@ module falakro_agg_tb;
   bit apb_abandon_on_reset = 1'b0;
   bit apb_abandoned = 1'b0;
   realtime apb_ready_time = 0.0;
+  longint apb_ready_cycle = 0;
 
   always @(negedge apb_clk) begin
     #0.01;
@@ -506,6 +514,7 @@ module falakro_agg_tb;
       apb_response_data = apb_prdata;
       apb_response_error = apb_pslverr;
       apb_ready_time = $realtime;
+      apb_ready_cycle = core_cycle;
       @(posedge apb_clk);
       @(negedge apb_clk);
       apb_psel = 1'b0;
@@ -575,6 +584,12 @@ module falakro_agg_tb;
       fail($sformatf("STATUS reads 0x%0h, with bits set outside STATE and CAPPED", data));
     state = int'(data[2:0]);
     capped = data[8];
+
+    // The core read STATUS on an edge before apb_pready, and a row is written back on the sixth edge after its
+    // beat at the earliest (grant on the second, write-back four later), so DRAIN cannot show before then
+    if (state == STATE_DRAIN && apb_ready_cycle <= last_update_edge + WRITE_BACK_EDGES)
+      fail($sformatf("STATE is DRAIN in a read answered %0d edges after the last row was taken, before its write-back",
+                     apb_ready_cycle - last_update_edge));
   endtask
 
   task automatic expect_state(int expected, string label);
@@ -1606,10 +1621,50 @@ module falakro_agg_tb;
   // One row into an idle slice
   //--------------------------------------------------------------------------
 
+  // Offer a row of the bank every other beat and CLOSE while they flow. Rows two beats apart let the last row be
+  // the only update in flight. When CLOSE lands on the edge that takes a row, the STATUS read that follows is
+  // answered before that row can be written back, so it must show FLUSH.
+  task automatic close_behind_row(int bank, int lead, output bit in_time);
+    logic [647:0] beat;
+    int state;
+    bit capped;
+    longint gap;
+    start_batch();
+    core_period_ps = SLOW_PERIOD_PS;
+    for (int index = 0; index < 40; index++) begin
+      beat = random_beat(0, 0);
+      if ((index + lead) % 2 == 0)
+        beat[81 * (index % 8) +: 81] = row_for_group(8 * int'($urandom_range(127)) + bank, random_measure());
+      beat_queue.push_back(beat);
+    end
+    close_batch();
+    read_status(state, capped);
+    gap = apb_ready_cycle - last_update_edge;
+    rows_stop();
+    core_period_ps = normal_period_ps;
+    if (state != STATE_FLUSH)
+      fail($sformatf("bank %0d: STATE is %0d just after CLOSE, expected FLUSH", bank, state));
+    wait_for_drain();
+    check_counters($sformatf("one row every other beat to bank %0d", bank));
+    in_time = gap <= WRITE_BACK_EDGES;
+    note($sformatf("bank %0d: STATUS read FLUSH %0d edges after the last row, drain checked", bank, gap));
+  endtask
+
+  // Shift the rows by one beat until CLOSE lands on a row
+  task automatic close_behind_rows(int bank);
+    bit in_time;
+    for (int lead = 0; lead < 4; lead++) begin
+      close_behind_row(bank, lead, in_time);
+      if (in_time)
+        return;
+    end
+    fail($sformatf("bank %0d: no STATUS read came within %0d edges of the last row", bank, WRITE_BACK_EDGES));
+  endtask
+
   task automatic test_single_row();
     logic [647:0] beat;
     int group;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
 
     for (int lane = 0; lane < 8; lane++) begin
       if (lane % 2 == 0) begin
@@ -1631,6 +1686,11 @@ module falakro_agg_tb;
       check_counters($sformatf("one row in lane %0d", lane));
       note($sformatf("one row in lane %0d to group %0d checked", lane, group));
     end
+
+    note("one row every other beat to each bank, closed while the beats flow, on a slow core_clk");
+    set_radixes(16, 8, 8);
+    for (int bank = 0; bank < 8; bank++)
+      close_behind_rows(bank);
 
     note("one out-of-range row into an idle slice");
     set_radixes(16, 8, 8);
