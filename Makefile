@@ -281,6 +281,7 @@ early: $(BUILD)/3_4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_place.def --out $(EARLY_DIR)
 
 include checks.mk
+include handoff.mk
 
 FORCE:
 

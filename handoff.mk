@@ -1,0 +1,239 @@
+# Hand-off views for chip integration
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_NEIGHBOURS := column_scan result_merger west
+HANDOFF_PIN_COUNT := 868
+
+# The sign-off run that judged the final layout, and the commit that the layout was built from
+SIGNOFF_RUN ?= $(DESIGN)
+LAYOUT_COMMIT ?= HEAD
+
+# Differences allowed against the flat design, in ps. A model may read up to 20 ps less slack than OpenROAD does on
+# the netlist, because the layout tool that writes it takes a faster delay for some conditional arcs of complex cells
+# (an AO32x1 input at SS: 19.4 ps against 32.6 ps), which raises the hold requirement of ports behind such cells.
+HANDOFF_TOLERANCE := 3
+HANDOFF_PESSIMISM := 20
+
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_PINS := $(foreach neighbour,$(HANDOFF_NEIGHBOURS),$(HANDOFF)/$(DESIGN)_pins_$(neighbour).csv)
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) \
+	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/README.txt
+HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/check_pins.py \
+	scripts/check_sdc.py scripts/check_liberty.py scripts/check_provenance.py
+HANDOFF_CHECKS := check-handoff-pins check-handoff-sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) check-handoff-provenance
+
+.PHONY: handoff check-handoff $(HANDOFF_CHECKS)
+
+$(HANDOFF_VIEWS) handoff check-handoff $(HANDOFF_CHECKS): THREADS := 4
+$(HANDOFF_VIEWS) handoff check-handoff $(HANDOFF_CHECKS): export FLOW_THREADS := 4
+
+# Collect the views, check them, then write the manifest, which only a passing run leaves behind
+handoff:
+	@rm -f $(HANDOFF)/MANIFEST.txt
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS) || exit 1; \
+	echo "views took $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory check-handoff || exit 1; \
+	echo "views and checks took $$(( $$(date +%s) - start )) s"
+	$(HANDOFF_PROVENANCE) --manifest $(HANDOFF)/MANIFEST.txt
+	@cat $(HANDOFF)/MANIFEST.txt
+
+# Take the final layout as it is built. Nothing here starts the flow, so a missing file fails, and the database
+# stands for the DEF and GDS written with it.
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
+	@test -f $(FINAL)/$(DESIGN).gds || { echo "$(FINAL)/$(DESIGN).gds is missing"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN).gds $@
+
+$(HANDOFF)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Drop the library from each port driving cell, which names the SS library, so that each corner's own buffer drives
+$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $< > $@
+
+# Write the timing models from constraints without port driving cells, whose delay would count into every arc
+$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Model and parasitics at each corner, each in a session of its own, and the abstract with the slow one
+VIEW_INPUTS := $(FINAL)/$(DESIGN).odb $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc flow/views.tcl flow/lib.tcl \
+	flow/platform.tcl
+define handoff_view
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "== views at $(1)"
+	@VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF)/$(DESIGN)_$(1).lib \
+		VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
+	@grep "^worst slack\|^wrote\|^left out" $(HANDOFF_LOGS)/views_$(1).log
+endef
+
+$(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN).lef &: $(VIEW_INPUTS)
+	$(call handoff_view,slow,VIEW_LEF=$(HANDOFF)/$(DESIGN).lef)
+
+$(HANDOFF)/$(DESIGN)_typical.lib $(HANDOFF)/$(DESIGN)_typical.spef &: $(VIEW_INPUTS)
+	$(call handoff_view,typical)
+
+$(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.spef &: $(VIEW_INPUTS)
+	$(call handoff_view,fast)
+
+# Pin order for both neighbours and the chip
+$(HANDOFF_PINS) &: $(FINAL)/$(DESIGN).odb scripts/pin_order.py
+	@test -f $(FINAL)/$(DESIGN).def || { echo "$(FINAL)/$(DESIGN).def is missing"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/pin_order.py $(FINAL)/$(DESIGN).def $(HANDOFF_WORK)/$(DESIGN)_pins.csv \
+		--expect $(HANDOFF_PIN_COUNT) --neighbours $(HANDOFF)
+
+$(HANDOFF)/README.txt: handoff.mk
+	$(shell mkdir -p $(@D))$(file > $@,$(HANDOFF_README))
+	@echo "wrote $@"
+
+# Run every check, whatever the earlier ones gave, and count them
+check-handoff: $(HANDOFF_VIEWS)
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+		echo "$$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-handoff-pins:
+	python3 scripts/check_pins.py --def $(FINAL)/$(DESIGN).def --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF_PINS)
+
+check-handoff-sdc:
+	python3 scripts/check_sdc.py --folder $(HANDOFF) --design $(DESIGN) --reference $(LOGS)/6_1_eco.log \
+		--tolerance $(HANDOFF_TOLERANCE) --timer "$(TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
+
+$(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
+	python3 scripts/check_liberty.py --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \
+		--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_$*.spef --sdc $(HANDOFF)/$(DESIGN)_func.sdc \
+		--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" --threads $(THREADS) \
+		--work $(HANDOFF_WORK)/liberty_$*
+
+HANDOFF_PROVENANCE = python3 scripts/check_provenance.py --folder $(HANDOFF) --design $(DESIGN) \
+	--def $(FINAL)/$(DESIGN).def --signoff-run build/signoff/$(SIGNOFF_RUN) --stamps $(STAMPS) \
+	--commit $(LAYOUT_COMMIT) --own $(HANDOFF_SCRIPTS)
+check-handoff-provenance:
+	$(HANDOFF_PROVENANCE)
+
+define HANDOFF_README
+falakro_agg hand-off
+====================
+
+falakro_agg is the eight-lane group-by aggregation slice, a flat ASAP7 hard
+macro of 200.88 um by 50.22 um, with core_clk at 941 ps and apb_clk at 10 ns.
+This folder holds its views for chip integration. They come from the final
+layout that the sign-off run named in MANIFEST.txt judged. The manifest also
+gives the size and sha256 of each file and the commit the layout was built
+from, and it is written only when every check below has passed.
+
+Files
+-----
+
+  falakro_agg.gds                      routed layout, standard cells merged
+  falakro_agg.lef                      abstract
+  falakro_agg.v                        final netlist, without taps and fillers
+  falakro_agg_slow.lib                 timing model at SS (0.63 V, 100 C)
+  falakro_agg_typical.lib              timing model at TT (0.70 V, 25 C)
+  falakro_agg_fast.lib                 timing model at FF (0.77 V, 0 C)
+  falakro_agg_slow.spef                parasitics for SS
+  falakro_agg_typical.spef             parasitics for TT
+  falakro_agg_fast.spef                parasitics for FF
+  falakro_agg_func.sdc                 constraints of the functional mode
+  falakro_agg_shift.sdc                constraints of the scan shift mode
+  falakro_agg_pins_column_scan.csv     north edge, for the column-scan block
+  falakro_agg_pins_result_merger.csv   south edge, for the result merger
+  falakro_agg_pins_west.csv            west edge, for the chip's APB, clock,
+                                       reset and scan nets
+  MANIFEST.txt                         sizes, sha256, commit and sign-off run
+
+The work folder holds the logs and results of the checks and is not part of
+the hand-off.
+
+SRAMs are black boxes
+---------------------
+
+The eight fakeregfile_128x64 SRAMs have no layout in the platform. The GDS
+therefore holds an empty cell of that name, placed eight times, and your GDS
+merge must supply its layout with the outline and pins of the platform's
+LEF. Their timing views are typical only, so the block derates them by 10%
+at every corner, and every path through an SRAM is an estimate.
+
+Abstract
+--------
+
+The LEF gives the signal pins as placed (north and south edges on M5, west
+edge on M4), blocks M1 to M8 over the whole block and gives VDD and VSS as
+nine 1.6 um straps each on M9. M8 is blocked as well because it carries the
+block's own grid, so your grid reaches the block on M9 alone. The implant
+layers are blocked too.
+
+Timing models
+-------------
+
+Each model was written in a session with one corner alone, from the
+functional constraints with the clock tree built and without the port
+driving cells. It gives the setup and hold of each input and the delay of
+each output against core_clk or apb_clk at the block's pin, with the
+block's clock insertion inside. The setup and hold checks already hold the
+block's 5% on-chip variation, but the clock-to-output arcs do not. Derate
+the model's cell delays by your 5% as for any cell, and put no check derate
+on it. Scan shift is not modelled.
+
+The platform's extraction rules have a single process corner, so the three
+SPEF files carry the same wires and values, up to rounding.
+
+Constraints
+-----------
+
+Both SDC files hold plain numbers and read no other file. The port delays
+count from the clock arrival at one register of the block (-reference_pin),
+the register nearest the mean arrival of its clock at every corner. The
+driving cells name no library, so each corner's own BUFx4_ASAP7_75t_R drives
+the inputs.
+
+Pin order
+---------
+
+Each pin-order file lists the pins of its edge in order, with their centres
+in the block's frame, the offset along the edge and the pitch from the pin
+before. Its header gives the size of the pin shapes, the block's track grid
+on that layer, and where a pin lands in the chip for a copy placed in N or
+in FN. Orientations S and FS do not fit between the two neighbours.
+
+Checks
+------
+
+make handoff runs these checks, and a failing one fails it:
+
+  pins         the LEF pins and the pin-order files against the final DEF:
+               names, edges, layers, shapes, places and tracks, the blocked
+               layers and the supply pins
+  constraints  each SDC, read into OpenROAD with the netlist and the SPEF,
+               gives the flow's worst setup and hold slack within 3 ps at
+               SS and FF, and reads no file outside this folder
+  models       at each corner, the worst setup and hold slack of every
+               checked port with the model against the flat netlist in
+               OpenROAD, both with port delays counted from the clock pin;
+               the model may give at most 3 ps more slack and 20 ps less
+  provenance   the sign-off run passed and judged this GDS and the final
+               DEF, and the layout's source files match its commit
+
+At drain_tready and the APB inputs the models read up to 15 ps less hold
+slack than OpenROAD does on the netlist. The layout tool that writes them
+takes a faster delay for some conditional arcs of complex cells, and its own
+timing of the netlist agrees with the models there.
+endef
