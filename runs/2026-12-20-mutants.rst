@@ -62,3 +62,7 @@ Unchecked
 The project ran no proof of its own that these mutants change no
 output. Sign-off replaces a mutant that it proves changes no output, and
 it did not replace these four, so they count as survivors.
+
+The record "Mutants on the RTL, second run" follows these survivors up.
+Mutant 28 is caught there, and mutants 8, 12 and 100 stay listed with
+the reasons why no output shows them.
