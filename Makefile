@@ -67,9 +67,11 @@ replay:
 	python3 model/replay.py $$traces || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
-# Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and throughput goals
-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
+# Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and the goals. The die-area goal
+# is judged on the placed design, whose outline is the final one.
+bench: $(BUILD)/3_4_place.odb
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,placement,goals \
+		-D layout=$(BUILD)/3_4_place.def --out build/signoff/bench
 
 # Rewrite a stamp only when the content of its inputs changes, so that stages rerun on content, not dates
 define stamp

@@ -3,9 +3,13 @@
 include = "signoff/falakro_agg.limits.toml"
 design = "design.json"
 
+# Layout to judge; CI gives the placed design, whose outline is final
+[vars]
+layout = "build/flow/final/falakro_agg.def"
+
 [files]
 synth = "build/flow/synth/falakro_agg.v"
-def = "build/flow/final/falakro_agg.def"
+def = "$layout"
 gds = "build/flow/final/falakro_agg.gds"
 
 # Modes
