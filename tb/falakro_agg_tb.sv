@@ -160,6 +160,18 @@ module falakro_agg_tb;
     $display("[%t] %s", $realtime, text);
   endfunction
 
+  // Seed the calling process from +seed. The four-state simulator gives every
+  // process a generator of its own, seeded from the simulator's seed, so each
+  // process that draws is seeded here. Verilator keeps one generator for all
+  // processes, which $urandom(seed) sets at the start, and srandom would
+  // reseed that one, so the call is left out there.
+  function automatic void seed_process(int unsigned stream);
+`ifndef VERILATOR
+    process current = process::self();
+    current.srandom(int'(seed * 16 + stream));
+`endif
+  endfunction
+
   //--------------------------------------------------------------------------
   // Scoreboard
   //--------------------------------------------------------------------------
@@ -257,8 +269,14 @@ module falakro_agg_tb;
   int row_stall_cycles = 0;
   longint last_update_edge = 0;
 
+  bit row_driver_seeded = 1'b0;
+
   // Drive on the falling edge and decide on the transfer at the next rising edge
   always @(negedge core_clk) begin
+    if (!row_driver_seeded) begin
+      seed_process(1);
+      row_driver_seeded = 1'b1;
+    end
     if (row_taken_pending) begin
       row_valid = 1'b0;
       row_taken_pending = 1'b0;
@@ -381,7 +399,13 @@ module falakro_agg_tb;
     end
   endfunction
 
+  bit drain_driver_seeded = 1'b0;
+
   always @(negedge core_clk) begin
+    if (!drain_driver_seeded) begin
+      seed_process(2);
+      drain_driver_seeded = 1'b1;
+    end
     drain_tready = choose_tready();
     if (drain_expected && drain_index > 0 && !drain_tready)
       drain_tready_dropped = 1'b1;
@@ -1800,6 +1824,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "workload") begin
+      seed_process(0);
       test_workload();
       end_test();
     end
@@ -1808,6 +1833,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "hot") begin
+      seed_process(0);
       test_hot();
       end_test();
     end
@@ -1816,6 +1842,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "drain") begin
+      seed_process(0);
       test_drain();
       end_test();
     end
@@ -1824,6 +1851,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "range") begin
+      seed_process(0);
       test_range();
       end_test();
     end
@@ -1832,6 +1860,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "cap") begin
+      seed_process(0);
       test_cap();
       end_test();
     end
@@ -1840,6 +1869,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "commands") begin
+      seed_process(0);
       test_commands();
       end_test();
     end
@@ -1848,6 +1878,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "core_reset") begin
+      seed_process(0);
       test_core_reset();
       end_test();
     end
@@ -1856,6 +1887,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "apb_reset") begin
+      seed_process(0);
       test_apb_reset();
       end_test();
     end
@@ -1864,6 +1896,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "single_row") begin
+      seed_process(0);
       test_single_row();
       end_test();
     end
@@ -1872,6 +1905,7 @@ module falakro_agg_tb;
   initial begin
     wait (test_ready);
     if (test_name == "random") begin
+      seed_process(0);
       test_random();
       end_test();
     end
