@@ -195,3 +195,200 @@ Unchecked
 - The four-state simulator ran the ten runs of ``design.json`` with seed
   1, and all passed. Verilator also ran the random run with seeds 1 to
   20, and all passed. Other seeds were not run.
+
+Bound assertions
+----------------
+
+The three survivors were then given assertions bound into the design's
+own modules by ``tb/assertions.sv`` (the bench guide lists them). Each
+states what its module must do, not what the mutant changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Survivor caught
+   * - ``no_edge_while_idle``
+     - ``agg_clock_gate``
+     - 8
+   * - ``clocks_in_phase_at_read_edge``, ``clocks_in_phase_at_write_edge``
+     - ``agg_sram_1r1w``
+     - 12
+   * - ``stages_empty_after_reset``
+     - ``agg_bank``
+     - 100
+   * - ``valids_clear_after_reset``, ``queue_empty_after_reset``
+     - ``agg_lane``
+     - none of the three, seen to fail on two lane changes below
+
+Each mutant was applied by hand to a copy of the RTL under
+``build/assert``, never to ``rtl/``. To put it in one bank only, as
+sign-off does, the copy gives ``agg_bank`` a parameter ``BANK``, set from
+the generate index in ``falakro_agg``, and the mutated line tests it::
+
+  8    agg_clock_gate.sv  .SE  (SE_STUCK ? 1'b1 : scan_en),        SE_STUCK set to BANK == 2
+  12   agg_sram_1r1w.sv   .wclk     (WCLK_INVERTED ? ~clk : clk),  WCLK_INVERTED set to BANK == 2
+  100  agg_bank.sv        if (reset && BANK != 7) begin              (the reset of a_valid_q)
+
+The lane assertions were tried on two more copies, one with the reset of
+``bus_valid_q`` taken out of every lane and one without the reset of
+``count_q``. Verilator built each copy as ``tb/run.sh`` does, with the
+copy's file list and its own build folder::
+
+  verilator --binary --timing -Wno-fatal -j 4 --x-initial unique --x-assign unique \
+    --top-module falakro_agg_tb -f build/assert/m8.f -o falakro_agg_tb --Mdir build/assert/m8/obj
+  build/assert/m8/obj/falakro_agg_tb +test=workload +seed=1 +period_ns=0.941
+
+The four-state runs used the traced-run command of the model replay (tools
+guide) with simulator seed 1 and the copy's file list in place of
+``tb/bench.f``. Each copy ran 19 runs in each simulator: the ten runs of
+``design.json`` and the random run with seeds 2 to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench without the assertions
+     - With the assertions, Verilator
+     - With the assertions, four states
+   * - c8c259b as it stands
+     - 19 of 19 pass in each simulator
+     - 19 of 19 pass
+     - 19 of 19 pass
+   * - Mutant 8
+     - 19 of 19 pass in each simulator
+     - 19 of 19 fail, at 141 ns
+     - 19 of 19 fail
+   * - Mutant 12
+     - 19 of 19 pass in each simulator
+     - 19 of 19 fail, at 0 ns
+     - 19 of 19 fail
+   * - Mutant 100
+     - 19 of 19 pass in each simulator
+     - 19 of 19 fail, at 2 ns
+     - 19 of 19 fail
+   * - Lane ``bus_valid_q`` not reset
+     - not run
+     - 6 of 19 fail
+     - 19 of 19 fail
+   * - Lane ``count_q`` not reset
+     - not run
+     - 6 of 19 fail
+     - 19 of 19 fail
+
+The first failing line of each, from Verilator (the repeated instance
+path is cut)::
+
+  [141.0 ns] %Fatal: assertions.sv:13: Assertion failed in falakro_agg_tb.dut.g_bank[2].u_bank.u_gate.u_assertions.no_edge_while_idle: ... gated clock rose in functional mode with its enable low
+  [0.0 ns] %Fatal: assertions.sv:26: Assertion failed in falakro_agg_tb.dut.g_bank[2].u_bank.u_sram.u_assertions.clocks_in_phase_at_read_edge: ... write clock differs from read clock at a read clock edge
+  [2.0 ns] %Fatal: assertions.sv:47: Assertion failed in falakro_agg_tb.dut.g_bank[7].u_bank.u_assertions.stages_empty_after_reset: ... stage valids B, A and W are 010 after a reset edge
+  [1005.0 ns] %Fatal: assertions.sv:68: Assertion failed in falakro_agg_tb.dut.g_lane[0].u_lane.u_assertions.valids_clear_after_reset: ... row and bus valids are 01 after a reset edge
+
+Bank 2's gate under mutant 8 first opens while idle at the end of the
+128-cycle clear that follows power-on. Under mutant 12 the two clock pins
+differ from time zero. Under mutant 100 stage A takes stage B's valid on
+the first reset edge after power-on, which is 1 in Verilator and unknown
+in four states, so every run fails there. The check does not rest on the
+power-on state alone: a first version of the file, which reported with
+``$error`` and ran on, failed the four-state core_reset run a second time
+after the core reset that it gives while rows flow, again with A's valid
+at 1. In Verilator the lane changes fail only in the runs with a core
+reset in mid-traffic (core_reset and the random run with seeds 1, 2, 6,
+9 and 10), because Verilator starts both registers at 0. In four states
+they fail at power-on.
+
+No assertion failed on the RTL as it stands. In the first version of the
+file, every failure in the four-state runs of a mutant came from that
+mutant's own assertion in its own instance (``g_bank[2]`` for 8 and 12,
+``g_bank[7]`` for 100), so none fires on another mutant.
+
+Bound assertions in sign-off
+----------------------------
+
+The file was added to the bench list of ``design.json`` and the function
+checks were run::
+
+  signoff run signoff/falakro_agg.toml --only lock,design,bench,coverage,mutants --out build/signoff/h_assert -j 4
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  FAIL  design       13 of 14 items passed, 30 s
+          fail bench/inside: 4 places where the bench reaches inside the design: tb/assertions.sv:77 bind agg_clock_gate, tb/assertions.sv:78 bind agg_sram_1r1w, tb/assertions.sv:79 bind agg_bank, tb/assertions.sv:80 bind agg_lane
+  PASS  bench        14 of 14 items passed, 118 s
+  PASS  coverage     5 of 5 items passed, 120 s
+  PASS  mutants      2 of 2 items passed, 263 s
+          note: survivor 8 (all): rtl/agg_clock_gate.sv:10: g_bank[0].u_bank.u_gate.scan_en stuck at 1 at pin SE of g_bank[2].u_bank.u_gate.u_icg
+          note: survivor 12 (all): rtl/agg_sram_1r1w.sv:13: g_bank[2].u_bank.u_gate.gated_clk inverted at pin wclk of g_bank[2].u_bank.u_sram.u_macro
+          note: survivor 100 (control): rtl/agg_bank.sv:79: core_reset stuck at 0 as the condition of 'a_valid_q <= 1'b0;', in the logic of g_bank[7].u_bank.a_valid_q
+  SIGNOFF FAIL falakro_agg (not signed off): 4 passed; failed: design; ...
+
+Sign-off refuses a bench that binds into the design, as it refused the
+probe of mutant 8. Even in that run the assertions could not catch a
+mutant. The mutant runs compile the RTL modules, but the slice under the
+bench is a flattened copy (``mutants/mutated.v``, one module
+``falakro_agg`` with a select for each mutant), in which none of the four
+bound modules is instantiated. The binds therefore have nothing to attach
+to, and the mutant check gave 28 of 30 and 19 of 20 as before.
+
+The file was taken out of ``design.json`` again and stays in
+``tb/bench.f``. The same command then gave PASS for lock, design (14 of
+14), bench (14 of 14), coverage and mutants (28 of 30 and 19 of 20, with
+the same three survivors), and SIGNOFF PARTIAL. For sign-off, mutants 8,
+12 and 100 remain survivors. The assertions catch them in the project's
+own runs, which are ``make replay`` (part of ``make ci``) and
+``tb/run.sh``.
+
+Seeds in the four-state simulator
+---------------------------------
+
+The bench seeded its random generator with ``$urandom(seed)`` in its
+run-control process alone. Verilator keeps one generator for all
+processes, so that call set every draw. The four-state simulator keeps
+one for each process, seeded from the simulator's own seed, so the test
+process and the two drivers on the falling edge of core_clk drew the same
+values for every ``+seed``. Each of these processes now seeds its own
+generator from ``+seed`` when it starts (commit 8da6ed3). Verilator
+skips that call, because there it would reseed the shared generator and
+change every Verilator run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Bench cd23d6b
+     - Bench 8da6ed3
+   * - Four-state random run, ``+seed`` 1 to 3, simulator seed 1
+     - 3 identical traces
+     - 3 different traces
+   * - Four-state random run, ``+seed`` 1 to 10
+     - not run
+     - 10 different traces, 10,699 to 28,978 cycles, all pass and all
+       replay through the model
+   * - Four-state random run, one ``+seed`` under different simulator
+       seeds
+     - 3 different traces for ``+seed=2`` under simulator seeds 1, 2
+       and 3
+     - identical traces for each of ``+seed`` 2 to 9 under simulator
+       seed 1 and under a simulator seed equal to ``+seed``
+   * - Verilator, ten runs of ``design.json`` and the random run with
+       seeds 2 to 10
+     - 19 of 19 pass
+     - 19 of 19 pass, with logs identical to those of cd23d6b apart
+       from Verilator's closing report
+
+Not checked
+-----------
+
+- The assertions do not run in sign-off, so its mutant figures are
+  unchanged. They were not run on the netlists either, where the bound
+  modules are flattened away.
+- The mutants were applied by hand through a parameter. Sign-off's own
+  mutated copy was not run with the assertions, because its slice has no
+  bound module.
+- The clock gate assertion does not judge an unknown enable, and the SRAM
+  assertion compares the pins only in a simulation without delays.
+- Only the bank stage valids and the lane valids and queue state are held
+  to their reset. The registers with a reset in the crossbar, drain,
+  control and APB logic have no such assertion.
