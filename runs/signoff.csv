@@ -4,16 +4,16 @@ falakro_agg,bench_hot_rows_per_cycle,1
 falakro_agg,bench_uniform_rows_per_lane_cycle,0.5525
 falakro_agg,bench_workload_from_ns,1199.8
 falakro_agg,bench_workload_to_ns,4606.2
-falakro_agg,cell_area_um2,3944.91
+falakro_agg,cell_area_um2,3802.67
 falakro_agg,core_area_um2,9818.17
 falakro_agg,die_area_um2,10088.2
 falakro_agg,excepted_endpoints,862
 falakro_agg,exceptions,12
-falakro_agg,hold_slack_ns,0.010721
+falakro_agg,hold_slack_ns,0.010599
 falakro_agg,max_delays_ns,10.941
 falakro_agg,period_ns,0.941
-falakro_agg,power_mw,65.1702
-falakro_agg,setup_slack_ns,0.030003
+falakro_agg,power_mw,64.8547
+falakro_agg,setup_slack_ns,0.025024
 falakro_agg,synth_cells,20599
-falakro_agg,timed_endpoints,22324
-falakro_agg,wire_length_um,203197
+falakro_agg,timed_endpoints,22308
+falakro_agg,wire_length_um,199645
