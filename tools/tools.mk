@@ -26,7 +26,6 @@ EQ_JOB = sed "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
 EQ_CHECK = cd $(EQ_DIR) && eqcheck --config job.yaml
 EQ_SUMMARY = grep -h "Verdict"
 
-# Traced bench runs for the model replay, in four states. $(1) is the seed.
-# The bench's +seed reseeds only its own first process here, so the
-# simulator's seed is what makes each random run differ.
+# Traced bench runs for the model replay, in four states. $(1) is the seed,
+# given to the simulator as well as to the bench's +seed.
 TRACE_SIMULATOR = poppy sim -f tb/bench.f --top falakro_agg_tb --threads 4 --seed $(1)
