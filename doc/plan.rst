@@ -467,8 +467,9 @@ stands (c8c259b).
 
 ``LANES`` can be set from 6 to 8. Eight lanes give the count nearest to
 50,000, and the reference model gives 0.550 rows a lane a cycle at that
-value, so ``LANES`` is 8. Scan, hold repair and the clock tree take the
-routed design to about 26,300 cells.
+value, so ``LANES`` is 8. Scan, hold repair and the clock tree took the
+routed design to about 26,300 cells. Since hold repair uses the kit's
+hold cells, release 1.0 has 24,777 placed cells.
 
 The requirement's 50,000 cells is an estimate made before the units
 were written. The count by unit at synthesis corrected it, and the

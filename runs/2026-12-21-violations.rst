@@ -298,6 +298,7 @@ Open
 Why banks 2 and 4 showed no router fault with an M5 track on their pins
 was not explained. The 11 gcell edges over the kept share and the
 router markers at the start of the ECO had no change aimed at them. The
-buffers behind tie cells are judged by no check. Hold repair has changed
-since signoff-pass (commit 7441d6f frees the kit's hold cells for it),
-and that flow has not been through a whole sign-off run.
+buffers behind tie cells are judged by no check. Hold repair changed
+after signoff-pass (commit 7441d6f frees the kit's hold cells for it).
+That flow passed a whole sign-off from a clean checkout in the run
+release-1.0 (its own record), with 8 gcell edges over the kept share.
