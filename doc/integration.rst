@@ -10,14 +10,15 @@ both resets and scan come from the chip on the west edge. What the block
 does at its ports is specified in the interface document, and its
 floorplan and clocking in the plan.
 
-The figures in the tables below come from the run signoff-pass, the
-whole sign-off of commit 12c22e1 (RTL c8c259b), whose record is "Whole
-sign-off after the scan output gates", unless a row names another
-source. Figures that the record does not quote were read from the
+The figures in this guide come from the run release-1.0, unless a row
+names another source. That run is a ``make signoff`` from a clean
+checkout of commit 97dbd38 (RTL c8c259b) into an empty build folder,
+followed by ``make handoff`` in the same checkout, and its record is
+"Release 1.0". It gave SIGNOFF PASS, and every check of the hand-off
+passed. Figures that the record does not quote were read from the
 reports of that run or measured on its final layout, as the last
-section describes. A later sign-off from a clean checkout will replace
-them, so only the tables carry run figures. Figures that rest on the
-SRAMs' typical-only views are estimates and are marked so.
+section describes. Figures that rest on the SRAMs' typical-only views
+are estimates and are marked so.
 
 Placement
 ---------
@@ -142,34 +143,34 @@ the other inputs, is driven by a ``BUFx4_ASAP7_75t_R``.
      - Source
    * - core_clk
      - SS
-     - 262.9 / 278.7 / 291.3
-     - 278.7
-     - signoff-pass, skew report and sign-off report
+     - 261.7 / 277.3 / 290.2
+     - 277.2
+     - release-1.0, skew report and sign-off report
    * - core_clk
      - TT
-     - 192.5 / 202.6 / 213.4
-     - 202.6
-     - measured for this guide, and signoff-pass sign-off report
+     - 191.5 / 201.6 / 212.6
+     - 201.6
+     - measured for this guide, and release-1.0 sign-off report
    * - core_clk
      - FF
-     - 151.2 / 159.2 / 169.3
-     - 159.2
-     - signoff-pass, skew report and sign-off report
+     - 151.2 / 158.4 / 168.6
+     - 158.4
+     - release-1.0, skew report and sign-off report
    * - apb_clk
      - SS
      - not measured
-     - 64.6
-     - signoff-pass, sign-off report
+     - 65.5
+     - release-1.0, sign-off report
    * - apb_clk
      - TT
      - not measured
-     - 44.0
-     - signoff-pass, sign-off report
+     - 44.5
+     - release-1.0, sign-off report
    * - apb_clk
      - FF
      - not measured
-     - 32.9
-     - signoff-pass, sign-off report
+     - 33.2
+     - release-1.0, sign-off report
 
 .. list-table:: Skew and slew of core_clk (ps)
    :header-rows: 1
@@ -181,23 +182,23 @@ the other inputs, is driven by a ``BUFx4_ASAP7_75t_R``.
      - Limit
      - Source
    * - Skew over 5,104 sinks, SRAM clock pins included
-     - 28.3
-     - 20.9
-     - 18.1
+     - 28.5
+     - 21.0
+     - 17.4
      - 80
-     - signoff-pass (SS, FF), measured for this guide (TT)
+     - release-1.0 (SS, FF), measured for this guide (TT)
    * - Spread of the 754 port registers about their mean
-     - 15.5
+     - 15.3
      - 9.8
-     - 7.0
+     - 6.7
      - 47.05 (5% of the period)
-     - signoff-pass, sign-off report
+     - release-1.0, sign-off report
    * - Clock slew at the register pins
      -
      - 30.2
      -
      - 60
-     - signoff-pass, sign-off report
+     - release-1.0, sign-off report
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, not from the clock pin. Your clock tree must therefore
@@ -292,36 +293,35 @@ carry 4 fF each.
      - Hold at FF
      - Worst path
    * - Row inputs
-     - 54.6
-     - 13.9
-     - ``row_valid`` to ``u_ctrl.row_ready_q`` (setup),
-       ``row_data[563]`` to lane 6's input register (hold)
+     - 59.2
+     - 16.8
+     - ``row_valid`` to lane 7's clock gate enable (setup),
+       ``row_data[544]`` to lane 6's input register (hold)
    * - ``row_ready``
-     - 150.4
-     - 119.1
+     - 238.3
+     - 85.9
      - ``u_ctrl.row_ready_q`` to the pin
    * - ``drain_tready``
-     - 82.3
-     - 32.7
+     - 88.2
+     - 35.7
      - The pin to the drain's skid buffer and output registers
    * - Drain outputs
-     - 288.8
-     - 51.5
+     - 287.4
+     - 52.8
      - The drain's output registers to the pins
    * - APB inputs
-     - 4,165.8
-     - 11.7
-     - ``apb_penable`` (setup), ``apb_pwdata[0]`` (hold) into
-       ``u_apb``
+     - 4,165.5
+     - 15.5
+     - ``apb_penable`` (setup), ``apb_psel`` (hold) into ``u_apb``
    * - APB outputs
-     - 4,485.1
-     - 57.7
+     - 4,490.4
+     - 57.6
      - ``u_apb.prdata_q`` to the pins
 
-These were measured for this guide on the final layout of signoff-pass.
+These were measured for this guide on the final layout of release-1.0.
 That timing differs from sign-off's by a few picoseconds. Sign-off gave
-158.8 ps of setup at ``row_ready`` at SS, where the table has 150.4 ps,
-and 50.8 ps of hold at the drain outputs at FF, where it has 51.5 ps.
+242.0 ps of setup at ``row_ready`` at SS, where the table has 238.3 ps,
+and 50.9 ps of hold at the drain outputs at FF, where it has 52.8 ps.
 
 Resets
 ------
@@ -428,21 +428,21 @@ estimates.
      - Source
    * - Static drop, VDD
      - 1.03% (7.2 mV at 0.70 V), worst at bank 0's SRAM
-     - signoff-pass, sign-off report
+     - release-1.0, sign-off report
    * - Static drop, VSS
      - 1.22% (8.5 mV), worst at bank 7's SRAM
-     - signoff-pass
+     - release-1.0
    * - Power on the workload, TT, functional mode
-     - 65.1 mW (estimate)
-     - signoff-pass
+     - 64.9 mW (estimate)
+     - release-1.0
    * - Of it, SRAMs
      - 54.8 mW (estimate)
-     - signoff-pass
+     - release-1.0
    * - Of it, sequential, combinational and clock tree
-     - 5.4, 2.8 and 2.1 mW
-     - signoff-pass, sign-off report
+     - 5.4, 2.5 and 2.1 mW
+     - release-1.0, sign-off report
    * - 16 copies on the same workload
-     - 1,042 mW (estimate)
+     - 1,038 mW (estimate)
      - 16 times the block's figure
 
 The workload is the bench's uniform run (``+test=workload``), with
@@ -467,17 +467,17 @@ Full scan covers all flops but the eight reset synchronizer flops. The
      - core_clk
      - 339
      - inverted
-     - signoff-pass, stitch table and scan shift check
+     - release-1.0, stitch table and scan shift check
    * - 14
      - core_clk
      - 340
      - same polarity
-     - signoff-pass
+     - release-1.0
    * - 15
      - apb_clk
      - 88
      - same polarity
-     - signoff-pass
+     - release-1.0
 
 The 16 chains hold 5,174 flops. No chain mixes the two clocks. For
 shifting, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
@@ -585,11 +585,59 @@ Views
      - Size and sha256 of each file, the git commit and the sign-off run
        that the views come from
 
-Because the Liberty models leave out the port driving cells, the chip's
-constraints must give the real drivers and loads at the block's pins.
-The run signoff-pass built the Liberty models and SPEF at SS and FF
-only. The TT views come from ``make handoff`` and have not been through
-a whole sign-off run.
+Each Liberty model was written in a session of its own corner from the
+functional constraints, with the clock tree built. It gives the setup
+and hold of each input and the delay of each output against
+``core_clk`` or ``apb_clk`` at the block's pin, with the block's clock
+insertion inside. Because the models leave out the port driving cells,
+the chip's constraints must give the real drivers and loads at the
+block's pins. Scan shift has no model. The models also leave out the
+path exceptions given with ``-through`` or ``-to``, so they can be
+tighter than the block on such a path.
+
+Note that the models hold the block's 5% on-chip variation in their
+setup and hold checks, but their clock-to-output arcs carry no derate.
+You must derate each model's delays by your 5% as for any other cell,
+and put no derate on its checks. A comparison without that derate, on
+the hand-off of the layout of commit 12c22e1 (record "Hand-off views of
+the signed-off layout"), read the outputs 21 to 29 ps optimistic. The
+run release-1.0 applied the derate and did not repeat that comparison.
+
+In the run release-1.0, ``make handoff`` wrote the views at SS, TT and
+FF, and its checks passed. The abstract and the three pin-order files
+matched the final DEF in all 868 signal pins, with M1 to M8 blocked and
+the supply pins alone on M9. Each handed-off SDC, read into OpenROAD
+with the netlist and SPEF, gave the flow's worst setup and hold slack
+within 0.55 ps, except the hold of the shift mode at FF, which read
+2.4 ps more than the flow's (the check allows 3 ps). Each model was
+timed against the flat netlist with its SPEF over 830 port bits, both
+with the derate. The table gives the model's slack minus the flat
+design's, over every checked port.
+
+.. list-table:: Timing models against the flat netlist, release-1.0 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - -6.38 to +0.10
+     - -15.65 to +0.03
+   * - TT
+     - -4.09 to +0.40
+     - -11.09 to +0.14
+   * - FF
+     - -2.95 to +0.03
+     - -7.75 to +0.05
+
+The models read at most 0.40 ps more slack than the flat design. Every
+shortfall over 1 ps is at ``row_valid``, ``drain_tready`` or the APB
+inputs, and the largest is the hold of ``apb_pwrite`` at each corner.
+The hand-off's README.txt puts the shortfall at ``drain_tready`` and
+the APB inputs down to a faster delay that the layout tool writing the
+models takes for some conditional arcs of complex cells. The shortfall
+at ``row_valid`` was not traced. In every case the model is
+pessimistic, which is the safe direction.
 
 Known limits
 ------------
@@ -610,10 +658,13 @@ Known limits
 - No test patterns were made for the chains. The scan check shifts
   through every chain on the final netlist, but capture was not
   simulated.
-- Four mutants of the RTL survive the bench (record "Mutants on the
-  RTL").
-- The flow has changed since commit 12c22e1 (hold repair now uses the
-  kit's hold cells), so the next sign-off will give other figures.
+- Three mutants of the RTL (8, 12 and 100 of sign-off's draw) survive
+  sign-off's bench, which caught 28 of 30 and 19 of 20 in the run
+  release-1.0. The assertions bound into the design's modules catch
+  each of them in the project's own runs, which sign-off does not take
+  (record "Mutants on the RTL, second run").
+- The SPEF at SS, TT and FF come from the platform's one set of
+  extraction rules and were judged only through the slack.
 
 Where the figures come from
 ---------------------------
@@ -623,37 +674,42 @@ Where the figures come from
 
    * - Source
      - What was read, and how
-   * - signoff-pass
-     - The record "Whole sign-off after the scan output gates" of the
-       run of commit 12c22e1 (RTL c8c259b): setup and hold slack, skew
-       at SS and FF, the mean insertion at SS, the power and its SRAM
-       share, the worst IR drop, the scan flop count.
-   * - signoff-pass, sign-off report
+   * - release-1.0
+     - The record "Release 1.0" of the run, a ``make signoff`` from a
+       clean checkout of commit 97dbd38 (RTL c8c259b): skew at SS and
+       FF, the mean insertion at SS, the power and its SRAM share, the
+       worst IR drop, the scan flop count, the mutants caught.
+   * - release-1.0, sign-off report
      - The report that the sign-off command wrote in that run, for
        figures that the record does not quote: the drop on each rail,
        the power by group, the mean arrival at the port registers at
-       each corner and for ``apb_clk``, the port register spread and the
-       clock slew.
-   * - signoff-pass, skew report
+       each corner and for ``apb_clk``, the port register spread, the
+       clock slew and sign-off's own port slack.
+   * - release-1.0, skew report
      - The project's clock skew report of that run, for the minimum and
        maximum insertion at SS and FF.
-   * - signoff-pass, stitch table and scan shift check
+   * - release-1.0, stitch table and scan shift check
      - The chain table that the stitch wrote in that run, and the scan
        check's lines on the final netlist, for each chain's length and
        polarity.
+   * - release-1.0, hand-off
+     - The log of ``make handoff`` in that checkout, the logs of its
+       view sessions and the hand-off's README.txt, for the views and
+       the results of their checks.
    * - measured for this guide
      - The insertion and skew at TT came from the skew report's timer
        script, run once in OpenROAD with the platform's TT libraries on
-       the final DEF of signoff-pass with extracted wires. The script
+       the final DEF of release-1.0 with extracted wires. The script
        offers only SS and FF, so a copy with the TT library list was
-       run outside the repository. Its mean, 202.6 ps, equals
+       run outside the repository. Its mean, 201.6 ps, equals
        sign-off's mean at the port registers. The port slack came from
        OpenROAD on the same DEF with the functional constraints, the
-       tree built and the SPEF of the SS and FF views, taking the worst
+       tree built and the final SPEF at SS and at FF, taking the worst
        path from or to each group of pins.
    * - not given
      - The insertion of ``apb_clk`` over all its sinks, the port slack
-       at TT (the run wrote no TT parasitics), and power at SS and FF.
+       at TT (not measured for this guide, though the hand-off's TT
+       model and SPEF can give it), and power at SS and FF.
 
 The reports of a run stay in the build folder and are not committed, so
 the next run overwrites them.
