@@ -1,22 +1,29 @@
 # Falakro-AGG flow
 
 DESIGN := falakro_agg
-BUILD := build/flow
 THREADS ?= 8
+
+# Speed grade: 1062 is the released 1.0625 GHz grade, 1200 the 1.2 GHz grade. Each has its own sign-off
+# configuration, core_clk period, settings and build folder, and shares the RTL, constraints and scripts.
+GRADE ?= 1062
+include grades/$(GRADE).mk
+BUILD := build/flow$(GRADE_SUFFIX)
+export CORE_PERIOD
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eq
-EARLY_DIR := build/signoff/early
+EARLY_DIR := build/signoff/early$(GRADE_SUFFIX)
 
 include tools/tools.mk
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC_FILE)
 export FLOW_THREADS := $(THREADS)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 
 SDC_FILES := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc))
-FLOW_LIB := flow/lib.tcl flow/platform.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_LIB := flow/lib.tcl flow/platform.tcl flow/settings.tcl $(GRADE_SETTINGS) grades/$(GRADE).mk $(SDC_FILES)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
@@ -27,12 +34,15 @@ LOGS := $(BUILD)/logs
 
 all: final
 
-# Continuous integration: every step runs, and the summary counts them
+# Continuous integration: every step runs, and the summary counts them. The 1.2 GHz grade repeats the steps that
+# hang on its synthesis and placement.
 CI_STEPS := model-test replay bench ci-flow equivalence check-floorplan early
+CI_GRADE_STEPS := bench ci-flow equivalence check-floorplan early
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	for step in $(CI_STEPS) $(addprefix 1200:,$(CI_GRADE_STEPS)); do \
+		case $$step in 1200:*) grade=1200 ;; *) grade=1062 ;; esac; \
+		if $(MAKE) --no-print-directory GRADE=$$grade $${step#1200:}; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -70,8 +80,8 @@ replay:
 # Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and the goals. The die-area goal
 # is judged on the placed design, whose outline is the final one.
 bench: $(BUILD)/3_4_place.odb
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,placement,goals \
-		-D layout=$(BUILD)/3_4_place.def --out build/signoff/bench
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants,placement,goals \
+		-D layout=$(BUILD)/3_4_place.def --out build/signoff/bench$(GRADE_SUFFIX)
 
 # Rewrite a stamp only when the content of its inputs changes, so that stages rerun on content, not dates
 define stamp
@@ -91,7 +101,7 @@ endef
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
-$(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk grades/$(GRADE).mk FORCE
 	$(stamp)
 $(SYNTH_NETLIST): $(STAMPS)/1_synth
 	$(call run_logged,1_synth,$(SYNTH))
@@ -240,7 +250,7 @@ $(FINAL)/$(DESIGN)_pins.csv: $(FINAL)/$(DESIGN).def scripts/pin_order.py
 
 signoff: gds views pin-order
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(CONFIG).toml || status=1; \
 	$(MAKE) --no-print-directory skew || status=1; \
 	$(MAKE) -q check-own >/dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) --no-print-directory check-own || status=1; fi; \
 	test $$status -eq 0
@@ -279,8 +289,8 @@ equivalence: $(BUILD)/3_3_stitch.odb
 	@$(EQ_SUMMARY) $(LOGS)/equivalence.log
 
 early: $(BUILD)/3_4_place.odb
-	@test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_place.def --out $(EARLY_DIR)
+	@test -f signoff/$(CONFIG).toml || { echo "signoff/$(CONFIG).toml is missing"; exit 1; }
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_4_place.def --out $(EARLY_DIR)
 
 include checks.mk
 include handoff.mk

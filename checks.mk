@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := build/checks$(GRADE_SUFFIX)
 PLACED_DB := $(BUILD)/3_4_place.odb
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 PLACED_NETLIST := $(CHECKS)/3_4_place.v

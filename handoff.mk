@@ -1,6 +1,6 @@
 # Hand-off views for chip integration
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 HANDOFF_CORNERS := slow typical fast
@@ -9,7 +9,7 @@ HANDOFF_NEIGHBOURS := column_scan result_merger west
 HANDOFF_PIN_COUNT := 868
 
 # The sign-off run that judged the final layout, and the commit that the layout was built from
-SIGNOFF_RUN ?= $(DESIGN)
+SIGNOFF_RUN ?= $(CONFIG)
 LAYOUT_COMMIT ?= HEAD
 
 # Differences allowed against the flat design, in ps. A model may read up to 20 ps less slack than OpenROAD does on

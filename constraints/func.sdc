@@ -2,8 +2,13 @@
 
 set constraint_folder [file dirname [info script]]
 
-# Set the functional periods
-set core_period 941
+# Set the functional periods. A speed grade gives its core_clk period in ps as CORE_PERIOD, from the flow's
+# environment or the sign-off mode's variables; without one, the period is the released grade's 941 ps.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 941
+}
 set apb_period 10000
 source [file join $constraint_folder clocks.sdc]
 

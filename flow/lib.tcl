@@ -3,6 +3,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 
+# A speed grade's own settings, read last, override the shared ones
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
+
 set build_dir $::env(FLOW_BUILD)
 set design falakro_agg
 
