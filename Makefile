@@ -29,7 +29,7 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
-	ci-flow equivalence early check-floorplan check-slots clean-flow replay FORCE \
+	ci-flow equivalence early check-floorplan check-slots clean-flow replay report-routed-paths FORCE \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order
 
 all: final
@@ -260,6 +260,16 @@ report-paths: $(BUILD)/3_4_place.odb
 	$(call run_logged,report_paths,REPORT_STAGE=3_4_place $(PNR) flow/report_paths.tcl)
 	@grep -A3 "== summary" $(LOGS)/report_paths.log
 	@python3 scripts/paths_by_unit.py $(BUILD)/reports/placed_paths.tsv | tee $(BUILD)/reports/placed_paths_by_unit.txt
+
+# Routed paths on the extracted wires after the ECO, at this grade's period or another given as CORE_PERIOD
+ROUTED_REPORT := routed_$(CORE_PERIOD)
+report-routed-paths:
+	@test -f $(BUILD)/6_1_eco.odb || { echo "$(BUILD)/6_1_eco.odb is missing"; exit 1; }
+	$(call run_logged,report_$(ROUTED_REPORT),REPORT_STAGE=6_1_eco REPORT_SPEF=$(BUILD)/6_1_eco.spef \
+		REPORT_NAME=$(ROUTED_REPORT) $(PNR) flow/report_paths.tcl)
+	@grep -A3 "== summary" $(LOGS)/report_$(ROUTED_REPORT).log
+	@python3 scripts/paths_by_unit.py $(BUILD)/reports/$(ROUTED_REPORT)_paths.tsv --below 0 \
+		| tee $(BUILD)/reports/$(ROUTED_REPORT)_paths_by_unit.txt
 
 image: $(BUILD)/3_4_place.odb
 	$(call run_logged,image,IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_WIDTH=900 IMAGE_PNG=doc/placed.png $(IMAGE) flow/image.tcl)

@@ -10,9 +10,9 @@ CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NET
 CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
 CHECK_FLOORPLAN ?= $(BUILD)/2_1_floorplan.def
 CHECK_RTL ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
-OWN_CHECKS := check-scan check-reset check-slvt check-util check-reset-ports
+OWN_CHECKS := check-scan check-reset check-slvt check-util check-reset-ports $(if $(RELEASE_DEF_SHA256),check-release-layout)
 
-.PHONY: check-own $(OWN_CHECKS)
+.PHONY: check-own $(OWN_CHECKS) check-release-layout
 
 # Write the placed netlist while there is no final one. The checks judge the
 # layout that is built and never start the flow, so a missing database fails.
@@ -50,6 +50,12 @@ check-reset-ports:
 	@CHECK_STAGE=$(RESET_PORT_STAGE) CHECK_FROM="core_rst_n apb_rst_n" CHECK_TO="row_ready drain_tvalid apb_pready" \
 		$(PNR) flow/reset_ports.tcl > $(CHECKS)/reset_ports.log 2>&1 || { tail -8 $(CHECKS)/reset_ports.log; exit 1; }
 	@tail -7 $(CHECKS)/reset_ports.log
+
+# A released grade rebuilds its release's final layout, byte for byte
+check-release-layout:
+	@test -n "$(RELEASE_DEF_SHA256)" || { echo "grade $(GRADE) names no released layout"; exit 1; }
+	@test -f $(BUILD)/final/$(DESIGN).def || { echo "$(BUILD)/final/$(DESIGN).def is missing"; exit 1; }
+	@echo "$(RELEASE_DEF_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum --check
 
 # Run every own check, whatever the earlier ones gave, and count them
 check-own:

@@ -1,9 +1,19 @@
-# Placed timing report
+# Timing report by endpoint
 source [file join [file dirname [info script]] lib.tcl]
 
+# Time a routed stage on its extracted wires with the clock tree propagated, and a placed one on estimates
+set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 load_stage $::env(REPORT_STAGE)
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set reports $build_dir/reports
+set report_name [expr {[info exists ::env(REPORT_NAME)] ? $::env(REPORT_NAME) : "placed"}]
 file mkdir $reports
 
 log_step "summary"
@@ -13,7 +23,7 @@ report_worst_slack -min
 
 # Write the worst path to each of the most critical endpoints, one line each, for grouping by unit
 set ends [find_timing_paths -path_delay max -group_path_count $report_endpoints -endpoint_path_count 1 -slack_max $report_slack_max]
-set file [open $reports/placed_paths.tsv w]
+set file [open $reports/${report_name}_paths.tsv w]
 puts $file "startpoint\tendpoint\tslack_ps\tclock"
 foreach end $ends {
   set clock [get_property $end endpoint_clock]
@@ -25,4 +35,4 @@ close $file
 puts "[llength $ends] endpoints below $report_slack_max ps written"
 
 # Keep the worst paths in full
-report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/placed_checks.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/${report_name}_checks.txt

@@ -4,3 +4,4 @@ CONFIG := falakro_agg_1200
 GRADE_SUFFIX := _1200
 CORE_PERIOD := 833
 GRADE_SETTINGS := flow/settings_1200.tcl
+RELEASE_DEF_SHA256 :=
