@@ -234,8 +234,7 @@ $(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flo
 
 # Picture of the routed design
 routed-image: $(FINAL)/$(DESIGN).def
-	$(call run_logged,routed_image,IMAGE_DEF=$< IMAGE_WIDTH=700 IMAGE_PNG=doc/routed.png IMAGE_HIDE="M1 M8 M9 V1 V7 V8" \
-		$(IMAGE) flow/image.tcl)
+	$(call run_logged,routed_image,IMAGE_DEF=$< IMAGE_WIDTH=800 IMAGE_PNG=doc/routed.png $(IMAGE) flow/image.tcl)
 	@size=$$(stat -c %s doc/routed.png); echo "doc/routed.png is $$size bytes"; test $$size -lt 300000
 
 # Clock skew over every core_clk sink at SS and FF, on extracted wires
