@@ -7,7 +7,8 @@ turns each selected row's three dictionary codes into a group index, and
 adds the row's measure and a count into one of 1,024 groups held in eight
 SRAM banks. When the batch is closed, the drain streams every group to
 the result merger and clears it. The slice is a flat ASAP7 hard macro,
-``falakro_agg``, clocked at 1.0625 GHz (941 ps). The chip carries 16
+``falakro_agg``, clocked at 1.0625 GHz (941 ps), with a second speed
+grade at 1.2 GHz (833 ps) of the same design. The chip carries 16
 copies, one for each query pipe, and groups beyond this slice's 1,024 go
 to the chip's hash-aggregation path.
 
@@ -483,6 +484,65 @@ utilization. At RTL c8c259b the synthesized cells and the eight SRAMs
 take 5,266 um2, which gives a core of about 9,750 um2 and a 4:1 die of
 about 200 um by 50 um, against the 255 um by 64 um estimated from the
 first count.
+
+Speed grades
+------------
+
+The block comes in two speed grades of one design. Both have the same
+RTL, outline, pin places and power grid, so either drops into the same
+place in the chip. Only the ``core_clk`` period and the build differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - ``core_clk``
+     - Build
+   * - 1.0625 GHz (release 1.0)
+     - ``falakro_agg``
+     - 941 ps
+     - ``make``
+   * - 1.2 GHz
+     - ``falakro_agg_1200``
+     - 833 ps
+     - ``make GRADE=1200``
+
+The port budgets outside the block are the neighbours' and keep their
+absolute values in both grades, and the setup uncertainty stays 3% of
+the period. The 108 ps that the faster grade takes away therefore come
+out of the inside budgets in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - Row input port to lane input register
+     - 941 - 425 - 28 = 488 ps
+     - 833 - 425 - 25 = 383 ps
+   * - Drain output register to port
+     - 941 - 375 - 28 = 538 ps
+     - 833 - 375 - 25 = 433 ps
+   * - Accumulate loop, after the SRAM's 240 ps
+     - 941 - 28 - 240 = 673 ps
+     - 833 - 25 - 240 = 568 ps
+   * - Skew within ``core_clk``
+     - 80 ps
+     - 80 ps
+   * - Port registers about their mean
+     - 47.05 ps (5%)
+     - 41.65 ps (5%)
+
+Synthesis sizes the sums and products for the clock that it is given,
+so the faster grade is synthesized at its own period and needs no
+change of RTL. The 48-bit accumulate add then ends 81 ps earlier than in
+the released grade, and the index unit's sums 74 ps earlier. Every
+other figure of this document holds for both grades, the accumulate
+loop of one cycle, the grant to write-back of at most five cycles and
+the throughput in rows a lane a cycle included. In rows a second the
+faster grade gives 13% more.
 
 RTL freeze
 ----------
