@@ -24,12 +24,14 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc
 HANDOFF_PINS := $(foreach neighbour,$(HANDOFF_NEIGHBOURS),$(HANDOFF)/$(DESIGN)_pins_$(neighbour).csv)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/README.txt
-HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/check_pins.py \
-	scripts/check_sdc.py scripts/check_liberty.py scripts/check_provenance.py
-HANDOFF_CHECKS := check-handoff-pins check-handoff-sdc \
+HANDOFF_REFERENCE := handoff/release-1.0
+HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py \
+	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
+	scripts/check_liberty.py scripts/check_provenance.py $(wildcard $(HANDOFF_REFERENCE)/*)
+HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) check-handoff-provenance
 
-.PHONY: handoff check-handoff $(HANDOFF_CHECKS)
+.PHONY: handoff check-handoff handoff-reference $(HANDOFF_CHECKS)
 
 $(HANDOFF_VIEWS) handoff check-handoff $(HANDOFF_CHECKS): THREADS := 4
 $(HANDOFF_VIEWS) handoff check-handoff $(HANDOFF_CHECKS): export FLOW_THREADS := 4
@@ -113,6 +115,10 @@ check-handoff: $(HANDOFF_VIEWS)
 check-handoff-pins:
 	python3 scripts/check_pins.py --def $(FINAL)/$(DESIGN).def --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF_PINS)
 
+check-handoff-release:
+	python3 scripts/check_release_pins.py --reference $(HANDOFF_REFERENCE) --lef $(HANDOFF)/$(DESIGN).lef \
+		--pin-order $(HANDOFF_PINS)
+
 check-handoff-sdc:
 	python3 scripts/check_sdc.py --folder $(HANDOFF) --design $(DESIGN) --reference $(LOGS)/6_1_eco.log \
 		--tolerance $(HANDOFF_TOLERANCE) --timer "$(TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
@@ -122,6 +128,11 @@ $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
 		--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_$*.spef --sdc $(HANDOFF)/$(DESIGN)_func.sdc \
 		--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" --threads $(THREADS) \
 		--work $(HANDOFF_WORK)/liberty_$*
+
+# Write the release reference again from release 1.0's own hand-off folder, given as RELEASE_HANDOFF
+handoff-reference:
+	@test -n "$(RELEASE_HANDOFF)" || { echo "give RELEASE_HANDOFF, the hand-off folder of release 1.0"; exit 1; }
+	python3 scripts/pin_reference.py --folder $(RELEASE_HANDOFF) --run release-1.0 --out $(HANDOFF_REFERENCE)
 
 HANDOFF_PROVENANCE = python3 scripts/check_provenance.py --folder $(HANDOFF) --design $(DESIGN) \
 	--def $(FINAL)/$(DESIGN).def --signoff-run build/signoff/$(SIGNOFF_RUN) --stamps $(STAMPS) \
@@ -222,6 +233,9 @@ make handoff runs these checks, and a failing one fails it:
   pins         the LEF pins and the pin-order files against the final DEF:
                names, edges, layers, shapes, places and tracks, the blocked
                layers and the supply pins
+  release      the LEF pins (name, direction, use, layer and every shape)
+               and the three pin-order files equal those of release 1.0,
+               whose reference the block's repository keeps
   constraints  each SDC, read into OpenROAD with the netlist and the SPEF,
                gives the flow's worst setup and hold slack within 3 ps at
                SS and FF, and reads no file outside this folder
