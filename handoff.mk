@@ -25,7 +25,7 @@ HANDOFF_PINS := $(foreach neighbour,$(HANDOFF_NEIGHBOURS),$(HANDOFF)/$(DESIGN)_p
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/README.txt
 HANDOFF_REFERENCE := handoff/release-1.0
-HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py \
+HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/derate_model.py \
 	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
 	scripts/check_liberty.py scripts/check_provenance.py $(wildcard $(HANDOFF_REFERENCE)/*)
 HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
@@ -33,8 +33,11 @@ HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
 
 .PHONY: handoff check-handoff handoff-reference $(HANDOFF_CHECKS)
 
-$(HANDOFF_VIEWS) handoff check-handoff $(HANDOFF_CHECKS): THREADS := 4
-$(HANDOFF_VIEWS) handoff check-handoff $(HANDOFF_CHECKS): export FLOW_THREADS := 4
+HANDOFF_MODELS := $(HANDOFF_WORK)/models
+HANDOFF_WRITTEN := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(DESIGN)_$(corner).lib)
+
+$(HANDOFF_VIEWS) $(HANDOFF_WRITTEN) handoff check-handoff $(HANDOFF_CHECKS): THREADS := 4
+$(HANDOFF_VIEWS) $(HANDOFF_WRITTEN) handoff check-handoff $(HANDOFF_CHECKS): export FLOW_THREADS := 4
 
 # Collect the views, check them, then write the manifest, which only a passing run leaves behind
 handoff:
@@ -68,26 +71,31 @@ $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Model and parasitics at each corner, each in a session of its own, and the abstract with the slow one
+# Model and parasitics at each corner, each in a session of its own, and the abstract with the slow one. The models
+# go to the work folder first, since their clock-to-output arcs still lack the derates.
 VIEW_INPUTS := $(FINAL)/$(DESIGN).odb $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc flow/views.tcl flow/lib.tcl \
 	flow/platform.tcl
 define handoff_view
-	@mkdir -p $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_MODELS)
 	@echo "== views at $(1)"
-	@VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF)/$(DESIGN)_$(1).lib \
+	@VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF_MODELS)/$(DESIGN)_$(1).lib \
 		VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
 	@grep "^worst slack\|^wrote\|^left out" $(HANDOFF_LOGS)/views_$(1).log
 endef
 
-$(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN).lef &: $(VIEW_INPUTS)
+$(HANDOFF_MODELS)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN).lef &: $(VIEW_INPUTS)
 	$(call handoff_view,slow,VIEW_LEF=$(HANDOFF)/$(DESIGN).lef)
 
-$(HANDOFF)/$(DESIGN)_typical.lib $(HANDOFF)/$(DESIGN)_typical.spef &: $(VIEW_INPUTS)
+$(HANDOFF_MODELS)/$(DESIGN)_typical.lib $(HANDOFF)/$(DESIGN)_typical.spef &: $(VIEW_INPUTS)
 	$(call handoff_view,typical)
 
-$(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.spef &: $(VIEW_INPUTS)
+$(HANDOFF_MODELS)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.spef &: $(VIEW_INPUTS)
 	$(call handoff_view,fast)
+
+# Derate the clock-to-output arcs of each model by the block's own derates, late and early
+$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_MODELS)/%.lib $(HANDOFF)/$(DESIGN)_func.sdc scripts/derate_model.py
+	python3 scripts/derate_model.py --sdc $(HANDOFF)/$(DESIGN)_func.sdc $< $@
 
 # Pin order for both neighbours and the chip
 $(HANDOFF_PINS) &: $(FINAL)/$(DESIGN).odb scripts/pin_order.py
@@ -199,10 +207,21 @@ Each model was written in a session with one corner alone, from the
 functional constraints with the clock tree built and without the port
 driving cells. It gives the setup and hold of each input and the delay of
 each output against core_clk or apb_clk at the block's pin, with the
-block's clock insertion inside. The setup and hold checks already hold the
-block's 5% on-chip variation, but the clock-to-output arcs do not. Derate
-the model's cell delays by your 5% as for any cell, and put no check derate
-on it. Scan shift is not modelled.
+block's clock insertion inside. Scan shift is not modelled.
+
+Every model holds the block's 5% on-chip variation (late 1.05, early 0.95)
+in its arcs, so it is safe for setup and for hold at its own corner as it
+stands. The setup and hold checks of the inputs were written with the
+derates. The clock-to-output arcs were written without them, so each
+output's early arc (its shortest path) was then scaled by 0.95 and its late
+arc (its longest path) by 1.05.
+
+Put no derate on the models. If your constraints derate every cell, give
+the library cell falakro_agg an early and a late cell delay derate of 1.0
+(set_timing_derate -cell_delay on that cell), or the block counts its
+variation twice. Your derates of your own cells and of the wires up to the
+block's pins apply as usual. The clock tree path arcs give the block's clock
+insertion without derate, for balancing your clock tree.
 
 The platform's extraction rules have a single process corner, so the three
 SPEF files carry the same wires and values, up to rounding.
@@ -240,13 +259,14 @@ make handoff runs these checks, and a failing one fails it:
                gives the flow's worst setup and hold slack within 3 ps at
                SS and FF, and reads no file outside this folder
   models       at each corner, the worst setup and hold slack of every
-               checked port with the model against the flat netlist in
-               OpenROAD, both with port delays counted from the clock pin;
-               the model may give at most 3 ps more slack and 20 ps less
+               checked port with the model, without derate, against the
+               flat netlist with the block's derates in OpenROAD, both with
+               port delays counted from the clock pin; the model may give
+               at most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less
   provenance   the sign-off run passed and judged this GDS and the final
                DEF, and the layout's source files match its commit
 
-At drain_tready and the APB inputs the models read up to 15 ps less hold
+At drain_tready and the APB inputs the models read up to 16 ps less hold
 slack than OpenROAD does on the netlist. The layout tool that writes them
 takes a faster delay for some conditional arcs of complex cells, and its own
 timing of the netlist agrees with the models there.

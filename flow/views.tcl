@@ -24,6 +24,9 @@ extract_for_timing $spef_file
 log_step "timing view $corner"
 report_worst_slack -max
 report_worst_slack -min
+
+# The model keeps the derates of this session in its setup and hold checks but not in its clock-to-output arcs, so
+# the hand-off derates those arcs after it is written
 write_timing_model -library_name ${design}_$corner $lib_file
 puts "wrote $lib_file"
 

@@ -23,6 +23,7 @@ GROUPS = [
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", re.M)
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
 PORT_LINE = re.compile(r"^port (\S+) setup (\S+) hold (\S+)$")
+GLOBAL_DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$")
 
 
 def read_ports(netlist, top):
@@ -47,17 +48,24 @@ def write_frame(path, top, ports):
 
 
 def write_constraints(source, flat_path, model_path):
-    """Both designs get the same port delays, with no driving cell and no reference pin inside the block"""
+    """Both designs get the same port delays, with no driving cell and no reference pin inside the block. The flat
+    design keeps the derates, and the model gets none, as the chip must time it."""
     text = open(source).read().replace("\\\n", " ")
     lines = [line for line in text.splitlines() if not line.startswith("set_driving_cell")]
     lines = [REFERENCE.sub("", line) for line in lines]
     inside = [line for line in lines if re.search(r"\[get_(pins|cells|nets)\b", line)]
     if inside:
         sys.exit(f"error: {len(inside)} constraints name objects inside the block, such as: {inside[0][:100]}")
+    derates = {side: float(value) for side, value in
+               (GLOBAL_DERATE.match(line).groups() for line in lines if GLOBAL_DERATE.match(line))}
+    if set(derates) != {"early", "late"}:
+        sys.exit(f"error: {source} gives no global early and late derate for the flat design")
     with open(flat_path, "w") as flat:
         flat.write("\n".join(lines) + "\n")
     with open(model_path, "w") as model:
-        model.write("\n".join(line for line in lines if "get_lib_cells" not in line) + "\n")
+        model.write("\n".join(line for line in lines if "get_lib_cells" not in line
+                              and not line.startswith("set_timing_derate")) + "\n")
+    return derates
 
 
 def run_timer(args, design, environment, log):
@@ -114,7 +122,9 @@ def main():
     print(f"{len(bits)} port bits to compare", flush=True)
 
     write_frame(work("frame.v"), args.top, ports)
-    write_constraints(args.sdc, work("flat.sdc"), work("model.sdc"))
+    derates = write_constraints(args.sdc, work("flat.sdc"), work("model.sdc"))
+    print(f"the netlist with the derates of the constraints (late {derates['late']:g}, early {derates['early']:g}), "
+          "the model without derate", flush=True)
 
     flat = run_timer(args, "netlist", {"CHECK_NETLIST": os.path.abspath(args.netlist), "CHECK_TOP": args.top,
                                        "CHECK_SDC": work("flat.sdc"), "CHECK_SPEF": os.path.abspath(args.spef),
