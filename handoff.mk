@@ -149,15 +149,19 @@ check-handoff-provenance:
 	$(HANDOFF_PROVENANCE)
 
 define HANDOFF_README
-falakro_agg hand-off
-====================
+$(CONFIG) hand-off
+=========================
 
-falakro_agg is the eight-lane group-by aggregation slice, a flat ASAP7 hard
-macro of 200.88 um by 50.22 um, with core_clk at 941 ps and apb_clk at 10 ns.
-This folder holds its views for chip integration. They come from the final
-layout that the sign-off run named in MANIFEST.txt judged. The manifest also
-gives the size and sha256 of each file and the commit the layout was built
-from, and it is written only when every check below has passed.
+This folder holds the views of falakro_agg for chip integration, in its
+speed grade $(CONFIG) with core_clk at $(CORE_PERIOD) ps. falakro_agg is the
+eight-lane group-by aggregation slice, a flat ASAP7 hard macro of 200.88 um
+by 50.22 um, with apb_clk at 10 ns. Every speed grade has the same outline,
+pins and cell name, so the views of one grade can replace another's in place.
+
+The views come from the final layout that the sign-off run named in
+MANIFEST.txt judged. The manifest also gives the size and sha256 of each file
+and the commit the layout was built from, and it is written only when every
+check below has passed.
 
 Files
 -----
