@@ -17,3 +17,21 @@ falakro_agg,setup_slack_ns,0.025024
 falakro_agg,synth_cells,20599
 falakro_agg,timed_endpoints,22308
 falakro_agg,wire_length_um,199645
+falakro_agg_1200,bench_cycles,10574
+falakro_agg_1200,bench_hot_rows_per_cycle,1
+falakro_agg_1200,bench_uniform_rows_per_lane_cycle,0.5525
+falakro_agg_1200,bench_workload_from_ns,1159.5
+falakro_agg_1200,bench_workload_to_ns,4175
+falakro_agg_1200,cell_area_um2,3840.17
+falakro_agg_1200,core_area_um2,9818.17
+falakro_agg_1200,die_area_um2,10088.2
+falakro_agg_1200,excepted_endpoints,862
+falakro_agg_1200,exceptions,12
+falakro_agg_1200,hold_slack_ns,0.01092
+falakro_agg_1200,max_delays_ns,10.833
+falakro_agg_1200,period_ns,0.833
+falakro_agg_1200,power_mw,72.0862
+falakro_agg_1200,setup_slack_ns,0.033252
+falakro_agg_1200,synth_cells,20694
+falakro_agg_1200,timed_endpoints,22308
+falakro_agg_1200,wire_length_um,193653
