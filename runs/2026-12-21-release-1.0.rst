@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 97dbd38, tagged ``v1.0`` (RTL c8c259b). The commit
+Release 1.0 is commit 97dbd38 (RTL c8c259b). The commit
 was cloned afresh into ``/work/release`` with ``build/`` linked to a new,
 empty folder, and ``make signoff THREADS=8`` built the design from
 synthesis through every layout stage, the GDS and the views, then ran

@@ -9,6 +9,6 @@ first-signoff,2026-12-20,324b77d,final,20.8,0,12.3,0,0,6303,26693,"RTL c8c259b; 
 sram-column-edge,2026-12-20,db13527,final,30.0,0,10.7,0,0,6263,26136,"RTL c8c259b; SRAMs moved by under one M5 pitch; sign-off PASS with 28 checks and --record; 21 tracks over the kept share at global routing, 9 after repair; skew 21.2 ps at SS and 14.5 ps at FF; 3,437 hold buffers; SLVT 4.2%; 63.8% utilization; IR drop 1.22%"
 signoff-pass,2026-12-20,12c22e1,final,26.5,0,10.1,0,0,6280,26294,"RTL c8c259b; SIGNOFF PASS with 29 checks; own checks 5 of 5; 11 gcell edges over the held-back share, none over their tracks; skew 28.3 ps at SS and 18.1 ps at FF; SLVT 2.9%; 64.0% utilization; IR drop 1.22%"
 hold-cells,2026-12-20,aee8ecf,final,25.0,0,10.6,0,0,6120,24777,"RTL c8c259b; make signoff from a fresh clone into an empty build folder; hold cells freed for hold repair (2,025 hold cells in place of 3,523); 28 checks passed and record failed on the moved cell area, then recorded again; own checks 5 of 5; skew 28.5 ps at SS and 17.4 ps at FF; SLVT 2.74%; 62.3% utilization; 23.7 min on 8 threads"
-release-1.0,2026-12-20,97dbd38,final,25.0,0,10.6,0,0,6120,24777,"RTL c8c259b; tag v1.0; make signoff from a fresh clone into an empty build folder, 23.3 min on 8 threads; SIGNOFF PASS with 29 checks; own checks 5 of 5; make handoff from the same checkout, 6 checks passed; final DEF identical to hold-cells; skew 28.5 ps at SS and 17.4 ps at FF; SLVT 2.74%; 62.3% utilization; IR drop 1.22%"
+release-1.0,2026-12-20,97dbd38,final,25.0,0,10.6,0,0,6120,24777,"RTL c8c259b; make signoff from a fresh clone into an empty build folder, 23.3 min on 8 threads; SIGNOFF PASS with 29 checks; own checks 5 of 5; make handoff from the same checkout, 6 checks passed; final DEF identical to hold-cells; skew 28.5 ps at SS and 17.4 ps at FF; SLVT 2.74%; 62.3% utilization; IR drop 1.22%"
 grade-1200,2026-12-21,61ad2ea,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, core_clk 833 ps; synthesis at the grade's period (20,702 cells, SLVT 9.6%); make signoff GRADE=1200 in the working tree: 28 checks passed and record failed for want of a row, then recorded with --record; own checks 5 of 5; skew 29.4 ps at SS and 20.7 ps at FF; SLVT 6.21%; 62.7% utilization; 8 gcell edges over the held-back share, none over their tracks"
 release-1.1,2026-12-21,e7b422e,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, core_clk 833 ps, RTL c8c259b; make signoff GRADE=1200 from a fresh clone into an empty build folder, 19.3 min on 8 threads; SIGNOFF PASS with 29 checks; own checks 5 of 5; make handoff GRADE=1200 from the same checkout, 7 checks passed; final DEF identical to grade-1200; the 1.0625 GHz grade rebuilt release 1.0's final DEF in the same checkout; skew 29.4 ps at SS and 20.7 ps at FF; SLVT 6.21%; 62.7% utilization; IR drop 1.36%"
