@@ -9,7 +9,10 @@ the sign-off command and the project's own checks. ``make handoff`` was
 then run in the same checkout. The run is named release-1.0. Its final
 DEF is identical, byte for byte, to that of the run hold-cells (commit
 aee8ecf), because no input of the layout changed between the two and
-the thread count is pinned.
+the thread count is pinned. The sha256 of that final DEF, read from the
+run's build folder, is
+``48c640ae418d6e792abe31965da0263a843ae0a2582e836bc66abbf9a68517d5``,
+which ``check-release-layout`` compares with.
 
 Times
 -----
