@@ -5,16 +5,8 @@ import argparse
 import os
 import sys
 
+from check_pins import Result
 from pin_reference import COLUMNS, GENERATOR, LEF_PINS, lef_pins
-
-
-class Result:
-    def __init__(self):
-        self.failed = 0
-
-    def check(self, good, text):
-        print(f"{'ok  ' if good else 'FAIL'} {text}", flush=True)
-        self.failed += not good
 
 
 def read_reference(path):
