@@ -186,8 +186,17 @@ DEF, ``48c640ae418d``, read from the build folder of the run release-1.0
 (``grades/1062.mk``). The constraints and the flow library that both
 grades share changed in this release (the period from ``CORE_PERIOD``,
 the grade's own settings file, the routed path report), and none of
-these changes moved that DEF, so the 1.0625 GHz grade was not signed off
-again.
+these changes moved that DEF. Since the sign-off configuration of that
+grade was split into its own file and one shared with the 1.2 GHz
+grade, ``make signoff THREADS=8`` was then also run for it in the same
+checkout. It took 17.6 min and gave the same figures as release-1.0::
+
+  SIGNOFF PASS falakro_agg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS core_clk skew 28.5 ps at slow, limit 80.0 ps
+  PASS core_clk skew 17.4 ps at fast, limit 80.0 ps
+  SLVT 680 of 24777 standard cells, 2.74% (limit 28%)
+  build/flow/final/falakro_agg.def: OK
+  6 passed, 0 failed
 
 Known limits
 ------------

@@ -12,3 +12,4 @@ hold-cells,2026-12-20,aee8ecf,final,25.0,0,10.6,0,0,6120,24777,"RTL c8c259b; mak
 release-1.0,2026-12-20,97dbd38,final,25.0,0,10.6,0,0,6120,24777,"RTL c8c259b; make signoff from a fresh clone into an empty build folder, 23.3 min on 8 threads; SIGNOFF PASS with 29 checks; own checks 5 of 5; make handoff from the same checkout, 6 checks passed; final DEF identical to hold-cells; skew 28.5 ps at SS and 17.4 ps at FF; SLVT 2.74%; 62.3% utilization; IR drop 1.22%"
 grade-1200,2026-12-21,61ad2ea,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, core_clk 833 ps; synthesis at the grade's period (20,702 cells, SLVT 9.6%); make signoff GRADE=1200 in the working tree: 28 checks passed and record failed for want of a row, then recorded with --record; own checks 5 of 5; skew 29.4 ps at SS and 20.7 ps at FF; SLVT 6.21%; 62.7% utilization; 8 gcell edges over the held-back share, none over their tracks"
 release-1.1,2026-12-21,e7b422e,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, core_clk 833 ps, RTL c8c259b; make signoff GRADE=1200 from a fresh clone into an empty build folder, 19.3 min on 8 threads; SIGNOFF PASS with 29 checks; own checks 5 of 5; make handoff GRADE=1200 from the same checkout, 7 checks passed; final DEF identical to grade-1200; the 1.0625 GHz grade rebuilt release 1.0's final DEF in the same checkout; skew 29.4 ps at SS and 20.7 ps at FF; SLVT 6.21%; 62.7% utilization; IR drop 1.36%"
+release-1.1-1062,2026-12-21,e7b422e,final,25.0,0,10.6,0,0,6120,24777,"1.0625 GHz grade in the checkout of release-1.1, after its own make signoff GRADE=1200; make signoff, 17.6 min on 8 threads; SIGNOFF PASS with 29 checks and the figures of release-1.0; own checks 6 of 6, check-release-layout among them (final DEF equal to release 1.0's)"
