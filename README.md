@@ -35,9 +35,10 @@ commit e7b422e, with an empty build folder and 8 threads, built the
 grade from synthesis to GDS and gave SIGNOFF PASS, and the project's
 own checks passed. `make handoff GRADE=1200` then built its views from
 the same checkout and passed its checks, the comparison of its pins
-with release 1.0's among them. In the same checkout the 1.0625 GHz
-grade rebuilt release 1.0's final DEF byte for byte
-(`check-release-layout`). The integration notes for the top-level owner
+with release 1.0's among them. In the same checkout `make signoff`
+for the 1.0625 GHz grade rebuilt release 1.0's final DEF byte for byte
+(`check-release-layout`) and gave SIGNOFF PASS with release 1.0's
+figures. The integration notes for the top-level owner
 are in `doc/integration.rst`. A change to the design needs a reason
 from a report, a review or a failing test.
 
