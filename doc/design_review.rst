@@ -5,7 +5,9 @@ The plan was reviewed for faults in normal operation, at its limits, on
 errors and resets, and against its timing, area and clock budgets. Each
 row gives a case that fails on the unfixed plan, how serious it is, what
 was changed, and the test or run that shows the fix. R12 to R15 came
-from a second reading of the plan against the requirements.
+from a second reading of the plan against the requirements. D1 and D2
+are faults of the interface document, found by reading the released
+design against it.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,33 @@ from a second reading of the plan against the requirements.
      - The own check of reset paths to the port handshakes (none found),
        placed timing of the port paths, and the bench runs of each reset
        alone in mid-traffic
+   * - D1
+     - The interface document promised 4 rows a cycle whenever the
+       groups are uniformly random over the configured groups. With
+       RADIX0 at 2, the other radixes at 1 and every row selected, the
+       two groups use only banks 0 and 1, which take one update a cycle
+       each, and the reference model measures 1.82 rows a cycle.
+     - Serious
+     - No RTL change. The document gives the bank limit of
+       ``P / ceil(P/8)`` rows a cycle for ``P`` configured groups, the
+       lane limit, and the products for which 4 rows a cycle holds (7, 8,
+       and 12 and above), with the measured rates.
+     - The model's tests of two groups, and of products from 1 to 17,
+       25, 33 and 1,024 against the bank limit and the promise
+   * - D2
+     - The interface document refused an APB access "already issued" at
+       a core reset without saying when an access is issued. An access
+       whose setup phase directly follows the previous access waits a
+       cycle while the core drops its answer. A core reset of one cycle
+       in that wait comes before the issue, so a read of RADIX0 reaches
+       the core after the reset and returns 1 with OKAY.
+     - Minor
+     - No RTL change. The document defines the issue edge at the port and
+       gives each outcome by when ``core_rst_n`` falls: refused after the
+       issue edge, served in CLEAR before it if the reset has ended by
+       the third ``apb_clk`` edge after the setup edge, and otherwise
+       refused on the fifth.
+     - Not covered. The bench's APB master always leaves an idle cycle
+       between accesses, so no run reaches the wait. The outcomes were
+       read from the RTL and seen in a short simulation that is not kept
+       in the project.

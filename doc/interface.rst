@@ -389,9 +389,9 @@ A refused access ends with ``apb_pslverr`` high and changes nothing.
      - refused, reads 0
 
 START clears ROWS, ERRORS, DROPPED and CAPPED, and opens the batch. An
-access that meets a core reset is refused as the table of resets below
-gives. An access never waits for the batch: it ends within a fixed
-number of cycles of both clocks.
+access that meets a core reset is refused or served as the section on
+resets below gives. An access never waits for the batch: it ends within
+a fixed number of cycles of both clocks.
 
 APB port
 --------
@@ -402,6 +402,14 @@ about five ``apb_clk`` cycles after the setup phase. Start an access
 only with ``apb_psel`` high and ``apb_penable`` low for one cycle (the
 setup phase), then raise ``apb_penable`` and hold every APB input until
 ``apb_pready`` is high.
+
+The slice issues an access to the core on the ``apb_clk`` edge that
+samples its setup phase (the setup edge). When the setup edge comes
+directly after the edge that ended the previous access, with no idle
+cycle between them, the access is issued one edge later, because the
+core must first drop its answer to the previous access. This wait does
+not apply after an access refused for a reset. No access is issued
+while the core is in reset or leaving it.
 
 Where requests meet
 -------------------
@@ -447,16 +455,8 @@ as short as one cycle of its clock.
        lost. The radixes return to 1 and every counter to 0. A drain in
        progress stops without ``drain_tlast``. After the release, the
        slice spends 128 cycles in CLEAR and then enters IDLE.
-   * - APB access already issued when ``core_rst_n`` asserts
-     - Refused with ``apb_pslverr``, even if the core had already acted
-       on it. This holds for a reset too short for ``apb_clk`` to
-       sample, because the reset clears the APB side's view of the core
-       asynchronously. The core never acts on a request from before its
-       reset.
-   * - APB access that starts while ``core_rst_n`` is asserted
-     - Refused with ``apb_pslverr`` once it has waited five ``apb_clk``
-       cycles with the reset still asserted. An access that starts while
-       the core is leaving reset waits for it and is then served.
+   * - APB access when ``core_rst_n`` asserts
+     - As in the table of APB accesses at a core reset below
    * - ``apb_rst_n`` asserted alone
      - ``apb_pready`` falls at the first ``apb_clk`` edge at which the
        reset is seen. The batch, the registers and the drain carry on.
@@ -470,10 +470,183 @@ as short as one cycle of its clock.
      - Served normally, from the first ``apb_clk`` cycle after the
        release. In CLEAR, only reads are taken.
 
+APB accesses at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue edge of an access decides whether it meets the core before or
+after a core reset. The reset clears the APB side's view of the core
+asynchronously, so even a reset too short for ``apb_clk`` to sample acts
+at the next ``apb_clk`` edge. The core never acts on a request from
+before its reset. Edges in the table are rising edges of ``apb_clk``,
+counted from the setup edge of the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - When ``core_rst_n`` falls
+     - Outcome
+   * - After the issue edge, before the edge that raises ``apb_pready``
+     - Refused. ``apb_pready`` rises with ``apb_pslverr`` on the first
+       edge after ``core_rst_n`` falls. The core may have acted on the
+       access, but the reset undoes what it did.
+   * - On or after the edge that raises ``apb_pready``
+     - The access ends as the core answered it before the reset, with
+       the read data from before the reset.
+   * - Before the issue edge, and ``core_rst_n`` is high again at the
+       third edge after the setup edge
+     - The access waits for the core to leave reset and is served in
+       CLEAR. A read ends with OKAY and the values after the reset
+       (RADIXn reads 1, STATUS reads CLEAR, the counters read 0). A
+       write is refused, as every write is in CLEAR, and changes
+       nothing.
+   * - Before the issue edge, and ``core_rst_n`` is still low at the
+       third edge after the setup edge
+     - Refused. ``apb_pready`` rises with ``apb_pslverr`` on the fifth
+       edge after the setup edge.
+
+Note that "before the issue edge" includes the cycle in which an access
+waits after the previous one. For example, you write RADIX0 and read it
+back in the next access with no idle cycle between them. A core reset of
+one ``core_clk`` cycle that falls between the read's setup edge and the
+next edge comes before the read is issued, so the read returns 1 with
+OKAY. The same reset one edge later refuses the read. Where
+``core_rst_n`` changes close to one of the edges above, either
+neighbouring outcome can occur.
+
 Throughput
 ----------
 
-With the drain idle and the row stream offered a beat every cycle, the
-slice aggregates at least half a row a lane a cycle (4 rows a cycle at
-eight lanes) when the groups are uniformly random over every configured
-group, and 1 row a cycle when every row hits one group.
+The rates below hold with the drain idle, a beat offered every cycle,
+and every row selected and in range. Each bank takes one update a cycle,
+and group ``g`` is held in bank ``g mod 8`` (the three low index bits).
+The configured groups are 0 to ``P - 1``, where ``P = r0*r1*r2``. When
+every code is uniformly random below its radix, so is the group, and the
+busiest bank receives ``ceil(P/8)`` of every ``P`` rows. The banks can
+then take at most ``P / ceil(P/8)`` rows a cycle. For ``P`` up to 8 this
+is ``P`` itself, the number of banks that the groups reach. The lanes
+set a second limit of eight rows a cycle, one beat. In practice they
+take about 4.4 rows a cycle even with all eight banks evenly loaded,
+because a lane whose head row waits for a busy bank holds back the rows
+behind it.
+
+The slice aggregates at least half a row a lane a cycle (4 rows a cycle
+at eight lanes) when ``P`` is 7, 8, or 12 and above. Below 7 the groups
+reach too few banks. From 9 to 11, one to three banks hold two groups
+each and hold back the lanes. With RADIX0 at 2 and the other radixes at
+1, for example, the two groups use banks 0 and 1, and the slice takes
+1.82 rows a cycle. When every row hits one group, the slice takes 1 row
+a cycle, whatever the radixes.
+
+The measured rates come from the reference model's throughput tests
+(``make model-test``), with seed 1, eight lanes, and 20,000 cycles counted
+after 1,000 cycles of fill. Above 17, only the products in the table were
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``P``
+     - Radixes run
+     - Banks reached
+     - Bank limit (rows a cycle)
+     - Measured (rows a cycle)
+   * - 1
+     - 1 x 1 x 1
+     - 1
+     - 1.00
+     - 1.000
+   * - 2
+     - 2 x 1 x 1
+     - 2
+     - 2.00
+     - 1.821
+   * - 3
+     - 1 x 1 x 3
+     - 3
+     - 3.00
+     - 2.498
+   * - 4
+     - 2 x 2 x 1
+     - 4
+     - 4.00
+     - 3.019
+   * - 5
+     - 5 x 1 x 1
+     - 5
+     - 5.00
+     - 3.470
+   * - 6
+     - 3 x 2 x 1
+     - 6
+     - 6.00
+     - 3.838
+   * - 7
+     - 1 x 7 x 1
+     - 7
+     - 7.00
+     - 4.157
+   * - 8
+     - 2 x 2 x 2
+     - 8
+     - 8.00
+     - 4.386
+   * - 9
+     - 3 x 3 x 1
+     - 8
+     - 4.50
+     - 3.921
+   * - 10
+     - 5 x 1 x 2
+     - 8
+     - 5.00
+     - 3.912
+   * - 11
+     - 11 x 1 x 1
+     - 8
+     - 5.50
+     - 3.952
+   * - 12
+     - 2 x 3 x 2
+     - 8
+     - 6.00
+     - 4.040
+   * - 13
+     - 1 x 13 x 1
+     - 8
+     - 6.50
+     - 4.149
+   * - 14
+     - 7 x 2 x 1
+     - 8
+     - 7.00
+     - 4.227
+   * - 15
+     - 5 x 3 x 1
+     - 8
+     - 7.50
+     - 4.325
+   * - 16
+     - 4 x 2 x 2
+     - 8
+     - 8.00
+     - 4.399
+   * - 17
+     - 17 x 1 x 1
+     - 8
+     - 5.67
+     - 4.278
+   * - 25
+     - 5 x 5 x 1
+     - 8
+     - 6.25
+     - 4.347
+   * - 33
+     - 11 x 3 x 1
+     - 8
+     - 6.60
+     - 4.353
+   * - 1,024
+     - 16 x 8 x 8
+     - 8
+     - 8.00
+     - 4.381

@@ -1,5 +1,6 @@
 """Falakro-AGG reference model tests"""
 
+import collections
 import itertools
 import os
 import random
@@ -28,6 +29,7 @@ from falakro_model import (
     STATUS,
     UPDATE,
     Slice,
+    bank_of,
     group_index,
     group_index_expanded,
     pack_beat,
@@ -398,6 +400,80 @@ def test_rotating_map_beats_fixed_map():
         fixed = cycle_model.measure(lanes, "uniform", "fixed", "next", CYCLES, 1)
         print(f"  {lanes} lanes: rotating {rotating.rows_per_lane_cycle:.3f}, fixed {fixed.rows_per_lane_cycle:.3f}")
         assert rotating.rows_per_lane_cycle > fixed.rows_per_lane_cycle
+
+
+# Throughput over few configured groups
+FEW_GROUP_CYCLES = 20000
+
+# Radixes for 1 to 17 and a few larger products, split over the three codes
+FEW_GROUP_RADIXES = [
+    (1, 1, 1), (1, 1, 3), (2, 2, 1), (5, 1, 1), (3, 2, 1), (1, 7, 1), (2, 2, 2), (3, 3, 1),
+    (5, 1, 2), (11, 1, 1), (2, 3, 2), (1, 13, 1), (7, 2, 1), (5, 3, 1), (4, 2, 2), (17, 1, 1),
+    (5, 5, 1), (11, 3, 1), (16, 8, 8),
+]
+
+
+def configured_source(radixes, rng):
+    """Draw each code uniformly below its radix, with every row selected."""
+
+    def source(beat):
+        rows = []
+        for _ in range(8):
+            codes = tuple(rng.randrange(radix) for radix in radixes)
+            rows.append((group_index(codes, radixes), to_measure(rng)))
+        return rows
+
+    return source
+
+
+def bank_bound(radixes):
+    """Rows a cycle that the banks can take, one update a bank a cycle."""
+    groups = radixes[0] * radixes[1] * radixes[2]
+    per_bank = collections.Counter(bank_of(group) for group in range(groups))
+    return min(8, groups / max(per_bank.values())), len(per_bank)
+
+
+def promised(radixes):
+    groups = radixes[0] * radixes[1] * radixes[2]
+    return groups in (7, 8) or groups >= 12
+
+
+def configured_rate(radixes, cycles=FEW_GROUP_CYCLES, seed=1):
+    model = cycle_model.CycleModel(8, "rotating", "next", configured_source(radixes, random.Random(seed)))
+    for _ in range(1000):
+        model.step()
+    rows = 0
+    for _ in range(cycles):
+        rows += model.step()
+    model.flush()
+    model.check_results()
+    return rows / cycles
+
+
+def test_two_groups_take_two_banks():
+    radixes = (2, 1, 1)
+    bound, banks = bank_bound(radixes)
+    rate = configured_rate(radixes)
+    print(f"  radixes {radixes}: {banks} banks, bound {bound:.2f}, {rate:.3f} rows/cycle")
+    assert banks == 2 and bound == 2
+    assert rate <= bound
+    assert abs(rate - 1.82) <= 0.03
+    assert not promised(radixes)
+
+
+def test_few_groups_against_the_bank_bound():
+    misses = []
+    for radixes in FEW_GROUP_RADIXES:
+        bound, banks = bank_bound(radixes)
+        rate = configured_rate(radixes)
+        groups = radixes[0] * radixes[1] * radixes[2]
+        verdict = "promised" if promised(radixes) else "not promised"
+        print(f"  radixes {radixes}: {groups} groups over {banks} banks, bound {bound:.2f}, {rate:.3f} rows/cycle, {verdict}")
+        if rate > bound:
+            misses.append(f"{radixes} above its bound")
+        if promised(radixes) != (rate >= 4.0):
+            misses.append(f"{radixes} at {rate:.3f} rows/cycle but {verdict}")
+    assert not misses, ", ".join(misses)
 
 
 def main():
