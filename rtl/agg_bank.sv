@@ -119,8 +119,10 @@ module agg_bank (
     w2_count_q <= w_count_q;
   end
 
+  // The SRAM's port gates take the core clock beside the bank gate, not behind it
   agg_sram_1r1w u_sram (
-    .clk          (bank_clk),
+    .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (b_valid_q),
     .read_address (b_entry_q),
     .read_data    (read_data),
