@@ -30,7 +30,7 @@ LOGS := $(BUILD)/logs
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow equivalence early check-floorplan check-slots clean-flow replay report-routed-paths FORCE \
-	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order
+	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
 all: final
 
@@ -191,20 +191,26 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 
 # ECO on the routed design
 eco: $(BUILD)/6_1_eco.odb
-$(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_LIB) FORCE
+SRAM_TRIM := scripts/sram_clock_trim.py scripts/sram_clock_trim.tcl
+$(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(SRAM_TRIM) $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
-	$(call run_logged,6_1_eco,$(PNR) flow/eco.tcl)
+	$(call run_logged,6_1_sram_sizes,python3 scripts/sram_clock_trim.py $(BUILD)/5_2_route.def --sizes --parts 4 \
+		--sdc $(SDC_FILE) --timer "$(TIMER)" --out $(BUILD)/reports/sram_sizes)
+	$(call run_logged,6_1_eco,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_sizes/swaps.tsv $(PNR) flow/eco.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/6_1_eco.def
 
 # Final layout, netlist and constraints
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 final: $(FINAL)/$(DESIGN).def
-$(STAMPS)/6_2_final: $(BUILD)/6_1_eco.odb flow/final.tcl $(FLOW_LIB) FORCE
+$(STAMPS)/6_2_final: $(BUILD)/6_1_eco.odb flow/final.tcl $(SRAM_TRIM) $(FLOW_LIB) FORCE
 	$(stamp)
 $(FINAL)/$(DESIGN).def: $(STAMPS)/6_2_final
-	$(call run_logged,6_2_final,$(PNR) flow/final.tcl)
+	$(call run_logged,6_2_sram_trim,python3 scripts/sram_clock_trim.py $(BUILD)/6_1_eco.def \
+		--sdc $(SDC_FILE) --timer "$(TIMER)" --out $(BUILD)/reports/sram_trim)
+	@tail -1 $(LOGS)/6_2_sram_trim.log
+	$(call run_logged,6_2_final,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_trim/swaps.tsv $(PNR) flow/final.tcl)
 	@grep "violations in the final" $(LOGS)/6_2_final.log
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $@
 
@@ -250,9 +256,16 @@ $(FINAL)/$(DESIGN)_pins.csv: $(FINAL)/$(DESIGN).def scripts/pin_order.py
 signoff: gds views pin-order
 	@status=0; \
 	signoff run signoff/$(CONFIG).toml || status=1; \
+	$(MAKE) --no-print-directory power-report || status=1; \
 	$(MAKE) --no-print-directory skew || status=1; \
 	$(MAKE) -q check-own >/dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) --no-print-directory check-own || status=1; fi; \
 	test $$status -eq 0
+
+# Workload power of the last sign-off run by group and by unit
+power-report:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_by_unit.py build/signoff/$(CONFIG) --limits signoff/$(CONFIG).limits.toml \
+		--out $(BUILD)/reports/power_by_unit.txt
 
 # Reports and picture of the placed design
 report-paths: $(BUILD)/3_4_place.odb

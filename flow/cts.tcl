@@ -91,9 +91,14 @@ log_step "taps"
 proc column_of {x} {
   return [expr {max(0, min($::lane_count - 1, int(($x - $::core_lx) / $::column_width)))}]
 }
+set port_gates {}
 foreach sink $sinks {
   set inst [$sink getInst]
   lassign [center $inst] x y
+  if {[string match $sram_port_gate_pattern [string map {\\ ""} [$inst getName]]]} {
+    lappend port_gates $inst
+    continue
+  }
   set gate_output [$inst findITerm GCLK]
   if {$gate_output ne "NULL"} {
     set gated [$gate_output getNet]
@@ -126,7 +131,46 @@ clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_clus
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_mode_constraints
+
+# Hang each SRAM port gate on its column's tap, as the bank gates are, and drive its SRAM clock pin through a buffer,
+# which stands for the bank's leaf buffer. The tree builder would balance the gate behind a leaf buffer of its own,
+# which left the pins up to 8 ps past their banks' registers after routing.
+log_step "SRAM port gates"
+foreach gate $port_gates {
+  if {![regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_(read|write)_gate} [$gate getName] -> bank port]} {
+    error "no bank and port in [$gate getName]"
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1 || [[[lindex $pins 0] getInst] getMaster] ne [[ord::get_db] findMaster $sram_master]} {
+    error "[$gate getName] drives more than its SRAM clock pin"
+  }
+  set sram_pin [lindex $pins 0]
+  [$gate findITerm CLK] connect [lindex $taps [column_of [lindex [center [$sram_pin getInst]] 0]]]
+  $sram_pin disconnect
+  lassign [$gate getLocation] x y
+  set buffer_net [clock_buffer sram_clock_${bank}_$port [lindex $sram_clock_buffer_masters 0] $output $x $y]
+  $sram_pin connect $buffer_net
+}
+puts "[llength $port_gates] SRAM port gates on their taps"
+
 estimate_parasitics -placement
+set pairs {}
+foreach gate $sram_port_gate_masters {
+  foreach buffer $sram_clock_buffer_masters {
+    foreach flavor $sram_clock_flavors {
+      lappend pairs [list [regsub {_R$} $gate _$flavor] [regsub {_R$} $buffer _$flavor]]
+    }
+  }
+}
+tune_sram_clocks $pairs
+detailed_placement
+
 log_step "tree timing"
 report_scene_slacks
 

@@ -25,6 +25,10 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
+# Size the SRAM port gates and their buffers as the skew report's timer picked them on the routed wires
+log_step "SRAM clock pins"
+apply_swaps $::env(FLOW_SRAM_SWAPS)
+
 # Lift the case analysis on the test ports while limits are repaired, because the timer gives a constant net no slew,
 # while sign-off still holds its buffer tree to the slew limit
 foreach {mode sdc} $timing_modes {

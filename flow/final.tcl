@@ -5,6 +5,11 @@ load_clocked_stage 6_1_eco
 set final_dir $build_dir/final
 file mkdir $final_dir
 
+# Trim the SRAM clock pins by flavor, as the skew report's timer picked them on the ECO's wires. A flavor keeps the
+# cell's footprint and pins, so no wire changes.
+log_step "SRAM clock trim"
+apply_swaps $::env(FLOW_SRAM_SWAPS)
+
 # Check the routed wires and the placement once more
 log_step "checks"
 check_placement

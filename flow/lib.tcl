@@ -146,3 +146,151 @@ proc instances_of {master_pattern} {
 }
 
 set_thread_count $::env(FLOW_THREADS)
+
+# SRAM clock pins against their banks' registers
+#
+# Each SRAM clock pin is driven by a buffer named sram_clock_BANK_PORT behind its port gate. A pin and a register are
+# compared at the rising clock edge, midway between the early and the late arrival, in the slow and the fast functional
+# scene, as the skew report does. The fit of a pin is how far it lies outside its bank's register spread in both scenes,
+# with the distance from the target share of the spread to break ties.
+set sram_clock_scenes {func_slow func_fast}
+
+proc sram_clock_buffers {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^sram_clock_(\d+)_(read|write)$} [$inst getName] -> bank port]} {
+      set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+      set pin ""
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::sram_master]} {
+          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {$pin eq ""} {
+        error "[$inst getName] drives no $::sram_master clock pin"
+      }
+      lappend found [list $bank $port $gate $inst $pin]
+    }
+  }
+  if {[llength $found] != 2 * $::lane_count} {
+    error "found [llength $found] SRAM clock buffers, expected [expr {2 * $::lane_count}]"
+  }
+  return $found
+}
+
+proc bank_register_pins {} {
+  set banks {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$pin instance]
+    if {[get_property [get_lib_cells -of_objects $inst] name] eq $::sram_master} {
+      continue
+    }
+    if {[regexp {^g_bank\[(\d+)\]} [string map {\\ ""} [get_full_name $pin]] -> bank]} {
+      dict lappend banks $bank $pin
+    }
+  }
+  return $banks
+}
+
+proc midway_arrival {scene pin} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Spread of each bank's registers in each scene, as a dict of bank and scene to the earliest and latest
+proc bank_register_spreads {} {
+  set spreads {}
+  dict for {bank pins} [bank_register_pins] {
+    foreach scene $::sram_clock_scenes {
+      set times [lmap pin $pins {midway_arrival $scene $pin}]
+      dict set spreads $bank $scene [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  return $spreads
+}
+
+proc sram_clock_fit {spreads bank pin} {
+  set outside 0.0
+  set offset 0.0
+  set arrivals {}
+  foreach scene $::sram_clock_scenes {
+    set arrival [midway_arrival $scene [get_pins $pin]]
+    lassign [dict get $spreads $bank $scene] low high
+    set outside [expr {$outside + max(0.0, $low - $arrival) + max(0.0, $arrival - $high)}]
+    set offset [expr {$offset + abs($arrival - ($low + $::sram_clock_target * ($high - $low)))}]
+    lappend arrivals $arrival
+  }
+  return [list $outside $offset $arrivals]
+}
+
+# Try each pair of gate and buffer masters on every SRAM clock pin at once, and keep the best pair for each pin
+proc tune_sram_clocks {pairs} {
+  set spreads [bank_register_spreads]
+  set buffers [sram_clock_buffers]
+  set best {}
+  foreach pair $pairs {
+    foreach entry $buffers {
+      lassign $entry bank port gate buffer pin
+      $gate swapMaster [[ord::get_db] findMaster [lindex $pair 0]]
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $pair 1]]
+    }
+    foreach entry $buffers {
+      lassign $entry bank port gate buffer pin
+      set fit [sram_clock_fit $spreads $bank $pin]
+      set key [lrange $fit 0 1]
+      if {![dict exists $best $pin] || [fit_better $key [lrange [dict get $best $pin] 0 1]]} {
+        dict set best $pin [concat $key [$gate getMaster] [$buffer getMaster]]
+      }
+    }
+  }
+  foreach entry $buffers {
+    lassign $entry bank port gate buffer pin
+    lassign [dict get $best $pin] outside offset gate_master buffer_master
+    $gate swapMaster $gate_master
+    $buffer swapMaster $buffer_master
+  }
+  foreach entry $buffers {
+    lassign $entry bank port gate buffer pin
+    lassign [sram_clock_fit $spreads $bank $pin] outside offset arrivals
+    set line [format "%-40s %-22s %-20s" $pin [[$gate getMaster] getName] [[$buffer getMaster] getName]]
+    foreach scene $::sram_clock_scenes arrival $arrivals {
+      lassign [dict get $spreads $bank $scene] low high
+      append line [format " %s %.1f in %.1f to %.1f," $scene $arrival $low $high]
+    }
+    puts [format "%s %.1f ps outside" $line $outside]
+  }
+}
+
+proc fit_better {key other} {
+  lassign $key outside offset
+  lassign $other other_outside other_offset
+  if {abs($outside - $other_outside) > 0.05} {
+    return [expr {$outside < $other_outside}]
+  }
+  return [expr {$offset < $other_offset}]
+}
+
+# Swap the masters that a list of instance and master names gives, and leave every place as it is
+proc apply_swaps {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  if {[lindex $lines 0] ne "instance\tmaster"} {
+    error "$path has no header"
+  }
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line "\t"] name master_name
+    set inst [[block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "$path: no instance $name or master $master_name"
+    }
+    $inst swapMaster $master
+  }
+  puts "[expr {[llength $lines] - 1}] masters set from $path"
+}

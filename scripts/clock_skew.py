@@ -89,20 +89,31 @@ def judge(corner, sinks, args):
         f"  latest           {middle[latest]:.1f} {latest}",
     ]
 
-    # Lead of each SRAM over the flops of its own bank
+    # Each SRAM clock pin against the spread of its own bank's flops
     banks = {}
     for pin, cell, _, _ in sinks:
         match = BANK.match(pin)
         if match and cell != args.macro:
             banks.setdefault(match.group(1), []).append(middle[pin])
+    outside = 0
     for pin in sorted(macros):
         match = BANK.match(pin)
-        if match and match.group(1) in banks:
-            flops = banks[match.group(1)]
-            lead = statistics.mean(flops) - middle[pin]
-            lines.append(f"  bank {match.group(1)} {pin.split('/')[-1]:5s} leads its {len(flops)} flops by {lead:.1f} ps on average, "
-                         f"{max(flops) - middle[pin]:.1f} at most")
-    return skew, "\n".join(lines)
+        if not match or match.group(1) not in banks:
+            sys.exit(f"error: no flops of the bank of {pin} at {corner}")
+        flops = banks[match.group(1)]
+        arrival = middle[pin]
+        if arrival > max(flops):
+            verdict = f"FAIL late by {arrival - max(flops):.1f} ps"
+        elif arrival < min(flops) - args.sram_early:
+            verdict = f"FAIL early by {min(flops) - arrival:.1f} ps"
+        elif arrival < min(flops):
+            verdict = f"early by {min(flops) - arrival:.1f} ps, within {args.sram_early:.1f}"
+        else:
+            verdict = "inside"
+        outside += verdict.startswith("FAIL")
+        lines.append(f"  bank {match.group(1)} {pin.split('/')[-1]:5s} {arrival:6.1f} ps, its {len(flops)} flops "
+                     f"{min(flops):.1f} to {max(flops):.1f} (mean {statistics.mean(flops):.1f}): {verdict}")
+    return skew, outside, "\n".join(lines)
 
 
 def main():
@@ -116,6 +127,9 @@ def main():
     parser.add_argument("--parasitics", choices=["extract", "estimate"], default="extract")
     parser.add_argument("--timer", default="openroad -no_splash -exit")
     parser.add_argument("--out", default="build/flow/reports/skew")
+    parser.add_argument("--sram-early", type=float, default=1.0,
+                        help="ps by which an SRAM clock pin may lead its bank's earliest register")
+    parser.add_argument("--arrivals", help="judge the arrival tables in this folder instead of running the timer")
     args = parser.parse_args()
 
     if not os.path.exists(args.layout):
@@ -125,11 +139,17 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # Time the corners side by side, each in a session of its own
-    jobs = {corner: start_corner(args, corner) for corner in args.corners}
+    if args.arrivals:
+        arrivals = {corner: read_arrivals(os.path.join(args.arrivals, f"arrivals_{corner}.tsv"), corner)
+                    for corner in args.corners}
+    else:
+        jobs = {corner: start_corner(args, corner) for corner in args.corners}
+        arrivals = {corner: finish_corner(corner, jobs[corner]) for corner in args.corners}
     misses = 0
+    pins_outside = 0
     report = []
     for corner in args.corners:
-        skew, text = judge(corner, finish_corner(corner, jobs[corner]), args)
+        skew, outside, text = judge(corner, arrivals[corner], args)
         print(text, flush=True)
         report.append(text)
         if skew > args.limit:
@@ -137,13 +157,21 @@ def main():
             misses += 1
         else:
             print(f"PASS {args.clock} skew {skew:.1f} ps at {corner}, limit {args.limit:.1f} ps")
+        if outside:
+            print(f"FAIL {outside} {args.macro} clock pins after their bank's flops, or more than "
+                  f"{args.sram_early:.1f} ps ahead of them, at {corner}")
+        else:
+            print(f"PASS no {args.macro} clock pin after its bank's flops, or more than {args.sram_early:.1f} ps "
+                  f"ahead of them, at {corner}")
+        pins_outside += outside
 
     with open(os.path.join(args.out, "clock_skew.txt"), "w") as summary:
         summary.write("\n".join(report) + "\n")
-    if misses:
-        print(f"{misses} of {len(args.corners)} corners over the skew limit")
+    if misses or pins_outside:
+        print(f"{misses} of {len(args.corners)} corners over the skew limit, "
+              f"{pins_outside} {args.macro} clock pins off their bank's flops")
         return 1
-    print(f"skew within {args.limit:.1f} ps at every corner")
+    print(f"skew within {args.limit:.1f} ps and every {args.macro} clock pin within its bank's flops at every corner")
     return 0
 
 
