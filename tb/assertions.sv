@@ -14,20 +14,37 @@ module agg_clock_gate_assertions (
 
 endmodule
 
-// SRAM clock pins
-module agg_sram_1r1w_assertions (
-  input logic read_clock,
-  input logic write_clock
+// SRAM port clocks
+module agg_sram_port_clock_assertions (
+  input logic clk,
+  input logic scan_en,
+  input logic enable,
+  input logic port_clock
 );
 
-  // Compare the pins just before every edge of either one
-  clocks_in_phase_at_read_edge: assert property (
-    @(read_clock) read_clock === write_clock
-  ) else $fatal(1, "%m: write clock differs from read clock at a read clock edge");
+  // Rise only on an edge whose enable was high. An unknown enable is not judged.
+  no_rise_while_idle: assert property (
+    @(posedge port_clock) !(scan_en === 1'b0 && enable === 1'b0)
+  ) else $fatal(1, "%m: port clock rose in functional mode with its enable low");
 
-  clocks_in_phase_at_write_edge: assert property (
-    @(write_clock) write_clock === read_clock
-  ) else $fatal(1, "%m: read clock differs from write clock at a write clock edge");
+  // Move only with the core clock. A change from an unknown value is left to the last two checks.
+  edges_with_core_clock: assert property (
+    @(port_clock) scan_en === 1'b0 && !$isunknown(port_clock) |-> port_clock === clk
+  ) else $fatal(1, "%m: port clock changed from %b with the core clock at %b, not on a core edge of the same direction",
+                 $sampled(port_clock), $sampled(clk));
+
+  // Low before each rising edge
+  low_before_core_rise: assert property (
+    @(posedge clk) scan_en === 1'b0 |-> port_clock === 1'b0
+  ) else $fatal(1, "%m: port clock is %b just before a rising core clock edge", $sampled(port_clock));
+
+  // Follow the enable in the high phase. The check ticks on both edges of clk, so at a falling edge $past gives the
+  // values just before the rising edge. Fail only on a known enable, because it is unknown until the first reset edge.
+  high_after_enabled_edge: assert property (
+    @(clk) clk === 1'b1 && scan_en === 1'b0 && $past(scan_en) === 1'b0 && !$isunknown($past(enable))
+      |-> port_clock === $past(enable)
+  ) else $fatal(1, "%m: port clock is %b in a core clock high phase after an edge with enable %b",
+                 $sampled(port_clock), $past(enable));
 
 endmodule
 
@@ -75,6 +92,11 @@ module agg_lane_assertions (
 endmodule
 
 bind agg_clock_gate agg_clock_gate_assertions u_assertions (.*);
-bind agg_sram_1r1w agg_sram_1r1w_assertions u_assertions (.read_clock(u_macro.rclk), .write_clock(u_macro.wclk));
+bind agg_sram_1r1w agg_sram_port_clock_assertions u_read_assertions (
+  .clk, .scan_en, .enable(read_enable), .port_clock(u_macro.rclk)
+);
+bind agg_sram_1r1w agg_sram_port_clock_assertions u_write_assertions (
+  .clk, .scan_en, .enable(write_enable), .port_clock(u_macro.wclk)
+);
 bind agg_bank agg_bank_assertions u_assertions (.*);
 bind agg_lane agg_lane_assertions u_assertions (.*);
