@@ -261,11 +261,11 @@ signoff: gds views pin-order
 	$(MAKE) -q check-own >/dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) --no-print-directory check-own || status=1; fi; \
 	test $$status -eq 0
 
-# Workload power of the last sign-off run by group and by unit
+# Workload power of the last sign-off run by group and by unit, against the grade's target
 power-report:
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/power_by_unit.py build/signoff/$(CONFIG) --limits signoff/$(CONFIG).limits.toml \
-		--out $(BUILD)/reports/power_by_unit.txt
+		--max $(POWER_TARGET_MW) --out $(BUILD)/reports/power_by_unit.txt
 
 # Reports and picture of the placed design
 report-paths: $(BUILD)/3_4_place.odb

@@ -4,5 +4,9 @@ GRADE_SUFFIX :=
 CORE_PERIOD := 941
 GRADE_SETTINGS :=
 
-# Final DEF of release 1.0 (sign-off run release-1.0, commit 97dbd38), which this grade must rebuild byte for byte
-RELEASE_DEF_SHA256 := 48c640ae418d6e792abe31965da0263a843ae0a2582e836bc66abbf9a68517d5
+# Final DEF of the grade's last release, which the grade must rebuild byte for byte. Release 1.0's (commit 97dbd38)
+# was 48c640ae418d6e792abe31965da0263a843ae0a2582e836bc66abbf9a68517d5; the SRAM port gates change it.
+RELEASE_DEF_SHA256 :=
+
+# Workload power at most 15% below the grade's last release, in mW
+POWER_TARGET_MW := 55.1

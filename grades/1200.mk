@@ -5,3 +5,6 @@ GRADE_SUFFIX := _1200
 CORE_PERIOD := 833
 GRADE_SETTINGS := flow/settings_1200.tcl
 RELEASE_DEF_SHA256 :=
+
+# Workload power at most 15% below the grade's last release, in mW
+POWER_TARGET_MW := 61.3

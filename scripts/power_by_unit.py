@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
     parser.add_argument("--sram", default="fakeregfile_128x64")
     parser.add_argument("--tolerance", type=float, default=0.01, help="largest difference from the run's figure, mW")
+    parser.add_argument("--max", type=float, help="fail above this workload power, mW")
     parser.add_argument("--out", help="also write the report here")
     args = parser.parse_args()
 
@@ -121,12 +122,16 @@ def main():
     for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
         cells = by_unit[unit]
         lines.append(f"  {unit:16s} " + " ".join(f"{cells[g]:7.2f}" for g in GROUPS) + f" {sum(cells.values()):7.2f}")
+    if args.max is not None:
+        verdict = "PASS" if figure <= args.max else "FAIL"
+        lines += ["", f"{verdict} workload power {figure:.2f} mW, target at most {args.max:.2f} mW"]
     text = "\n".join(lines)
     print(text)
     if args.out:
         with open(args.out, "w") as file:
             file.write(text + "\n")
+    return 1 if args.max is not None and figure > args.max else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
