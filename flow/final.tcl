@@ -10,6 +10,16 @@ file mkdir $final_dir
 log_step "SRAM clock trim"
 apply_swaps $::env(FLOW_SRAM_SWAPS)
 
+# Time the trimmed layout on the ECO's extracted wires, and stop on a hold miss
+read_spef $build_dir/6_1_eco.spef
+report_scene_slacks
+foreach {scene mode corner} $timing_scenes {
+  set paths [find_timing_paths -path_delay min -scenes $scene -sort_by_slack -group_path_count 1]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0} {
+    error "hold missed in $scene after the SRAM clock trim"
+  }
+}
+
 # Check the routed wires and the placement once more
 log_step "checks"
 check_placement
