@@ -7,7 +7,10 @@ row gives a case that fails on the unfixed plan, how serious it is, what
 was changed, and the test or run that shows the fix. R12 to R15 came
 from a second reading of the plan against the requirements. D1 and D2
 are faults of the interface document, found by reading the released
-design against it.
+design against it. P1 to P10 concern the SRAM port clock gates of
+release 1.2. P1 and P2 were found in the plan of that change, and P3 to
+P10 by one reviewer who had no part in the design, given the
+requirements, the plan's power section and the gates as built.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +196,105 @@ design against it.
        between accesses, so no run reaches the wait. The outcomes were
        read from the RTL and seen in a short simulation that is not kept
        in the project.
+   * - P1
+     - A port gate on the column's tap driving its SRAM pin directly
+       makes the SRAM lead its bank's registers (51 ps at SS in an
+       earlier trial, 91.7 ps of skew against 80). A port gate cascaded
+       behind the bank gate makes the read clock trail by a gate delay,
+       about 50 ps at SS, against about 25 ps of setup slack on the
+       accumulate loop.
+     - Serious
+     - The port gates hang on the column's tap, as the bank gates do,
+       and each drives its SRAM pin through one buffer. The gate and
+       buffer sizes and flavors are picked by measured arrival against
+       the bank's registers at SS and FF: at the clock tree on estimated
+       wires, again by the skew report's timer on the routed wires, and
+       the flavors once more before the final views. The skew report
+       fails a pin that arrives after its bank's latest register, or
+       more than 1 ps before its earliest.
+     - The skew report on both grades' final layouts, and sign-off
+       setup at SS in both grades
+   * - P2
+     - The bound assertion that the SRAM's read and write clocks are
+       equal at every edge of either stops every run from the first edge
+       once the ports have their own gates. It was the check that caught
+       an inverted SRAM write clock.
+     - Serious
+     - The in-phase check is replaced by checks that each port clock
+       rises on exactly the core edges where its enable is set, and at
+       no other time, so an inverted, stuck or free-running SRAM clock
+       fails.
+     - ``make replay`` with the bound assertions, and the mutant record
+       of release 1.2
+   * - P3
+     - The 1.0625 GHz grade's own checks compare its final DEF with
+       release 1.0's, which no layout of the new RTL can match, so
+       ``make signoff`` for that grade fails.
+     - Serious
+     - The grade names no released DEF while the change is built. At
+       the release, both grades name release 1.2's final DEFs. The
+       README no longer says that the grade rebuilds release 1.0.
+     - ``check-release-layout`` in ``make signoff`` of both grades from
+       a clean checkout
+   * - P4
+     - Nothing judges the power target. A port gate whose enable is
+       stuck at 1 passes every check that sign-off runs, since no output
+       changes.
+     - Minor
+     - ``make signoff`` runs the power report, which fails above the
+       grade's target (55.1 and 61.3 mW). It was seen failing with a
+       target of 50 mW. A stuck enable fails the new bound assertions
+       (P2). The target is not a sign-off goal, because the bench run of
+       CI judges the goals before any layout exists.
+     - The power report in ``make signoff`` of both grades
+   * - P5
+     - The first SRAM pin rule of the skew report allowed no lead and
+       no lag. Bank register spreads are 2 to 6 ps wide, and no size or
+       flavor of gate and buffer put bank 0 inside at both SS and FF:
+       the branch of gate and buffer runs 0.5 to 1 ps faster at FF than
+       the branch of gate and leaf tree. The trim also scored early and
+       late alike.
+     - Minor
+     - A pin may lead its bank's earliest register by up to 1 ps, and
+       may never trail its latest, since a lead helps the loop's setup
+       and the SRAM inputs' hold while a lag costs the loop. The trim
+       scores the same window. The clock tree stage aims at 0.3 of the
+       spread on estimated wires, because routing made the pins later,
+       and the trims at its middle.
+     - The skew report on both grades, and its run on a table with one
+       pin moved 10 ps late, which failed
+   * - P6
+     - The last flavor trim came after the flow's last timing report, so
+       only sign-off would see a hold miss that it caused.
+     - Minor
+     - The final stage times the trimmed layout on the ECO's extracted
+       wires and stops on a hold miss.
+     - The final stage's log, and sign-off hold at FF in both grades
+   * - P7
+     - The power report counted the SRAM clock buffers as combinational
+       cells of no unit, so the gates' cost did not show.
+     - Minor
+     - The buffers count as clock tree. The port gates show as clock
+       gates of the SRAM unit.
+     - The power report of both grades
+   * - P8
+     - The plan still said that both SRAM clock pins take the bank's
+       gated clock and that every gate is open during reset.
+     - Minor
+     - The plan's Scan and clock gating, Memories, Speed grades and
+       Power sections describe the port gates.
+     - Reading
+   * - P9
+     - The port gates and their buffers drive only the black-boxed
+       macros, so scan cannot observe a port clock that is stuck closed.
+       Before, the SRAM clock was the bank clock, which scan flops see.
+     - Note
+     - Not fixed in the block. A memory test of the SRAMs would cover
+       it, and none is planned in this block. The README lists it.
+     - None
+   * - P10
+     - The 1.0625 GHz grade had not been built with the gates when the
+       review was made.
+     - Note
+     - The grade was built and signed off with the gates.
+     - The release record of release 1.2

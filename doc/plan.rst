@@ -327,9 +327,11 @@ buffer tree.
 Every lane and every bank has a clock gate, ``ICGx1_ASAP7_75t_R`` behind
 ``agg_clock_gate``. A lane's gate is open while the lane holds or is
 taking rows or its lane bus holds a valid update. A bank's gate is open
-while it has an update in flight or a clear or drain is running. Every
-gate is also open while its domain is in reset, because the logic flops
-are reset synchronously. The gate's test enable is ``scan_en``.
+while it has an update in flight or a clear or drain is running. These
+gates are also open while their domain is in reset, because the logic
+flops are reset synchronously. Each SRAM port has a gate of its own,
+described under Memories, which is open only while its port reads or
+writes. Every gate's test enable is ``scan_en``.
 
 Memories
 --------
@@ -338,8 +340,12 @@ Each bank is one ``fakeregfile_128x64``, the platform's 1R1W 128x64
 register file (8.36 um by 33.6 um, 280.9 um2; its Liberty gives 275.2).
 All its pins are on the west edge on M4. It has only a typical timing
 view, so timing derates it by 10%. Its clock-to-output is 218 ps, and
-its setup and hold are 50 ps at every corner. Both clock pins take the
-bank's gated clock, and the write mask is tied high. The platform ships
+its setup and hold are 50 ps at every corner. Each clock pin has its
+own gate in ``agg_sram_1r1w``, fed by the core clock beside the bank
+gate. ``rclk`` runs only on edges where stage B's valid is set, which is
+the read enable, and ``wclk`` only on edges where stage W's valid is set,
+which is the write enable. The macro holds its read data while ``rclk``
+is stopped. The write mask is tied high. The platform ships
 no usable model for it, so the project's own model in ``models/`` has
 the LEF's pins and returns the old data when one entry is read and
 written on the same edge. Figures that rest on this macro's typical view
@@ -499,11 +505,11 @@ place in the chip. Only the ``core_clk`` period and the build differ.
      - Sign-off configuration
      - ``core_clk``
      - Build
-   * - 1.0625 GHz (release 1.0)
+   * - 1.0625 GHz (releases 1.0 and 1.2)
      - ``falakro_agg``
      - 941 ps
      - ``make``
-   * - 1.2 GHz
+   * - 1.2 GHz (releases 1.1 and 1.2)
      - ``falakro_agg_1200``
      - 833 ps
      - ``make GRADE=1200``
@@ -544,12 +550,114 @@ loop of one cycle, the grant to write-back of at most five cycles and
 the throughput in rows a lane a cycle included. In rows a second the
 faster grade gives 13% more.
 
+Power
+-----
+
+The block's power is judged on the workload, the bench's uniform run
+simulated on the final netlist at the grade's period and analysed at TT
+with extracted wires. Sign-off adds an estimate for each SRAM (3.0 mW at
+1.0625 GHz, 3.4 mW at 1.2 GHz), which the design cannot change. The
+target of release 1.2 is at least 15% below the last release of each
+grade: at most 55.1 mW at 1.0625 GHz (64.9 mW in release 1.0) and at most
+61.3 mW at 1.2 GHz (72.1 mW in release 1.1). ``make power-report`` sums
+sign-off's instance table by group and unit and fails above the target.
+
+In releases 1.0 and 1.1 the SRAMs' Liberty power was almost all internal
+power on ``rclk`` and ``wclk``, which the kit's view charges at 1.345 pJ a
+transition whatever the enables, or 2.69 pJ for each cycle that a pin
+runs. Both pins ran with the bank gate, which the workload opens in 0.645
+of its cycles at 1.0625 GHz and 0.628 at 1.2 GHz, while each port reads
+or writes in about 0.35 of them. With a gate for each port the pins run
+only in those cycles, which gives
+
+- 16 pins x 2.69 pJ x 1.2 GHz x (0.628 - 0.348) = 14.5 mW saved at
+  1.2 GHz,
+- 16 pins x 2.69 pJ x 1.0625 GHz x (0.645 - 0.358) = 13.1 mW saved at
+  1.0625 GHz,
+
+for about 0.13 mW of gates and buffers. Registers, clock buffers and
+combinational cells take 11 to 12 mW in all, and leakage 1 mW, of which
+the SRAMs take nearly all.
+
+.. list-table:: Workload power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.0625 GHz, release 1.0
+     - 1.0625 GHz, release 1.2
+     - 1.2 GHz, release 1.1
+     - 1.2 GHz, release 1.2
+   * - SRAMs, Liberty
+     - 29.79
+     - 16.64
+     - 32.73
+     - 18.29
+   * - SRAMs, estimate
+     - 24.00
+     - 24.00
+     - 27.20
+     - 27.20
+   * - Registers
+     - 5.38
+     - 5.37
+     - 5.95
+     - 5.97
+   * - Clock gates and clock tree
+     - 2.11
+     - 2.07
+     - 2.35
+     - 2.42
+   * - Combinational and hold cells
+     - 2.53
+     - 2.53
+     - 2.81
+     - 2.83
+   * - Leakage
+     - 1.04
+     - 1.05
+     - 1.05
+     - 1.06
+   * - Total
+     - 64.85
+     - 51.66
+     - 72.09
+     - 57.78
+
+The SRAM port gates hang on the column's tap, as the bank gates do. A
+gate there driving its pin directly would lead the bank's registers by
+about a gate delay, and a gate behind the bank gate would trail them by
+one, which the accumulate loop cannot afford. Each gate therefore drives
+its pin through one buffer, which stands for the bank's leaf buffer, and
+the sizes and flavors of both are picked by measured arrival. A pin may
+lead its bank's earliest register by at most 1 ps at SS and FF and may
+never trail its latest. The spread of a bank's registers is only 2 to
+6 ps, and the gate-and-buffer branch runs 0.5 to 1 ps faster at FF than
+the gate-and-leaf-tree branch, so no choice of cells puts every pin
+strictly inside at both corners.
+
+Clock gates for registers that load seldom were weighed on the
+workload's instance power at 1.2 GHz. The lanes already run on their own
+gates. Within them the queue entries take about 1.15 mW and load in
+about 14% of cycles. The drain's registers take 0.45 mW on the running
+clock and the crossbar's 0.10 mW. Gates on all of these would save about
+1.5 mW, 2.5% of the block. A trial of gates on the queue entries saved
+1.07 mW, but the tree builder hung most of them behind leaf buffers of
+their own, which moved the queue and one bank's registers later and put
+that bank's SRAM pins early by up to 1.8 ps. The release meets its
+targets without them, and no register gate was added (record "Lane
+queue clock gates, a trial not taken").
+
+The kit's SRAM view charges each clock edge in full. A compiled SRAM
+gates most of its internal clock with its enables, so the saving in
+silicon would be smaller than these figures show.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit c8c259b. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. The outline is fixed with it: a die of 200.88 um by
+commit message. Release 1.2 changes it once, at commit 20f5ce8, for the
+SRAM port gates, whose reason is the power report of release 1.1. The outline is fixed with it: a die of 200.88 um by
 50.22 um (10,088 um2) with a core of 199.80 um by 49.14 um, which the
 synthesized area of that commit gives at 54% starting utilization.
 The specification's limits hold the die to that outline, at most
