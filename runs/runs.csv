@@ -13,3 +13,5 @@ release-1.0,2026-12-20,97dbd38,final,25.0,0,10.6,0,0,6120,24777,"RTL c8c259b; ma
 grade-1200,2026-12-21,61ad2ea,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, core_clk 833 ps; synthesis at the grade's period (20,702 cells, SLVT 9.6%); make signoff GRADE=1200 in the working tree: 28 checks passed and record failed for want of a row, then recorded with --record; own checks 5 of 5; skew 29.4 ps at SS and 20.7 ps at FF; SLVT 6.21%; 62.7% utilization; 8 gcell edges over the held-back share, none over their tracks"
 release-1.1,2026-12-21,e7b422e,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, core_clk 833 ps, RTL c8c259b; make signoff GRADE=1200 from a fresh clone into an empty build folder, 19.3 min on 8 threads; SIGNOFF PASS with 29 checks; own checks 5 of 5; make handoff GRADE=1200 from the same checkout, 7 checks passed; final DEF identical to grade-1200; the 1.0625 GHz grade rebuilt release 1.0's final DEF in the same checkout; skew 29.4 ps at SS and 20.7 ps at FF; SLVT 6.21%; 62.7% utilization; IR drop 1.36%"
 release-1.1-1062,2026-12-21,e7b422e,final,25.0,0,10.6,0,0,6120,24777,"1.0625 GHz grade in the checkout of release-1.1, after its own make signoff GRADE=1200; make signoff, 17.6 min on 8 threads; SIGNOFF PASS with 29 checks and the figures of release-1.0; own checks 6 of 6, check-release-layout among them (final DEF equal to release 1.0's)"
+port-gates-1200,2026-12-21,0be81b6,final,28.2,0,10.0,0,0,6153,24881,"1.2 GHz grade with the SRAM port gates (RTL 20f5ce8); make signoff GRADE=1200 in the working tree: 28 checks passed and record failed on the power (57.78 mW against 72.09 recorded), then signoff run --record gave SIGNOFF PASS; own checks 5 of 5; skew 20.1 ps at SS and 13.4 ps at FF, every SRAM clock pin within its bank's registers; SLVT 10.86%; 62.7% utilization; IR drop 1.05%; power 57.78 mW; final DEF sha256 aeea2f7a7fa4"
+port-gates-1062,2026-12-21,0be81b6,final,26.3,0,10.1,0,0,6118,24800,"1.0625 GHz grade with the SRAM port gates (RTL 20f5ce8); signoff run --record in the working tree gave SIGNOFF PASS with 28 checks, 16.0 min; skew 25.6 ps at SS and 16.3 ps at FF, every SRAM clock pin within its bank's registers; SLVT 6.03%; 62.3% utilization; IR drop 0.94%; power 51.66 mW; final DEF sha256 14452747295e"
