@@ -1,12 +1,11 @@
-# The 1.0625 GHz grade, released as 1.0: core_clk at 941 ps
+# The 1.0625 GHz grade, released in 1.0 and 1.2: core_clk at 941 ps
 CONFIG := falakro_agg
 GRADE_SUFFIX :=
 CORE_PERIOD := 941
 GRADE_SETTINGS :=
 
-# Final DEF of the grade's last release, which the grade must rebuild byte for byte. Release 1.0's (commit 97dbd38)
-# was 48c640ae418d6e792abe31965da0263a843ae0a2582e836bc66abbf9a68517d5; the SRAM port gates change it.
-RELEASE_DEF_SHA256 :=
+# Final DEF of release 1.2 (run port-gates-1062), which the grade must rebuild byte for byte
+RELEASE_DEF_SHA256 := 14452747295e69093ba3436328a474285044e4e4757e86053d4ee5786041511f
 
-# Workload power at most 15% below the grade's last release, in mW
+# Workload power in mW, at least 15% below release 1.0's 64.9 mW
 POWER_TARGET_MW := 55.1

@@ -4,7 +4,9 @@ CONFIG := falakro_agg_1200
 GRADE_SUFFIX := _1200
 CORE_PERIOD := 833
 GRADE_SETTINGS := flow/settings_1200.tcl
-RELEASE_DEF_SHA256 :=
 
-# Workload power at most 15% below the grade's last release, in mW
+# Final DEF of release 1.2 (run port-gates-1200), which the grade must rebuild byte for byte
+RELEASE_DEF_SHA256 := aeea2f7a7fa44fd610a32cee0c191b3a63dec6a0f4d3f94bd2bfed970ecb4dd5
+
+# Workload power in mW, at least 15% below release 1.1's 72.1 mW
 POWER_TARGET_MW := 61.3
