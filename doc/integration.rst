@@ -23,39 +23,40 @@ supply straps do not.
      - ``core_clk``
      - Sign-off configuration
      - Build and views
-     - Run
-   * - 1.0625 GHz, released
+     - Final DEF of release 1.2, sha256
+   * - 1.0625 GHz
      - 941 ps
      - ``falakro_agg``
      - ``make``, ``make handoff`` (``build/handoff``)
-     - release-1.0
+     - ``14452747295e69093ba3436328a474285044e4e4757e86053d4ee5786041511f``
    * - 1.2 GHz
      - 833 ps
      - ``falakro_agg_1200``
      - ``make GRADE=1200``, ``make handoff GRADE=1200``
        (``build/handoff_1200``)
-     - release-1.1
+     - ``aeea2f7a7fa44fd610a32cee0c191b3a63dec6a0f4d3f94bd2bfed970ecb4dd5``
 
-The figures of the 1.0625 GHz grade come from the run release-1.0,
-unless a row names another source. That run is a ``make signoff`` from
-a clean checkout of commit 97dbd38 (RTL c8c259b) into an empty build
-folder, followed by ``make handoff`` in the same checkout, and its
-record is "Release 1.0". It gave SIGNOFF PASS, and every check of the
-hand-off passed.
+Release 1.2 gives each SRAM port a clock gate of its own (see SRAM
+macros), so both grades have new layouts. Their outline, pins, power
+grid, port budgets and cell name are those of release 1.0. Neither grade
+rebuilds the layout of an earlier release. Each grade is held to its
+own final DEF of release 1.2, and a ``make signoff`` of either grade
+from a clean checkout of the release commit must give that DEF byte for
+byte (the release layout check compares the sha256 in the table).
 
-The figures of the 1.2 GHz grade come from the run release-1.1. That
-run is a ``make signoff GRADE=1200`` from a clean checkout of commit
-e7b422e into an empty build folder, followed by ``make handoff
-GRADE=1200`` in the same checkout, and its record is "Release 1.1". It
-gave SIGNOFF PASS, and every check of the hand-off passed. The same
-checkout rebuilt the 1.0625 GHz grade's final DEF byte for byte as
-release 1.0's, so the figures of release-1.0 still hold for that
-grade.
+The figures of both grades come from the run release-1.2, unless a row
+names another source. They were read from the sign-off report, the
+skew report and the power report of each grade on the DEFs in the
+table, or measured on those DEFs as the last section describes. Both
+sign-off reports give SIGNOFF PASS. Because the layouts are identical
+byte for byte, the figures hold for the sign-off of the release
+checkout. Where a table compares releases, release-1.0 is the
+1.0625 GHz grade's run of release 1.0 (commit 97dbd38, record
+"Release 1.0") and release-1.1 the 1.2 GHz grade's run of release 1.1
+(commit e7b422e, record "Release 1.1").
 
-Figures that no record quotes were read from the reports of each run or
-measured on its final layout, as the last section describes. Figures
-that rest on the SRAMs' typical-only views are estimates and are marked
-so. A figure given once, without a grade, holds for both.
+Figures that rest on the SRAMs' typical-only views are estimates and
+are marked so. A figure given once, without a grade, holds for both.
 
 Placement
 ---------
@@ -154,10 +155,11 @@ pins must meet these shapes at the shared edge, on the same layer.
 The repository keeps release 1.0's abstract pins and its three
 pin-order files as a reference, and ``make handoff`` fails when a
 grade's views differ from it in any pin's name, direction, use, layer
-or shape, or in any line of a pin-order file. In the run release-1.1
-the 1.2 GHz grade's abstract and pin-order files were byte for byte
-those of release 1.0 (the same sha256 in both manifests), so the table
-above holds for both grades.
+or shape, or in any line of a pin-order file. In both grades the final
+DEF of release 1.2 has the same pin section, die area and M9 supply
+straps as release 1.0's final DEF, line for line, so the table above
+holds for both grades. The views of release 1.2 are compared with the
+reference when ``make handoff`` runs in the release checkout.
 
 The north and south pins lie on the block's M5 tracks, which have the
 kit's offset and pitch (x = 0.012 + 0.048n um in the block's frame).
@@ -175,11 +177,14 @@ Clocks
 at y = 15.192 um, both on M4. Inside the block, one buffer at the
 ``core_clk`` pin drives an unloaded trunk to the root at the middle of
 the strip. From there a balanced spine feeds one tap in each of the
-eight lane columns, and the leaf trees, the lane and bank clock gates and
-the SRAM clock pins hang below the taps. ``apb_clk`` has a small tree of
-its own at the west end. Both grades have this structure, each built
-for its own layout. The timing assumes that each clock pin, like the
-other inputs, is driven by a ``BUFx4_ASAP7_75t_R``.
+eight lane columns, and the leaf trees and the lane and bank clock gates
+hang below the taps. Each SRAM port's clock gate hangs on its column's
+tap as well and drives its SRAM clock pin through one buffer
+(``sram_clock_BANK_PORT``, for example ``sram_clock_6_read``).
+``apb_clk`` has a small tree of its own at the west end. Both grades
+have this structure, each built for its own layout. The timing assumes
+that each clock pin, like the other inputs, is driven by a
+``BUFx4_ASAP7_75t_R``.
 
 .. list-table:: Clock insertion from the pin (ps)
    :header-rows: 1
@@ -193,46 +198,46 @@ other inputs, is driven by a ``BUFx4_ASAP7_75t_R``.
      - Source
    * - core_clk
      - SS
-     - 261.7 / 277.3 / 290.2
-     - 258.8 / 272.3 / 288.2
-     - 277.2
-     - 272.3
-     - Skew report and sign-off report of each run
+     - 260.6 / 276.8 / 286.2
+     - 269.7 / 277.5 / 289.8
+     - 276.8
+     - 277.5
+     - Skew report and sign-off report of each grade
    * - core_clk
      - TT
-     - 191.5 / 201.6 / 212.6
-     - 187.4 / 197.2 / 210.8
+     - 189.3 / 201.3 / 208.8
+     - 195.4 / 201.6 / 211.2
+     - 201.3
      - 201.6
-     - 198.0
-     - Measured for this guide, and sign-off report of each run
+     - Measured for this guide, and sign-off report of each grade
    * - core_clk
      - FF
-     - 151.2 / 158.4 / 168.6
-     - 148.6 / 155.5 / 169.3
-     - 158.4
-     - 155.5
-     - Skew report and sign-off report of each run
+     - 148.3 / 158.2 / 164.7
+     - 152.9 / 158.3 / 166.2
+     - 158.2
+     - 158.3
+     - Skew report and sign-off report of each grade
    * - apb_clk
      - SS
      - not measured
      - not measured
-     - 65.5
-     - 71.1
-     - Sign-off report of each run
+     - 72.3
+     - 80.5
+     - Sign-off report of each grade
    * - apb_clk
      - TT
      - not measured
      - not measured
-     - 44.5
-     - 49.3
-     - Sign-off report of each run
+     - 50.0
+     - 56.9
+     - Sign-off report of each grade
    * - apb_clk
      - FF
      - not measured
      - not measured
-     - 33.2
-     - 37.4
-     - Sign-off report of each run
+     - 37.9
+     - 43.8
+     - Sign-off report of each grade
 
 .. list-table:: Skew and slew of core_clk (ps)
    :header-rows: 1
@@ -243,20 +248,20 @@ other inputs, is driven by a ``BUFx4_ASAP7_75t_R``.
      - Limit
      - Source
    * - Skew over 5,104 sinks, SRAM clock pins included
-     - 28.5 / 21.0 / 17.4
-     - 29.4 / 23.4 / 20.7
+     - 25.6 / 19.5 / 16.3
+     - 20.1 / 15.8 / 13.4
      - 80
-     - Skew report of each run (SS, FF), measured for this guide (TT)
+     - Skew report of each grade (SS, FF), measured for this guide (TT)
    * - Spread of the 754 port registers about their mean
-     - 15.3 / 9.8 / 6.7
-     - 15.9 / 14.6 / 13.8
+     - 16.1 / 11.9 / 9.7
+     - 10.6 / 8.3 / 7.5
      - 5% of the period, 47.05 at 1.0625 GHz and 41.65 at 1.2 GHz
-     - Sign-off report of each run
+     - Sign-off report of each grade
    * - Clock slew at the register pins, TT
-     - 30.2
-     - 30.6
+     - 29.5
+     - 25.8
      - 60
-     - Sign-off report of each run
+     - Sign-off report of each grade
 
 The port budgets below count from the mean clock arrival at the block's
 port registers, not from the clock pin. Your clock tree must therefore
@@ -264,7 +269,7 @@ bring ``core_clk`` to each neighbour's port registers at the time it
 reaches this block's ``core_clk`` pin plus the mean in the table, at
 each corner and for the grade that you place, and bring ``apb_clk`` to
 the APB master in the same way. The two grades' means differ by up to
-4.9 ps on ``core_clk`` and 5.6 ps on ``apb_clk``, so balance your tree
+0.7 ps on ``core_clk`` and 8.3 ps on ``apb_clk``, so balance your tree
 for the grade that is in place. Any imbalance comes out of the port
 slack given below. A neighbour that is
 clocked early by some amount loses that much of the hold slack on the
@@ -366,28 +371,28 @@ that edge. The inputs are assumed to be driven by a
      - Hold at FF
      - Worst path
    * - Row inputs
-     - 59.2
-     - 16.8
-     - ``row_valid`` to lane 7's clock gate enable (setup),
-       ``row_data[544]`` to lane 6's input register (hold)
+     - 60.7
+     - 16.6
+     - ``row_valid`` to ``u_ctrl.row_ready_q`` (setup), ``row_data[69]``
+       to lane 0's input register (hold)
    * - ``row_ready``
-     - 238.3
-     - 85.9
+     - 184.5
+     - 104.8
      - ``u_ctrl.row_ready_q`` to the pin
    * - ``drain_tready``
-     - 88.2
-     - 35.7
-     - The pin to the drain's skid buffer and output registers
+     - 149.5
+     - 32.2
+     - The pin to the drain's output registers
    * - Drain outputs
-     - 287.4
-     - 52.8
+     - 214.4
+     - 53.6
      - The drain's output registers to the pins
    * - APB inputs
-     - 4,165.5
-     - 15.5
+     - 4,174.6
+     - 16.2
      - ``apb_penable`` (setup), ``apb_psel`` (hold) into ``u_apb``
    * - APB outputs
-     - 4,490.4
+     - 4,488.5
      - 57.6
      - ``u_apb.prdata_q`` to the pins
 
@@ -399,38 +404,45 @@ that edge. The inputs are assumed to be driven by a
      - Hold at FF
      - Worst path
    * - Row inputs
-     - 38.6
-     - 15.4
-     - ``row_valid`` to lane 2's clock gate enable (setup),
-       ``row_data[245]`` to lane 3's input register (hold)
+     - 26.5
+     - 19.9
+     - ``row_valid`` to ``u_ctrl.row_ready_q`` (setup),
+       ``row_data[547]`` to lane 6's input register (hold)
    * - ``row_ready``
-     - 130.0
-     - 93.9
+     - 153.0
+     - 90.1
      - ``u_ctrl.row_ready_q`` to the pin
    * - ``drain_tready``
-     - 48.0
-     - 28.1
-     - The pin to the drain's output registers
+     - 69.3
+     - 33.4
+     - The pin to the drain's skid buffer (setup) and output registers
+       (hold)
    * - Drain outputs
-     - 155.6
-     - 54.7
+     - 129.7
+     - 60.1
      - The drain's output registers to the pins
    * - APB inputs
-     - 4,193.3
-     - 18.5
-     - ``apb_penable`` (setup), ``apb_paddr[2]`` (hold) into ``u_apb``
+     - 4,201.0
+     - 14.9
+     - ``apb_psel`` into ``u_apb``
    * - APB outputs
-     - 4,500.0
-     - 56.5
+     - 4,500.9
+     - 58.4
      - ``u_apb.prdata_q`` to the pins
 
-Both tables were measured for this guide, on the final layout of
-release-1.0 and of release-1.1. That timing differs from sign-off's by
-up to 9 ps. At 1.0625 GHz sign-off gave 242.0 ps of setup at
-``row_ready`` at SS, where the table has 238.3 ps, and 50.9 ps of hold
-at the drain outputs at FF, where it has 52.8 ps. At 1.2 GHz sign-off
-gave 138.8 ps at ``row_ready``, where the table has 130.0 ps, and the
-same 54.7 ps at the drain outputs.
+Both tables were measured for this guide, on the final layouts of
+release-1.2. That timing differs from sign-off's by up to 9 ps. At
+1.0625 GHz sign-off gave 193.5 ps of setup at ``row_ready`` at SS, where
+the table has 184.5 ps, and 52.6 ps of hold at the drain outputs at FF,
+where it has 53.6 ps. At 1.2 GHz sign-off gave 28.2 ps of setup from
+``row_valid`` at SS, where the table has 26.5 ps, 134.1 ps at the drain
+outputs, where it has 129.7 ps, and 57.4 ps of hold at the APB outputs
+at FF, where it has 58.4 ps.
+
+At 1.2 GHz the path from ``row_valid`` to the ``row_ready`` register is
+the block's worst setup path at SS in sign-off. A ``row_valid`` that
+arrives later than the 425 ps outside budget allows is therefore the
+first thing to fail in that grade.
 
 Resets
 ------
@@ -453,7 +465,8 @@ come straight from registers, which take their reset from the
 synchronizer. The logic behind them is reset one cycle later. A
 handshake therefore falls at the first edge at which the reset is seen,
 and no reset reaches a pin without passing a register (finding R15,
-shown by the check of reset paths to the port handshakes in each run).
+which the check of reset paths to the port handshakes covers in
+``make signoff``).
 In ``test_mode`` the synchronizers are bypassed and each reset follows
 its pin.
 
@@ -531,37 +544,65 @@ for each SRAM, the specification's 3 mW at 1.0625 GHz and that figure
 scaled with the clock, 3.4 mW, at 1.2 GHz. The drop and the power below
 are therefore estimates.
 
-.. list-table::
+.. list-table:: Static drop and workload power, before and after the port gates
    :header-rows: 1
 
    * - Figure
-     - 1.0625 GHz
-     - 1.2 GHz
-     - Source
-   * - Static drop, VDD
-     - 1.03% (7.2 mV at 0.70 V), worst at bank 0's SRAM
-     - 1.14% (8.0 mV), worst at bank 0's SRAM
-     - Sign-off report of each run
-   * - Static drop, VSS
-     - 1.22% (8.5 mV), worst at bank 7's SRAM
-     - 1.36% (9.5 mV), worst at bank 7's SRAM
-     - Record of each run
-   * - Power on the workload, TT, functional mode
-     - 64.9 mW (estimate)
-     - 72.1 mW (estimate)
-     - Record of each run
-   * - Of it, SRAMs
-     - 54.8 mW (estimate)
-     - 61.0 mW (estimate)
-     - Record of each run
+     - 1.0625 GHz, release-1.0
+     - 1.0625 GHz, release-1.2
+     - 1.2 GHz, release-1.1
+     - 1.2 GHz, release-1.2
+   * - Static drop, VDD, worst at bank 0's SRAM
+     - 1.03% (7.2 mV at 0.70 V)
+     - 0.80% (5.6 mV)
+     - 1.14% (8.0 mV)
+     - 0.89% (6.2 mV)
+   * - Static drop, VSS, worst at bank 7's SRAM
+     - 1.22% (8.5 mV)
+     - 0.94% (6.6 mV)
+     - 1.36% (9.5 mV)
+     - 1.05% (7.3 mV)
+   * - Power on the workload, TT, functional mode (estimate)
+     - 64.9 mW
+     - 51.7 mW
+     - 72.1 mW
+     - 57.8 mW
+   * - Of it, SRAMs (estimate)
+     - 54.8 mW
+     - 41.7 mW
+     - 61.0 mW
+     - 46.5 mW
+   * - Of the SRAMs, the kit's Liberty view
+     - 29.8 mW
+     - 16.6 mW
+     - 32.7 mW
+     - 18.3 mW
    * - Of it, sequential, combinational and clock tree
      - 5.4, 2.5 and 2.1 mW
+     - 5.4, 2.5 and 2.1 mW
      - 5.9, 2.8 and 2.4 mW
-     - Sign-off report of each run
-   * - 16 copies on the same workload
-     - 1,038 mW (estimate)
-     - 1,153 mW (estimate)
-     - 16 times the block's figure
+     - 6.0, 2.9 and 2.4 mW
+   * - 16 copies on the same workload (estimate)
+     - 1,038 mW
+     - 827 mW
+     - 1,153 mW
+     - 924 mW
+
+The figures of release-1.2 come from each grade's sign-off report, and
+the SRAMs' Liberty share from the power report by group. Those of
+release-1.0 and release-1.1 come from the records and sign-off reports
+of those runs and from the record "Workload power of releases 1.0 and
+1.1". The SRAMs' share holds their Liberty power, the estimate that
+sign-off adds (24.0 mW for eight SRAMs at 1.0625 GHz and 27.2 mW at
+1.2 GHz) and their leakage.
+
+Release 1.2 takes 20% less power on the workload than the last release
+of each grade, and the drop on each rail fell by 22 to 23% with it.
+Nearly all of the saving is on the SRAM clock pins, which now run only
+in the cycles in which their port reads or writes (see SRAM macros).
+The kit's view charges every edge of those pins in full, so the saving
+in silicon would be smaller. Every other group moved by less than
+0.1 mW.
 
 The workload is the bench's uniform run (``+test=workload``), with
 uniformly spread groups and ``row_valid`` held high at the grade's
@@ -573,8 +614,8 @@ Scan
 
 Full scan covers all flops but the eight reset synchronizer flops. The
 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Both grades have
-the same chains, as the chain table of each run and its scan shift check
-on the final netlist show.
+the same chains, as the chain table of each grade and the scan shift
+check on each final netlist of release-1.2 show.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +640,8 @@ on the final netlist show.
 The 16 chains hold 5,174 flops. No chain mixes the two clocks. For
 shifting, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
 10 ns, as the shift mode's constraints time them. ``scan_en`` also opens
-the lane and bank clock gates and is distributed by a buffer tree.
+every clock gate, the SRAM port gates included, and is distributed by a
+buffer tree.
 ``test_mode`` bypasses the reset synchronizers, so each reset follows its
 pin and the tester controls it. Each ``scan_out`` bit is its chain's
 last flop gated by ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en``
@@ -614,7 +656,8 @@ register file of 8.36 um by 33.6 um. All eight stand in orientation N
 flush with the south core edge, at the east side of their lane columns,
 with their pins on M4 at their west edge. Their supply pins on M4 are
 reached by M5 straps that cross each macro. Both grades place them
-alike.
+alike, at the origins of release 1.0, which the final DEFs of release
+1.2 give unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -653,9 +696,50 @@ named ``fakeregfile_128x64``, placed eight times, and the block's DRC
 and LVS took each macro as its LEF pins alone. Timing derates the macro
 by 10% for want of slow and fast views, so each path through an SRAM
 (the accumulate loop from the read data, and the 50 ps hold on its
-inputs, met by delay cells) is an estimate. In both grades sign-off's
-worst setup path at SS starts at an SRAM's read data, with 25.0 ps of
-slack at 1.0625 GHz and 33.3 ps at 1.2 GHz.
+inputs, met by delay cells) is an estimate. At 1.0625 GHz sign-off's
+worst setup path at SS starts at an SRAM's read data, with 26.3 ps of
+slack. At 1.2 GHz the worst is the path from ``row_valid`` (see Port
+budgets), with 28.2 ps, and the worst path from an SRAM's read data has
+39.4 ps.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM port has a clock gate of its own in the SRAM wrapper. The read
+clock ``rclk`` runs only on the ``core_clk`` edges at which the bank's
+stage B holds a valid update, which is the read enable, and the write
+clock ``wclk`` only on those at which stage W holds one, which is the
+write enable. Both gates take ``core_clk`` at their column's tap, beside
+the bank's gate, and each drives its pin through one buffer
+(``sram_clock_BANK_read`` or ``sram_clock_BANK_write``). Their sizes and
+threshold flavors were chosen by measured arrival, so that each SRAM
+clock pin arrives within its bank's registers at SS and FF, or leads the
+earliest by at most 1 ps, and never after the latest. The skew report of
+each grade checks this. In release-1.2 no pin trails its bank's
+registers, and the largest lead is 0.7 ps at 1.0625 GHz and 0.9 ps at
+1.2 GHz, both at FF. ``scan_en`` opens the port gates as it opens every
+other clock gate. The record "SRAM port clock gates" describes the
+trials that led to this branch.
+
+Nothing changes at the block's ports. The pins, the port budgets and
+the handshakes are as before, and the gates lie inside the block's own
+timing and its hand-off models. The clock insertion that you balance
+against is that of each grade's new layout (see Clocks). For the chip
+the change means two things:
+
+- The memory that you supply for ``fakeregfile_128x64`` must take
+  ``rclk`` and ``wclk`` as separately gated copies of ``core_clk``, each
+  stopped for whole cycles, and must hold its read data while ``rclk``
+  is stopped, as the platform's macro does. A memory that needs one
+  clock for both ports, or a clock that never stops, needs a new layout
+  of the block.
+- The power saving of release 1.2 (13.2 mW a block at 1.0625 GHz and
+  14.3 mW at 1.2 GHz, see Power) rests on the kit's SRAM view, which
+  charges every edge on ``rclk`` and ``wclk`` in full, whatever the
+  enables. A compiled SRAM gates most of its internal clock with its
+  enables, so the saving in silicon would be smaller than the kit's view
+  shows. Do not count on the full saving when you budget the chip's
+  power.
 
 Your GDS merge must supply a layout for the cell ``fakeregfile_128x64``
 with the outline and pins of the platform's LEF, its origin at the
@@ -669,7 +753,7 @@ Views
 -----
 
 ``make handoff`` collects the views of the final layout in one folder,
-``build/handoff`` for the released grade and ``build/handoff_1200`` for
+``build/handoff`` for the 1.0625 GHz grade and ``build/handoff_1200`` for
 the 1.2 GHz grade, with a manifest. None of them is committed. The
 views of both grades have the same file names and the same cell name,
 so one grade's folder replaces the other's.
@@ -720,8 +804,8 @@ tighter than the block on such a path.
 
 The block's 5% on-chip variation is held in the setup and hold checks
 of every model. The models of a hand-off built from the current
-repository, those of release-1.1 included, also hold it in their
-clock-to-output arcs. The model writer leaves those arcs without
+repository, those of releases 1.1 and 1.2 included, also hold it in
+their clock-to-output arcs. The model writer leaves those arcs without
 derate, so ``make handoff`` scales the delay tables of each output's
 late arc by 1.05 and of its early arc by 0.95 after the model is
 written. Such a model is safe for setup and hold at its own corner as
@@ -751,6 +835,13 @@ sign-off run and to the commit of the layout. A hand-off from the
 current repository also compares the abstract and the pin-order files
 with release 1.0's reference (see Pins), and times each model without
 derate against the flat design with the block's derates.
+
+No hand-off of the layouts of release 1.2 had been built when the
+figures of this guide were taken, so the guide gives none of its check
+figures. ``make handoff`` in the release checkout builds it and writes
+the manifest only when every check above passes, so its models are held
+to the same limits. The figures below are those of the hand-offs of the
+two earlier releases.
 
 In the run release-1.0 the six checks of that time passed. Its SDCs
 gave the flow's slack within 0.55 ps, except the hold of the shift mode
@@ -806,24 +897,42 @@ Known limits
   the power and the IR drop are estimates, and the SRAM area has not
   been through DRC or LVS.
 - The DRC deck of sign-off ran on 36 of the die's 126 windows in each
-  run. ASAP7 has no antenna rules and no LVS deck, so LVS traced the
+  grade. ASAP7 has no antenna rules and no LVS deck, so LVS traced the
   metal to the cell pins and extracted no device.
-- Sign-off's equivalence of the routed netlist with the RTL rests 339 of
-  16,855 compare points on 20,000 random cycles instead of a proof, in
-  both grades.
+- Sign-off's equivalence of the routed netlist with the RTL rests 341
+  of 16,863 compare points at 1.0625 GHz, and 344 at 1.2 GHz, on 20,000
+  random cycles instead of a proof.
 - The block was timed alone. Flat timing with its neighbours and the
   chip's clock tree, and DRC across the shared edges, are for the chip
   to run.
 - The power comes from a simulation without cell delays and leaves out
-  glitch power. Only the TT corner was analysed.
+  glitch power. Only the TT corner was analysed. The kit's SRAM view
+  charges every clock edge in full, so the saving of the SRAM port gates
+  is smaller in silicon than it is here.
 - No test patterns were made for the chains. The scan check shifts
   through every chain on the final netlist, but capture was not
   simulated.
-- Three mutants of the RTL (8, 12 and 100 of sign-off's draw) survive
-  sign-off's bench, which caught 28 of 30 and 19 of 20 in each run. The
-  assertions bound into the design's modules catch each of them in the
-  project's own runs, which sign-off does not take (record "Mutants on
-  the RTL, second run").
+- The SRAM port gates and their buffers drive only the macros, which
+  scan treats as black boxes, so scan cannot observe a port clock that
+  is stuck closed. Before release 1.2 the SRAM clock was the bank's
+  clock, which scan flops see. A memory test of the SRAMs would cover
+  it, and the block has none.
+- Two mutants of sign-off's draw survive its bench, 9 (bank 2's clock
+  gate test enable stuck at 1) and 100 (bank 7's stage A valid not
+  reset). The bench caught 29 of 30 and 19 of 20 in each grade. The
+  assertions bound into the design's modules catch both in the
+  project's own runs, which sign-off does not take (record "SRAM port
+  clock assertions").
+- The SLVT share rose in both grades, to 6.03% of cells at 1.0625 GHz
+  (2.74% in release-1.0) and 10.86% at 1.2 GHz (6.21% in release-1.1),
+  within the specification's 28%. Leakage on the workload rose by
+  about 0.01 mW, since the SRAMs take nearly all of it. The SRAM read clock
+  now leaves its bank's clock at the column's tap, so the accumulate
+  loop keeps less common-path credit, 29.9 ps on the worst loop path at
+  1.0625 GHz against 36.8 ps in release-1.0. Most of the added SLVT
+  cells are in the lanes, however (366 of 816 at 1.0625 GHz and 495 of
+  1,139 at 1.2 GHz, against 169 and 288 in the banks), so the lost
+  credit does not explain the rise alone. Its cause was not traced.
 - The SPEF at SS, TT and FF come from the platform's one set of
   extraction rules and were judged only through the slack.
 - The models of release 1.0 carry no derate on their clock-to-output
@@ -835,8 +944,9 @@ Known limits
   only one grade at a time.
 - The release check compares only the abstract pins and the pin-order
   files with release 1.0's. The GDS, the SRAM places and the grid below
-  M9 come from each grade's own layout. The SRAM origins of release-1.1
-  were compared with the table above for this guide.
+  M9 come from each grade's own layout. The SRAM origins of both final
+  DEFs of release 1.2 were compared with the table above for this
+  guide, and their M9 straps with release 1.0's.
 
 Where the figures come from
 ---------------------------
@@ -846,67 +956,68 @@ Where the figures come from
 
    * - Source
      - What was read, and how
-   * - Record of each run
-     - The records "Release 1.0" and "Release 1.1" of the runs
-       release-1.0 (commit 97dbd38) and release-1.1 (commit e7b422e):
-       skew at SS and FF, the mean insertion at SS, the power and its
-       SRAM share, the worst IR drop, the scan flop count, the mutants
-       caught and the results of the hand-off's checks.
    * - Sign-off report
-     - The report that the sign-off command wrote in each run
-       (``falakro_agg`` in release-1.0, ``falakro_agg_1200`` in
-       release-1.1): the drop on each rail, the power by group, the
-       mean arrival at the port registers at each corner and for
-       ``apb_clk``, the port register spread, the clock slew, the DRC
-       windows, the compare points and sign-off's own port slack.
+     - The report that the sign-off command wrote for each grade on its
+       final DEF of release 1.2 (``falakro_agg`` and
+       ``falakro_agg_1200``, both SIGNOFF PASS): the drop on each rail,
+       the power, its SRAM share and the sequential, combinational and
+       clock tree power, the mean arrival at the port registers at each
+       corner and for ``apb_clk``, the port register spread, the clock
+       slew, sign-off's worst paths and port slack, the DRC windows, the
+       compare points and the mutants caught.
    * - Skew report
-     - The project's clock skew report of each run, for the minimum,
-       mean and maximum insertion and the skew at SS and FF.
-   * - Stitch table and scan shift check
-     - The chain table that the stitch wrote in each run, and the scan
-       check's lines on the final netlist, for each chain's length and
-       polarity.
+     - The project's clock skew report of each grade on its final DEF,
+       with wires extracted from the DEF: the minimum, mean and maximum
+       insertion, the skew at SS and FF, and each SRAM clock pin against
+       its bank's registers.
+   * - Power report by group
+     - The project's power report by group and unit of each grade's
+       sign-off run, for the SRAMs' Liberty power. It reads 51.66 mW at
+       1.0625 GHz and 57.78 mW at 1.2 GHz, the sign-off figures, and
+       passes both grades' targets (55.1 and 61.3 mW).
+   * - Chain table and scan shift check
+     - The chain table that the stitch wrote for each grade, and the
+       project's scan shift check, run for this guide on each final
+       netlist of release 1.2, for each chain's length and polarity.
+       All 16 chains passed in both grades.
+   * - Records
+     - "Release 1.0", "Release 1.1" and "Workload power of releases 1.0
+       and 1.1" for the figures of release-1.0 and release-1.1 in the
+       Power table and in the table of timing models, and "SRAM port
+       clock gates" for the design of the port gates.
    * - Hand-off
-     - The log of ``make handoff`` in each checkout, as far as the
-       record quotes it, the logs of its view sessions and checks, the
-       manifest and the hand-off's README.txt, for the views and the
-       results of their checks. For release-1.1 the model figures were
-       worked out from the per-port slack that the model check wrote
-       for the flat netlist and the model at each corner, the SDC
-       figures from the constraint check's timer logs against the
-       flow's ECO log, and the pin results from the sha256 in the two
-       manifests.
-   * - Measured for this guide, release-1.0
-     - The insertion and skew at TT came from the skew report's timer
-       script, run once in OpenROAD with the platform's TT libraries on
-       the final DEF of release-1.0 with extracted wires. The script
-       offers only SS and FF, so a copy with the TT library list was
-       run outside the repository. Its mean, 201.6 ps, equals
-       sign-off's mean at the port registers. The port slack came from
-       OpenROAD on the same DEF with the functional constraints, the
-       tree built and the final SPEF at SS and at FF, taking the worst
-       path from or to each group of pins.
-   * - Measured for this guide, release-1.1
-     - The insertion and skew at TT came from a script kept outside
-       the repository that repeats the skew report's timer commands with
-       the platform's TT libraries. It was run once in OpenROAD on
-       4 threads, on the final DEF of release-1.1 with its final SS
-       SPEF and the functional constraints at 833 ps. The platform's one
-       set of extraction rules gives the same wires at every corner. The
-       skew report extracts the wires again instead, and the same
-       script at SS and FF read 0.6 to 1.8 ps less insertion and 0.4 to
-       0.6 ps less skew than the report, so the TT figures may be low
-       by as much. Its mean at TT, 197.2 ps, is 0.8 ps below sign-off's
-       mean at the port registers. The port slack came from a second
-       such script, also in OpenROAD on 4 threads, on the same DEF with
-       the functional constraints at 833 ps, the tree built and the
-       final SPEF at SS and at FF, taking the worst path from or to each
-       group of pins. The SRAM origins were read from the same DEF.
+     - For release-1.0 and release-1.1, the log of ``make handoff`` in
+       each checkout, as far as the record quotes it, the logs of its
+       view sessions and checks, the manifest and the hand-off's
+       README.txt. For release-1.1 the model figures were worked out
+       from the per-port slack that the model check wrote for the flat
+       netlist and the model at each corner, and the SDC figures from
+       the constraint check's timer logs against the flow's ECO log.
+   * - Measured for this guide, release-1.2
+     - The insertion and skew at TT came from a copy of the skew
+       report's timer script with the platform's TT library list in
+       place of the SS or FF list, run outside the repository in
+       OpenROAD (``openroad -no_splash -exit``, 2 threads) once on each
+       grade's final DEF, with the functional constraints at the grade's
+       period and wires extracted from the DEF as the skew report
+       extracts them. The skew report's own script then judged the
+       arrivals. The means at TT, 201.3 and 201.6 ps, equal sign-off's
+       means at the port registers. The port slack came from OpenROAD on
+       the same DEFs with the SS or FF libraries, the ECO's extracted
+       SPEF and the functional constraints at 941 or 833 ps, read after
+       the tree was marked as built, taking the worst path from or to
+       each group of pins. The same script on release 1.0's final DEF
+       gave release-1.0's port slack, as measured then, within 0.6 ps at
+       SS and 1.6 ps at FF. It also gave the accumulate loop's
+       common-path credit in both releases. The SLVT counts came from
+       the project's SLVT check on each final netlist, split by unit
+       from the instance names. The SRAM origins, the pin section, the
+       die area and the M9 straps were read from the DEFs.
    * - Not given
      - The insertion of ``apb_clk`` over all its sinks, the port slack
        at TT (not measured for this guide, though the hand-off's TT
-       model and SPEF can give it), and power at SS and FF, in either
-       grade.
+       model and SPEF can give it), power at SS and FF, and the check
+       figures of release 1.2's hand-off, in either grade.
 
 The reports of a run stay in the build folder and are not committed, so
 the next run overwrites them.
