@@ -15,3 +15,5 @@ release-1.1,2026-12-21,e7b422e,final,33.3,0,10.9,0,0,6158,25204,"1.2 GHz grade, 
 release-1.1-1062,2026-12-21,e7b422e,final,25.0,0,10.6,0,0,6120,24777,"1.0625 GHz grade in the checkout of release-1.1, after its own make signoff GRADE=1200; make signoff, 17.6 min on 8 threads; SIGNOFF PASS with 29 checks and the figures of release-1.0; own checks 6 of 6, check-release-layout among them (final DEF equal to release 1.0's)"
 port-gates-1200,2026-12-21,0be81b6,final,28.2,0,10.0,0,0,6153,24881,"1.2 GHz grade with the SRAM port gates (RTL 20f5ce8); make signoff GRADE=1200 in the working tree: 28 checks passed and record failed on the power (57.78 mW against 72.09 recorded), then signoff run --record gave SIGNOFF PASS; own checks 5 of 5; skew 20.1 ps at SS and 13.4 ps at FF, every SRAM clock pin within its bank's registers; SLVT 10.86%; 62.7% utilization; IR drop 1.05%; power 57.78 mW; final DEF sha256 aeea2f7a7fa4"
 port-gates-1062,2026-12-21,0be81b6,final,26.3,0,10.1,0,0,6118,24800,"1.0625 GHz grade with the SRAM port gates (RTL 20f5ce8); signoff run --record in the working tree gave SIGNOFF PASS with 28 checks, 16.0 min; skew 25.6 ps at SS and 16.3 ps at FF, every SRAM clock pin within its bank's registers; SLVT 6.03%; 62.3% utilization; IR drop 0.94%; power 51.66 mW; final DEF sha256 14452747295e"
+release-1.2,2026-12-21,aafa745,final,26.3,0,10.1,0,0,6118,24800,"1.0625 GHz grade, RTL 20f5ce8; make signoff from a fresh clone into an empty build folder, 29.6 min on 8 threads; SIGNOFF PASS with 29 checks; power report 51.66 mW against 55.1; own checks 6 of 6 (final DEF equal to port-gates-1062's); make handoff from the same checkout, 7 checks passed, LEF and pin-order files equal to release 1.0's; skew 25.6 ps at SS and 16.3 ps at FF; SLVT 6.03%; IR drop 0.94%"
+release-1.2-1200,2026-12-21,aafa745,final,28.2,0,10.0,0,0,6153,24881,"1.2 GHz grade, RTL 20f5ce8; make signoff GRADE=1200 in the checkout of release-1.2, 37.9 min on 8 threads; SIGNOFF PASS with 29 checks; power report 57.78 mW against 61.3; own checks 6 of 6 (final DEF equal to port-gates-1200's); make handoff GRADE=1200, 7 checks passed, LEF and pin-order files equal to release 1.0's; skew 20.1 ps at SS and 13.4 ps at FF; SLVT 10.86%; IR drop 1.05%"
