@@ -13,8 +13,9 @@ pins and power grid, so either drops into the same place in the chip.
 
 ![Routed layout](doc/routed.png)
 
-The routed strip, drawn by `make routed-image` (commit aafa745) from the
-final layout of release 1.2's 1.0625 GHz grade. The wiring is dimmed.
+The routed strip, drawn by `make routed-image` from the final layout of
+the run port-gates-1062, which release 1.2's 1.0625 GHz grade rebuilds
+byte for byte (picture committed in aafa745). The wiring is dimmed.
 The eight SRAMs (green, numbered by bank) stand on the south edge, the
 bit-slice register columns are coloured by group, and the bands outside
 the die mark the row pins on the north edge, the drain pins on the south
@@ -161,8 +162,8 @@ of sign-off on the RTL (the die-area goal on the placed design), the
 flow through global placement with its checks, the equivalence proof of
 that netlist against the RTL, the floorplan check and the early sign-off
 run on the placed design. It then repeats every step from the bench on
-for the 1.2 GHz grade. It took 10.2 minutes on a clean clone of commit
-67b4c82 (12 passed, 0 failed).
+for the 1.2 GHz grade. It took 11.8 minutes on a clean clone of commit
+b1f417c (12 passed, 0 failed).
 
 Every target builds the 1.0625 GHz grade in `build/flow` by default,
 and the 1.2 GHz grade in `build/flow_1200` with `GRADE=1200` (the grade
