@@ -9,8 +9,8 @@ from a second reading of the plan against the requirements. D1 and D2
 are faults of the interface document, found by reading the released
 design against it. P1 to P10 concern the SRAM port clock gates of
 release 1.2. P1 and P2 were found in the plan of that change, and P3 to
-P10 by one reviewer who had no part in the design, given the
-requirements, the plan's power section and the gates as built.
+P10 in an independent review of the gates as built against the
+requirements and the plan's power section.
 
 .. list-table::
    :header-rows: 1
