@@ -11,6 +11,7 @@
     "rtl/agg_lane.sv",
     "rtl/agg_regs.sv",
     "rtl/agg_reset_sync.sv",
+    "rtl/agg_revision.sv",
     "rtl/agg_sram_1r1w.sv",
     "rtl/agg_sync.sv",
     "rtl/agg_xbar.sv",

@@ -230,6 +230,7 @@ Registers
 
 The registers are 32 bits wide and sit on the APB port. ``apb_paddr``
 is a byte address, and bits 1:0 are ignored. Bits not listed read as 0.
+Every address not in the table, 0x020 among them, is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +283,13 @@ is a byte address, and bits 1:0 are ignored. Bits not listed read as 0.
      - R
      - 0
      - Bits 15:0, selected rows dropped at the cap, saturating at 65,535
+   * - 0x024
+     - REVISION
+     - R
+     - 0x0103
+     - Bits 15:8, major and bits 7:0, minor number of the release
+       (0x0103 for release 1.3). The value is set by metal: a
+       metal-only change of the block changes it. Every write is refused.
 
 A radix write is taken only if the whole 32-bit write value lies from 1
 to 1,024, so a value with any bit above bit 10 set is refused. COMMAND
@@ -375,7 +383,7 @@ A refused access ends with ``apb_pslverr`` high and changes nothing.
      - taken
      - taken
      - taken
-   * - Write STATUS, ROWS, ERRORS or DROPPED
+   * - Write STATUS, ROWS, ERRORS, DROPPED or REVISION
      - refused
      - refused
      - refused

@@ -37,6 +37,9 @@ module agg_regs
   localparam logic [2:0] REG_ERRORS = 3'd6;
   localparam logic [2:0] REG_DROPPED = 3'd7;
 
+  // REVISION stands alone at word 9 (byte address 0x024); word 8 (0x020) stays unmapped
+  localparam logic [9:0] ADDRESS_REVISION = 10'd9;
+
   localparam logic [31:0] COMMAND_START = 32'd1;
   localparam logic [31:0] COMMAND_CLOSE = 32'd2;
 
@@ -64,6 +67,8 @@ module agg_regs
   logic        radix_write;
   logic        taken;
   logic [31:0] read_value;
+  logic        revision_selected;
+  logic [15:0] revision;
 
   // Take a request only after seeing the request line low once the
   // synchronizer has released, so that a request raised before the reset
@@ -80,7 +85,8 @@ module agg_regs
   assign access = ~reset & request & ~acknowledge_q & armed_q;
 
   // Decode
-  assign mapped = address[9:3] == '0;
+  assign revision_selected = address == ADDRESS_REVISION;
+  assign mapped = (address[9:3] == '0) | revision_selected;
   assign register_index = address[2:0];
   assign idle = state == STATE_IDLE;
   assign radix_value_ok = (write_data != '0) & (write_data <= 32'd1024);
@@ -89,19 +95,31 @@ module agg_regs
   assign close_command = (register_index == REG_COMMAND) & (write_data == COMMAND_CLOSE) & (state == STATE_OPEN);
   assign radix_write = ((register_index == REG_RADIX0) | (register_index == REG_RADIX1) | (register_index == REG_RADIX2)) & idle & radix_value_ok;
 
-  assign taken = mapped & (write ? (start_command | close_command | radix_write) : 1'b1);
+  // Every write to REVISION is refused, as to the other read-only registers
+  assign taken = mapped & (write ? (~revision_selected & (start_command | close_command | radix_write)) : 1'b1);
+
+  // The release revision, from tie cells that the metal connects
+  agg_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .value(revision)
+  );
 
   always_comb begin
-    case (register_index)
-      REG_STATUS: read_value = {23'd0, capped, 5'd0, state};
-      REG_RADIX0: read_value = {21'd0, radix0_q};
-      REG_RADIX1: read_value = {21'd0, radix1_q};
-      REG_RADIX2: read_value = {21'd0, radix2_q};
-      REG_ROWS: read_value = {16'd0, rows};
-      REG_ERRORS: read_value = {16'd0, errors};
-      REG_DROPPED: read_value = {16'd0, dropped};
-      default: read_value = '0;
-    endcase
+    if (revision_selected) begin
+      read_value = {16'd0, revision};
+    end else begin
+      case (register_index)
+        REG_STATUS: read_value = {23'd0, capped, 5'd0, state};
+        REG_RADIX0: read_value = {21'd0, radix0_q};
+        REG_RADIX1: read_value = {21'd0, radix1_q};
+        REG_RADIX2: read_value = {21'd0, radix2_q};
+        REG_ROWS: read_value = {16'd0, rows};
+        REG_ERRORS: read_value = {16'd0, errors};
+        REG_DROPPED: read_value = {16'd0, dropped};
+        default: read_value = '0;
+      endcase
+    end
   end
 
   // Answer the access and hold the answer until the request drops
@@ -127,8 +145,8 @@ module agg_regs
   assign error = error_q;
 
   // Commands
-  assign start = access & write & mapped & start_command;
-  assign close = access & write & mapped & close_command;
+  assign start = access & write & taken & start_command;
+  assign close = access & write & taken & close_command;
 
   // Radixes
   always_ff @(posedge clk) begin
@@ -136,7 +154,7 @@ module agg_regs
       radix0_q <= 11'd1;
       radix1_q <= 11'd1;
       radix2_q <= 11'd1;
-    end else if (access & write & mapped & radix_write) begin
+    end else if (access & write & taken & radix_write) begin
       if (register_index == REG_RADIX0) begin
         radix0_q <= write_data[10:0];
       end

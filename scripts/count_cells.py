@@ -16,6 +16,7 @@ UNITS = {
     "agg_drain": "drain",
     "agg_ctrl": "ctrl",
     "agg_regs": "regs",
+    "agg_revision": "regs",
     "agg_apb": "apb",
     "agg_sram_1r1w": "wrappers",
     "agg_clock_gate": "wrappers",

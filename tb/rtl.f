@@ -1,4 +1,6 @@
 tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/TIEHIx1_ASAP7_75t_R.sv
+tb/cells/TIELOx1_ASAP7_75t_R.sv
 models/fakeregfile_128x64.sv
 rtl/agg_pkg.sv
 rtl/agg_apb.sv
@@ -10,6 +12,7 @@ rtl/agg_index.sv
 rtl/agg_lane.sv
 rtl/agg_regs.sv
 rtl/agg_reset_sync.sv
+rtl/agg_revision.sv
 rtl/agg_sram_1r1w.sv
 rtl/agg_sync.sv
 rtl/agg_xbar.sv
