@@ -208,4 +208,4 @@ foreach slot $slots {
 close $file
 puts "[llength $slots] registers fixed in their slots"
 
-save_stage 3_1_bitslice
+save_stage 2_5_bitslice

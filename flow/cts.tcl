@@ -128,6 +128,16 @@ foreach inst $tree_cells {
 }
 clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
+# The spare flops now hang on the tree; mark them do-not-touch as the other spare cells are
+set spare_flops 0
+foreach inst [[block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "$spare_flops spare flops marked do-not-touch"
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_mode_constraints

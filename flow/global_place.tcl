@@ -1,7 +1,7 @@
 # Global placement
 source [file join [file dirname [info script]] lib.tcl]
 
-load_stage 3_1_bitslice
+load_stage 2_6_spares
 
 log_step "timing-driven global placement"
 global_placement -timing_driven -density $place_density

@@ -73,6 +73,46 @@ set slice_groups {
 }
 set slice_search_um 15.0
 
+# Spare cells for metal-only changes: each cluster's kinds and counts, all RVT, whose inputs (the flops' data pins too)
+# are tied to the cluster's own TIELO and whose outputs stay open. A cluster fills this many rows, and keeps this far
+# from the bit-slice columns and the clock spine. Places: the lane cluster this far above its bus registers, the
+# bank cluster these shares of the way east across its channel and up the SRAM, the crossbar cluster this far above the
+# bus band.
+set row_data_port row_data
+set spare_prefix spare
+set spare_cluster_cells {
+  INVx2_ASAP7_75t_R 4
+  BUFx2_ASAP7_75t_R 4
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R 3
+  AND2x2_ASAP7_75t_R 3
+  OR2x2_ASAP7_75t_R 3
+  AOI22x1_ASAP7_75t_R 3
+  OAI22x1_ASAP7_75t_R 3
+  XOR2x1_ASAP7_75t_R 2
+  XNOR2x1_ASAP7_75t_R 2
+  DFFHQNx1_ASAP7_75t_R 2
+}
+set spare_cluster_rows 4
+set spare_keepout_um 0.5
+set spare_search_um 10.0
+set spare_queue_offset_um 3.0
+set spare_channel_share 0.6
+set spare_channel_height 0.36
+set spare_crossbar_offset_um 1.0
+
+# Every standard cell lies within this reach (Manhattan, to the farthest cell of the nearest cluster), and the spare
+# cells take about this share of the standard-cell area
+set spare_reach_um 25.0
+set spare_share 0.02
+set spare_share_tolerance 0.005
+
+# REVISION: the tie pairs of its bits, in a block this far east of the west cluster
+set revision_tie_pattern {^u_regs\.u_revision\.g_bit\[(\d+)\]\.u_(low|high)$}
+set revision_bits 16
+set revision_rows 4
+set revision_offset_um 6.0
+
 # Placement
 set place_density 0.66
 set slvt_share_limit 0.28

@@ -303,8 +303,9 @@ def check_scan(check, placed, chains_path, settings):
     synchronizers = [n for n in in_chains if fnmatch.fnmatchcase(n.replace("\\", ""), settings["reset_sync_pattern"])]
     check.expect(not synchronizers, f"no reset synchronizer in a chain {synchronizers[:3]}")
     plain = [n for n, c in placed.components.items() if c[0].startswith("DFF")
-             and not fnmatch.fnmatchcase(n.replace("\\", ""), settings["reset_sync_pattern"])]
-    check.expect(not plain, f"no plain flop outside the reset synchronizers {plain[:3]}")
+             and not fnmatch.fnmatchcase(n.replace("\\", ""), settings["reset_sync_pattern"])
+             and not n.startswith(settings["spare_prefix"] + "_")]
+    check.expect(not plain, f"no plain flop outside the reset synchronizers and the spare clusters {plain[:3]}")
 
 
 def check_thresholds(check, placed, settings):

@@ -13,6 +13,7 @@ PATH_UNITS = [
     (r"^u_regs\.", "regs"),
     (r"^u_apb\.", "apb"),
     (r"^u_sync_|^u_\w+_reset\.", "wrappers"),
+    (r"^spare_", "spare"),
     (r"^(row|drain|apb|scan)_", "port {0}_"),
     (r"^(core|apb)_(clk|rst_n)$", "port {0}_{1}"),
     (r"^test_mode$", "port test_mode"),

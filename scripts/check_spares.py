@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+"""Spare cells and REVISION tie pairs of a placed or final layout
+
+Every spare and tie cell that the floorplan placed must stand where it was placed (master, place, orientation, fixed),
+and each spare's inputs must still be tied to its cluster's TIELO (a flop's clock to a clock net) with its outputs
+open. Every other standard cell must lie within the reach of a complete cluster, measured to the farthest cell of that
+cluster, and the spares' share of the standard-cell area must lie near its aim. Cells that a metal-only change took are
+named by --taken and judged for place alone.
+"""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+from check_floorplan import Check, Def, read_lef_sizes, read_settings
+
+# Taps, end caps, fillers and decaps carry no logic and are left out of the standard-cell area and the reach
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+OUTPUT_PINS = {"Y", "QN", "Q", "H", "L"}
+
+
+def read_recipe(path):
+    text = open(path).read()
+    match = re.search(r"^set spare_cluster_cells \{(.*?)\}", text, re.S | re.M)
+    if not match:
+        sys.exit(f"error: no spare_cluster_cells in {path}")
+    fields = match.group(1).split()
+    if len(fields) % 2 or not fields:
+        sys.exit(f"error: spare_cluster_cells in {path} is not a list of masters and counts")
+    return {fields[i]: int(fields[i + 1]) for i in range(0, len(fields), 2)}
+
+
+def read_table(path):
+    if not os.path.exists(path):
+        sys.exit(f"error: {path} is missing")
+    cells = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["instance", "master", "x", "y", "orient", "cluster", "kind"]:
+            sys.exit(f"error: {path} has an unknown header {header}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or fields[6] not in ("spare", "tie"):
+                sys.exit(f"error: {path}:{number} cannot be read: {line.strip()}")
+            name, master, x, y, orient, cluster, kind = fields
+            try:
+                cells[name] = (master, int(x), int(y), orient, cluster, kind)
+            except ValueError:
+                sys.exit(f"error: {path}:{number} has a bad place: {line.strip()}")
+    if not cells:
+        sys.exit(f"error: {path} lists no cell")
+    return cells
+
+
+# Database orientations as the DEF writes them
+ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="placed or final DEF")
+    parser.add_argument("--cells", required=True, help="table of the spare and tie cells that the floorplan placed")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--taken", help="file of the spare cells that a metal-only change took, one a line")
+    args = parser.parse_args()
+    taken = set()
+    if args.taken:
+        if not os.path.exists(args.taken):
+            sys.exit(f"error: {args.taken} is missing")
+        taken = {line.strip() for line in open(args.taken) if line.strip()}
+
+    for path in (args.layout, args.settings):
+        if not os.path.exists(path):
+            sys.exit(f"error: {path} is missing")
+    settings = read_settings(args.settings)
+    reach = float(settings["spare_reach_um"])
+    aim = float(settings["spare_share"])
+    tolerance = float(settings["spare_share_tolerance"])
+    recipe = read_recipe(args.settings)
+    table = read_table(args.cells)
+    print(f"reading {args.layout}")
+    layout = Def(args.layout)
+    sizes = read_lef_sizes()
+    check = Check()
+    by_instance = defaultdict(dict)
+    for (inst, pin), net in layout.pin_nets.items():
+        by_instance[inst][pin] = net
+
+    # Places: every listed cell stands as placed, fixed
+    print("places")
+    moved = []
+    for name, (master, x, y, orient, cluster, kind) in table.items():
+        component = layout.components.get(name)
+        if component is None:
+            moved.append(f"{name} is missing")
+            continue
+        now_master, now_x, now_y, now_orient, status = component
+        place = (round(now_x * layout.scale), round(now_y * layout.scale)) if now_x is not None else None
+        if now_master != master or place != (x, y) \
+                or now_orient != ORIENTS.get(orient, orient) or status not in ("FIXED", "FIRM"):
+            moved.append(f"{name} {now_master} at {now_x} {now_y} {now_orient} {status}, placed as {master} at "
+                         f"{x / layout.scale:.3f} {y / layout.scale:.3f} {orient}")
+    spares = [n for n, c in table.items() if c[5] == "spare"]
+    ties = [n for n, c in table.items() if c[5] == "tie"]
+    check.expect(not moved, f"{len(spares)} spare and {len(ties)} REVISION tie cells where the floorplan placed them"
+                 + (f"; {len(moved)} not: {moved[:3]}" if moved else ""))
+
+    # Wiring: inputs on the cluster's tie, a flop's clock on a clock net, outputs open
+    print("wiring")
+    clusters = defaultdict(list)
+    for name in spares:
+        clusters[table[name][4]].append(name)
+    miswired = []
+    for cluster, names in clusters.items():
+        ties_of = [n for n in names if table[n][0].startswith("TIELO")]
+        if len(ties_of) != 1:
+            miswired.append(f"cluster {cluster} has {len(ties_of)} TIELO cells")
+            continue
+        tie_net = by_instance[ties_of[0]].get("L")
+        for name in names:
+            if name in taken or name == ties_of[0]:
+                continue
+            master = table[name][0]
+            for pin, net in by_instance[name].items():
+                if pin in OUTPUT_PINS:
+                    miswired.append(f"{name}/{pin} drives {net}")
+                elif pin == "CLK":
+                    if net == tie_net:
+                        miswired.append(f"{name}/CLK is tied")
+                elif net != tie_net:
+                    miswired.append(f"{name}/{pin} on {net}, not on {tie_net}")
+            if master.startswith("DFF") and "CLK" not in by_instance[name]:
+                miswired.append(f"{name}/CLK is open")
+    check.expect(not miswired, "every spare input tied to its cluster's TIELO, every spare flop clocked, every output "
+                 "open" + (f"; {len(miswired)} not: {miswired[:3]}" if miswired else ""))
+
+    # Complete clusters and their reach
+    print("clusters and reach")
+    complete = {}
+    for cluster, names in sorted(clusters.items()):
+        have = defaultdict(int)
+        for name in names:
+            if name not in taken:
+                have[table[name][0]] += 1
+        missing = {m: c - have[m] for m, c in recipe.items() if have[m] < c}
+        if have.get("TIELOx1_ASAP7_75t_R", 0) != 1:
+            missing["TIELOx1_ASAP7_75t_R"] = 1
+        if missing:
+            print(f"  cluster {cluster} is short of {missing}")
+            continue
+        # Four extremes give the farthest member in Manhattan distance from any point
+        centers = []
+        for name in names:
+            master, x, y = table[name][:3]
+            width, height, _ = sizes[master]
+            centers.append((x / layout.scale + width / 2, y / layout.scale + height / 2))
+        complete[cluster] = [max(sx * cx + sy * cy for cx, cy in centers) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
+    check.expect(len(complete) == len(clusters) and complete,
+                 f"{len(complete)} of {len(clusters)} clusters complete ({sum(recipe.values()) + 1} cells each)")
+
+    listed = set(table)
+    worst = (0.0, None, None)
+    design_cells = 0
+    design_area = 0.0
+    spare_area = 0.0
+    for name, (master, x, y, orient, status) in layout.components.items():
+        if master.startswith(PHYSICAL_ONLY):
+            continue
+        if master not in sizes:
+            check.expect(False, f"no size for {master}")
+            continue
+        width, height, block = sizes[master]
+        if block:
+            continue
+        if name in listed and table[name][5] == "spare":
+            spare_area += width * height
+            continue
+        design_cells += 1
+        design_area += width * height
+        if x is None or not complete:
+            continue
+        cx, cy = x + width / 2, y + height / 2
+        best = (float("inf"), None)
+        for cluster, (pp, pm, mp, mm) in complete.items():
+            distance = max(pp - cx - cy, pm - cx + cy, mp + cx - cy, mm + cx + cy)
+            if distance < best[0]:
+                best = (distance, cluster)
+        if best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    check.expect(worst[1] is not None and worst[0] <= reach,
+                 f"farthest standard cell {worst[1]} lies {worst[0]:.1f} um from cluster {worst[2]} (reach {reach:.0f} um)")
+    share = spare_area / (spare_area + design_area) if design_area else 0.0
+    check.expect(abs(share - aim) <= tolerance,
+                 f"spare cells {len(spares)} ({spare_area:.1f} um2) beside {design_cells} design cells ({design_area:.1f} um2): "
+                 f"{100 * share:.2f}% of the standard-cell area (aim {100 * aim:.1f}% within {100 * tolerance:.1f} points)")
+
+    if check.failures:
+        print(f"spare cell check failed: {check.failures} items")
+        sys.exit(1)
+    print("spare cell check passed")
+
+
+if __name__ == "__main__":
+    main()
