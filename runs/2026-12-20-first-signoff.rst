@@ -146,7 +146,7 @@ shift, SLVT share and starting utilization checks passed, and the reset
 check failed on the routed netlist::
 
   RESET output scan_out unknown 451 bits 1000011111110000
-  ERROR: /work/main/tb/reset_check_tb.sv:129: 451 unknown control outputs after reset
+  ERROR: tb/reset_check_tb.sv:129: 451 unknown control outputs after reset
 
 In the RTL ``scan_out`` is tied low. In the netlist each ``scan_out``
 bit is the output of the last flop of its chain, and flops without a

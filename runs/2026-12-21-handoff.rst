@@ -204,7 +204,7 @@ copy of the handed-off one with a 931 ps period::
       --sdc func=constraints/func.sdc --work build/handoff/work/bad/sdc_source
 
   FAIL func: constraints/func.sdc holds 31 other commands, ['line 3: set', 'line 3: [file', 'line 3: [info', 'line 6: set']
-  FAIL func at fast: reads 11 files, 11 outside build/handoff ['/opt/signoff/sdc.tcl', '/work/main/constraints/apb.sdc', ...]
+  FAIL func at fast: reads 11 files, 11 outside build/handoff ['/opt/signoff/sdc.tcl', 'constraints/apb.sdc', ...]
   FAIL func at slow: setup    29.34 ps, flow    18.40 ps, difference +10.94 ps
   constraint check: 7 failed, tolerance 3.0 ps
 

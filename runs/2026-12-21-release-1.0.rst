@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit 97dbd38 (RTL c8c259b). The commit
-was cloned afresh into ``/work/release`` with ``build/`` linked to a new,
+was cloned afresh into a new checkout with ``build/`` linked to a new,
 empty folder, and ``make signoff THREADS=8`` built the design from
 synthesis through every layout stage, the GDS and the views, then ran
 the sign-off command and the project's own checks. ``make handoff`` was

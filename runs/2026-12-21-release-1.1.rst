@@ -4,7 +4,7 @@ Release 1.1
 Release 1.1 is commit e7b422e (RTL c8c259b). It adds the 1.2 GHz grade
 ``falakro_agg_1200``, with ``core_clk`` at 833 ps, and keeps the
 1.0625 GHz grade as release 1.0 left it. The commit was cloned afresh
-into ``/work/clean2`` with ``build/`` linked to a new, empty folder, and
+into a new checkout with ``build/`` linked to a new, empty folder, and
 ``make signoff GRADE=1200 THREADS=8`` built the grade from synthesis
 through every layout stage, the GDS and the views, then ran the
 sign-off command and the project's own checks. ``make handoff

@@ -4,7 +4,7 @@ Release 1.2
 Release 1.2 is commit aafa745 (RTL 20f5ce8). It lowers the workload
 power of both grades by a clock gate for each SRAM port, and keeps the
 outline, pins, power grid, port budgets, bench and throughput. The
-commit was cloned afresh into ``/work/clean3`` with ``build/`` linked to
+commit was cloned afresh into a new checkout with ``build/`` linked to
 a new, empty folder. ``make signoff THREADS=8`` and ``make signoff
 GRADE=1200 THREADS=8`` each built their grade from synthesis through
 every layout stage, the GDS and the views, then ran the sign-off
