@@ -23,6 +23,10 @@ RADIX2 = 0x010
 ROWS = 0x014
 ERRORS = 0x018
 DROPPED = 0x01C
+REVISION = 0x024
+
+# Release 1.3, major number in bits 15:8 and minor in bits 7:0
+REVISION_VALUE = 0x0103
 
 START = 1
 CLOSE = 2
@@ -182,6 +186,7 @@ class Slice:
             ROWS: self.rows,
             ERRORS: self.errors,
             DROPPED: self.dropped,
+            REVISION: REVISION_VALUE,
         }
         if address not in values:
             return 0, True

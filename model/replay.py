@@ -23,6 +23,7 @@ from falakro_model import (
     RADIX0,
     RADIX1,
     RADIX2,
+    REVISION,
     ROWS,
     START,
     STATE_NAMES,
@@ -53,6 +54,7 @@ REGISTER_NAMES = {
     ROWS: "ROWS",
     ERRORS: "ERRORS",
     DROPPED: "DROPPED",
+    REVISION: "REVISION",
 }
 ADDRESSES = list(REGISTER_NAMES)
 COUNTERS = (STATUS, ROWS, ERRORS, DROPPED)

@@ -24,6 +24,8 @@ from falakro_model import (
     RADIX0,
     RADIX1,
     RADIX2,
+    REVISION,
+    REVISION_VALUE,
     ROWS,
     START,
     STATUS,
@@ -182,6 +184,54 @@ def test_refusals_in_each_state():
     assert read(model, STATUS) == IDLE
     assert not model.apb_write(RADIX0, 2)
     assert not model.apb_write(COMMAND, START)
+
+
+def register_values(model):
+    return [model.apb_read(address) for address in (COMMAND, STATUS, RADIX0, RADIX1, RADIX2, ROWS, ERRORS, DROPPED,
+                                                     REVISION)]
+
+
+def check_revision(model, label):
+    assert read(model, REVISION) == 0x0103, label
+    assert read(model, REVISION | 0x3) == 0x0103, label
+    before = register_values(model)
+    for data in (0, 1, 2, 0x0104, 0xFFFFFFFF):
+        assert model.apb_write(REVISION, data), f"{label}: REVISION write of {data:#x} taken"
+    assert register_values(model) == before, label
+    assert read(model, REVISION) == 0x0103, label
+    print(f"  {label}: REVISION reads 0x0103, writes refused")
+
+
+def test_revision_in_every_state():
+    assert REVISION_VALUE == 0x0103
+    model = Slice()
+    check_revision(model, "CLEAR")
+    model.finish_clear()
+    check_revision(model, "IDLE")
+    assert not model.apb_write(RADIX0, 4)
+    assert not model.apb_write(COMMAND, START)
+    model.take_beat([pack_row(3, 0, 0, 11)] * 8)
+    check_revision(model, "OPEN")
+    assert not model.apb_write(COMMAND, CLOSE)
+    check_revision(model, "FLUSH")
+    model.finish_flush()
+    model.drain_beat()
+    check_revision(model, "DRAIN")
+    drained = {unpack_drain(data)[0]: data for data, _ in model.drain_all()}
+    assert drained[3] == pack_drain(3, 8, 88)
+    check_revision(model, "IDLE after the drain")
+
+    # The neighbours of REVISION stay unmapped
+    for address in (0x020, 0x028, 0x800, 0xFFC):
+        assert model.apb_read(address) == (0, True)
+        assert model.apb_write(address, 0x0103)
+
+    # No access is taken in reset
+    model.assert_reset()
+    assert model.apb_read(REVISION) == (None, True)
+    assert model.apb_write(REVISION, 0)
+    model.release_reset()
+    assert read(model, REVISION) == 0x0103
 
 
 def test_core_reset_mid_batch():

@@ -19,6 +19,7 @@ from falakro_model import (
     RADIX0,
     RADIX1,
     RADIX2,
+    REVISION,
     ROWS,
     START,
     STATUS,
@@ -309,6 +310,84 @@ def test_counter_read_while_rows_flow_takes_any_recent_value():
                     for line in writer.lines]
     problem = replayed(writer.save("flowing_wrong.trace", end=False))
     assert problem and "read of ROWS" in problem, problem
+
+
+def revision_trace():
+    writer = TraceWriter()
+    writer.power_on()
+    writer.cycle = 20
+    writer.access(False, REVISION)
+    writer.access(True, REVISION, 0x0204)
+    writer.cycle = 200
+    for address, radix in ((RADIX0, 4), (RADIX1, 4), (RADIX2, 4)):
+        writer.access(True, address, radix)
+    writer.access(False, REVISION)
+    writer.access(True, COMMAND, START)
+    writer.beat([pack_row(1, 2, 3, 9)] * 8)
+    writer.access(True, REVISION, 1)
+    writer.access(False, REVISION)
+    for address in (ROWS, STATUS):
+        writer.access(False, address)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    writer.access(True, REVISION, 2)
+    writer.access(False, REVISION)
+    writer.access(False, STATUS)
+    return writer
+
+
+def test_revision_reads_and_refused_writes():
+    path = revision_trace().save("revision.trace")
+    counts, problem = replay_trace(path)
+    assert problem is None, problem
+    assert counts["other reads"] >= 4
+
+    def change_revision(lines):
+        return [line.replace("apb_end 0 024 00000000 00000103", "apb_end 0 024 00000000 00000104") for line in lines]
+
+    problem = replayed(edited(path, "revision_value.trace", change_revision))
+    assert problem and "read of REVISION" in problem, problem
+
+    def take_write(lines):
+        return [line.replace("apb_end 1 024 00000001 00000000 1", "apb_end 1 024 00000001 00000000 0")
+                for line in lines]
+
+    problem = replayed(edited(path, "revision_write.trace", take_write))
+    assert problem and "write of REVISION" in problem and "was taken" in problem, problem
+
+
+# A read right behind a radix write, with a one-cycle core reset while it waits
+def pulse_trace(name, read_data, error):
+    writer = TraceWriter()
+    writer.power_on()
+    writer.access(True, RADIX0, 9)
+    writer.cycle -= 19
+    writer.add("apb_begin 0 008 00000000")
+    writer.cycle += 5
+    writer.add("core_reset 0")
+    writer.cycle += 1
+    writer.add("core_reset 1")
+    writer.model.assert_reset()
+    writer.model.release_reset()
+    writer.cycle += 30
+    writer.add(f"apb_end 0 008 00000000 {read_data:08x} {int(error)}")
+    writer.cycle += 200
+    writer.model.finish_clear()
+    writer.access(False, RADIX0)
+    writer.access(True, COMMAND, START)
+    writer.access(False, ROWS)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    return writer.save(name)
+
+
+def test_read_across_a_core_reset_pulse():
+    for name, read_data, error in (("pulse_served.trace", 1, False), ("pulse_refused.trace", 0, True)):
+        problem = replayed(pulse_trace(name, read_data, error))
+        assert problem is None, (name, problem)
+
+    problem = replayed(pulse_trace("pulse_wrong.trace", 5, False))
+    assert problem and "read of RADIX0" in problem, problem
 
 
 def main():

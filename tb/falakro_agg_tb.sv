@@ -13,6 +13,8 @@ module falakro_agg_tb;
   localparam logic [11:0] ROWS_ADDRESS = 12'h014;
   localparam logic [11:0] ERRORS_ADDRESS = 12'h018;
   localparam logic [11:0] DROPPED_ADDRESS = 12'h01C;
+  localparam logic [11:0] REVISION_ADDRESS = 12'h024;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
   // Commands and batch states
   localparam logic [31:0] COMMAND_START = 32'd1;
@@ -496,16 +498,38 @@ module falakro_agg_tb;
     error = apb_response_error;
   endtask
 
-  // Setup phase, then an access phase held until apb_pready
-  initial forever begin
+  // A second access that follows the first with no idle cycle between them
+  bit apb_follow = 1'b0;
+  bit apb_follow_write;
+  logic [11:0] apb_follow_address;
+  logic [31:0] apb_follow_data;
+  logic [31:0] apb_first_data;
+  bit apb_first_error;
+
+  task automatic apb_transfer_pair(input bit first_write, input logic [11:0] first_address,
+                                   input logic [31:0] first_data, input bit second_write,
+                                   input logic [11:0] second_address, input logic [31:0] second_data,
+                                   output logic [31:0] first_read_data, output bit first_error,
+                                   output logic [31:0] second_read_data, output bit second_error);
+    apb_follow_write = second_write;
+    apb_follow_address = second_address;
+    apb_follow_data = second_write ? second_data : 32'd0;
+    apb_follow = 1'b1;
+    apb_transfer(first_write, first_address, first_data, second_read_data, second_error);
+    first_read_data = apb_first_data;
+    first_error = apb_first_error;
+  endtask
+
+  // Setup phase on this falling edge, then an access phase held until apb_pready. Return on the falling edge after
+  // the edge that ends the access, with the bus still driven, so that the next setup phase can follow at once.
+  task automatic drive_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                              output bit error);
     int waited;
-    wait (apb_request);
-    @(negedge apb_clk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = apb_request_write;
-    apb_paddr = apb_request_address;
-    apb_pwdata = apb_request_data;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
     @(negedge apb_clk);
     apb_penable = 1'b1;
     apb_waiting = 1'b1;
@@ -521,8 +545,8 @@ module falakro_agg_tb;
         break;
       waited++;
       if (waited > APB_TIMEOUT_CYCLES) begin
-        fail($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", apb_request_write ? "write" : "read",
-                       apb_request_address, APB_TIMEOUT_CYCLES));
+        fail($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", write ? "write" : "read", address,
+                       APB_TIMEOUT_CYCLES));
         apb_abandoned = 1'b1;
         break;
       end
@@ -532,19 +556,53 @@ module falakro_agg_tb;
     if (apb_abandoned) begin
       apb_psel = 1'b0;
       apb_penable = 1'b0;
-      apb_response_data = '0;
-      apb_response_error = 1'b1;
+      read_data = '0;
+      error = 1'b1;
     end else begin
-      apb_response_data = apb_prdata;
-      apb_response_error = apb_pslverr;
+      read_data = apb_prdata;
+      error = apb_pslverr;
       apb_ready_time = $realtime;
       apb_ready_cycle = core_cycle;
       @(posedge apb_clk);
       @(negedge apb_clk);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
     end
+  endtask
+
+  initial forever begin
+    wait (apb_request);
+    @(negedge apb_clk);
+    drive_access(apb_request_write, apb_request_address, apb_request_data, apb_response_data, apb_response_error);
+
+    // Follow with the second access of a pair on the same falling edge
+    if (apb_follow) begin
+      apb_first_data = apb_response_data;
+      apb_first_error = apb_response_error;
+      if (apb_abandoned) begin
+        apb_response_data = '0;
+        apb_response_error = 1'b1;
+      end else begin
+        drive_access(apb_follow_write, apb_follow_address, apb_follow_data, apb_response_data, apb_response_error);
+      end
+      apb_follow = 1'b0;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     apb_request = 1'b0;
+  end
+
+  // Count setup edges, and note whether each one came right after the edge that ended an access
+  int apb_setup_edges = 0;
+  realtime apb_setup_time = 0.0;
+  bit apb_setup_back_to_back = 1'b0;
+  bit apb_access_ended = 1'b0;
+
+  always @(posedge apb_clk) begin
+    if (apb_psel === 1'b1 && apb_penable !== 1'b1) begin
+      apb_setup_edges++;
+      apb_setup_time = $realtime;
+      apb_setup_back_to_back = apb_access_ended;
+    end
+    apb_access_ended = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
   end
 
   function automatic string taken_text(bit error);
@@ -724,10 +782,13 @@ module falakro_agg_tb;
 
   bit pready_at_core_reset = 1'b0;
   bit waiting_at_core_reset = 1'b0;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
 
   function automatic void assert_core_reset();
     pready_at_core_reset = (apb_pready === 1'b1);
     waiting_at_core_reset = apb_waiting;
+    core_fall_time = $realtime;
     core_rst_n = 1'b0;
     core_reset_edges = 0;
     drain_held = 1'b0;
@@ -757,6 +818,7 @@ module falakro_agg_tb;
     @(posedge core_clk);
     #0.01;
     core_rst_n = 1'b1;
+    core_rise_time = $realtime;
     core_release_cycle = core_cycle;
   endtask
 
@@ -1113,6 +1175,9 @@ module falakro_agg_tb;
     radix_view[2] = 4;
     check_read(RADIX2_ADDRESS | 12'h2, 32'd4, 1'b0, "RADIX2 at 0x012");
     check_read(STATUS_ADDRESS | 12'h1, STATE_IDLE, 1'b0, "STATUS at 0x005");
+    write_register(REVISION_ADDRESS | 12'h1, 32'd4, 1'b1, "REVISION write at 0x025");
+    check_read(REVISION_ADDRESS | 12'h3, REVISION_VALUE, 1'b0, "REVISION at 0x027");
+    check_radixes("after the REVISION write at 0x025");
 
     note("START with a radix product above 1,024");
     start_refused(33, 32, 1);
@@ -1191,8 +1256,8 @@ module falakro_agg_tb;
   // Commands in every batch state
   //--------------------------------------------------------------------------
 
-  localparam int PROBES = 23;
-  localparam int WRITE_PROBES = 17;
+  localparam int PROBES = 26;
+  localparam int PASSING_PROBES = 20;
   localparam int PROBE_START = 0;
   localparam int PROBE_CLOSE = 1;
 
@@ -1217,11 +1282,14 @@ module falakro_agg_tb;
       14: begin address = DROPPED_ADDRESS; data = 32'h66; end
       15: begin address = 12'h020; data = 32'hffff_ffff; end
       16: begin address = 12'hffc; data = 32'd1; end
-      17: begin address = 12'h020; write = 1'b0; end
-      18: begin address = 12'h800; write = 1'b0; end
-      19: begin address = COMMAND_ADDRESS; write = 1'b0; end
-      20: begin address = STATUS_ADDRESS; write = 1'b0; end
-      21: begin address = RADIX1_ADDRESS; write = 1'b0; end
+      17: begin address = REVISION_ADDRESS; data = COMMAND_START; end
+      18: begin address = REVISION_ADDRESS; data = COMMAND_CLOSE; end
+      19: begin address = REVISION_ADDRESS; write = 1'b0; end
+      20: begin address = 12'h020; write = 1'b0; end
+      21: begin address = 12'h800; write = 1'b0; end
+      22: begin address = COMMAND_ADDRESS; write = 1'b0; end
+      23: begin address = STATUS_ADDRESS; write = 1'b0; end
+      24: begin address = RADIX1_ADDRESS; write = 1'b0; end
       default: begin address = ROWS_ADDRESS; write = 1'b0; end
     endcase
   endtask
@@ -1236,9 +1304,21 @@ module falakro_agg_tb;
     bit expect_error;
     logic [31:0] expected;
     string label;
+    logic [31:0] revision_data;
+    bit revision_error;
     probe_access(index, write, address, data);
     label = $sformatf("probe %0d in state %0d", index, state);
-    apb_transfer(write, address, data, read_data, error);
+
+    // Read REVISION back right behind a write to it, with no idle cycle
+    if (write && address == REVISION_ADDRESS) begin
+      apb_transfer_pair(1'b1, address, data, 1'b0, REVISION_ADDRESS, 32'd0, read_data, error, revision_data,
+                        revision_error);
+      if (revision_error || revision_data !== REVISION_VALUE)
+        fail($sformatf("%s: REVISION read after a write of 0x%0h gave 0x%0h (%s), expected 0x%0h", label, data,
+                       revision_data, taken_text(revision_error), REVISION_VALUE));
+    end else begin
+      apb_transfer(write, address, data, read_data, error);
+    end
     radix_taken = 1'b0;
     if (write) begin
       expect_error = !(state == STATE_IDLE && address >= RADIX0_ADDRESS && address <= RADIX2_ADDRESS &&
@@ -1251,12 +1331,13 @@ module falakro_agg_tb;
         radix_taken = 1'b1;
       end
     end else begin
-      expect_error = !(address <= DROPPED_ADDRESS);
+      expect_error = !(address <= DROPPED_ADDRESS || address == REVISION_ADDRESS);
       case (address)
         COMMAND_ADDRESS: expected = 32'd0;
         STATUS_ADDRESS: expected = 32'(state);
         RADIX1_ADDRESS: expected = 32'(radix_view[1]);
         ROWS_ADDRESS: expected = 32'(model_rows);
+        REVISION_ADDRESS: expected = REVISION_VALUE;
         default: expected = 32'd0;
       endcase
       if (error !== expect_error)
@@ -1304,7 +1385,8 @@ module falakro_agg_tb;
     wait_clear_done(1'b0);
   endtask
 
-  // Probe a short state with the writes, and count a probe only when STATUS still shows that state after it
+  // Probe a short state with the writes and the REVISION read, and count a probe only when STATUS still shows that
+  // state after it
   task automatic probe_passing_state(int state);
     int index;
     int seen;
@@ -1315,7 +1397,7 @@ module falakro_agg_tb;
     bit error;
     index = 0;
     rounds = 0;
-    while (index < WRITE_PROBES) begin
+    while (index < PASSING_PROBES) begin
       rounds++;
       if (rounds > 24) begin
         fail($sformatf("could not hold state %0d for the probes", state));
@@ -1325,7 +1407,7 @@ module falakro_agg_tb;
         enter_flush();
       else
         enter_clear();
-      while (index < WRITE_PROBES) begin
+      while (index < PASSING_PROBES) begin
         run_probe(index, state, 1'b0, radix_taken);
         read_status(seen, capped);
         if (seen == state) begin
@@ -1346,7 +1428,7 @@ module falakro_agg_tb;
         leave_flush();
       else
         leave_clear();
-      note($sformatf("%0d of %0d probes confirmed in state %0d", index, WRITE_PROBES, state));
+      note($sformatf("%0d of %0d probes confirmed in state %0d", index, PASSING_PROBES, state));
     end
   endtask
 
@@ -1449,6 +1531,84 @@ module falakro_agg_tb;
     check_reset_values($sformatf("after the %s", label));
   endtask
 
+  // Write RADIX0 and read it back with no idle cycle. The read is issued one edge after its setup edge, so a
+  // one-cycle reset between those two edges comes before the issue and the read is served in CLEAR, while the same
+  // reset one edge later refuses it. The reset falls at least 4 ns after the apb_clk edge, well inside the window,
+  // because either outcome may occur where it changes close to an edge.
+  task automatic reset_behind_back_to_back_write(int edges_after_setup);
+    int setups;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    bit write_error;
+    bit read_error;
+    realtime window_start;
+    string label;
+    label = $sformatf("RADIX0 read right behind its write, core reset pulse %0d edges after the read's setup edge",
+                      edges_after_setup);
+    setups = apb_setup_edges;
+    radix_view[0] = 9;
+    fork
+      apb_transfer_pair(1'b1, RADIX0_ADDRESS, 32'd9, 1'b0, RADIX0_ADDRESS, 32'd0, write_data, write_error,
+                        read_data, read_error);
+      begin
+        wait (apb_setup_edges == setups + 2);
+        window_start = apb_setup_time + 10.0 * edges_after_setup;
+        if (!apb_setup_back_to_back)
+          fail($sformatf("%s: bench: the read did not follow the write with no idle cycle", label));
+        repeat (edges_after_setup) @(posedge apb_clk);
+        #4.0;
+        core_reset_pulse();
+        if (core_fall_time < window_start + 1.0 || core_rise_time > window_start + 9.0)
+          fail($sformatf("%s: bench: the reset from %0.3f to %0.3f ns is not inside the window from %0.3f ns",
+                         label, core_fall_time, core_rise_time, window_start));
+      end
+    join
+    if (write_error)
+      fail($sformatf("%s: the RADIX0 write was refused in IDLE", label));
+    if (edges_after_setup == 0) begin
+      if (read_error)
+        fail($sformatf("%s: the read was refused, expected OKAY after the reset", label));
+      else if (read_data !== 32'd1)
+        fail($sformatf("%s: the read gave %0d, expected 1 from after the reset", label, read_data));
+    end else begin
+      if (!read_error)
+        fail($sformatf("%s: the read ended with OKAY and %0d, expected apb_pslverr", label, read_data));
+      // The master sees apb_pready 5.01 ns after the edge that raises it
+      if (apb_ready_time > core_fall_time + 15.02)
+        fail($sformatf("%s: apb_pready rose %0.3f ns after core_rst_n fell, expected on the first apb_clk edge",
+                       label, apb_ready_time - 5.01 - core_fall_time));
+    end
+    note($sformatf("%s: %s, read data %0d", label, taken_text(read_error), read_data));
+    wait_clear_done(1'b0);
+    check_reset_values($sformatf("after the %s", label));
+  endtask
+
+  // Pairs of accesses with no idle cycle, and no reset
+  task automatic back_to_back_accesses();
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    bit first_error;
+    bit second_error;
+    apb_transfer_pair(1'b1, RADIX0_ADDRESS, 32'd9, 1'b0, RADIX0_ADDRESS, 32'd0, first_data, first_error,
+                      second_data, second_error);
+    if (first_error || second_error || second_data !== 32'd9)
+      fail($sformatf("RADIX0 write of 9 and a read right behind it: %s and %s, read %0d", taken_text(first_error),
+                     taken_text(second_error), second_data));
+    radix_view[0] = 9;
+    apb_transfer_pair(1'b0, STATUS_ADDRESS, 32'd0, 1'b1, RADIX0_ADDRESS, 32'd1025, first_data, first_error,
+                      second_data, second_error);
+    if (first_error || first_data !== 32'(STATE_IDLE) || !second_error)
+      fail($sformatf("STATUS read and a RADIX0 write of 1025 right behind it: %s with 0x%0h, then %s",
+                     taken_text(first_error), first_data, taken_text(second_error)));
+    apb_transfer_pair(1'b1, RADIX0_ADDRESS, 32'd0, 1'b1, RADIX0_ADDRESS, 32'd3, first_data, first_error,
+                      second_data, second_error);
+    if (!first_error || second_error)
+      fail($sformatf("RADIX0 writes of 0 and of 3 right behind it: %s, then %s", taken_text(first_error),
+                     taken_text(second_error)));
+    radix_view[0] = 3;
+    check_radixes("after accesses with no idle cycle");
+  endtask
+
   task automatic test_core_reset();
     int delays [10];
     logic [31:0] data;
@@ -1500,6 +1660,13 @@ module falakro_agg_tb;
       core_reset_during_access(1'b1, RADIX0_ADDRESS, 32'd7, delays[2 * index + 1], index % 2 == 0);
     for (int index = 0; index < 6; index++)
       core_reset_during_access(1'b0, ROWS_ADDRESS, 32'd0, delays[(2 * index + 2) % 10], index % 2 == 0);
+
+    note("accesses with no idle cycle between them");
+    back_to_back_accesses();
+
+    note("one-cycle core reset behind a RADIX0 write and its read with no idle cycle");
+    reset_behind_back_to_back_write(0);
+    reset_behind_back_to_back_write(1);
 
     note("accesses while the core is held in reset");
     fork
