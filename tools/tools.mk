@@ -19,6 +19,9 @@ IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # Clock skew is timed by OpenROAD, apart from the layout tool
 TIMER = openroad -no_splash -exit
 
+# The SRAM clock trims run in the layout tool's own timer, one thread for each of their parallel sessions
+TRIM_TIMER = laypnr -threads 1 -no_splash -exit
+
 # Equivalence, in the real folder because the checker refuses paths through links
 EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out \
 	--lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(addprefix --lib ,$(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib.gz)) \
