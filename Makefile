@@ -15,6 +15,13 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eq
 EARLY_DIR := build/signoff/early$(GRADE_SUFFIX)
 
+# A metal-only change, by its folder in eco/
+ECO ?= revision_bit2
+ECO_DIR := build/eco$(GRADE_SUFFIX)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_FINAL := $(ECO_DIR)/final
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
 include tools/tools.mk
 
 export FLOW_BUILD := $(BUILD)
@@ -29,7 +36,7 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
-	ci-flow equivalence early check-floorplan check-slots clean-flow replay report-routed-paths FORCE \
+	ci-flow equivalence early check-floorplan check-slots check-spares clean-flow spares replay report-routed-paths FORCE \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
 all: final
@@ -134,14 +141,21 @@ $(BUILD)/2_4_scan.odb: $(STAMPS)/2_4_scan
 	$(call run_logged,2_4_scan,$(PNR) flow/scan_swap.tcl)
 
 # Bit slices, global placement, scan stitching and placement with repair
-bitslice: $(BUILD)/3_1_bitslice.odb
-$(STAMPS)/3_1_bitslice: $(BUILD)/2_4_scan.odb flow/bitslice.tcl $(FLOW_LIB) FORCE
+bitslice: $(BUILD)/2_5_bitslice.odb
+$(STAMPS)/2_5_bitslice: $(BUILD)/2_4_scan.odb flow/bitslice.tcl $(FLOW_LIB) FORCE
 	$(stamp)
-$(BUILD)/3_1_bitslice.odb: $(STAMPS)/3_1_bitslice
-	$(call run_logged,3_1_bitslice,$(PNR) flow/bitslice.tcl)
+$(BUILD)/2_5_bitslice.odb: $(STAMPS)/2_5_bitslice
+	$(call run_logged,2_5_bitslice,$(PNR) flow/bitslice.tcl)
+
+# Spare cell clusters and the REVISION tie pairs, fixed before global placement
+spares: $(BUILD)/2_6_spares.odb
+$(STAMPS)/2_6_spares: $(BUILD)/2_5_bitslice.odb flow/spares.tcl $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/2_6_spares.odb: $(STAMPS)/2_6_spares
+	$(call run_logged,2_6_spares,$(PNR) flow/spares.tcl)
 
 gplace: $(BUILD)/3_2_gplace.odb
-$(STAMPS)/3_2_gplace: $(BUILD)/3_1_bitslice.odb flow/global_place.tcl $(FLOW_LIB) FORCE
+$(STAMPS)/3_2_gplace: $(BUILD)/2_6_spares.odb flow/global_place.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/3_2_gplace.odb: $(STAMPS)/3_2_gplace
 	$(call run_logged,3_2_gplace,$(PNR) flow/global_place.tcl)
@@ -158,6 +172,7 @@ $(STAMPS)/3_4_place: $(BUILD)/3_3_stitch.odb flow/place.tcl $(FLOW_LIB) FORCE
 $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
 	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
+	python3 scripts/check_spares.py $(BUILD)/3_4_place.def --cells $(BUILD)/spare_cells.tsv
 	$(call run_logged,place_grid,CHECK_STAGE=3_4_place CHECKS="grid supplies" $(PNR) flow/ci_checks.tcl)
 
 # Clock tree and its timing repair
@@ -192,11 +207,14 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 # ECO on the routed design
 eco: $(BUILD)/6_1_eco.odb
 SRAM_TRIM := scripts/sram_clock_trim.py scripts/sram_clock_trim.tcl
-$(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(SRAM_TRIM) $(FLOW_LIB) FORCE
+# The trims aim each SRAM clock pin at this share of its bank's register spread, as the clock tree stage does: the
+# layout tool's extraction reads the pins about 0.3 of a spread earlier than the skew report's timer
+SRAM_TRIM_TARGET := $(shell sed -n 's/^set sram_clock_target //p' flow/settings.tcl)
+$(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(SRAM_TRIM) tools/tools.mk $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
 	$(call run_logged,6_1_sram_sizes,python3 scripts/sram_clock_trim.py $(BUILD)/5_2_route.def --sizes --parts 4 \
-		--sdc $(SDC_FILE) --timer "$(TIMER)" --out $(BUILD)/reports/sram_sizes)
+		--target $(SRAM_TRIM_TARGET) --sdc $(SDC_FILE) --timer "$(TRIM_TIMER)" --out $(BUILD)/reports/sram_sizes)
 	$(call run_logged,6_1_eco,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_sizes/swaps.tsv $(PNR) flow/eco.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/6_1_eco.def
 
@@ -204,25 +222,27 @@ $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 final: $(FINAL)/$(DESIGN).def
-$(STAMPS)/6_2_final: $(BUILD)/6_1_eco.odb flow/final.tcl $(SRAM_TRIM) $(FLOW_LIB) FORCE
+$(STAMPS)/6_2_final: $(BUILD)/6_1_eco.odb flow/final.tcl $(SRAM_TRIM) tools/tools.mk $(FLOW_LIB) FORCE
 	$(stamp)
 $(FINAL)/$(DESIGN).def: $(STAMPS)/6_2_final
 	$(call run_logged,6_2_sram_trim,python3 scripts/sram_clock_trim.py $(BUILD)/6_1_eco.def \
-		--sdc $(SDC_FILE) --timer "$(TIMER)" --out $(BUILD)/reports/sram_trim)
+		--target $(SRAM_TRIM_TARGET) --sdc $(SDC_FILE) --timer "$(TRIM_TIMER)" --out $(BUILD)/reports/sram_trim)
 	@tail -1 $(LOGS)/6_2_sram_trim.log
 	$(call run_logged,6_2_final,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_trim/swaps.tsv $(PNR) flow/final.tcl)
 	@grep "violations in the final" $(LOGS)/6_2_final.log
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $@
+	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv
 
 # Merge the cell layouts into the routed layout; the SRAMs have no layout in the platform and stay black boxes
 gds: $(FINAL)/$(DESIGN).gds
+GDS_MERGE = python3 scripts/gds_merge.py $(1) $(2) --top $(DESIGN) \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	--allow-empty 'fakeregfile_.*'
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/gds_merge.py
-	$(call run_logged,gds,python3 scripts/gds_merge.py $< $@ --top $(DESIGN) \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-			$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-		--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--allow-empty 'fakeregfile_.*')
+	$(call run_logged,gds,$(call GDS_MERGE,$<,$@))
 	@tail -1 $(LOGS)/gds.log
 
 # Timing views at each corner, each in a session of its own, and the abstract
@@ -237,6 +257,45 @@ $(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flo
 		$(PNR) flow/views.tcl)
 $(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
 	$(call run_logged,views_fast,VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc $(PNR) flow/views.tcl)
+$(ECO_FINAL)/$(DESIGN)_slow.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
+	$(call run_logged,views_slow_$(ECO),FLOW_BUILD=$(ECO_DIR) VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc \
+		VIEW_LEF=$(ECO_FINAL)/$(DESIGN).lef $(PNR) flow/views.tcl)
+$(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
+	$(call run_logged,views_fast_$(ECO),FLOW_BUILD=$(ECO_DIR) VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc \
+		$(PNR) flow/views.tcl)
+
+# Metal-only change on the grade's released routed layout. eco/NAME holds the change script, which reconnects pins and
+# takes spare cells, and the patch that makes the RTL state the changed function. The RTL is patched in a copy, which
+# synthesis builds for the equivalence check; the layout keeps every cell's master, place and orientation, and only
+# the reconnected nets are routed again. The change's own sign-off configuration adds the frozen check.
+.PHONY: metal-eco eco-signoff
+metal-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN)_slow.lib $(ECO_FINAL)/$(DESIGN)_fast.lib
+
+$(ECO_SRC)/design.json: eco/$(ECO)/rtl.patch $(RTL_FILES) $(DESIGN_JSON)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb models $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < eco/$(ECO)/rtl.patch
+	sed 's#"\(rtl\|tb\|models\)/#"$(ECO_SRC)/\1/#' $(DESIGN_JSON) > $@
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/design.json $(SYNTH_SCRIPT) $(SDC_FILES)
+	$(call run_logged,synth_$(ECO),$(call SYNTH_RUN,$(ECO_DIR)/synth,$(ECO_RTL)))
+	@$(SYNTH_SUMMARY) $(LOGS)/synth_$(ECO).log
+
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v eco/$(ECO)/change.tcl flow/metal_eco.tcl $(FLOW_LIB) \
+		$(FINAL)/$(DESIGN).def
+	$(call run_logged,metal_eco_$(ECO),FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(FINAL)/$(DESIGN).odb \
+		ECO_SCRIPT=eco/$(ECO)/change.tcl $(PNR) flow/metal_eco.tcl)
+	@grep "nets reconnected\|violations in the final" $(LOGS)/metal_eco_$(ECO).log
+	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv --taken $(ECO_DIR)/reports/metal_eco_taken.txt
+
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
+	$(call run_logged,gds_$(ECO),$(call GDS_MERGE,$<,$@))
+	@tail -1 $(LOGS)/gds_$(ECO).log
+
+# Sign-off of the change: its frozen, equivalence, RTL, timing and routing checks
+ECO_CHECKS ?= frozen,equiv,rtl,timing,routing
+eco-signoff: metal-eco
+	signoff run signoff/$(CONFIG)_eco.toml -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
 
 # Picture of the routed design
 routed-image: $(FINAL)/$(DESIGN).def
@@ -291,6 +350,11 @@ image: $(BUILD)/3_4_place.odb
 check-slots: $(BUILD)/3_4_place.odb
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
 
+# Spare cells and REVISION tie pairs where the floorplan placed them, the reach of the clusters and their share
+check-spares: $(BUILD)/3_4_place.odb
+	python3 scripts/check_spares.py $(if $(wildcard $(FINAL)/$(DESIGN).def),$(FINAL)/$(DESIGN).def,$(BUILD)/3_4_place.def) \
+		--cells $(BUILD)/spare_cells.tsv
+
 check-floorplan: $(BUILD)/3_4_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
 
@@ -303,7 +367,7 @@ equivalence: $(BUILD)/3_3_stitch.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(call run_logged,eq_netlist,NETLIST_STAGE=3_3_stitch NETLIST_FILE=$(EQ_DIR)/in/stitched.v $(PNR) flow/write_netlist.tcl)
-	python3 scripts/strip_ports.py $(EQ_DIR)/in/stitched.v $(EQ_DIR)/in/netlist.v --port scan_out
+	python3 scripts/strip_ports.py $(EQ_DIR)/in/stitched.v $(EQ_DIR)/in/netlist.v --port scan_out --drop-cells spare_
 	$(EQ_REFERENCE)
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	$(EQ_JOB)

@@ -10,7 +10,10 @@ are faults of the interface document, found by reading the released
 design against it. P1 to P10 concern the SRAM port clock gates of
 release 1.2. P1 and P2 were found in the plan of that change, and P3 to
 P10 in an independent review of the gates as built against the
-requirements and the plan's power section.
+requirements and the plan's power section. S1 to S4 were found in the
+plan of the spare cells, the REVISION register and the metal-only ECO
+stage of release 1.3, and the rows after them in an independent review
+of that design as built.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +263,10 @@ requirements and the plan's power section.
        and the SRAM inputs' hold while a lag costs the loop. The trim
        scores the same window. The clock tree stage aims at 0.3 of the
        spread on estimated wires, because routing made the pins later,
-       and the trims at its middle.
+       and the trims at its middle. From release 1.3 the trims run in the
+       layout tool's timer and aim at 0.3 as well, and the report lets a
+       pin trail by up to 2.6 ps, the largest measured shift between the
+       two timers' extractions.
      - The skew report on both grades, and its run on a table with one
        pin moved 10 ps late, which failed
    * - P6
@@ -298,3 +304,49 @@ requirements and the plan's power section.
      - Note
      - The grade was built and signed off with the gates.
      - The release record of release 1.2
+   * - S1
+     - A spare flop with clock and data on the cluster's TIELO is either
+       a scan cell, which the scan stitch takes and stops on, or a plain
+       flop whose clock pin is unclocked in the constraints check, early
+       sign-off and sign-off's constrained check. The floorplan check
+       rejects a plain flop outside the reset synchronizers, and the
+       equivalence checker refuses registers that nothing reads.
+     - Serious
+     - Spare flops are the plain DFFHQNx1, added after the scan swap,
+       with D tied low and CLK joined to ``core_clk`` before the clock
+       tree, which hangs them on the column taps. Their names start with
+       ``spare_``, which the floorplan check exempts. The equivalence
+       checker accepts unread registers only under a reset claim, so the
+       equivalence run takes every ``spare_`` cell out of its copy of the
+       netlist, and stops if anything else reads one.
+     - Sign-off's equiv, rtl and structure checks on the first placed
+       layout with spares, constrained and the rest on the final layout,
+       and CI's constraints check, equivalence run and early sign-off
+   * - S2
+     - Synthesis drops the idle tie cell of each REVISION pair, and the
+       tie repair of placement replaces every tie cell by one beside each
+       load, so no bit keeps its partner and each cluster's TIELO breaks
+       into many.
+     - Serious
+     - The wrapper marks its 32 tie cells do-not-touch. The floorplan
+       script places and fixes the pairs and every spare cell, and marks
+       them and their nets do-not-touch, which the tie repair honours.
+     - ``scripts/check_spares.py`` after placement and on the final
+       layout (places, masters, ties and open outputs), and the REVISION
+       trial
+   * - S3
+     - The equivalence reference is built from the register and SRAM
+       libraries alone, and the traced bench models only the clock gate,
+       so neither builds once the RTL instantiates tie cells.
+     - Serious for CI
+     - The reference reads the library that holds the tie cells, and the
+       traced bench has models of both.
+     - ``make equivalence`` and ``make replay`` in CI
+   * - S4
+     - A project comparison of component places and GDS base layers
+       would copy sign-off's frozen check.
+     - Minor
+     - The sign-off configuration of a metal-only change adds the frozen
+       check (start: the grade's released final layout; keep: base
+       layers, pins, pin order, outline). No comparison of its own.
+     - The frozen check of the REVISION trial

@@ -714,10 +714,12 @@ the bank's gate, and each drives its pin through one buffer
 (``sram_clock_BANK_read`` or ``sram_clock_BANK_write``). Their sizes and
 threshold flavors were chosen by measured arrival, so that each SRAM
 clock pin arrives within its bank's registers at SS and FF, or leads the
-earliest by at most 1 ps, and never after the latest. The skew report of
-each grade checks this. In release-1.2 no pin trails its bank's
-registers, and the largest lead is 0.7 ps at 1.0625 GHz and 0.9 ps at
-1.2 GHz, both at FF. ``scan_en`` opens the port gates as it opens every
+earliest by at most 1 ps. The skew report of each grade checks this in
+a timer of its own, which may read a pin up to 2.6 ps after the latest
+register, the measured difference between its extraction and the layout
+tool's. In release-1.2 no pin trailed its bank's registers, and the
+largest lead was 0.7 ps at 1.0625 GHz and 0.9 ps at 1.2 GHz, both at
+FF. ``scan_en`` opens the port gates as it opens every
 other clock gate. The record "SRAM port clock gates" describes the
 trials that led to this branch.
 

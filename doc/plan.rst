@@ -236,6 +236,9 @@ document gives every field.
    * - 0x01C
      - DROPPED
      - Rows dropped at the cap
+   * - 0x024
+     - REVISION
+     - Release number, set by metal
 
 Clocks, resets and modes
 ------------------------
@@ -629,11 +632,23 @@ about a gate delay, and a gate behind the bank gate would trail them by
 one, which the accumulate loop cannot afford. Each gate therefore drives
 its pin through one buffer, which stands for the bank's leaf buffer, and
 the sizes and flavors of both are picked by measured arrival. A pin may
-lead its bank's earliest register by at most 1 ps at SS and FF and may
-never trail its latest. The spread of a bank's registers is only 2 to
-6 ps, and the gate-and-buffer branch runs 0.5 to 1 ps faster at FF than
-the gate-and-leaf-tree branch, so no choice of cells puts every pin
-strictly inside at both corners.
+lead its bank's earliest register by at most 1 ps at SS and FF. The
+spread of a bank's registers is only 2 to 6 ps, and the gate-and-buffer
+branch runs 0.5 to 1 ps faster at FF than the gate-and-leaf-tree branch,
+so no choice of cells puts every pin strictly inside at both corners.
+
+From release 1.3 the trims time the routed layout in the layout tool's
+own timer, and the skew report times it apart, in the open timer, on its
+own extraction. The two timers' delay calculations agree within 0.05 ps
+on the same parasitics, but their extractions differ. Over 12,160
+cases (each SRAM pin, each candidate pair of cells and each corner, in
+both grades at SS and FF) the layout tool's extraction put a pin
+earlier against its bank's registers than the open timer's, by 0.05 to
+2.53 ps, and never later. The trims therefore aim at 0.3 of the bank's
+spread, as the clock tree stage does, and the skew report lets a pin
+trail its bank's latest register by up to 2.6 ps, the largest measured
+shift rounded up; a lead stays at most 1 ps (record "SRAM clock trims
+in the layout tool").
 
 Clock gates for registers that load seldom were weighed on the
 workload's instance power at 1.2 GHz. The lanes already run on their own
@@ -650,6 +665,141 @@ queue clock gates, a trial not taken").
 The kit's SRAM view charges each clock edge in full. A compiled SRAM
 gates most of its internal clock with its enables, so the saving in
 silicon would be smaller than these figures show.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the block can take a change of function in metal
+alone, once its base layers are in a mask set. It carries clusters of
+spare cells, a REVISION register that metal sets, and a make target that
+applies a metal-only change to a grade's released routed layout.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` places the clusters after the bit slices and before
+global placement (stage ``2_6_spares``). Each cluster has 33 RVT cells,
+set in ``spare_cluster_cells`` in the flow settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - For
+   * - INVx2, BUFx2
+     - 4 each
+     - Inversions and buffers
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 3 each
+     - Gating and decode
+   * - AOI22x1, OAI22x1
+     - 3 each
+     - Two-way selects
+   * - XOR2x1, XNOR2x1
+     - 2 each
+     - Compares
+   * - DFFHQNx1
+     - 2
+     - A new state bit (plain register cell, no scan)
+   * - TIELOx1
+     - 1
+     - Ties every spare input
+
+Every spare logic input and each flop's D pin sits on the cluster's
+TIELO; every output is open. Each flop's CLK is joined to ``core_clk``
+before the clock tree, so the tree hangs it on its column's tap like any
+register. A flop with a tied clock would be unclocked in every timing
+check. The spare flops are added after the scan swap and are not in a
+chain. Their names start with ``spare_``, which the floorplan check
+reads, and the equivalence run takes every ``spare_`` cell out of its
+copy of the netlist after checking that nothing else reads its outputs.
+The equivalence checker accepts unread registers only under a reset
+claim, which is weaker than the power-up claim the run makes.
+
+The clusters follow the data flow, each place found by query:
+
+- one in each lane column, 3 um above the lane's bus registers (under
+  the queue), centred on the lane's row pins;
+- one in each bank's logic channel, 60% of the way from the macro to its
+  west (or the core edge) to the bank's bit-slice columns, at 36% of the
+  macro's height;
+- one at the middle of the crossbar band, 1 um above the bus registers,
+  level with ``row_valid`` and ``row_ready``, beside the arbiters;
+- one on the south row, centred on the drain pins, at the drain's output
+  register;
+- one at the west end, level with the APB pins.
+
+That is 19 clusters. A cluster fills four rows, and keeps 0.5 um from
+each bit-slice group and out of the rows of the clock spine. Every cell
+placed here is fixed and do-not-touch, so the tie repair, resizing and
+timing repair leave it alone. The flops get do-not-touch once the tree
+is built, since the tree builder must reconnect their clock pins.
+
+``scripts/check_spares.py`` runs after placement and on the final
+layout. It fails if any spare or REVISION tie cell is missing, moved,
+resized or freed, if a spare input has left its TIELO or a spare output
+drives anything, if a cluster is incomplete, if any standard cell lies
+more than 25 um (Manhattan) from the farthest cell of its nearest
+complete cluster, or if the spares' share of the standard-cell area is
+off 2% by more than half a point. Starting utilization is still measured
+on the floorplan, before any spare exists.
+
+REVISION
+~~~~~~~~
+
+REVISION at 0x024 reads the release number, 0x0103 for release 1.3, and
+refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
+cells, a TIEHI and a TIELO for each bit, marked do-not-touch so that
+synthesis keeps both cells of every pair and the read-data gating
+behind them. Each bit is wired to one cell of its pair. The value is the
+package constant ``REVISION``, so the RTL always states what the metal
+sets. The floorplan places the pairs side by side, four pairs a row, in
+a block 6 um east of the west cluster, fixed and do-not-touch, with
+their nets do-not-touch as well. Both grades read the same value.
+
+A metal change of one bit moves the input of that bit's gate from one
+cell of its pair to the other, and changes ``REVISION`` to match.
+The traced bench has models of both tie cells, and the equivalence
+reference reads the library that holds them.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change lives in ``eco/NAME/``:
+
+- ``change.tcl``, which reconnects pins and takes spare cells. Helpers
+  of ``flow/metal_eco.tcl`` find an instance or pin by name, the loads
+  of a net, and the nearest free spare of a kind to a pin.
+- ``rtl.patch``, which makes the RTL state the changed function.
+
+``make metal-eco ECO=NAME [GRADE=...]`` then:
+
+1. copies the RTL, bench and models into ``build/eco/NAME/src``, applies
+   the patch there and writes a design description that points at the
+   copy;
+2. synthesizes the patched RTL, for the equivalence check;
+3. loads the grade's released final database, runs the change, and
+   stops if any cell was added, removed, resized or moved;
+4. tears out the wires of the nets whose connections changed, routes
+   them with every other wire left in place, and stops on a routing or
+   antenna violation;
+5. extracts, times at SS and FF, and stops on a setup or hold miss;
+6. writes the final DEF, database, netlist and constraints, checks the
+   spares again (the ones taken judged for place alone), and builds the
+   GDS and the timing views.
+
+``make eco-signoff ECO=NAME`` runs the change's own sign-off
+configuration (``signoff/falakro_agg_eco.toml``, and
+``falakro_agg_1200_eco.toml`` for the other grade). It includes the
+grade's limits and adds the frozen check, with the released final layout
+as its start and base layers, pins, pin order and outline kept. Its
+equivalence check compares the changed layout with the resynthesized
+patched RTL, and its RTL check with the patched RTL. The project writes
+no comparison of layers or places of its own.
+
+A spare flop that a change takes stays out of the scan chains. The
+change's record gives the coverage it loses.
 
 RTL freeze
 ----------

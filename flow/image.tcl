@@ -139,6 +139,26 @@ gui::show {
     incr highlight
   }
 
+  # The spare clusters and the REVISION tie pairs, in the viewer's blue and dark magenta highlight groups
+  set spares {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match ${spare_prefix}_* $name]} {
+      lappend spares $inst
+    } elseif {[regexp $revision_tie_pattern $name]} {
+      lappend ties $inst
+    }
+  }
+  foreach {members text group color} [list $spares "[llength $spares] spare cells" 7 "#6080ff" \
+      $ties "[llength $ties] REVISION ties" 6 "#c040c0"] {
+    foreach inst $members {
+      gui::highlight_inst [$inst getName] $group
+    }
+    set key_y [expr {$key_y - $line}]
+    gui::add_label $key_x $key_y $text "left center" $color $text_size
+  }
+
   set area [list -$marker [expr {-$marker - 2 * $line}] [expr {$die_width + $key_pixels * $micron}] \
     [expr {$die_height + $marker + $line}]]
   save_image -width $::env(IMAGE_WIDTH) -area $area $::env(IMAGE_PNG)

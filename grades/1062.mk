@@ -1,5 +1,6 @@
 # The 1.0625 GHz grade, released in 1.0 and 1.2: core_clk at 941 ps
 CONFIG := falakro_agg
+DESIGN_JSON := design.json
 GRADE_SUFFIX :=
 CORE_PERIOD := 941
 GRADE_SETTINGS :=

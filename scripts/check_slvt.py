@@ -21,19 +21,24 @@ def main():
 
     if not os.path.exists(args.netlist):
         sys.exit(f"error: {args.netlist} is missing")
-    limit = float(read_settings(args.settings)["slvt_share_limit"])
+    settings = read_settings(args.settings)
+    limit = float(settings["slvt_share_limit"])
+    spare_prefix = settings["spare_prefix"] + "_"
 
     # Count instances by threshold flavor
     print(f"reading {args.netlist}")
     flavors = Counter()
     left_out = Counter()
+    spares = Counter()
     with open(args.netlist) as netlist:
         for line in netlist:
-            match = re.match(r"\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(", line)
+            match = re.match(r"\s*(\w+)_ASAP7_75t_(R|L|SL)\s+(\S+)\s*\(", line)
             if not match:
                 continue
             if match.group(1).startswith(PHYSICAL_ONLY):
                 left_out[match.group(1)] += 1
+            elif match.group(3).lstrip("\\").startswith(spare_prefix):
+                spares[match.group(2)] += 1
             else:
                 flavors[match.group(2)] += 1
 
@@ -43,7 +48,10 @@ def main():
     share = flavors["SL"] / cells
     print(f"  LVT {flavors['L']}, RVT {flavors['R']}, SLVT {flavors['SL']} cells")
     print(f"  left out: {sum(left_out.values())} taps, end caps, fillers and decaps")
-    print(f"SLVT {flavors['SL']} of {cells} standard cells, {100 * share:.2f}% (limit {100 * limit:.0f}%)")
+    every = cells + sum(spares.values())
+    print(f"  spare cells, counted apart: {sum(spares.values())} (SLVT {spares['SL']}); with them SLVT is "
+          f"{100 * (flavors['SL'] + spares['SL']) / every:.2f}% of {every}")
+    print(f"SLVT {flavors['SL']} of {cells} design cells, {100 * share:.2f}% (limit {100 * limit:.0f}%)")
     if share > limit:
         print("SLVT share check failed")
         sys.exit(1)

@@ -125,7 +125,7 @@ def main():
         swaps += [(gate, gate_master), (buffer, buffer_master)]
         spans = ", ".join(f"{corner} {a:.1f} in {low:.1f} to {high:.1f}"
                           for corner, (a, low, high) in zip(("SS", "FF"), arrivals))
-        print(f"{pin:38s} {gate_master:20s} {buffer_master:20s} {spans}, {outside:.1f} ps outside, {early:.1f} ps early")
+        print(f"{pin:38s} {gate_master:20s} {buffer_master:20s} {spans}, {outside:.2f} ps outside, {early:.2f} ps early")
 
     with open(os.path.join(args.out, "swaps.tsv"), "w") as file:
         file.write("instance\tmaster\n")
