@@ -5,9 +5,9 @@ SLOW_LIBS := $(foreach vt,R L SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_
 
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(abspath $(2))" SYNTH_SDC=$(abspath $(SDC_FILE)) \
+SYNTH_RUN = SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(2)" SYNTH_SDC=$(abspath $(SDC_FILE)) \
 	gatesyn $(SYNTH_SCRIPT)
-SYNTH = $(call SYNTH_RUN,$(BUILD)/synth,$(RTL_FILES))
+SYNTH = $(call SYNTH_RUN,$(BUILD)/synth,$(abspath $(RTL_FILES)))
 SYNTH_SUMMARY = grep "FLOW-040"
 
 # Place and route, from the flow's Tcl
