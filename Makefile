@@ -20,7 +20,6 @@ ECO ?= revision_bit2
 ECO_DIR := build/eco$(GRADE_SUFFIX)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_FINAL := $(ECO_DIR)/final
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 include tools/tools.mk
 
@@ -271,31 +270,40 @@ $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func
 .PHONY: metal-eco eco-signoff
 metal-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN)_slow.lib $(ECO_FINAL)/$(DESIGN)_fast.lib
 
-$(ECO_SRC)/design.json: eco/$(ECO)/rtl.patch $(RTL_FILES) $(DESIGN_JSON)
+$(ECO_SRC)/design.json: eco/$(ECO)/design.patch $(RTL_FILES) $(DESIGN_JSON) $(wildcard tb/* tb/cells/* models/*)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb models $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) < eco/$(ECO)/rtl.patch
-	sed 's#"\(rtl\|tb\|models\)/#"$(ECO_SRC)/\1/#' $(DESIGN_JSON) > $@
+	cp -r rtl tb models $(DESIGN_JSON) $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < eco/$(ECO)/design.patch
+	sed 's#"\(rtl\|tb\|models\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/$(DESIGN_JSON) > $@.new
+	mv $@.new $@
 
+# The patched copy's RTL, as its design description lists it, so that a patch may add a file
 $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/design.json $(SYNTH_SCRIPT) $(SDC_FILES)
-	$(call run_logged,synth_$(ECO),$(call SYNTH_RUN,$(ECO_DIR)/synth,$(ECO_RTL)))
+	$(call run_logged,synth_$(ECO),$(call SYNTH_RUN,$(ECO_DIR)/synth,$$(python3 -c 'import json; import os; import sys; \
+		print(" ".join(os.path.abspath(f) for f in json.load(open(sys.argv[1]))["files"]))' $<)))
 	@$(SYNTH_SUMMARY) $(LOGS)/synth_$(ECO).log
 
-$(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v eco/$(ECO)/change.tcl flow/metal_eco.tcl $(FLOW_LIB) \
+# A change script of the grade's own (change_1200.tcl) stands in for change.tcl, since synthesis names gates by grade
+ECO_SCRIPT = $(firstword $(wildcard eco/$(ECO)/change$(GRADE_SUFFIX).tcl) eco/$(ECO)/change.tcl)
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPT) flow/metal_eco.tcl $(FLOW_LIB) \
 		$(FINAL)/$(DESIGN).def
-	$(call run_logged,metal_eco_$(ECO),FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(FINAL)/$(DESIGN).odb \
-		ECO_SCRIPT=eco/$(ECO)/change.tcl $(PNR) flow/metal_eco.tcl)
+	@echo "$(RELEASE_DEF_SHA256)  $(FINAL)/$(DESIGN).def" | sha256sum --check --quiet \
+		|| { echo "$(FINAL)/$(DESIGN).def is not the grade's released layout"; exit 1; }
+	$(call run_logged,metal_eco_$(ECO),FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(FINAL)/$(DESIGN).odb ECO_GRADE=$(GRADE) \
+		ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) flow/metal_eco.tcl)
 	@grep "nets reconnected\|violations in the final" $(LOGS)/metal_eco_$(ECO).log
-	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv --taken $(ECO_DIR)/reports/metal_eco_taken.txt
+	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv --taken $(ECO_DIR)/reports/metal_eco_taken.txt \
+		--revision $$(sed -n "s/.*localparam logic \[15:0\] REVISION = 16'h\([0-9a-fA-F]*\);.*/0x\1/p" $(ECO_SRC)/rtl/agg_pkg.sv)
 
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 	$(call run_logged,gds_$(ECO),$(call GDS_MERGE,$<,$@))
 	@tail -1 $(LOGS)/gds_$(ECO).log
 
-# Sign-off of the change: its frozen, equivalence, RTL, timing and routing checks
-ECO_CHECKS ?= frozen,equiv,rtl,timing,routing
+# Sign-off of the change: every check of its configuration, or those that ECO_CHECKS names, in a folder of its own
+ECO_CHECKS ?=
 eco-signoff: metal-eco
-	signoff run signoff/$(CONFIG)_eco.toml -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
+	signoff run signoff/$(CONFIG)_eco.toml -D eco=$(ECO) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) \
+		--out build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
 
 # Picture of the routed design
 routed-image: $(FINAL)/$(DESIGN).def

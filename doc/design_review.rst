@@ -350,3 +350,97 @@ of that design as built.
        check (start: the grade's released final layout; keep: base
        layers, pins, pin order, outline). No comparison of its own.
      - The frozen check of the REVISION trial
+   * - S5
+     - Every metal-only change stops at its first reconnection: the
+       spare and tie cells and their nets are do-not-touch, and the
+       layout database refuses to connect or disconnect a pin on them.
+       The REVISION trial stopped so on its first run.
+     - Serious
+     - The change helpers lift do-not-touch on the cells and nets that
+       they reconnect, and set it again after.
+     - The REVISION trial's metal-eco run
+   * - S6
+     - The spare check of a changed layout counted a spare that the
+       change took as missing, so its cluster failed as incomplete and
+       the make rule deleted the changed layout.
+     - Serious
+     - With the change's list of taken spares, completeness and reach
+       are judged on the base, taken cells for place alone, and the free
+       spares left in each touched cluster are printed.
+     - ``scripts/check_spares.py`` in the metal-eco rule
+   * - S7
+     - ``make eco-signoff`` ran only the frozen, equivalence, RTL, timing
+       and routing checks, so a real change would skip DRC, LVS, the
+       bench and the rest.
+     - Serious
+     - ``make eco-signoff`` runs every check of the change's
+       configuration unless ``ECO_CHECKS`` names some; the trial names
+       the five that the release plan asks for. The project's own checks
+       are not run on a changed layout.
+     - The Makefile; the trial's record
+   * - S8
+     - The trial's patch changed the RTL's value alone, so the bench of
+       the patched copy still expected 0x0103 and would fail.
+     - Moderate
+     - ``design.patch`` changes the RTL and the bench's expected value.
+     - The patch
+   * - S9
+     - The 1.2 GHz grade's change configuration read a design
+       description that the make rule never wrote.
+     - Moderate
+     - Both configurations read ``src/design.json``, which the rule
+       writes from the grade's description.
+     - ``signoff validate`` of both configurations; the 1.2 GHz
+       configuration has not been run on a change
+   * - S10
+     - The stage built on whatever final layout the work tree held, and
+       the frozen check started from that same file, so a base that had
+       drifted from the mask set would pass.
+     - Moderate
+     - The metal-eco rule first checks the base's sha256 against the
+       grade's released layout and stops otherwise.
+     - The Makefile
+   * - S11
+     - The spare check passed a floating spare input (it read only the
+       pins that the DEF lists), a spare flop clock on a data net, and a
+       REVISION bit whose gate read neither tie cell.
+     - Moderate
+     - Every input pin of a spare master, from the kit's LEF, must sit
+       on the cluster's TIELO; a spare flop's clock must be on a net
+       that the DEF marks as a clock; with the RTL's value, each
+       REVISION bit's gate must read the cell of its pair that the value
+       names, and the partner nothing.
+     - The check on a DEF with one spare input cut, which failed, and on
+       the trial's layout against 0x0103, which failed on bit 2
+   * - S12
+     - A change script names synthesized gates, whose names differ by
+       grade; a patch that adds an RTL file was not synthesized; the
+       patched copy was not renewed when the bench changed.
+     - Minor
+     - A grade's own ``change_1200.tcl`` stands in for ``change.tcl``
+       where present, and the script sees the grade. The copy's design
+       description lists what synthesis reads. The copy follows the
+       bench and models.
+     - The Makefile
+   * - S13
+     - A second metal spin cannot start from the first: the stage
+       always starts from the grade's released layout.
+     - Minor
+     - Not fixed. A changed layout that is released becomes the grade's
+       released layout, and the next change starts from it.
+     - None
+   * - S14
+     - Every spare flop runs on ``core_clk``, so a fix of APB-side
+       state has no spare flop on ``apb_clk``.
+     - Minor
+     - Not fixed. The APB side is 282 cells; a fix there would need a
+       spare flop's clock moved to the ``apb_clk`` tree, which is a
+       metal change too.
+     - None
+   * - S15
+     - The reach margin is thin: the farthest cell lies 24.0 um
+       (1.0625 GHz) and 24.1 um (1.2 GHz) from a complete cluster in the
+       final layouts, against 25 um.
+     - Minor
+     - Not changed. The check judges every placed and final layout.
+     - ``scripts/check_spares.py`` in the place and final rules

@@ -771,7 +771,8 @@ A change lives in ``eco/NAME/``:
 - ``change.tcl``, which reconnects pins and takes spare cells. Helpers
   of ``flow/metal_eco.tcl`` find an instance or pin by name, the loads
   of a net, and the nearest free spare of a kind to a pin.
-- ``rtl.patch``, which makes the RTL state the changed function.
+- ``design.patch``, which makes the RTL state the changed function, and
+  the bench expect it.
 
 ``make metal-eco ECO=NAME [GRADE=...]`` then:
 

@@ -18,7 +18,10 @@ proc eco_plain_name {name} {
   return [string map {\\ ""} $name]
 }
 
-# Helpers for change scripts. Names are given without escapes.
+# Helpers for change scripts. Names are given without escapes. eco_grade is the speed grade (1062 or 1200), for a
+# change whose synthesized gate names differ by grade.
+set eco_grade $::env(ECO_GRADE)
+
 proc eco_instance {name} {
   foreach inst [[block] getInsts] {
     if {[eco_plain_name [$inst getName]] eq $name} {
@@ -42,7 +45,9 @@ proc eco_output_net {iterm} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [block] eco_[eco_plain_name [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]]
     $net setSigType SIGNAL
-    $iterm connect $net
+    eco_unguarded [list [$iterm getInst]] {
+      $iterm connect $net
+    }
   }
   return $net
 }
@@ -61,20 +66,26 @@ proc eco_loads {net} {
 proc eco_connect {iterm net} {
   puts "connect [eco_plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]: \
 [expr {[$iterm getNet] eq "NULL" ? "open" : [eco_plain_name [[$iterm getNet] getName]]}] -> [eco_plain_name [$net getName]]"
-  # Do-not-touch guards the nets of spare and tie cells against the repair steps; a metal-only change moves them on
-  # purpose, so the guard is lifted for the move and set again
-  set nets [list $net]
+  # Do-not-touch guards the spare and tie cells and their nets against the repair steps; a metal-only change moves
+  # them on purpose, so the guard is lifted for the move and set again
+  set guarded [list $net [$iterm getInst]]
   if {[$iterm getNet] ne "NULL"} {
-    lappend nets [$iterm getNet]
+    lappend guarded [$iterm getNet]
   }
-  set held [lmap guarded $nets {$guarded isDoNotTouch}]
-  foreach guarded $nets {
-    $guarded setDoNotTouch 0
+  eco_unguarded $guarded {
+    $iterm disconnect
+    $iterm connect $net
   }
-  $iterm disconnect
-  $iterm connect $net
-  foreach guarded $nets flag $held {
-    $guarded setDoNotTouch $flag
+}
+
+proc eco_unguarded {objects body} {
+  set held [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $body
+  foreach object $objects flag $held {
+    $object setDoNotTouch $flag
   }
 }
 

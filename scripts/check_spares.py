@@ -9,12 +9,13 @@ named by --taken and judged for place alone.
 """
 
 import argparse
+import glob
 import os
 import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import Check, Def, read_lef_sizes, read_settings
+from check_floorplan import PLATFORM, Check, Def, read_lef_sizes, read_settings
 
 # Taps, end caps, fillers and decaps carry no logic and are left out of the standard-cell area and the reach
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -30,6 +31,36 @@ def read_recipe(path):
     if len(fields) % 2 or not fields:
         sys.exit(f"error: spare_cluster_cells in {path} is not a list of masters and counts")
     return {fields[i]: int(fields[i + 1]) for i in range(0, len(fields), 2)}
+
+
+def read_lef_pins(masters):
+    """Signal pins of the spare masters, by direction, from the kit's cell LEFs"""
+    pins = {}
+    files = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+    for path in files:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            if match.group(1) not in masters:
+                continue
+            found = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", match.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                found[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            pins[match.group(1)] = found
+    missing = sorted(set(masters) - set(pins))
+    if missing:
+        sys.exit(f"error: no LEF pins for {missing}")
+    return pins
+
+
+def clock_nets(path):
+    """Nets that the DEF marks as clock nets"""
+    text = open(path).read()
+    section = Def.section(text, "NETS")
+    return {m.group(1) for m in re.finditer(r"^\s*- (\S+)[^;]*?\+ USE CLOCK", section, re.M | re.S)}
 
 
 def read_table(path):
@@ -64,6 +95,8 @@ def main():
     parser.add_argument("--cells", required=True, help="table of the spare and tie cells that the floorplan placed")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--taken", help="file of the spare cells that a metal-only change took, one a line")
+    parser.add_argument("--revision", help="REVISION value that the RTL states (for example 0x0103): each bit's gate "
+                        "must read that cell of its tie pair, and the other cell nothing")
     args = parser.parse_args()
     taken = set()
     if args.taken:
@@ -113,6 +146,8 @@ def main():
     for name in spares:
         clusters[table[name][4]].append(name)
     miswired = []
+    lef_pins = read_lef_pins({table[n][0] for n in spares})
+    clocks = clock_nets(args.layout)
     for cluster, names in clusters.items():
         ties_of = [n for n in names if table[n][0].startswith("TIELO")]
         if len(ties_of) != 1:
@@ -123,16 +158,16 @@ def main():
             if name in taken or name == ties_of[0]:
                 continue
             master = table[name][0]
-            for pin, net in by_instance[name].items():
-                if pin in OUTPUT_PINS:
-                    miswired.append(f"{name}/{pin} drives {net}")
+            for pin, direction in lef_pins[master].items():
+                net = by_instance[name].get(pin)
+                if direction == "OUTPUT":
+                    if net is not None:
+                        miswired.append(f"{name}/{pin} drives {net}")
                 elif pin == "CLK":
-                    if net == tie_net:
-                        miswired.append(f"{name}/CLK is tied")
+                    if net not in clocks:
+                        miswired.append(f"{name}/CLK on {net}, no clock net")
                 elif net != tie_net:
                     miswired.append(f"{name}/{pin} on {net}, not on {tie_net}")
-            if master.startswith("DFF") and "CLK" not in by_instance[name]:
-                miswired.append(f"{name}/CLK is open")
     check.expect(not miswired, "every spare input tied to its cluster's TIELO, every spare flop clocked, every output "
                  "open" + (f"; {len(miswired)} not: {miswired[:3]}" if miswired else ""))
 
@@ -142,8 +177,10 @@ def main():
     for cluster, names in sorted(clusters.items()):
         have = defaultdict(int)
         for name in names:
-            if name not in taken:
-                have[table[name][0]] += 1
+            have[table[name][0]] += 1
+        used = [n for n in names if n in taken]
+        if used:
+            print(f"  cluster {cluster}: {len(used)} spare cells taken by the change, {len(names) - 1 - len(used)} free")
         missing = {m: c - have[m] for m, c in recipe.items() if have[m] < c}
         if have.get("TIELOx1_ASAP7_75t_R", 0) != 1:
             missing["TIELOx1_ASAP7_75t_R"] = 1
@@ -158,7 +195,32 @@ def main():
             centers.append((x / layout.scale + width / 2, y / layout.scale + height / 2))
         complete[cluster] = [max(sx * cx + sy * cy for cx, cy in centers) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
     check.expect(len(complete) == len(clusters) and complete,
-                 f"{len(complete)} of {len(clusters)} clusters complete ({sum(recipe.values()) + 1} cells each)")
+                 f"{len(complete)} of {len(clusters)} clusters complete ({sum(recipe.values()) + 1} cells each"
+                 + (", spares taken by the change counted as placed)" if taken else ")"))
+
+    # REVISION: each bit's gate reads the cell of its pair that the RTL's value names, and the other cell nothing
+    if args.revision:
+        print("REVISION wiring")
+        value = int(args.revision, 0)
+        pairs = defaultdict(dict)
+        for name in ties:
+            match = re.search(r"g_bit\\?\[(\d+)\\?\]\.u_(low|high)$", name)
+            if match:
+                pairs[int(match.group(1))][match.group(2)] = name
+        wrong = []
+        for bit in range(16):
+            if set(pairs[bit]) != {"low", "high"}:
+                wrong.append(f"bit {bit} has no tie pair")
+                continue
+            loads = {}
+            for side, pin in (("low", "L"), ("high", "H")):
+                net = by_instance[pairs[bit][side]].get(pin)
+                loads[side] = [p for p in layout.nets.get(net, []) if p[0] != pairs[bit][side]] if net else []
+            wanted, other = ("high", "low") if value >> bit & 1 else ("low", "high")
+            if not loads[wanted] or loads[other]:
+                wrong.append(f"bit {bit}: {len(loads[wanted])} loads on its {wanted} cell, {len(loads[other])} on its {other} cell")
+        check.expect(not wrong, f"every REVISION bit read from the tie cell that {value:#06x} names, its partner unread"
+                     + (f"; {len(wrong)} not: {wrong[:3]}" if wrong else ""))
 
     listed = set(table)
     worst = (0.0, None, None)

@@ -6,7 +6,7 @@
 
 include = ["signoff/falakro_agg_1200.limits.toml", "signoff/falakro_agg_common.toml"]
 name = "falakro_agg_1200-$eco"
-design = "build/eco_1200/$eco/src/design_1200.json"
+design = "build/eco_1200/$eco/src/design.json"
 
 [vars]
 eco = "revision_bit2"
