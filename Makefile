@@ -15,6 +15,10 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eq
 EARLY_DIR := build/signoff/early$(GRADE_SUFFIX)
 
+# REVISION as the RTL states it, which the spare check holds the tie wiring to
+REVISION_OF = $(shell sed -n "s/.*localparam logic \[15:0\] REVISION = 16'h\([0-9a-fA-F]*\);.*/0x\1/p" $(1))
+REVISION_VALUE := $(call REVISION_OF,rtl/agg_pkg.sv)
+
 # A metal-only change, by its folder in eco/
 ECO ?= revision_bit2
 ECO_DIR := build/eco$(GRADE_SUFFIX)/$(ECO)
@@ -171,7 +175,7 @@ $(STAMPS)/3_4_place: $(BUILD)/3_3_stitch.odb flow/place.tcl $(FLOW_LIB) FORCE
 $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
 	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
-	python3 scripts/check_spares.py $(BUILD)/3_4_place.def --cells $(BUILD)/spare_cells.tsv
+	python3 scripts/check_spares.py $(BUILD)/3_4_place.def --cells $(BUILD)/spare_cells.tsv --revision $(REVISION_VALUE)
 	$(call run_logged,place_grid,CHECK_STAGE=3_4_place CHECKS="grid supplies" $(PNR) flow/ci_checks.tcl)
 
 # Clock tree and its timing repair
@@ -230,7 +234,7 @@ $(FINAL)/$(DESIGN).def: $(STAMPS)/6_2_final
 	$(call run_logged,6_2_final,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_trim/swaps.tsv $(PNR) flow/final.tcl)
 	@grep "violations in the final" $(LOGS)/6_2_final.log
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $@
-	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv
+	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv --revision $(REVISION_VALUE)
 
 # Merge the cell layouts into the routed layout; the SRAMs have no layout in the platform and stay black boxes
 gds: $(FINAL)/$(DESIGN).gds
@@ -293,7 +297,7 @@ $(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPT) flow/meta
 		ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) flow/metal_eco.tcl)
 	@grep "nets reconnected\|violations in the final" $(LOGS)/metal_eco_$(ECO).log
 	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv --taken $(ECO_DIR)/reports/metal_eco_taken.txt \
-		--revision $$(sed -n "s/.*localparam logic \[15:0\] REVISION = 16'h\([0-9a-fA-F]*\);.*/0x\1/p" $(ECO_SRC)/rtl/agg_pkg.sv)
+		--revision $(call REVISION_OF,$(ECO_SRC)/rtl/agg_pkg.sv)
 
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 	$(call run_logged,gds_$(ECO),$(call GDS_MERGE,$<,$@))
@@ -361,7 +365,7 @@ check-slots: $(BUILD)/3_4_place.odb
 # Spare cells and REVISION tie pairs where the floorplan placed them, the reach of the clusters and their share
 check-spares: $(BUILD)/3_4_place.odb
 	python3 scripts/check_spares.py $(if $(wildcard $(FINAL)/$(DESIGN).def),$(FINAL)/$(DESIGN).def,$(BUILD)/3_4_place.def) \
-		--cells $(BUILD)/spare_cells.tsv
+		--cells $(BUILD)/spare_cells.tsv --revision $(REVISION_VALUE)
 
 check-floorplan: $(BUILD)/3_4_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl

@@ -6,8 +6,9 @@ GRADE_SUFFIX := _1200
 CORE_PERIOD := 833
 GRADE_SETTINGS := flow/settings_1200.tcl
 
-# Final DEF of release 1.2 (run port-gates-1200), which the grade must rebuild byte for byte
-RELEASE_DEF_SHA256 := aeea2f7a7fa44fd610a32cee0c191b3a63dec6a0f4d3f94bd2bfed970ecb4dd5
+# Final DEF of release 1.3 (run spares-1200), which the grade must rebuild byte for byte, and from which a metal-only
+# change of the grade starts
+RELEASE_DEF_SHA256 := 9379c9578cb3f0860b531978dc83b9aec57ac8589cb49ad8475e59d02a5b5cc5
 
 # Workload power in mW, at least 15% below release 1.1's 72.1 mW
 POWER_TARGET_MW := 61.3
