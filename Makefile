@@ -289,10 +289,10 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/design.json $(SYNTH_SCRIPT) $(SDC_FILES
 
 # A change script of the grade's own (change_1200.tcl) stands in for change.tcl, since synthesis names gates by grade
 ECO_SCRIPT = $(firstword $(wildcard eco/$(ECO)/change$(GRADE_SUFFIX).tcl) eco/$(ECO)/change.tcl)
-$(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPT) flow/metal_eco.tcl $(FLOW_LIB) \
-		$(FINAL)/$(DESIGN).def
+# The base is the grade's released layout as it stands, never rebuilt here: make final builds it first.
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPT) flow/metal_eco.tcl $(FLOW_LIB)
 	@echo "$(RELEASE_DEF_SHA256)  $(FINAL)/$(DESIGN).def" | sha256sum --check --quiet \
-		|| { echo "$(FINAL)/$(DESIGN).def is not the grade's released layout"; exit 1; }
+		|| { echo "$(FINAL)/$(DESIGN).def is missing or is not the grade's released layout"; exit 1; }
 	$(call run_logged,metal_eco_$(ECO),FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(FINAL)/$(DESIGN).odb ECO_GRADE=$(GRADE) \
 		ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) flow/metal_eco.tcl)
 	@grep "nets reconnected\|violations in the final" $(LOGS)/metal_eco_$(ECO).log
