@@ -1,4 +1,4 @@
-# Own checks: scan shift, reset, SLVT share and starting utilization
+# Own checks: scan shift, reset, SLVT share, starting utilization, spare cells, reset paths and the release layout
 
 include tools/checks.mk
 
@@ -10,7 +10,7 @@ CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NET
 CHECK_CHAINS ?= $(BUILD)/scan_chains.tsv
 CHECK_FLOORPLAN ?= $(BUILD)/2_1_floorplan.def
 CHECK_RTL ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
-OWN_CHECKS := check-scan check-reset check-slvt check-util check-reset-ports $(if $(RELEASE_DEF_SHA256),check-release-layout)
+OWN_CHECKS := check-scan check-reset check-slvt check-util check-spares check-reset-ports $(if $(RELEASE_DEF_SHA256),check-release-layout)
 
 .PHONY: check-own $(OWN_CHECKS) check-release-layout
 

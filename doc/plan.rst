@@ -808,7 +808,11 @@ RTL freeze
 The RTL is frozen at commit c8c259b. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message. Release 1.2 changes it once, at commit 20f5ce8, for the
-SRAM port gates, whose reason is the power report of release 1.1. The outline is fixed with it: a die of 200.88 um by
+SRAM port gates, whose reason is the power report of release 1.1.
+Release 1.3 changes it at commit a304091 for REVISION, whose reason is
+the need for a revision that metal can change (this plan, "Spare cells
+and metal-only changes"); the outline held, at 54.2% starting
+utilization. The outline is fixed with it: a die of 200.88 um by
 50.22 um (10,088 um2) with a core of 199.80 um by 49.14 um, which the
 synthesized area of that commit gives at 54% starting utilization.
 The specification's limits hold the die to that outline, at most
