@@ -56,11 +56,13 @@ def read_lef_pins(masters):
     return pins
 
 
-def clock_nets(path):
-    """Nets that the DEF marks as clock nets"""
+def clock_nets(path, port):
+    """Nets that the DEF marks as clock nets, and the clock port's own net, which is not marked before the tree"""
     text = open(path).read()
     section = Def.section(text, "NETS")
-    return {m.group(1) for m in re.finditer(r"^\s*- (\S+)[^;]*?\+ USE CLOCK", section, re.M | re.S)}
+    nets = {m.group(1) for m in re.finditer(r"^\s*- (\S+)[^;]*?\+ USE CLOCK", section, re.M | re.S)}
+    nets |= {m.group(1) for m in re.finditer(r"^\s*- (\S+)[^;]*?\( PIN " + re.escape(port) + r" \)", section, re.M | re.S)}
+    return nets
 
 
 def read_table(path):
@@ -147,7 +149,7 @@ def main():
         clusters[table[name][4]].append(name)
     miswired = []
     lef_pins = read_lef_pins({table[n][0] for n in spares})
-    clocks = clock_nets(args.layout)
+    clocks = clock_nets(args.layout, settings["clock_port"])
     for cluster, names in clusters.items():
         ties_of = [n for n in names if table[n][0].startswith("TIELO")]
         if len(ties_of) != 1:
