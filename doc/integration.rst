@@ -23,34 +23,38 @@ supply straps do not.
      - ``core_clk``
      - Sign-off configuration
      - Build and views
-     - Final DEF of release 1.2, sha256
+     - Final DEF of release 1.3, sha256
    * - 1.0625 GHz
      - 941 ps
      - ``falakro_agg``
      - ``make``, ``make handoff`` (``build/handoff``)
-     - ``14452747295e69093ba3436328a474285044e4e4757e86053d4ee5786041511f``
+     - ``409dce6a960761f1d4de5c915d344c82060bceeb1b3aa6fb2a0ab6c3ee7e8470``
    * - 1.2 GHz
      - 833 ps
      - ``falakro_agg_1200``
      - ``make GRADE=1200``, ``make handoff GRADE=1200``
        (``build/handoff_1200``)
-     - ``aeea2f7a7fa44fd610a32cee0c191b3a63dec6a0f4d3f94bd2bfed970ecb4dd5``
+     - ``9379c9578cb3f0860b531978dc83b9aec57ac8589cb49ad8475e59d02a5b5cc5``
 
-Release 1.2 gives each SRAM port a clock gate of its own (see SRAM
-macros), so both grades have new layouts. Their outline, pins, power
+Release 1.3 adds clusters of spare cells and the tie cells that set the
+REVISION register (see REVISION, spare cells and metal-only changes),
+and its SRAM clock trims time the layout in the layout tool (see SRAM
+clocks), so both grades have new layouts. Release 1.2 gave each SRAM
+port a clock gate of its own (see SRAM macros). The outline, pins, power
 grid, port budgets and cell name are those of release 1.0. Neither grade
 rebuilds the layout of an earlier release. Each grade is held to its
-own final DEF of release 1.2, and a ``make signoff`` of either grade
+own final DEF of release 1.3, and a ``make signoff`` of either grade
 from a clean checkout of the release commit must give that DEF byte for
 byte (the release layout check compares the sha256 in the table).
 
-The figures of both grades come from the run release-1.2, unless a row
-names another source. They were read from the sign-off report, the
-skew report and the power report of each grade on the DEFs in the
-table, or measured on those DEFs as the last section describes. Both
-sign-off reports give SIGNOFF PASS. Because the layouts are identical
-byte for byte, the figures hold for the sign-off of the release
-checkout. Where a table compares releases, release-1.0 is the
+The figures come from the runs spares-1062 (1.0625 GHz) and spares-1200
+(1.2 GHz), which built the DEFs in the table, unless a row names
+another source. They were read from the sign-off report, the skew
+report and the power report of each grade on those DEFs, or measured on
+the DEFs as the last section describes. Both sign-off reports give
+SIGNOFF PASS. The release layout check holds the release checkout to
+the same DEFs byte for byte, so the figures hold for its sign-off as
+well. Where a table compares releases, release-1.0 is the
 1.0625 GHz grade's run of release 1.0 (commit 97dbd38, record
 "Release 1.0") and release-1.1 the 1.2 GHz grade's run of release 1.1
 (commit e7b422e, record "Release 1.1").
@@ -156,9 +160,9 @@ The repository keeps release 1.0's abstract pins and its three
 pin-order files as a reference, and ``make handoff`` fails when a
 grade's views differ from it in any pin's name, direction, use, layer
 or shape, or in any line of a pin-order file. In both grades the final
-DEF of release 1.2 has the same pin section, die area and M9 supply
+DEF of release 1.3 has the same pin section, die area and M9 supply
 straps as release 1.0's final DEF, line for line, so the table above
-holds for both grades. The views of release 1.2 are compared with the
+holds for both grades. The views of release 1.3 are compared with the
 reference when ``make handoff`` runs in the release checkout.
 
 The north and south pins lie on the block's M5 tracks, which have the
@@ -198,45 +202,45 @@ that each clock pin, like the other inputs, is driven by a
      - Source
    * - core_clk
      - SS
-     - 260.6 / 276.8 / 286.2
-     - 269.7 / 277.5 / 289.8
-     - 276.8
-     - 277.5
+     - 270.7 / 276.5 / 286.0
+     - 272.6 / 278.7 / 287.2
+     - 276.5
+     - 278.7
      - Skew report and sign-off report of each grade
    * - core_clk
      - TT
-     - 189.3 / 201.3 / 208.8
-     - 195.4 / 201.6 / 211.2
-     - 201.3
-     - 201.6
+     - 196.0 / 200.8 / 208.7
+     - 197.4 / 202.6 / 209.5
+     - 200.8
+     - 202.6
      - Measured for this guide, and sign-off report of each grade
    * - core_clk
      - FF
-     - 148.3 / 158.2 / 164.7
-     - 152.9 / 158.3 / 166.2
-     - 158.2
-     - 158.3
+     - 153.3 / 157.7 / 164.8
+     - 154.6 / 159.2 / 166.0
+     - 157.7
+     - 159.2
      - Skew report and sign-off report of each grade
    * - apb_clk
      - SS
      - not measured
      - not measured
-     - 72.3
-     - 80.5
+     - 81.3
+     - 79.3
      - Sign-off report of each grade
    * - apb_clk
      - TT
      - not measured
      - not measured
-     - 50.0
-     - 56.9
+     - 57.4
+     - 56.2
      - Sign-off report of each grade
    * - apb_clk
      - FF
      - not measured
      - not measured
-     - 37.9
-     - 43.8
+     - 44.2
+     - 43.4
      - Sign-off report of each grade
 
 .. list-table:: Skew and slew of core_clk (ps)
@@ -247,19 +251,19 @@ that each clock pin, like the other inputs, is driven by a
      - 1.2 GHz, SS / TT / FF
      - Limit
      - Source
-   * - Skew over 5,104 sinks, SRAM clock pins included
-     - 25.6 / 19.5 / 16.3
-     - 20.1 / 15.8 / 13.4
+   * - Skew over 5,142 sinks, SRAM clock pins and spare flops included
+     - 15.3 / 12.7 / 11.4
+     - 14.6 / 12.1 / 11.4
      - 80
      - Skew report of each grade (SS, FF), measured for this guide (TT)
    * - Spread of the 754 port registers about their mean
-     - 16.1 / 11.9 / 9.7
-     - 10.6 / 8.3 / 7.5
+     - 9.6 / 7.9 / 7.1
+     - 8.1 / 6.1 / 5.4
      - 5% of the period, 47.05 at 1.0625 GHz and 41.65 at 1.2 GHz
      - Sign-off report of each grade
    * - Clock slew at the register pins, TT
-     - 29.5
-     - 25.8
+     - 25.2
+     - 25.3
      - 60
      - Sign-off report of each grade
 
@@ -269,7 +273,7 @@ bring ``core_clk`` to each neighbour's port registers at the time it
 reaches this block's ``core_clk`` pin plus the mean in the table, at
 each corner and for the grade that you place, and bring ``apb_clk`` to
 the APB master in the same way. The two grades' means differ by up to
-0.7 ps on ``core_clk`` and 8.3 ps on ``apb_clk``, so balance your tree
+2.2 ps on ``core_clk`` and 2.0 ps on ``apb_clk``, so balance your tree
 for the grade that is in place. Any imbalance comes out of the port
 slack given below. A neighbour that is
 clocked early by some amount loses that much of the hold slack on the
@@ -371,29 +375,30 @@ that edge. The inputs are assumed to be driven by a
      - Hold at FF
      - Worst path
    * - Row inputs
-     - 60.7
-     - 16.6
-     - ``row_valid`` to ``u_ctrl.row_ready_q`` (setup), ``row_data[69]``
-       to lane 0's input register (hold)
+     - 92.0
+     - 16.9
+     - ``row_valid`` to lane 0's clock gate enable (setup),
+       ``row_data[471]`` to lane 5's input register (hold)
    * - ``row_ready``
-     - 184.5
-     - 104.8
+     - 125.4
+     - 131.1
      - ``u_ctrl.row_ready_q`` to the pin
    * - ``drain_tready``
-     - 149.5
-     - 32.2
-     - The pin to the drain's output registers
+     - 133.7
+     - 31.8
+     - The pin to ``u_ctrl.row_ready_q`` (setup) and the drain's output
+       registers (hold)
    * - Drain outputs
-     - 214.4
-     - 53.6
+     - 195.3
+     - 56.9
      - The drain's output registers to the pins
    * - APB inputs
-     - 4,174.6
-     - 16.2
-     - ``apb_penable`` (setup), ``apb_psel`` (hold) into ``u_apb``
+     - 4,165.0
+     - 9.7
+     - ``apb_penable`` (setup), ``apb_pwdata[0]`` (hold) into ``u_apb``
    * - APB outputs
-     - 4,488.5
-     - 57.6
+     - 4,507.6
+     - 58.0
      - ``u_apb.prdata_q`` to the pins
 
 .. list-table:: Worst slack at the ports, 1.2 GHz (ps)
@@ -404,45 +409,47 @@ that edge. The inputs are assumed to be driven by a
      - Hold at FF
      - Worst path
    * - Row inputs
-     - 26.5
-     - 19.9
+     - 32.2
+     - 21.7
      - ``row_valid`` to ``u_ctrl.row_ready_q`` (setup),
-       ``row_data[547]`` to lane 6's input register (hold)
+       ``row_data[79]`` to lane 0's input register (hold)
    * - ``row_ready``
-     - 153.0
-     - 90.1
+     - 139.3
+     - 82.3
      - ``u_ctrl.row_ready_q`` to the pin
    * - ``drain_tready``
-     - 69.3
-     - 33.4
+     - 48.0
+     - 33.9
      - The pin to the drain's skid buffer (setup) and output registers
        (hold)
    * - Drain outputs
-     - 129.7
-     - 60.1
+     - 144.3
+     - 57.6
      - The drain's output registers to the pins
    * - APB inputs
-     - 4,201.0
-     - 14.9
-     - ``apb_psel`` into ``u_apb``
+     - 4,156.8
+     - 10.1
+     - ``apb_penable`` (setup), ``apb_pwdata[0]`` (hold) into ``u_apb``
    * - APB outputs
-     - 4,500.9
-     - 58.4
+     - 4,510.4
+     - 57.3
      - ``u_apb.prdata_q`` to the pins
 
 Both tables were measured for this guide, on the final layouts of
-release-1.2. That timing differs from sign-off's by up to 9 ps. At
-1.0625 GHz sign-off gave 193.5 ps of setup at ``row_ready`` at SS, where
-the table has 184.5 ps, and 52.6 ps of hold at the drain outputs at FF,
-where it has 53.6 ps. At 1.2 GHz sign-off gave 28.2 ps of setup from
-``row_valid`` at SS, where the table has 26.5 ps, 134.1 ps at the drain
-outputs, where it has 129.7 ps, and 57.4 ps of hold at the APB outputs
-at FF, where it has 58.4 ps.
+release 1.3. That timing differs from sign-off's by up to 8.5 ps. At
+1.0625 GHz sign-off gave 133.9 ps of setup at ``row_ready`` at SS, where
+the table has 125.4 ps, 56.0 ps of hold at the drain outputs at FF,
+where it has 56.9 ps, and 9.4 ps of hold at the APB inputs at FF, where
+it has 9.7 ps. At 1.2 GHz sign-off gave 145.8 ps of setup at
+``row_ready`` at SS, where the table has 139.3 ps, 56.4 ps of hold at
+the APB outputs at FF, where it has 57.3 ps, and 9.9 ps of hold at the
+APB inputs at FF, where it has 10.1 ps.
 
-At 1.2 GHz the path from ``row_valid`` to the ``row_ready`` register is
-the block's worst setup path at SS in sign-off. A ``row_valid`` that
-arrives later than the 425 ps outside budget allows is therefore the
-first thing to fail in that grade.
+At 1.2 GHz the path from ``row_valid`` to the ``row_ready`` register has
+the least setup slack of any port at SS, and it is the block's worst
+setup path at TT and FF in sign-off. A ``row_valid`` that arrives later
+than the 425 ps outside budget allows is therefore the first port
+timing to fail in that grade.
 
 Resets
 ------
@@ -544,14 +551,14 @@ for each SRAM, the specification's 3 mW at 1.0625 GHz and that figure
 scaled with the clock, 3.4 mW, at 1.2 GHz. The drop and the power below
 are therefore estimates.
 
-.. list-table:: Static drop and workload power, before and after the port gates
+.. list-table:: Static drop and workload power, before the port gates and in release 1.3
    :header-rows: 1
 
    * - Figure
      - 1.0625 GHz, release-1.0
-     - 1.0625 GHz, release-1.2
+     - 1.0625 GHz, spares-1062
      - 1.2 GHz, release-1.1
-     - 1.2 GHz, release-1.2
+     - 1.2 GHz, spares-1200
    * - Static drop, VDD, worst at bank 0's SRAM
      - 1.03% (7.2 mV at 0.70 V)
      - 0.80% (5.6 mV)
@@ -564,7 +571,7 @@ are therefore estimates.
      - 1.05% (7.3 mV)
    * - Power on the workload, TT, functional mode (estimate)
      - 64.9 mW
-     - 51.7 mW
+     - 51.9 mW
      - 72.1 mW
      - 57.8 mW
    * - Of it, SRAMs (estimate)
@@ -579,30 +586,34 @@ are therefore estimates.
      - 18.3 mW
    * - Of it, sequential, combinational and clock tree
      - 5.4, 2.5 and 2.1 mW
-     - 5.4, 2.5 and 2.1 mW
+     - 5.4, 2.6 and 2.2 mW
      - 5.9, 2.8 and 2.4 mW
-     - 6.0, 2.9 and 2.4 mW
+     - 6.0, 2.8 and 2.5 mW
    * - 16 copies on the same workload (estimate)
      - 1,038 mW
-     - 827 mW
+     - 830 mW
      - 1,153 mW
-     - 924 mW
+     - 925 mW
 
-The figures of release-1.2 come from each grade's sign-off report, and
-the SRAMs' Liberty share from the power report by group. Those of
+The figures of spares-1062 and spares-1200 come from each grade's
+sign-off report, and the SRAMs' Liberty share from the power report by
+group. Those of
 release-1.0 and release-1.1 come from the records and sign-off reports
 of those runs and from the record "Workload power of releases 1.0 and
 1.1". The SRAMs' share holds their Liberty power, the estimate that
 sign-off adds (24.0 mW for eight SRAMs at 1.0625 GHz and 27.2 mW at
 1.2 GHz) and their leakage.
 
-Release 1.2 takes 20% less power on the workload than the last release
-of each grade, and the drop on each rail fell by 22 to 23% with it.
-Nearly all of the saving is on the SRAM clock pins, which now run only
-in the cycles in which their port reads or writes (see SRAM macros).
-The kit's view charges every edge of those pins in full, so the saving
-in silicon would be smaller. Every other group moved by less than
-0.1 mW.
+Release 1.3 takes 20% less power on the workload than release-1.0 and
+release-1.1, and the drop on each rail is 22 to 23% lower. Nearly all
+of the saving came with the SRAM port gates of release 1.2. The SRAM
+clock pins now run only in the cycles in which their port reads or
+writes (see SRAM macros). The kit's view charges every edge of those
+pins in full, so the saving in silicon would be smaller. Every other
+group moved by 0.12 mW or less. Against release 1.2 (51.66 and
+57.78 mW) the workload power rose by 0.22 mW at 1.0625 GHz and 0.05 mW
+at 1.2 GHz, and the clock pins of the 38 spare flops take 0.05 mW of it
+in each grade.
 
 The workload is the bench's uniform run (``+test=workload``), with
 uniformly spread groups and ``row_valid`` held high at the grade's
@@ -615,7 +626,8 @@ Scan
 Full scan covers all flops but the eight reset synchronizer flops. The
 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Both grades have
 the same chains, as the chain table of each grade and the scan shift
-check on each final netlist of release-1.2 show.
+check on each final netlist of release 1.3 show. The spare flops are in
+no chain.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +669,7 @@ flush with the south core edge, at the east side of their lane columns,
 with their pins on M4 at their west edge. Their supply pins on M4 are
 reached by M5 straps that cross each macro. Both grades place them
 alike, at the origins of release 1.0, which the final DEFs of release
-1.2 give unchanged.
+1.3 give unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -697,10 +709,10 @@ and LVS took each macro as its LEF pins alone. Timing derates the macro
 by 10% for want of slow and fast views, so each path through an SRAM
 (the accumulate loop from the read data, and the 50 ps hold on its
 inputs, met by delay cells) is an estimate. At 1.0625 GHz sign-off's
-worst setup path at SS starts at an SRAM's read data, with 26.3 ps of
-slack. At 1.2 GHz the worst is the path from ``row_valid`` (see Port
-budgets), with 28.2 ps, and the worst path from an SRAM's read data has
-39.4 ps.
+worst setup path at SS starts at an SRAM's read data, with 23.0 ps of
+slack. At 1.2 GHz it also starts at an SRAM's read data, with 16.4 ps.
+The path from ``row_valid`` (see Port budgets) is the worst at TT and FF
+in that grade.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -712,16 +724,26 @@ clock ``wclk`` only on those at which stage W holds one, which is the
 write enable. Both gates take ``core_clk`` at their column's tap, beside
 the bank's gate, and each drives its pin through one buffer
 (``sram_clock_BANK_read`` or ``sram_clock_BANK_write``). Their sizes and
-threshold flavors were chosen by measured arrival, so that each SRAM
-clock pin arrives within its bank's registers at SS and FF, or leads the
-earliest by at most 1 ps. The skew report of each grade checks this in
-a timer of its own, which may read a pin up to 2.6 ps after the latest
-register, the measured difference between its extraction and the layout
-tool's. In release-1.2 no pin trailed its bank's registers, and the
-largest lead was 0.7 ps at 1.0625 GHz and 0.9 ps at 1.2 GHz, both at
-FF. ``scan_en`` opens the port gates as it opens every
+threshold flavors are chosen by arrival measured in the layout tool's
+timer, so that each SRAM clock pin arrives within its bank's registers
+at SS and FF, or leads the earliest by at most 1 ps. From release 1.3
+the trims aim at 0.3 of the bank's spread. The skew report of each
+grade checks the pins again in the open timer on its own extraction,
+which puts a pin up to 2.53 ps later against its bank's registers than
+the layout tool's extraction does. The report therefore lets a pin trail
+the latest register by up to 2.6 ps, and still lets it lead the
+earliest by at most 1 ps (plan, section Power). No pin leads its
+bank's registers in the skew report of either grade. In spares-1062
+five pins trail them at SS, by 0.2 to 0.5 ps, and one at FF, by less
+than 0.1 ps. In spares-1200 six trail them at SS, by up to 1.1 ps, and
+none at FF. ``scan_en`` opens the port gates as it opens every
 other clock gate. The record "SRAM port clock gates" describes the
 trials that led to this branch.
+
+Because each SRAM read clock leaves its bank's clock at the column's
+tap, the accumulate loop keeps less common-path credit than it did
+before release 1.2. On the worst loop path at 1.0625 GHz the credit is
+31.1 ps, against 36.8 ps in release-1.0.
 
 Nothing changes at the block's ports. The pins, the port budgets and
 the handshakes are as before, and the gates lie inside the block's own
@@ -735,10 +757,10 @@ the change means two things:
   is stopped, as the platform's macro does. A memory that needs one
   clock for both ports, or a clock that never stops, needs a new layout
   of the block.
-- The power saving of release 1.2 (13.2 mW a block at 1.0625 GHz and
-  14.3 mW at 1.2 GHz, see Power) rests on the kit's SRAM view, which
-  charges every edge on ``rclk`` and ``wclk`` in full, whatever the
-  enables. A compiled SRAM gates most of its internal clock with its
+- The power saving of the port gates (13.0 mW a block at 1.0625 GHz
+  against release-1.0, and 14.3 mW at 1.2 GHz against release-1.1, see
+  Power) rests on the kit's SRAM view, which charges every edge on
+  ``rclk`` and ``wclk`` in full, whatever the enables. A compiled SRAM gates most of its internal clock with its
   enables, so the saving in silicon would be smaller than the kit's view
   shows. Do not count on the full saving when you budget the chip's
   power.
@@ -838,12 +860,15 @@ current repository also compares the abstract and the pin-order files
 with release 1.0's reference (see Pins), and times each model without
 derate against the flat design with the block's derates.
 
-No hand-off of the layouts of release 1.2 had been built when the
+No hand-off of the layouts of release 1.3 had been built when the
 figures of this guide were taken, so the guide gives none of its check
 figures. ``make handoff`` in the release checkout builds it and writes
 the manifest only when every check above passes, so its models are held
-to the same limits. The figures below are those of the hand-offs of the
-two earlier releases.
+to the same limits. The hand-off of release 1.2 passed its seven checks
+in both grades (record "Release 1.2"), but its figures are not given
+here either. The figures below are those of the hand-offs of releases
+1.0 and 1.1, on their own layouts, and do not describe the views of
+release 1.3.
 
 In the run release-1.0 the six checks of that time passed. Its SDCs
 gave the flow's slack within 0.55 ps, except the hold of the shift mode
@@ -892,6 +917,61 @@ complex cells. The shortfall at ``row_valid`` in release-1.0 was not
 traced. In every case the model is
 pessimistic, which is the safe direction.
 
+REVISION, spare cells and metal-only changes
+--------------------------------------------
+
+From release 1.3 the block reports its release at APB address 0x024
+(REVISION, read-only): 0x0103 in both grades. Bits 15:8 are the major
+and bits 7:0 the minor number. Read it once at bring-up to tell which
+layout a chip carries. Every write to it is refused with
+``apb_pslverr``, and 0x020 stays unmapped.
+
+The value is set by metal: each bit's read gate takes one cell of a
+pair of tie cells placed side by side at the west end, so a metal-only
+change of the block also moves the bits that number it. A change that
+is released this way keeps the outline, pins, pin order, power grid and
+every cell's place, so the chip's floorplan, power grid and LEF do not
+change. Its timing views, SPEF, netlist and GDS do, and come with the
+change as with any release.
+
+Each grade carries 19 clusters of spare cells, 627 cells in all (1.8%
+of the standard-cell area), fixed in the layout:
+
+- one in each lane column, just above the lane's bus registers;
+- one in each bank's logic channel, west of its bit-slice columns;
+- one at the middle of the crossbar band, beside the arbiters;
+- one on the south row at the drain's output register;
+- one at the west end, beside the APB and register logic.
+
+Each cluster holds 4 INVx2, 4 BUFx2, 3 each of NAND2, NOR2, AND2, OR2,
+AOI22 and OAI22, 2 XOR2, 2 XNOR2 and 2 plain flip-flops (DFFHQNx1),
+all RVT, with their inputs on the cluster's own TIELO and their outputs
+open. The flops are clocked by ``core_clk`` from their column's clock
+tap, and are in no scan chain. Every standard cell of the block lies
+within 25 um of a complete cluster. The spare cells are counted apart
+from the design's own cells in the cell counts and the SLVT share, and
+their power is in the power figures (the 38 clocked spare flops take
+their clock pins' share).
+
+Which later changes can be metal-only:
+
+- Logic fixes that need a few gates of the kinds above near where they
+  act: a missed or extra term in a decode, an inverted enable or
+  select, a missed qualifier on a valid, a compare of a few bits. The
+  cluster's TIELO gives constant 0 and an inverter constant 1.
+- A new state bit or two in ``core_clk`` logic, with the spare flops of
+  the nearest cluster. They have no reset pin and no scan, so a new bit
+  must be cleared by logic, and the scan coverage of the change is lost
+  and recorded with it.
+- A change of REVISION, which every metal-only change makes.
+
+What cannot be metal-only: a change that needs more cells than the
+nearest clusters hold, a wide datapath change (an adder, a wider
+compare, a change of the SRAM words), a new port, a change of timing
+that needs resizing or new buffers, any change on ``apb_clk`` state
+(the spare flops run on ``core_clk``), and anything that needs a new
+scan chain. Such changes need a new base layout.
+
 Known limits
 ------------
 
@@ -902,7 +982,7 @@ Known limits
   grade. ASAP7 has no antenna rules and no LVS deck, so LVS traced the
   metal to the cell pins and extracted no device.
 - Sign-off's equivalence of the routed netlist with the RTL rests 341
-  of 16,863 compare points at 1.0625 GHz, and 344 at 1.2 GHz, on 20,000
+  of 16,863 compare points at 1.0625 GHz, and 333 at 1.2 GHz, on 20,000
   random cycles instead of a proof.
 - The block was timed alone. Flat timing with its neighbours and the
   chip's clock tree, and DRC across the shared edges, are for the chip
@@ -925,16 +1005,22 @@ Known limits
   assertions bound into the design's modules catch both in the
   project's own runs, which sign-off does not take (record "SRAM port
   clock assertions").
-- The SLVT share rose in both grades, to 6.03% of cells at 1.0625 GHz
-  (2.74% in release-1.0) and 10.86% at 1.2 GHz (6.21% in release-1.1),
-  within the specification's 28%. Leakage on the workload rose by
-  about 0.01 mW, since the SRAMs take nearly all of it. The SRAM read clock
-  now leaves its bank's clock at the column's tap, so the accumulate
-  loop keeps less common-path credit, 29.9 ps on the worst loop path at
-  1.0625 GHz against 36.8 ps in release-1.0. Most of the added SLVT
-  cells are in the lanes, however (366 of 816 at 1.0625 GHz and 495 of
-  1,139 at 1.2 GHz, against 169 and 288 in the banks), so the lost
-  credit does not explain the rise alone. Its cause was not traced.
+- SLVT cells are 7.64% of the design's cells at 1.0625 GHz and 5.92%
+  at 1.2 GHz, within the specification's 28% (2.74% in release-1.0,
+  6.21% in release-1.1, and 6.03% and 10.86% in release 1.2). The spare
+  cells are all RVT and are counted apart. The share is set by the last
+  setup repair of the flow over the whole design, which resizes and
+  swaps the flavors of thousands of cells in reaction to the few
+  endpoints that miss on that stage's estimate, so it can move by
+  several points in either direction from one layout to the next
+  (record "Rise of the SLVT share in release 1.2"). Leakage on the
+  workload is 1.06 mW at 1.0625 GHz and 1.05 mW at 1.2 GHz, nearly all
+  of it in the SRAMs.
+- The SRAM clock trims time the layout in the layout tool, and the skew
+  report in the open timer. Their extractions place an SRAM clock pin
+  against its bank's registers up to 2.53 ps apart, so the skew report
+  allows a pin 2.6 ps of lag (see SRAM clocks). Which extraction is
+  nearer silicon was not checked.
 - The SPEF at SS, TT and FF come from the platform's one set of
   extraction rules and were judged only through the slack.
 - The models of release 1.0 carry no derate on their clock-to-output
@@ -947,7 +1033,7 @@ Known limits
 - The release check compares only the abstract pins and the pin-order
   files with release 1.0's. The GDS, the SRAM places and the grid below
   M9 come from each grade's own layout. The SRAM origins of both final
-  DEFs of release 1.2 were compared with the table above for this
+  DEFs of release 1.3 were compared with the table above for this
   guide, and their M9 straps with release 1.0's.
 
 Where the figures come from
@@ -960,33 +1046,41 @@ Where the figures come from
      - What was read, and how
    * - Sign-off report
      - The report that the sign-off command wrote for each grade on its
-       final DEF of release 1.2 (``falakro_agg`` and
-       ``falakro_agg_1200``, both SIGNOFF PASS): the drop on each rail,
-       the power, its SRAM share and the sequential, combinational and
-       clock tree power, the mean arrival at the port registers at each
+       final DEF of release 1.3 (``falakro_agg`` in spares-1062 and
+       ``falakro_agg_1200`` in spares-1200, both SIGNOFF PASS): the drop
+       on each rail, the power, its SRAM share and the sequential,
+       combinational and clock tree power, the mean arrival at the port registers at each
        corner and for ``apb_clk``, the port register spread, the clock
        slew, sign-off's worst paths and port slack, the DRC windows, the
        compare points and the mutants caught.
    * - Skew report
      - The project's clock skew report of each grade on its final DEF,
-       with wires extracted from the DEF: the minimum, mean and maximum
-       insertion, the skew at SS and FF, and each SRAM clock pin against
-       its bank's registers.
+       with wires extracted from the DEF by the open timer: the minimum,
+       mean and maximum insertion, the skew at SS and FF, and each SRAM
+       clock pin against its bank's registers, with up to 2.6 ps of lag
+       allowed for the difference between this extraction and that of the
+       layout tool, which times the SRAM clock trims (plan, section
+       Power). The report of each grade was run again for this guide on
+       the same DEF and gave the same figures.
    * - Power report by group
      - The project's power report by group and unit of each grade's
-       sign-off run, for the SRAMs' Liberty power. It reads 51.66 mW at
-       1.0625 GHz and 57.78 mW at 1.2 GHz, the sign-off figures, and
+       sign-off run, for the SRAMs' Liberty power. It reads 51.88 mW at
+       1.0625 GHz and 57.83 mW at 1.2 GHz, the sign-off figures, and
        passes both grades' targets (55.1 and 61.3 mW).
    * - Chain table and scan shift check
      - The chain table that the stitch wrote for each grade, and the
        project's scan shift check, run for this guide on each final
-       netlist of release 1.2, for each chain's length and polarity.
+       netlist of release 1.3, for each chain's length and polarity.
        All 16 chains passed in both grades.
    * - Records
      - "Release 1.0", "Release 1.1" and "Workload power of releases 1.0
        and 1.1" for the figures of release-1.0 and release-1.1 in the
-       Power table and in the table of timing models, and "SRAM port
-       clock gates" for the design of the port gates.
+       Power table and in the table of timing models, "Release 1.2" for
+       the figures of release 1.2 that the text quotes, "SRAM port clock
+       gates" for the design of the port gates, "SRAM clock trims in the
+       layout tool" for the two timers' extractions, "Rise of the SLVT
+       share in release 1.2" for the cause of the SLVT share, and "Spare
+       cells and REVISION in the layout" for the spare clusters.
    * - Hand-off
      - For release-1.0 and release-1.1, the log of ``make handoff`` in
        each checkout, as far as the record quotes it, the logs of its
@@ -995,15 +1089,15 @@ Where the figures come from
        from the per-port slack that the model check wrote for the flat
        netlist and the model at each corner, and the SDC figures from
        the constraint check's timer logs against the flow's ECO log.
-   * - Measured for this guide, release-1.2
+   * - Measured for this guide, release 1.3
      - The insertion and skew at TT came from a copy of the skew
        report's timer script with the platform's TT library list in
-       place of the SS or FF list, run outside the repository in
+       place of the SS or FF list, kept out of the repository and run in
        OpenROAD (``openroad -no_splash -exit``, 2 threads) once on each
        grade's final DEF, with the functional constraints at the grade's
        period and wires extracted from the DEF as the skew report
        extracts them. The skew report's own script then judged the
-       arrivals. The means at TT, 201.3 and 201.6 ps, equal sign-off's
+       arrivals. The means at TT, 200.8 and 202.6 ps, equal sign-off's
        means at the port registers. The port slack came from OpenROAD on
        the same DEFs with the SS or FF libraries, the ECO's extracted
        SPEF and the functional constraints at 941 or 833 ps, read after
@@ -1011,15 +1105,16 @@ Where the figures come from
        each group of pins. The same script on release 1.0's final DEF
        gave release-1.0's port slack, as measured then, within 0.6 ps at
        SS and 1.6 ps at FF. It also gave the accumulate loop's
-       common-path credit in both releases. The SLVT counts came from
-       the project's SLVT check on each final netlist, split by unit
-       from the instance names. The SRAM origins, the pin section, the
-       die area and the M9 straps were read from the DEFs.
+       common-path credit in release 1.3, and in release-1.0 when it ran
+       on that DEF. The SLVT
+       shares came from the project's SLVT check on each final netlist,
+       which counts the spare cells apart. The SRAM origins, the pin
+       section, the die area and the M9 straps were read from the DEFs.
    * - Not given
      - The insertion of ``apb_clk`` over all its sinks, the port slack
        at TT (not measured for this guide, though the hand-off's TT
        model and SPEF can give it), power at SS and FF, and the check
-       figures of release 1.2's hand-off, in either grade.
+       figures of the hand-offs of releases 1.2 and 1.3, in either grade.
 
 The reports of a run stay in the build folder and are not committed, so
 the next run overwrites them.

@@ -280,3 +280,14 @@ Not checked
   another was not traced inside the tool. The leakage of the final
   layouts was 1.05 and 1.06 mW in release 1.2 (record "Release 1.2"), so
   the rise costs little leakage while the SRAMs dominate it.
+
+Release 1.3
+-----------
+
+Release 1.3 changed every netlist again (REVISION's cells) and the
+placement (the spare clusters, fixed before global placement). Its
+layouts, runs spares-1062 and spares-1200, have 7.64% SLVT cells of the
+design's own cells at 1.0625 GHz and 5.92% at 1.2 GHz, against 6.03%
+and 10.86% in release 1.2: up by 1.6 points in one grade and down by
+4.9 in the other, with no change to the repair steps. That fits the
+cause above. The flow was left as it is.

@@ -17,3 +17,6 @@ port-gates-1200,2026-12-21,0be81b6,final,28.2,0,10.0,0,0,6153,24881,"1.2 GHz gra
 port-gates-1062,2026-12-21,0be81b6,final,26.3,0,10.1,0,0,6118,24800,"1.0625 GHz grade with the SRAM port gates (RTL 20f5ce8); signoff run --record in the working tree gave SIGNOFF PASS with 28 checks, 16.0 min; skew 25.6 ps at SS and 16.3 ps at FF, every SRAM clock pin within its bank's registers; SLVT 6.03%; 62.3% utilization; IR drop 0.94%; power 51.66 mW; final DEF sha256 14452747295e"
 release-1.2,2026-12-21,aafa745,final,26.3,0,10.1,0,0,6118,24800,"1.0625 GHz grade, RTL 20f5ce8; make signoff from a fresh clone into an empty build folder, 29.6 min on 8 threads; SIGNOFF PASS with 29 checks; power report 51.66 mW against 55.1; own checks 6 of 6 (final DEF equal to port-gates-1062's); make handoff from the same checkout, 7 checks passed, LEF and pin-order files equal to release 1.0's; skew 25.6 ps at SS and 16.3 ps at FF; SLVT 6.03%; IR drop 0.94%"
 release-1.2-1200,2026-12-21,aafa745,final,28.2,0,10.0,0,0,6153,24881,"1.2 GHz grade, RTL 20f5ce8; make signoff GRADE=1200 in the checkout of release-1.2, 37.9 min on 8 threads; SIGNOFF PASS with 29 checks; power report 57.78 mW against 61.3; own checks 6 of 6 (final DEF equal to port-gates-1200's); make handoff GRADE=1200, 7 checks passed, LEF and pin-order files equal to release 1.0's; skew 20.1 ps at SS and 13.4 ps at FF; SLVT 10.86%; IR drop 1.05%"
+spares-1062,2026-12-21,31f7a52,final,23.0,0,9.4,0,0,6226,25814,"1.0625 GHz grade with 19 spare clusters (627 cells, counted in the cells figure) and REVISION (RTL a304091); signoff run --record in the working tree gave SIGNOFF PASS with 28 checks; own checks 6 of 6 (spare check run in the final rule); skew 15.3 ps at SS and 11.4 ps at FF; SLVT 7.64% of design cells; farthest cell 24.0 um from a complete cluster, spares 1.84% of the area; IR drop 0.94%; power 51.88 mW; final DEF sha256 409dce6a9607"
+spares-1200,2026-12-21,31f7a52,final,16.4,0,9.9,0,0,6241,25895,"1.2 GHz grade with 19 spare clusters (627 cells, counted in the cells figure) and REVISION; signoff run --record in the working tree gave SIGNOFF PASS with 28 checks after the GDS was rebuilt (a first run read a stale GDS and failed lvs and drc); own checks 7 of 7; skew 14.6 ps at SS and 11.4 ps at FF; SLVT 5.92% of design cells; farthest cell 24.1 um; spares 1.83%; IR drop 1.05%; power 57.83 mW; worst SS setup now the SRAM read path; final DEF sha256 9379c9578cb3"
+revision-trial,2026-12-21,bd62054,metal ECO,23.0,0,9.4,0,0,6226,25814,"metal-only change on spares-1062: REVISION bit 2 from its TIELO to its TIEHI (0x0107), 2 nets rerouted, no cell added, removed, resized or moved; signoff --only frozen,equiv,rtl,timing,routing passed 12 checks in 21.1 min; not released"
