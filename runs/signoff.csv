@@ -4,34 +4,34 @@ falakro_agg,bench_hot_rows_per_cycle,1
 falakro_agg,bench_uniform_rows_per_lane_cycle,0.5525
 falakro_agg,bench_workload_from_ns,1199.8
 falakro_agg,bench_workload_to_ns,4606.2
-falakro_agg,cell_area_um2,3800.79
+falakro_agg,cell_area_um2,3908.75
 falakro_agg,core_area_um2,9818.17
 falakro_agg,die_area_um2,10088.2
 falakro_agg,excepted_endpoints,862
 falakro_agg,exceptions,12
-falakro_agg,hold_slack_ns,0.010094
+falakro_agg,hold_slack_ns,0.009433
 falakro_agg,max_delays_ns,10.941
 falakro_agg,period_ns,0.941
-falakro_agg,power_mw,51.6616
-falakro_agg,setup_slack_ns,0.026295
-falakro_agg,synth_cells,20583
+falakro_agg,power_mw,51.8756
+falakro_agg,setup_slack_ns,0.02299
+falakro_agg,synth_cells,20679
 falakro_agg,timed_endpoints,22340
-falakro_agg,wire_length_um,192915
+falakro_agg,wire_length_um,194394
 falakro_agg_1200,bench_cycles,10574
 falakro_agg_1200,bench_hot_rows_per_cycle,1
 falakro_agg_1200,bench_uniform_rows_per_lane_cycle,0.5525
 falakro_agg_1200,bench_workload_from_ns,1159.5
 falakro_agg_1200,bench_workload_to_ns,4175
-falakro_agg_1200,cell_area_um2,3835.49
+falakro_agg_1200,cell_area_um2,3923.39
 falakro_agg_1200,core_area_um2,9818.17
 falakro_agg_1200,die_area_um2,10088.2
 falakro_agg_1200,excepted_endpoints,862
 falakro_agg_1200,exceptions,12
-falakro_agg_1200,hold_slack_ns,0.009999
+falakro_agg_1200,hold_slack_ns,0.009931
 falakro_agg_1200,max_delays_ns,10.833
 falakro_agg_1200,period_ns,0.833
-falakro_agg_1200,power_mw,57.7755
-falakro_agg_1200,setup_slack_ns,0.028246
-falakro_agg_1200,synth_cells,20665
+falakro_agg_1200,power_mw,57.8276
+falakro_agg_1200,setup_slack_ns,0.016429
+falakro_agg_1200,synth_cells,20791
 falakro_agg_1200,timed_endpoints,22340
-falakro_agg_1200,wire_length_um,195298
+falakro_agg_1200,wire_length_um,197993
