@@ -67,8 +67,29 @@ folder, took 21.1 min::
   SIGNOFF PARTIAL falakro_agg-revision_bit2 (not signed off): 12 passed; ...
 
 The frozen check's figures: cells_added 0, cells_removed 0,
-cells_resized 0, cells_moved 0, nets_rerouted 2. Setup at SS +23.0 ps
-and hold at FF +9.4 ps, the release layout's figures.
+cells_resized 0, cells_moved 0, nets_rerouted 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (spares-1062)
+     - Trial
+   * - REVISION (RTL, and the tie wiring that the spare check reads)
+     - 0x0103
+     - 0x0107
+   * - Cells placed
+     - 25,814
+     - 25,814, none moved
+   * - Setup at SS, hold at FF (sign-off)
+     - +23.0 ps, +9.4 ps
+     - +23.0 ps, +9.4 ps
+   * - Wire length
+     - 194,394.4 um
+     - 194,393.7 um
+   * - Router and DRC violations, antenna violations (flow)
+     - 0, 0
+     - 0, 0
 
 Not run on the trial: the bench, gate simulation, DRC, LVS, power, IR
 drop and the project's own checks, since the trial is not released. An
