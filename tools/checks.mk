@@ -4,3 +4,6 @@
 # kit's models give zero-delay cells. {top}, {files} and {seed} are filled in
 # by scripts/simulation.py.
 CHECK_SIMULATOR = poppy sim -nospecify --threads 4 --seed {seed} --top {top} -f {files}
+
+# The hand-off constraint check times the hand-off and the flow's constraints in the layout tool, one corner a session
+SDC_CHECK_TIMER = laypnr -no_splash -exit
