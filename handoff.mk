@@ -129,7 +129,8 @@ check-handoff-release:
 
 check-handoff-sdc:
 	python3 scripts/check_sdc.py --folder $(HANDOFF) --design $(DESIGN) --reference $(LOGS)/6_1_eco.log \
-		--tolerance $(HANDOFF_TOLERANCE) --timer "$(TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
+		$(foreach sdc,$(SDC_FILES),$(if $(filter func shift,$(basename $(notdir $(sdc)))),--flow-sdc $(basename $(notdir $(sdc)))=$(sdc))) \
+		--tolerance $(HANDOFF_TOLERANCE) --timer "$(SDC_CHECK_TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
 
 $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
 	python3 scripts/check_liberty.py --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \

@@ -32,6 +32,9 @@ proc open {name args} {
   puts "reads [file normalize $name]"
   uplevel 1 [list check_open $name {*}$args]
 }
+if {[info exists ::env(CHECK_CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
 rename source {}
 rename open {}

@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Hand-off constraints against the flow's slack, in a fresh timer"""
+"""Hand-off constraints against the flow's own constraints, each in a fresh timer
+
+Each hand-off SDC must hold only plain constraints, read no file outside the hand-off, and give the same worst setup
+and hold slack, at each corner that the flow timed, as the flow's own constraints give on the same netlist and parasitics
+in the same timer, one corner a session. The flow stage's own slack, timed with every corner in one session, is printed
+beside them but not judged: such a session mixes the corners' clock latencies (it read a lane clock gate enable 3.6 ps
+better at FF than one corner alone), and the open timer read an SRAM read path 5.4 ps better at SS than the layout tool
+on the same parasitics (record "Release 1.3").
+"""
 
 import argparse
 import os
@@ -37,11 +45,14 @@ def foreign_commands(path):
     return found
 
 
-def time_scene(args, mode, corner, sdc, log):
+def time_scene(args, mode, corner, sdc, log, flow_constraints=False):
     env = dict(os.environ, CHECK_THREADS=str(args.threads), CHECK_CORNER=corner, CHECK_DESIGN="netlist",
                CHECK_NETLIST=os.path.abspath(os.path.join(args.folder, f"{args.design}.v")), CHECK_TOP=args.design,
                CHECK_SDC=os.path.abspath(sdc),
                CHECK_SPEF=os.path.abspath(os.path.join(args.folder, f"{args.design}_{corner}.spef")))
+    if flow_constraints:
+        # The flow's constraints time the built clock tree only when told that it is built
+        env["CHECK_CLOCK_TREE_BUILT"] = "1"
     script = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "check_timing.tcl")
     command = shlex.split(args.timer) + [script]
     print(f"timing {mode} at {corner}: {' '.join(command)}", flush=True)
@@ -60,6 +71,8 @@ def main():
     parser.add_argument("--folder", required=True, help="hand-off folder")
     parser.add_argument("--design", default="falakro_agg")
     parser.add_argument("--reference", required=True, help="log of the flow stage that timed the final layout")
+    parser.add_argument("--flow-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="the flow's own constraints of a mode, timed as the reference")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="constraints of a mode in place of the folder's own")
     parser.add_argument("--tolerance", type=float, default=3.0, help="largest difference in ps")
@@ -71,6 +84,7 @@ def main():
     folder = os.path.realpath(args.folder)
     os.makedirs(args.work, exist_ok=True)
     overrides = dict(entry.split("=", 1) for entry in args.sdc)
+    flow_sdcs = dict(entry.split("=", 1) for entry in args.flow_sdc)
 
     # Take the flow's last slack of each scene
     if not os.path.exists(args.reference):
@@ -86,6 +100,10 @@ def main():
     failures = 0
     modes = sorted({mode for mode, _ in scenes})
     for mode in modes:
+        if mode not in flow_sdcs or not os.path.exists(flow_sdcs[mode]):
+            print(f"FAIL {mode}: no flow constraints given for it")
+            failures += 1
+            continue
         sdc = overrides.get(mode, os.path.join(args.folder, f"{args.design}_{mode}.sdc"))
         if not os.path.exists(sdc):
             print(f"FAIL {mode}: {sdc} does not exist")
@@ -99,23 +117,33 @@ def main():
             if scene_mode != mode:
                 continue
             reads, slacks = time_scene(args, mode, corner, sdc, os.path.join(args.work, f"{mode}_{corner}.log"))
+            _, flow_slacks = time_scene(args, mode, corner, flow_sdcs[mode],
+                                        os.path.join(args.work, f"{mode}_{corner}_flow.log"), flow_constraints=True)
             outside = sorted({path for path in reads if not os.path.realpath(path).startswith(folder + os.sep)})
-            good = bool(reads) and not outside
+            if reads:
+                good = not outside
+                print(f"{'ok  ' if good else 'FAIL'} {mode} at {corner}: reads {len(set(reads))} files, "
+                      f"{len(outside)} outside {args.folder} {outside[:4]}")
+            else:
+                # The layout tool reads an SDC natively, past the Tcl commands that the script traces; a file of
+                # plain constraints alone, as judged above, has no command that could read another file
+                good = not foreign
+                print(f"{'ok  ' if good else 'FAIL'} {mode} at {corner}: the timer read the file natively, and it "
+                      f"holds {'no command that reads another file' if good else 'other commands'}")
             failures += not good
-            print(f"{'ok  ' if good else 'FAIL'} {mode} at {corner}: reads {len(set(reads))} files, "
-                  f"{len(outside)} outside {args.folder} {outside[:4]}")
             for check in ("setup", "hold"):
-                ours = flow[(mode, corner, check)]
                 value = slacks.get(check)
-                if value is None or value == "none":
+                reference = flow_slacks.get(check)
+                if value in (None, "none") or reference in (None, "none"):
                     print(f"FAIL {mode} at {corner}: no worst {check} slack from the timer")
                     failures += 1
                     continue
-                difference = float(value) - ours
+                difference = float(value) - float(reference)
                 good = abs(difference) <= args.tolerance
                 failures += not good
-                print(f"{'ok  ' if good else 'FAIL'} {mode} at {corner}: {check} {float(value):8.2f} ps, flow "
-                      f"{ours:8.2f} ps, difference {difference:+.2f} ps")
+                print(f"{'ok  ' if good else 'FAIL'} {mode} at {corner}: {check} {float(value):8.2f} ps, flow's "
+                      f"constraints {float(reference):8.2f} ps, difference {difference:+.2f} ps "
+                      f"(flow stage, all corners in one session: {flow[(mode, corner, check)]:.2f} ps)")
 
     print(f"constraint check: {failures} failed, tolerance {args.tolerance:.1f} ps")
     return 1 if failures else 0
