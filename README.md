@@ -15,7 +15,7 @@ pins and power grid, so either drops into the same place in the chip.
 
 The routed strip, drawn by `make routed-image` from the final layout of
 the run spares-1062, which release 1.3's 1.0625 GHz grade rebuilds byte
-for byte (picture committed with release 1.3). The wiring is dimmed. The eight
+for byte (picture committed in ad7452c). The wiring is dimmed. The eight
 SRAMs (green, numbered by bank) stand on the south edge, the bit-slice
 register columns are coloured by group, the 19 spare cell clusters are
 blue and the REVISION tie pairs dark magenta, at the west end. The bands
@@ -27,7 +27,7 @@ The 1.2 GHz grade has the same macros, pins, slice columns and clusters.
 
 | Release | Grades | Commit | Sign-off run |
 |---|---|---|---|
-| 1.3 | 1.0625 GHz and 1.2 GHz | the commit that adds this line | spares-1062 and spares-1200 (`runs/2026-12-21-spare-cells.rst`); the clean-checkout run follows |
+| 1.3 | 1.0625 GHz and 1.2 GHz | b5ee260 | release-1.3, `runs/2026-12-21-release-1.3.rst` |
 | 1.2 | 1.0625 GHz and 1.2 GHz | aafa745 | release-1.2, `runs/2026-12-21-release-1.2.rst` |
 | 1.1 | 1.2 GHz, `falakro_agg_1200`, core_clk 833 ps | e7b422e | release-1.1, `runs/2026-12-21-release-1.1.rst` |
 | 1.0 | 1.0625 GHz, `falakro_agg`, core_clk 941 ps | 97dbd38 | release-1.0, `runs/2026-12-21-release-1.0.rst` |
@@ -40,18 +40,24 @@ with its own sign-off configuration, judged by sign-off's frozen check
 (`doc/plan.rst`, Spare cells and metal-only changes). The outline, pins,
 power grid, port budgets and throughput are as released. The RTL changed
 for REVISION at commit a304091. Commits 97dbd38, e7b422e and aafa745
-still build releases 1.0, 1.1 and 1.2. The figures below come from the
-working-tree runs spares-1062 and spares-1200, whose final DEFs the
-release check holds; the clean-checkout sign-off of the release commit
-is recorded once it has run. The integration notes
+still build releases 1.0, 1.1 and 1.2. In a fresh clone with an empty
+build folder and 8 threads, `make signoff` and `make signoff GRADE=1200`
+each built its grade from synthesis to GDS, gave SIGNOFF PASS, rebuilt
+the grade's final DEF of the runs spares-1062 and spares-1200 byte for
+byte and passed the project's own checks, and `make handoff` passed its
+7 checks for both grades, with the LEF pins and pin-order files equal to
+release 1.0's (the record gives the two commits of that checkout). The
+integration notes
 for the top-level owner are in `doc/integration.rst`. A change to the
 design needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names its run. spares-1062 and spares-1200 are the
-working-tree sign-off runs of the release 1.3 layouts. release-1.2 is
-the run of the last release, given where a target compares with it. Figures
+working-tree sign-off runs of the release 1.3 layouts, which the
+clean-checkout run release-1.3 rebuilt byte for byte and signed off
+with the same figures. release-1.2 is the run of the last release, given
+where a target compares with it. Figures
 that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Required | 1.0625 GHz (spares-1062) | 1.2 GHz (spares-1200) |
@@ -72,7 +78,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | REVISION | 0x0103 in both grades, every write refused | 0x0103 (bench, every batch state) | 0x0103 (bench, every batch state) |
 | Metal-only trial | frozen, equiv and rtl pass | REVISION bit 2 moved, 0x0107: frozen, equiv, rtl, timing and routing passed (`runs/2026-12-21-revision-trial.rst`) | not tried |
 | Die area | at most 10,088.2 um2 (200.88 um by 50.22 um) | 10,088.2 um2 | 10,088.2 um2 |
-| Pins | LEF pins and pin-order files equal to release 1.0's | release-1.2's hand-off: equal | release-1.2's hand-off: equal |
+| Pins | LEF pins and pin-order files equal to release 1.0's | equal (`make handoff`, release-1.3) | equal (`make handoff`, release-1.3) |
 | Cells | planned about 26,300 | 20,679 synthesized; 25,187 design cells and 627 spare cells placed | 20,791 synthesized; 25,268 design cells and 627 spare cells placed |
 
 The kit's SRAM view charges every clock edge in full, whatever the
@@ -98,8 +104,8 @@ runs, `runs/signoff.csv` the recorded sign-off figures of each grade).
 
 ## What is closed and what is open
 
-Both grades of release 1.3 gave SIGNOFF PASS in both modes at the
-slow, typical and fast corners in the working tree, with the
+Both grades of release 1.3 are signed off: SIGNOFF PASS in both modes at
+the slow, typical and fast corners from a clean checkout, with the
 project's own checks (clock skew with each SRAM clock pin against its
 bank, the power target, scan shift, four-state reset, SLVT share,
 starting utilization, spare cells and REVISION wiring, reset paths to
@@ -123,6 +129,14 @@ Still open, and not judged by sign-off, in both grades:
   register by up to 2.6 ps, the measured difference between the layout
   tool's extraction, in which the trims pick the cells, and its own
   (`runs/2026-12-21-sram-trims-layout-tool.rst`).
+- The hand-off constraint check now judges each hand-off SDC against
+  the flow's own constraints, both timed in the layout tool one corner a
+  session (0.00 ps apart). The open timer reads the 1.0625 GHz grade's
+  worst SRAM read path 5.4 ps better than the layout tool on the same
+  SPEF (sign-off reads it at +23.0 ps, the layout tool at +15.9 ps), and
+  the flow stage, which times all corners in one session, reads a lane
+  clock gate's enable 3.6 ps better at FF; neither cause was traced
+  further.
 - The power figures are estimates: over 80% of each total is the SRAMs'
   typical-only Liberty view and the estimate that sign-off adds.
 - Two mutants of sign-off's draw survive: a bank clock gate's test
