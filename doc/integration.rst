@@ -860,15 +860,22 @@ current repository also compares the abstract and the pin-order files
 with release 1.0's reference (see Pins), and times each model without
 derate against the flat design with the block's derates.
 
-No hand-off of the layouts of release 1.3 had been built when the
-figures of this guide were taken, so the guide gives none of its check
-figures. ``make handoff`` in the release checkout builds it and writes
-the manifest only when every check above passes, so its models are held
-to the same limits. The hand-off of release 1.2 passed its seven checks
-in both grades (record "Release 1.2"), but its figures are not given
-here either. The figures below are those of the hand-offs of releases
-1.0 and 1.1, on their own layouts, and do not describe the views of
-release 1.3.
+The hand-off of release 1.3 (run release-1.3, record "Release 1.3")
+passed its seven checks in both grades. From release 1.3 the constraint
+check times each hand-off SDC and the flow's own constraints in the
+layout tool, one corner a session, and judges the two against each
+other: they gave the same worst slack to 0.00 ps in every mode and
+corner of both grades. The flow stage's own figures, timed with every
+corner in one session, differ from both by up to 3.9 ps at FF, and the
+open timer read the 1.0625 GHz grade's worst SRAM read path 5.4 ps
+better than the layout tool, which is why the check no longer takes
+either as its reference. The models stayed within the check's bounds at
+SS, TT and FF; the largest difference is again at the APB inputs' hold,
+where the models are 15.4 ps (1.0625 GHz) and 15.7 ps (1.2 GHz) more
+pessimistic than the flat design at SS, inside the 20 ps allowed. The hand-off of release 1.2 passed its seven checks in
+both grades (record "Release 1.2"), but its figures are not given here.
+The figures below are those of the hand-offs of releases 1.0 and 1.1,
+on their own layouts.
 
 In the run release-1.0 the six checks of that time passed. Its SDCs
 gave the flow's slack within 0.55 ps, except the hold of the shift mode
@@ -1114,7 +1121,8 @@ Where the figures come from
      - The insertion of ``apb_clk`` over all its sinks, the port slack
        at TT (not measured for this guide, though the hand-off's TT
        model and SPEF can give it), power at SS and FF, and the check
-       figures of the hand-offs of releases 1.2 and 1.3, in either grade.
+       figures of the hand-off of release 1.2, and of release 1.3 beyond
+       those in Views, in either grade.
 
 The reports of a run stay in the build folder and are not committed, so
 the next run overwrites them.
