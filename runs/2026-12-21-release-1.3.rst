@@ -27,8 +27,10 @@ release-1.3:
    the same fresh session, and changed nothing that the layout or
    sign-off reads.
 3. The checkout moved to b5ee260. ``make handoff`` and ``make handoff
-   GRADE=1200`` passed, and ``make signoff`` of both grades ran again
-   there, with every layout stage up to date. Each grade's final DEF is identical, byte for byte, to
+   GRADE=1200`` passed. A second ``make signoff`` of both grades at
+   b5ee260 was cut off by a shutdown of the machine, which also emptied
+   the build folders, and left no result.
+Each grade's final DEF is identical, byte for byte, to
 that of the working-tree runs spares-1062 and spares-1200
 (``check-release-layout`` passed in both grades), so the figures of
 those runs' records hold for the release. The metal-only stage was
@@ -42,7 +44,7 @@ Times
 for the 1.2 GHz grade from the empty folder. The layout took about 5 min
 of each; the SRAM clock trims now take under a minute in the layout
 tool. The sign-off command took 18 to 24 min, most of it in the clocks
-check. ``make handoff`` took 8.3 and 5.6 min at b5ee260. @SECOND@
+check. ``make handoff`` took 8.3 and 5.6 min at b5ee260.
 
 Sign-off reports
 ----------------
@@ -199,4 +201,6 @@ CI
 ``.ci/run`` with an empty HOME and ``CI=true`` on a clean clone of
 25b4b0d (the release's layout inputs, before the hand-off check
 changed): 12 passed, 0 failed, 17.8 min on a machine running the
-release's hand-offs beside it. @CI2@
+release's hand-offs beside it. On a clean clone of 78f1168, which
+records the release: 12 passed, 0 failed, 11.8 min, beside the
+release's second sign-off run.

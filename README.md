@@ -189,7 +189,7 @@ flow through global placement with its checks, the equivalence proof of
 that netlist against the RTL, the floorplan check and the early sign-off
 run on the placed design. It then repeats every step from the bench on
 for the 1.2 GHz grade. It took 11.8 minutes on a clean clone of commit
-b1f417c (12 passed, 0 failed).
+78f1168 (12 passed, 0 failed).
 
 Every target builds the 1.0625 GHz grade in `build/flow` by default,
 and the 1.2 GHz grade in `build/flow_1200` with `GRADE=1200` (the grade
