@@ -30,6 +30,12 @@ release-1.3:
    GRADE=1200`` passed. A second ``make signoff`` of both grades at
    b5ee260 was cut off by a shutdown of the machine, which also emptied
    the build folders, and left no result.
+4. Commit 512bc40, which adds only records to b5ee260, was cloned
+   afresh into a new checkout with an empty ``build/``. There ``make
+   signoff``, ``make handoff``, ``make signoff GRADE=1200`` and ``make
+   handoff GRADE=1200`` ran one after another at 8 threads, and all
+   passed (section "Repeat from a fresh checkout of 512bc40").
+
 Each grade's final DEF is identical, byte for byte, to
 that of the working-tree runs spares-1062 and spares-1200
 (``check-release-layout`` passed in both grades), so the figures of
@@ -45,6 +51,49 @@ for the 1.2 GHz grade from the empty folder. The layout took about 5 min
 of each; the SRAM clock trims now take under a minute in the layout
 tool. The sign-off command took 18 to 24 min, most of it in the clocks
 check. ``make handoff`` took 8.3 and 5.6 min at b5ee260.
+
+Repeat from a fresh checkout of 512bc40
+---------------------------------------
+
+Both grades were built from synthesis to GDS and views in the empty
+folder, signed off and handed off, one step after another at 8 threads;
+CI ran beside the first 10 minutes of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``make signoff`` (layout, sign-off command, power, own checks)
+     - 17 min; SIGNOFF PASS, 29 passed
+     - 19 min; SIGNOFF PASS, 29 passed
+   * - Sign-off figures
+     - setup +23.0 ps, hold +9.4 ps, 20,679 cells synthesized
+     - setup +16.4 ps, hold +9.9 ps, 20,791 cells synthesized
+   * - Power report
+     - 51.88 mW, target at most 55.10
+     - 57.83 mW, target at most 61.30
+   * - Own checks
+     - 7 of 7; skew 15.3 and 11.4 ps; final DEF equal to release 1.3's
+     - 7 of 7; skew 14.6 and 11.4 ps; final DEF equal to release 1.3's
+   * - ``make handoff``
+     - 4 min; 7 of 7
+     - 4 min; 7 of 7
+
+The sign-off command took 12.4 and 13.4 min of those, the clocks check
+the longest. Every figure equals that of the first clean checkout and of
+the working-tree runs. The 1.0625 GHz hand-off's netlist, timing views and SDCs
+have the checksums of the manifest below; the GDS's differs, since the
+GDS writer stamps the time of writing into the library header (here
+2026-12-21 12:38:46), and the provenance check matched it with the GDS
+that sign-off judged in the same checkout. The 1.2 GHz grade's
+constraint check gave::
+
+  ok   func at fast: setup   185.72 ps, flow's constraints   185.72 ps, difference +0.00 ps (flow stage, all corners in one session: 189.60 ps)
+  ok   func at fast: hold    10.32 ps, flow's constraints    10.32 ps, difference +0.00 ps (flow stage, all corners in one session: 10.10 ps)
+  ok   func at slow: setup    12.33 ps, flow's constraints    12.33 ps, difference +0.00 ps (flow stage, all corners in one session: 12.30 ps)
+  ok   func at slow: hold    25.60 ps, flow's constraints    25.60 ps, difference +0.00 ps (flow stage, all corners in one session: 25.60 ps)
 
 Sign-off reports
 ----------------
@@ -203,4 +252,5 @@ CI
 changed): 12 passed, 0 failed, 17.8 min on a machine running the
 release's hand-offs beside it. On a clean clone of 78f1168, which
 records the release: 12 passed, 0 failed, 11.8 min, beside the
-release's second sign-off run.
+release's second sign-off run. On a clean clone of 512bc40: 12 passed,
+0 failed, 10.1 min, beside the repeat's 1.0625 GHz sign-off.

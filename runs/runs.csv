@@ -20,3 +20,5 @@ release-1.2-1200,2026-12-21,aafa745,final,28.2,0,10.0,0,0,6153,24881,"1.2 GHz gr
 spares-1062,2026-12-21,31f7a52,final,23.0,0,9.4,0,0,6226,25814,"1.0625 GHz grade with 19 spare clusters (627 cells, counted in the cells figure) and REVISION (RTL a304091); signoff run --record in the working tree gave SIGNOFF PASS with 28 checks; own checks 6 of 6 (spare check run in the final rule); skew 15.3 ps at SS and 11.4 ps at FF; SLVT 7.64% of design cells; farthest cell 24.0 um from a complete cluster, spares 1.84% of the area; IR drop 0.94%; power 51.88 mW; final DEF sha256 409dce6a9607"
 spares-1200,2026-12-21,31f7a52,final,16.4,0,9.9,0,0,6241,25895,"1.2 GHz grade with 19 spare clusters (627 cells, counted in the cells figure) and REVISION; signoff run --record in the working tree gave SIGNOFF PASS with 28 checks after the GDS was rebuilt (a first run read a stale GDS and failed lvs and drc); own checks 7 of 7; skew 14.6 ps at SS and 11.4 ps at FF; SLVT 5.92% of design cells; farthest cell 24.1 um; spares 1.83%; IR drop 1.05%; power 57.83 mW; worst SS setup now the SRAM read path; final DEF sha256 9379c9578cb3"
 revision-trial,2026-12-21,bd62054,metal ECO,23.0,0,9.4,0,0,6226,25814,"metal-only change on spares-1062: REVISION bit 2 from its TIELO to its TIEHI (0x0107), 2 nets rerouted, no cell added, removed, resized or moved; signoff --only frozen,equiv,rtl,timing,routing passed 12 checks in 21.1 min; not released"
+release-1.3,2026-12-21,512bc40,final,23.0,0,9.4,0,0,6226,25814,"1.0625 GHz grade of release 1.3 (commit b5ee260, RTL a304091; 512bc40 adds records only); make signoff from a fresh clone into an empty build folder, 17 min on 8 threads; SIGNOFF PASS with 29 checks; power report 51.88 mW against 55.1; own checks 7 of 7 (final DEF equal to spares-1062's); make handoff, 7 checks passed, LEF and pin-order files equal to release 1.0's; a first fresh checkout of 7a62138 had given the same sign-off figures, and its hand-off passed at b5ee260; cells include 627 spare cells"
+release-1.3-1200,2026-12-21,512bc40,final,16.4,0,9.9,0,0,6241,25895,"1.2 GHz grade of release 1.3 in the checkout of release-1.3; make signoff GRADE=1200, 19 min on 8 threads; SIGNOFF PASS with 29 checks; power report 57.83 mW against 61.3; own checks 7 of 7 (final DEF equal to spares-1200's); make handoff GRADE=1200, 7 checks passed, LEF and pin-order files equal to release 1.0's; cells include 627 spare cells"

@@ -46,7 +46,9 @@ each built its grade from synthesis to GDS, gave SIGNOFF PASS, rebuilt
 the grade's final DEF of the runs spares-1062 and spares-1200 byte for
 byte and passed the project's own checks, and `make handoff` passed its
 7 checks for both grades, with the LEF pins and pin-order files equal to
-release 1.0's (the record gives the two commits of that checkout). The
+release 1.0's (the record gives the two commits of that checkout). A
+second fresh clone, of 512bc40 (b5ee260 with records only), repeated
+all four steps with the same figures. The
 integration notes
 for the top-level owner are in `doc/integration.rst`. A change to the
 design needs a reason from a report, a review or a failing test.
@@ -188,8 +190,8 @@ of sign-off on the RTL (the die-area goal on the placed design), the
 flow through global placement with its checks, the equivalence proof of
 that netlist against the RTL, the floorplan check and the early sign-off
 run on the placed design. It then repeats every step from the bench on
-for the 1.2 GHz grade. It took 11.8 minutes on a clean clone of commit
-78f1168 (12 passed, 0 failed).
+for the 1.2 GHz grade. It took 10.1 minutes on a clean clone of commit
+512bc40 (12 passed, 0 failed).
 
 Every target builds the 1.0625 GHz grade in `build/flow` by default,
 and the 1.2 GHz grade in `build/flow_1200` with `GRADE=1200` (the grade
