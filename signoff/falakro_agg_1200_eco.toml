@@ -4,7 +4,7 @@
 # synthesis builds from it, and with the frozen check: the base layers, pins, pin order and outline of the grade's
 # released final layout stay as they are.
 
-include = ["signoff/falakro_agg_1200.limits.toml", "signoff/falakro_agg_common.toml"]
+include = ["signoff/falakro_agg_1200.limits.toml", "signoff/falakro_agg_common.toml", "signoff/falakro_agg_ports_1.3.toml"]
 name = "falakro_agg_1200-$eco"
 design = "build/eco_1200/$eco/src/design.json"
 

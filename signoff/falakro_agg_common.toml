@@ -15,11 +15,6 @@ reason = "the flow swaps scan flops after the floorplan and stitches the chains 
 
 # Ports that the interface fixes
 [[allow]]
-what = "constant_output"
-names = ["drain_tdata[10]", "drain_tdata[11]", "drain_tdata[12]", "drain_tdata[13]", "drain_tdata[14]", "drain_tdata[15]"]
-reason = "bits 15:10 of a drain beat are zero, between the 10-bit group index and the count (interface document, drain stream)"
-
-[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address of 32-bit registers, and its bits 1:0 are ignored (interface document, registers)"
