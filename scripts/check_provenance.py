@@ -31,11 +31,12 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, check=True).stdout
 
 
-def stamped_sources(stamps):
+def stamped_sources(folders):
     """Project files and their sha256 as the layout's stages took them"""
     sources = {}
-    for stage in sorted(os.listdir(stamps)):
-        for line in open(os.path.join(stamps, stage)):
+    stages = [os.path.join(folder, stage) for folder in folders for stage in sorted(os.listdir(folder))]
+    for stage in stages:
+        for line in open(stage):
             digest, path = line.split()
             if not path.startswith("build/"):
                 sources.setdefault(path, set()).add(digest)
@@ -48,7 +49,7 @@ def main():
     parser.add_argument("--design", default="falakro_agg")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the sign-off run judged")
     parser.add_argument("--signoff-run", required=True, help="folder of the sign-off run")
-    parser.add_argument("--stamps", required=True, help="stamps of the flow's stages")
+    parser.add_argument("--stamps", required=True, nargs="+", help="folders of the stamps of the flow's stages")
     parser.add_argument("--commit", default="HEAD", help="commit that the layout was built from")
     parser.add_argument("--own", nargs="*", default=[], help="scripts that write the hand-off")
     parser.add_argument("--manifest", help="write the manifest here once every check passes")

@@ -1,25 +1,19 @@
 #!/usr/bin/env python3
-"""Spare cells and REVISION tie pairs of a placed or final layout
-
-Every spare and tie cell that the floorplan placed must stand where it was placed (master, place, orientation, fixed),
-and each spare's inputs must still be tied to its cluster's TIELO (a flop's clock to a clock net) with its outputs
-open. Every other standard cell must lie within the reach of a complete cluster, measured to the farthest cell of that
-cluster, and the spares' share of the standard-cell area must lie near its aim. Cells that a metal-only change took are
-named by --taken and judged for place alone.
-"""
+"""Spare cells and REVISION tie pairs of a placed, final or changed layout"""
 
 import argparse
 import glob
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 from check_floorplan import PLATFORM, Check, Def, read_lef_sizes, read_settings
 
 # Taps, end caps, fillers and decaps carry no logic and are left out of the standard-cell area and the reach
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L"}
+TIELO = "TIELOx1_ASAP7_75t_R"
 
 
 def read_recipe(path):
@@ -56,10 +50,8 @@ def read_lef_pins(masters):
     return pins
 
 
-def clock_nets(path, port):
+def clock_nets(section, port):
     """Nets that the DEF marks as clock nets, and the clock port's own net, which is not marked before the tree"""
-    text = open(path).read()
-    section = Def.section(text, "NETS")
     nets = {m.group(1) for m in re.finditer(r"^\s*- (\S+)[^;]*?\+ USE CLOCK", section, re.M | re.S)}
     nets |= {m.group(1) for m in re.finditer(r"^\s*- (\S+)[^;]*?\( PIN " + re.escape(port) + r" \)", section, re.M | re.S)}
     return nets
@@ -91,20 +83,54 @@ def read_table(path):
 ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 
 
+def farthest_corners(names, table, sizes, scale):
+    """Four extremes of a cluster's cell centres, which give the farthest member in Manhattan distance from any point"""
+    centers = []
+    for name in names:
+        master, x, y = table[name][:3]
+        width, height, _ = sizes[master]
+        centers.append((x / scale + width / 2, y / scale + height / 2))
+    return [max(sx * cx + sy * cy for cx, cy in centers) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
+
+
+def in_words(items):
+    items = list(items)
+    return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else "".join(items)
+
+
+def note(text):
+    print(f"  note {text}")
+
+
+def write_table(path, header, rows):
+    with open(path, "w") as out:
+        out.write("\t".join(header) + "\n")
+        for row in rows:
+            out.write("\t".join(str(value) for value in row) + "\n")
+    print(f"  wrote {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("layout", help="placed or final DEF")
+    parser.add_argument("layout", help="placed, final or changed DEF")
     parser.add_argument("--cells", required=True, help="table of the spare and tie cells that the floorplan placed")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--taken", help="file of the spare cells that a metal-only change took, one a line")
+    parser.add_argument("--taken", help="file of the spare cells that a metal-only change took, one a line, which makes "
+                        "the layout a changed layout")
     parser.add_argument("--revision", help="REVISION value that the RTL states (for example 0x0103): each bit's gate "
                         "must read that cell of its tie pair, and the other cell nothing")
+    parser.add_argument("--report", help="TSV of the spare cells placed, taken and left by kind in each cluster that "
+                        "the change used (with --taken)")
+    parser.add_argument("--beyond", help="TSV of the design cells beyond the reach of a complete cluster (with --taken)")
     args = parser.parse_args()
-    taken = set()
-    if args.taken:
+    if (args.report or args.beyond) and not args.taken:
+        parser.error("--report and --beyond need --taken")
+    changed = args.taken is not None
+    named = []
+    if changed:
         if not os.path.exists(args.taken):
             sys.exit(f"error: {args.taken} is missing")
-        taken = {line.strip() for line in open(args.taken) if line.strip()}
+        named = [line.strip() for line in open(args.taken) if line.strip()]
 
     for path in (args.layout, args.settings):
         if not os.path.exists(path):
@@ -115,8 +141,11 @@ def main():
     tolerance = float(settings["spare_share_tolerance"])
     recipe = read_recipe(args.settings)
     table = read_table(args.cells)
+    taken = {name for name in named if name in table and table[name][5] == "spare" and table[name][0] != TIELO}
     print(f"reading {args.layout}")
     layout = Def(args.layout)
+    nets_section = Def.section(open(args.layout).read(), "NETS")
+    stage = "final" if re.search(r"\+ ROUTED ", nets_section) else "placed"
     sizes = read_lef_sizes()
     check = Check()
     by_instance = defaultdict(dict)
@@ -149,7 +178,7 @@ def main():
         clusters[table[name][4]].append(name)
     miswired = []
     lef_pins = read_lef_pins({table[n][0] for n in spares})
-    clocks = clock_nets(args.layout, settings["clock_port"])
+    clocks = clock_nets(nets_section, settings["clock_port"])
     for cluster, names in clusters.items():
         ties_of = [n for n in names if table[n][0].startswith("TIELO")]
         if len(ties_of) != 1:
@@ -173,32 +202,57 @@ def main():
     check.expect(not miswired, "every spare input tied to its cluster's TIELO, every spare flop clocked, every output "
                  "open" + (f"; {len(miswired)} not: {miswired[:3]}" if miswired else ""))
 
+    # Taken spares: each named once, a spare gate of the table, and read by something
+    if changed:
+        print("spares taken")
+        faults = [f"{name} named {count} times" for name, count in Counter(named).items() if count > 1]
+        for name in dict.fromkeys(named):
+            if name not in table or table[name][5] != "spare":
+                faults.append(f"{name} is no spare cell of {args.cells}")
+                continue
+            if name not in taken:
+                faults.append(f"{name} is the TIELO of cluster {table[name][4]}")
+                continue
+            outputs = [by_instance[name].get(pin) for pin, direction in lef_pins[table[name][0]].items()
+                       if direction == "OUTPUT"]
+            if not any(terminal[0] != name for net in outputs if net for terminal in layout.nets.get(net, [])):
+                faults.append(f"{name} is taken but its output drives nothing")
+        check.expect(not faults, f"{len(taken)} spare cells taken by the change, each named once, each a spare gate "
+                     "that drives a net" + (f"; {len(faults)} not: {faults[:3]}" if faults else ""))
+
     # Complete clusters and their reach
     print("clusters and reach")
     complete = {}
+    left = []
+    used = []
     for cluster, names in sorted(clusters.items()):
-        have = defaultdict(int)
-        for name in names:
-            have[table[name][0]] += 1
-        used = [n for n in names if n in taken]
-        if used:
-            print(f"  cluster {cluster}: {len(used)} spare cells taken by the change, {len(names) - 1 - len(used)} free")
+        have = Counter(table[name][0] for name in names)
         missing = {m: c - have[m] for m, c in recipe.items() if have[m] < c}
-        if have.get("TIELOx1_ASAP7_75t_R", 0) != 1:
-            missing["TIELOx1_ASAP7_75t_R"] = 1
+        if have.get(TIELO, 0) != 1:
+            missing[TIELO] = 1
         if missing:
             print(f"  cluster {cluster} is short of {missing}")
             continue
-        # Four extremes give the farthest member in Manhattan distance from any point
-        centers = []
-        for name in names:
-            master, x, y = table[name][:3]
-            width, height, _ = sizes[master]
-            centers.append((x / layout.scale + width / 2, y / layout.scale + height / 2))
-        complete[cluster] = [max(sx * cx + sy * cy for cx, cy in centers) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
-    check.expect(len(complete) == len(clusters) and complete,
-                 f"{len(complete)} of {len(clusters)} clusters complete ({sum(recipe.values()) + 1} cells each"
-                 + (", spares taken by the change counted as placed)" if taken else ")"))
+        gone = Counter(table[name][0] for name in names if name in taken)
+        if gone:
+            used.append(cluster)
+            left += [(cluster, master, have[master], gone[master], have[master] - gone[master]) for master in recipe]
+            continue
+        complete[cluster] = farthest_corners(names, table, sizes, layout.scale)
+    if changed:
+        width = max(len(master) for master in recipe)
+        if left:
+            print(f"  {'cluster':<10} {'master':<{width}} {'placed':>6} {'taken':>6} {'left':>6}")
+        for cluster, master, placed, gone, free in left:
+            print(f"  {cluster:<10} {master:<{width}} {placed:>6} {gone:>6} {free:>6}")
+        check.expect(complete and len(complete) + len(used) == len(clusters),
+                     f"{len(complete)} of {len(clusters)} clusters complete ({sum(recipe.values()) + 1} cells each), "
+                     + (f"{in_words(used)} used by the change" if used else "none used by the change"))
+    else:
+        check.expect(len(complete) == len(clusters) and complete,
+                     f"{len(complete)} of {len(clusters)} clusters complete ({sum(recipe.values()) + 1} cells each)")
+    if args.report:
+        write_table(args.report, ("cluster", "master", "placed", "taken", "left"), left)
 
     # REVISION: each bit's gate reads the cell of its pair that the RTL's value names, and the other cell nothing
     if args.revision:
@@ -224,8 +278,10 @@ def main():
         check.expect(not wrong, f"every REVISION bit read from the tie cell that {value:#06x} names, its partner unread"
                      + (f"; {len(wrong)} not: {wrong[:3]}" if wrong else ""))
 
+    # Reach and share: spares that the change took count as design cells
     listed = set(table)
     worst = (0.0, None, None)
+    beyond = []
     design_cells = 0
     design_area = 0.0
     spare_area = 0.0
@@ -238,7 +294,7 @@ def main():
         width, height, block = sizes[master]
         if block:
             continue
-        if name in listed and table[name][5] == "spare":
+        if name in listed and table[name][5] == "spare" and name not in taken:
             spare_area += width * height
             continue
         design_cells += 1
@@ -253,17 +309,43 @@ def main():
                 best = (distance, cluster)
         if best[0] > worst[0]:
             worst = (best[0], name, best[1])
-    check.expect(worst[1] is not None and worst[0] <= reach,
-                 f"farthest standard cell {worst[1]} lies {worst[0]:.1f} um from cluster {worst[2]} (reach {reach:.0f} um)")
+        if best[0] > reach:
+            beyond.append((best[0], name, master, cx, cy, best[1]))
     share = spare_area / (spare_area + design_area) if design_area else 0.0
-    check.expect(abs(share - aim) <= tolerance,
-                 f"spare cells {len(spares)} ({spare_area:.1f} um2) beside {design_cells} design cells ({design_area:.1f} um2): "
-                 f"{100 * share:.2f}% of the standard-cell area (aim {100 * aim:.1f}% within {100 * tolerance:.1f} points)")
+    if not changed:
+        check.expect(worst[1] is not None and worst[0] <= reach,
+                     f"farthest standard cell {worst[1]} lies {worst[0]:.1f} um from cluster {worst[2]} (reach {reach:.0f} um)")
+        check.expect(abs(share - aim) <= tolerance,
+                     f"spare cells {len(spares)} ({spare_area:.1f} um2) beside {design_cells} design cells ({design_area:.1f} um2): "
+                     f"{100 * share:.2f}% of the standard-cell area (aim {100 * aim:.1f}% within {100 * tolerance:.1f} points)")
+    else:
+        # Report the reach and the share alone, since the taken spares leave their clusters incomplete
+        if worst[1] is not None:
+            note(f"farthest standard cell {worst[1]} lies {worst[0]:.1f} um from cluster {worst[2]} (reach {reach:.0f} um)")
+        beyond.sort(reverse=True)
+        if beyond:
+            nearest = Counter(row[5] for row in beyond).most_common()
+            note(f"{len(beyond)} design cells lie beyond {reach:.0f} um of a complete cluster, nearest to "
+                 + in_words(f"{cluster} ({count})" for cluster, count in nearest))
+        elif complete:
+            note(f"every design cell lies within {reach:.0f} um of a complete cluster")
+        if args.beyond:
+            write_table(args.beyond, ("instance", "master", "x_um", "y_um", "cluster", "distance_um"),
+                        [(name, master, f"{x:.3f}", f"{y:.3f}", cluster, f"{distance:.2f}")
+                         for distance, name, master, x, y, cluster in beyond])
+        note(f"spare cells left {len(spares) - len(taken)} ({spare_area:.1f} um2) beside {design_cells} design cells "
+             f"({design_area:.1f} um2): {100 * share:.2f}% of the standard-cell area (aim {100 * aim:.1f}% on a base layout)")
 
+    if changed:
+        sources = sorted({table[name][4] for name in taken})
+        mode = f"changed layout, {len(taken)} spare cells taken from clusters {in_words(sources)}" if taken \
+            else "changed layout, no spare cell taken"
+    else:
+        mode = f"{stage} layout"
     if check.failures:
-        print(f"spare cell check failed: {check.failures} items")
+        print(f"spare cell check failed: {check.failures} items ({mode})")
         sys.exit(1)
-    print("spare cell check passed")
+    print(f"spare cell check passed ({mode})")
 
 
 if __name__ == "__main__":
