@@ -20,7 +20,7 @@ REVISION_OF = $(shell sed -n "s/.*localparam logic \[15:0\] REVISION = 16'h\([0-
 REVISION_VALUE := $(call REVISION_OF,rtl/agg_pkg.sv)
 
 # A metal-only change, by its folder in eco/
-ECO ?= revision_bit2
+ECO ?= drain_flags
 ECO_DIR := build/eco$(GRADE_SUFFIX)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_FINAL := $(ECO_DIR)/final
@@ -268,17 +268,26 @@ $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func
 		$(PNR) flow/views.tcl)
 
 # Metal-only change on the grade's released routed layout. eco/NAME holds the change script, which reconnects pins and
-# takes spare cells, and the patch that makes the RTL state the changed function. The RTL is patched in a copy, which
-# synthesis builds for the equivalence check; the layout keeps every cell's master, place and orientation, and only
-# the reconnected nets are routed again. The change's own sign-off configuration adds the frozen check.
-.PHONY: metal-eco eco-signoff
+# takes spare cells, and the patch that makes the RTL, the reference model and the bench state the changed function.
+# The patch is applied to a copy, which synthesis builds for the equivalence check; the layout keeps every cell's
+# master, place and orientation, and only the reconnected nets are routed again. The change's own sign-off
+# configuration adds the frozen check.
+.PHONY: metal-eco eco-signoff eco-power-report eco-timing-report eco-skew eco-check-own eco-handoff eco-bench release-1.4
 metal-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN)_slow.lib $(ECO_FINAL)/$(DESIGN)_fast.lib
 
-$(ECO_SRC)/design.json: eco/$(ECO)/design.patch $(RTL_FILES) $(DESIGN_JSON) $(wildcard tb/* tb/cells/* models/*)
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_COPIED := rtl tb models model design.json design_1200.json
+ECO_INPUTS := eco/$(ECO)/design.patch $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' 2>/dev/null | sort)
+$(ECO_STAMPS)/src: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb models $(DESIGN_JSON) $(ECO_SRC)/
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 -d $(ECO_SRC) < eco/$(ECO)/design.patch
-	sed 's#"\(rtl\|tb\|models\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/$(DESIGN_JSON) > $@.new
+	sed 's#"\(rtl\|tb\|models\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/$(DESIGN_JSON) > $@.new
 	mv $@.new $@
 
 # The patched copy's RTL, as its design description lists it, so that a patch may add a file
@@ -288,26 +297,104 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/design.json $(SYNTH_SCRIPT) $(SDC_FILES
 	@$(SYNTH_SUMMARY) $(LOGS)/synth_$(ECO).log
 
 # A change script of the grade's own (change_1200.tcl) stands in for change.tcl, since synthesis names gates by grade
+# Output pins that the change gives a function, which the hand-off models must time
+ECO_ARCS_drain_flags := drain_tdata[10] drain_tdata[11]
+ECO_ARCS = $(ECO_ARCS_$(ECO))
+
 ECO_SCRIPT = $(firstword $(wildcard eco/$(ECO)/change$(GRADE_SUFFIX).tcl) eco/$(ECO)/change.tcl)
-# The base is the grade's released layout as it stands, never rebuilt here: make final builds it first.
-$(ECO_FINAL)/$(DESIGN).def: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPT) flow/metal_eco.tcl $(FLOW_LIB)
+ECO_REVISION = $(call REVISION_OF,$(ECO_SRC)/rtl/agg_pkg.sv)
+
+# The base is the grade's released layout as it stands, never rebuilt here: make final builds it first, and the
+# change stops unless it is the released layout byte for byte.
+$(ECO_STAMPS)/metal_eco: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPT) flow/metal_eco.tcl tools/tools.mk $(FLOW_LIB) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_STAMPS)/metal_eco
 	@echo "$(RELEASE_DEF_SHA256)  $(FINAL)/$(DESIGN).def" | sha256sum --check --quiet \
 		|| { echo "$(FINAL)/$(DESIGN).def is missing or is not the grade's released layout"; exit 1; }
+	@echo "base $(FINAL)/$(DESIGN).def sha256 $(RELEASE_DEF_SHA256), the grade's released layout"
 	$(call run_logged,metal_eco_$(ECO),FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(FINAL)/$(DESIGN).odb ECO_GRADE=$(GRADE) \
 		ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) flow/metal_eco.tcl)
-	@grep "nets reconnected\|violations in the final" $(LOGS)/metal_eco_$(ECO).log
+	@grep "spare cells taken\|nets reconnected\|violations in the final\|worst slack" $(LOGS)/metal_eco_$(ECO).log
+	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $@
 	python3 scripts/check_spares.py $@ --cells $(BUILD)/spare_cells.tsv --taken $(ECO_DIR)/reports/metal_eco_taken.txt \
-		--revision $(call REVISION_OF,$(ECO_SRC)/rtl/agg_pkg.sv)
+		--revision $(ECO_REVISION) --report $(ECO_DIR)/reports/spares_left.tsv --beyond $(ECO_DIR)/reports/spares_beyond.tsv
 
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 	$(call run_logged,gds_$(ECO),$(call GDS_MERGE,$<,$@))
 	@tail -1 $(LOGS)/gds_$(ECO).log
 
-# Sign-off of the change: every check of its configuration, or those that ECO_CHECKS names, in a folder of its own
+# Sign-off of the change with its own configuration, signoff/CONFIG_NAME.toml, or the generic one that the trial used:
+# every check, or those that ECO_CHECKS names, in a folder of its own
+ECO_CONFIG = $(firstword $(wildcard signoff/$(CONFIG)_$(ECO).toml) signoff/$(CONFIG)_eco.toml)
+ECO_SIGNOFF := build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
 ECO_CHECKS ?=
 eco-signoff: metal-eco
-	signoff run signoff/$(CONFIG)_eco.toml -D eco=$(ECO) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) \
-		--out build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) --out $(ECO_SIGNOFF)
+
+# Workload power of the change's sign-off run against the grade's target
+eco-power-report:
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/power_by_unit.py $(ECO_SIGNOFF) --limits signoff/$(CONFIG).limits.toml \
+		--max $(POWER_TARGET_MW) --out $(ECO_DIR)/reports/power_by_unit.txt
+
+# Drain output slack by bit group and the clock arrival of the flags' registers, on the base and the changed layout,
+# one corner a session, for the change's record
+ECO_PORT_GROUPS := index {drain_tdata 0 9} empty {drain_tdata 10 10} capped {drain_tdata 11 11} \
+	zero {drain_tdata 12 15} count {drain_tdata 16 31} sum {drain_tdata 32 79} sign {drain_tdata 80 95} \
+	control {drain_tvalid drain_tlast}
+ECO_WINDOW_REGISTERS := u_ctrl.capped_q* u_drain.out_count_q* u_drain.out_valid_q* u_drain.out_last_q*
+eco-timing-report: THREADS := 1
+eco-timing-report: export FLOW_THREADS := 1
+eco-timing-report: $(ECO_FINAL)/$(DESIGN).def
+	@mkdir -p $(ECO_DIR)/reports/timing
+	@for layout in base:$(FINAL) change:$(ECO_FINAL); do for corner in slow fast; do \
+		name=$${layout%%:*}_$$corner; \
+		PORT_CORNER=$$corner PORT_DB=$${layout#*:}/$(DESIGN).odb PORT_OUT=$(ECO_DIR)/reports/timing/ports_$$name.tsv \
+			PORT_GROUPS="$(ECO_PORT_GROUPS)" $(PNR) flow/port_slack.tcl > $(ECO_DIR)/reports/timing/ports_$$name.log 2>&1 & \
+		WINDOW_CORNER=$$corner WINDOW_DB=$${layout#*:}/$(DESIGN).odb \
+			WINDOW_OUT=$(ECO_DIR)/reports/timing/window_$$name.tsv WINDOW_REGISTERS="$(ECO_WINDOW_REGISTERS)" \
+			$(PNR) flow/clock_window.tcl > $(ECO_DIR)/reports/timing/window_$$name.log 2>&1 & \
+	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
+	grep -h "ports  setup\|mean arrival\|capped_q" $(ECO_DIR)/reports/timing/*.log; \
+	test $$failed -eq 0 || { echo "$$failed timing reports failed, logs in $(ECO_DIR)/reports/timing"; exit 1; }
+
+# Clock skew of the changed layout, SRAM clock pins included
+eco-skew: $(ECO_FINAL)/$(DESIGN).def
+	python3 scripts/clock_skew.py $< --sdc $(SDC_FILE) --timer "$(TIMER)" --out $(ECO_DIR)/reports/skew
+
+# The own checks of make signoff on the changed layout: its netlist and database, the patched RTL, the spare cells that
+# the change took and the REVISION value of the patch. The base must still be the released layout.
+eco-check-own: $(ECO_FINAL)/$(DESIGN).def
+	@$(MAKE) --no-print-directory check-own CHECKS=build/checks$(GRADE_SUFFIX)_$(ECO) \
+		CHECK_NETLIST=$(ECO_FINAL)/$(DESIGN).v CHECK_LAYOUT=$(ECO_FINAL)/$(DESIGN).def \
+		CHECK_DB=$(ECO_FINAL)/$(DESIGN).odb CHECK_TAKEN=$(ECO_DIR)/reports/metal_eco_taken.txt \
+		CHECK_REVISION=$(ECO_REVISION) CHECK_SPARE_REPORT=$(ECO_DIR)/reports/spares_left.tsv \
+		CHECK_RTL="$(addprefix $(ECO_SRC)/,$(CHECK_RTL))" OWN_CHECKS="$(OWN_CHECKS) check-slots-layout"
+
+# Hand-off views of the changed layout, checked as a release's are
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(ECO_FINAL) HANDOFF=build/handoff$(GRADE_SUFFIX)_$(ECO) \
+		SIGNOFF_RUN=eco$(GRADE_SUFFIX)_$(ECO) HANDOFF_STAMPS="$(STAMPS) $(ECO_STAMPS)" \
+		HANDOFF_SDC_REFERENCE=$(LOGS)/metal_eco_$(ECO).log \
+		HANDOFF_ARCS="$(ECO_ARCS)"
+
+# The patched model tests and bench runs, so that a change of the main line that breaks the patch is seen
+eco-bench: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && python3 model/test_model.py
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) --only design,bench --out build/signoff/bench$(GRADE_SUFFIX)_$(ECO)
+
+# Release 1.4 of a grade from a clean checkout: release 1.3 rebuilt and checked, the drain flags applied, the change's
+# sign-off, its power report and the own checks
+release-1.4: final
+	@$(MAKE) --no-print-directory check-release-layout
+	@status=0; \
+	$(MAKE) --no-print-directory ECO=drain_flags eco-signoff || status=1; \
+	$(MAKE) --no-print-directory ECO=drain_flags eco-power-report || status=1; \
+	$(MAKE) --no-print-directory ECO=drain_flags eco-skew || status=1; \
+	$(MAKE) --no-print-directory ECO=drain_flags eco-check-own || status=1; \
+	test $$status -eq 0
 
 # Picture of the routed design
 routed-image: $(FINAL)/$(DESIGN).def
@@ -364,8 +451,10 @@ check-slots: $(BUILD)/3_4_place.odb
 
 # Spare cells and REVISION tie pairs where the floorplan placed them, the reach of the clusters and their share
 check-spares: $(BUILD)/3_4_place.odb
-	python3 scripts/check_spares.py $(if $(wildcard $(FINAL)/$(DESIGN).def),$(FINAL)/$(DESIGN).def,$(BUILD)/3_4_place.def) \
-		--cells $(BUILD)/spare_cells.tsv --revision $(REVISION_VALUE)
+	python3 scripts/check_spares.py \
+		$(or $(CHECK_LAYOUT),$(if $(wildcard $(FINAL)/$(DESIGN).def),$(FINAL)/$(DESIGN).def,$(BUILD)/3_4_place.def)) \
+		--cells $(BUILD)/spare_cells.tsv --revision $(CHECK_REVISION) $(if $(CHECK_TAKEN),--taken $(CHECK_TAKEN)) \
+		$(if $(CHECK_SPARE_REPORT),--report $(CHECK_SPARE_REPORT))
 
 check-floorplan: $(BUILD)/3_4_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl

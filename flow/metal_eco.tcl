@@ -89,15 +89,14 @@ proc eco_unguarded {objects body} {
   }
 }
 
-# The nearest spare cell of a master pattern to a pin whose outputs are all still open, that is, not yet taken
-proc eco_nearest_spare {master_pattern iterm} {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The nearest spare cell of a master pattern to a point that is not yet taken: the change has not named it, and its
+# outputs are all still open
+proc eco_nearest_spare_at {master_pattern x y} {
   set best ""
   set best_distance 0
   foreach inst [[block] getInsts] {
-    if {![string match ${::spare_prefix}_* [$inst getName]] || ![string match $master_pattern [[$inst getMaster] getName]]} {
+    if {![string match ${::spare_prefix}_* [$inst getName]] || ![string match $master_pattern [[$inst getMaster] getName]]
+        || [lsearch -exact $::eco_taken [$inst getName]] >= 0} {
       continue
     }
     set free 1
@@ -119,9 +118,70 @@ proc eco_nearest_spare {master_pattern iterm} {
   if {$best eq ""} {
     error "no free spare $master_pattern"
   }
-  puts [format "spare [$best getName] ([[$best getMaster] getName]) %.1f um from the pin" [microns $best_distance]]
+  puts [format "spare [$best getName] ([[$best getMaster] getName]) %.1f um from %.1f %.1f" [microns $best_distance] \
+    [microns $x] [microns $y]]
   lappend ::eco_taken [$best getName]
   return $best
+}
+
+proc eco_pin_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The nearest free spare of a master pattern to a pin
+proc eco_nearest_spare {master_pattern iterm} {
+  return [eco_nearest_spare_at $master_pattern {*}[eco_pin_center $iterm]]
+}
+
+# The output pin of a register, found by its name as synthesis wrote it (the RTL name and a suffix)
+proc eco_register_output {name} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set plain [eco_plain_name [$inst getName]]
+    if {$plain eq $name || [string first "${name}\$" $plain] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] registers named $name"
+  }
+  foreach iterm [[lindex $found 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "register $name has no output"
+}
+
+# The cell that drives a net
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "nothing drives [eco_plain_name [$net getName]]"
+}
+
+# Connect a taken gate's inputs to nets in pin order, and return the net on its output
+proc eco_wire {gate inputs} {
+  set pins {}
+  set output ""
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != [llength $inputs]} {
+    error "[$gate getName] has [llength $pins] inputs, not [llength $inputs]"
+  }
+  foreach pin $pins net $inputs {
+    eco_connect $pin $net
+  }
+  return [eco_output_net $output]
 }
 
 # What the change may not touch, and what it reconnects
@@ -149,6 +209,9 @@ set pins_before [net_pins]
 global_route -start_incremental
 set eco_taken {}
 source $::env(ECO_SCRIPT)
+if {[llength [lsort -unique $eco_taken]] != [llength $eco_taken]} {
+  error "the change took a spare cell twice: [lsort $eco_taken]"
+}
 set file [open $build_dir/reports/metal_eco_taken.txt w]
 foreach name [lsort -unique $eco_taken] {
   puts $file $name
@@ -214,6 +277,42 @@ if {$violations > 0 || $antennas > 0} {
 log_step "extracted timing"
 extract_for_timing $build_dir/metal_eco.spef
 report_scene_slacks
+
+# Report the worst paths to the ports whose nets the change reconnected, or whose driver it reconnected
+set changed_ports {}
+foreach name $changed {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    lappend changed_ports [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach bterm [[$output getNet] getBTerms] {
+          lappend changed_ports [$bterm getName]
+        }
+      }
+    }
+  }
+}
+foreach port [lsort -unique $changed_ports] {
+  foreach {scene mode corner} $timing_scenes {
+    if {$mode ne [lindex $timing_modes 0]} {
+      continue
+    }
+    foreach delay {max min} {
+      puts "\n== $port, $scene, [expr {$delay eq "max" ? "setup" : "hold"}]"
+      report_checks -to [get_ports $port] -path_delay $delay -scenes $scene -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1
+    }
+  }
+}
 foreach {scene mode corner} $timing_scenes {
   foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
