@@ -13,7 +13,9 @@ P10 in an independent review of the gates as built against the
 requirements and the plan's power section. S1 to S4 were found in the
 plan of the spare cells, the REVISION register and the metal-only ECO
 stage of release 1.3, and the rows after them in an independent review
-of that design as built.
+of that design as built. E1 to E6 were found in the plan of release
+1.4, the drain flags made in metal, and the rows after them in an
+independent review of the change's design.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +446,69 @@ of that design as built.
      - Minor
      - Not changed. The check judges every placed and final layout.
      - ``scripts/check_spares.py`` in the place and final rules
+   * - E1
+     - The drain outputs had 144 ps of setup slack at SS at 1.2 GHz in
+       release 1.3. A zero test of four levels of x1 spare gates with
+       their wires and 5% OCV takes 126 to 210 ps, and a metal-only change
+       cannot upsize a gate or add a buffer afterwards.
+     - Serious
+     - The form of each flag was settled by a trial routed on both
+       grades' release 1.3 layouts before the change was written down.
+       The combinational form met both grades (EMPTY +46.3 ps, CAPPED
+       +70.9 ps at SS at 1.2 GHz), so no flag is registered.
+     - The trial record of the drain flags, and sign-off's slack check
+       of each changed layout
+   * - E2
+     - Once the change takes gates from the drain's and bank 4's
+       clusters, cells of the drain band lie more than 25 um from a
+       complete cluster, and the spare check fails, or, if not run,
+       nothing records that the drain area has no spare left.
+     - Medium
+     - On a changed layout the spare check still fails on any spare or
+       tie cell that the change did not take and that moved, was resized
+       or rewired, and reports the clusters used, what each has left by
+       kind, and the cells beyond 25 um of a complete cluster.
+     - The spare check on each changed layout, and the change's record
+   * - E3
+     - A zero test that ignores count bit 15 differs from the right one
+       only on a group of exactly 32,768 rows, and bits 8 to 14 need
+       counts of 256 to 16,384. No listed case makes such counts.
+     - Medium
+     - A directed batch gives group k exactly 2^k rows for k from 0 to
+       15 (65,535 rows, the cap), and the same batch with one more
+       selected row gives CAPPED on every beat.
+     - The patched bench, and sign-off's mutant check on the patched RTL
+   * - E4
+     - The change would start from a rebuild of release 1.3. Another
+       tool version or thread count moves unfixed cells, the frozen
+       check compares the change with that same rebuild and passes, and
+       the metal masks are drawn for a base that was never handed off.
+     - Serious
+     - The metal-only stage stops unless the rebuilt base's final DEF
+       equals release 1.3's by checksum, and the release-layout check
+       holds it again among the own checks.
+     - The stage's base check and the release-layout check of each
+       change's run
+   * - E5
+     - With radixes 10, 10 and 10, groups 1,000 to 1,023 are never hit,
+       so the last beat carries EMPTY and ``drain_tlast`` together. A
+       merger that drops EMPTY beats before its end-of-result logic never
+       sees the end.
+     - Minor
+     - The interface document states that EMPTY removes no beat, that
+       all 1,024 beats are handshaken and that ``drain_tlast`` is valid
+       on an EMPTY beat.
+     - The patched bench's all-empty batch and its batch with a radix
+       product below 1,024
+   * - E6
+     - In the combinational form the capped register drives a drain pin
+       and becomes a port register, which sign-off holds near the mean
+       clock arrival. It was never placed or clocked as one, and no
+       metal change can move its clock.
+     - Minor
+     - The trial read its clock arrival against the mean of the
+       registers: +5.9 ps (1.0625 GHz) and +2.7 ps (1.2 GHz) at SS, and
+       under 1 ps at FF, well inside the window, so CAPPED stays
+       combinational.
+     - The trial record, and sign-off's clock check of each changed
+       layout

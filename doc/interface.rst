@@ -207,7 +207,14 @@ core reset aside). ``drain_tready`` may be held low for any time.
      - Field
    * - 9:0
      - Group index
-   * - 15:10
+   * - 10
+     - EMPTY: high when the count (bits 31:16) is zero. Release 1.4
+       and later; zero in releases 1.0 to 1.3
+   * - 11
+     - CAPPED: high on every beat of a drain whose batch dropped a row
+       at the row cap, as STATUS.CAPPED. Release 1.4 and later; zero in
+       releases 1.0 to 1.3
+   * - 15:12
      - Zero
    * - 31:16
      - Count of rows aggregated into the group
@@ -219,6 +226,20 @@ index order from 0 to 1,023, including groups that are outside the
 configured range or have a count of zero. ``drain_tlast`` is high on
 the beat of group 1,023 only. With ``drain_tready`` held high, the drain
 sends one beat every cycle after its pipeline has filled.
+
+EMPTY and CAPPED let the result merger skip an empty group and mark a
+truncated result without a compare or a register read of its own. They
+follow the stream's hold rule like the rest of ``drain_tdata``: while
+``drain_tvalid`` is high and ``drain_tready`` is low, neither changes.
+CAPPED is the same on all 1,024 beats of a drain, because STATUS.CAPPED
+changes only while rows are taken and at START. EMPTY removes no beat.
+Every group is still sent and must be handshaken, and ``drain_tlast``
+is valid on an EMPTY beat. The last beat is EMPTY whenever no row hit
+group 1,023, which is the usual case when the radix product is below
+1,024, so a merger that drops EMPTY beats must still act on
+``drain_tlast``. After a core reset CAPPED reads 0, and EMPTY, like the
+rest of ``drain_tdata``, has no meaning until ``drain_tvalid`` rises.
+A merger that ignores bits 15:10 sees no difference between releases.
 
 A beat with group index 0 always starts a new result. A core reset can
 stop a drain before its last beat, and the next batch's drain then
@@ -286,10 +307,11 @@ Every address not in the table, 0x020 among them, is unmapped.
    * - 0x024
      - REVISION
      - R
-     - 0x0103
+     - 0x0104
      - Bits 15:8, major and bits 7:0, minor number of the release
-       (0x0103 for release 1.3). The value is set by metal: a
-       metal-only change of the block changes it. Every write is refused.
+       (0x0103 for release 1.3, 0x0104 for release 1.4). The value is
+       set by metal: a metal-only change of the block changes it. Every
+       write is refused.
 
 A radix write is taken only if the whole 32-bit write value lies from 1
 to 1,024, so a value with any bit above bit 10 set is refused. COMMAND

@@ -769,38 +769,83 @@ Metal-only changes
 A change lives in ``eco/NAME/``:
 
 - ``change.tcl``, which reconnects pins and takes spare cells. Helpers
-  of ``flow/metal_eco.tcl`` find an instance or pin by name, the loads
-  of a net, and the nearest free spare of a kind to a pin.
+  of ``flow/metal_eco.tcl`` find an instance, a register or a pin by
+  name, the driver and loads of a net, and the nearest free spare of a
+  kind to a pin or a point, and wire a taken gate's inputs in pin
+  order.
 - ``design.patch``, which makes the RTL state the changed function, and
-  the bench expect it.
+  the reference model and the bench expect it.
 
 ``make metal-eco ECO=NAME [GRADE=...]`` then:
 
-1. copies the RTL, bench and models into ``build/eco/NAME/src``, applies
-   the patch there and writes a design description that points at the
-   copy;
+1. copies the RTL, bench, reference model, models and design
+   descriptions into ``build/eco/NAME/src``, applies the patch there and
+   writes a design description that points at the copy;
 2. synthesizes the patched RTL, for the equivalence check;
-3. loads the grade's released final database, runs the change, and
-   stops if any cell was added, removed, resized or moved;
+3. stops unless the grade's final DEF is its released layout by
+   checksum, loads that database, runs the change, and stops if any
+   cell was added, removed, resized or moved;
 4. tears out the wires of the nets whose connections changed, routes
    them with every other wire left in place, and stops on a routing or
    antenna violation;
-5. extracts, times at SS and FF, and stops on a setup or hold miss;
+5. extracts, times at SS and FF, reports the worst paths to every port
+   whose driver the change reconnected, and stops on a setup or hold
+   miss;
 6. writes the final DEF, database, netlist and constraints, checks the
-   spares again (the ones taken judged for place alone), and builds the
-   GDS and the timing views.
+   bit slices and the spare cells (the taken ones for place alone, with
+   the clusters used, what they have left and the cells now out of
+   reach), and builds the GDS and the timing views.
 
-``make eco-signoff ECO=NAME`` runs the change's own sign-off
-configuration (``signoff/falakro_agg_eco.toml``, and
-``falakro_agg_1200_eco.toml`` for the other grade). It includes the
+Each step is redone when the content of its inputs changes. ``make
+eco-signoff ECO=NAME`` runs the change's own sign-off configuration,
+``signoff/falakro_agg_NAME.toml`` and ``falakro_agg_1200_NAME.toml``, or
+the generic ``falakro_agg_eco.toml`` for a trial. It includes the
 grade's limits and adds the frozen check, with the released final layout
-as its start and base layers, pins, pin order and outline kept. Its
-equivalence check compares the changed layout with the resynthesized
-patched RTL, and its RTL check with the patched RTL. The project writes
-no comparison of layers or places of its own.
+as its start and base layers, pins, pin order and outline kept, and
+goals of no cell added, removed, resized or moved. Its equivalence check
+compares the changed layout with the resynthesized patched RTL, and its
+RTL check with the patched RTL. The project writes no comparison of
+layers or places of its own. ``make eco-check-own`` runs every own
+check of ``make signoff`` on the changed layout, ``make eco-handoff``
+builds and checks the hand-off views from it, and ``make eco-bench``
+runs the patched model tests and bench, which CI runs too.
 
 A spare flop that a change takes stays out of the scan chains. The
 change's record gives the coverage it loses.
+
+Making and judging a change of function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds two flags to the drain stream in metal alone (the
+interface document, "Drain stream"), and it sets the pattern for the
+next change:
+
+- The function is reviewed like any change of the architecture, and the
+  interface document states it before the change is written.
+- The form of each new signal is settled by a trial on both grades'
+  released layouts before the RTL patch is written. The trial routes the
+  cheapest form, times it at SS with OCV and at FF, and reads every
+  register that becomes a port register against sign-off's window on
+  the mean clock arrival. A form that misses in either grade is
+  registered in a spare flop instead. One RTL patch then serves both
+  grades, since equivalence compares each layout with it.
+- The change script finds every object by query. For the drain flags it
+  takes each flag pin's existing output buffer, moves the buffer's input
+  off its tie cell, and takes the zero test's gates nearest the pin
+  buffer, the last stages first, so that the stages that drive the pin
+  lie nearest to it. A wire longer than 40 um gets a spare inverter at
+  its middle.
+- The change is judged by everything a release runs: its sign-off
+  configuration with every check, the power report, every own check,
+  and the hand-off with the new pins' arcs in every timing model.
+- The record lists the spares left by cluster and kind and the cells
+  now out of reach of a complete cluster, which is the budget of the
+  next change.
+
+``make release-1.4 [GRADE=1200]`` builds release 1.4 of a grade from a
+clean checkout: release 1.3 rebuilt and held to its checksum, the drain
+flags applied, the change's sign-off, its power report, its clock skew
+and every own check.
 
 RTL freeze
 ----------
