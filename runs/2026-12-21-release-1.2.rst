@@ -158,9 +158,10 @@ Not checked
 -----------
 
 - The SRAMs' views are typical only, so the power, the IR drop and every
-  path through an SRAM are estimates. A compiled SRAM gates most of its
-  internal clock with its enables, so the saving in silicon would be
-  smaller than the kit's view shows.
+  path through an SRAM are estimates. The kit's SRAM view charges every
+  clock edge in full, whatever the enables. A compiled SRAM gates most
+  of its internal clock with its enables, so the saving in silicon would
+  be smaller than the kit's view shows.
 - The bound assertions run in ``make replay`` and CI, not in sign-off.
   Its two survivors (a bank gate's test enable stuck at 1, and bank 7's
   stage A valid not reset) are caught there

@@ -1,11 +1,15 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit b5ee260 (RTL a304091). It adds 19 clusters of
-spare cells, a REVISION register that metal sets (0x0103), and a
-scripted metal-only ECO stage to both grades, and keeps the outline,
-pins, power grid, port budgets and throughput. The run is named
-release-1.3:
+Release 1.3 is commit b5ee260 (RTL a304091, which adds REVISION). It
+makes both grades ready for a change of function in metal alone. Each
+grade carries 19 clusters of spare cells and a read-only REVISION
+register at 0x024 (0x0103), whose bits come from tie cells that metal
+connects. A scripted metal-only ECO stage (``make metal-eco``) has its
+own sign-off configuration, judged by sign-off's frozen check (plan,
+"Spare cells and metal-only changes"). The outline, pins, power grid,
+port budgets and throughput are those of the earlier releases. The run
+is named release-1.3:
 
 1. Commit 7a62138 was cloned afresh into a new checkout with ``build/``
    linked to a new, empty folder. ``make signoff THREADS=8`` and ``make
@@ -133,6 +137,13 @@ flow's bit-slice check found 0 of 1,896 registers away from their slots
 at every stage, and the spare check passed after placement and on the
 final layout, in both grades.
 
+Sign-off passed in both modes at the slow, typical and fast corners.
+Beside it, ``make signoff`` judges the clock skew with each SRAM clock
+pin against its bank, and the power target. The own checks are scan
+shift, four-state reset, SLVT share, starting utilization, spare cells
+and REVISION wiring, reset paths to the port handshakes, and the release
+layout. Nothing is pending in ``signoff/`` for either grade.
+
 Figures
 -------
 
@@ -211,7 +222,8 @@ Figures
      - 0.5525 and 1.0
 
 The sign-off figures equal those recorded from the working tree in
-``runs/signoff.csv`` (the record check passed). The bench gained the
+``runs/signoff.csv`` (the record check passed). The 38 clocked spare
+flops take 0.05 mW of the workload power. The bench gained the
 REVISION checks in every batch state, a back-to-back APB mode and the D2
 case; every released check stays in it. At 1.2 GHz the worst setup path
 at SS is now an SRAM read path (+16.4 ps).
@@ -254,3 +266,64 @@ release's hand-offs beside it. On a clean clone of 78f1168, which
 records the release: 12 passed, 0 failed, 11.8 min, beside the
 release's second sign-off run. On a clean clone of 512bc40: 12 passed,
 0 failed, 10.1 min, beside the repeat's 1.0625 GHz sign-off.
+
+Known limits
+------------
+
+None of these is judged by sign-off, and each holds in both grades.
+
+- The metal-only stage has run one change, the REVISION trial, which
+  took no spare cell. No change that takes spare cells has been made,
+  and none on the 1.2 GHz grade, whose change configuration was only
+  validated. A change runs sign-off with its own configuration, but none
+  of the project's own checks beyond the spare check.
+- The spare clusters reach every cell within 24.0 and 24.1 um, close to
+  the 25 um bound. The spare flops run on ``core_clk`` only and have no
+  reset or scan.
+- The skew report lets an SRAM clock pin trail its bank's latest
+  register by up to 2.6 ps. This is the measured difference between the
+  layout tool's extraction, in which the trims pick the cells, and the
+  skew report's own (record "SRAM clock trims in the layout tool").
+- The hand-off constraint check now judges each hand-off SDC against
+  the flow's own constraints, both timed in the layout tool one corner a
+  session, and they agree to 0.00 ps. The open timer reads the
+  1.0625 GHz grade's worst SRAM read path 5.4 ps better than the layout
+  tool on the same SPEF (sign-off reads it at +23.0 ps, the layout tool
+  at +15.9 ps). The flow stage, which times all corners in one session,
+  reads a lane clock gate's enable 3.6 ps better at FF. Neither cause
+  was traced further.
+- The power figures are estimates. Over 80% of each total is the SRAMs'
+  typical-only Liberty view and the estimate that sign-off adds. The
+  kit's SRAM view charges every clock edge in full, whatever the
+  enables, so the saving of release 1.2's SRAM port gates would be
+  smaller in silicon than these figures show.
+- Two mutants of sign-off's draw survive its bench: a bank clock gate's
+  test enable stuck at 1, and bank 7's stage A valid not reset. No port
+  shows them. The assertions bound into the design
+  (``tb/assertions.sv``) catch both in the project's own runs (``make
+  replay``), but sign-off refuses a bench that reaches inside the design
+  (record "SRAM port clock assertions").
+- Scan cannot observe an SRAM port clock that is stuck closed, since
+  only the black-boxed macro sees it.
+- The SLVT share moves from build to build by several hundred cells,
+  because each whole-design setup repair reflavors cells on paths that
+  meet timing (record "Rise of the SLVT share in release 1.2"). A repair
+  limited to failing paths steadies the share but does not lower it,
+  and was not taken.
+- The SRAM macros have no layout, so they are black boxes in the GDS,
+  DRC and LVS, and their timing and power views are typical only.
+- Sign-off's DRC ran on 36 of the die's 126 windows, and its RTL check
+  rests 341 compare points on random cycles rather than a proof.
+- The hand-off models carry the block's 5% derate on their
+  clock-to-output arcs by a scripted step after the model writer.
+  Release 1.0's delivered models were built before that step (record
+  "Hand-off views of the signed-off layout"). The models are compared
+  with flat timing at one input slew and output load only.
+- Both grades' views name the cell ``falakro_agg``, so one chip can't
+  load both grades at once.
+- Hold repair still puts delay cells on the row inputs in each grade,
+  because the port budgets count from the mean clock arrival and the
+  derates of the whole insertion count on every port path.
+- CI builds each grade only to its placed design, so the clock tree
+  stage, the SRAM clock trims and the metal-only stage run only in
+  ``make final``, ``make signoff`` and ``make metal-eco``.
