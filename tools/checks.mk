@@ -7,3 +7,7 @@ CHECK_SIMULATOR = poppy sim -nospecify --threads 4 --seed {seed} --top {top} -f 
 
 # The hand-off constraint check times the hand-off and the flow's constraints in the layout tool, one corner a session
 SDC_CHECK_TIMER = laypnr -no_splash -exit
+
+# Clock skew and the hand-off model checks, in the layout tool's own timer. The skew report allows an SRAM clock pin no
+# lag behind its bank's registers, which holds only while it times with the same extraction as the SRAM clock trims.
+TIMER = laypnr -threads 2 -no_splash -exit

@@ -16,9 +16,6 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # Pictures come from OpenROAD, since the router draws none
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-# Clock skew is timed by OpenROAD, apart from the layout tool
-TIMER = openroad -no_splash -exit
-
 # The SRAM clock trims run in the layout tool's own timer, one thread for each of their parallel sessions
 TRIM_TIMER = laypnr -threads 1 -no_splash -exit
 
