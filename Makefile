@@ -210,8 +210,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 # ECO on the routed design
 eco: $(BUILD)/6_1_eco.odb
 SRAM_TRIM := scripts/sram_clock_trim.py scripts/sram_clock_trim.tcl
-# The trims aim each SRAM clock pin at this share of its bank's register spread, as the clock tree stage does: the
-# layout tool's extraction reads the pins about 0.3 of a spread earlier than the skew report's timer
+# The trims aim each SRAM clock pin at this share of its bank's register spread, as the clock tree stage does
 SRAM_TRIM_TARGET := $(shell sed -n 's/^set sram_clock_target //p' flow/settings.tcl)
 $(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(SRAM_TRIM) tools/tools.mk $(FLOW_LIB) FORCE
 	$(stamp)
@@ -330,8 +329,9 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 ECO_CONFIG = $(firstword $(wildcard signoff/$(CONFIG)_$(ECO).toml) signoff/$(CONFIG)_eco.toml)
 ECO_SIGNOFF := build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
 ECO_CHECKS ?=
+ECO_SIGNOFF_FLAGS ?=
 eco-signoff: metal-eco
-	signoff run $(ECO_CONFIG) -D eco=$(ECO) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) --out $(ECO_SIGNOFF)
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
 
 # Workload power of the change's sign-off run against the grade's target
 eco-power-report:

@@ -12,11 +12,11 @@ HANDOFF_PIN_COUNT := 868
 SIGNOFF_RUN ?= $(CONFIG)
 LAYOUT_COMMIT ?= HEAD
 
-# Differences allowed against the flat design, in ps. A model may read up to 20 ps less slack than OpenROAD does on
-# the netlist, because the layout tool that writes it takes a faster delay for some conditional arcs of complex cells
-# (an AO32x1 input at SS: 19.4 ps against 32.6 ps), which raises the hold requirement of ports behind such cells.
-HANDOFF_TOLERANCE := 3
-HANDOFF_PESSIMISM := 20
+# Differences allowed against the flat design, in ps. Both sides are timed in the layout tool's timer, which wrote the
+# models. There the models read at most 0.55 ps less slack than the netlist (drain_tdata setup at SS) and 0.01 ps more,
+# over every corner of both grades, and the hand-off SDCs give the flow's slack exactly, so 1 ps is allowed each way.
+HANDOFF_TOLERANCE := 1
+HANDOFF_PESSIMISM := 1
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
@@ -28,10 +28,16 @@ HANDOFF_REFERENCE := handoff/release-1.0
 HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/derate_model.py \
 	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
 	scripts/check_liberty.py scripts/check_provenance.py $(wildcard $(HANDOFF_REFERENCE)/*)
+# Output pins that a metal-only change gave a function, which every model must time from the clock
+HANDOFF_ARCS ?=
+HANDOFF_STAMPS ?= $(STAMPS)
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_SDC_REFERENCE ?= $(LOGS)/6_1_eco.log
 HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) check-handoff-provenance
+	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) $(if $(HANDOFF_ARCS),check-handoff-arcs) \
+	check-handoff-provenance
 
-.PHONY: handoff check-handoff handoff-reference $(HANDOFF_CHECKS)
+.PHONY: handoff check-handoff handoff-reference check-handoff-arcs $(HANDOFF_CHECKS)
 
 HANDOFF_MODELS := $(HANDOFF_WORK)/models
 HANDOFF_WRITTEN := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(DESIGN)_$(corner).lib)
@@ -52,17 +58,17 @@ handoff:
 
 # Take the final layout as it is built. Nothing here starts the flow, so a missing file fails, and the database
 # stands for the DEF and GDS written with it.
-$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
-	@test -f $(FINAL)/$(DESIGN).gds || { echo "$(FINAL)/$(DESIGN).gds is missing"; exit 1; }
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FINAL)/$(DESIGN).odb
+	@test -f $(HANDOFF_FINAL)/$(DESIGN).gds || { echo "$(HANDOFF_FINAL)/$(DESIGN).gds is missing"; exit 1; }
 	@mkdir -p $(@D)
-	cp $(FINAL)/$(DESIGN).gds $@
+	cp $(HANDOFF_FINAL)/$(DESIGN).gds $@
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_FINAL)/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Drop the library from each port driving cell, which names the SS library, so that each corner's own buffer drives
-$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN)_%.sdc
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_FINAL)/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $< > $@
 
@@ -73,12 +79,13 @@ $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
 
 # Model and parasitics at each corner, each in a session of its own, and the abstract with the slow one. The models
 # go to the work folder first, since their clock-to-output arcs still lack the derates.
-VIEW_INPUTS := $(FINAL)/$(DESIGN).odb $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc flow/views.tcl flow/lib.tcl \
+VIEW_INPUTS := $(HANDOFF_FINAL)/$(DESIGN).odb $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc flow/views.tcl flow/lib.tcl \
 	flow/platform.tcl
 define handoff_view
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_MODELS)
 	@echo "== views at $(1)"
-	@VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF_MODELS)/$(DESIGN)_$(1).lib \
+	@FLOW_BUILD=$(patsubst %/,%,$(dir $(HANDOFF_FINAL))) VIEW_CORNER=$(1) \
+		VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF_MODELS)/$(DESIGN)_$(1).lib \
 		VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
 	@grep "^worst slack\|^wrote\|^left out" $(HANDOFF_LOGS)/views_$(1).log
@@ -98,10 +105,10 @@ $(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_MODELS)/%.lib $(HANDOFF)/$(DESIGN)_
 	python3 scripts/derate_model.py --sdc $(HANDOFF)/$(DESIGN)_func.sdc $< $@
 
 # Pin order for both neighbours and the chip
-$(HANDOFF_PINS) &: $(FINAL)/$(DESIGN).odb scripts/pin_order.py
-	@test -f $(FINAL)/$(DESIGN).def || { echo "$(FINAL)/$(DESIGN).def is missing"; exit 1; }
+$(HANDOFF_PINS) &: $(HANDOFF_FINAL)/$(DESIGN).odb scripts/pin_order.py
+	@test -f $(HANDOFF_FINAL)/$(DESIGN).def || { echo "$(HANDOFF_FINAL)/$(DESIGN).def is missing"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
-	python3 scripts/pin_order.py $(FINAL)/$(DESIGN).def $(HANDOFF_WORK)/$(DESIGN)_pins.csv \
+	python3 scripts/pin_order.py $(HANDOFF_FINAL)/$(DESIGN).def $(HANDOFF_WORK)/$(DESIGN)_pins.csv \
 		--expect $(HANDOFF_PIN_COUNT) --neighbours $(HANDOFF)
 
 $(HANDOFF)/README.txt: handoff.mk
@@ -121,14 +128,14 @@ check-handoff: $(HANDOFF_VIEWS)
 	test $$failed -eq 0
 
 check-handoff-pins:
-	python3 scripts/check_pins.py --def $(FINAL)/$(DESIGN).def --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF_PINS)
+	python3 scripts/check_pins.py --def $(HANDOFF_FINAL)/$(DESIGN).def --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF_PINS)
 
 check-handoff-release:
 	python3 scripts/check_release_pins.py --reference $(HANDOFF_REFERENCE) --lef $(HANDOFF)/$(DESIGN).lef \
 		--pin-order $(HANDOFF_PINS)
 
 check-handoff-sdc:
-	python3 scripts/check_sdc.py --folder $(HANDOFF) --design $(DESIGN) --reference $(LOGS)/6_1_eco.log \
+	python3 scripts/check_sdc.py --folder $(HANDOFF) --design $(DESIGN) --reference $(HANDOFF_SDC_REFERENCE) \
 		$(foreach sdc,$(SDC_FILES),$(if $(filter func shift,$(basename $(notdir $(sdc)))),--flow-sdc $(basename $(notdir $(sdc)))=$(sdc))) \
 		--tolerance $(HANDOFF_TOLERANCE) --timer "$(SDC_CHECK_TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
 
@@ -138,13 +145,16 @@ $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
 		--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" --threads $(THREADS) \
 		--work $(HANDOFF_WORK)/liberty_$*
 
+check-handoff-arcs:
+	python3 scripts/check_arcs.py $(HANDOFF_LIBS) --pins $(HANDOFF_ARCS)
+
 # Write the release reference again from release 1.0's own hand-off folder, given as RELEASE_HANDOFF
 handoff-reference:
 	@test -n "$(RELEASE_HANDOFF)" || { echo "give RELEASE_HANDOFF, the hand-off folder of release 1.0"; exit 1; }
 	python3 scripts/pin_reference.py --folder $(RELEASE_HANDOFF) --run release-1.0 --out $(HANDOFF_REFERENCE)
 
 HANDOFF_PROVENANCE = python3 scripts/check_provenance.py --folder $(HANDOFF) --design $(DESIGN) \
-	--def $(FINAL)/$(DESIGN).def --signoff-run build/signoff/$(SIGNOFF_RUN) --stamps $(STAMPS) \
+	--def $(HANDOFF_FINAL)/$(DESIGN).def --signoff-run build/signoff/$(SIGNOFF_RUN) --stamps $(HANDOFF_STAMPS) \
 	--commit $(LAYOUT_COMMIT) --own $(HANDOFF_SCRIPTS)
 check-handoff-provenance:
 	$(HANDOFF_PROVENANCE)
@@ -260,19 +270,23 @@ make handoff runs these checks, and a failing one fails it:
   release      the LEF pins (name, direction, use, layer and every shape)
                and the three pin-order files equal those of release 1.0,
                whose reference the block's repository keeps
-  constraints  each SDC, read into OpenROAD with the netlist and the SPEF,
-               gives the flow's worst setup and hold slack within 3 ps at
-               SS and FF, and reads no file outside this folder
+  constraints  each SDC, timed with the netlist and the SPEF in the
+               layout tool, gives the flow's worst setup and hold slack
+               within $(HANDOFF_TOLERANCE) ps at SS and FF, and reads no file outside this
+               folder
   models       at each corner, the worst setup and hold slack of every
                checked port with the model, without derate, against the
-               flat netlist with the block's derates in OpenROAD, both with
-               port delays counted from the clock pin; the model may give
-               at most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less
+               flat netlist with the block's derates, both timed in the
+               layout tool with port delays counted from the clock pin;
+               the model may give at most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less
   provenance   the sign-off run passed and judged this GDS and the final
                DEF, and the layout's source files match its commit
 
-At drain_tready and the APB inputs the models read up to 16 ps less hold
-slack than OpenROAD does on the netlist. The layout tool that writes them
-takes a faster delay for some conditional arcs of complex cells, and its own
-timing of the netlist agrees with the models there.
+If you time the flat netlist in OpenROAD, note that it reads up to 16 ps
+more hold slack and up to 7 ps more setup slack than the models at
+drain_tready and the APB inputs. For some conditional arcs of complex cells
+the layout tool takes a faster delay for hold and a slower one for setup
+than OpenROAD does (the A2 input of an AO32x1 at SS: 25.6 ps against
+40.3 ps falling, 51.9 ps against 45.8 ps rising), so the models are the
+pessimistic side there.
 endef

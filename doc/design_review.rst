@@ -266,9 +266,10 @@ independent review of the change's design.
        scores the same window. The clock tree stage aims at 0.3 of the
        spread on estimated wires, because routing made the pins later,
        and the trims at its middle. From release 1.3 the trims run in the
-       layout tool's timer and aim at 0.3 as well, and the report lets a
-       pin trail by up to 2.6 ps, the largest measured shift between the
-       two timers' extractions.
+       layout tool's timer and aim at 0.3 as well. The report let a pin
+       trail by up to 2.6 ps, the largest measured shift between the two
+       timers' extractions, until release 1.4 moved it into the layout
+       tool's timer, where it allows none.
      - The skew report on both grades, and its run on a table with one
        pin moved 10 ps late, which failed
    * - P6

@@ -728,15 +728,14 @@ threshold flavors are chosen by arrival measured in the layout tool's
 timer, so that each SRAM clock pin arrives within its bank's registers
 at SS and FF, or leads the earliest by at most 1 ps. From release 1.3
 the trims aim at 0.3 of the bank's spread. The skew report of each
-grade checks the pins again in the open timer on its own extraction,
-which puts a pin up to 2.53 ps later against its bank's registers than
-the layout tool's extraction does. The report therefore lets a pin trail
-the latest register by up to 2.6 ps, and still lets it lead the
-earliest by at most 1 ps (plan, section Power). No pin leads its
-bank's registers in the skew report of either grade. In spares-1062
-five pins trail them at SS, by 0.2 to 0.5 ps, and one at FF, by less
-than 0.1 ps. In spares-1200 six trail them at SS, by up to 1.1 ps, and
-none at FF. ``scan_en`` opens the port gates as it opens every
+grade checks the pins again in the same timer and extraction, and lets
+no pin trail its bank's latest register or lead the earliest by more
+than 1 ps (plan, section Power). On the release 1.3 layouts no pin
+trails at SS or FF in either grade, the closest by 0.37 ps (1.0625 GHz)
+and 0.25 ps (1.2 GHz), and two pins of the 1.2 GHz grade lead by
+0.04 and 0.02 ps at SS. The open timer, which ran the report up to
+release 1.3, reads every pin 0.31 to 1.93 ps later against its bank
+and put up to six pins of a grade behind their bank by up to 1.1 ps. ``scan_en`` opens the port gates as it opens every
 other clock gate. The record "SRAM port clock gates" describes the
 trials that led to this branch.
 
@@ -850,11 +849,15 @@ signed-off layout"), read the outputs 21 to 29 ps optimistic.
 ``make handoff`` checks the views and writes the manifest only when
 every check passes. The abstract and the three pin-order files must
 match the final DEF in all 868 signal pins, with M1 to M8 blocked and
-the supply pins alone on M9. Each handed-off SDC, read into OpenROAD
-with the netlist and SPEF, must give the flow's worst setup and hold
-slack within 3 ps. Each model is timed against the flat netlist with its
-SPEF over 830 port bits, and may read at most 3 ps more slack and at
-most 20 ps less. The provenance check ties the views to a passing
+the supply pins alone on M9. Each handed-off SDC, timed with the
+netlist and SPEF in the layout tool, must give the slack of the flow's
+own constraints in the same session within 1 ps. Each model is timed
+against the flat netlist with its SPEF over 830 port bits, both in the
+layout tool, and may read at most 1 ps more or less slack. Timed in
+the open timer, the netlist reads up to 16 ps more hold slack and 7 ps
+more setup slack than the models at ``drain_tready`` and the APB inputs,
+because the two timers take different delays for some conditional arcs
+of complex cells. The provenance check ties the views to a passing
 sign-off run and to the commit of the layout. A hand-off from the
 current repository also compares the abstract and the pin-order files
 with release 1.0's reference (see Pins), and times each model without
@@ -1023,11 +1026,10 @@ Known limits
   (record "Rise of the SLVT share in release 1.2"). Leakage on the
   workload is 1.06 mW at 1.0625 GHz and 1.05 mW at 1.2 GHz, nearly all
   of it in the SRAMs.
-- The SRAM clock trims time the layout in the layout tool, and the skew
-  report in the open timer. Their extractions place an SRAM clock pin
-  against its bank's registers up to 2.53 ps apart, so the skew report
-  allows a pin 2.6 ps of lag (see SRAM clocks). Which extraction is
-  nearer silicon was not checked.
+- The SRAM clock trims and the skew report time the layout in the
+  layout tool. The open timer's extraction places an SRAM clock pin up
+  to 1.93 ps later against its bank's registers (see SRAM clocks).
+  Which extraction is nearer silicon was not checked.
 - The SPEF at SS, TT and FF come from the platform's one set of
   extraction rules and were judged only through the slack.
 - The models of release 1.0 carry no derate on their clock-to-output
@@ -1062,12 +1064,13 @@ Where the figures come from
        compare points and the mutants caught.
    * - Skew report
      - The project's clock skew report of each grade on its final DEF,
-       with wires extracted from the DEF by the open timer: the minimum,
-       mean and maximum insertion, the skew at SS and FF, and each SRAM
-       clock pin against its bank's registers, with up to 2.6 ps of lag
-       allowed for the difference between this extraction and that of the
-       layout tool, which times the SRAM clock trims (plan, section
-       Power). The report of each grade was run again for this guide on
+       with wires extracted from the DEF: the minimum, mean and maximum
+       insertion, the skew at SS and FF, and each SRAM clock pin against
+       its bank's registers (plan, section Power). Up to release 1.3 the
+       report ran in the open timer and allowed a pin 2.6 ps of lag for
+       the difference between its extraction and the layout tool's. From
+       release 1.4 it runs in the layout tool, as the trims do, and
+       allows none. The report of each grade was run again for this guide on
        the same DEF and gave the same figures.
    * - Power report by group
      - The project's power report by group and unit of each grade's

@@ -645,10 +645,12 @@ cases (each SRAM pin, each candidate pair of cells and each corner, in
 both grades at SS and FF) the layout tool's extraction put a pin
 earlier against its bank's registers than the open timer's, by 0.05 to
 2.53 ps, and never later. The trims therefore aim at 0.3 of the bank's
-spread, as the clock tree stage does, and the skew report lets a pin
-trail its bank's latest register by up to 2.6 ps, the largest measured
-shift rounded up; a lead stays at most 1 ps (record "SRAM clock trims
-in the layout tool").
+spread, as the clock tree stage does. Up to release 1.3 the skew report
+ran in the open timer and let a pin trail its bank's latest register by
+up to 2.6 ps, the largest measured shift rounded up. From release 1.4
+it runs in the layout tool as the trims do, and lets no pin trail; a
+lead stays at most 1 ps (record "SRAM clock trims in the layout
+tool").
 
 Clock gates for registers that load seldom were weighed on the
 workload's instance power at 1.2 GHz. The lanes already run on their own

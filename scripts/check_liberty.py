@@ -78,13 +78,17 @@ def run_timer(args, design, environment, log):
         returncode = subprocess.call(command, env=env, stdout=output, stderr=subprocess.STDOUT)
     text = open(log).read()
     if returncode != 0 or "timing done" not in text:
-        sys.exit(f"error: the timer exited with {returncode} on the {design}, see {log}")
+        sys.exit(f"error: the timer exited with {returncode} on the {design}"
+                 f"{'' if 'timing done' in text else ' before the end of its report'}, see {log}")
     slacks = {}
     for line in text.splitlines():
         match = PORT_LINE.match(line)
         if match:
             name, setup, hold = match.groups()
-            slacks[name] = tuple(None if value == "none" else float(value) for value in (setup, hold))
+            try:
+                slacks[name] = tuple(None if value == "none" else float(value) for value in (setup, hold))
+            except ValueError:
+                sys.exit(f"error: unreadable slack in {log}: {line}")
     return slacks
 
 
@@ -99,7 +103,7 @@ def main():
     parser.add_argument("--top", default="falakro_agg")
     parser.add_argument("--tolerance", type=float, default=3.0, help="most slack in ps that the model may add")
     parser.add_argument("--pessimism", type=float, default=3.0, help="most slack in ps that the model may take away")
-    parser.add_argument("--timer", default="openroad -no_splash -exit")
+    parser.add_argument("--timer", required=True, help="command that runs the Tcl script, the same for both designs")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()

@@ -44,6 +44,8 @@ def finish_corner(corner, job):
 
 
 def read_arrivals(path, corner):
+    if not os.path.isfile(path):
+        sys.exit(f"error: no arrival table {path} at {corner}")
     sinks = []
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -102,14 +104,14 @@ def judge(corner, sinks, args):
             sys.exit(f"error: no flops of the bank of {pin} at {corner}")
         flops = banks[match.group(1)]
         arrival = middle[pin]
-        if arrival > max(flops) + args.timer_tolerance:
-            verdict = f"FAIL late by {arrival - max(flops):.1f} ps"
+        if arrival > max(flops) + args.sram_late:
+            verdict = f"FAIL late by {arrival - max(flops):.2f} ps"
         elif arrival > max(flops):
-            verdict = f"late by {arrival - max(flops):.1f} ps, within the timers' {args.timer_tolerance:.1f}"
+            verdict = f"late by {arrival - max(flops):.2f} ps, within {args.sram_late:.1f}"
         elif arrival < min(flops) - args.sram_early:
-            verdict = f"FAIL early by {min(flops) - arrival:.1f} ps"
+            verdict = f"FAIL early by {min(flops) - arrival:.2f} ps"
         elif arrival < min(flops):
-            verdict = f"early by {min(flops) - arrival:.1f} ps, within {args.sram_early:.1f}"
+            verdict = f"early by {min(flops) - arrival:.2f} ps, within {args.sram_early:.1f}"
         else:
             verdict = "inside"
         outside += verdict.startswith("FAIL")
@@ -127,19 +129,17 @@ def main():
     parser.add_argument("--limit", type=float, default=80.0, help="largest skew in ps")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--parasitics", choices=["extract", "estimate"], default="extract")
-    parser.add_argument("--timer", default="openroad -no_splash -exit")
+    parser.add_argument("--timer", help="command that runs the Tcl script; the SRAM clock trims must use the same timer")
     parser.add_argument("--out", default="build/flow/reports/skew")
     parser.add_argument("--sram-early", type=float, default=1.0,
                         help="ps by which an SRAM clock pin may lead its bank's earliest register")
-    # The SRAM clock trims run in the layout tool's timer, and its extraction puts every SRAM clock pin earlier against
-    # its bank's registers than this report's timer does, by 0.05 to 2.53 ps over 12,160 pin, cell and corner cases of
-    # both grades at SS and FF, and never later. The late edge is therefore widened by that largest shift, rounded up.
-    parser.add_argument("--timer-tolerance", type=float, default=2.6,
-                        help="ps by which an SRAM clock pin may trail its bank's latest register, for the difference "
-                             "between the trims' timer and this one")
+    parser.add_argument("--sram-late", type=float, default=0.0,
+                        help="ps by which an SRAM clock pin may trail its bank's latest register")
     parser.add_argument("--arrivals", help="judge the arrival tables in this folder instead of running the timer")
     args = parser.parse_args()
 
+    if not args.arrivals and not args.timer:
+        sys.exit("error: give --timer, or --arrivals with saved tables")
     if not os.path.exists(args.layout):
         sys.exit(f"error: {args.layout} does not exist")
     args.layout = os.path.abspath(args.layout)
@@ -166,10 +166,10 @@ def main():
         else:
             print(f"PASS {args.clock} skew {skew:.1f} ps at {corner}, limit {args.limit:.1f} ps")
         if outside:
-            print(f"FAIL {outside} {args.macro} clock pins more than {args.timer_tolerance:.1f} ps after their bank's "
+            print(f"FAIL {outside} {args.macro} clock pins more than {args.sram_late:.1f} ps after their bank's "
                   f"flops, or more than {args.sram_early:.1f} ps ahead of them, at {corner}")
         else:
-            print(f"PASS no {args.macro} clock pin more than {args.timer_tolerance:.1f} ps after its bank's flops, "
+            print(f"PASS no {args.macro} clock pin more than {args.sram_late:.1f} ps after its bank's flops, "
                   f"or more than {args.sram_early:.1f} ps ahead of them, at {corner}")
         pins_outside += outside
 
@@ -180,7 +180,7 @@ def main():
               f"{pins_outside} {args.macro} clock pins off their bank's flops")
         return 1
     print(f"skew within {args.limit:.1f} ps and every {args.macro} clock pin within its bank's flops, "
-          f"{args.sram_early:.1f} ps ahead and {args.timer_tolerance:.1f} ps after them allowed, at every corner")
+          f"{args.sram_early:.1f} ps ahead and {args.sram_late:.1f} ps after them allowed, at every corner")
     return 0
 
 
