@@ -14,8 +14,8 @@ requirements and the plan's power section. S1 to S4 were found in the
 plan of the spare cells, the REVISION register and the metal-only ECO
 stage of release 1.3, and the rows after them in an independent review
 of that design as built. E1 to E6 were found in the plan of release
-1.4, the drain flags made in metal, and the rows after them in an
-independent review of the change's design.
+1.4, the drain flags made in metal, and E7 to E13 in two independent
+reviews of the change's design before its trial.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,7 @@ independent review of the change's design.
      - The form of each flag was settled by a trial routed on both
        grades' release 1.3 layouts before the change was written down.
        The combinational form met both grades (EMPTY +46.3 ps, CAPPED
-       +70.9 ps at SS at 1.2 GHz), so no flag is registered.
+       +41.1 ps at SS at 1.2 GHz), so no flag is registered.
      - The trial record of the drain flags, and sign-off's slack check
        of each changed layout
    * - E2
@@ -513,3 +513,79 @@ independent review of the change's design.
        combinational.
      - The trial record, and sign-off's clock check of each changed
        layout
+   * - E7
+     - The registered form of EMPTY cannot be built. No net carries the
+       count about to load: each count register's D comes from one AO332
+       that merges the buffer, the SRAM data and the hold term. A zero
+       test of those D nets settles about 630 ps into the 833 ps cycle
+       and misses the spare flop's setup by about 94 ps at 1.2 GHz, so
+       the fallback of E1 leaves no way forward.
+     - Serious
+     - The registered fallback of EMPTY is dropped. The fastest
+       combinational tree (the inverted register outputs, inverting
+       stages, the last stages nearest the pin) was timed first and met
+       both grades. Had it missed at 1.2 GHz, EMPTY would have left the
+       change and CAPPED and REVISION gone ahead.
+     - The trial record of the drain flags, and sign-off's slack check
+       of each changed layout
+   * - E8
+     - The count and capped registers are scan cells with only an
+       inverted output. A NOR2 and OR2 tree on those nets tests for a
+       count of 0xFFFF, and CAPPED through spare buffers reads 1 on every
+       beat of an uncapped batch.
+     - Medium
+     - EMPTY is an AND of the sixteen inverted bits (NAND2, AND2 and
+       NOR2 stages), and CAPPED passes through one spare inverter.
+     - Sign-off's equivalence check of each changed layout, and the
+       patched bench on the changed netlist
+   * - E9
+     - Taking the nearest spares level by level from the first puts the
+       middle stages in bank 4's cluster, so the path crosses between
+       the two clusters twice (about 25 ps short at 1.2 GHz). The wire
+       from the farthest count register is 33 to 35 um, not 25, and the
+       count bits 31:16 lose 60 to 85 ps, not "a little".
+     - Medium
+     - The stages are taken from the last back, so the stages that drive
+       the pin lie nearest to it. The trial record gives the count bits'
+       loss as routed: 76 ps (1.0625 GHz) and 88 ps (1.2 GHz) at SS,
+       with +60.9 ps left at 1.2 GHz.
+     - The trial record, and sign-off's slack check
+   * - E10
+     - CAPPED's inverter midway along its wire lies in bank 3's cluster,
+       a third cluster, which then no longer counts toward the reach: the
+       cells beyond 25 um of a complete cluster go from about 820 to
+       about 2,100.
+     - Minor
+     - The inverter is taken at the pin buffer from the drain's cluster,
+       and the capped register drives the wire itself. CAPPED keeps
+       +41.1 ps at SS at 1.2 GHz.
+     - The trial record, and the spare check's report of each changed
+       layout
+   * - E11
+     - The stage copied only the RTL, the bench and the SRAM model, so a
+       patch of the reference model stopped it, and CI never applied the
+       patch. The interface document still gave bits 15:10 as zero.
+     - Medium
+     - The copy takes the reference model and both design descriptions,
+       ``make eco-bench`` runs the patched model tests and bench and CI
+       runs it, and the interface document gives the flags.
+     - CI's patched model tests and bench runs
+   * - E12
+     - The change's configuration included the shared file that allows
+       ``drain_tdata[10]`` and ``[11]`` as constant outputs, whose reason
+       is then false, and which would hide a flag pin left on its tie.
+     - Minor
+     - The constant drain bits stand in a file per interface, bits 15:10
+       for releases 1.0 to 1.3 and bits 15:12 for release 1.4.
+     - Sign-off's structure check of each changed layout
+   * - E13
+     - The change had no targets of its own, the hand-off did not ask for
+       timing arcs at bits 10 and 11, and the own checks were not run on
+       a changed layout.
+     - Minor
+     - The change's configuration adds goals of no cell added, removed,
+       resized or moved. The hand-off of a changed layout checks every
+       model for clock arcs at the new pins. ``make eco-check-own`` runs
+       every own check on the changed layout.
+     - The change's sign-off, ``make eco-handoff`` and ``make
+       eco-check-own`` of each grade

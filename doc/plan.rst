@@ -835,8 +835,10 @@ next change:
   takes each flag pin's existing output buffer, moves the buffer's input
   off its tie cell, and takes the zero test's gates nearest the pin
   buffer, the last stages first, so that the stages that drive the pin
-  lie nearest to it. A wire longer than 40 um gets a spare inverter at
-  its middle.
+  lie nearest to it. Spares are taken from as few clusters as the
+  timing allows, since a cluster that gives up any cell no longer counts
+  toward the reach of the next change: CAPPED's inverter sits at the pin
+  buffer, and the capped register drives the 80 to 95 um wire itself.
 - The change is judged by everything a release runs: its sign-off
   configuration with every check, the power report, every own check,
   and the hand-off with the new pins' arcs in every timing model.

@@ -9,7 +9,7 @@ either flag must be registered in a spare flop (review rows E1 and E6).
 The trial ran ``flow/metal_eco.tcl`` by hand at 4 threads on the
 release 1.3 final databases (DEF sha256 409dce6a9607 and 9379c9578cb3,
 rebuilt in the working tree at commit e87c9e5 at 8 threads), with the
-change script ``eco/drain_flags/change.tcl`` as later committed.
+change script ``eco/drain_flags/change.tcl``.
 
 The combinational form:
 
@@ -22,10 +22,13 @@ The combinational form:
 - Each flag pin keeps its release 1.3 output buffer (a BUFx2 that a
   TIELO drove), whose input moves to the flag.
 
-Both grades took the same 16 spares: every NAND2, NOR2 and AND2 of the
-drain's cluster, three NAND2 and three AND2 of bank 4's cluster, and an
-inverter of bank 3's cluster at the middle of the capped register's
-wire (78.4 um and 94.6 um from its pin buffer).
+Both grades took the same 15 spares for EMPTY: every NAND2, NOR2 and
+AND2 of the drain's cluster, and three NAND2 and three AND2 of bank 4's
+cluster. CAPPED's inverter was timed in two places. The first timing
+took it at the middle of the capped register's wire (78.4 um and
+94.6 um from its pin buffer), which is in bank 3's cluster in both
+grades. The second took it nearest the pin buffer, in the drain's
+cluster, with the capped register driving the whole wire.
 
 First run
 ---------
@@ -53,15 +56,18 @@ session), in ps:
    * - ``drain_tdata[10]`` (EMPTY), setup at SS
      - +131.2
      - +46.3
-   * - ``drain_tdata[11]`` (CAPPED), setup at SS
+   * - ``drain_tdata[11]`` (CAPPED), setup at SS, inverter midway
      - +214.5
      - +70.9
+   * - ``drain_tdata[11]``, setup at SS, inverter at the pin
+     - +212.3
+     - +41.1
    * - ``drain_tdata[10]``, hold at FF
      - +77.7
      - +79.7
-   * - ``drain_tdata[11]``, hold at FF
-     - +86.2
-     - +99.2
+   * - ``drain_tdata[11]``, hold at FF, inverter midway / at the pin
+     - +86.2 / +89.9
+     - +99.2 / +110.6
 
 The 1.2 GHz grade's EMPTY path at SS::
 
@@ -81,7 +87,7 @@ level from clusters nearer the flops would shorten that wire, but takes
 two more clusters out of the spare budget, and the path meets as it is.
 
 Read by ``flow/port_slack.tcl`` (one corner a session) on the base and
-the trial layouts, the drain outputs by bit group, setup at SS and hold
+the first trial's layouts, the drain outputs by bit group, setup at SS and hold
 at FF, in ps:
 
 .. list-table::
@@ -164,11 +170,24 @@ constraints take it, read:
      - +0.7 to +8.4 ps
      - 41.7 ps
 
+Spare reach
+-----------
+
+A cluster from which a change takes any cell no longer counts as
+complete. With the inverter midway, the change used three clusters and
+left 2,105 design cells (1.0625 GHz) and 2,104 (1.2 GHz) farther than
+25 um from a complete cluster, the farthest at 44.7 um. With the
+inverter in the drain's cluster, the zero test's two clusters alone are
+used, which leaves about 820 and 910 such cells, all in the drain band,
+the farthest at 38.4 um. The inverter at the pin costs CAPPED 30 ps of
+its slack at 1.2 GHz and leaves it +41.1 ps.
+
 Decision
 --------
 
 Both flags meet in both grades in the combinational form, and the
 capped register lies well inside the port-register window, so neither
 flag is registered and no spare flop is taken. The RTL patch states the
-combinational form for both grades. Sign-off's clock check judges every
-changed layout as well.
+combinational form for both grades. CAPPED's inverter is taken at the
+pin buffer, to keep bank 3's cluster whole for the next change.
+Sign-off's clock check judges every changed layout as well.

@@ -50,19 +50,12 @@ set halves [list [eco_wire [lindex $joins 0] [lrange $group_outputs 0 1]] \
   [eco_wire [lindex $joins 1] [lrange $group_outputs 2 3]]]
 eco_connect $empty_input [eco_wire $last $halves]
 
-# CAPPED. The capped register gives its value inverted too, so a spare inverter puts it right. Where the register lies
-# farther than this from the pin, the inverter is taken midway and drives the rest of the wire.
-set repeater_um 40.0
+# CAPPED. The capped register gives its value inverted too, so a spare inverter puts it right. The inverter is taken
+# nearest the pin buffer, from a cluster that the zero test already uses, and the register drives the long wire
+# itself: an inverter midway would take a third cluster out of the spare reach.
 set capped_output [eco_register_output u_ctrl.capped_q]
-lassign [eco_pin_center $capped_output] register_x register_y
 lassign [eco_pin_center $capped_input] buffer_x buffer_y
-set reach [microns [expr {abs($register_x - $buffer_x) + abs($register_y - $buffer_y)}]]
-if {$reach > $repeater_um} {
-  set inverter [eco_nearest_spare_at INVx2_* [expr {($register_x + $buffer_x) / 2}] [expr {($register_y + $buffer_y) / 2}]]
-} else {
-  set inverter [eco_nearest_spare_at INVx2_* $buffer_x $buffer_y]
-}
-puts [format "capped register %.1f um from its pin buffer" $reach]
+set inverter [eco_nearest_spare_at INVx2_* $buffer_x $buffer_y]
 eco_connect $capped_input [eco_wire $inverter [list [$capped_output getNet]]]
 
 # REVISION 0x0103 to 0x0104: bits 0 and 1 move to their TIELO, bit 2 to its TIEHI
