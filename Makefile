@@ -45,9 +45,10 @@ LOGS := $(BUILD)/logs
 all: final
 
 # Continuous integration: every step runs, and the summary counts them. The 1.2 GHz grade repeats the steps that
-# hang on its synthesis and placement.
-CI_STEPS := model-test replay bench ci-flow equivalence check-floorplan early
-CI_GRADE_STEPS := bench ci-flow equivalence check-floorplan early
+# hang on its synthesis and placement. eco-bench applies the released change's patch to a copy and runs its model
+# tests and bench, so that a change of the main line that breaks the patch is seen.
+CI_STEPS := model-test replay bench eco-bench ci-flow equivalence check-floorplan early
+CI_GRADE_STEPS := bench eco-bench ci-flow equivalence check-floorplan early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS) $(addprefix 1200:,$(CI_GRADE_STEPS)); do \
@@ -349,15 +350,17 @@ eco-timing-report: THREADS := 1
 eco-timing-report: export FLOW_THREADS := 1
 eco-timing-report: $(ECO_FINAL)/$(DESIGN).def
 	@mkdir -p $(ECO_DIR)/reports/timing
-	@for layout in base:$(FINAL) change:$(ECO_FINAL); do for corner in slow fast; do \
+	@pids=; for layout in base:$(FINAL) change:$(ECO_FINAL); do for corner in slow fast; do \
 		name=$${layout%%:*}_$$corner; \
 		PORT_CORNER=$$corner PORT_DB=$${layout#*:}/$(DESIGN).odb PORT_OUT=$(ECO_DIR)/reports/timing/ports_$$name.tsv \
 			PORT_GROUPS="$(ECO_PORT_GROUPS)" $(PNR) flow/port_slack.tcl > $(ECO_DIR)/reports/timing/ports_$$name.log 2>&1 & \
+		pids="$$pids $$!"; \
 		WINDOW_CORNER=$$corner WINDOW_DB=$${layout#*:}/$(DESIGN).odb \
 			WINDOW_OUT=$(ECO_DIR)/reports/timing/window_$$name.tsv WINDOW_REGISTERS="$(ECO_WINDOW_REGISTERS)" \
 			$(PNR) flow/clock_window.tcl > $(ECO_DIR)/reports/timing/window_$$name.log 2>&1 & \
-	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
-	grep -h "ports  setup\|mean arrival\|capped_q" $(ECO_DIR)/reports/timing/*.log; \
+		pids="$$pids $$!"; \
+	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	grep -H "ports  setup\|mean arrival\|capped_q" $(ECO_DIR)/reports/timing/*.log; \
 	test $$failed -eq 0 || { echo "$$failed timing reports failed, logs in $(ECO_DIR)/reports/timing"; exit 1; }
 
 # Clock skew of the changed layout, SRAM clock pins included
