@@ -272,7 +272,7 @@ $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func
 # The patch is applied to a copy, which synthesis builds for the equivalence check; the layout keeps every cell's
 # master, place and orientation, and only the reconnected nets are routed again. The change's own sign-off
 # configuration adds the frozen check.
-.PHONY: metal-eco eco-signoff eco-power-report eco-timing-report eco-skew eco-check-own eco-handoff eco-bench release-1.4
+.PHONY: check-eco-layout metal-eco eco-signoff eco-power-report eco-timing-report eco-image eco-skew eco-check-own eco-handoff eco-bench release-1.4
 metal-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN)_slow.lib $(ECO_FINAL)/$(DESIGN)_fast.lib
 
 ECO_STAMPS := $(ECO_DIR)/stamps
@@ -363,6 +363,14 @@ eco-timing-report: $(ECO_FINAL)/$(DESIGN).def
 	grep -H "ports  setup\|mean arrival\|capped_q" $(ECO_DIR)/reports/timing/*.log; \
 	test $$failed -eq 0 || { echo "$$failed timing reports failed, logs in $(ECO_DIR)/reports/timing"; exit 1; }
 
+# Picture of the changed region: the rerouted nets and the spares taken and left
+eco-image: $(ECO_FINAL)/$(DESIGN).def
+	$(call run_logged,image_$(ECO),IMAGE_DEF=$< IMAGE_TAKEN=$(ECO_DIR)/reports/metal_eco_taken.txt \
+		IMAGE_NETS=$(ECO_DIR)/reports/metal_eco_nets.txt IMAGE_WIDTH=900 IMAGE_PNG=doc/$(ECO)$(GRADE_SUFFIX).png \
+		$(IMAGE) flow/eco_image.tcl)
+	@size=$$(stat -c %s doc/$(ECO)$(GRADE_SUFFIX).png); echo "doc/$(ECO)$(GRADE_SUFFIX).png is $$size bytes"; \
+		test $$size -lt 300000
+
 # Clock skew of the changed layout, SRAM clock pins included
 eco-skew: $(ECO_FINAL)/$(DESIGN).def
 	python3 scripts/clock_skew.py $< --sdc $(SDC_FILE) --timer "$(TIMER)" --out $(ECO_DIR)/reports/skew
@@ -374,7 +382,14 @@ eco-check-own: $(ECO_FINAL)/$(DESIGN).def
 		CHECK_NETLIST=$(ECO_FINAL)/$(DESIGN).v CHECK_LAYOUT=$(ECO_FINAL)/$(DESIGN).def \
 		CHECK_DB=$(ECO_FINAL)/$(DESIGN).odb CHECK_TAKEN=$(ECO_DIR)/reports/metal_eco_taken.txt \
 		CHECK_REVISION=$(ECO_REVISION) CHECK_SPARE_REPORT=$(ECO_DIR)/reports/spares_left.tsv \
-		CHECK_RTL="$(addprefix $(ECO_SRC)/,$(CHECK_RTL))" OWN_CHECKS="$(OWN_CHECKS) check-slots-layout"
+		CHECK_RTL="$(addprefix $(ECO_SRC)/,$(CHECK_RTL))" OWN_CHECKS="$(OWN_CHECKS) check-slots-layout check-eco-layout"
+
+# A released change rebuilds its changed layout byte for byte, as eco/NAME/layouts.sha256 gives it for each grade
+check-eco-layout:
+	@test -f eco/$(ECO)/layouts.sha256 || { echo "eco/$(ECO)/layouts.sha256 is missing"; exit 1; }
+	@grep -q " $(ECO_FINAL)/$(DESIGN).def$$" eco/$(ECO)/layouts.sha256 \
+		|| { echo "eco/$(ECO)/layouts.sha256 names no $(ECO_FINAL)/$(DESIGN).def"; exit 1; }
+	@grep " $(ECO_FINAL)/$(DESIGN).def$$" eco/$(ECO)/layouts.sha256 | sha256sum --check
 
 # Hand-off views of the changed layout, checked as a release's are
 eco-handoff:

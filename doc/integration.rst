@@ -36,6 +36,24 @@ supply straps do not.
        (``build/handoff_1200``)
      - ``9379c9578cb3f0860b531978dc83b9aec57ac8589cb49ad8475e59d02a5b5cc5``
 
+Release 1.4 is release 1.3 with the drain flags made in metal (see
+Drain flags). ``make release-1.4`` builds it, and ``make eco-handoff``
+writes its views to ``build/handoff_drain_flags`` or
+``build/handoff_1200_drain_flags``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - Changed layout of release 1.4, sha256
+   * - 1.0625 GHz
+     - ``falakro_agg-drain_flags``
+     - ``43b1d8db3648aba9544cfeb128b7bf4376c638787b3d55c8330cde88bbf8cb4a``
+   * - 1.2 GHz
+     - ``falakro_agg_1200-drain_flags``
+     - ``04017ba0f4aaae0022fdd46606b67ec0df8df586bfaf472d36b947af2cc58811``
+
 Release 1.3 adds clusters of spare cells and the tie cells that set the
 REVISION register (see REVISION, spare cells and metal-only changes),
 and its SRAM clock trims time the layout in the layout tool (see SRAM
@@ -931,7 +949,8 @@ REVISION, spare cells and metal-only changes
 --------------------------------------------
 
 From release 1.3 the block reports its release at APB address 0x024
-(REVISION, read-only): 0x0103 in both grades. Bits 15:8 are the major
+(REVISION, read-only): 0x0103 in release 1.3 and 0x0104 in release 1.4,
+in both grades. Bits 15:8 are the major
 and bits 7:0 the minor number. Read it once at bring-up to tell which
 layout a chip carries. Every write to it is refused with
 ``apb_pslverr``, and 0x020 stays unmapped.
@@ -981,6 +1000,62 @@ compare, a change of the SRAM words), a new port, a change of timing
 that needs resizing or new buffers, any change on ``apb_clk`` state
 (the spare flops run on ``core_clk``), and anything that needs a new
 scan chain. Such changes need a new base layout.
+
+Drain flags (release 1.4)
+-------------------------
+
+Release 1.4 is a metal-only change of release 1.3 in both grades. Every
+cell keeps its master, place and orientation, the outline, pins, pin
+order and power grid are those of release 1.3, and only the nets that
+the change reconnects are routed again. It gives two bits of the drain
+stream a meaning for the result merger (interface document, "Drain
+stream"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``drain_tdata``
+     - Release 1.4
+     - Releases 1.0 to 1.3
+   * - Bit 10, EMPTY
+     - High when the beat's count is zero
+     - 0
+   * - Bit 11, CAPPED
+     - High on every beat of a drain whose batch dropped a row at the
+       row cap (STATUS.CAPPED)
+     - 0
+   * - Bits 15:12
+     - 0
+     - 0
+
+REVISION reads 0x0104. A merger that ignores bits 15:10 sees no change,
+so the chip can mix both releases in one design. A merger that uses the
+flags can skip the add of an EMPTY beat without a compare of its own,
+and mark a truncated result from CAPPED without an APB read of every
+slice. It must still take every beat: EMPTY removes none, and
+``drain_tlast`` comes on the beat of group 1,023, which is EMPTY
+whenever no row hit that group. Both flags hold while ``drain_tready``
+is low, as the rest of ``drain_tdata`` does. After a core reset CAPPED
+reads 0, and EMPTY has no meaning until ``drain_tvalid`` rises.
+
+Both flags are combinational from registers, as the drain's other bits
+are: EMPTY is a zero test of the output register's count in fifteen
+spare gates, and CAPPED is the control unit's capped register through a
+spare inverter, each into the output buffer that drove the pin from a
+tie cell before. They keep the drain stream's output budget of 375 ps
+at SS in both grades. Your timing views, SPEF, netlist and GDS change
+with the release, and the LEF and pin-order files do not.
+
+The change took 16 spare cells from two clusters in each grade, the
+drain's and bank 4's, which hold no NAND2, NOR2 or AND2 after it. They
+keep their inverters (3 in the drain's cluster), buffers, OR2, AOI22,
+OAI22, XOR2, XNOR2 and both flip-flops. A cluster that has given up a
+cell no longer counts toward the reach, so 834 design cells
+(1.0625 GHz) and 922 (1.2 GHz) around the drain's output register now
+lie farther than 25 um from a complete cluster, the farthest at
+38.4 um. The other 17 clusters are whole. The record of the change
+lists the spares left by cluster and kind, which is the budget of the
+next metal-only change.
 
 Known limits
 ------------
