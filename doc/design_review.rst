@@ -456,7 +456,8 @@ reviews of the change's design before its trial.
      - The form of each flag was settled by a trial routed on both
        grades' release 1.3 layouts before the change was written down.
        The combinational form met both grades (EMPTY +46.3 ps, CAPPED
-       +41.1 ps at SS at 1.2 GHz), so no flag is registered.
+       +70.9 ps at SS at 1.2 GHz in the trial), so no flag is
+       registered.
      - The trial record of the drain flags, and sign-off's slack check
        of each changed layout
    * - E2
@@ -556,9 +557,12 @@ reviews of the change's design before its trial.
        cells beyond 25 um of a complete cluster go from about 820 to
        about 2,100.
      - Minor
-     - The inverter is taken at the pin buffer from the drain's cluster,
-       and the capped register drives the wire itself. CAPPED keeps
-       +41.1 ps at SS at 1.2 GHz.
+     - The inverter is taken at the corner of the wire's L, level with
+       the register above the pin, in the crossbar band's cluster, which
+       costs the reach about 50 to 90 cells. At the pin buffer it left
+       the x1 capped register of the 1.2 GHz grade driving 95 um with
+       366 ps of slew, over the 320 ps limit. CAPPED keeps +27.3 ps at
+       SS at 1.2 GHz.
      - The trial record, and the spare check's report of each changed
        layout
    * - E11

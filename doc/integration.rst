@@ -49,10 +49,10 @@ writes its views to ``build/handoff_drain_flags`` or
      - Changed layout of release 1.4, sha256
    * - 1.0625 GHz
      - ``falakro_agg-drain_flags``
-     - ``43b1d8db3648aba9544cfeb128b7bf4376c638787b3d55c8330cde88bbf8cb4a``
+     - ``c79f1a5bb614a0f3e28465f7dea668b6112bed5269684bc8eb3a65a5d26b0f9c``
    * - 1.2 GHz
      - ``falakro_agg_1200-drain_flags``
-     - ``04017ba0f4aaae0022fdd46606b67ec0df8df586bfaf472d36b947af2cc58811``
+     - ``2672254f6f35d3cbeba9f39eeaec039c7bcff2e36139fdcd9a69015e213580b2``
 
 Release 1.3 adds clusters of spare cells and the tie cells that set the
 REVISION register (see REVISION, spare cells and metal-only changes),
@@ -1046,14 +1046,15 @@ tie cell before. They keep the drain stream's output budget of 375 ps
 at SS in both grades. Your timing views, SPEF, netlist and GDS change
 with the release, and the LEF and pin-order files do not.
 
-The change took 16 spare cells from two clusters in each grade, the
-drain's and bank 4's, which hold no NAND2, NOR2 or AND2 after it. They
-keep their inverters (3 in the drain's cluster), buffers, OR2, AOI22,
-OAI22, XOR2, XNOR2 and both flip-flops. A cluster that has given up a
-cell no longer counts toward the reach, so 834 design cells
-(1.0625 GHz) and 922 (1.2 GHz) around the drain's output register now
-lie farther than 25 um from a complete cluster, the farthest at
-38.4 um. The other 17 clusters are whole. The record of the change
+The change took 16 spare cells from three clusters in each grade: 15
+from the drain's and bank 4's, which hold no NAND2, NOR2 or AND2 after
+it, and one inverter from the crossbar band's. They keep their other
+inverters and buffers, OR2, AOI22, OAI22, XOR2, XNOR2 and both
+flip-flops. A cluster that has given up a cell no longer counts toward
+the reach, so 920 design cells (1.0625 GHz) and 972 (1.2 GHz), around
+the drain's output register and under the crossbar's middle, now lie
+farther than 25 um from a complete cluster, the farthest at 38.4 um.
+The other 16 clusters are whole. The record of the change
 lists the spares left by cluster and kind, which is the budget of the
 next metal-only change.
 

@@ -837,8 +837,11 @@ next change:
   buffer, the last stages first, so that the stages that drive the pin
   lie nearest to it. Spares are taken from as few clusters as the
   timing allows, since a cluster that gives up any cell no longer counts
-  toward the reach of the next change: CAPPED's inverter sits at the pin
-  buffer, and the capped register drives the 80 to 95 um wire itself.
+  toward the reach of the next change. CAPPED's inverter sits at the
+  corner of its 80 to 95 um wire, in the crossbar band's cluster, since
+  the x1 capped register of the 1.2 GHz grade cannot drive the whole
+  wire within the slew limit, and a cluster in the drain band would cost
+  the reach more.
 - The change is judged by everything a release runs: its sign-off
   configuration with every check, the power report, every own check,
   and the hand-off with the new pins' arcs in every timing model.

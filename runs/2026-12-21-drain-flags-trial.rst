@@ -24,11 +24,14 @@ The combinational form:
 
 Both grades took the same 15 spares for EMPTY: every NAND2, NOR2 and
 AND2 of the drain's cluster, and three NAND2 and three AND2 of bank 4's
-cluster. CAPPED's inverter was timed in two places. The first timing
+cluster. CAPPED's inverter was tried in three places. The first timing
 took it at the middle of the capped register's wire (78.4 um and
 94.6 um from its pin buffer), which is in bank 3's cluster in both
 grades. The second took it nearest the pin buffer, in the drain's
-cluster, with the capped register driving the whole wire.
+cluster, with the capped register driving the whole wire. The third,
+taken after the second failed sign-off's slew check, puts it at the
+corner of the wire's L, level with the register above the pin, which is
+in the crossbar band's cluster.
 
 First run
 ---------
@@ -62,6 +65,9 @@ session), in ps:
    * - ``drain_tdata[11]``, setup at SS, inverter at the pin
      - +212.3
      - +41.1
+   * - ``drain_tdata[11]``, setup at SS, inverter at the corner
+     - +211.2
+     - +27.3
    * - ``drain_tdata[10]``, hold at FF
      - +77.7
      - +79.7
@@ -182,6 +188,17 @@ used, which leaves about 820 and 910 such cells, all in the drain band,
 the farthest at 38.4 um. The inverter at the pin costs CAPPED 30 ps of
 its slack at 1.2 GHz and leaves it +41.1 ps.
 
+The inverter at the pin failed sign-off's slew check at 1.2 GHz: the
+capped register of that grade is an x1 scan cell, and driving the whole
+95 um wire it gave 366 ps of slew at SS at the inverter and at its own
+inverter in the control unit, against 320 ps. At the corner of the L
+the register drives about 60 um, with 309 ps of slew at SS, and the
+inverter drives the rest. That takes the crossbar band's cluster as
+well, and leaves 920 design cells (1.0625 GHz) and 972 (1.2 GHz)
+beyond 25 um of a complete cluster, against 834 and 922 with the
+inverter at the pin and about 2,100 with it midway. CAPPED keeps
++27.3 ps at SS at 1.2 GHz.
+
 Decision
 --------
 
@@ -189,5 +206,6 @@ Both flags meet in both grades in the combinational form, and the
 capped register lies well inside the port-register window, so neither
 flag is registered and no spare flop is taken. The RTL patch states the
 combinational form for both grades. CAPPED's inverter is taken at the
-pin buffer, to keep bank 3's cluster whole for the next change.
+corner of its wire, in the crossbar band's cluster, which meets the slew
+limit and keeps bank 3's cluster whole for the next change.
 Sign-off's clock check judges every changed layout as well.

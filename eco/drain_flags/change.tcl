@@ -50,12 +50,15 @@ set halves [list [eco_wire [lindex $joins 0] [lrange $group_outputs 0 1]] \
   [eco_wire [lindex $joins 1] [lrange $group_outputs 2 3]]]
 eco_connect $empty_input [eco_wire $last $halves]
 
-# CAPPED. The capped register gives its value inverted too, so a spare inverter puts it right. The inverter is taken
-# nearest the pin buffer, from a cluster that the zero test already uses, and the register drives the long wire
-# itself: an inverter midway would take a third cluster out of the spare reach.
+# CAPPED. The capped register gives its value inverted too, so a spare inverter puts it right. The register lies 80
+# to 95 um from the pin, and an x1 register drives that wire too slowly (366 ps of slew at SS against 320 ps), so the
+# inverter is taken at the corner of the wire's L, level with the register above the pin. That lands in the crossbar
+# band's cluster, whose loss costs the spare reach far less than that of bank 3's cluster, which a midway inverter
+# would take.
 set capped_output [eco_register_output u_ctrl.capped_q]
+lassign [eco_pin_center $capped_output] register_x register_y
 lassign [eco_pin_center $capped_input] buffer_x buffer_y
-set inverter [eco_nearest_spare_at INVx2_* $buffer_x $buffer_y]
+set inverter [eco_nearest_spare_at INVx2_* $buffer_x $register_y]
 eco_connect $capped_input [eco_wire $inverter [list [$capped_output getNet]]]
 
 # REVISION 0x0103 to 0x0104: bits 0 and 1 move to their TIELO, bit 2 to its TIEHI

@@ -1,2 +1,2 @@
-43b1d8db3648aba9544cfeb128b7bf4376c638787b3d55c8330cde88bbf8cb4a  build/eco/drain_flags/final/falakro_agg.def
-04017ba0f4aaae0022fdd46606b67ec0df8df586bfaf472d36b947af2cc58811  build/eco_1200/drain_flags/final/falakro_agg.def
+c79f1a5bb614a0f3e28465f7dea668b6112bed5269684bc8eb3a65a5d26b0f9c  build/eco/drain_flags/final/falakro_agg.def
+2672254f6f35d3cbeba9f39eeaec039c7bcff2e36139fdcd9a69015e213580b2  build/eco_1200/drain_flags/final/falakro_agg.def
