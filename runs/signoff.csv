@@ -17,6 +17,24 @@ falakro_agg,setup_slack_ns,0.02299
 falakro_agg,synth_cells,20679
 falakro_agg,timed_endpoints,22340
 falakro_agg,wire_length_um,194394
+falakro_agg-drain_flags,bench_cycles,10285
+falakro_agg-drain_flags,bench_hot_rows_per_cycle,1
+falakro_agg-drain_flags,bench_uniform_rows_per_lane_cycle,0.5525
+falakro_agg-drain_flags,bench_workload_from_ns,1199.8
+falakro_agg-drain_flags,bench_workload_to_ns,4606.2
+falakro_agg-drain_flags,cell_area_um2,3908.75
+falakro_agg-drain_flags,core_area_um2,9818.17
+falakro_agg-drain_flags,die_area_um2,10088.2
+falakro_agg-drain_flags,excepted_endpoints,862
+falakro_agg-drain_flags,exceptions,12
+falakro_agg-drain_flags,hold_slack_ns,0.009433
+falakro_agg-drain_flags,max_delays_ns,10.941
+falakro_agg-drain_flags,period_ns,0.941
+falakro_agg-drain_flags,power_mw,51.8793
+falakro_agg-drain_flags,setup_slack_ns,0.02289
+falakro_agg-drain_flags,synth_cells,20563
+falakro_agg-drain_flags,timed_endpoints,22344
+falakro_agg-drain_flags,wire_length_um,194982
 falakro_agg_1200,bench_cycles,10574
 falakro_agg_1200,bench_hot_rows_per_cycle,1
 falakro_agg_1200,bench_uniform_rows_per_lane_cycle,0.5525
@@ -35,3 +53,21 @@ falakro_agg_1200,setup_slack_ns,0.016429
 falakro_agg_1200,synth_cells,20791
 falakro_agg_1200,timed_endpoints,22340
 falakro_agg_1200,wire_length_um,197993
+falakro_agg_1200-drain_flags,bench_cycles,10574
+falakro_agg_1200-drain_flags,bench_hot_rows_per_cycle,1
+falakro_agg_1200-drain_flags,bench_uniform_rows_per_lane_cycle,0.5525
+falakro_agg_1200-drain_flags,bench_workload_from_ns,1159.5
+falakro_agg_1200-drain_flags,bench_workload_to_ns,4175
+falakro_agg_1200-drain_flags,cell_area_um2,3923.39
+falakro_agg_1200-drain_flags,core_area_um2,9818.17
+falakro_agg_1200-drain_flags,die_area_um2,10088.2
+falakro_agg_1200-drain_flags,excepted_endpoints,862
+falakro_agg_1200-drain_flags,exceptions,12
+falakro_agg_1200-drain_flags,hold_slack_ns,0.009931
+falakro_agg_1200-drain_flags,max_delays_ns,10.833
+falakro_agg_1200-drain_flags,period_ns,0.833
+falakro_agg_1200-drain_flags,power_mw,57.8326
+falakro_agg_1200-drain_flags,setup_slack_ns,0.016747
+falakro_agg_1200-drain_flags,synth_cells,20909
+falakro_agg_1200-drain_flags,timed_endpoints,22344
+falakro_agg_1200-drain_flags,wire_length_um,198695
