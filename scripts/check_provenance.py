@@ -65,8 +65,10 @@ def main():
     run = os.path.basename(os.path.normpath(args.signoff_run))
     result.check(report.get("verdict") == "PASS" and not report.get("not_run"),
                  f"sign-off run {run}: verdict {report.get('verdict')}, not run {report.get('not_run')}")
-    inputs = report.get("inputs", {})
-    judged = {os.path.splitext(path)[1]: digest for path, digest in inputs.items() if "/final/" in path}
+    # The run reads more than one layout (a metal-only change's run reads its start too), so take the one given
+    inputs = {os.path.normpath(path): digest for path, digest in report.get("inputs", {}).items()}
+    final = os.path.splitext(os.path.normpath(args.def_file))[0]
+    judged = {kind: inputs[final + kind] for kind in (".def", ".gds") if final + kind in inputs}
     gds = os.path.join(args.folder, f"{args.design}.gds")
     for label, path, kind in (("final DEF", args.def_file, ".def"), ("hand-off GDS", gds, ".gds")):
         ours = sha256(path) if os.path.exists(path) else "missing"
