@@ -22,3 +22,9 @@ spares-1200,2026-12-21,31f7a52,final,16.4,0,9.9,0,0,6241,25895,"1.2 GHz grade wi
 revision-trial,2026-12-21,bd62054,metal ECO,23.0,0,9.4,0,0,6226,25814,"metal-only change on spares-1062: REVISION bit 2 from its TIELO to its TIEHI (0x0107), 2 nets rerouted, no cell added, removed, resized or moved; signoff --only frozen,equiv,rtl,timing,routing passed 12 checks in 21.1 min; not released"
 release-1.3,2026-12-21,512bc40,final,23.0,0,9.4,0,0,6226,25814,"1.0625 GHz grade of release 1.3 (commit b5ee260, RTL a304091; 512bc40 adds records only); make signoff from a fresh clone into an empty build folder, 17 min on 8 threads; SIGNOFF PASS with 29 checks; power report 51.88 mW against 55.1; own checks 7 of 7 (final DEF equal to spares-1062's); make handoff, 7 checks passed, LEF and pin-order files equal to release 1.0's; a first fresh checkout of 7a62138 had given the same sign-off figures, and its hand-off passed at b5ee260; cells include 627 spare cells"
 release-1.3-1200,2026-12-21,512bc40,final,16.4,0,9.9,0,0,6241,25895,"1.2 GHz grade of release 1.3 in the checkout of release-1.3; make signoff GRADE=1200, 19 min on 8 threads; SIGNOFF PASS with 29 checks; power report 57.83 mW against 61.3; own checks 7 of 7 (final DEF equal to spares-1200's); make handoff GRADE=1200, 7 checks passed, LEF and pin-order files equal to release 1.0's; cells include 627 spare cells"
+drain-flags-trial,2026-12-21,e87c9e5,metal ECO,15.8,0,10.8,0,0,6226,25814,"combinational EMPTY and CAPPED routed by hand at 4 threads on both grades' release 1.3 layouts (figures of the 1.0625 GHz grade, flow session); EMPTY +131.2 and +46.3 ps, CAPPED +214.5 and +70.9 ps at SS at 1.0625 and 1.2 GHz with the inverter midway; the capped register 5.9 and 2.7 ps from the mean clock arrival; decided the combinational form; a first run had taken one spare three times"
+drain-flags-1200-pin,2026-12-21,eb7dbbe,metal ECO,12.3,0,10.3,0,0,6241,25895,"1.2 GHz change with CAPPED's inverter at the pin buffer; full sign-off stopped after electrical failed: 366 ps slew at SS on the capped register's wire, limit 320 ps; the inverter moved to the crossbar cluster"
+drain-flags-1062,2026-12-21,9989ac3,metal ECO,22.9,0,9.4,0,0,6226,25814,"release 1.4 change on release 1.3's 1.0625 GHz layout in the working tree; 16 spares from drain, bank 4 and crossbar clusters, 44 nets reconnected, 155 with changed wires, no cell added, removed, resized or moved; signoff --record SIGNOFF PASS 29 checks; power 51.88 mW; skew 15.9 ps; own checks 9 of 9; EMPTY +141.5 ps, CAPPED +209.5 ps at SS; 920 cells beyond 25 um of a complete cluster; DEF sha256 c79f1a5bb614"
+drain-flags-1200,2026-12-21,9989ac3,metal ECO,16.7,0,9.9,0,0,6241,25895,"release 1.4 change on release 1.3's 1.2 GHz layout in the working tree; 16 spares, 44 nets reconnected, 261 with changed wires; signoff --record SIGNOFF PASS 29 checks; power 57.83 mW; skew 14.4 ps; own checks 9 of 9; EMPTY +46.0 ps, CAPPED +29.3 ps at SS; 972 cells beyond reach; DEF sha256 2672254f6f35"
+release-1.4,2026-12-21,6419ca7,metal ECO,22.9,0,9.4,0,0,6226,25814,"1.0625 GHz grade of release 1.4 (d937031) from a fresh clone of 6419ca7 into an empty build folder: make final 2.1 min, DEF equal to release 1.3's; make release-1.4 8.9 min, SIGNOFF PASS 30 checks, power 51.88 mW, skew 15.9 ps, own checks 9 of 9, changed DEF equal to drain-flags-1062's; make eco-handoff failed provenance at 6419ca7 and passed 8 of 8 at d937031"
+release-1.4-1200,2026-12-21,6419ca7,metal ECO,16.7,0,9.9,0,0,6241,25895,"1.2 GHz grade of release 1.4 in the checkout of release-1.4: make final 2.4 min; make release-1.4 9.9 min, SIGNOFF PASS 30 checks, power 57.83 mW, skew 14.4 ps, own checks 9 of 9, changed DEF equal to drain-flags-1200's; make eco-handoff 8 of 8 at d937031"
