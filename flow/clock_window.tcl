@@ -1,15 +1,9 @@
 # Clock arrival of named registers against the mean at one corner
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] one_corner.tcl]
 
-# Load one corner alone, with the clock tree propagated, and time on the extracted wires
 set corner $::env(WINDOW_CORNER)
-foreach lib [concat [set ${corner}_libs] $macro_libs] {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-read_db $::env(WINDOW_DB)
-read_sdc $::env(FLOW_SDC)
-extract_for_timing [file rootname $::env(WINDOW_OUT)].spef
+load_one_corner $corner $::env(WINDOW_DB) [file rootname $::env(WINDOW_OUT)].spef
 
 # Take the registers' arrivals and their mean as the constraints take them for the port budgets
 set found [::clock_arrival::sinks core_clk]

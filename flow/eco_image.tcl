@@ -1,12 +1,7 @@
 # Picture of a metal-only change
-source [file join [file dirname [info script]] platform.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] picture.tcl]
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(IMAGE_DEF)
+read_layout $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 
 proc read_names {path} {
@@ -53,20 +48,7 @@ puts "[llength $taken] taken spares and [llength $nets] rerouted nets, framed in
 
 # Draw in the viewer, because highlights and labels exist only while it runs
 gui::show {
-  gui::set_display_controls "Layers/*" visible false
-  set tech [ord::get_db_tech]
-  lassign [split $signal_layers -] lowest highest
-  for {set level [[$tech findLayer $lowest] getRoutingLevel]} {$level <= [[$tech findLayer $highest] getRoutingLevel]} {incr level} {
-    set layer [[$tech findRoutingLayer $level] getName]
-    gui::set_display_controls "Layers/$layer" visible true
-    gui::set_display_controls "Layers/$layer" color "#24243a"
-  }
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Tracks/*" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Misc/Instances/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
+  show_signal_layers "#24243a" true
 
   # Rerouted nets in the viewer's green highlight group, taken spares in its red one and the free spares in its blue
   foreach name $nets {

@@ -1,12 +1,7 @@
 # Layout picture
-source [file join [file dirname [info script]] platform.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] picture.tcl]
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(IMAGE_DEF)
+read_layout $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -71,20 +66,7 @@ dict for {edge pins} $edges {
 # Draw in the viewer, because highlights and labels exist only while it runs
 gui::show {
   # Show the signal layers faintly and hide the rest
-  gui::set_display_controls "Layers/*" visible false
-  set tech [ord::get_db_tech]
-  lassign [split $signal_layers -] bottom top
-  for {set level [[$tech findLayer $bottom] getRoutingLevel]} {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
-    set layer [[$tech findRoutingLayer $level] getName]
-    gui::set_display_controls "Layers/$layer" visible true
-    gui::set_display_controls "Layers/$layer" color "#2c2c40"
-  }
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Tracks/*" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Misc/Instances/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible false
+  show_signal_layers "#2c2c40" false
 
   # Give the pin layers a low opacity. Their wires then stay faint, while the overlapping pin markers on the edges add
   # up to a bright band.

@@ -1,15 +1,8 @@
 # Output port slack by bit group at one corner
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] one_corner.tcl]
 
-# Load one corner alone, with the clock tree propagated, and time on the extracted wires
-set corner $::env(PORT_CORNER)
-foreach lib [concat [set ${corner}_libs] $macro_libs] {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-read_db $::env(PORT_DB)
-read_sdc $::env(FLOW_SDC)
-extract_for_timing [file rootname $::env(PORT_OUT)].spef
+load_one_corner $::env(PORT_CORNER) $::env(PORT_DB) [file rootname $::env(PORT_OUT)].spef
 
 # Worst setup and hold slack to each group of output ports, given as a name and the ports' own names or a bus and
 # its range of bits
