@@ -750,8 +750,8 @@ on the floorplan, before any spare exists.
 REVISION
 ~~~~~~~~
 
-REVISION at 0x024 reads the release number, 0x0103 for release 1.3, and
-refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
+REVISION at 0x024 reads the release number, 0x0103 for release 1.3 and
+0x0104 for release 1.4, and refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
 cells, a TIEHI and a TIELO for each bit, marked do-not-touch so that
 synthesis keeps both cells of every pair and the read-data gating
 behind them. Each bit is wired to one cell of its pair. The value is the

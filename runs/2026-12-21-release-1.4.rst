@@ -73,6 +73,42 @@ drain-flags-1062 and drain-flags-1200, so the figures of the change's
 record hold for the release. The record check compared the run's
 figures with the change's rows of ``runs/signoff.csv`` and passed.
 
+Repeat from a fresh checkout of d937031
+---------------------------------------
+
+Commit d937031 was cloned afresh into a new checkout with an empty
+``build/``, and the following ran one after another at 8 threads, each
+grade in turn. Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``make signoff`` (release 1.3)
+     - 11.9 min, SIGNOFF PASS with 29 checks, power 51.88 mW, skew
+       15.9 ps at SS, own checks 7 of 7
+     - 12.6 min, SIGNOFF PASS with 29 checks, power 57.83 mW, skew
+       14.3 ps at SS, own checks 7 of 7
+   * - ``make handoff`` (release 1.3)
+     - 7 of 7
+     - 7 of 7
+   * - ``make release-1.4``
+     - 11.3 min, SIGNOFF PASS with 30 checks, power 51.88 mW, skew
+       15.9 ps at SS, own checks 9 of 9
+     - 12.0 min, SIGNOFF PASS with 30 checks, power 57.83 mW, skew
+       14.4 ps at SS, own checks 9 of 9
+   * - ``make eco-handoff``
+     - 8 of 8
+     - 8 of 8
+
+The changed DEFs equal those of the first checkout and of the
+working-tree runs (``check-eco-layout``), and the hand-off's LEF and
+netlist equal the first checkout's by checksum. At this commit the
+skew report of ``make signoff`` runs in the layout tool and allows no
+SRAM clock pin to trail its bank; release 1.3 passes it in both grades.
+
 Hand-off
 --------
 

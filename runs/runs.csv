@@ -28,3 +28,5 @@ drain-flags-1062,2026-12-21,9989ac3,metal ECO,22.9,0,9.4,0,0,6226,25814,"release
 drain-flags-1200,2026-12-21,9989ac3,metal ECO,16.7,0,9.9,0,0,6241,25895,"release 1.4 change on release 1.3's 1.2 GHz layout in the working tree; 16 spares, 44 nets reconnected, 261 with changed wires; signoff --record SIGNOFF PASS 29 checks; power 57.83 mW; skew 14.4 ps; own checks 9 of 9; EMPTY +46.0 ps, CAPPED +29.3 ps at SS; 972 cells beyond reach; DEF sha256 2672254f6f35"
 release-1.4,2026-12-21,6419ca7,metal ECO,22.9,0,9.4,0,0,6226,25814,"1.0625 GHz grade of release 1.4 (d937031) from a fresh clone of 6419ca7 into an empty build folder: make final 2.1 min, DEF equal to release 1.3's; make release-1.4 8.9 min, SIGNOFF PASS 30 checks, power 51.88 mW, skew 15.9 ps, own checks 9 of 9, changed DEF equal to drain-flags-1062's; make eco-handoff failed provenance at 6419ca7 and passed 8 of 8 at d937031"
 release-1.4-1200,2026-12-21,6419ca7,metal ECO,16.7,0,9.9,0,0,6241,25895,"1.2 GHz grade of release 1.4 in the checkout of release-1.4: make final 2.4 min; make release-1.4 9.9 min, SIGNOFF PASS 30 checks, power 57.83 mW, skew 14.4 ps, own checks 9 of 9, changed DEF equal to drain-flags-1200's; make eco-handoff 8 of 8 at d937031"
+release-1.4-repeat,2026-12-21,d937031,metal ECO,22.9,0,9.4,0,0,6226,25814,"fresh clone of d937031, 8 threads, empty build folder: make signoff (release 1.3) SIGNOFF PASS 29 checks, own checks 7 of 7, make handoff 7 of 7; make release-1.4 SIGNOFF PASS 30 checks, power 51.88 mW, own checks 9 of 9, changed DEF equal to release-1.4's; make eco-handoff 8 of 8"
+release-1.4-1200-repeat,2026-12-21,d937031,metal ECO,16.7,0,9.9,0,0,6241,25895,"1.2 GHz grade in the checkout of release-1.4-repeat: make signoff GRADE=1200 SIGNOFF PASS 29 checks, own checks 7 of 7, make handoff 7 of 7; make release-1.4 SIGNOFF PASS 30 checks, power 57.83 mW, own checks 9 of 9, changed DEF equal to release-1.4-1200's; make eco-handoff 8 of 8"
