@@ -46,11 +46,11 @@ from a report, a review or a failing test.
 ## Targets and results
 
 The figures come from the working-tree runs drain-flags-1062 and
-drain-flags-1200 on the changed layouts of release 1.4, which the
-clean-checkout runs release-1.4 and release-1.4-1200 (layout and
-sign-off at 6419ca7, hand-off at d937031, which changes only the
-hand-off's provenance check) rebuilt byte for byte with the same
-sign-off figures. Figures that rest
+drain-flags-1200 on the changed layouts of release 1.4, which two
+fresh clones rebuilt byte for byte with the same sign-off figures: of
+6419ca7 (release-1.4, hand-off at d937031, which changes only the
+hand-off's provenance check) and of d937031 itself
+(release-1.4-repeat, with `make signoff` of release 1.3 as well). Figures that rest
 on the SRAMs' typical-only views are estimates.
 
 | Target | Required | 1.0625 GHz (drain-flags-1062) | 1.2 GHz (drain-flags-1200) |
