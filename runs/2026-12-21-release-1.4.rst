@@ -121,6 +121,13 @@ every corner in the layout tool's timer. The LEF and the pin-order files
 are those of release 1.0, so the chip's floorplan does not change. The
 GDS, netlist, SPEF, timing models and SDC do.
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of f4411ea (d937031 with
+records only since) passed 14 steps of 14 in 9.8 min, among them the
+patched model tests and bench of the drain flags in both grades.
+
 Not checked
 -----------
 
