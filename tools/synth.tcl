@@ -1,6 +1,7 @@
-# Synthesis of falakro_agg
+# Synthesis of the slice
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set out_dir $::env(SYNTH_OUT)
+set top $::env(SYNTH_TOP)
 file mkdir $out_dir
 
 set_thread_count $::env(SYNTH_THREADS)
@@ -25,7 +26,7 @@ set_keep_registers
 # Keep the units apart so that every cell carries its unit's path
 set_keep_hierarchy -in_place agg_*
 
-read_rtl -top falakro_agg {*}$::env(SYNTH_RTL)
+read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out_dir/stages
@@ -35,5 +36,5 @@ report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record $out_dir/synth_registers.tsv
-write_netlist -flat -paths $out_dir/falakro_agg.v
-write_netlist $out_dir/falakro_agg_modules.v
+write_netlist -flat -paths $out_dir/$top.v
+write_netlist $out_dir/${top}_modules.v

@@ -5,7 +5,7 @@ SLOW_LIBS := $(foreach vt,R L SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_
 
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(2)" SYNTH_SDC=$(abspath $(SDC_FILE)) \
+SYNTH_RUN = SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN) SYNTH_INCLUDE=$(abspath rtl) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(2)" SYNTH_SDC=$(abspath $(SDC_FILE)) \
 	gatesyn $(SYNTH_SCRIPT)
 SYNTH = $(call SYNTH_RUN,$(BUILD)/synth,$(abspath $(RTL_FILES)))
 SYNTH_SUMMARY = grep "FLOW-040"
@@ -23,7 +23,7 @@ TRIM_TIMER = laypnr -threads 1 -no_splash -exit
 EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out \
 	--lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(addprefix --lib ,$(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib.gz)) \
 	--lib $(LIB_DIR)/fakeregfile_128x64.lib \
-	--findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES))
+	-I $(abspath rtl) --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES))
 EQ_JOB = sed "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 EQ_CHECK = cd $(EQ_DIR) && eqcheck --config job.yaml
 EQ_SUMMARY = grep -h "Verdict"
