@@ -1,15 +1,20 @@
 # Falakro-AGG flow
 
-DESIGN := falakro_agg
 THREADS ?= 8
 
-# Speed grade: 1062 is the released 1.0625 GHz grade, 1200 the 1.2 GHz grade. Each has its own sign-off
-# configuration, core_clk period, settings and build folder, and shares the RTL, constraints and scripts.
+# Design: falakro_agg, the 1,024-group block, in one of two speed grades (1062 for 1.0625 GHz, 1200 for 1.2 GHz), or
+# falakro_agg_2k, the 2,048-group derivative at 1.0625 GHz. Each has its own sign-off configuration, core_clk period,
+# settings and build folder, and all share the RTL, constraints and scripts.
+BLOCK ?= falakro_agg
 GRADE ?= 1062
+ifeq ($(BLOCK),falakro_agg_2k)
+override GRADE := 2k
+endif
 include grades/$(GRADE).mk
 BUILD := build/flow$(GRADE_SUFFIX)
 export CORE_PERIOD
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 SDC_FILE ?= constraints/func.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eq
@@ -27,6 +32,7 @@ ECO_FINAL := $(ECO_DIR)/final
 
 include tools/tools.mk
 
+export FLOW_DESIGN := $(DESIGN)
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC_FILE)
 export FLOW_THREADS := $(THREADS)
@@ -112,12 +118,12 @@ endef
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
-$(STAMPS)/1_synth: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk grades/$(GRADE).mk FORCE
+$(STAMPS)/1_synth: $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk grades/$(GRADE).mk FORCE
 	$(stamp)
 $(SYNTH_NETLIST): $(STAMPS)/1_synth
 	$(call run_logged,1_synth,$(SYNTH))
 	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log
-	@python3 scripts/count_cells.py $(BUILD)/synth/$(DESIGN)_modules.v | tee $(BUILD)/synth/units.txt
+	@python3 scripts/count_cells.py $(BUILD)/synth/$(DESIGN)_modules.v --top $(DESIGN) | tee $(BUILD)/synth/units.txt
 
 # Floorplan, power grid, pins and scan swap
 floorplan: $(BUILD)/2_1_floorplan.odb

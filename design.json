@@ -17,7 +17,9 @@
     "rtl/agg_xbar.sv",
     "rtl/falakro_agg.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

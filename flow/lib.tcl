@@ -9,7 +9,7 @@ if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne "
 }
 
 set build_dir $::env(FLOW_BUILD)
-set design falakro_agg
+set design $::env(FLOW_DESIGN)
 
 proc log_step {text} {
   puts "\n== $text"

@@ -1,4 +1,5 @@
 # The 1.0625 GHz grade, released in 1.0 and 1.2: core_clk at 941 ps
+DESIGN := falakro_agg
 CONFIG := falakro_agg
 DESIGN_JSON := design.json
 GRADE_SUFFIX :=

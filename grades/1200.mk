@@ -1,5 +1,6 @@
 # The 1.2 GHz grade: core_clk at 833 ps, with the same RTL, outline, pins and power grid as the released grade, and
 # its own synthesis and layout settings
+DESIGN := falakro_agg
 CONFIG := falakro_agg_1200
 DESIGN_JSON := design_1200.json
 GRADE_SUFFIX := _1200

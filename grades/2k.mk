@@ -1,0 +1,13 @@
+# The 2,048-group derivative: sixteen SRAM banks on an outline of its own, core_clk at 941 ps
+DESIGN := falakro_agg_2k
+CONFIG := falakro_agg_2k
+DESIGN_JSON := design_2k.json
+GRADE_SUFFIX := _2k
+CORE_PERIOD := 941
+GRADE_SETTINGS := flow/settings_2k.tcl
+
+# Final DEF of release 2.0, which a clean checkout must rebuild byte for byte
+RELEASE_DEF_SHA256 :=
+
+# Workload power in mW: reported, with no target of its own
+POWER_TARGET_MW :=
