@@ -2,8 +2,36 @@ Falakro-AGG interface
 =====================
 
 This document specifies what you see at the ports and registers of
-``falakro_agg``. It is written so that a testbench can be built from it
-alone. The pipeline, floorplan and clocking behind it are in the plan.
+``falakro_agg`` and of its 2,048-group derivative ``falakro_agg_2k``. It
+is written so that a testbench can be built from it alone. The
+pipeline, floorplan and clocking behind it are in the plan.
+
+The two designs have the same ports, clocks, stream formats and
+registers. They differ only in the number of groups, which sets the
+figures below. In the rest of this document, ``N`` is the number of
+groups and ``B`` the number of banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Groups (``N``)
+     - Banks (``B``)
+     - Group index
+     - Radix values
+   * - ``falakro_agg``
+     - 1,024
+     - 8
+     - 10 bits
+     - 1 to 1,024
+   * - ``falakro_agg_2k``
+     - 2,048
+     - 16
+     - 11 bits
+     - 1 to 2,048
+
+A driver can read ``N`` from the GROUPS register, so that one driver
+serves either slice.
 
 Ports
 -----
@@ -73,7 +101,7 @@ which are asserted asynchronously and released through a synchronizer.
      - out
      - 1
      - core_clk
-     - Last group of the batch (index 1,023)
+     - Last group of the batch (index ``N - 1``)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -206,7 +234,7 @@ core reset aside). ``drain_tready`` may be held low for any time.
    * - ``drain_tdata`` bits
      - Field
    * - 9:0
-     - Group index
+     - Group index, bits 9:0
    * - 10
      - EMPTY: high when the count (bits 31:16) is zero. Release 1.4
        and later; zero in releases 1.0 to 1.3
@@ -214,32 +242,37 @@ core reset aside). ``drain_tready`` may be held low for any time.
      - CAPPED: high on every beat of a drain whose batch dropped a row
        at the row cap, as STATUS.CAPPED. Release 1.4 and later; zero in
        releases 1.0 to 1.3
-   * - 15:12
+   * - 12
+     - Group index, bit 10. Always 0 on ``falakro_agg``
+   * - 15:13
      - Zero
    * - 31:16
      - Count of rows aggregated into the group
    * - 95:32
      - Sum, sign-extended from 48 to 64 bits
 
-After CLOSE, the drain sends exactly 1,024 beats, one for each group, in
-index order from 0 to 1,023, including groups that are outside the
+After CLOSE, the drain sends exactly ``N`` beats, one for each group, in
+index order from 0 to ``N - 1``, including groups that are outside the
 configured range or have a count of zero. ``drain_tlast`` is high on
-the beat of group 1,023 only. With ``drain_tready`` held high, the drain
-sends one beat every cycle after its pipeline has filled.
+the beat of group ``N - 1`` only (1,023 or 2,047). With
+``drain_tready`` held high, the drain sends one beat every cycle after
+its pipeline has filled.
 
 EMPTY and CAPPED let the result merger skip an empty group and mark a
 truncated result without a compare or a register read of its own. They
 follow the stream's hold rule like the rest of ``drain_tdata``: while
 ``drain_tvalid`` is high and ``drain_tready`` is low, neither changes.
-CAPPED is the same on all 1,024 beats of a drain, because STATUS.CAPPED
+CAPPED is the same on all ``N`` beats of a drain, because STATUS.CAPPED
 changes only while rows are taken and at START. EMPTY removes no beat.
 Every group is still sent and must be handshaken, and ``drain_tlast``
 is valid on an EMPTY beat. The last beat is EMPTY whenever no row hit
-group 1,023, which is the usual case when the radix product is below
-1,024, so a merger that drops EMPTY beats must still act on
-``drain_tlast``. After a core reset CAPPED reads 0, and EMPTY, like the
-rest of ``drain_tdata``, has no meaning until ``drain_tvalid`` rises.
-A merger that ignores bits 15:10 sees no difference between releases.
+group ``N - 1``, which is the usual case when the radix product is below
+``N``, so a merger that drops EMPTY beats must still act on
+``drain_tlast``. CAPPED reads 0 from the first ``core_clk`` cycle after
+a core reset. EMPTY, like the rest of ``drain_tdata``, has no meaning
+until ``drain_tvalid`` rises. A merger that ignores bits 15:10 sees no
+difference between releases, and one that reads bit 12 as index bit 10
+reads both slices alike.
 
 A beat with group index 0 always starts a new result. A core reset can
 stop a drain before its last beat, and the next batch's drain then
@@ -277,17 +310,20 @@ Every address not in the table, 0x020 among them, is unmapped.
      - RADIX0
      - RW
      - 1
-     - Bits 10:0, radix of code 0, from 1 to 1,024
+     - Bits 10:0 (``falakro_agg``) or 11:0 (``falakro_agg_2k``), radix
+       of code 0, from 1 to ``N``
    * - 0x00C
      - RADIX1
      - RW
      - 1
-     - Bits 10:0, radix of code 1, from 1 to 1,024
+     - Bits 10:0 (``falakro_agg``) or 11:0 (``falakro_agg_2k``), radix
+       of code 1, from 1 to ``N``
    * - 0x010
      - RADIX2
      - RW
      - 1
-     - Bits 10:0, radix of code 2, from 1 to 1,024
+     - Bits 10:0 (``falakro_agg``) or 11:0 (``falakro_agg_2k``), radix
+       of code 2, from 1 to ``N``
    * - 0x014
      - ROWS
      - R
@@ -307,14 +343,23 @@ Every address not in the table, 0x020 among them, is unmapped.
    * - 0x024
      - REVISION
      - R
-     - 0x0104
+     - 0x0200
      - Bits 15:8, major and bits 7:0, minor number of the release
-       (0x0103 for release 1.3, 0x0104 for release 1.4). The value is
-       set by metal: a metal-only change of the block changes it. Every
-       write is refused.
+       (0x0103 for release 1.3, 0x0104 for release 1.4, 0x0200 for
+       release 2.0 of either design). The value is set by metal: a
+       metal-only change of the block changes it. Every write is
+       refused.
+   * - 0x028
+     - GROUPS
+     - R
+     - ``N``
+     - Bits 15:0, the number of groups: 1,024 on ``falakro_agg``, 2,048
+       on ``falakro_agg_2k``. Release 2.0 and later; unmapped before.
+       Every write is refused.
 
 A radix write is taken only if the whole 32-bit write value lies from 1
-to 1,024, so a value with any bit above bit 10 set is refused. COMMAND
+to ``N``, so a value of ``N + 1`` or with any bit set above bit 10
+(``falakro_agg``) or bit 11 (``falakro_agg_2k``) is refused. COMMAND
 takes exactly the values 1 and 2.
 
 ROWS, ERRORS and DROPPED count the rows of the current batch, or of the
@@ -353,7 +398,7 @@ Batch states
    * - 4
      - DRAIN
      - The drain reads and clears every group
-     - IDLE once the beat of group 1,023 is transferred
+     - IDLE once the beat of group ``N - 1`` is transferred
 
 Commands in each state
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -369,13 +414,13 @@ A refused access ends with ``apb_pslverr`` high and changes nothing.
      - OPEN
      - FLUSH
      - DRAIN
-   * - Write RADIXn, value 1 to 1,024
+   * - Write RADIXn, value 1 to ``N``
      - refused
      - taken
      - refused
      - refused
      - refused
-   * - Write RADIXn, value 0 or above 1,024
+   * - Write RADIXn, value 0 or above ``N``
      - refused
      - refused
      - refused
@@ -383,7 +428,7 @@ A refused access ends with ``apb_pslverr`` high and changes nothing.
      - refused
    * - START
      - refused
-     - taken if ``r0*r1*r2`` is at most 1,024, else refused
+     - taken if ``r0*r1*r2`` is at most ``N``, else refused
      - refused
      - refused
      - refused
@@ -405,7 +450,7 @@ A refused access ends with ``apb_pslverr`` high and changes nothing.
      - taken
      - taken
      - taken
-   * - Write STATUS, ROWS, ERRORS, DROPPED or REVISION
+   * - Write STATUS, ROWS, ERRORS, DROPPED, REVISION or GROUPS
      - refused
      - refused
      - refused
@@ -548,18 +593,20 @@ Throughput
 
 The rates below hold with the drain idle, a beat offered every cycle,
 and every row selected and in range. Each bank takes one update a cycle,
-and group ``g`` is held in bank ``g mod 8`` (the three low index bits).
-The configured groups are 0 to ``P - 1``, where ``P = r0*r1*r2``. When
-every code is uniformly random below its radix, so is the group, and the
-busiest bank receives ``ceil(P/8)`` of every ``P`` rows. The banks can
-then take at most ``P / ceil(P/8)`` rows a cycle. For ``P`` up to 8 this
-is ``P`` itself, the number of banks that the groups reach. The lanes
-set a second limit of eight rows a cycle, one beat. In practice they
-take about 4.4 rows a cycle even with all eight banks evenly loaded,
-because a lane whose head row waits for a busy bank holds back the rows
-behind it.
+and group ``g`` is held in bank ``g mod B`` (the three or four low index
+bits). The configured groups are 0 to ``P - 1``, where ``P = r0*r1*r2``.
+When every code is uniformly random below its radix, so is the group,
+and the busiest bank receives ``ceil(P/B)`` of every ``P`` rows. The
+banks can then take at most ``P / ceil(P/B)`` rows a cycle. For ``P`` up
+to ``B`` this is ``P`` itself, the number of banks that the groups
+reach. The lanes set a second limit of eight rows a cycle, one beat. In
+practice they take about 4.4 rows a cycle even with all eight banks of
+``falakro_agg`` evenly loaded, because a lane whose head row waits for a
+busy bank holds back the rows behind it. Sixteen banks spread the same
+rows thinner, so ``falakro_agg_2k`` takes more.
 
-The slice aggregates at least half a row a lane a cycle (4 rows a cycle
+The figures in the rest of this section are those of ``falakro_agg``.
+It aggregates at least half a row a lane a cycle (4 rows a cycle
 at eight lanes) when ``P`` is 7, 8, or 12 and above. Below 7 the groups
 reach too few banks. From 9 to 11, one to three banks hold two groups
 each and hold back the lanes. With RADIX0 at 2 and the other radixes at
