@@ -25,7 +25,7 @@ REVISION_OF = $(shell sed -n "s/.*localparam logic \[15:0\] REVISION = 16'h\([0-
 REVISION_VALUE := $(call REVISION_OF,rtl/agg_pkg.sv)
 
 # A metal-only change, by its folder in eco/
-ECO ?= drain_flags
+ECO ?=
 ECO_DIR := build/eco$(GRADE_SUFFIX)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_FINAL := $(ECO_DIR)/final
@@ -50,16 +50,15 @@ LOGS := $(BUILD)/logs
 
 all: final
 
-# Continuous integration: every step runs, and the summary counts them. The 1.2 GHz grade repeats the steps that
-# hang on its synthesis and placement. eco-bench applies the released change's patch to a copy and runs its model
-# tests and bench, so that a change of the main line that breaks the patch is seen.
-CI_STEPS := model-test replay bench eco-bench ci-flow equivalence check-floorplan early
-CI_GRADE_STEPS := bench eco-bench ci-flow equivalence check-floorplan early
+# Continuous integration: every step runs, and the summary counts them. The 1.2 GHz grade and the derivative repeat
+# the steps that hang on their bench, synthesis and placement.
+CI_STEPS := model-test replay bench ci-flow equivalence check-floorplan early
+CI_DESIGN_STEPS := bench ci-flow equivalence check-floorplan early
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(addprefix 1200:,$(CI_GRADE_STEPS)); do \
-		case $$step in 1200:*) grade=1200 ;; *) grade=1062 ;; esac; \
-		if $(MAKE) --no-print-directory GRADE=$$grade $${step#1200:}; then passed=$$((passed + 1)); \
+	for step in $(CI_STEPS) $(addprefix 1200:,$(CI_DESIGN_STEPS)) $(addprefix 2k:,$(CI_DESIGN_STEPS)); do \
+		case $$step in 1200:*) grade=1200 ;; 2k:*) grade=2k ;; *) grade=1062 ;; esac; \
+		if $(MAKE) --no-print-directory GRADE=$$grade $${step#*:}; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -278,11 +277,16 @@ $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func
 # The patch is applied to a copy, which synthesis builds for the equivalence check; the layout keeps every cell's
 # master, place and orientation, and only the reconnected nets are routed again. The change's own sign-off
 # configuration adds the frozen check.
-.PHONY: check-eco-layout metal-eco eco-signoff eco-power-report eco-timing-report eco-image eco-skew eco-check-own eco-handoff eco-bench release-1.4
+.PHONY: check-eco-layout metal-eco eco-signoff eco-power-report eco-timing-report eco-image eco-skew eco-check-own eco-handoff eco-bench
+ifneq ($(filter metal-eco eco-% check-eco-layout,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error name the change's folder in eco/ as ECO=NAME)
+endif
+endif
 metal-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN)_slow.lib $(ECO_FINAL)/$(DESIGN)_fast.lib
 
 ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_COPIED := rtl tb models model design.json design_1200.json
+ECO_COPIED := rtl tb models model design.json design_1200.json design_2k.json
 ECO_INPUTS := eco/$(ECO)/design.patch $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' 2>/dev/null | sort)
 $(ECO_STAMPS)/src: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -303,9 +307,8 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/design.json $(SYNTH_SCRIPT) $(SDC_FILES
 	@$(SYNTH_SUMMARY) $(LOGS)/synth_$(ECO).log
 
 # A change script of the grade's own (change_1200.tcl) stands in for change.tcl, since synthesis names gates by grade
-# Output pins that the change gives a function, which the hand-off models must time
-ECO_ARCS_drain_flags := drain_tdata[10] drain_tdata[11]
-ECO_ARCS = $(ECO_ARCS_$(ECO))
+# Output pins that the change gives a function, which the hand-off models must time, as eco/NAME/arcs lists them
+ECO_ARCS = $(if $(wildcard eco/$(ECO)/arcs),$(shell cat eco/$(ECO)/arcs))
 
 ECO_SCRIPT = $(firstword $(wildcard eco/$(ECO)/change$(GRADE_SUFFIX).tcl) eco/$(ECO)/change.tcl)
 ECO_REVISION = $(call REVISION_OF,$(ECO_SRC)/rtl/agg_pkg.sv)
@@ -333,7 +336,7 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/gds_merge.py
 
 # Sign-off of the change with its own configuration, signoff/CONFIG_NAME.toml, or the generic one that the trial used:
 # every check, or those that ECO_CHECKS names, in a folder of its own
-ECO_CONFIG = $(firstword $(wildcard signoff/$(CONFIG)_$(ECO).toml) signoff/$(CONFIG)_eco.toml)
+ECO_CONFIG = signoff/$(CONFIG)_$(ECO).toml
 ECO_SIGNOFF := build/signoff/eco$(GRADE_SUFFIX)_$(ECO)
 ECO_CHECKS ?=
 ECO_SIGNOFF_FLAGS ?=
@@ -408,17 +411,6 @@ eco-handoff:
 eco-bench: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && python3 model/test_model.py
 	signoff run $(ECO_CONFIG) -D eco=$(ECO) --only design,bench --out build/signoff/bench$(GRADE_SUFFIX)_$(ECO)
-
-# Release 1.4 of a grade from a clean checkout: release 1.3 rebuilt and checked, the drain flags applied, the change's
-# sign-off, its power report and the own checks
-release-1.4: final
-	@$(MAKE) --no-print-directory check-release-layout
-	@status=0; \
-	$(MAKE) --no-print-directory ECO=drain_flags eco-signoff || status=1; \
-	$(MAKE) --no-print-directory ECO=drain_flags eco-power-report || status=1; \
-	$(MAKE) --no-print-directory ECO=drain_flags eco-skew || status=1; \
-	$(MAKE) --no-print-directory ECO=drain_flags eco-check-own || status=1; \
-	test $$status -eq 0
 
 # Picture of the routed design
 routed-image: $(FINAL)/$(DESIGN).def

@@ -1,6 +1,6 @@
 # Falakro-AGG sign-off configuration
 
-include = ["signoff/falakro_agg.limits.toml", "signoff/falakro_agg_common.toml", "signoff/falakro_agg_ports_1.3.toml"]
+include = ["signoff/falakro_agg.limits.toml", "signoff/falakro_agg_common.toml", "signoff/falakro_agg_ports.toml"]
 design = "design.json"
 
 # Layout to judge; CI gives the placed design, whose outline is final
