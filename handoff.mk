@@ -28,12 +28,14 @@ HANDOFF_REFERENCE := handoff/release-1.0
 HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/derate_model.py \
 	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
 	scripts/check_liberty.py scripts/check_provenance.py $(wildcard $(HANDOFF_REFERENCE)/*)
-# Output pins that a metal-only change gave a function, which every model must time from the clock
-HANDOFF_ARCS ?=
+# Drain flags, and index bit 10 in the derivative, which every model must time from the clock, with the output pins
+# that a metal-only change gives a function
+HANDOFF_ARCS ?= drain_tdata[10] drain_tdata[11] $(if $(filter falakro_agg_2k,$(DESIGN)),drain_tdata[12])
 HANDOFF_STAMPS ?= $(STAMPS)
 HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_SDC_REFERENCE ?= $(LOGS)/6_1_eco.log
-HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
+# The 1,024-group block keeps release 1.0's pins; the derivative has no earlier release
+HANDOFF_CHECKS := check-handoff-pins $(if $(filter falakro_agg,$(DESIGN)),check-handoff-release) check-handoff-sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) $(if $(HANDOFF_ARCS),check-handoff-arcs) \
 	check-handoff-provenance
 
@@ -109,7 +111,7 @@ $(HANDOFF_PINS) &: $(HANDOFF_FINAL)/$(DESIGN).odb scripts/pin_order.py
 	@test -f $(HANDOFF_FINAL)/$(DESIGN).def || { echo "$(HANDOFF_FINAL)/$(DESIGN).def is missing"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	python3 scripts/pin_order.py $(HANDOFF_FINAL)/$(DESIGN).def $(HANDOFF_WORK)/$(DESIGN)_pins.csv \
-		--expect $(HANDOFF_PIN_COUNT) --neighbours $(HANDOFF)
+		--expect $(HANDOFF_PIN_COUNT) --neighbours $(HANDOFF) --design $(DESIGN)
 
 $(HANDOFF)/README.txt: handoff.mk
 	$(shell mkdir -p $(@D))$(file > $@,$(HANDOFF_README))
@@ -128,7 +130,8 @@ check-handoff: $(HANDOFF_VIEWS)
 	test $$failed -eq 0
 
 check-handoff-pins:
-	python3 scripts/check_pins.py --def $(HANDOFF_FINAL)/$(DESIGN).def --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF_PINS)
+	python3 scripts/check_pins.py --def $(HANDOFF_FINAL)/$(DESIGN).def --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF_PINS) \
+		--design $(DESIGN)
 
 check-handoff-release:
 	python3 scripts/check_release_pins.py --reference $(HANDOFF_REFERENCE) --lef $(HANDOFF)/$(DESIGN).lef \
@@ -140,7 +143,7 @@ check-handoff-sdc:
 		--tolerance $(HANDOFF_TOLERANCE) --timer "$(SDC_CHECK_TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
 
 $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
-	python3 scripts/check_liberty.py --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \
+	python3 scripts/check_liberty.py --top $(DESIGN) --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \
 		--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_$*.spef --sdc $(HANDOFF)/$(DESIGN)_func.sdc \
 		--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" --threads $(THREADS) \
 		--work $(HANDOFF_WORK)/liberty_$*
@@ -159,15 +162,21 @@ HANDOFF_PROVENANCE = python3 scripts/check_provenance.py --folder $(HANDOFF) --d
 check-handoff-provenance:
 	$(HANDOFF_PROVENANCE)
 
+# The design, as the hand-off's README describes it
+HANDOFF_BANKS := $(if $(filter falakro_agg_2k,$(DESIGN)),sixteen,eight)
+ifeq ($(DESIGN),falakro_agg_2k)
+HANDOFF_ABOUT := falakro_agg_2k is the 2,048-group derivative of the eight-lane group-by aggregation slice, a flat ASAP7 hard macro of $(OUTLINE) with sixteen SRAM banks. It has the same ports, pin order on each edge and timing budgets as falakro_agg, on an outline of its own.
+else
+HANDOFF_ABOUT := falakro_agg is the eight-lane group-by aggregation slice with 1,024 groups, a flat ASAP7 hard macro of $(OUTLINE). Every speed grade has the same outline, pins and cell name, so the views of one grade can replace another's in place.
+endif
+
 define HANDOFF_README
 $(CONFIG) hand-off
 =========================
 
-This folder holds the views of falakro_agg for chip integration, in its
-speed grade $(CONFIG) with core_clk at $(CORE_PERIOD) ps. falakro_agg is the
-eight-lane group-by aggregation slice, a flat ASAP7 hard macro of 200.88 um
-by 50.22 um, with apb_clk at 10 ns. Every speed grade has the same outline,
-pins and cell name, so the views of one grade can replace another's in place.
+This folder holds the views of $(DESIGN) for chip integration, built as
+$(CONFIG) with core_clk at $(CORE_PERIOD) ps and apb_clk at 10 ns.
+$(HANDOFF_ABOUT)
 
 The views come from the final layout that the sign-off run named in
 MANIFEST.txt judged. The manifest also gives the size and sha256 of each file
@@ -177,21 +186,20 @@ check below has passed.
 Files
 -----
 
-  falakro_agg.gds                      routed layout, standard cells merged
-  falakro_agg.lef                      abstract
-  falakro_agg.v                        final netlist, without taps and fillers
-  falakro_agg_slow.lib                 timing model at SS (0.63 V, 100 C)
-  falakro_agg_typical.lib              timing model at TT (0.70 V, 25 C)
-  falakro_agg_fast.lib                 timing model at FF (0.77 V, 0 C)
-  falakro_agg_slow.spef                parasitics for SS
-  falakro_agg_typical.spef             parasitics for TT
-  falakro_agg_fast.spef                parasitics for FF
-  falakro_agg_func.sdc                 constraints of the functional mode
-  falakro_agg_shift.sdc                constraints of the scan shift mode
-  falakro_agg_pins_column_scan.csv     north edge, for the column-scan block
-  falakro_agg_pins_result_merger.csv   south edge, for the result merger
-  falakro_agg_pins_west.csv            west edge, for the chip's APB, clock,
-                                       reset and scan nets
+  $(DESIGN).gds                        routed layout, standard cells merged
+  $(DESIGN).lef                        abstract
+  $(DESIGN).v                          final netlist, without taps and fillers
+  $(DESIGN)_slow.lib                   timing model at SS (0.63 V, 100 C)
+  $(DESIGN)_typical.lib                timing model at TT (0.70 V, 25 C)
+  $(DESIGN)_fast.lib                   timing model at FF (0.77 V, 0 C)
+  $(DESIGN)_slow.spef                  parasitics for SS
+  $(DESIGN)_typical.spef               parasitics for TT
+  $(DESIGN)_fast.spef                  parasitics for FF
+  $(DESIGN)_func.sdc                   constraints of the functional mode
+  $(DESIGN)_shift.sdc                  constraints of the scan shift mode
+  $(DESIGN)_pins_column_scan.csv       north edge, for the column-scan block
+  $(DESIGN)_pins_result_merger.csv     south edge, for the result merger
+  $(DESIGN)_pins_west.csv              west edge, for the chip's APB, clock, reset and scan nets
   MANIFEST.txt                         sizes, sha256, commit and sign-off run
 
 The work folder holds the logs and results of the checks and is not part of
@@ -200,8 +208,8 @@ the hand-off.
 SRAMs are black boxes
 ---------------------
 
-The eight fakeregfile_128x64 SRAMs have no layout in the platform. The GDS
-therefore holds an empty cell of that name, placed eight times, and your GDS
+The $(HANDOFF_BANKS) fakeregfile_128x64 SRAMs have no layout in the platform. The
+GDS therefore holds an empty cell of that name, placed $(HANDOFF_BANKS) times, and your GDS
 merge must supply its layout with the outline and pins of the platform's
 LEF. Their timing views are typical only, so the block derates them by 10%
 at every corner, and every path through an SRAM is an estimate.
@@ -211,7 +219,7 @@ Abstract
 
 The LEF gives the signal pins as placed (north and south edges on M5, west
 edge on M4), blocks M1 to M8 over the whole block and gives VDD and VSS as
-nine 1.6 um straps each on M9. M8 is blocked as well because it carries the
+1.6 um straps on M9. M8 is blocked as well because it carries the
 block's own grid, so your grid reaches the block on M9 alone. The implant
 layers are blocked too.
 
@@ -232,7 +240,7 @@ output's early arc (its shortest path) was then scaled by 0.95 and its late
 arc (its longest path) by 1.05.
 
 Put no derate on the models. If your constraints derate every cell, give
-the library cell falakro_agg an early and a late cell delay derate of 1.0
+the library cell $(DESIGN) an early and a late cell delay derate of 1.0
 (set_timing_derate -cell_delay on that cell), or the block counts its
 variation twice. Your derates of your own cells and of the wires up to the
 block's pins apply as usual. The clock tree path arcs give the block's clock
@@ -267,7 +275,7 @@ make handoff runs these checks, and a failing one fails it:
   pins         the LEF pins and the pin-order files against the final DEF:
                names, edges, layers, shapes, places and tracks, the blocked
                layers and the supply pins
-  release      the LEF pins (name, direction, use, layer and every shape)
+  release      (falakro_agg only) the LEF pins (name, direction, use, layer and every shape)
                and the three pin-order files equal those of release 1.0,
                whose reference the block's repository keeps
   constraints  each SDC, timed with the netlist and the SPEF in the
@@ -279,6 +287,8 @@ make handoff runs these checks, and a failing one fails it:
                flat netlist with the block's derates, both timed in the
                layout tool with port delays counted from the clock pin;
                the model may give at most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less
+  arcs         every model times drain_tdata[10] and [11] (EMPTY and
+               CAPPED)$(if $(filter falakro_agg_2k,$(DESIGN)), and [12] (index bit 10),) from the clock
   provenance   the sign-off run passed and judged this GDS and the final
                DEF, and the layout's source files match its commit
 

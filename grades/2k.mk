@@ -3,6 +3,7 @@ DESIGN := falakro_agg_2k
 CONFIG := falakro_agg_2k
 DESIGN_JSON := design_2k.json
 GRADE_SUFFIX := _2k
+OUTLINE :=
 CORE_PERIOD := 941
 GRADE_SETTINGS := flow/settings_2k.tcl
 

@@ -128,10 +128,10 @@ def edge_of(rect, die):
     return edge if sides[edge] == 0 else None
 
 
-def check_lef(result, macro, units, die, tracks, signals, supplies):
+def check_lef(result, design, macro, units, die, tracks, signals, supplies):
     size = (die[2] - die[0], die[3] - die[1])
     lef_size = tuple(round(float(value) * units) for value in macro.get("SIZE", ["0", "BY", "0"])[::2])
-    result.check(macro.get("name") == "falakro_agg" and macro.get("CLASS") == ["BLOCK"],
+    result.check(macro.get("name") == design and macro.get("CLASS") == ["BLOCK"],
                  f"macro {macro.get('name')}, class {' '.join(macro.get('CLASS', []))}")
     result.check(lef_size == size, f"size {lef_size[0] / units} by {lef_size[1] / units} um, die "
                  f"{size[0] / units} by {size[1] / units} um")
@@ -243,12 +243,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--pin-order", nargs="+", required=True, help="pin-order files, one for each neighbour")
+    parser.add_argument("--design", default="falakro_agg", help="cell name of the block")
     args = parser.parse_args()
 
     units, die, tracks, signals, supplies = read_def(args.def_file)
     print(f"layout: {len(signals)} signal pins, supply pins {sorted(supplies)}", flush=True)
     result = Result()
-    check_lef(result, read_lef(args.lef, units), units, die, tracks, signals, supplies)
+    check_lef(result, args.design, read_lef(args.lef, units), units, die, tracks, signals, supplies)
     check_pin_order(result, args.pin_order, units, die, signals)
     print(f"pin check: {result.failed} failed")
     return 1 if result.failed else 0

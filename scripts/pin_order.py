@@ -53,14 +53,14 @@ def microns(value, units):
     return f"{value / units:.3f}"
 
 
-def neighbour_header(edge, neighbour, pins, units, width, height, tracks):
+def neighbour_header(design, edge, neighbour, pins, units, width, height, tracks):
     size = lambda value: microns(value, units)
     vertical = edge in ("north", "south")
     layers = sorted({pin["layer"] for pin in pins})
     along = {pin["sx"] if vertical else pin["sy"] for pin in pins}
     depth = {pin["sy"] if vertical else pin["sx"] for pin in pins}
     lines = [
-        f"falakro_agg pins on the {edge} edge, facing {neighbour}",
+        f"{design} pins on the {edge} edge, facing {neighbour}",
         "Written by scripts/pin_order.py from the final DEF of the block.",
         f"Block frame: the origin is the lower-left corner of the die, which is {size(width)} um wide and "
         f"{size(height)} um high. Each place is the centre of a pin shape in um.",
@@ -93,7 +93,7 @@ def neighbour_header(edge, neighbour, pins, units, width, height, tracks):
     return "".join(f"# {line}\n" for line in lines)
 
 
-def write_neighbours(folder, rows, units, width, height, tracks):
+def write_neighbours(design, folder, rows, units, width, height, tracks):
     os.makedirs(folder, exist_ok=True)
     taken = set()
     for edge, file_name, neighbour, prefixes in NEIGHBOURS:
@@ -104,9 +104,9 @@ def write_neighbours(folder, rows, units, width, height, tracks):
             print(f"FAIL {edge} edge: {len(strays)} pins of other neighbours {strays[:4]}, "
                   f"{len(missing)} of its own on other edges {[pin['name'] for pin in missing[:4]]}")
             return 1
-        path = os.path.join(folder, f"falakro_agg_pins_{file_name}.csv")
+        path = os.path.join(folder, f"{design}_pins_{file_name}.csv")
         with open(path, "w") as table:
-            table.write(neighbour_header(edge, neighbour, pins, units, width, height, tracks))
+            table.write(neighbour_header(design, edge, neighbour, pins, units, width, height, tracks))
             table.write("order,name,direction,layer,x_um,y_um,offset_um,pitch_um\n")
             previous = None
             for order, pin in enumerate(pins):
@@ -129,6 +129,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--expect", type=int, default=0, help="number of signal pins the block must have")
     parser.add_argument("--neighbours", metavar="FOLDER", help="also write one file for each neighbour into FOLDER")
+    parser.add_argument("--design", default="falakro_agg", help="cell name of the block")
     args = parser.parse_args()
 
     units, width, height, tracks, pins = read_layout(args.def_file)
@@ -144,7 +145,7 @@ def main():
     rows = sorted(pins, key=lambda pin: (pin["edge"], pin["along"], pin["name"]))
 
     with open(args.out, "w") as table:
-        table.write("# Pin order of falakro_agg, written by scripts/pin_order.py from the final DEF\n")
+        table.write(f"# Pin order of {args.design}, written by scripts/pin_order.py from the final DEF\n")
         table.write("edge,position,name,direction,layer,x_um,y_um\n")
         position = {}
         for pin in rows:
@@ -157,7 +158,7 @@ def main():
     print(f"wrote {args.out}")
 
     if args.neighbours:
-        return write_neighbours(args.neighbours, rows, units, width, height, tracks)
+        return write_neighbours(args.design, args.neighbours, rows, units, width, height, tracks)
     return 0
 
 
