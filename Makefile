@@ -347,7 +347,7 @@ eco-signoff: metal-eco
 eco-power-report:
 	@mkdir -p $(ECO_DIR)/reports
 	python3 scripts/power_by_unit.py $(ECO_SIGNOFF) --limits signoff/$(CONFIG).limits.toml \
-		--max $(POWER_TARGET_MW) --out $(ECO_DIR)/reports/power_by_unit.txt
+		$(if $(POWER_TARGET_MW),--max $(POWER_TARGET_MW)) --out $(ECO_DIR)/reports/power_by_unit.txt
 
 # Drain output slack by bit group and the clock arrival of the flags' registers, on the base and the changed layout,
 # one corner a session, for the change's record
@@ -439,7 +439,7 @@ signoff: gds views pin-order
 power-report:
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/power_by_unit.py build/signoff/$(CONFIG) --limits signoff/$(CONFIG).limits.toml \
-		--max $(POWER_TARGET_MW) --out $(BUILD)/reports/power_by_unit.txt
+		$(if $(POWER_TARGET_MW),--max $(POWER_TARGET_MW)) --out $(BUILD)/reports/power_by_unit.txt
 
 # Reports and picture of the placed design
 report-paths: $(BUILD)/3_4_place.odb

@@ -37,11 +37,11 @@ CHECK_INPUTS := $(filter $(PLACED_NETLIST),$(CHECK_NETLIST))
 
 check-scan: $(CHECK_INPUTS)
 	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-		--simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/scan
+		--simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/scan $(addprefix --define ,$(BENCH_DEFINES))
 
 check-reset: $(CHECK_INPUTS)
 	python3 scripts/check_reset.py --rtl $(CHECK_RTL) --netlist $(CHECK_NETLIST) \
-		--simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset
+		--simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset --include rtl $(addprefix --define ,$(BENCH_DEFINES))
 
 check-slvt: $(CHECK_INPUTS)
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)

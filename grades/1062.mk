@@ -2,6 +2,7 @@
 DESIGN := falakro_agg
 CONFIG := falakro_agg
 DESIGN_JSON := design.json
+BENCH_DEFINES :=
 GRADE_SUFFIX :=
 CORE_PERIOD := 941
 GRADE_SETTINGS :=

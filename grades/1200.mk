@@ -3,6 +3,7 @@
 DESIGN := falakro_agg
 CONFIG := falakro_agg_1200
 DESIGN_JSON := design_1200.json
+BENCH_DEFINES :=
 GRADE_SUFFIX := _1200
 OUTLINE := 200.88 um by 50.22 um
 CORE_PERIOD := 833

@@ -2,6 +2,7 @@
 DESIGN := falakro_agg_2k
 CONFIG := falakro_agg_2k
 DESIGN_JSON := design_2k.json
+BENCH_DEFINES := FALAKRO_BANKS=16
 GRADE_SUFFIX := _2k
 OUTLINE :=
 CORE_PERIOD := 941

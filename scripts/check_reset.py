@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--netlist", help="netlist to check after the RTL")
     parser.add_argument("--simulator", required=True, help="command template with {top}, {files} and {seed}")
     parser.add_argument("--work", default="build/checks/reset")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the testbench, which picks the top by it")
+    parser.add_argument("--include", action="append", default=[], help="include folder of the RTL")
     args = parser.parse_args()
 
     # Give the RTL's clock gate the kit's cell model and the SRAM the project's
@@ -26,7 +28,8 @@ def main():
     failures = 0
     for name, files in designs:
         code, lines, seconds = simulation.run(args.simulator, "reset_check_tb", files + ["tb/reset_check_tb.sv"],
-                                              [], args.work, f"reset_{name}")
+                                              [], args.work, f"reset_{name}",
+                                              defines=args.define, includes=args.include)
         counts = [re.match(r"RESET samples (\d+) unknown (\d+)", line) for line in lines]
         counts = [match for match in counts if match]
         verdict = [line for line in lines if line in ("RESET PASS", "RESET FAIL")]

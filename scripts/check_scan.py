@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain table written by the stitch")
     parser.add_argument("--simulator", required=True, help="command template with {top}, {files} and {seed}")
     parser.add_argument("--work", default="build/checks/scan")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the testbench, which picks the top by it")
+    parser.add_argument("--include", action="append", default=[], help="include folder of the RTL")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -38,7 +40,8 @@ def main():
     files = simulation.cell_models() + [simulation.SRAM_MODEL, netlist, "tb/scan_shift_tb.sv"]
     plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
     code, lines, seconds = simulation.run(args.simulator, "scan_shift_tb", files, plusargs,
-                                          args.work, "scan_shift", seed=args.seed)
+                                          args.work, "scan_shift", seed=args.seed,
+                                          defines=args.define)
 
     # Judge from the testbench's own lines
     results = {}

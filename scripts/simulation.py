@@ -38,17 +38,19 @@ def prepare_netlist(source, target):
     print(f"{source}: {renamed} LVT and SLVT cells renamed to RVT in {target}")
 
 
-def run(template, top, files, plusargs, work, name, seed=1, timeout=600):
+def run(template, top, files, plusargs, work, name, seed=1, timeout=600, defines=(), includes=()):
     """Run one simulation from a command template and return its output lines.
 
     The template comes from the make include of the tools and holds {top},
-    {files} and {seed}. Output goes to the terminal and to WORK/NAME.log. A run
+    {files} and {seed}. Defines and include folders go at the head of the file
+    list. Output goes to the terminal and to WORK/NAME.log. A run
     past the time-out is killed and returns None as its exit code.
     """
     os.makedirs(work, exist_ok=True)
     file_list = os.path.join(work, f"{name}.f")
     with open(file_list, "w") as listing:
-        listing.write("\n".join(os.path.abspath(f) for f in files) + "\n")
+        options = [f"+define+{define}" for define in defines] + [f"+incdir+{os.path.abspath(f)}" for f in includes]
+        listing.write("\n".join(options + [os.path.abspath(f) for f in files]) + "\n")
     command = shlex.split(template.format(top=top, files=file_list, seed=seed)) + plusargs
     log_path = os.path.join(work, f"{name}.log")
     print(f"simulating {name}: {' '.join(command[:3])} ... (log {log_path})", flush=True)
