@@ -277,7 +277,7 @@ $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/func
 # The patch is applied to a copy, which synthesis builds for the equivalence check; the layout keeps every cell's
 # master, place and orientation, and only the reconnected nets are routed again. The change's own sign-off
 # configuration adds the frozen check.
-.PHONY: check-eco-layout metal-eco eco-signoff eco-power-report eco-timing-report eco-image eco-skew eco-check-own eco-handoff eco-bench
+.PHONY: check-eco-layout metal-eco eco-signoff eco-power-report eco-timing-report port-report eco-image eco-skew eco-check-own eco-handoff eco-bench
 ifneq ($(filter metal-eco eco-% check-eco-layout,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error name the change's folder in eco/ as ECO=NAME)
@@ -349,28 +349,35 @@ eco-power-report:
 	python3 scripts/power_by_unit.py $(ECO_SIGNOFF) --limits signoff/$(CONFIG).limits.toml \
 		$(if $(POWER_TARGET_MW),--max $(POWER_TARGET_MW)) --out $(ECO_DIR)/reports/power_by_unit.txt
 
-# Drain output slack by bit group and the clock arrival of the flags' registers, on the base and the changed layout,
-# one corner a session, for the change's record
-ECO_PORT_GROUPS := index {drain_tdata 0 9} empty {drain_tdata 10 10} capped {drain_tdata 11 11} \
-	zero {drain_tdata 12 15} count {drain_tdata 16 31} sum {drain_tdata 32 79} sign {drain_tdata 80 95} \
-	control {drain_tvalid drain_tlast}
-ECO_WINDOW_REGISTERS := u_ctrl.capped_q* u_drain.out_count_q* u_drain.out_valid_q* u_drain.out_last_q*
-eco-timing-report: THREADS := 1
-eco-timing-report: export FLOW_THREADS := 1
-eco-timing-report: $(ECO_FINAL)/$(DESIGN).def
-	@mkdir -p $(ECO_DIR)/reports/timing
-	@pids=; for layout in base:$(FINAL) change:$(ECO_FINAL); do for corner in slow fast; do \
+# Drain output slack by bit group and the clock arrival of the drain's output registers, at SS and FF, one corner a
+# session, on the grade's final layout (port-report) or on a change's base and changed layout (eco-timing-report)
+PORT_GROUPS := index {drain_tdata 0 9} empty {drain_tdata 10 10} capped {drain_tdata 11 11} \
+	index_bit10 {drain_tdata 12 12} zero {drain_tdata 13 15} count {drain_tdata 16 31} sum {drain_tdata 32 79} \
+	sign {drain_tdata 80 95} control {drain_tvalid drain_tlast}
+WINDOW_REGISTERS := u_drain.out_empty_q* u_drain.out_capped_q* u_drain.out_count_q* u_drain.out_valid_q* \
+	u_drain.out_last_q*
+define port_reports
+	@mkdir -p $(2)
+	@pids=; for layout in $(1); do for corner in slow fast; do \
 		name=$${layout%%:*}_$$corner; \
-		PORT_CORNER=$$corner PORT_DB=$${layout#*:}/$(DESIGN).odb PORT_OUT=$(ECO_DIR)/reports/timing/ports_$$name.tsv \
-			PORT_GROUPS="$(ECO_PORT_GROUPS)" $(PNR) flow/port_slack.tcl > $(ECO_DIR)/reports/timing/ports_$$name.log 2>&1 & \
+		PORT_CORNER=$$corner PORT_DB=$${layout#*:}/$(DESIGN).odb PORT_OUT=$(2)/ports_$$name.tsv \
+			PORT_GROUPS="$(PORT_GROUPS)" $(PNR) flow/port_slack.tcl > $(2)/ports_$$name.log 2>&1 & \
 		pids="$$pids $$!"; \
 		WINDOW_CORNER=$$corner WINDOW_DB=$${layout#*:}/$(DESIGN).odb \
-			WINDOW_OUT=$(ECO_DIR)/reports/timing/window_$$name.tsv WINDOW_REGISTERS="$(ECO_WINDOW_REGISTERS)" \
-			$(PNR) flow/clock_window.tcl > $(ECO_DIR)/reports/timing/window_$$name.log 2>&1 & \
+			WINDOW_OUT=$(2)/window_$$name.tsv WINDOW_REGISTERS="$(WINDOW_REGISTERS)" \
+			$(PNR) flow/clock_window.tcl > $(2)/window_$$name.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
-	grep -H "ports  setup\|mean arrival\|capped_q" $(ECO_DIR)/reports/timing/*.log; \
-	test $$failed -eq 0 || { echo "$$failed timing reports failed, logs in $(ECO_DIR)/reports/timing"; exit 1; }
+	grep -H "ports  setup\|mean arrival\|_capped_q\|_empty_q" $(2)/*.log; \
+	test $$failed -eq 0 || { echo "$$failed timing reports failed, logs in $(2)"; exit 1; }
+endef
+
+port-report eco-timing-report: THREADS := 1
+port-report eco-timing-report: export FLOW_THREADS := 1
+port-report: $(FINAL)/$(DESIGN).def
+	$(call port_reports,final:$(FINAL),$(BUILD)/reports/ports)
+eco-timing-report: $(ECO_FINAL)/$(DESIGN).def
+	$(call port_reports,base:$(FINAL) change:$(ECO_FINAL),$(ECO_DIR)/reports/timing)
 
 # Picture of the changed region: the rerouted nets and the spares taken and left
 eco-image: $(ECO_FINAL)/$(DESIGN).def
