@@ -3,7 +3,8 @@
 module agg_ctrl
   import agg_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int BANKS = 8
 ) (
   input  logic                  clk,
   input  logic                  reset,

@@ -1,13 +1,14 @@
 // Drain and clear sweep
 
-module agg_drain
-  import agg_pkg::*;
-(
+module agg_drain #(
+  parameter int BANKS = 8
+) (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   handshake_reset,
   input  logic                   clearing,
   input  logic                   draining,
+  input  logic                   capped,
   output logic [BANKS-1:0]       sweep_valid,
   output logic [6:0]             sweep_entry,
   input  logic [BANKS-1:0][63:0] bank_read_data,
@@ -19,43 +20,49 @@ module agg_drain
   output logic                   drain_tlast
 );
 
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int INDEX_BITS = 7 + BANK_BITS;
+  localparam int GROUPS = 128 * BANKS;
   localparam int FIFO_DEPTH = 3;
 
-  logic [10:0]      sweep_q;
-  logic             clear_issue;
-  logic             drain_issue;
-  logic [2:0]       held;
-  logic             room;
+  logic [INDEX_BITS:0]         sweep_q;
+  logic                        clear_issue;
+  logic                        drain_issue;
+  logic [2:0]                  held;
+  logic                        room;
 
-  logic             read1_valid_q;
-  logic [2:0]       read1_bank_q;
-  logic             read2_valid_q;
-  logic [2:0]       read2_bank_q;
-  logic [63:0]      arrival;
+  logic                        read1_valid_q;
+  logic [BANK_BITS-1:0]        read1_bank_q;
+  logic                        read2_valid_q;
+  logic [BANK_BITS-1:0]        read2_bank_q;
+  logic [63:0]                 arrival;
 
   logic [FIFO_DEPTH-1:0][63:0] fifo_q;
-  logic [1:0]       fifo_write_q;
-  logic [1:0]       fifo_read_q;
-  logic [1:0]       fifo_count_q;
-  logic             fifo_busy;
-  logic             out_has_data;
-  logic             write_if_free;
-  logic [1:0]       write_next;
-  logic [1:0]       read_next;
-  logic [1:0]       count_if_free;
-  logic [1:0]       count_if_held;
-  logic [9:0]       index_next;
-  logic [63:0]      fifo_head;
+  logic [1:0]                  fifo_write_q;
+  logic [1:0]                  fifo_read_q;
+  logic [1:0]                  fifo_count_q;
+  logic                        fifo_busy;
+  logic                        out_has_data;
+  logic                        write_if_free;
+  logic [1:0]                  write_next;
+  logic [1:0]                  read_next;
+  logic [1:0]                  count_if_free;
+  logic [1:0]                  count_if_held;
+  logic [INDEX_BITS-1:0]       index_next;
+  logic [63:0]                 fifo_head;
 
-  logic             out_valid_q;
-  logic             out_last_q;
-  logic [9:0]       out_index_q;
-  logic [47:0]      out_sum_q;
-  logic [15:0]      out_count_q;
-  logic             out_free;
-  logic [63:0]      out_next;
+  logic                        out_valid_q;
+  logic                        out_last_q;
+  logic [INDEX_BITS-1:0]       out_index_q;
+  logic [47:0]                 out_sum_q;
+  logic [15:0]                 out_count_q;
+  logic                        out_empty_q;
+  logic                        out_capped_q;
+  logic                        out_free;
+  logic [63:0]                 out_next;
+  logic [10:0]                 out_index;
 
-  // Count entries 0 to 127 of every bank in CLEAR, and groups 0 to 1,023 in DRAIN
+  // Count entries 0 to 127 of every bank in CLEAR, and every group in DRAIN
   always_ff @(posedge clk) begin
     if (reset | ~(clearing | draining)) begin
       sweep_q <= '0;
@@ -71,18 +78,18 @@ module agg_drain
   assign room = held <= 3'd3;
 
   assign clear_issue = clearing & ~sweep_q[7];
-  assign drain_issue = draining & ~sweep_q[10] & room;
+  assign drain_issue = draining & ~sweep_q[INDEX_BITS] & room;
 
   always_comb begin
     sweep_valid = '0;
     if (clear_issue) begin
       sweep_valid = '1;
     end else if (drain_issue) begin
-      sweep_valid[sweep_q[2:0]] = 1'b1;
+      sweep_valid[sweep_q[BANK_BITS-1:0]] = 1'b1;
     end
   end
 
-  assign sweep_entry = clearing ? sweep_q[6:0] : sweep_q[9:3];
+  assign sweep_entry = clearing ? sweep_q[6:0] : sweep_q[INDEX_BITS-1:BANK_BITS];
 
   // Follow each read through the bank's B and A stages
   always_ff @(posedge clk) begin
@@ -96,7 +103,7 @@ module agg_drain
   end
 
   always_ff @(posedge clk) begin
-    read1_bank_q <= sweep_q[2:0];
+    read1_bank_q <= sweep_q[BANK_BITS-1:0];
     read2_bank_q <= read1_bank_q;
   end
 
@@ -147,12 +154,12 @@ module agg_drain
       out_last_q <= 1'b0;
     end else if (out_free) begin
       out_valid_q <= out_has_data;
-      out_last_q <= out_has_data & (out_index_q == 10'd1022);
+      out_last_q <= out_has_data & (out_index_q == INDEX_BITS'(GROUPS - 2));
     end
   end
 
-  // The index wraps from 1,023 to 0 on the first beat of a drain
-  assign index_next = out_index_q + {9'd0, out_has_data};
+  // The index wraps from the last group to 0 on the first beat of a drain
+  assign index_next = out_index_q + INDEX_BITS'(out_has_data);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,10 +176,26 @@ module agg_drain
     end
   end
 
+  // Load the flags with the beat. They are reset, unlike the data, so that
+  // CAPPED reads 0 from the first cycle after a core reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_empty_q <= 1'b0;
+      out_capped_q <= 1'b0;
+    end else if (out_free) begin
+      out_empty_q <= out_next[15:0] == '0;
+      out_capped_q <= capped;
+    end
+  end
+
   assign drain_done = out_valid_q & drain_tready & out_last_q;
 
   assign drain_tvalid = out_valid_q;
   assign drain_tlast = out_last_q;
-  assign drain_tdata = {{16{out_sum_q[47]}}, out_sum_q, out_count_q, 6'd0, out_index_q};
+
+  // Put index bit 10 above the flags, so that a merger reads both slice sizes alike. It is 0 for 1,024 groups.
+  assign out_index = 11'(out_index_q);
+  assign drain_tdata = {{16{out_sum_q[47]}}, out_sum_q, out_count_q, 3'd0, out_index[10], out_capped_q, out_empty_q,
+                        out_index[9:0]};
 
 endmodule

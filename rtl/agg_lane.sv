@@ -2,69 +2,73 @@
 
 module agg_lane
   import agg_pkg::*;
-(
-  input  logic                clk,
-  input  logic                scan_en,
-  input  logic                reset,
-  input  logic                row_ready,
-  input  logic                row_valid,
-  input  logic [ROW_BITS-1:0] row_data,
-  input  logic [10:0]         radix0,
-  input  logic [10:0]         radix1,
-  input  logic [10:0]         radix2,
-  input  logic [9:0]          product01,
-  input  logic                wide0,
-  input  logic                wide01,
-  input  logic                row_capped,
-  output logic                row_taken,
-  output logic                row_selected,
-  output logic                row_in_range,
-  output logic [2:0]          queue_count,
-  output logic [BANKS-1:0]    request,
-  input  logic                grant,
-  output logic                bus_valid,
-  output logic [2:0]          bus_bank,
-  output logic [6:0]          bus_entry,
-  output logic [31:0]         bus_measure
+#(
+  parameter int BANKS = 8,
+  localparam int BANK_BITS = $clog2(BANKS),
+  localparam int INDEX_BITS = 7 + BANK_BITS
+) (
+  input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  reset,
+  input  logic                  row_ready,
+  input  logic                  row_valid,
+  input  logic [ROW_BITS-1:0]   row_data,
+  input  logic [INDEX_BITS:0]   radix0,
+  input  logic [INDEX_BITS:0]   radix1,
+  input  logic [INDEX_BITS:0]   radix2,
+  input  logic [INDEX_BITS-1:0] product01,
+  input  logic                  wide0,
+  input  logic                  wide01,
+  input  logic                  row_capped,
+  output logic                  row_taken,
+  output logic                  row_selected,
+  output logic                  row_in_range,
+  output logic [2:0]            queue_count,
+  output logic [BANKS-1:0]      request,
+  input  logic                  grant,
+  output logic                  bus_valid,
+  output logic [BANK_BITS-1:0]  bus_bank,
+  output logic [6:0]            bus_entry,
+  output logic [31:0]           bus_measure
 );
 
-  logic                lane_clk;
-  logic                gate_enable;
+  logic                                  lane_clk;
+  logic                                  gate_enable;
 
-  logic [10:0]         radix0_q;
-  logic [10:0]         radix1_q;
-  logic [10:0]         radix2_q;
-  logic [9:0]          product01_q;
-  logic                wide0_q;
-  logic                wide01_q;
+  logic [INDEX_BITS:0]                   radix0_q;
+  logic [INDEX_BITS:0]                   radix1_q;
+  logic [INDEX_BITS:0]                   radix2_q;
+  logic [INDEX_BITS-1:0]                 product01_q;
+  logic                                  wide0_q;
+  logic                                  wide01_q;
 
-  logic [ROW_BITS-1:0] row_q;
-  logic                row_valid_q;
+  logic [ROW_BITS-1:0]                   row_q;
+  logic                                  row_valid_q;
 
-  logic                in_range;
-  logic [9:0]          index;
-  logic                push;
+  logic                                  in_range;
+  logic [INDEX_BITS-1:0]                 index;
+  logic                                  push;
 
-  logic [QUEUE_DEPTH-1:0][6:0]  queue_entry_q;
-  logic [QUEUE_DEPTH-1:0][2:0]  queue_bank_q;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_measure_q;
-  logic [1:0]                   write_pointer_q;
-  logic [1:0]                   read_pointer_q;
-  logic [1:0]                   next_pointer;
-  logic [2:0]                   count_q;
-  logic [2:0]                   count_kept;
-  logic [2:0]                   count_popped;
-  logic                         queue_busy;
+  logic [QUEUE_DEPTH-1:0][6:0]           queue_entry_q;
+  logic [QUEUE_DEPTH-1:0][BANK_BITS-1:0] queue_bank_q;
+  logic [QUEUE_DEPTH-1:0][31:0]          queue_measure_q;
+  logic [1:0]                            write_pointer_q;
+  logic [1:0]                            read_pointer_q;
+  logic [1:0]                            next_pointer;
+  logic [2:0]                            count_q;
+  logic [2:0]                            count_kept;
+  logic [2:0]                            count_popped;
+  logic                                  queue_busy;
 
-  logic [BANKS-1:0]    request_q;
-  logic [BANKS-1:0]    request_kept;
-  logic [BANKS-1:0]    request_popped;
-  logic [BANKS-1:0]    request_pushed;
+  logic [BANKS-1:0]                      request_q;
+  logic [BANKS-1:0]                      request_kept;
+  logic [BANKS-1:0]                      request_popped;
+  logic [BANKS-1:0]                      request_pushed;
 
-  logic                bus_valid_q;
-  logic [2:0]          bus_bank_q;
-  logic [6:0]          bus_entry_q;
-  logic [31:0]         bus_measure_q;
+  logic                                  bus_valid_q;
+  logic [BANK_BITS-1:0]                  bus_bank_q;
+  logic [6:0]                            bus_entry_q;
+  logic [31:0]                           bus_measure_q;
 
   // Open the gate for a beat on offer, a held row, a queued row or a bus update
   assign queue_busy = count_q != '0;
@@ -103,7 +107,9 @@ module agg_lane
     end
   end
 
-  agg_index u_index (
+  agg_index #(
+    .BANKS(BANKS)
+  ) u_index (
     .code0    (row_q[15:0]),
     .code1    (row_q[31:16]),
     .code2    (row_q[47:32]),
@@ -125,8 +131,8 @@ module agg_lane
   // Queue
   always_ff @(posedge lane_clk) begin
     if (push) begin
-      queue_entry_q[write_pointer_q] <= index[9:3];
-      queue_bank_q[write_pointer_q] <= index[2:0];
+      queue_entry_q[write_pointer_q] <= index[INDEX_BITS-1:BANK_BITS];
+      queue_bank_q[write_pointer_q] <= index[BANK_BITS-1:0];
       queue_measure_q[write_pointer_q] <= row_q[79:48];
     end
   end
@@ -152,7 +158,7 @@ module agg_lane
   // one remains, else the row pushed now.
   always_comb begin
     request_pushed = '0;
-    request_pushed[index[2:0]] = push;
+    request_pushed[index[BANK_BITS-1:0]] = push;
     request_kept = request_q;
     if (~queue_busy) begin
       request_kept = request_pushed;

@@ -10,12 +10,11 @@ package agg_pkg;
   localparam logic [2:0] STATE_DRAIN = 3'd4;
 
   // Geometry
-  localparam int BANKS = 8;
   localparam int ROW_BITS = 81;
   localparam int QUEUE_DEPTH = 4;
 
   // Release revision read from REVISION: bits 15:8 the major and bits 7:0 the minor number. The metal sets it
   // (agg_revision), and a metal-only change of a bit changes this value to match.
-  localparam logic [15:0] REVISION = 16'h0103;
+  localparam logic [15:0] REVISION = 16'h0200;
 
 endpackage

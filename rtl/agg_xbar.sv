@@ -1,21 +1,21 @@
 // Lane-to-bank crossbar
 
-module agg_xbar
-  import agg_pkg::*;
-#(
-  parameter int LANES = 8
+module agg_xbar #(
+  parameter int LANES = 8,
+  parameter int BANKS = 8,
+  localparam int BANK_BITS = $clog2(BANKS)
 ) (
-  input  logic                         clk,
-  input  logic                         reset,
-  input  logic [LANES-1:0][BANKS-1:0]  request,
-  output logic [LANES-1:0]             grant,
-  input  logic [LANES-1:0]             bus_valid,
-  input  logic [LANES-1:0][2:0]        bus_bank,
-  input  logic [LANES-1:0][6:0]        bus_entry,
-  input  logic [LANES-1:0][31:0]       bus_measure,
-  output logic [BANKS-1:0]             update_valid,
-  output logic [BANKS-1:0][6:0]        update_entry,
-  output logic [BANKS-1:0][31:0]       update_measure
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic [LANES-1:0][BANKS-1:0]     request,
+  output logic [LANES-1:0]                grant,
+  input  logic [LANES-1:0]                bus_valid,
+  input  logic [LANES-1:0][BANK_BITS-1:0] bus_bank,
+  input  logic [LANES-1:0][6:0]           bus_entry,
+  input  logic [LANES-1:0][31:0]          bus_measure,
+  output logic [BANKS-1:0]                update_valid,
+  output logic [BANKS-1:0][6:0]           update_entry,
+  output logic [BANKS-1:0][31:0]          update_measure
 );
 
   logic [BANKS-1:0][LANES-1:0] bank_grant;
@@ -69,7 +69,7 @@ module agg_xbar
     // Carry the lane bus addressed to this bank. With no such lane every
     // field is zero, which the bank relies on for its sweep steps.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-      assign select[lane] = bus_valid[lane] & (bus_bank[lane] == 3'(bank));
+      assign select[lane] = bus_valid[lane] & (bus_bank[lane] == BANK_BITS'(bank));
     end
 
     assign update_valid[bank] = select != '0;
