@@ -35,9 +35,10 @@ module agg_drain #(
   logic [BANK_BITS-1:0]        read1_bank_q;
   logic                        read2_valid_q;
   logic [BANK_BITS-1:0]        read2_bank_q;
-  logic [63:0]                 arrival;
+  logic [BANKS-1:0]            bank_empty;
+  logic [64:0]                 arrival;
 
-  logic [FIFO_DEPTH-1:0][63:0] fifo_q;
+  logic [FIFO_DEPTH-1:0][64:0] fifo_q;
   logic [1:0]                  fifo_write_q;
   logic [1:0]                  fifo_read_q;
   logic [1:0]                  fifo_count_q;
@@ -49,7 +50,7 @@ module agg_drain #(
   logic [1:0]                  count_if_free;
   logic [1:0]                  count_if_held;
   logic [INDEX_BITS-1:0]       index_next;
-  logic [63:0]                 fifo_head;
+  logic [64:0]                 fifo_head;
 
   logic                        out_valid_q;
   logic                        out_last_q;
@@ -59,7 +60,7 @@ module agg_drain #(
   logic                        out_empty_q;
   logic                        out_capped_q;
   logic                        out_free;
-  logic [63:0]                 out_next;
+  logic [64:0]                 out_next;
   logic [10:0]                 out_index;
 
   // Count entries 0 to 127 of every bank in CLEAR, and every group in DRAIN
@@ -107,7 +108,13 @@ module agg_drain #(
     read2_bank_q <= read1_bank_q;
   end
 
-  assign arrival = bank_read_data[read2_bank_q];
+  // Test each bank's count for zero ahead of the bank select, so that EMPTY
+  // takes the select path of the data bits and not a zero test behind it
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_empty
+    assign bank_empty[bank] = bank_read_data[bank][15:0] == '0;
+  end
+
+  assign arrival = {bank_empty[read2_bank_q], bank_read_data[read2_bank_q]};
 
   // Buffer behind the output register. Every arrival is written at the
   // write pointer, which only moves when the word must wait. drain_tready
@@ -176,14 +183,15 @@ module agg_drain #(
     end
   end
 
-  // Load the flags with the beat. They are reset, unlike the data, so that
-  // CAPPED reads 0 from the first cycle after a core reset.
+  // Load the flags only with a beat. They are reset, unlike the data, so
+  // that CAPPED reads 0 from the first cycle after a core reset until the
+  // next drain's first beat.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_empty_q <= 1'b0;
       out_capped_q <= 1'b0;
-    end else if (out_free) begin
-      out_empty_q <= out_next[15:0] == '0;
+    end else if (out_free & out_has_data) begin
+      out_empty_q <= out_next[64];
       out_capped_q <= capped;
     end
   end
