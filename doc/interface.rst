@@ -270,11 +270,15 @@ group ``N - 1``, which is the usual case when the radix product is below
 ``N``, so a merger that drops EMPTY beats must still act on
 ``drain_tlast``. CAPPED reads 0 from the first ``core_clk`` cycle after
 a core reset. EMPTY, like the rest of ``drain_tdata``, has no meaning
-until ``drain_tvalid`` rises. A merger that ignores bits 15:10 sees no
-difference between releases, and one that reads bit 12 as index bit 10
-reads both slices alike.
+until ``drain_tvalid`` rises. On ``falakro_agg`` a merger that ignores
+bits 15:10 sees no difference between releases. On ``falakro_agg_2k``
+the group index is bit 12 joined to bits 9:0, and a merger must read
+it whole. One that reads only bits 9:0 sees index 0 again at the
+1,025th beat and, by the rule below, would discard groups 0 to 1,023.
+A merger that reads the 11-bit index serves both slices alike.
 
-A beat with group index 0 always starts a new result. A core reset can
+A beat with group index 0 (all 11 bits zero on ``falakro_agg_2k``)
+always starts a new result. A core reset can
 stop a drain before its last beat, and the next batch's drain then
 starts again at index 0. The result merger must discard a result that
 was not ended by ``drain_tlast``.
