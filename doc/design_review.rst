@@ -15,7 +15,11 @@ plan of the spare cells, the REVISION register and the metal-only ECO
 stage of release 1.3, and the rows after them in an independent review
 of that design as built. E1 to E6 were found in the plan of release
 1.4, the drain flags made in metal, and E7 to E13 in two independent
-reviews of the change's design before its trial.
+reviews of the change's design before its trial. F1 to F4 were found in
+the plan of release 2.0, the drain flags in RTL and the 2,048-group
+derivative, and G1 to G8 in an independent review of the team's design
+of that change (its RTL parameter, the derivative's floorplan, the
+crossbar, the drain and GROUPS) before the derivative's first placement.
 
 .. list-table::
    :header-rows: 1
@@ -593,3 +597,85 @@ reviews of the change's design before its trial.
        every own check on the changed layout.
      - The change's sign-off, ``make eco-handoff`` and ``make
        eco-check-own`` of each grade
+   * - F1
+     - With CAPPED a bit of the drain output register loaded with the
+       beat and without a reset, a core reset at beat 500 of a capped
+       drain leaves ``drain_tdata[11]`` at 1 through the SRAM clear, the
+       idle state and the next batch, where release 1.4 reads 0, and the
+       four-state check sees an unknown bit after power-up.
+     - Medium
+     - The flag bits take the core logic reset synchronously. The count
+       bits keep no reset.
+     - The bench's check of CAPPED in every cycle after a core reset in a
+       capped drain, on both sizes, and the four-state reset check with
+       ``drain_tdata[11]`` among its outputs
+   * - F2
+     - CI applied release 1.4's patch to a copy of the main line, whose
+       REVISION hunk expects 0x0103 and whose flag logic is already in
+       the 2.0 RTL, and ``make release-1.4`` holds a rebuild of release
+       1.3 to its checksum, which the 2.0 RTL no longer gives.
+     - Medium
+     - Release 1.4's patch, change script, sign-off configurations, make
+       target and CI step leave the main line and stay buildable at
+       d937031. The metal-only stage stays for a later change.
+     - CI on a clean checkout of release 2.0, and the README's table of
+       releases
+   * - F3
+     - At a pitch of 16.3 um, sixteen macros facing west leave rows of
+       7.95 um, and facing pairs put banks 7 and 8 back to back at the
+       middle of the south edge, where the drain's output register and
+       its 99 pins stand.
+     - Minor
+     - In each lane column bank 2r faces west (N) and bank 2r+1 east
+       (FN), back to back at the column's middle, so that neighbouring
+       columns' channels merge into rows of about 15.8 um, the middle
+       one holding the drain's output register.
+     - The derivative's floorplan check and first placement
+   * - F4
+     - The plan kept every port as in release 1.4 while REVISION reads
+       0x0200 and GROUPS at 0x028 reads 1,024, where release 1.4 refuses
+       the address, so a bench written from "the ports stay as in
+       release 1.4" expects wrong values.
+     - Minor
+     - Only the drain stream stays as in release 1.4. REVISION 0x0200 and
+       GROUPS at 0x028 are the port changes in the interface document.
+     - The bench's register runs on both sizes
+   * - G4
+     - Registered EMPTY put a 16-bit zero test behind the drain's bank
+       select, whose select path read -17.8 ps before repair at 1.2 GHz
+       in release 1.2. Two to four more levels (55 to 110 ps at SS) have
+       no budget, and the derivative's 16:1 select adds a level.
+     - Medium
+     - Each bank's count is tested for zero ahead of the select, and the
+       result travels with the word through the buffer as a 65th bit, so
+       EMPTY has the data bits' select path.
+     - The port report's slack of ``u_drain.out_empty_q`` and the drain
+       outputs at SS in each design, and the bench's flag runs
+   * - G5
+     - On the derivative a result merger that reads only bits 9:0, as
+       release 1.4's interface allowed, sees index 0 again at beat 1,025
+       and by the restart rule discards groups 0 to 1,023.
+     - Medium
+     - The interface document gives the derivative's index as bit 12
+       joined to bits 9:0, and the restart rule on all 11 bits. The
+       integration notes repeat it.
+     - The bench's drain runs of the derivative, which check all 11 index
+       bits on every beat
+   * - G6
+     - Flags loaded whenever the output register is free reload from
+       ``capped_q`` within the reset window, so their reset changes
+       nothing that can be seen after it, serves no function and leaves
+       a lost-reset mutant that no test can catch.
+     - Minor
+     - The flags load only with a beat. The reset is then what clears
+       CAPPED after a core reset until the next drain's first beat.
+     - The bench's check of CAPPED in every cycle after a core reset in a
+       capped drain
+   * - G8
+     - The bench already had twelve runs with release 1.4's two flag
+       runs, sign-off's limit, and the derivative adds about seven
+       checks.
+     - Minor
+     - The new checks join existing runs, and each design description
+       keeps at most twelve runs.
+     - Sign-off's design and bench checks of both designs
