@@ -182,7 +182,9 @@ $(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place
 	$(call run_logged,3_4_place,$(PNR) flow/place.tcl)
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/3_4_place.def
 	python3 scripts/check_spares.py $(BUILD)/3_4_place.def --cells $(BUILD)/spare_cells.tsv --revision $(REVISION_VALUE)
-	$(call run_logged,place_grid,CHECK_STAGE=3_4_place CHECKS="grid supplies" $(PNR) flow/ci_checks.tcl)
+	$(call run_logged,place_grid,CHECK_STAGE=3_4_place CHECKS="grid supplies ir" \
+		CHECK_LIMITS=signoff/$(CONFIG).limits.toml $(PNR) flow/ci_checks.tcl)
+	@grep "drops" $(LOGS)/place_grid.log
 
 # Clock tree and its timing repair
 cts: $(BUILD)/4_1_cts.odb
@@ -464,9 +466,14 @@ report-routed-paths:
 	@python3 scripts/paths_by_unit.py $(BUILD)/reports/$(ROUTED_REPORT)_paths.tsv --below 0 \
 		| tee $(BUILD)/reports/$(ROUTED_REPORT)_paths_by_unit.txt
 
+# The block's grades share one picture of the placed design, and the derivative has its own (grades/2k.mk)
+PLACED_IMAGE ?= doc/placed.png
+PLACED_IMAGE_WIDTH ?= 900
+PLACED_IMAGE_BYTES ?= 300000
 image: $(BUILD)/3_4_place.odb
-	$(call run_logged,image,IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_WIDTH=900 IMAGE_PNG=doc/placed.png $(IMAGE) flow/image.tcl)
-	@size=$$(stat -c %s doc/placed.png); echo "doc/placed.png is $$size bytes"; test $$size -lt 300000
+	$(call run_logged,image,IMAGE_DEF=$(BUILD)/3_4_place.def IMAGE_WIDTH=$(PLACED_IMAGE_WIDTH) IMAGE_PNG=$(PLACED_IMAGE) \
+		$(IMAGE) flow/image.tcl)
+	@size=$$(stat -c %s $(PLACED_IMAGE)); echo "$(PLACED_IMAGE) is $$size bytes"; test $$size -lt $(PLACED_IMAGE_BYTES)
 
 # Checks
 check-slots: $(BUILD)/3_4_place.odb
@@ -480,7 +487,8 @@ check-spares: $(BUILD)/3_4_place.odb
 		$(if $(CHECK_SPARE_REPORT),--report $(CHECK_SPARE_REPORT))
 
 check-floorplan: $(BUILD)/3_4_place.odb
-	python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl $(GRADE_SETTINGS) \
+		--limits signoff/$(CONFIG).limits.toml
 
 ci-flow: $(BUILD)/3_3_stitch.odb
 	$(call run_logged,ci_checks,CHECK_STAGE=3_3_stitch CHECKS="constraints macros supplies" $(PNR) flow/ci_checks.tcl)

@@ -177,8 +177,8 @@ foreach {group anchor values patterns} $slice_groups {
       puts "$group: [llength $registers] registers in a band from row $first_row"
     }
     macro_pins {
-      # Line bits up with their macro pins, west of the halo
-      set west [dbu [dict get $values west]]
+      # Line bits up with their macro pins, beside the halo on the side that the pins face
+      set gap [dbu [dict get $values from_halo]]
       foreach register $registers {
         lassign $register unit bit inst place
         set sram [dict get $srams $unit]
@@ -190,7 +190,11 @@ foreach {group anchor values patterns} $slice_groups {
           error "no macro pin $pin for [$inst getName]"
         }
         set width [[$inst getMaster] getWidth]
-        set x [expr {[[$sram getBBox] xMin] - $halo - $west - $width}]
+        if {[$sram getOrient] eq "MY"} {
+          set x [expr {[[$sram getBBox] xMax] + $halo + $gap}]
+        } else {
+          set x [expr {[[$sram getBBox] xMin] - $halo - $gap - $width}]
+        }
         set index [expr {([pin_center_y $sram $pin] - $core_ly) / $row_step}]
         place_slot $inst $x $index
       }

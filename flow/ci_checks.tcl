@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] lib.tcl]
 set stage $::env(CHECK_STAGE)
 set checks $::env(CHECKS)
 foreach check $checks {
-  if {$check ni {constraints macros supplies grid}} {
+  if {$check ni {constraints macros supplies grid ir}} {
     error "unknown check $check"
   }
 }
@@ -122,6 +122,41 @@ if {"grid" in $checks} {
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
       fail "$net grid: $message"
+    }
+  }
+}
+
+if {"ir" in $checks} {
+  # Estimate each rail's static drop on placement wires, fed over its top-layer pins, with every SRAM at the
+  # specification's power and the rest from the libraries at default activity
+  log_step "static IR drop"
+  set file [open $::env(CHECK_LIMITS)]
+  set limits [read $file]
+  close $file
+  if {![regexp -line "^macro_mw\\.$sram_master\\s*=\\s*(\\S+)" $limits -> macro_mw]
+      || ![regexp -line {^ir_drop_pct\s*=\s*(\S+)} $limits -> drop_limit]} {
+    error "$::env(CHECK_LIMITS) gives no macro_mw.$sram_master or ir_drop_pct"
+  }
+  estimate_parasitics -placement
+  foreach {layer resistance} $grid_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  set srams [instances_of $sram_master]
+  foreach sram $srams {
+    set_pdnsim_inst_power -inst [$sram getName] -power [expr {$macro_mw / 1000.0}]
+  }
+  puts "[llength $srams] $sram_master at $macro_mw mW each"
+  foreach net {VDD VSS} {
+    sta::redirect_string_begin
+    analyze_power_grid -net $net -source_type FULL
+    set text [sta::redirect_string_end]
+    puts $text
+    if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $text -> drop]} {
+      fail "$net: no drop reported"
+    } elseif {$drop > $drop_limit} {
+      fail "$net drops $drop%, over $drop_limit%"
+    } else {
+      puts "$net drops $drop% (limit $drop_limit%)"
     }
   }
 }

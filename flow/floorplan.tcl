@@ -47,32 +47,53 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $tracks_script
 
-# Place each bank's SRAM flush with the south core edge, at the east side of its lane column
+# Place the SRAMs flush with the south core edge. With one bank a lane column, each stands at the east side of its
+# column facing west. With two, they stand back to back at the middle of the column: the even bank faces west (R0)
+# and the odd one east (MY), so that each bank's logic channel lies beside its pins.
 log_step "macros"
 set core [[block] getCoreArea]
 set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
 set column_width [expr {$core_width / $lane_count}]
 set srams [instances_of $sram_master]
+set banks_per_column [expr {[llength $srams] / $lane_count}]
+if {$banks_per_column ni {1 2} || [llength $srams] != $banks_per_column * $lane_count} {
+  error "found [llength $srams] $sram_master instances for $lane_count lane columns"
+}
+puts "[llength $srams] banks, $banks_per_column a lane column"
 
 # Read the M5 track grid, whose place against the SRAM pins decides how the router reaches them
 set m5_grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
-if {[llength $srams] != $lane_count} {
-  error "found [llength $srams] $sram_master instances, expected $lane_count"
-}
 foreach sram $srams {
   set name [$sram getName]
   if {![regexp $sram_bank_pattern [string map {\\ ""} $name] -> bank]} {
     error "no bank number in $name"
   }
   set width [microns [[$sram getMaster] getWidth]]
-  set x [dbu [expr {$core_lx + ($bank + 1) * $column_width - $width}]]
+  set column [expr {$bank / $banks_per_column}]
+  if {$banks_per_column == 1} {
+    set x [dbu [expr {$core_lx + ($column + 1) * $column_width - $width}]]
+    set orientation R0
+  } elseif {$bank % 2 == 0} {
+    set x [dbu [expr {$core_lx + ($column + 0.5) * $column_width - $width}]]
+    set orientation R0
+  } else {
+    set x [dbu [expr {$core_lx + ($column + 0.5) * $column_width}]]
+    set orientation MY
+  }
 
-  # Move west by less than one M5 pitch, so that the pins' edge lies a set distance east of an M5 track. With a track
-  # over the pins, the router reaches them by vias on M5 at the macro edge, and those vias break the spacing rules.
-  set x [microns [expr {$x - ($x - $m5_origin - [dbu $sram_pin_track_offset]) % $m5_step}]]
-  place_macro -macro_name $name -location [list $x $core_ly] -orientation R0 -exact
+  # Shift the macro by less than one M5 pitch, west if it faces west and east if it faces east, so that the pins' edge
+  # lies a set distance from an M5 track, on the macro's side of it. With a track over the pins, the router reaches
+  # them by vias on M5 at the macro edge, and those vias break the spacing rules.
+  set offset [dbu $sram_pin_track_offset]
+  if {$orientation eq "R0"} {
+    set x [expr {$x - ($x - $m5_origin - $offset) % $m5_step}]
+  } else {
+    set x [expr {$x + ($m5_step - ($x + [dbu $width] - $m5_origin + $offset) % $m5_step) % $m5_step}]
+  }
+  set x [microns $x]
+  place_macro -macro_name $name -location [list $x $core_ly] -orientation $orientation -exact
   $sram setPlacementStatus FIRM
   puts [format "bank %d  %-40s at %.3f %.3f" $bank $name $x $core_ly]
 }

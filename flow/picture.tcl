@@ -1,6 +1,9 @@
 # Picture settings
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
 
 # Read the cell views and a layout
 proc read_layout {def} {

@@ -57,16 +57,22 @@ for {set row 0} {$row < $lane_count} {incr row} {
 }
 spread_pins $north north $north_pin_layer $core_lx $core_ux
 
-# Center the drain stream over bank 4's logic channel, west of its SRAM
+# Center the drain stream over the logic channel at the middle of the strip. The channel runs from the middle, or from
+# the halo of a mirrored macro west of it, to the halo of the first macro east of it.
 log_step "drain stream"
 set column_width [expr {($core_ux - $core_lx) / $lane_count}]
-set drain_bank [expr {$lane_count / 2}]
-set channel_lx [expr {$core_lx + $drain_bank * $column_width}]
+set middle [expr {$core_lx + $lane_count / 2 * $column_width}]
+set channel_ux $core_ux
+set mirrored_edges {}
 foreach sram [instances_of $sram_master] {
-  if {[regexp $sram_bank_pattern [string map {\\ ""} [$sram getName]] -> bank] && $bank == $drain_bank} {
-    set channel_ux [expr {[microns [[$sram getBBox] xMin]] - $macro_halo}]
+  set box [$sram getBBox]
+  if {[microns [$box xMin]] >= $middle} {
+    set channel_ux [expr {min($channel_ux, [microns [$box xMin]] - $macro_halo)}]
+  } elseif {[$sram getOrient] eq "MY"} {
+    lappend mirrored_edges [expr {[microns [$box xMax]] + $macro_halo}]
   }
 }
+set channel_lx [expr {[llength $mirrored_edges] ? [tcl::mathfunc::max {*}$mirrored_edges] : $middle}]
 set south [concat [bus_bits drain_tdata 0 47] drain_tvalid drain_tready drain_tlast [bus_bits drain_tdata 48 95]]
 spread_pins $south south $south_pin_layer $channel_lx $channel_ux
 

@@ -14,6 +14,9 @@ set macro_halo 1.08
 set sram_pin_track_offset 0.012
 set tap_distance 20
 
+# Narrowest row piece beside a macro, since the tap step puts no tap of its own in a piece under 14 um
+set min_row_um 14.0
+
 # Route signals from M2, because M1 carries the cell pins and rails, and keep M8 and M9 for power
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -37,6 +40,9 @@ set sram_straps {
 }
 set grid_cut_pitch {M6 0.078 M8 0.114}
 
+# Resistance of M8 and M9 in kohm/um from the extraction rules, because the kit's layer table gives them none
+set grid_layer_resistance {M8 8.45e-3 M9 8.89e-3}
+
 # Scan
 set scan_enable_port scan_en
 set scan_chain_count 16
@@ -58,13 +64,13 @@ set slice_groups {
     {^g_lane\[([0-9]+)\]\.u_lane\.bus_bank_q\[([0-9]+)\]} 39
     {^g_lane\[([0-9]+)\]\.u_lane\.bus_valid_q()\$} 42
   }
-  bank_w macro_pins {west 0.0} {
+  bank_w macro_pins {from_halo 0.0} {
     {^g_bank\[([0-9]+)\]\.u_bank\.w_count_q\[([0-9]+)\]} {wdata_in 0}
     {^g_bank\[([0-9]+)\]\.u_bank\.w_sum_q\[([0-9]+)\]} {wdata_in 16}
     {^g_bank\[([0-9]+)\]\.u_bank\.w_entry_q\[([0-9]+)\]} {waddr_in 0}
     {^g_bank\[([0-9]+)\]\.u_bank\.w_valid_q()\$} {wen_in}
   }
-  bank_b macro_pins {west 3.0} {
+  bank_b macro_pins {from_halo 3.0} {
     {^g_bank\[([0-9]+)\]\.u_bank\.b_measure_q\[([0-9]+)\]} {rdata_out 16}
     {^g_bank\[([0-9]+)\]\.u_bank\.b_entry_q\[([0-9]+)\]} {raddr_in 0}
     {^g_bank\[([0-9]+)\]\.u_bank\.b_valid_q()\$} {ren_in}
@@ -75,9 +81,9 @@ set slice_search_um 15.0
 
 # Spare cells for metal-only changes: each cluster's kinds and counts, all RVT, whose inputs (the flops' data pins too)
 # are tied to the cluster's own TIELO and whose outputs stay open. A cluster fills this many rows, and keeps this far
-# from the bit-slice columns and the clock spine. Places: the lane cluster this far above its bus registers, the
-# bank cluster these shares of the way east across its channel and up the SRAM, the crossbar cluster this far above the
-# bus band.
+# from the bit-slice columns and the clock spine. Places: this many lane clusters side by side in each lane column, this
+# far above its bus registers, the bank cluster these shares of the way across its channel toward its bit slices and up
+# the SRAM, the crossbar cluster this far above the bus band.
 set row_data_port row_data
 set spare_prefix spare
 set spare_cluster_cells {
@@ -96,6 +102,7 @@ set spare_cluster_cells {
 set spare_cluster_rows 4
 set spare_keepout_um 0.5
 set spare_search_um 10.0
+set spare_lane_clusters 1
 set spare_queue_offset_um 3.0
 set spare_channel_share 0.6
 set spare_channel_height 0.36

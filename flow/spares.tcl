@@ -68,22 +68,32 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Keep-outs: each bit-slice group of each unit as one box, widened, and the rows of the clock spine
+# Keep-outs: the bit-slice registers, widened, and the rows of the clock spine. A bank's registers are kept out one pin
+# range at a time, because the ranges leave gaps as tall as a cluster (no register serves the write mask pins), and the
+# narrow channels beside mirrored banks need them.
 log_step "keep-outs"
+proc grow_box {boxes_name key box} {
+  upvar 1 $boxes_name boxes
+  if {[dict exists $boxes $key]} {
+    lassign [dict get $boxes $key] lx ly ux uy
+    dict set boxes $key [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+      [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+  } else {
+    dict set boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set slice_boxes {}
+set kept_boxes {}
 foreach inst [[block] getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   foreach {group anchor values patterns} $slice_groups {
     foreach {pattern place} $patterns {
       if {[regexp $pattern $name -> unit bit]} {
-        set box [$inst getBBox]
-        set key "$group $unit"
-        if {[dict exists $slice_boxes $key]} {
-          lassign [dict get $slice_boxes $key] lx ly ux uy
-          dict set slice_boxes $key [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
-            [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+        grow_box slice_boxes "$group $unit" [$inst getBBox]
+        if {$anchor eq "macro_pins"} {
+          grow_box kept_boxes "$group $unit [lindex $place 0]" [$inst getBBox]
         } else {
-          dict set slice_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          grow_box kept_boxes "$group $unit" [$inst getBBox]
         }
       }
     }
@@ -91,7 +101,7 @@ foreach inst [[block] getInsts] {
 }
 set margin [dbu $spare_keepout_um]
 set keepouts {}
-dict for {key box} $slice_boxes {
+dict for {key box} $kept_boxes {
   lassign $box lx ly ux uy
   lappend keepouts [list [expr {$lx - $margin}] [expr {$ly - $margin}] [expr {$ux + $margin}] [expr {$uy + $margin}]]
 }
@@ -105,7 +115,7 @@ foreach sram [instances_of $sram_master] {
 }
 set spine_y [expr {$sram_top + [dbu [expr {$macro_halo + $clock_spine_above_macros}]]}]
 lappend keepouts [list $core_lx [expr {$spine_y - $row_step - $margin}] $core_ux [expr {$spine_y + 2 * $row_step + $margin}]]
-puts "[dict size $slice_boxes] bit-slice groups and the clock spine at [format %.2f [microns $spine_y]] um kept out"
+puts "[dict size $kept_boxes] bit-slice boxes and the clock spine at [format %.2f [microns $spine_y]] um kept out"
 
 proc in_keepout {lx ly ux uy} {
   foreach box $::keepouts {
@@ -219,7 +229,8 @@ proc place_block {insts x y rows} {
 log_step "cluster places"
 set targets {}
 
-# One in each lane column under its queue: the column's row pins give x, and the top of the lane's bus registers y
+# One in each lane column under its queue, or several side by side: the column's row pins give x, and the top of the
+# lane's bus registers y
 set rows_per_lane [expr {[llength [port_centers $row_data_port*]] / $lane_count}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set xs {}
@@ -228,23 +239,42 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend xs [center_x $box]
   }
   set bus_top [lindex [dict get $slice_boxes "lane_bus $lane"] 3]
-  lappend targets lane$lane [mean $xs] [expr {$bus_top + [dbu $spare_queue_offset_um]}]
+  set y [expr {$bus_top + [dbu $spare_queue_offset_um]}]
+  for {set part 0} {$part < $spare_lane_clusters} {incr part} {
+    set first [expr {$part * $rows_per_lane / $spare_lane_clusters}]
+    set last [expr {($part + 1) * $rows_per_lane / $spare_lane_clusters - 1}]
+    set cluster [expr {$spare_lane_clusters == 1 ? "lane$lane" : "lane${lane}_$part"}]
+    lappend targets $cluster [mean [lrange $xs $first $last]] $y
+  }
 }
 
-# One in each bank's logic channel, part of the way from the SRAM to its west (or the core edge) to its own bit-slice
-# columns, and part of the way up the SRAM
-for {set bank 0} {$bank < $lane_count} {incr bank} {
-  set sram [dict get $srams $bank]
-  set west $core_lx
-  if {$bank > 0} {
-    set west_sram [dict get $srams [expr {$bank - 1}]]
-    set west [expr {[[$west_sram getBBox] xMax] + [dbu $macro_halo]}]
+# One in each bank's logic channel, on the side that its pins face: part of the way from the channel's far side (the
+# next macro's halo or the core edge) to the bank's own bit-slice columns, and part of the way up the SRAM
+set halo [dbu $macro_halo]
+foreach bank [lsort -integer [dict keys $srams]] {
+  set box [[dict get $srams $bank] getBBox]
+  lassign [dict get $slice_boxes "bank_b $bank"] b_lx b_ly b_ux b_uy
+  lassign [dict get $slice_boxes "bank_w $bank"] w_lx w_ly w_ux w_uy
+  if {[[dict get $srams $bank] getOrient] eq "MY"} {
+    set far $core_ux
+    dict for {other sram} $srams {
+      if {[[$sram getBBox] xMin] >= [$box xMax]} {
+        set far [expr {min($far, [[$sram getBBox] xMin] - $halo)}]
+      }
+    }
+    set slice_edge [expr {max($b_ux, $w_ux)}]
+    set x [expr {$far - round($spare_channel_share * ($far - $slice_edge))}]
+  } else {
+    set far $core_lx
+    dict for {other sram} $srams {
+      if {[[$sram getBBox] xMax] <= [$box xMin]} {
+        set far [expr {max($far, [[$sram getBBox] xMax] + $halo)}]
+      }
+    }
+    set slice_edge [expr {min($b_lx, $w_lx)}]
+    set x [expr {$far + round($spare_channel_share * ($slice_edge - $far))}]
   }
-  set slices [tcl::mathfunc::min [lindex [dict get $slice_boxes "bank_b $bank"] 0] \
-    [lindex [dict get $slice_boxes "bank_w $bank"] 0]]
-  set height [expr {[[$sram getBBox] yMax] - [[$sram getBBox] yMin]}]
-  lappend targets bank$bank [expr {$west + round($spare_channel_share * ($slices - $west))}] \
-    [expr {$core_ly + round($spare_channel_height * $height)}]
+  lappend targets bank$bank $x [expr {$core_ly + round($spare_channel_height * ([$box yMax] - [$box yMin]))}]
 }
 
 # One at the middle of the crossbar band, beside the arbiters, which sit next to the row handshake pins

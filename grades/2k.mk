@@ -8,6 +8,12 @@ OUTLINE :=
 CORE_PERIOD := 941
 GRADE_SETTINGS := flow/settings_2k.tcl
 
+# Picture of the placed design. The viewer leaves out cells less than a pixel tall, so the 265 um strip needs 1,120
+# pixels for its rows to show, and the picture then takes about 410 kB.
+PLACED_IMAGE := doc/placed_2k.png
+PLACED_IMAGE_WIDTH := 1120
+PLACED_IMAGE_BYTES := 450000
+
 # Final DEF of release 2.0, which a clean checkout must rebuild byte for byte
 RELEASE_DEF_SHA256 :=
 

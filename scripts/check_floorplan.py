@@ -14,8 +14,9 @@ from collections import defaultdict
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 WEST_PORTS = ["apb_*", "core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "scan_*", "test_mode"]
-MIN_ROW_UM = 14.0
 UTILIZATION_TOLERANCE = 0.01
+# The kit's tap step gives a row piece narrower than this only its end caps, which are taps too
+SHORT_ROW_UM = 14.0
 
 
 class Check:
@@ -28,14 +29,28 @@ class Check:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(*paths):
+    """Simple settings of one or more files, each overriding the ones before"""
     settings = {}
-    with open(path) as source:
-        for line in source:
-            match = re.match(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as source:
+            for line in source:
+                match = re.match(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
+                match = re.match(r"^unset\s+(\w+)\s*$", line)
+                if match:
+                    settings.pop(match.group(1), None)
     return settings
+
+
+def read_m5_tracks():
+    """Origin and pitch of the kit's vertical M5 tracks"""
+    path = os.path.join(PLATFORM, "openRoad", "make_tracks.tcl")
+    match = re.search(r"^make_tracks M5 -x_offset ([\d.]+) -x_pitch ([\d.]+)", open(path).read(), re.M)
+    if not match:
+        sys.exit(f"error: no M5 tracks in {path}")
+    return float(match.group(1)), float(match.group(2))
 
 
 def read_lef_sizes():
@@ -152,21 +167,55 @@ def macros_of(layout, settings):
     return found
 
 
-def check_macros(check, placed, settings, sizes):
+def check_macros(check, placed, settings, sizes, slots):
     print("macros and keep-outs")
     lanes = int(settings["lane_count"])
     halo = float(settings["macro_halo"])
     core = placed.core()
     column = (core[2] - core[0]) / lanes
     macros = macros_of(placed, settings)
-    check.expect(sorted(macros) == list(range(lanes)), f"{len(macros)} {settings['sram_master']} macros, one for each bank")
+    per_column = len(macros) // lanes
+    check.expect(per_column in (1, 2) and sorted(macros) == list(range(per_column * lanes)),
+                 f"{len(macros)} {settings['sram_master']} macros, one for each bank, {per_column} a lane column")
+    track_origin, track_pitch = read_m5_tracks()
+    track_offset = float(settings["sram_pin_track_offset"])
     for bank, (name, component) in sorted(macros.items()):
         master, x, y, orient, status = component
         edges = box(component, sizes)
-        east = core[0] + (bank + 1) * column
-        check.expect(orient == "N" and status in ("FIXED", "FIRM", "COVER"), f"bank {bank} orientation {orient}, {status}")
+        lane = bank // max(per_column, 1)
+
+        # One bank stands at the east side of its column facing west; two stand back to back at its middle, the odd
+        # bank mirrored to face east
+        if per_column == 1:
+            wanted, line = "N", core[0] + (lane + 1) * column
+        else:
+            wanted, line = ("N", "FN")[bank % 2], core[0] + (lane + 0.5) * column
+        faces = "west" if wanted == "N" else "east"
+        check.expect(orient == wanted and status in ("FIXED", "FIRM", "COVER"),
+                     f"bank {bank} orientation {orient} (wanted {wanted}, pins facing {faces}), {status}")
         check.expect(abs(y - core[1]) < 1e-3, f"bank {bank} flush with the south core edge (y {y:.3f})")
-        check.expect(east - 0.06 <= edges[2] <= east + 1e-3, f"bank {bank} at the east side of column {bank} (east edge {edges[2]:.3f}, column ends {east:.3f})")
+        if faces == "west":
+            check.expect(line - track_pitch - 1e-3 <= edges[2] <= line + 1e-3,
+                         f"bank {bank} east edge {edges[2]:.3f} within an M5 pitch west of {line:.3f} in column {lane}")
+        else:
+            check.expect(line - 1e-3 <= edges[0] <= line + track_pitch + 1e-3,
+                         f"bank {bank} west edge {edges[0]:.3f} within an M5 pitch east of {line:.3f} in column {lane}")
+
+        # The pins' edge, where the macro stands, lies a set distance from an M5 track, on the macro's side
+        pin_edge, side = (edges[0], "west") if orient == "N" else (edges[2], "east")
+        track = pin_edge - track_offset if orient == "N" else pin_edge + track_offset
+        steps = (track - track_origin) / track_pitch
+        check.expect(abs(steps - round(steps)) < 1e-3,
+                     f"bank {bank} pin edge at {pin_edge:.3f}, an M5 track {track_offset} um {side} of it at {track:.3f}")
+
+        # The bank's bit-slice registers stand beside the halo on the side that its pins face
+        registers = [(n, placed.components.get(n)) for n in slots
+                     if (m := re.search(settings["sram_bank_pattern"], n.replace("\\", ""))) and int(m.group(1)) == bank]
+        wrong = [n for n, c in registers if c is None or c[1] is None
+                 or (faces == "west" and box(c, sizes)[2] > edges[0] - halo + 1e-3)
+                 or (faces == "east" and box(c, sizes)[0] < edges[2] + halo - 1e-3)]
+        check.expect(registers and not wrong,
+                     f"bank {bank}: {len(registers)} bit-slice registers {faces} of its macro's halo {wrong[:2]}")
 
     # Keep every standard cell out of the halos
     halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
@@ -178,15 +227,34 @@ def check_macros(check, placed, settings, sizes):
     rows_in_halo = [r for r in placed.rows if any(overlap((r[0], r[1], r[2], r[1] + 0.27), h) for h in halos)]
     check.expect(not rows_in_halo, f"{len(rows_in_halo)} rows inside the macro halos")
 
-    # Keep every row piece wide enough for taps, and give each a tap
-    narrow = [r for r in placed.rows if r[2] - r[0] < MIN_ROW_UM]
-    check.expect(not narrow, f"{len(narrow)} row pieces narrower than {MIN_ROW_UM} um")
+    # Keep every row piece as wide as the floorplan allows, and give each a tap, the short pieces counted apart
+    minimum = float(settings["min_row_um"])
+    narrow = [r for r in placed.rows if r[2] - r[0] < minimum - 1e-3]
+    check.expect(not narrow, f"{len(narrow)} row pieces narrower than {minimum:g} um")
     taps = defaultdict(list)
     for component in placed.components.values():
         if component[0].startswith("TAPCELL") and component[1] is not None:
             taps[round(component[2], 3)].append(component[1])
     untapped = [r for r in placed.rows if not any(r[0] <= x < r[2] for x in taps[round(r[1], 3)])]
-    check.expect(not untapped, f"{len(untapped)} row pieces without a tap")
+    check.expect(not untapped, f"{len(untapped)} of {len(placed.rows)} row pieces without a tap")
+    short = [r for r in placed.rows if r[2] - r[0] < SHORT_ROW_UM]
+    if short:
+        counts = [sum(r[0] <= x < r[2] for x in taps[round(r[1], 3)]) for r in short]
+        farthest = max(tap_reach(r, taps[round(r[1], 3)]) for r in short)
+        widths = sorted({round(r[2] - r[0], 2) for r in short})
+        distance = float(settings["tap_distance"])
+        check.expect(min(counts) >= 1 and farthest <= distance,
+                     f"{len(short)} row pieces under {SHORT_ROW_UM:g} um ({widths[0]:g} to {widths[-1]:g} um) with {min(counts)} to "
+                     f"{max(counts)} taps each, no site farther than {farthest:.2f} um from one (limit {distance:g} um)")
+
+
+def tap_reach(row, tap_xs):
+    """Farthest distance from any point of a row piece to a tap in it"""
+    xs = sorted(x for x in tap_xs if row[0] <= x < row[2])
+    if not xs:
+        return float("inf")
+    gaps = [(b - a) / 2 for a, b in zip(xs, xs[1:])]
+    return max([xs[0] - row[0], row[2] - xs[-1]] + gaps)
 
 
 def edge_of(location, die):
@@ -220,17 +288,25 @@ def check_pins(check, placed, settings, sizes):
     drain = [n for n in signal_pins if n.startswith("drain_")]
     drain_x = [signal_pins[n][1][0] for n in drain]
     check.expect({edge_of(signal_pins[n][1], die) for n in drain} == {"south"}, f"{len(drain)} drain pins on the south edge")
+    # The drain channel runs from the middle of the strip, or from the halo of the nearest mirrored macro west of it,
+    # to the halo of the first macro east of it
     lanes = int(settings["lane_count"])
+    halo = float(settings["macro_halo"])
     core = placed.core()
-    bank = lanes // 2
-    macro = macros_of(placed, settings).get(bank)
-    if macro:
-        channel_lx = core[0] + bank * (core[2] - core[0]) / lanes
-        channel_ux = box(macro[1], sizes)[0] - float(settings["macro_halo"])
+    middle = core[0] + lanes // 2 * (core[2] - core[0]) / lanes
+    edges = [(box(component, sizes), component[3]) for _, component in macros_of(placed, settings).values()]
+    east = [b[0] - halo for b, _ in edges if b[0] >= middle]
+    mirrored = [b[2] + halo for b, orient in edges if b[0] < middle and orient == "FN"]
+    if east:
+        channel_lx = max(mirrored) if mirrored else middle
+        channel_ux = min(east)
         center = (min(drain_x) + max(drain_x)) / 2
         check.expect(channel_lx <= min(drain_x) and max(drain_x) <= channel_ux
                      and abs(center - (channel_lx + channel_ux) / 2) < 1.0,
-                     f"drain pins centered over bank {bank}'s channel ({min(drain_x):.2f} to {max(drain_x):.2f} um in {channel_lx:.2f} to {channel_ux:.2f})")
+                     f"drain pins centered over the channel at the middle of the strip ({min(drain_x):.2f} to "
+                     f"{max(drain_x):.2f} um in {channel_lx:.2f} to {channel_ux:.2f})")
+    else:
+        check.expect(False, "no macro east of the middle of the strip bounds the drain channel")
 
     west = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in WEST_PORTS)]
     wrong = [n for n in west if edge_of(signal_pins[n][1], die) != "west"]
@@ -336,21 +412,26 @@ def check_layers(check, settings, limits_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/flow")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="settings files, each overriding the ones before")
     parser.add_argument("--start", help="floorplan DEF (default: BUILD/2_1_floorplan.def)")
     parser.add_argument("--placed", help="placed DEF (default: BUILD/3_4_place.def)")
     parser.add_argument("--chains", help="chain table (default: BUILD/scan_chains.tsv)")
+    parser.add_argument("--slots", help="bit-slice slot table (default: BUILD/bitslice_slots.tsv)")
     parser.add_argument("--limits", default="signoff/falakro_agg.limits.toml")
     args = parser.parse_args()
 
     start_path = args.start or os.path.join(args.build, "2_1_floorplan.def")
     placed_path = args.placed or os.path.join(args.build, "3_4_place.def")
     chains_path = args.chains or os.path.join(args.build, "scan_chains.tsv")
-    for path in (args.settings, start_path, placed_path, chains_path):
+    slots_path = args.slots or os.path.join(args.build, "bitslice_slots.tsv")
+    for path in (*args.settings, start_path, placed_path, chains_path, slots_path):
         if not os.path.exists(path):
             sys.exit(f"error: {path} is missing")
 
-    settings = read_settings(args.settings)
+    settings = read_settings(*args.settings)
+    with open(slots_path) as table:
+        slots = [line.split("\t")[0] for line in table.read().splitlines()[1:]]
     sizes = read_lef_sizes()
     print(f"reading {start_path} and {placed_path}")
     start = Def(start_path)
@@ -358,7 +439,7 @@ def main():
 
     check = Check()
     check_outline(check, start, settings, sizes)
-    check_macros(check, placed, settings, sizes)
+    check_macros(check, placed, settings, sizes, slots)
     check_pins(check, placed, settings, sizes)
     check_scan(check, placed, chains_path, settings)
     check_thresholds(check, placed, settings)
