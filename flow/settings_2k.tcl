@@ -1,7 +1,8 @@
 # Falakro-AGG-2K flow settings, read after the shared ones, which they override
 
-# Floorplan: the outline is sized from this netlist until the derivative's RTL freeze fixes its height
-unset frozen_die_height
+# Die height fixed at the derivative's RTL freeze (RTL of commit 518103a, first synthesis 29,746 cells): a die of
+# 259.20 by 64.80 um
+set frozen_die_height 64.80
 
 # Rows beside the macros are about 13.3 um wide between the pairs and 6.6 um in the two end channels. The tap step
 # gives a row under 14 um only its end caps, which are taps, so each still has one at either end.

@@ -4,7 +4,7 @@ CONFIG := falakro_agg_2k
 DESIGN_JSON := design_2k.json
 BENCH_DEFINES := FALAKRO_BANKS=16
 GRADE_SUFFIX := _2k
-OUTLINE :=
+OUTLINE := 259.20 um by 64.80 um
 CORE_PERIOD := 941
 GRADE_SETTINGS := flow/settings_2k.tcl
 
