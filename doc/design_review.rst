@@ -640,6 +640,44 @@ crossbar, the drain and GROUPS) before the derivative's first placement.
      - Only the drain stream stays as in release 1.4. REVISION 0x0200 and
        GROUPS at 0x028 are the port changes in the interface document.
      - The bench's register runs on both sizes
+   * - G1
+     - The floorplan check holds every row piece beside a macro to 14 um
+       after the 1.08 um halos. In the derivative the merged channels
+       leave 13.2 to 13.3 um and the two end channels 6.6 um, and no
+       arrangement of sixteen macros meets 14 um at 54% utilization.
+     - Serious
+     - The plan's back-to-back pairs stay, because facing pairs put two
+       macros under the drain's pins (F3). A row piece under 14 um gets
+       taps only as its end caps, which are the kit's tap cells, so no
+       site is more than 6.6 um from a tap. The derivative's floorplan
+       check takes 6 um as its least row piece, with that reason in its
+       settings, and checks that every short piece has its taps.
+     - The derivative's floorplan check, early sign-off's tap check, and
+       the routed derivative's DRC at the SRAM pins
+   * - G2
+     - One spare cluster a lane column, 3 um above the bus registers,
+       leaves the top of the derivative's 65 um strip out of reach: the
+       lane input registers lie up to 41.7 um from a complete cluster,
+       and 5,665 cells are beyond 25 um.
+     - Serious
+     - Two clusters a lane column, side by side, 12 um above the bus
+       registers, six rows tall so that they fit the narrow channels,
+       and the bank clusters at half the SRAM height. The farthest cell
+       is 24.3 um from a complete cluster at placement, and the spares
+       take 2.48% of the standard-cell area.
+     - The spare check at placement and on the final layout of the
+       derivative
+   * - G3
+     - Each derivative bank has about 229 um2 of channel against 490 um2
+       in the block, so the channels run 59 to 79% full and the middle
+       one 65 to 85%, against the placer's 66% and the 59% the design
+       gave, which puts the accumulate loop (about 23 ps of slack) at
+       risk.
+     - Medium
+     - No change of floorplan. At the first placement the channels are
+       59 to 69% full and the middle row 68.6%, and the accumulate loop
+       keeps 39.6 to 61.1 ps in every bank at SS.
+     - The derivative's placed and routed timing at SS
    * - G4
      - Registered EMPTY put a 16-bit zero test behind the drain's bank
        select, whose select path read -17.8 ps before repair at 1.2 GHz
@@ -671,6 +709,19 @@ crossbar, the drain and GROUPS) before the derivative's first placement.
        CAPPED after a core reset until the next drain's first beat.
      - The bench's check of CAPPED in every cycle after a core reset in a
        capped drain
+   * - G7
+     - Equal instance names do not make the scripts serve both tops: the
+       floorplan stage stops on sixteen macros, the bit slices of a
+       mirrored bank land in its neighbour, the bank clusters and drain
+       pins assume eight banks, and the own benches instantiate
+       ``falakro_agg`` whatever is built.
+     - Minor
+     - Macro count, pin side and orientation are read by query from the
+       SRAMs found, the clock tree stage counts their clock pins, and
+       the scan and four-state benches pick their top by the design's
+       bench define.
+     - The derivative's floorplan check, seen failing on a bank turned
+       to the wrong orientation, and the own checks of both designs
    * - G8
      - The bench already had twelve runs with release 1.4's two flag
        runs, sign-off's limit, and the derivative adds about seven
