@@ -553,6 +553,150 @@ loop of one cycle, the grant to write-back of at most five cycles and
 the throughput in rows a lane a cycle included. In rows a second the
 faster grade gives 13% more.
 
+The 2,048-group derivative
+--------------------------
+
+``falakro_agg_2k`` holds 2,048 groups, so that a query pipe whose
+group-by has up to 2,048 groups keeps them out of the chip's
+hash-aggregation path. It is the same RTL with sixteen banks instead of
+eight (``BANKS``), at 1.0625 GHz (941 ps), with the block's lanes,
+ports, clocks, modes, port budgets and targets. Both top modules include
+one body, so the two designs have the same instance names and the flow
+finds their objects with the same queries.
+
+Function
+~~~~~~~~
+
+The group index has 11 bits. Group ``g`` lives in bank ``g[3:0]`` at
+entry ``g[10:4]``. Each radix runs from 1 to 2,048 and START is refused
+if ``r0*r1*r2`` exceeds 2,048. The index unit multiplies by the shorter
+operand as in the block, with a 6-bit multiplier from a radix of 64 up,
+which is exact because an in-range row with ``r0`` of 64 or more has
+``c1`` below 32. A queue entry carries the 4-bit bank. The crossbar has
+sixteen round-robin arbiters, each over the eight lane heads, and each
+bank takes the lane bus it granted through an 8:1 select, so every bank
+pipeline, its forwarding and the accumulate loop are the block's. A bank
+of two macros was not taken, because its read-data select would sit in
+the accumulate loop.
+
+The drain sends 2,048 beats in index order, group ``g`` from bank
+``g[3:0]`` through a 16:1 select, with ``drain_tlast`` on group 2,047
+and index bit 10 in ``drain_tdata[12]``. The SRAM clear after a core
+reset still takes 128 cycles, every bank in parallel. GROUPS reads
+2,048 and REVISION 0x0200.
+
+Size
+~~~~
+
+The derivative doubles the banks and the crossbar's selects and
+arbiters and widens the index by a bit. Its first synthesis (RTL
+518103a, run record of the derivative's first synthesis) gives the
+count below, beside the block's synthesis of the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``falakro_agg``
+     - ``falakro_agg_2k``
+   * - Lanes (8)
+     - 9,617
+     - 10,652
+   * - Crossbar
+     - 1,946
+     - 3,944
+   * - Banks
+     - 5,862 (8)
+     - 11,424 (16)
+   * - Drain
+     - 1,454
+     - 1,756
+   * - Control, registers, APB, wrappers and top
+     - 1,776
+     - 1,970
+   * - Total
+     - 20,655
+     - 29,746
+
+The plan gave about 29,500 cells at synthesis and about 37,000 placed.
+The specification's limits cap the derivative at 74,000 cells.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a 4:1 strip sized at the first synthesis so that the
+cells (4,417.1 um2) and the sixteen macros (4,494.3 um2) fill 54% of
+the core. That asks for a die 64.91 um high, which rounds to 236 rows:
+a die of 259.20 um by 64.80 um with a core of 258.12 um by 63.72 um, at
+54.2% starting utilization. The outline was fixed at the RTL freeze
+(518103a) and is held by the derivative's die-area goal, at most
+16,796.2 um2.
+
+- The edges keep the block's interfaces: the row pins on the north edge
+  in bit order, lane r a column of one eighth of the strip (32.27 um)
+  under row r's pins, ``row_valid`` and ``row_ready`` at the middle of
+  the north edge, APB, clocks, resets and scan on the west edge.
+- The sixteen SRAMs stand flush with the south core edge, two under each
+  lane column, back to back at the column's middle: bank 2r in N with
+  its pins facing west and bank 2r+1 in FN with its pins facing east.
+  Each bank's logic lies beside its pins, and the channels of
+  neighbouring columns merge into rows of 15.48 um, which leave 13.2 to
+  13.3 um of row beside the 1.08 um halos. The two end channels are
+  7.74 um wide, with 6.6 um of row.
+- A row piece under 14 um gets no inner tap, only its two end caps,
+  which are the kit's tap cells, so no site is more than 6.6 um from a
+  tap. The floorplan check takes 6 um as the derivative's least row
+  piece and checks that every short piece has its taps.
+- The crossbar band lies under the lanes and above the macros, with the
+  arbiters at the middle of the strip. The drain's output register and
+  its pins stand over the middle row, between banks 7 and 8.
+- The bank W and B registers stand in bit-ordered columns on each
+  macro's pin side, west of an even bank and east of an odd one.
+- Spare clusters follow the block's rule, with two clusters in each lane
+  column, side by side 12 um above the bus registers, because the strip
+  is 15 um taller and one cluster 3 um above the bus registers left the
+  lane input registers up to 41.7 um away. The clusters are six rows
+  tall to fit the narrow channels, and the bank clusters stand at half
+  the SRAM height. That is 35 clusters, and the farthest cell lies
+  24.3 um from a complete one at the first placement.
+- The power grid is the block's, at the same pitches, over the longer
+  strip. With 3 mW for each macro (48 mW in all) the flow's static
+  estimate at the first placement gave 1.60% on VDD and 0.74% on VSS.
+
+At the first placement the channels are 59 to 69% full and the middle
+row, which also holds the drain's output register, 68.6%.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The port budgets and uncertainties are the block's (Sizes and margins).
+The longer strip stretches the wires that must cross it in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - First placement, SS
+   * - Accumulate loop, after the SRAM's 240 ps
+     - Within a bank's channel
+     - +39.6 to +61.1 ps over the sixteen banks
+   * - Lane bus to bank B
+     - Up to about 230 um (lane 0 to bank 15)
+     - +87.4 ps
+   * - Request, grant and pop
+     - About 130 um each way between an outer lane and the arbiters
+     - Not among the worst paths
+   * - Index unit, row register to queue entry
+     - Within a lane column
+     - +41.9 ps
+
+Bank grant to write-back takes four cycles, as in the block, and the
+fifth stays in reserve for a transport register on the lane bus. At the
+first placement, with scan flops, clock gates, derates and uncertainty,
+the worst path at SS had +39.6 ps, so the RTL was frozen with no change
+for timing.
+
 Power
 -----
 
