@@ -10,7 +10,9 @@ the result merger and clears it. The slice is a flat ASAP7 hard macro,
 ``falakro_agg``, clocked at 1.0625 GHz (941 ps), with a second speed
 grade at 1.2 GHz (833 ps) of the same design. The chip carries 16
 copies, one for each query pipe, and groups beyond this slice's 1,024 go
-to the chip's hash-aggregation path.
+to the chip's hash-aggregation path. From release 2.0 the same RTL also
+builds ``falakro_agg_2k``, a derivative with 2,048 groups in sixteen
+banks on an outline of its own (The 2,048-group derivative).
 
 This document is the specification of the block. What you see at the
 ports and registers, including every ordering rule that a testbench
@@ -993,10 +995,11 @@ next change:
   now out of reach of a complete cluster, which is the budget of the
   next change.
 
-``make release-1.4 [GRADE=1200]`` builds release 1.4 of a grade from a
-clean checkout: release 1.3 rebuilt and held to its checksum, the drain
-flags applied, the change's sign-off, its power report, its clock skew
-and every own check.
+Release 1.4 is built from its own commit, d937031, by ``make
+release-1.4 [GRADE=1200]``. Its patch and change script apply only to
+release 1.3's RTL, so they are not on the main line from release 2.0,
+which carries the flags in RTL. A metal-only change of release 2.0
+starts from release 2.0's final layouts.
 
 RTL freeze
 ----------
@@ -1013,3 +1016,13 @@ utilization. The outline is fixed with it: a die of 200.88 um by
 synthesized area of that commit gives at 54% starting utilization.
 The specification's limits hold the die to that outline, at most
 10,088.2 um2.
+
+Release 2.0 changes the RTL for the drain flags, GROUPS, REVISION 0x0200
+and the bank count as a parameter (commit cba404c, whose reason is the
+reviewed plan of release 2.0), and once more at 518103a for EMPTY's path
+and the flags' load (review rows G4 and G6). It is frozen again at
+518103a for all three designs. The block keeps its outline, at 54.2%
+starting utilization, and the derivative's outline is fixed there
+(The 2,048-group derivative). Every RTL change after this freeze needs a
+reason from a report, a review or a failing test, and means that all
+three designs are signed off again.
