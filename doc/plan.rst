@@ -896,15 +896,16 @@ on the floorplan, before any spare exists.
 REVISION
 ~~~~~~~~
 
-REVISION at 0x024 reads the release number, 0x0103 for release 1.3 and
-0x0104 for release 1.4, and refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
+REVISION at 0x024 reads the release number, 0x0103 for release 1.3,
+0x0104 for release 1.4 and 0x0200 for release 2.0 of every design, and
+refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
 cells, a TIEHI and a TIELO for each bit, marked do-not-touch so that
 synthesis keeps both cells of every pair and the read-data gating
 behind them. Each bit is wired to one cell of its pair. The value is the
 package constant ``REVISION``, so the RTL always states what the metal
 sets. The floorplan places the pairs side by side, four pairs a row, in
 a block 6 um east of the west cluster, fixed and do-not-touch, with
-their nets do-not-touch as well. Both grades read the same value.
+their nets do-not-touch as well. Every design and grade reads the same value.
 
 A metal change of one bit moves the input of that bit's gate from one
 cell of its pair to the other, and changes ``REVISION`` to match.
@@ -946,8 +947,8 @@ A change lives in ``eco/NAME/``:
 
 Each step is redone when the content of its inputs changes. ``make
 eco-signoff ECO=NAME`` runs the change's own sign-off configuration,
-``signoff/falakro_agg_NAME.toml`` and ``falakro_agg_1200_NAME.toml``, or
-the generic ``falakro_agg_eco.toml`` for a trial. It includes the
+``signoff/CONFIG_NAME.toml`` for each design it changes (for example
+``falakro_agg_NAME.toml``). It includes the
 grade's limits and adds the frozen check, with the released final layout
 as its start and base layers, pins, pin order and outline kept, and
 goals of no cell added, removed, resized or moved. Its equivalence check
@@ -956,7 +957,7 @@ RTL check with the patched RTL. The project writes no comparison of
 layers or places of its own. ``make eco-check-own`` runs every own
 check of ``make signoff`` on the changed layout, ``make eco-handoff``
 builds and checks the hand-off views from it, and ``make eco-bench``
-runs the patched model tests and bench, which CI runs too.
+runs the patched model tests and bench, which CI runs while the change is on the main line.
 
 A spare flop that a change takes stays out of the scan chains. The
 change's record gives the coverage it loses.
