@@ -62,7 +62,9 @@
       "+test=core_reset +seed=1",
       "+test=apb_reset +seed=1",
       "+test=single_row +seed=1",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=empty_flag +seed=1",
+      "+test=capped_flag +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

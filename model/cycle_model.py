@@ -6,17 +6,17 @@ import time
 from collections import deque
 
 from falakro_model import (
+    BANKS,
     BEAT_ROWS,
     COUNT_BITS,
-    GROUPS,
     SUM_BITS,
     bank_of,
     entry_of,
+    groups_of,
     print_table,
     to_signed,
 )
 
-BANKS = 8
 ENTRIES = 128
 QUEUE_DEPTH = 4
 CREDITS = 4
@@ -110,25 +110,27 @@ class CycleModel:
     ("spare"). Only "next" sees the credits returned in the same cycle.
     """
 
-    def __init__(self, lanes, mapping, ready_rule, source):
+    def __init__(self, lanes, mapping, ready_rule, source, banks=BANKS):
         if ready_rule not in ("next", "register", "spare"):
             raise ValueError(f"unknown ready rule {ready_rule}")
         if mapping not in ("rotating", "fixed"):
             raise ValueError(f"unknown row-to-lane map {mapping}")
         self.lane_count = lanes
+        self.bank_count = banks
+        self.groups = groups_of(banks)
         self.mapping = mapping
         self.ready_rule = ready_rule
         self.source = source
         self.lanes = [Lane() for _ in range(lanes)]
-        self.banks = [Bank() for _ in range(BANKS)]
-        self.pointer = [0] * BANKS
+        self.banks = [Bank() for _ in range(banks)]
+        self.pointer = [0] * banks
         self.need = [rows_per_beat(lane, lanes, mapping) for lane in range(lanes)]
         self.open = True
         self.row_ready = True
         self.beats = 0
         self.cycle = 0
-        self.expected_sums = [0] * GROUPS
-        self.expected_counts = [0] * GROUPS
+        self.expected_sums = [0] * self.groups
+        self.expected_counts = [0] * self.groups
 
     def step(self, row_valid=True):
         """Run one cycle and its closing edge. Returns the number of rows taken."""
@@ -137,7 +139,7 @@ class CycleModel:
         accept = row_valid and self.row_ready and self.open
 
         # Arbitrate each bank among the lane heads, round robin
-        requests = [[] for _ in range(BANKS)]
+        requests = [[] for _ in range(self.bank_count)]
         for number, lane in enumerate(lanes):
             if lane.queue:
                 requests[lane.queue[0][0]].append(number)
@@ -150,7 +152,7 @@ class CycleModel:
                 winners.append(winner)
 
         # Move the lane buses into the banks' B registers
-        incoming = [None] * BANKS
+        incoming = [None] * self.bank_count
         for lane in lanes:
             if lane.bus is not None:
                 bank, entry, measure = lane.bus
@@ -177,7 +179,8 @@ class CycleModel:
                     returned[number] += 1
                 else:
                     group, measure = update
-                    lane.queue.append((bank_of(group), entry_of(group), measure))
+                    banks = self.bank_count
+                    lane.queue.append((bank_of(group, banks), entry_of(group, banks), measure))
 
         # Take the beat into the row buffer
         taken = [0] * lane_count
@@ -240,16 +243,17 @@ class CycleModel:
     def group_results(self):
         sums = []
         counts = []
-        for group in range(GROUPS):
-            bank = self.banks[bank_of(group)]
-            sums.append(to_signed(bank.sums[entry_of(group)], SUM_BITS))
-            counts.append(bank.counts[entry_of(group)])
+        banks = self.bank_count
+        for group in range(self.groups):
+            bank = self.banks[bank_of(group, banks)]
+            sums.append(to_signed(bank.sums[entry_of(group, banks)], SUM_BITS))
+            counts.append(bank.counts[entry_of(group, banks)])
         return sums, counts
 
     def check_results(self):
         """Compare every group in the banks with the sums formed at the row port."""
         sums, counts = self.group_results()
-        for group in range(GROUPS):
+        for group in range(self.groups):
             expected_sum = to_signed(self.expected_sums[group], SUM_BITS)
             if sums[group] != expected_sum or counts[group] != self.expected_counts[group]:
                 raise AssertionError(
@@ -258,15 +262,15 @@ class CycleModel:
                 )
 
 
-def uniform_source(rng):
+def uniform_source(rng, groups):
     def source(beat):
-        return [(rng.randrange(GROUPS), to_signed(rng.getrandbits(32), 32)) for _ in range(BEAT_ROWS)]
+        return [(rng.randrange(groups), to_signed(rng.getrandbits(32), 32)) for _ in range(BEAT_ROWS)]
 
     return source
 
 
-def hot_source(rng):
-    group = rng.randrange(GROUPS)
+def hot_source(rng, groups):
+    group = rng.randrange(groups)
 
     def source(beat):
         return [(group, to_signed(rng.getrandbits(32), 32)) for _ in range(BEAT_ROWS)]
@@ -275,8 +279,9 @@ def hot_source(rng):
 
 
 class Result:
-    def __init__(self, lanes, traffic, mapping, ready_rule, cycles, seed, batch_rates, seconds):
+    def __init__(self, lanes, banks, traffic, mapping, ready_rule, cycles, seed, batch_rates, seconds):
         self.lanes = lanes
+        self.banks = banks
         self.traffic = traffic
         self.mapping = mapping
         self.ready_rule = ready_rule
@@ -295,6 +300,7 @@ class Result:
     def table_line(self):
         return [
             self.lanes,
+            self.banks,
             self.traffic,
             self.mapping,
             self.ready_rule,
@@ -305,16 +311,17 @@ class Result:
         ]
 
 
-TABLE_HEADER = ["lanes", "groups", "row map", "row_ready", "rows/lane/cycle", "rows/cycle", "std error/lane", "seconds"]
+TABLE_HEADER = ["lanes", "banks", "groups", "row map", "row_ready", "rows/lane/cycle", "rows/cycle", "std error/lane", "seconds"]
 
 BATCHES = 20
 
 
-def measure(lanes, traffic, mapping, ready_rule, cycles, seed):
+def measure(lanes, traffic, mapping, ready_rule, cycles, seed, banks=BANKS):
     """Measure the steady-state rate with row_valid held high and the drain idle."""
     rng = random.Random(seed)
-    source = uniform_source(rng) if traffic == "uniform" else hot_source(rng)
-    model = CycleModel(lanes, mapping, ready_rule, source)
+    groups = groups_of(banks)
+    source = uniform_source(rng, groups) if traffic == "uniform" else hot_source(rng, groups)
+    model = CycleModel(lanes, mapping, ready_rule, source, banks)
     started = time.monotonic()
 
     # Skip the fill, then take batch means for the error estimate
@@ -332,31 +339,33 @@ def measure(lanes, traffic, mapping, ready_rule, cycles, seed):
     model.flush()
     model.check_results()
     seconds = time.monotonic() - started
-    return Result(lanes, traffic, mapping, ready_rule, batch_length * BATCHES, seed, batch_rates, seconds)
+    return Result(lanes, banks, traffic, mapping, ready_rule, batch_length * BATCHES, seed, batch_rates, seconds)
 
 
-def cases_for(lanes):
-    cases = [(lanes, "uniform", "rotating", rule) for rule in ("next", "register", "spare")]
+def cases_for(lanes, banks=BANKS):
+    cases = [(lanes, "uniform", "rotating", rule, banks) for rule in ("next", "register", "spare")]
     if lanes < BEAT_ROWS:
-        cases += [(lanes, "uniform", "fixed", rule) for rule in ("next", "register")]
-    cases.append((lanes, "hot", "rotating", "next"))
+        cases += [(lanes, "uniform", "fixed", rule, banks) for rule in ("next", "register")]
+    cases.append((lanes, "hot", "rotating", "next", banks))
     return cases
 
 
 def run_cases(cases, cycles, seed):
     results = {}
     for case in cases:
-        print(f"running {case[0]} lanes, {case[1]} groups, {case[2]} map, row_ready from {case[3]}", flush=True)
-        results[case] = measure(*case, cycles, seed)
+        lanes, traffic, mapping, rule, banks = case
+        print(f"running {lanes} lanes, {banks} banks, {traffic} groups, {mapping} map, row_ready from {rule}",
+              flush=True)
+        results[case] = measure(lanes, traffic, mapping, rule, cycles, seed, banks)
     print()
     print_table(TABLE_HEADER, [result.table_line() for result in results.values()])
     print()
     return results
 
 
-def check(cycles, seed):
+def check(cycles, seed, banks=BANKS):
     """Run the row_ready and row-to-lane comparisons and judge them."""
-    cases = cases_for(8) + cases_for(7) + cases_for(6)
+    cases = cases_for(8, banks) + cases_for(7, banks) + cases_for(6, banks)
     results = run_cases(cases, cycles, seed)
     failures = 0
 
@@ -366,15 +375,16 @@ def check(cycles, seed):
         failures += not passed
 
     def rate(lanes, traffic, mapping, rule):
-        return results[(lanes, traffic, mapping, rule)].rows_per_lane_cycle
+        return results[(lanes, traffic, mapping, rule, banks)].rows_per_lane_cycle
 
     uniform8 = rate(8, "uniform", "rotating", "next")
+    print(f"{banks} banks, {groups_of(banks)} groups")
     judge(uniform8 >= 0.5, f"8 lanes, uniform groups: {uniform8:.3f} rows/lane/cycle, at least 0.5")
     for rule in ("register", "spare"):
         slower = rate(8, "uniform", "rotating", rule)
         judge(slower < uniform8, f"8 lanes, row_ready from the credit register ({rule}): {slower:.3f}, below {uniform8:.3f}")
     for lanes in (8, 7, 6):
-        hot = results[(lanes, "hot", "rotating", "next")].rows_per_cycle
+        hot = results[(lanes, "hot", "rotating", "next", banks)].rows_per_cycle
         judge(hot >= 0.995, f"{lanes} lanes, one group: {hot:.3f} rows/cycle, 1.0 expected")
     for lanes in (7, 6):
         rotating = rate(lanes, "uniform", "rotating", "next")

@@ -4,7 +4,11 @@
 import argparse
 import sys
 
-GROUPS = 1024
+# Bank counts of the two designs: falakro_agg has 8 and falakro_agg_2k 16
+BANKS = 8
+SIZES = (8, 16)
+ENTRIES = 128
+GROUPS = ENTRIES * BANKS
 BEAT_ROWS = 8
 ROW_BITS = 81
 ROW_CAP = 65535
@@ -13,6 +17,11 @@ CLEAR_CYCLES = 128
 SUM_BITS = 48
 COUNT_BITS = 16
 MEASURE_BITS = 32
+
+# Drain beat flags and index bit 10
+EMPTY_BIT = 10
+CAPPED_BIT = 11
+INDEX_HIGH_BIT = 12
 
 # Register addresses
 COMMAND = 0x000
@@ -24,9 +33,10 @@ ROWS = 0x014
 ERRORS = 0x018
 DROPPED = 0x01C
 REVISION = 0x024
+GROUPS_ADDRESS = 0x028
 
-# Release 1.3, major number in bits 15:8 and minor in bits 7:0
-REVISION_VALUE = 0x0103
+# Release 2.0, major number in bits 15:8 and minor in bits 7:0
+REVISION_VALUE = 0x0200
 
 START = 1
 CLOSE = 2
@@ -90,18 +100,39 @@ def unpack_beat(data):
     return [(data >> (ROW_BITS * r)) & mask for r in range(BEAT_ROWS)]
 
 
-def pack_drain(index, count, total):
+def groups_of(banks):
+    if banks not in SIZES:
+        raise ValueError(f"a slice has 8 or 16 banks, not {banks}")
+    return ENTRIES * banks
+
+
+def index_bits(banks):
+    return (groups_of(banks) - 1).bit_length()
+
+
+def pack_drain(index, count, total, capped=False):
+    count = to_unsigned(count, COUNT_BITS)
     data = index & 0x3FF
-    data |= to_unsigned(count, COUNT_BITS) << 16
+    data |= int(count == 0) << EMPTY_BIT
+    data |= int(bool(capped)) << CAPPED_BIT
+    data |= ((index >> 10) & 1) << INDEX_HIGH_BIT
+    data |= count << 16
     data |= to_unsigned(to_signed(total, SUM_BITS), 64) << 32
     return data
 
 
 def unpack_drain(data):
-    index = data & 0x3FF
+    index = (data & 0x3FF) | ((data >> INDEX_HIGH_BIT) & 1) << 10
     count = (data >> 16) & 0xFFFF
     total = to_signed(data >> 32, 64)
     return index, count, total
+
+
+def drain_flags(data):
+    """Return EMPTY, CAPPED and bits 15:13 of a drain beat."""
+    empty = bool((data >> EMPTY_BIT) & 1)
+    capped = bool((data >> CAPPED_BIT) & 1)
+    return empty, capped, (data >> 13) & 0x7
 
 
 def group_index(codes, radixes):
@@ -110,32 +141,35 @@ def group_index(codes, radixes):
     return c0 + r0 * (c1 + r1 * c2)
 
 
-def group_index_expanded(codes, radixes):
-    # Form only the low 10 bits of each term, as the index unit does
+def group_index_expanded(codes, radixes, banks=BANKS):
+    # Form only the low index bits of each term, as the index unit does
+    mask = groups_of(banks) - 1
     c0, c1, c2 = codes
     r0, r1, _ = radixes
     r01 = r0 * r1
-    product1 = (r0 * c1) & 0x3FF
-    product2 = (r01 * c2) & 0x3FF
-    return (c0 + product1 + product2) & 0x3FF
+    product1 = (r0 * c1) & mask
+    product2 = (r01 * c2) & mask
+    return (c0 + product1 + product2) & mask
 
 
 def in_range(codes, radixes):
     return all(code < radix for code, radix in zip(codes, radixes))
 
 
-def bank_of(group):
-    return group & 0x7
+def bank_of(group, banks=BANKS):
+    return group % banks
 
 
-def entry_of(group):
-    return group >> 3
+def entry_of(group, banks=BANKS):
+    return group // banks
 
 
 class Slice:
     """Transaction-level model of the slice's ports and registers"""
 
-    def __init__(self):
+    def __init__(self, banks=BANKS):
+        self.banks = banks
+        self.groups = groups_of(banks)
         self.reset()
 
     # Core reset
@@ -148,8 +182,8 @@ class Slice:
         self.errors = 0
         self.dropped = 0
         self.capped = False
-        self.sums = [0] * GROUPS
-        self.counts = [0] * GROUPS
+        self.sums = [0] * self.groups
+        self.counts = [0] * self.groups
         self.drain_index = 0
 
     def assert_reset(self):
@@ -187,6 +221,7 @@ class Slice:
             ERRORS: self.errors,
             DROPPED: self.dropped,
             REVISION: REVISION_VALUE,
+            GROUPS_ADDRESS: self.groups,
         }
         if address not in values:
             return 0, True
@@ -200,7 +235,7 @@ class Slice:
         data &= 0xFFFFFFFF
 
         if address in (RADIX0, RADIX1, RADIX2):
-            if self.state != IDLE or not 1 <= data <= GROUPS:
+            if self.state != IDLE or not 1 <= data <= self.groups:
                 return True
             self.radix[(address - RADIX0) // 4] = data
             return False
@@ -216,7 +251,7 @@ class Slice:
 
     def _start(self):
         r0, r1, r2 = self.radix
-        if self.state != IDLE or r0 * r1 * r2 > GROUPS:
+        if self.state != IDLE or r0 * r1 * r2 > self.groups:
             return False
         self.batch_radix = (r0, r1, r2)
         self.rows = 0
@@ -287,8 +322,8 @@ class Slice:
             raise RuntimeError(f"no drain in state {STATE_NAMES[self.state]}")
 
         index = self.drain_index
-        data = pack_drain(index, self.counts[index], self.sums[index])
-        last = index == GROUPS - 1
+        data = pack_drain(index, self.counts[index], self.sums[index], self.capped)
+        last = index == self.groups - 1
         self.sums[index] = 0
         self.counts[index] = 0
         self.drain_index += 1
@@ -318,14 +353,15 @@ def print_table(header, lines):
 def run_throughput(arguments):
     import cycle_model
 
-    cycle_model.run_cases(cycle_model.cases_for(arguments.lanes), arguments.cycles, arguments.seed)
+    cases = cycle_model.cases_for(arguments.lanes, arguments.banks)
+    cycle_model.run_cases(cases, arguments.cycles, arguments.seed)
     return 0
 
 
 def run_check(arguments):
     import cycle_model
 
-    return cycle_model.check(arguments.cycles, arguments.seed)
+    return cycle_model.check(arguments.cycles, arguments.seed, arguments.banks)
 
 
 def main(argv=None):
@@ -334,11 +370,13 @@ def main(argv=None):
 
     throughput = commands.add_parser("throughput", help="measure rows per lane per cycle")
     throughput.add_argument("--lanes", type=int, default=8, choices=(6, 7, 8))
+    throughput.add_argument("--banks", type=int, default=BANKS, choices=SIZES)
     throughput.add_argument("--cycles", type=int, default=100000)
     throughput.add_argument("--seed", type=int, default=1)
     throughput.set_defaults(handler=run_throughput)
 
     check = commands.add_parser("check", help="compare the row_ready and row-to-lane choices")
+    check.add_argument("--banks", type=int, default=BANKS, choices=SIZES)
     check.add_argument("--cycles", type=int, default=100000)
     check.add_argument("--seed", type=int, default=1)
     check.set_defaults(handler=run_check)

@@ -18,6 +18,7 @@ from falakro_model import (
     DROPPED,
     ERRORS,
     FLUSH,
+    GROUPS_ADDRESS,
     IDLE,
     OPEN,
     RADIX0,
@@ -29,10 +30,13 @@ from falakro_model import (
     STATE_NAMES,
     STATUS,
     Slice,
+    drain_flags,
     unpack_drain,
 )
 
+# The first line names the design, and with it the bank count
 HEADER = "falakro_agg trace 1"
+HEADERS = {HEADER: 8, "falakro_agg_2k trace 1": 16}
 
 # A counter read returns a value from the last few cycles before the core samples it
 COUNTER_LAG = 4
@@ -55,6 +59,7 @@ REGISTER_NAMES = {
     ERRORS: "ERRORS",
     DROPPED: "DROPPED",
     REVISION: "REVISION",
+    GROUPS_ADDRESS: "GROUPS",
 }
 ADDRESSES = list(REGISTER_NAMES)
 COUNTERS = (STATUS, ROWS, ERRORS, DROPPED)
@@ -68,6 +73,13 @@ LINE_FORMATS = {
     "apb_reset": re.compile(r"(\d+) apb_reset ([01])$"),
     "end": re.compile(r"(\d+) end$"),
 }
+
+
+def drain_text(data, last):
+    index, count, total = unpack_drain(data)
+    empty, capped, reserved = drain_flags(data)
+    return (f"group {index} count {count} sum {total} EMPTY {int(empty)} CAPPED {int(capped)} "
+            f"bits 15:13 {reserved:#x} tlast {int(last)}")
 
 
 class TraceError(Exception):
@@ -116,14 +128,15 @@ def read_trace(path):
         lines = handle.read().splitlines()
     if not lines:
         raise TraceError("the trace is empty")
-    if lines[0] != HEADER:
-        raise TraceError(f"line 1: expected {HEADER!r}, found {lines[0][:80]!r}")
+    if lines[0] not in HEADERS:
+        expected = " or ".join(repr(header) for header in HEADERS)
+        raise TraceError(f"line 1: expected {expected}, found {lines[0][:80]!r}")
     events = [parse_line(number, text) for number, text in enumerate(lines[1:], start=2)]
     if not events or events[-1].kind != "end":
         raise TraceError("the trace has no end line, so the run stopped early")
     if any(event.kind == "end" for event in events[:-1]):
         raise TraceError("the trace goes on after its end line")
-    return events
+    return HEADERS[lines[0]], events
 
 
 def register_name(address):
@@ -154,8 +167,8 @@ class Access:
 class Replay:
     """One reading of the trace, following the model through it"""
 
-    def __init__(self):
-        self.model = Slice()
+    def __init__(self, banks=8):
+        self.model = Slice(banks)
         self.started = False
         self.core_reset_cycle = None
         self.clear_from = None
@@ -164,8 +177,8 @@ class Replay:
         self.pending = None
         self.cycles = []
         self.snapshots = []
-        self.counts = {"row beats": 0, "drain beats": 0, "counter reads": 0, "exact counter reads": 0,
-                       "other reads": 0, "writes": 0, "beats lost to reset": 0}
+        self.counts = {"row beats": 0, "drain beats": 0, "EMPTY beats": 0, "CAPPED beats": 0, "counter reads": 0,
+                       "exact counter reads": 0, "other reads": 0, "writes": 0, "beats lost to reset": 0}
 
     def copy(self):
         other = Replay.__new__(Replay)
@@ -313,12 +326,12 @@ class Replay:
             raise Mismatch(f"drain beat taken in state {STATE_NAMES[model.state]}")
         expected, expected_last = model.drain_beat()
         if (data, last) != (expected, expected_last):
-            index, count, total = unpack_drain(data)
-            model_index, model_count, model_total = unpack_drain(expected)
-            raise Mismatch(f"drain beat gave group {index} count {count} sum {total} tlast {int(last)}, "
-                           f"the model group {model_index} count {model_count} sum {model_total} "
-                           f"tlast {int(expected_last)}")
+            raise Mismatch(f"drain beat gave {drain_text(data, last)}, "
+                           f"the model {drain_text(expected, expected_last)}")
+        empty, capped, _ = drain_flags(data)
         self.counts["drain beats"] += 1
+        self.counts["EMPTY beats"] += int(empty)
+        self.counts["CAPPED beats"] += int(capped)
         self.snapshot(event.cycle)
         return [self]
 
@@ -365,7 +378,7 @@ class Replay:
         outcomes = set()
         for states, in_reset, reads in self.window(access.cycle - COUNTER_LAG, cycle):
             for state in states:
-                probe = Slice()
+                probe = Slice(self.model.banks)
                 probe.state = state
                 probe.in_reset = in_reset
                 if not in_reset:
@@ -432,7 +445,7 @@ class Replay:
             if in_reset:
                 continue
             if address not in REGISTER_NAMES:
-                value, refused = Slice().apb_read(address)
+                value, refused = Slice(self.model.banks).apb_read(address)
                 values.add(value)
                 errors.add(refused)
             elif address == STATUS:
@@ -459,8 +472,8 @@ class Replay:
 
 def replay_trace(path):
     """Return (counts, None) on a match, or (counts, text) on the first mismatch."""
-    events = read_trace(path)
-    replays = [Replay()]
+    banks, events = read_trace(path)
+    replays = [Replay(banks)]
     for event in events:
         survivors = []
         failures = []
@@ -495,7 +508,8 @@ def main(argv=None):
         except (OSError, TraceError) as error:
             counts, problem = None, str(error)
         if counts:
-            print(f"{path}: {counts['row beats']} row beats, {counts['drain beats']} drain beats, "
+            print(f"{path}: {counts['row beats']} row beats, {counts['drain beats']} drain beats "
+                  f"({counts['EMPTY beats']} EMPTY, {counts['CAPPED beats']} CAPPED), "
                   f"{counts['counter reads']} counter reads ({counts['exact counter reads']} exact), "
                   f"{counts['other reads']} other reads, {counts['writes']} writes, "
                   f"{counts['beats lost to reset']} beats lost to resets")

@@ -14,6 +14,7 @@ from falakro_model import (
     COMMAND,
     DROPPED,
     ERRORS,
+    GROUPS_ADDRESS,
     IDLE,
     OPEN,
     RADIX0,
@@ -27,7 +28,7 @@ from falakro_model import (
     pack_beat,
     pack_row,
 )
-from replay import HEADER, TraceError, replay_trace
+from replay import HEADER, HEADERS, TraceError, replay_trace
 
 WORK = tempfile.mkdtemp(prefix="falakro_replay_")
 
@@ -35,10 +36,10 @@ WORK = tempfile.mkdtemp(prefix="falakro_replay_")
 class TraceWriter:
     """Writes a trace as the bench would, with the model giving the slice's answers"""
 
-    def __init__(self):
-        self.lines = [HEADER]
+    def __init__(self, banks=8):
+        self.lines = [next(header for header, count in HEADERS.items() if count == banks)]
         self.cycle = 0
-        self.model = Slice()
+        self.model = Slice(banks)
 
     def add(self, text):
         self.lines.append(f"{self.cycle} {text}")
@@ -85,8 +86,8 @@ class TraceWriter:
         return path
 
 
-def batch_trace():
-    writer = TraceWriter()
+def batch_trace(banks=8):
+    writer = TraceWriter(banks)
     writer.power_on()
     writer.access(False, STATUS)
     for address, radix in ((RADIX0, 4), (RADIX1, 4), (RADIX2, 4)):
@@ -187,6 +188,145 @@ def test_refusal_of_a_taken_write_is_caught():
 
     problem = replayed(edited(path, "start.trace", refuse_start))
     assert problem and "was refused, the model has it taken" in problem, problem
+
+
+# Drain flags
+def flip_drain_bit(lines, bit, choose):
+    """Flip one bit of drain_tdata on the first drain beat that choose() accepts."""
+    index = next(index for index, line in enumerate(lines) if " drain " in line and choose(int(line.split()[2], 16)))
+    fields = lines[index].split()
+    fields[2] = f"{int(fields[2], 16) ^ (1 << bit):024x}"
+    lines[index] = " ".join(fields)
+    return lines
+
+
+def count_of(data):
+    return (data >> 16) & 0xFFFF
+
+
+def test_altered_drain_flags_are_caught():
+    path = batch_trace().save("clean.trace")
+    counts, problem = replay_trace(path)
+    assert problem is None, problem
+    with open(path) as handle:
+        zero = sum(1 for line in handle if " drain " in line and count_of(int(line.split()[2], 16)) == 0)
+    assert counts["EMPTY beats"] == zero and 0 < zero < 1024, zero
+    assert counts["CAPPED beats"] == 0
+
+    cases = {
+        "empty_cleared.trace": (10, lambda data: count_of(data) == 0, "EMPTY 0"),
+        "empty_set.trace": (10, lambda data: count_of(data) != 0, "EMPTY 1"),
+        "capped_set.trace": (11, lambda data: True, "CAPPED 1"),
+        "index_bit_10_set.trace": (12, lambda data: data & 0x3FF == 5, "group 1029"),
+        "reserved_set.trace": (13, lambda data: count_of(data) != 0, "bits 15:13 0x1"),
+        "last_reserved_set.trace": (15, lambda data: data & 0x3FF == 1023, "bits 15:13 0x4"),
+    }
+    for name, (bit, choose, text) in cases.items():
+        problem = replayed(edited(path, name, lambda lines: flip_drain_bit(lines, bit, choose)))
+        assert problem and "drain beat gave group" in problem and text in problem, (name, problem)
+        print(f"  {name}: {problem[:120]}")
+
+
+def test_derivative_drain_and_groups():
+    path = batch_trace(banks=16).save("derivative.trace")
+    counts, problem = replay_trace(path)
+    assert problem is None, problem
+    assert counts["drain beats"] == 2048
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    drains = [line for line in lines if " drain " in line]
+    assert drains[1024].split()[2].endswith("1400") and drains[-1].split()[2].endswith("17ff"), drains[-1]
+    assert drains[-1].endswith(" 1") and not any(line.endswith(" 1") for line in drains[:-1])
+
+    # Index bit 10 left out of bit 12, tlast on group 1,023, and a 1,024-group header
+    cases = {
+        "index_bit_10_cleared.trace": (lambda lines: flip_drain_bit(lines, 12, lambda data: data & 0x13FF == 0x1000),
+                                       "drain beat gave group 0"),
+        "tlast_early.trace": (lambda lines: [line[:-1] + "1" if " drain " in line and line.split()[2].endswith("07ff")
+                                             else line for line in lines], "tlast 1"),
+        "header_1024.trace": (lambda lines: [HEADER] + lines[1:], "drain beat"),
+    }
+    for name, (edit, text) in cases.items():
+        problem = replayed(edited(path, name, edit))
+        assert problem and text in problem, (name, problem)
+        print(f"  {name}: {problem[:120]}")
+
+
+def capped_trace():
+    """Cap a batch, reset the core in its drain, and drain a batch below the cap."""
+    writer = TraceWriter()
+    writer.power_on()
+    for address, radix in ((RADIX0, 16), (RADIX1, 8), (RADIX2, 8)):
+        writer.access(True, address, radix)
+    writer.access(True, COMMAND, START)
+    rows = [pack_row(row, 3, 5, -7) for row in range(8)]
+    for _ in range(8193):
+        writer.beat(rows)
+    writer.cycle += 10
+    for address in (ROWS, DROPPED, STATUS):
+        writer.access(False, address)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    writer.cycle += 10
+    writer.access(False, STATUS)
+
+    writer.access(True, COMMAND, START)
+    for _ in range(8193):
+        writer.beat(rows)
+    writer.access(True, COMMAND, CLOSE)
+    writer.model.finish_flush()
+    for _ in range(600):
+        data, last = writer.model.drain_beat()
+        writer.cycle += 1
+        writer.add(f"drain {data:024x} {int(last)}")
+    writer.add("core_reset 0")
+    writer.model.assert_reset()
+    writer.cycle += 3
+    writer.add("core_reset 1")
+    writer.model.release_reset()
+    writer.cycle += 200
+    writer.model.finish_clear()
+    writer.access(False, STATUS)
+    for address, radix in ((RADIX0, 10), (RADIX1, 10), (RADIX2, 10)):
+        writer.access(True, address, radix)
+    writer.access(True, COMMAND, START)
+    writer.beat([pack_row(9, 9, 9, 1)] * 8)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    writer.access(False, STATUS)
+    return writer
+
+
+def test_capped_drains_and_a_core_reset():
+    path = capped_trace().save("capped.trace")
+    counts, problem = replay_trace(path)
+    assert problem is None, problem
+    assert counts["CAPPED beats"] == 1024 + 600
+    assert counts["EMPTY beats"] == (1024 - 8) + 600 + 1023
+
+    # Clear CAPPED on a beat of the first capped drain, and set it on the last beat after the reset
+    def drain_lines(lines):
+        return [index for index, line in enumerate(lines) if " drain " in line]
+
+    def clear_capped_in_first_drain(lines):
+        index = drain_lines(lines)[700]
+        fields = lines[index].split()
+        fields[2] = f"{int(fields[2], 16) & ~(1 << 11):024x}"
+        lines[index] = " ".join(fields)
+        return lines
+
+    def capped_after_reset(lines):
+        index = drain_lines(lines)[-1]
+        fields = lines[index].split()
+        fields[2] = f"{int(fields[2], 16) | (1 << 11):024x}"
+        lines[index] = " ".join(fields)
+        return lines
+
+    for name, edit in (("capped_cleared.trace", clear_capped_in_first_drain),
+                       ("capped_after_reset.trace", capped_after_reset)):
+        problem = replayed(edited(path, name, edit))
+        assert problem and "drain beat gave group" in problem and "CAPPED" in problem, (name, problem)
+        print(f"  {name}: {problem[:120]}")
 
 
 # Traces that cannot be judged
@@ -318,6 +458,8 @@ def revision_trace():
     writer.cycle = 20
     writer.access(False, REVISION)
     writer.access(True, REVISION, 0x0204)
+    writer.access(False, GROUPS_ADDRESS)
+    writer.access(True, GROUPS_ADDRESS, 2048)
     writer.cycle = 200
     for address, radix in ((RADIX0, 4), (RADIX1, 4), (RADIX2, 4)):
         writer.access(True, address, radix)
@@ -343,10 +485,23 @@ def test_revision_reads_and_refused_writes():
     assert counts["other reads"] >= 4
 
     def change_revision(lines):
-        return [line.replace("apb_end 0 024 00000000 00000103", "apb_end 0 024 00000000 00000104") for line in lines]
+        return [line.replace("apb_end 0 024 00000000 00000200", "apb_end 0 024 00000000 00000104") for line in lines]
 
     problem = replayed(edited(path, "revision_value.trace", change_revision))
     assert problem and "read of REVISION" in problem, problem
+
+    def change_groups(lines):
+        return [line.replace("apb_end 0 028 00000000 00000400", "apb_end 0 028 00000000 00000800") for line in lines]
+
+    problem = replayed(edited(path, "groups_value.trace", change_groups))
+    assert problem and "read of GROUPS" in problem, problem
+
+    def take_groups_write(lines):
+        return [line.replace("apb_end 1 028 00000800 00000000 1", "apb_end 1 028 00000800 00000000 0")
+                for line in lines]
+
+    problem = replayed(edited(path, "groups_write.trace", take_groups_write))
+    assert problem and "write of GROUPS" in problem and "was taken" in problem, problem
 
     def take_write(lines):
         return [line.replace("apb_end 1 024 00000001 00000000 1", "apb_end 1 024 00000001 00000000 0")

@@ -2,28 +2,31 @@ Model throughput
 ================
 
 The cycle model in ``model/cycle_model.py`` runs the lanes, the credits,
-the eight round-robin bank arbiters and the bank pipelines one core_clk
-cycle at a time, with ``row_valid`` held high and the drain idle. A lane
+the round-robin bank arbiters (8 in ``falakro_agg``, 16 in
+``falakro_agg_2k``) and the bank pipelines one core_clk cycle at a time, with ``row_valid`` held high and the drain idle. A lane
 holds at most four rows (its input register and its queue), and the
 index stage takes one cycle. Each run skips 2,000 cycles of fill and
 then counts the rows taken at the row port over 100,000 cycles, in 20
 batches. The standard error from the batch means is at most 0.0007 rows
 a lane a cycle, so the figures below hold to about 0.002. After each run
-the model empties the pipeline and compares all 1,024 groups in the banks
+the model empties the pipeline and compares every group in the banks
 with the sums formed at the row port. Every run matched.
 
 You can repeat the whole comparison with::
 
-  python3 model/falakro_model.py check --cycles 100000 --seed 1
+  python3 model/falakro_model.py check --cycles 100000 --seed 1 --banks 8
+  python3 model/falakro_model.py check --cycles 100000 --seed 1 --banks 16
 
-It took 54 s on one core and exited with 0. One lane count alone runs
-with ``python3 model/falakro_model.py throughput --lanes 8 --cycles
-100000 --seed 1``.
+The first took 54 s on one core when it was first run, and 29 s with
+the release 2.0 model. The second took 34 s. Both exited with 0. One
+lane count alone runs with ``python3 model/falakro_model.py throughput
+--lanes 8 --banks 16 --cycles 100000 --seed 1``. The 1,024-group figures
+below were repeated exactly by the release 2.0 model.
 
 Results
 -------
 
-"Uniform" draws every row's group at random from all 1,024 groups, and
+"Uniform" draws every row's group at random from all groups, and
 "hot" sends every row to one group. The ``row_ready`` column names the
 value that the ``row_ready`` register is loaded from:
 
@@ -164,9 +167,77 @@ A lane that takes two rows of a beat with one credit overflows. The
 model's test of that case, six lanes on one group with one credit a
 lane, stops with ``cycle 4: lane 0 credits do not match its rows``.
 
+Sixteen banks
+-------------
+
+``falakro_agg_2k`` has the same eight lanes and sixteen banks, with group
+``g`` in bank ``g mod 16``. With uniform groups over all 2,048 groups it
+takes 0.702 rows a lane a cycle, 28% more than the 1,024-group block,
+because a lane's head row finds its bank busy less often. Every row in
+one group still gives 1 row a cycle, the one bank's rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Groups
+     - ``row_ready``
+     - Rows a lane a cycle
+     - Rows a cycle
+   * - 8
+     - uniform
+     - next
+     - 0.702
+     - 5.620
+   * - 8
+     - uniform
+     - register
+     - 0.661
+     - 5.290
+   * - 8
+     - uniform
+     - spare
+     - 0.580
+     - 4.642
+   * - 8
+     - hot
+     - next
+     - 0.125
+     - 1.000
+
+The standard error of each uniform figure is at most 0.0007 rows a lane a
+cycle. At six and seven lanes the rotating map gave 0.677 and 0.621, and
+the fixed map 0.563 and 0.507.
+
+The bench later measured the RTL of release 2.0 in its workload and hot
+runs (seed 1, beats 200 to 2,200 of the uniform batch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Model, uniform
+     - Bench, uniform
+     - Model, hot
+     - Bench, hot
+   * - ``falakro_agg``
+     - 0.550
+     - 0.5525
+     - 1.000
+     - 1.0000
+   * - ``falakro_agg_2k``
+     - 0.702
+     - 0.6988
+     - 1.000
+     - 1.0000
+
+The bench counts over about 3,000 cycles against the model's 100,000,
+so the two agree within the bench's own spread.
+
 Not covered
 -----------
 
-The model does not time the SRAM clear, the drain or the APB crossing,
-and it was not run against the RTL. The cost of a second index stage,
-which the plan puts at about 0.02 rows a lane a cycle, was not modelled.
+The model does not time the SRAM clear, the drain or the APB crossing.
+Apart from the figures of the bench above, it was not compared with the
+RTL. The cost of a second index stage, which the plan puts at about 0.02
+rows a lane a cycle, was not modelled.

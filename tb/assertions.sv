@@ -67,16 +67,18 @@ module agg_bank_assertions (
 endmodule
 
 // Lane reset
-module agg_lane_assertions (
-  input logic       clk,
-  input logic       scan_en,
-  input logic       reset,
-  input logic       row_valid_q,
-  input logic       bus_valid_q,
-  input logic [1:0] write_pointer_q,
-  input logic [1:0] read_pointer_q,
-  input logic [2:0] count_q,
-  input logic [7:0] request_q
+module agg_lane_assertions #(
+  parameter int BANKS = 8
+) (
+  input logic             clk,
+  input logic             scan_en,
+  input logic             reset,
+  input logic             row_valid_q,
+  input logic             bus_valid_q,
+  input logic [1:0]       write_pointer_q,
+  input logic [1:0]       read_pointer_q,
+  input logic [2:0]       count_q,
+  input logic [BANKS-1:0] request_q
 );
 
   // Check the valids and the queue on the edge after each reset edge
@@ -99,4 +101,4 @@ bind agg_sram_1r1w agg_sram_port_clock_assertions u_write_assertions (
   .clk, .scan_en, .enable(write_enable), .port_clock(u_macro.wclk)
 );
 bind agg_bank agg_bank_assertions u_assertions (.*);
-bind agg_lane agg_lane_assertions u_assertions (.*);
+bind agg_lane agg_lane_assertions #(.BANKS(BANKS)) u_assertions (.*);

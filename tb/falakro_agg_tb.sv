@@ -2,6 +2,14 @@
 
 // Falakro-AGG top-level testbench
 
+// Pick the design by its bank count: falakro_agg has 8 banks, falakro_agg_2k 16
+`ifndef FALAKRO_BANKS
+  `define FALAKRO_BANKS 8
+`endif
+`define FALAKRO_DESIGN_8 falakro_agg
+`define FALAKRO_DESIGN_16 falakro_agg_2k
+`define FALAKRO_DESIGN(banks) `FALAKRO_DESIGN_``banks
+
 module falakro_agg_tb;
 
   // Register map
@@ -14,7 +22,8 @@ module falakro_agg_tb;
   localparam logic [11:0] ERRORS_ADDRESS = 12'h018;
   localparam logic [11:0] DROPPED_ADDRESS = 12'h01C;
   localparam logic [11:0] REVISION_ADDRESS = 12'h024;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+  localparam logic [11:0] GROUPS_ADDRESS = 12'h028;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
 
   // Commands and batch states
   localparam logic [31:0] COMMAND_START = 32'd1;
@@ -26,7 +35,8 @@ module falakro_agg_tb;
   localparam int STATE_DRAIN = 4;
 
   // Sizes and limits
-  localparam int GROUPS = 1024;
+  localparam int BANKS = `FALAKRO_BANKS;
+  localparam int GROUPS = 128 * BANKS;
   localparam int ROW_CAP = 65535;
   localparam int CLEAR_CYCLES = 128;
   localparam int APB_TIMEOUT_CYCLES = 200;
@@ -90,7 +100,7 @@ module falakro_agg_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  falakro_agg dut (
+  `FALAKRO_DESIGN(`FALAKRO_BANKS) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .apb_clk(apb_clk),
@@ -119,6 +129,7 @@ module falakro_agg_tb;
   // Cycle and reset edge counts
   longint core_cycle = 0;
   int core_reset_edges = 0;
+  int core_edges_after_release = 0;
   int apb_reset_edges = 0;
   bit core_reset_done = 1'b0;
   bit apb_reset_done = 1'b0;
@@ -129,6 +140,8 @@ module falakro_agg_tb;
     core_cycle++;
     if (!core_rst_n)
       core_reset_edges++;
+    else
+      core_edges_after_release++;
   end
 
   always @(posedge apb_clk) begin
@@ -184,6 +197,7 @@ module falakro_agg_tb;
   int model_errors = 0;
   int model_dropped = 0;
   bit model_capped = 1'b0;
+  bit capped_since_reset = 1'b0;
   int radix_view [3] = '{1, 1, 1};
   int batch_radix [3] = '{1, 1, 1};
 
@@ -223,6 +237,7 @@ module falakro_agg_tb;
         if (model_dropped < ROW_CAP)
           model_dropped++;
         model_capped = 1'b1;
+        capped_since_reset = 1'b1;
         continue;
       end
       model_rows++;
@@ -351,6 +366,13 @@ module falakro_agg_tb;
   bit drain_held = 1'b0;
   logic [95:0] drain_held_data;
   logic drain_held_last;
+  int drain_empty_beats = 0;
+  int drain_capped_beats = 0;
+  logic [95:0] drain_last_data = '0;
+  logic drain_last_flag = 1'b0;
+  int held_cycles [4] = '{0, 0, 0, 0};
+  logic [BANKS-1:0] banks_counted = '0;
+  logic [BANKS-1:0] banks_empty = '0;
   longint drain_first_cycle = 0;
   bit drain_tready_dropped = 1'b0;
 
@@ -364,19 +386,44 @@ module falakro_agg_tb;
     return 1'b1;
   endfunction
 
+  // Index bits 9:0 sit in bits 9:0 of a beat and index bit 10 in bit 12
+  function automatic int beat_group(logic [95:0] data);
+    return int'({data[12], data[9:0]});
+  endfunction
+
   function automatic void take_drain_beat(logic [95:0] data, logic last);
     int index;
     int count;
     longint sum;
-    index = int'(data[9:0]);
+    index = drain_index;
     count = int'(data[31:16]);
     sum = longint'(data[95:32]);
-    if (index != drain_index) begin
-      fail($sformatf("drain beat has group %0d, expected group %0d", index, drain_index));
-      index = drain_index;
+    if (int'(data[9:0]) != index % 1024)
+      fail($sformatf("drain group %0d: bits 9:0 give group %0d", index, data[9:0]));
+    if (data[12] !== 1'(index >> 10))
+      fail($sformatf("drain group %0d: bit 12 is %b, expected index bit 10", index, data[12]));
+    if (data[15:13] !== 3'd0)
+      fail($sformatf("drain group %0d: bits 15:13 are 0x%0h, expected 0", index, data[15:13]));
+    if (data[10] !== (data[31:16] == 16'd0))
+      fail($sformatf("drain group %0d: EMPTY is %b with count %0d", index, data[10], count));
+    if (data[11] !== model_capped)
+      fail($sformatf("drain group %0d: CAPPED is %b, expected %b for this batch", index, data[11], model_capped));
+
+    // Count the flags of each drain for the directed runs
+    if (drain_index == 0) begin
+      drain_empty_beats = 0;
+      drain_capped_beats = 0;
+      banks_counted = '0;
+      banks_empty = '0;
     end
-    if (data[15:10] != 6'd0)
-      fail($sformatf("drain group %0d: bits 15:10 are 0x%0h, expected 0", index, data[15:10]));
+    drain_empty_beats += int'(data[10] === 1'b1);
+    drain_capped_beats += int'(data[11] === 1'b1);
+    if (data[10] === 1'b1)
+      banks_empty[index % BANKS] = 1'b1;
+    else if (data[10] === 1'b0)
+      banks_counted[index % BANKS] = 1'b1;
+    drain_last_data = data;
+    drain_last_flag = last;
     if (count != model_count[index] || sum != model_sum[index])
       fail($sformatf("drain group %0d: count %0d sum %0d, expected count %0d sum %0d",
                      index, count, sum, model_count[index], model_sum[index]));
@@ -391,8 +438,8 @@ module falakro_agg_tb;
     end
     if (drain_index == GROUPS - 1) begin
       if (!drain_tready_dropped && core_cycle - drain_first_cycle != GROUPS - 1)
-        fail($sformatf("drain took %0d cycles from group 0 to group 1023 with drain_tready high, expected 1023",
-                       core_cycle - drain_first_cycle));
+        fail($sformatf("drain took %0d cycles from group 0 to group %0d with drain_tready high, expected %0d",
+                       core_cycle - drain_first_cycle, GROUPS - 1, GROUPS - 1));
       drain_index = 0;
       drain_expected = 1'b0;
       drains_completed++;
@@ -415,9 +462,9 @@ module falakro_agg_tb;
 
     if (drain_held && core_rst_n) begin
       if (drain_tvalid !== 1'b1)
-        fail($sformatf("drain_tvalid fell before group %0d was taken", drain_held_data[9:0]));
+        fail($sformatf("drain_tvalid fell before group %0d was taken", beat_group(drain_held_data)));
       else if (drain_tdata !== drain_held_data || drain_tlast !== drain_held_last)
-        fail($sformatf("drain_tdata or drain_tlast changed while group %0d was stalled", drain_held_data[9:0]));
+        fail($sformatf("drain_tdata or drain_tlast changed while group %0d was stalled", beat_group(drain_held_data)));
     end
     drain_held = 1'b0;
 
@@ -430,19 +477,30 @@ module falakro_agg_tb;
         fail("drain_tvalid is unknown");
       end else if (drain_tvalid) begin
         if (!drain_expected)
-          fail($sformatf("drain beat of group %0d with no batch closed", drain_tdata[9:0]));
+          fail($sformatf("drain beat of group %0d with no batch closed", beat_group(drain_tdata)));
         else if (drain_tready)
           take_drain_beat(drain_tdata, drain_tlast);
         else begin
           drain_held = 1'b1;
           drain_held_data = drain_tdata;
           drain_held_last = drain_tlast;
+          if (!$isunknown(drain_tdata[11:10]))
+            held_cycles[drain_tdata[11:10]]++;
         end
       end
     end
   end
 
-  task automatic wait_for_drain(int limit_cycles = 6000);
+  // Check CAPPED on every cycle, drain_tvalid high or low, from the first core_clk cycle after a core reset until a
+  // row is next dropped at the cap. That cycle starts on the first rising edge after core_rst_n rises.
+  always @(negedge core_clk) begin
+    #0.01;
+    if (core_reset_done && core_edges_after_release > 0 && !capped_since_reset && drain_tdata[11] !== 1'b0)
+      fail($sformatf("CAPPED (drain_tdata[11]) is %b in cycle %0d after a core reset, expected 0", drain_tdata[11],
+                     core_edges_after_release));
+  end
+
+  task automatic wait_for_drain(int limit_cycles = 6 * GROUPS);
     int target;
     longint start_cycle;
     target = drains_completed + 1;
@@ -761,7 +819,7 @@ module falakro_agg_tb;
       fail($sformatf("%s: CAPPED is %0d, expected %0d", label, capped, model_capped));
   endtask
 
-  task automatic finish_batch(string label, int drain_limit = 6000);
+  task automatic finish_batch(string label, int drain_limit = 6 * GROUPS);
     wait_rows_sent();
     repeat (20) @(negedge core_clk);
     check_counters({label, " before CLOSE"}, STATE_OPEN);
@@ -791,6 +849,8 @@ module falakro_agg_tb;
     core_fall_time = $realtime;
     core_rst_n = 1'b0;
     core_reset_edges = 0;
+    core_edges_after_release = 0;
+    capped_since_reset = 1'b0;
     drain_held = 1'b0;
     reset_model();
   endfunction
@@ -946,7 +1006,7 @@ module falakro_agg_tb;
     static function logic [647:0] striped_beat(int r0, int r1, int r2, int error_percent);
       logic [647:0] beat;
       for (int row = 0; row < 8; row++) begin
-        beat[81 * row +: 81] = row_for_group(r0, r1, 8 * int'($urandom_range(r0 * r1 * r2 / 8 - 1)) + row,
+        beat[81 * row +: 81] = row_for_group(r0, r1, BANKS * int'($urandom_range(r0 * r1 * r2 / BANKS - 1)) + row,
                                              random_measure(), 1'b1);
         if ($urandom_range(99) < error_percent)
           beat[81 * row +: 16] = 16'(out_of_range_code(r0));
@@ -1019,14 +1079,17 @@ module falakro_agg_tb;
   task automatic test_workload();
     real lane_rate;
     watchdog_ns = 40000.0;
-    measure_uniform(16, 8, 8, 2400, 200, 2200, 1'b1, lane_rate);
+    measure_uniform(16, 8, GROUPS / 128, 2400, 200, 2200, 1'b1, lane_rate);
     $display("FIGURE uniform_rows_per_lane_cycle %0.4f", lane_rate);
     if (lane_rate < 0.5)
-      fail($sformatf("uniform throughput over 1,024 groups is %0.4f rows a lane a cycle, below 0.5", lane_rate));
+      fail($sformatf("uniform throughput over %0d groups is %0.4f rows a lane a cycle, below 0.5", GROUPS, lane_rate));
     measure_uniform(7, 5, 6, 900, 100, 800, 1'b0, lane_rate);
     if (lane_rate < 0.5)
       fail($sformatf("uniform throughput over 210 groups is %0.4f rows a lane a cycle, below 0.5", lane_rate));
   endtask
+
+  // The derivative's hot group is its last, in bank 15 with index bit 10 set
+  localparam int HOT_GROUP = BANKS == 16 ? 2047 : 517;
 
   task automatic test_hot();
     longint base;
@@ -1034,14 +1097,14 @@ module falakro_agg_tb;
     real rate;
     watchdog_ns = 30000.0;
 
-    note("every row in group 517 of 16 x 8 x 8");
-    set_radixes(16, 8, 8);
+    note($sformatf("every row in group %0d of 16 x 8 x %0d", HOT_GROUP, GROUPS / 128));
+    set_radixes(16, 8, GROUPS / 128);
     start_batch();
     base = beats_taken;
     repeat (200)
-      beat_queue.push_back(group_beat(517, random_measure()));
+      beat_queue.push_back(group_beat(HOT_GROUP, random_measure()));
     repeat (200)
-      beat_queue.push_back(group_beat(517, int'(32'h8000_0000)));
+      beat_queue.push_back(group_beat(HOT_GROUP, int'(32'h8000_0000)));
     wait (beats_taken >= base + 40);
     cycle_first = core_cycle;
     wait (beats_taken >= base + 360);
@@ -1050,7 +1113,7 @@ module falakro_agg_tb;
     $display("FIGURE hot_rows_per_cycle %0.4f", rate);
     if (rate < 1.0)
       fail($sformatf("throughput into one group is %0.4f rows a cycle, below 1", rate));
-    finish_batch("hot group 517");
+    finish_batch($sformatf("hot group %0d", HOT_GROUP));
 
     // Close while the lanes are full, so that the drain starts on the group still being updated
     note("every row in group 0 of 1 x 1 x 1, largest positive measure, closed while rows flow");
@@ -1072,16 +1135,16 @@ module falakro_agg_tb;
   //--------------------------------------------------------------------------
 
   task automatic test_drain();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
 
     note("random drain_tready, half low");
-    set_radixes(8, 8, 16);
+    set_radixes(8, 8, GROUPS / 64);
     start_batch();
     queue_random_beats(300, 90, 5);
     tready_low_percent = 50;
-    finish_batch("drain with random stalls", 8000);
+    finish_batch("drain with random stalls", 8 * GROUPS);
 
-    note("long drain stalls, at group 0, inside the sweep and at group 1023");
+    note($sformatf("long drain stalls, at group 0, inside the sweep and at group %0d", GROUPS - 1));
     set_radixes(3, 7, 11);
     start_batch();
     queue_random_beats(200, 80, 10);
@@ -1105,7 +1168,7 @@ module falakro_agg_tb;
     start_batch();
     queue_random_beats(150, 100, 0);
     tready_low_percent = 90;
-    finish_batch("drain with heavy stalls", 20000);
+    finish_batch("drain with heavy stalls", 20 * GROUPS);
     tready_low_percent = 0;
   endtask
 
@@ -1139,30 +1202,35 @@ module falakro_agg_tb;
     finish_batch($sformatf("ranges of %0d x %0d x %0d", r0, r1, r2));
   endtask
 
-  localparam logic [31:0] WIDE_RADIX_VALUES [6] = '{32'h0000_0805, 32'h0000_0c00, 32'h0001_0010, 32'h0400_0001,
-                                                    32'h8000_0400, 32'hffff_f803};
+  localparam logic [31:0] WIDE_RADIX_VALUES [8] = '{32'h0000_0805, 32'h0000_0c00, 32'h0001_0010, 32'h0400_0001,
+                                                    32'h8000_0400, 32'hffff_f803, 32'h0000_1005, 32'h0000_1800};
 
   task automatic test_range();
     watchdog_ns = 60000.0;
 
     note("out-of-range and unselected rows at the radix limits");
-    range_batch(1, 1, 1024, 80);
-    range_batch(1024, 1, 1, 80);
-    range_batch(1, 1024, 1, 80);
+    range_batch(1, 1, GROUPS, 80);
+    range_batch(GROUPS, 1, 1, 80);
+    range_batch(1, GROUPS, 1, 80);
     range_batch(1, 1, 1, 40);
     range_batch(10, 10, 10, 80);
-    range_batch(2, 512, 1, 60);
+    range_batch(2, GROUPS / 2, 1, 60);
 
-    note("radix values outside 1 to 1,024");
+    // A radix 0 of 32 or more (64 or more on 2,048 groups), and a product of radixes 0 and 1 as large, take the
+    // index unit's other multiply
+    range_batch(GROUPS / 32, 32, 1, 80);
+    range_batch(GROUPS / 4, 2, 2, 80);
+
+    note($sformatf("radix values outside 1 to %0d", GROUPS));
     for (int n = 0; n < 3; n++) begin
       write_register(radix_address(n), 32'd0, 1'b1, $sformatf("RADIX%0d = 0", n));
-      write_register(radix_address(n), 32'd1025, 1'b1, $sformatf("RADIX%0d = 1025", n));
-      write_register(radix_address(n), 32'd2047, 1'b1, $sformatf("RADIX%0d = 2047", n));
+      write_register(radix_address(n), GROUPS + 1, 1'b1, $sformatf("RADIX%0d = %0d", n, GROUPS + 1));
+      write_register(radix_address(n), 2 * GROUPS - 1, 1'b1, $sformatf("RADIX%0d = %0d", n, 2 * GROUPS - 1));
     end
     check_radixes("after refused radix writes");
 
-    // Set bits above bit 10 over low bits that alone would be a valid radix
-    note("radix values with bits above bit 10 set");
+    // Set bits above the radix field over low bits that alone would be a valid radix
+    note("radix values with bits above the radix field set");
     for (int n = 0; n < 3; n++) begin
       foreach (WIDE_RADIX_VALUES[index])
         write_register(radix_address(n), WIDE_RADIX_VALUES[index], 1'b1,
@@ -1177,15 +1245,20 @@ module falakro_agg_tb;
     check_read(STATUS_ADDRESS | 12'h1, STATE_IDLE, 1'b0, "STATUS at 0x005");
     write_register(REVISION_ADDRESS | 12'h1, 32'd4, 1'b1, "REVISION write at 0x025");
     check_read(REVISION_ADDRESS | 12'h3, REVISION_VALUE, 1'b0, "REVISION at 0x027");
-    check_radixes("after the REVISION write at 0x025");
+    write_register(GROUPS_ADDRESS | 12'h1, GROUPS, 1'b1, "GROUPS write at 0x029");
+    check_read(GROUPS_ADDRESS | 12'h3, GROUPS, 1'b0, "GROUPS at 0x02B");
+    check_read(12'h020, 32'd0, 1'b1, "unmapped 0x020");
+    check_radixes("after the REVISION and GROUPS writes");
 
-    note("START with a radix product above 1,024");
-    start_refused(33, 32, 1);
-    start_refused(1024, 2, 1);
-    start_refused(2, 2, 257);
-    start_refused(1024, 1024, 1024);
-    start_refused(1, 1024, 2);
-    range_batch(4, 4, 64, 60);
+    note($sformatf("START with a radix product above %0d", GROUPS));
+    start_refused(GROUPS / 32 + 1, 32, 1);
+    start_refused(GROUPS, 2, 1);
+    start_refused(2, 2, GROUPS / 4 + 1);
+    start_refused(GROUPS, GROUPS, GROUPS);
+    start_refused(1, GROUPS, 2);
+    start_refused(GROUPS / 2 + 1, 2, 1);
+    start_refused(5, 5, GROUPS / 25 + 1);
+    range_batch(4, 4, GROUPS / 16, 60);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1242,7 +1315,7 @@ module falakro_agg_tb;
     check_counters("cap inside a beat", STATE_OPEN);
     repeat (8192)
       beat_queue.push_back(random_beat(100, 10));
-    finish_batch("DROPPED saturated", 8000);
+    finish_batch("DROPPED saturated", 8 * GROUPS);
 
     note("the next START clears CAPPED and DROPPED");
     set_radixes(16, 8, 8);
@@ -1253,11 +1326,246 @@ module falakro_agg_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Drain flags
+  //--------------------------------------------------------------------------
+
+  localparam int HELD_PLAIN = 0;
+  localparam int HELD_EMPTY = 1;
+  localparam int HELD_CAPPED = 2;
+  localparam int HELD_EMPTY_CAPPED = 3;
+  localparam int DOUBLING_EXTRA_GROUP = 1000;
+
+  // Give lane 7 of the doubling batch 4,096 beats of group 12, then 2,048 of group 11, and so on down to one beat
+  // of group 0. The last beat, 8,191, has no group there.
+  function automatic int doubling_lane7_group(int beat);
+    int first;
+    first = 0;
+    for (int group = 12; group >= 0; group--) begin
+      if (beat < first + (1 << group))
+        return group;
+      first += 1 << group;
+    end
+    return -1;
+  endfunction
+
+  // Queue 8,192 beats in which group k gets exactly 2^k rows for k = 0 to 15. Lanes 0 to 3 carry group 15, lanes 4
+  // and 5 group 14, lane 6 group 13 and lane 7 the rest, so that the banks of the large groups work in parallel.
+  // Row 7 of the last beat goes to group 1,000 and is selected only when the batch must cross the cap.
+  task automatic queue_doubling_batch(bit extra_selected);
+    logic [647:0] beat;
+    int group;
+    for (int index = 0; index < 8192; index++) begin
+      for (int row = 0; row < 8; row++) begin
+        group = row < 4 ? 15 : (row < 6 ? 14 : (row == 6 ? 13 : doubling_lane7_group(index)));
+        if (group < 0)
+          beat[81 * row +: 81] = beat_maker::row_for_group(radix_view[0], radix_view[1], DOUBLING_EXTRA_GROUP,
+                                                           random_measure(), extra_selected);
+        else
+          beat[81 * row +: 81] = row_for_group(group, random_measure());
+      end
+      beat_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic clear_held_cycles();
+    held_cycles = '{0, 0, 0, 0};
+  endtask
+
+  function automatic int empty_groups();
+    int total;
+    total = 0;
+    for (int group = 0; group < GROUPS; group++)
+      total += int'(model_count[group] == 0);
+    return total;
+  endfunction
+
+  // Hold the drain at each listed group for some cycles, in rising order, with drain_tready random in between
+  task automatic drain_with_holds(int holds [], int hold_cycles, int low_percent);
+    tready_low_percent = low_percent;
+    foreach (holds[n]) begin
+      tready_stop_index = holds[n];
+      wait (drain_index == holds[n]);
+      wait_core_cycles(hold_cycles);
+    end
+    tready_stop_index = GROUPS;
+    wait_for_drain();
+    tready_low_percent = 0;
+  endtask
+
+  // Close, drain with holds, and check the flag counts of the drain and its last beat
+  task automatic flagged_drain(string label, int holds [], int low_percent);
+    int expected_empty;
+    bit expected_capped;
+    wait_rows_sent(200000);
+    wait_core_cycles(20);
+    check_counters({label, " before CLOSE"}, STATE_OPEN);
+    expected_empty = empty_groups();
+    expected_capped = model_capped;
+    tready_stop_index = holds.size() > 0 ? holds[0] : GROUPS;
+    close_batch();
+    drain_with_holds(holds, 30, low_percent);
+    check_counters(label);
+    if (drain_empty_beats != expected_empty)
+      fail($sformatf("%s: %0d EMPTY beats, expected %0d", label, drain_empty_beats, expected_empty));
+    if (drain_capped_beats != (expected_capped ? GROUPS : 0))
+      fail($sformatf("%s: %0d CAPPED beats, expected %0d", label, drain_capped_beats, expected_capped ? GROUPS : 0));
+    if (beat_group(drain_last_data) != GROUPS - 1 || drain_last_flag !== 1'b1)
+      fail($sformatf("%s: the last beat taken was group %0d with tlast %b, expected group %0d with tlast 1", label,
+                     beat_group(drain_last_data), drain_last_flag, GROUPS - 1));
+    note($sformatf("%s: %0d rows, %0d dropped, %0d EMPTY and %0d CAPPED beats, last beat EMPTY %b", label,
+                   model_rows, model_dropped, drain_empty_beats, drain_capped_beats, drain_last_data[10]));
+  endtask
+
+  // Fail unless the drain was held on beats with each wanted pair of flags
+  task automatic check_held(string label, int kinds []);
+    string names [4] = '{"plain", "EMPTY", "CAPPED", "EMPTY and CAPPED"};
+    foreach (kinds[n])
+      if (held_cycles[kinds[n]] == 0)
+        fail($sformatf("%s: the drain was never held on %s beats", label, names[kinds[n]]));
+    note($sformatf("%s: held %0d cycles on plain, %0d on EMPTY, %0d on CAPPED and %0d on EMPTY and CAPPED beats",
+                   label, held_cycles[HELD_PLAIN], held_cycles[HELD_EMPTY], held_cycles[HELD_CAPPED],
+                   held_cycles[HELD_EMPTY_CAPPED]));
+  endtask
+
+  task automatic doubling_batch(bit extra_selected, string label);
+    int holds [];
+    if (extra_selected)
+      note("group k gets 2^k rows for k = 0 to 15, and one more row");
+    else
+      note("group k gets 2^k rows for k = 0 to 15");
+    set_radixes(4, 4, 64);
+    start_batch();
+    queue_doubling_batch(extra_selected);
+    clear_held_cycles();
+    holds = '{3, 15, 16, 700, GROUPS - 1};
+    flagged_drain(label, holds, 30);
+    if (model_rows != ROW_CAP || model_dropped != int'(extra_selected))
+      fail($sformatf("bench: %s has %0d rows and %0d dropped", label, model_rows, model_dropped));
+
+    // Groups 0 to 15 are counted and the rest empty, so every bank sends both kinds of beat
+    if (banks_counted != '1 || banks_empty != '1)
+      fail($sformatf("%s: banks with a counted beat 0x%0h and with an EMPTY beat 0x%0h, expected all %0d", label,
+                     banks_counted, banks_empty, BANKS));
+  endtask
+
+  task automatic test_empty_flag();
+    int holds [];
+    watchdog_ns = 100000.0;
+    check_read(REVISION_ADDRESS, REVISION_VALUE, 1'b0, "REVISION");
+
+    doubling_batch(1'b0, "2^k rows to group k, at the cap");
+    check_held("2^k rows at the cap", '{HELD_PLAIN, HELD_EMPTY});
+
+    note("every group empty");
+    set_radixes(16, 8, 8);
+    start_batch();
+    repeat (20)
+      beat_queue.push_back(random_beat(0, 30));
+    clear_held_cycles();
+    holds = '{0, 512, GROUPS - 1};
+    flagged_drain("every group empty", holds, 0);
+    if (drain_empty_beats != GROUPS)
+      fail("every group empty: not every beat was EMPTY");
+    check_held("every group empty", '{HELD_EMPTY});
+
+    note($sformatf("radixes 10 x 10 x 10, every group hit, groups 1,000 to %0d empty", GROUPS - 1));
+    set_radixes(10, 10, 10);
+    start_batch();
+    for (int index = 0; index < 125; index++) begin
+      logic [647:0] beat;
+      for (int row = 0; row < 8; row++)
+        beat[81 * row +: 81] = row_for_group((8 * index + 125 * row) % 1000, random_measure());
+      beat_queue.push_back(beat);
+    end
+    queue_random_beats(100, 80, 10);
+    clear_held_cycles();
+    holds = '{999, 1000, GROUPS - 1};
+    flagged_drain("10 x 10 x 10", holds, 20);
+    if (drain_empty_beats != GROUPS - 1000 || drain_last_data[10] !== 1'b1)
+      fail($sformatf("10 x 10 x 10: %0d EMPTY beats and last beat EMPTY %b, expected %0d and 1", drain_empty_beats,
+                     drain_last_data[10], GROUPS - 1000));
+    check_held("10 x 10 x 10", '{HELD_PLAIN, HELD_EMPTY});
+  endtask
+
+  task automatic test_capped_flag();
+    int holds [];
+    watchdog_ns = 140000.0;
+    check_read(REVISION_ADDRESS, REVISION_VALUE, 1'b0, "REVISION");
+
+    doubling_batch(1'b1, "2^k rows to group k, one row past the cap");
+    check_held("2^k rows past the cap", '{HELD_CAPPED, HELD_EMPTY_CAPPED});
+
+    // START clears CAPPED, so an empty batch right after shows it on no beat
+    note("empty batch after the capped batch");
+    set_radixes(16, 8, 8);
+    start_batch();
+    clear_held_cycles();
+    holds = '{GROUPS - 1};
+    flagged_drain("empty batch after a capped batch", holds, 10);
+    check_held("empty batch after a capped batch", '{HELD_EMPTY});
+
+    note("capped batch, core reset while its drain is held on a CAPPED beat");
+    set_radixes(8, 16, 8);
+    start_batch();
+    repeat (8193)
+      beat_queue.push_back(striped_beat(0));
+    wait_rows_sent();
+    wait_core_cycles(20);
+    check_counters("capped batch before CLOSE", STATE_OPEN);
+    if (!model_capped)
+      fail("bench: the striped batch did not reach the cap");
+    clear_held_cycles();
+    tready_low_percent = 30;
+    tready_stop_index = 600;
+    close_batch();
+    wait (drain_index == 600);
+    wait_core_cycles(40);
+    if (drain_tvalid !== 1'b1 || drain_tdata[11] !== 1'b1)
+      fail($sformatf("before the reset: drain_tvalid %b, CAPPED %b, expected both 1", drain_tvalid, drain_tdata[11]));
+    check_held("capped drain before the reset", '{HELD_CAPPED});
+    core_reset(2);
+    tready_stop_index = GROUPS;
+    tready_low_percent = 0;
+    wait_clear_done();
+    check_reset_values("after a core reset in a capped drain");
+
+    note("batch after the reset, radixes 10 x 10 x 10");
+    set_radixes(10, 10, 10);
+    start_batch();
+    queue_random_beats(300, 90, 5);
+    clear_held_cycles();
+    holds = '{0, GROUPS - 1};
+    flagged_drain("batch after a core reset in a capped drain", holds, 30);
+    check_held("batch after the reset", '{HELD_PLAIN, HELD_EMPTY});
+
+    note("capped batch, one-cycle core reset while its drain runs");
+    set_radixes(16, 8, GROUPS / 128);
+    start_batch();
+    repeat (8193)
+      beat_queue.push_back(striped_beat(0));
+    wait_rows_sent();
+    wait_core_cycles(20);
+    if (!model_capped)
+      fail("bench: the second striped batch did not reach the cap");
+    close_batch();
+    wait (drain_index == GROUPS - 300);
+    core_reset_pulse();
+    wait_clear_done(1'b0);
+    check_reset_values("after a one-cycle core reset in a capped drain");
+    set_radixes(4, 4, 4);
+    start_batch();
+    queue_random_beats(30, 90, 5);
+    clear_held_cycles();
+    holds = '{GROUPS - 1};
+    flagged_drain("batch after a one-cycle core reset in a capped drain", holds, 0);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Commands in every batch state
   //--------------------------------------------------------------------------
 
-  localparam int PROBES = 26;
-  localparam int PASSING_PROBES = 20;
+  localparam int PROBES = 29;
+  localparam int PASSING_PROBES = 23;
   localparam int PROBE_START = 0;
   localparam int PROBE_CLOSE = 1;
 
@@ -1274,8 +1582,8 @@ module falakro_agg_tb;
       6: begin address = RADIX1_ADDRESS; data = 32'd1024; end
       7: begin address = RADIX2_ADDRESS; data = 32'd3; end
       8: begin address = RADIX0_ADDRESS; data = 32'd0; end
-      9: begin address = RADIX1_ADDRESS; data = 32'd1025; end
-      10: begin address = RADIX2_ADDRESS; data = 32'd2047; end
+      9: begin address = RADIX1_ADDRESS; data = GROUPS + 1; end
+      10: begin address = RADIX2_ADDRESS; data = 2 * GROUPS - 1; end
       11: begin address = STATUS_ADDRESS; data = 32'd1; end
       12: begin address = ROWS_ADDRESS; data = 32'h1234; end
       13: begin address = ERRORS_ADDRESS; data = 32'h55; end
@@ -1285,11 +1593,14 @@ module falakro_agg_tb;
       17: begin address = REVISION_ADDRESS; data = COMMAND_START; end
       18: begin address = REVISION_ADDRESS; data = COMMAND_CLOSE; end
       19: begin address = REVISION_ADDRESS; write = 1'b0; end
-      20: begin address = 12'h020; write = 1'b0; end
-      21: begin address = 12'h800; write = 1'b0; end
-      22: begin address = COMMAND_ADDRESS; write = 1'b0; end
-      23: begin address = STATUS_ADDRESS; write = 1'b0; end
-      24: begin address = RADIX1_ADDRESS; write = 1'b0; end
+      20: begin address = STATUS_ADDRESS; data = COMMAND_CLOSE; end
+      21: begin address = GROUPS_ADDRESS; data = GROUPS; end
+      22: begin address = GROUPS_ADDRESS; write = 1'b0; end
+      23: begin address = 12'h020; write = 1'b0; end
+      24: begin address = 12'h800; write = 1'b0; end
+      25: begin address = COMMAND_ADDRESS; write = 1'b0; end
+      26: begin address = STATUS_ADDRESS; write = 1'b0; end
+      27: begin address = RADIX1_ADDRESS; write = 1'b0; end
       default: begin address = ROWS_ADDRESS; write = 1'b0; end
     endcase
   endtask
@@ -1304,25 +1615,31 @@ module falakro_agg_tb;
     bit expect_error;
     logic [31:0] expected;
     string label;
-    logic [31:0] revision_data;
-    bit revision_error;
+    logic [31:0] read_back_data;
+    bit read_back_error;
     probe_access(index, write, address, data);
     label = $sformatf("probe %0d in state %0d", index, state);
 
-    // Read REVISION back right behind a write to it, with no idle cycle
+    // Read REVISION or GROUPS back right behind a write to it, with no idle cycle
     if (write && address == REVISION_ADDRESS) begin
-      apb_transfer_pair(1'b1, address, data, 1'b0, REVISION_ADDRESS, 32'd0, read_data, error, revision_data,
-                        revision_error);
-      if (revision_error || revision_data !== REVISION_VALUE)
+      apb_transfer_pair(1'b1, address, data, 1'b0, REVISION_ADDRESS, 32'd0, read_data, error, read_back_data,
+                        read_back_error);
+      if (read_back_error || read_back_data !== REVISION_VALUE)
         fail($sformatf("%s: REVISION read after a write of 0x%0h gave 0x%0h (%s), expected 0x%0h", label, data,
-                       revision_data, taken_text(revision_error), REVISION_VALUE));
+                       read_back_data, taken_text(read_back_error), REVISION_VALUE));
+    end else if (write && address == GROUPS_ADDRESS) begin
+      apb_transfer_pair(1'b1, address, data, 1'b0, GROUPS_ADDRESS, 32'd0, read_data, error, read_back_data,
+                        read_back_error);
+      if (read_back_error || read_back_data !== GROUPS)
+        fail($sformatf("%s: GROUPS read after a write of 0x%0h gave 0x%0h (%s), expected 0x%0h", label, data,
+                       read_back_data, taken_text(read_back_error), GROUPS));
     end else begin
       apb_transfer(write, address, data, read_data, error);
     end
     radix_taken = 1'b0;
     if (write) begin
       expect_error = !(state == STATE_IDLE && address >= RADIX0_ADDRESS && address <= RADIX2_ADDRESS &&
-                       data >= 1 && data <= 1024);
+                       data >= 1 && data <= GROUPS);
       if (error !== expect_error)
         fail($sformatf("%s: write of 0x%0h to 0x%03h was %s, expected %s", label, data, address,
                        taken_text(error), taken_text(expect_error)));
@@ -1331,13 +1648,14 @@ module falakro_agg_tb;
         radix_taken = 1'b1;
       end
     end else begin
-      expect_error = !(address <= DROPPED_ADDRESS || address == REVISION_ADDRESS);
+      expect_error = !(address <= DROPPED_ADDRESS || address == REVISION_ADDRESS || address == GROUPS_ADDRESS);
       case (address)
         COMMAND_ADDRESS: expected = 32'd0;
         STATUS_ADDRESS: expected = 32'(state);
         RADIX1_ADDRESS: expected = 32'(radix_view[1]);
         ROWS_ADDRESS: expected = 32'(model_rows);
         REVISION_ADDRESS: expected = REVISION_VALUE;
+        GROUPS_ADDRESS: expected = GROUPS;
         default: expected = 32'd0;
       endcase
       if (error !== expect_error)
@@ -1359,11 +1677,11 @@ module falakro_agg_tb;
 
   // Fill the lanes with rows of bank 0 on a slow clock, then CLOSE while they are full
   task automatic enter_flush();
-    set_radixes(1024, 1, 1);
+    set_radixes(GROUPS, 1, 1);
     start_batch();
     core_period_ps = SLOW_PERIOD_PS;
     repeat (12)
-      beat_queue.push_back(group_beat(8 * int'($urandom_range(127)), random_measure()));
+      beat_queue.push_back(group_beat(BANKS * int'($urandom_range(127)), random_measure()));
     wait_core_cycles(4);
     close_batch();
     rows_stop();
@@ -1595,10 +1913,10 @@ module falakro_agg_tb;
       fail($sformatf("RADIX0 write of 9 and a read right behind it: %s and %s, read %0d", taken_text(first_error),
                      taken_text(second_error), second_data));
     radix_view[0] = 9;
-    apb_transfer_pair(1'b0, STATUS_ADDRESS, 32'd0, 1'b1, RADIX0_ADDRESS, 32'd1025, first_data, first_error,
+    apb_transfer_pair(1'b0, STATUS_ADDRESS, 32'd0, 1'b1, RADIX0_ADDRESS, GROUPS + 1, first_data, first_error,
                       second_data, second_error);
     if (first_error || first_data !== 32'(STATE_IDLE) || !second_error)
-      fail($sformatf("STATUS read and a RADIX0 write of 1025 right behind it: %s with 0x%0h, then %s",
+      fail($sformatf("STATUS read and a RADIX0 write of %0d right behind it: %s with 0x%0h, then %s", GROUPS + 1,
                      taken_text(first_error), first_data, taken_text(second_error)));
     apb_transfer_pair(1'b1, RADIX0_ADDRESS, 32'd0, 1'b1, RADIX0_ADDRESS, 32'd3, first_data, first_error,
                       second_data, second_error);
@@ -1645,6 +1963,13 @@ module falakro_agg_tb;
     start_batch();
     queue_random_beats(100, 100, 0);
     finish_batch("batch after a reset during a drain");
+
+    // The radix registers must not take a write from before the reset once CLEAR ends
+    note("RADIX0 write, then a core reset with no access until CLEAR has ended");
+    write_register(RADIX0_ADDRESS, 32'd6, 1'b0, "RADIX0 write before a core reset");
+    core_reset(3);
+    wait_core_cycles(CLEAR_CYCLES + 100);
+    check_reset_values("after a core reset with no access until IDLE");
 
     note("write in the first cycle after a core reset, in CLEAR");
     core_reset(3);
@@ -1731,7 +2056,7 @@ module falakro_agg_tb;
     wait (drain_index >= 300);
     apb_reset(5);
     check_read(ROWS_ADDRESS, model_rows, 1'b0, "ROWS in the first cycle after an APB reset in DRAIN");
-    wait_for_drain(8000);
+    wait_for_drain(8 * GROUPS);
     tready_low_percent = 0;
     check_counters("after an APB reset during a drain");
 
@@ -1825,7 +2150,7 @@ module falakro_agg_tb;
     for (int index = 0; index < 40; index++) begin
       beat = random_beat(0, 0);
       if ((index + lead) % 2 == 0)
-        beat[81 * (index % 8) +: 81] = row_for_group(8 * int'($urandom_range(127)) + bank, random_measure());
+        beat[81 * (index % 8) +: 81] = row_for_group(BANKS * int'($urandom_range(127)) + bank, random_measure());
       beat_queue.push_back(beat);
     end
     close_batch();
@@ -1852,21 +2177,40 @@ module falakro_agg_tb;
     fail($sformatf("bank %0d: no STATUS read came within %0d edges of the last row", bank, WRITE_BACK_EDGES));
   endtask
 
+  // Offer one row of group 0 into an idle slice and CLOSE at once on a slow core_clk, so that CLOSE lands while the
+  // row is still in its lane and every bank is idle. The drain reads group 0 first.
+  task automatic close_behind_lone_row(int lead);
+    logic [647:0] beat;
+    start_batch();
+    core_period_ps = SLOW_PERIOD_PS;
+    repeat (lead)
+      beat_queue.push_back(random_beat(0, 0));
+    beat = random_beat(0, 0);
+    beat[81 * 7 +: 81] = row_for_group(0, random_measure());
+    beat_queue.push_back(beat);
+    close_batch();
+    rows_stop();
+    core_period_ps = normal_period_ps;
+    wait_for_drain();
+    check_counters($sformatf("one row of group 0 after %0d empty beats, CLOSE at once", lead));
+    note($sformatf("one row of group 0 after %0d empty beats: %0d rows taken, drain checked", lead, model_rows));
+  endtask
+
   task automatic test_single_row();
     logic [647:0] beat;
     int group;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 160000.0;
 
     for (int lane = 0; lane < 8; lane++) begin
       if (lane % 2 == 0) begin
         core_reset(3);
         wait_clear_done();
       end
-      set_radixes(16, 8, 8);
+      set_radixes(16, 8, GROUPS / 128);
       start_batch();
       beat = random_beat(0, 30);
       // Entry 0 of a bank is drained within its first cycles, so a late write-back shows there
-      group = 8 * (lane % 2 == 0 ? 0 : int'($urandom_range(127))) + ((lane + 3) % 8);
+      group = BANKS * (lane % 2 == 0 ? 0 : int'($urandom_range(127))) + ((lane + 3) % 8) + BANKS - 8;
       beat[81 * lane +: 81] = row_for_group(group, random_measure());
       wait_core_cycles(50);
       beat_queue.push_back(beat);
@@ -1879,9 +2223,13 @@ module falakro_agg_tb;
     end
 
     note("one row every other beat to each bank, closed while the beats flow, on a slow core_clk");
-    set_radixes(16, 8, 8);
-    for (int bank = 0; bank < 8; bank++)
+    set_radixes(16, 8, GROUPS / 128);
+    for (int bank = 0; bank < BANKS; bank++)
       close_behind_rows(bank);
+
+    note("one row of group 0 into an idle slice, CLOSE at once, on a slow core_clk");
+    for (int lead = 0; lead < 4; lead++)
+      close_behind_lone_row(lead);
 
     note("one out-of-range row into an idle slice");
     set_radixes(16, 8, 8);
@@ -1903,9 +2251,9 @@ module falakro_agg_tb;
   task automatic random_radixes();
     int value [3];
     int first;
-    value[0] = int'($urandom_range(1024, 1));
-    value[1] = int'($urandom_range(1024 / value[0], 1));
-    value[2] = int'($urandom_range(1024 / (value[0] * value[1]), 1));
+    value[0] = int'($urandom_range(GROUPS, 1));
+    value[1] = int'($urandom_range(GROUPS / value[0], 1));
+    value[2] = int'($urandom_range(GROUPS / (value[0] * value[1]), 1));
     first = int'($urandom_range(2));
     set_radixes(value[first], value[(first + 1) % 3], value[(first + 2) % 3]);
   endtask
@@ -1914,7 +2262,7 @@ module falakro_agg_tb;
     int beats;
     int event_kind;
     bit radix_taken;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 120000.0;
 
     for (int batch = 0; batch < 6; batch++) begin
       random_radixes();
@@ -1947,7 +2295,7 @@ module falakro_agg_tb;
         check_reset_values("after a core reset in a random batch");
         continue;
       end
-      finish_batch($sformatf("random batch %0d", batch), 20000);
+      finish_batch($sformatf("random batch %0d", batch), 20 * GROUPS);
     end
     row_gap_percent = 0;
     tready_low_percent = 0;
@@ -1976,7 +2324,7 @@ module falakro_agg_tb;
     power_on();
     test_ready = 1'b1;
     if (!(test_name inside {"workload", "hot", "drain", "range", "cap", "commands", "core_reset", "apb_reset",
-                            "single_row", "random"})) begin
+                            "single_row", "random", "empty_flag", "capped_flag"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2074,6 +2422,24 @@ module falakro_agg_tb;
     if (test_name == "random") begin
       seed_process(0);
       test_random();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "empty_flag") begin
+      seed_process(0);
+      test_empty_flag();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "capped_flag") begin
+      seed_process(0);
+      test_capped_flag();
       end_test();
     end
   end

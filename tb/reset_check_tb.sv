@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Pick the design by its bank count: falakro_agg has 8 banks, falakro_agg_2k 16
+`ifndef FALAKRO_BANKS
+  `define FALAKRO_BANKS 8
+`endif
+`define FALAKRO_DESIGN_8 falakro_agg
+`define FALAKRO_DESIGN_16 falakro_agg_2k
+`define FALAKRO_DESIGN(banks) `FALAKRO_DESIGN_``banks
+
 module reset_check_tb;
 
   localparam real CORE_PERIOD_NS = 0.941;
@@ -34,7 +42,7 @@ module reset_check_tb;
   always #(APB_PERIOD_NS / 2) apb_clk = ~apb_clk;
 
   // Hold every input but the clocks and resets at 0, functional mode
-  falakro_agg dut (
+  `FALAKRO_DESIGN(`FALAKRO_BANKS) dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .apb_clk     (apb_clk),
@@ -88,6 +96,7 @@ module reset_check_tb;
       expect_known("row_ready", row_ready, 1);
       expect_known("drain_tvalid", drain_tvalid, 1);
       expect_known("drain_tlast", drain_tlast, 1);
+      expect_known("drain_tdata[11] (CAPPED)", drain_tdata[11], 1);
       expect_known("scan_out", scan_out, 16);
     end
   end

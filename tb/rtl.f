@@ -1,6 +1,7 @@
 tb/cells/ICGx1_ASAP7_75t_R.sv
 tb/cells/TIEHIx1_ASAP7_75t_R.sv
 tb/cells/TIELOx1_ASAP7_75t_R.sv
++incdir+rtl
 models/fakeregfile_128x64.sv
 rtl/agg_pkg.sv
 rtl/agg_apb.sv
@@ -17,3 +18,4 @@ rtl/agg_sram_1r1w.sv
 rtl/agg_sync.sv
 rtl/agg_xbar.sv
 rtl/falakro_agg.sv
+rtl/falakro_agg_2k.sv

@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Pick the design by its bank count: falakro_agg has 8 banks, falakro_agg_2k 16
+`ifndef FALAKRO_BANKS
+  `define FALAKRO_BANKS 8
+`endif
+`define FALAKRO_DESIGN_8 falakro_agg
+`define FALAKRO_DESIGN_16 falakro_agg_2k
+`define FALAKRO_DESIGN(banks) `FALAKRO_DESIGN_``banks
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -29,7 +37,7 @@ module scan_shift_tb;
     forever #(PERIOD_NS / 2) apb_clk = ~apb_clk;
   end
 
-  falakro_agg dut (
+  `FALAKRO_DESIGN(`FALAKRO_BANKS) dut (
     .core_clk    (core_clk),
     .core_rst_n  (1'b1),
     .apb_clk     (apb_clk),

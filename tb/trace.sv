@@ -1,5 +1,13 @@
 // Port trace for the model replay
 
+// Pick the design by its bank count: falakro_agg has 8 banks, falakro_agg_2k 16
+`ifndef FALAKRO_BANKS
+  `define FALAKRO_BANKS 8
+`endif
+`define FALAKRO_DESIGN_8 falakro_agg
+`define FALAKRO_DESIGN_16 falakro_agg_2k
+`define FALAKRO_DESIGN(banks) `FALAKRO_DESIGN_``banks
+
 module falakro_agg_trace (
   input logic         core_clk,
   input logic         core_rst_n,
@@ -35,7 +43,7 @@ module falakro_agg_trace (
       file = $fopen(path, "w");
       if (file == 0)
         $fatal(1, "cannot open trace file %s", path);
-      $fdisplay(file, "falakro_agg trace 1");
+      $fdisplay(file, "%s trace 1", `FALAKRO_BANKS == 16 ? "falakro_agg_2k" : "falakro_agg");
     end
   end
 
@@ -82,4 +90,4 @@ module falakro_agg_trace (
 
 endmodule
 
-bind falakro_agg falakro_agg_trace u_trace (.*);
+bind `FALAKRO_DESIGN(`FALAKRO_BANKS) falakro_agg_trace u_trace (.*);
