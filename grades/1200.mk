@@ -9,9 +9,9 @@ OUTLINE := 200.88 um by 50.22 um
 CORE_PERIOD := 833
 GRADE_SETTINGS := flow/settings_1200.tcl
 
-# Final DEF of release 1.3 (run spares-1200), which the grade must rebuild byte for byte, and from which a metal-only
+# Final DEF of release 2.0 (run rebuild-1200), which the grade must rebuild byte for byte, and from which a metal-only
 # change of the grade starts
-RELEASE_DEF_SHA256 := 9379c9578cb3f0860b531978dc83b9aec57ac8589cb49ad8475e59d02a5b5cc5
+RELEASE_DEF_SHA256 := 05dec922bd2d729aee36cebf0298cbcf0d28479cc13aa9bfa40a57d209c3b506
 
 # Workload power in mW, at least 15% below release 1.1's 72.1 mW
 POWER_TARGET_MW := 61.3
