@@ -30,3 +30,5 @@ release-1.4,2026-12-21,6419ca7,metal ECO,22.9,0,9.4,0,0,6226,25814,"1.0625 GHz g
 release-1.4-1200,2026-12-21,6419ca7,metal ECO,16.7,0,9.9,0,0,6241,25895,"1.2 GHz grade of release 1.4 in the checkout of release-1.4: make final 2.4 min; make release-1.4 9.9 min, SIGNOFF PASS 30 checks, power 57.83 mW, skew 14.4 ps, own checks 9 of 9, changed DEF equal to drain-flags-1200's; make eco-handoff 8 of 8 at d937031"
 release-1.4-repeat,2026-12-21,d937031,metal ECO,22.9,0,9.4,0,0,6226,25814,"fresh clone of d937031, 8 threads, empty build folder: make signoff (release 1.3) SIGNOFF PASS 29 checks, own checks 7 of 7, make handoff 7 of 7; make release-1.4 SIGNOFF PASS 30 checks, power 51.88 mW, own checks 9 of 9, changed DEF equal to release-1.4's; make eco-handoff 8 of 8"
 release-1.4-1200-repeat,2026-12-21,d937031,metal ECO,16.7,0,9.9,0,0,6241,25895,"1.2 GHz grade in the checkout of release-1.4-repeat: make signoff GRADE=1200 SIGNOFF PASS 29 checks, own checks 7 of 7, make handoff 7 of 7; make release-1.4 SIGNOFF PASS 30 checks, power 57.83 mW, own checks 9 of 9, changed DEF equal to release-1.4-1200's; make eco-handoff 8 of 8"
+2k-first-synthesis,2026-12-21,518103a,synthesis,1,,,,,8820.1,29746,"falakro_agg_2k RTL 518103a; slack is the synthesis estimate of the layout; area includes the sixteen SRAMs; SLVT 6.2% of cells"
+2k-first-placement,2026-12-21,518103a,placement,39.6,0,16.7,,,,37242,"falakro_agg_2k, die 259.20 by 64.80 um at 54.2%; SS with derates and uncertainty, ideal clocks; instances include taps, spares and macros; spare reach 24.3 um; flow IR estimate VDD 1.60% VSS 0.74%"
