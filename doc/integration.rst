@@ -1,13 +1,16 @@
 Falakro-AGG integration
 =======================
 
-``falakro_agg`` is a flat ASAP7 hard macro of 200.88 um by 50.22 um.
-The chip carries 16 copies, one for each query pipe. Each copy lies
+``falakro_agg`` is a flat ASAP7 hard macro of 200.88 um by 50.22 um
+with 1,024 groups. The chip carries 16 copies, one for each query pipe. Each copy lies
 between its column-scan block, which abuts the north edge and sends the
 row stream, and its result merger, which abuts the south edge and takes
 the drain stream. APB, both clocks, both resets and scan come from the
 chip on the west edge. What the block does at its ports is specified in
 the interface document, and its floorplan and clocking in the plan.
+From release 2.0 the same RTL also gives ``falakro_agg_2k``, a macro of
+its own with 2,048 groups, which the last sections of this guide
+describe.
 
 The block comes in two speed grades of one design. They have the same
 RTL, outline, pins, power grid and cell name, so the views of either
@@ -23,36 +26,26 @@ supply straps do not.
      - ``core_clk``
      - Sign-off configuration
      - Build and views
-     - Final DEF of release 1.3, sha256
+     - Final DEF of release 2.0, sha256
    * - 1.0625 GHz
      - 941 ps
      - ``falakro_agg``
      - ``make``, ``make handoff`` (``build/handoff``)
-     - ``409dce6a960761f1d4de5c915d344c82060bceeb1b3aa6fb2a0ab6c3ee7e8470``
+     - ``ee228ddcf81ae2bf8356891824652c3c92da312d82812622e005de48e8fdb201``
    * - 1.2 GHz
      - 833 ps
      - ``falakro_agg_1200``
      - ``make GRADE=1200``, ``make handoff GRADE=1200``
        (``build/handoff_1200``)
-     - ``9379c9578cb3f0860b531978dc83b9aec57ac8589cb49ad8475e59d02a5b5cc5``
+     - ``05dec922bd2d729aee36cebf0298cbcf0d28479cc13aa9bfa40a57d209c3b506``
 
-Release 1.4 is release 1.3 with the drain flags made in metal (see
-Drain flags). ``make release-1.4`` builds it, and ``make eco-handoff``
-writes its views to ``build/handoff_drain_flags`` or
+Release 2.0 is a full build of both grades from new RTL, with the drain
+flags in the RTL (see Drain flags), GROUPS at 0x028 and REVISION 0x0200.
+It keeps the outline, pins, pin order, power grid, spare clusters and
+port budgets of release 1.3. Release 1.4, the same flags made in metal
+on release 1.3, is built from its own commit (d937031) by ``make
+release-1.4``, whose views go to ``build/handoff_drain_flags`` or
 ``build/handoff_1200_drain_flags``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - Sign-off configuration
-     - Changed layout of release 1.4, sha256
-   * - 1.0625 GHz
-     - ``falakro_agg-drain_flags``
-     - ``c79f1a5bb614a0f3e28465f7dea668b6112bed5269684bc8eb3a65a5d26b0f9c``
-   * - 1.2 GHz
-     - ``falakro_agg_1200-drain_flags``
-     - ``2672254f6f35d3cbeba9f39eeaec039c7bcff2e36139fdcd9a69015e213580b2``
 
 Release 1.3 adds clusters of spare cells and the tie cells that set the
 REVISION register (see REVISION, spare cells and metal-only changes),
@@ -61,13 +54,17 @@ clocks), so both grades have new layouts. Release 1.2 gave each SRAM
 port a clock gate of its own (see SRAM macros). The outline, pins, power
 grid, port budgets and cell name are those of release 1.0. Neither grade
 rebuilds the layout of an earlier release. Each grade is held to its
-own final DEF of release 1.3, and a ``make signoff`` of either grade
+own final DEF of release 2.0, and a ``make signoff`` of either grade
 from a clean checkout of the release commit must give that DEF byte for
 byte (the release layout check compares the sha256 in the table).
 
-The figures come from the runs spares-1062 (1.0625 GHz) and spares-1200
-(1.2 GHz), which built the DEFs in the table, unless a row names
-another source. They were read from the sign-off report, the skew
+The outline, pins, pin order, SRAM places, power grid, spare clusters
+and budgets below hold for release 2.0 as for release 1.3. Release
+2.0's own sign-off figures (slack, skew, power, cells) are in the
+record "Release 2.0 of the 1,024-group block, both grades" and in the
+README. The other figures of the block's sections come from the runs
+spares-1062 (1.0625 GHz) and spares-1200 (1.2 GHz) of release 1.3,
+unless a row names another source. They were read from the sign-off report, the skew
 report and the power report of each grade on those DEFs, or measured on
 the DEFs as the last section describes. Both sign-off reports give
 SIGNOFF PASS. The release layout check holds the release checkout to
