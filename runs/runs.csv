@@ -32,5 +32,5 @@ release-1.4-repeat,2026-12-21,d937031,metal ECO,22.9,0,9.4,0,0,6226,25814,"fresh
 release-1.4-1200-repeat,2026-12-21,d937031,metal ECO,16.7,0,9.9,0,0,6241,25895,"1.2 GHz grade in the checkout of release-1.4-repeat: make signoff GRADE=1200 SIGNOFF PASS 29 checks, own checks 7 of 7, make handoff 7 of 7; make release-1.4 SIGNOFF PASS 30 checks, power 57.83 mW, own checks 9 of 9, changed DEF equal to release-1.4-1200's; make eco-handoff 8 of 8"
 2k-first-synthesis,2026-12-21,518103a,synthesis,1,,,,,8820.1,29746,"falakro_agg_2k RTL 518103a; slack is the synthesis estimate of the layout; area includes the sixteen SRAMs; SLVT 6.2% of cells"
 2k-first-placement,2026-12-21,518103a,placement,39.6,0,16.7,,,,37242,"falakro_agg_2k, die 259.20 by 64.80 um at 54.2%; SS with derates and uncertainty, ideal clocks; instances include taps, spares and macros; spare reach 24.3 um; flow IR estimate VDD 1.60% VSS 0.74%"
-rebuild-1062,2026-12-21,c14dd61,signoff,15.6,0,9.8,0,0,10088,25755,"release 2.0 of falakro_agg at 941 ps, RTL 518103a, working tree; SIGNOFF PASS 29 checks; power 51.86 mW; skew 19.8 ps; SLVT 5.15%; own checks 7 of 7; hand-off 8 of 8; EMPTY +285.5 ps, CAPPED +285.3 ps at SS; spare reach 23.9 um; DEF sha256 ee228ddcf81a"
-rebuild-1200,2026-12-21,c14dd61,signoff,16.7,0,10.4,0,0,10088,25432,"release 2.0 of falakro_agg_1200 at 833 ps, RTL 518103a, working tree; SIGNOFF PASS 29 checks; power 57.82 mW; skew 20.5 ps; SLVT 8.87%; own checks 7 of 7; hand-off 8 of 8; EMPTY +167.4 ps, CAPPED +161.4 ps at SS; spare reach 24.0 um; DEF sha256 05dec922bd2d"
+rebuild-1062,2026-12-21,c14dd61,signoff,15.6,0,9.8,0,0,6152,25755,"release 2.0 of falakro_agg at 941 ps, RTL 518103a, working tree; SIGNOFF PASS 29 checks; power 51.86 mW; skew 19.8 ps; SLVT 5.15%; own checks 7 of 7; hand-off 8 of 8; EMPTY +285.5 ps, CAPPED +285.3 ps at SS; spare reach 23.9 um; DEF sha256 ee228ddcf81a"
+rebuild-1200,2026-12-21,c14dd61,signoff,16.7,0,10.4,0,0,6151,25432,"release 2.0 of falakro_agg_1200 at 833 ps, RTL 518103a, working tree; SIGNOFF PASS 29 checks; power 57.82 mW; skew 20.5 ps; SLVT 8.87%; own checks 7 of 7; hand-off 8 of 8; EMPTY +167.4 ps, CAPPED +161.4 ps at SS; spare reach 24.0 um; DEF sha256 05dec922bd2d"
