@@ -946,8 +946,8 @@ REVISION, spare cells and metal-only changes
 --------------------------------------------
 
 From release 1.3 the block reports its release at APB address 0x024
-(REVISION, read-only): 0x0103 in release 1.3 and 0x0104 in release 1.4,
-in both grades. Bits 15:8 are the major
+(REVISION, read-only): 0x0103 in release 1.3, 0x0104 in release 1.4
+and 0x0200 in release 2.0, in both grades. Bits 15:8 are the major
 and bits 7:0 the minor number. Read it once at bring-up to tell which
 layout a chip carries. Every write to it is refused with
 ``apb_pslverr``, and 0x020 stays unmapped.
@@ -998,21 +998,18 @@ that needs resizing or new buffers, any change on ``apb_clk`` state
 (the spare flops run on ``core_clk``), and anything that needs a new
 scan chain. Such changes need a new base layout.
 
-Drain flags (release 1.4)
--------------------------
+Drain flags
+-----------
 
-Release 1.4 is a metal-only change of release 1.3 in both grades. Every
-cell keeps its master, place and orientation, the outline, pins, pin
-order and power grid are those of release 1.3, and only the nets that
-the change reconnects are routed again. It gives two bits of the drain
-stream a meaning for the result merger (interface document, "Drain
-stream"):
+From release 1.4 two bits of the drain stream have a meaning for the
+result merger (interface document, "Drain stream"). Release 1.4 made
+them in metal on release 1.3, and release 2.0 has them in the RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - ``drain_tdata``
-     - Release 1.4
+     - Releases 1.4 and 2.0
      - Releases 1.0 to 1.3
    * - Bit 10, EMPTY
      - High when the beat's count is zero
@@ -1021,39 +1018,38 @@ stream"):
      - High on every beat of a drain whose batch dropped a row at the
        row cap (STATUS.CAPPED)
      - 0
-   * - Bits 15:12
+   * - Bit 12
+     - Index bit 10 from release 2.0, 0 on ``falakro_agg``
+     - 0
+   * - Bits 15:13
      - 0
      - 0
 
-REVISION reads 0x0104. A merger that ignores bits 15:10 sees no change,
-so the chip can mix both releases in one design. A merger that uses the
-flags can skip the add of an EMPTY beat without a compare of its own,
-and mark a truncated result from CAPPED without an APB read of every
-slice. It must still take every beat: EMPTY removes none, and
-``drain_tlast`` comes on the beat of group 1,023, which is EMPTY
-whenever no row hit that group. Both flags hold while ``drain_tready``
-is low, as the rest of ``drain_tdata`` does. After a core reset CAPPED
-reads 0, and EMPTY has no meaning until ``drain_tvalid`` rises.
+REVISION reads 0x0104 in release 1.4 and 0x0200 in release 2.0, and
+GROUPS at 0x028 reads 1,024 from release 2.0. A merger that ignores
+bits 15:10 sees no change on ``falakro_agg``, so the chip can mix its
+releases in one design. A merger that uses the flags can skip the add
+of an EMPTY beat without a compare of its own, and mark a truncated
+result from CAPPED without an APB read of every slice. It must still
+take every beat: EMPTY removes none, and ``drain_tlast`` comes on the
+beat of group 1,023, which is EMPTY whenever no row hit that group.
+Both flags hold while ``drain_tready`` is low, as the rest of
+``drain_tdata`` does. CAPPED reads 0 from the first cycle after a core
+reset, and EMPTY has no meaning until ``drain_tvalid`` rises.
 
-Both flags are combinational from registers, as the drain's other bits
-are: EMPTY is a zero test of the output register's count in fifteen
-spare gates, and CAPPED is the control unit's capped register through a
-spare inverter, each into the output buffer that drove the pin from a
-tie cell before. They keep the drain stream's output budget of 375 ps
-at SS in both grades. Your timing views, SPEF, netlist and GDS change
-with the release, and the LEF and pin-order files do not.
+In release 2.0 both flags are bits of the drain's output register under
+the pins, loaded with each beat, so every drain pin is driven from a
+register and the LEF and pin-order files are release 1.0's. Each timing
+model has clock arcs at bits 10 and 11. Their output slack at SS in
+release 2.0 is +285.5 ps (EMPTY) and +285.3 ps (CAPPED) at 1.0625 GHz
+and +167.4 ps and +161.4 ps at 1.2 GHz, against +46.0 ps and +29.3 ps
+of the metal form at 1.2 GHz (record "Release 2.0 of the 1,024-group
+block, both grades").
 
-The change took 16 spare cells from three clusters in each grade: 15
-from the drain's and bank 4's, which hold no NAND2, NOR2 or AND2 after
-it, and one inverter from the crossbar band's. They keep their other
-inverters and buffers, OR2, AOI22, OAI22, XOR2, XNOR2 and both
-flip-flops. A cluster that has given up a cell no longer counts toward
-the reach, so 920 design cells (1.0625 GHz) and 972 (1.2 GHz), around
-the drain's output register and under the crossbar's middle, now lie
-farther than 25 um from a complete cluster, the farthest at 38.4 um.
-The other 16 clusters are whole. The record of the change
-lists the spares left by cluster and kind, which is the budget of the
-next metal-only change.
+Release 2.0 places every spare cluster whole again, so the budget for a
+metal-only change of release 2.0 is the full one (see REVISION, spare
+cells and metal-only changes). The farthest design cell lies 23.9 um
+(1.0625 GHz) and 24.0 um (1.2 GHz) from a complete cluster.
 
 Known limits
 ------------
