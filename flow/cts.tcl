@@ -92,6 +92,7 @@ proc column_of {x} {
   return [expr {max(0, min($::lane_count - 1, int(($x - $::core_lx) / $::column_width)))}]
 }
 set port_gates {}
+set bank_gates {}
 foreach sink $sinks {
   set inst [$sink getInst]
   lassign [center $inst] x y
@@ -101,6 +102,9 @@ foreach sink $sinks {
   }
   set gate_output [$inst findITerm GCLK]
   if {$gate_output ne "NULL"} {
+    if {[regexp {^g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+      dict lappend bank_gates $bank $inst
+    }
     set gated [$gate_output getNet]
     set total 0
     set count 0
@@ -142,10 +146,15 @@ puts "$spare_flops spare flops marked do-not-touch"
 set ::clock_tree_built 1
 read_mode_constraints
 
-# Hang each SRAM port gate on its column's tap, as the bank gates are, and drive its SRAM clock pin through a buffer,
-# which stands for the bank's leaf buffer. The tree builder would balance the gate behind a leaf buffer of its own,
-# which left the pins up to 8 ps past their banks' registers after routing.
+# Hang each SRAM port gate on its column's tap, as the bank gates are, or beside its bank's gate on the net that drives
+# it, and drive its SRAM clock pin through a buffer, which stands for the bank's leaf buffer. The tree builder would
+# balance the gate behind a leaf buffer of its own, which left the pins up to 8 ps past their banks' registers after
+# routing.
 log_step "SRAM port gates"
+set sram_count [llength [instances_of $sram_master]]
+if {[llength $port_gates] != 2 * $sram_count} {
+  error "found [llength $port_gates] SRAM port gates for $sram_count $sram_master instances"
+}
 foreach gate $port_gates {
   if {![regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_(read|write)_gate} [$gate getName] -> bank port]} {
     error "no bank and port in [$gate getName]"
@@ -161,13 +170,23 @@ foreach gate $port_gates {
     error "[$gate getName] drives more than its SRAM clock pin"
   }
   set sram_pin [lindex $pins 0]
-  [$gate findITerm CLK] connect [lindex $taps [column_of [lindex [center [$sram_pin getInst]] 0]]]
+  if {$sram_port_gate_parent eq "bank"} {
+    if {![dict exists $bank_gates $bank] || [llength [dict get $bank_gates $bank]] != 1} {
+      error "no single register clock gate in bank $bank"
+    }
+    set bank_gate [dict get $bank_gates $bank]
+    set parent [[$bank_gate findITerm CLK] getNet]
+    $gate setLocation {*}[$bank_gate getLocation]
+  } else {
+    set parent [lindex $taps [column_of [lindex [center [$sram_pin getInst]] 0]]]
+  }
+  [$gate findITerm CLK] connect $parent
   $sram_pin disconnect
   lassign [$gate getLocation] x y
   set buffer_net [clock_buffer sram_clock_${bank}_$port [lindex $sram_clock_buffer_masters 0] $output $x $y]
   $sram_pin connect $buffer_net
 }
-puts "[llength $port_gates] SRAM port gates on their taps"
+puts "[llength $port_gates] SRAM port gates hung by $sram_port_gate_parent"
 
 estimate_parasitics -placement
 set pairs {}

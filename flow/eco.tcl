@@ -29,6 +29,29 @@ global_route -start_incremental
 log_step "SRAM clock pins"
 apply_swaps $::env(FLOW_SRAM_SWAPS)
 
+# Where the SRAM port gates stand beside their bank gates, hold the clock tree and those gates in place through the
+# repairs and their legalizing, so that only new and resized cells move. A port gate that grew otherwise pushed its bank
+# gate 4.7 um aside, which made the bank's registers 2 to 3.6 ps later than the SRAM clocks had just been sized for.
+set held {}
+if {$sram_port_gate_parent eq "bank"} {
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    set clock_cell [string match $sram_port_gate_pattern [string map {\\ ""} $name]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+
 # Lift the case analysis on the test ports while limits are repaired, because the timer gives a constant net no slew,
 # while sign-off still holds its buffer tree to the slew limit
 foreach {mode sdc} $timing_modes {
@@ -41,6 +64,10 @@ read_mode_constraints
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "[llength $held] clock cells held in place"
 check_placement
 connect_supplies
 

@@ -92,6 +92,21 @@ foreach sram $srams {
   } else {
     set x [expr {$x + ($m5_step - ($x + [dbu $width] - $m5_origin + $offset) % $m5_step) % $m5_step}]
   }
+
+  # Move a mirrored bank one more M5 pitch east where it would stand closer to its partner's back than the
+  # obstructions' spacing. The macro is 8 nm over a whole number of pitches, so a pair that keeps both pin edges on
+  # the track offset is 8 or 56 nm apart, and 8 nm breaks the spacing between their M1 to M3 obstructions.
+  if {$orientation eq "MY"} {
+    set partner [dbu [expr {$core_lx + ($column + 0.5) * $column_width - $width}]]
+    set partner [expr {$partner - ($partner - $m5_origin - $offset) % $m5_step}]
+    set spacing 0
+    foreach obstruction [[$sram getMaster] getObstructions] {
+      set spacing [expr {max($spacing, [[$obstruction getTechLayer] getSpacing])}]
+    }
+    if {$x - ($partner + [dbu $width]) < $spacing} {
+      incr x $m5_step
+    }
+  }
   set x [microns $x]
   place_macro -macro_name $name -location [list $x $core_ly] -orientation $orientation -exact
   $sram setPlacementStatus FIRM

@@ -172,8 +172,9 @@ proc sram_clock_buffers {} {
       lappend found [list $bank $port $gate $inst $pin]
     }
   }
-  if {[llength $found] != 2 * $::lane_count} {
-    error "found [llength $found] SRAM clock buffers, expected [expr {2 * $::lane_count}]"
+  set expected [expr {2 * [llength [instances_of $::sram_master]]}]
+  if {[llength $found] != $expected} {
+    error "found [llength $found] SRAM clock buffers, expected $expected"
   }
   return $found
 }

@@ -139,10 +139,12 @@ set clock_spine_above_macros 1.0
 set clock_max_skew 40
 set clock_cluster_size 20
 
-# SRAM port gates hang on their column's tap, each with one buffer to its SRAM clock pin. The clock tree stage picks
-# their sizes from these lists on estimated wires, aiming at this share of the bank's register spread at SS and FF. The
-# skew report's timer picks them again on the routed wires, and the flavors once more after the ECO.
+# SRAM port gates hang on their column's tap (tap) or on their bank gate's net (bank), each with one buffer to its SRAM
+# clock pin. The clock tree stage picks their sizes from these lists on estimated wires, aiming at this share of the
+# bank's register spread at SS and FF. The skew report's timer picks them again on the routed wires, and the flavors
+# once more after the ECO.
 set sram_port_gate_pattern {g_bank*.u_sram.u_*_gate.u_icg}
+set sram_port_gate_parent tap
 set sram_port_gate_masters {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set sram_clock_buffer_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set sram_clock_flavors {R L SL}

@@ -16,3 +16,9 @@ set spare_cluster_rows 6
 set spare_lane_clusters 2
 set spare_queue_offset_um 12.0
 set spare_channel_height 0.5
+
+# Clock tree. Taps carry up to 300 sinks, so the tree builder puts most bank gates behind a leaf buffer. Each SRAM port
+# gate is therefore moved beside its own bank's gate and hung on the same net. On the tap, its pin led the bank's
+# registers by up to 2.3 ps at FF with every choice of cells, and a gate left where placement had put it, 11 um from
+# its pin, made the pin trail them.
+set sram_port_gate_parent bank

@@ -18,6 +18,10 @@ UTILIZATION_TOLERANCE = 0.01
 # The kit's tap step gives a row piece narrower than this only its end caps, which are taps too
 SHORT_ROW_UM = 14.0
 
+# Least gap between the backs of a bank pair: the kit's M1 to M3 corner spacing, since the macro's obstructions cover
+# those layers to its edges
+PAIR_GAP_UM = 0.020
+
 
 class Check:
     def __init__(self):
@@ -198,8 +202,12 @@ def check_macros(check, placed, settings, sizes, slots):
             check.expect(line - track_pitch - 1e-3 <= edges[2] <= line + 1e-3,
                          f"bank {bank} east edge {edges[2]:.3f} within an M5 pitch west of {line:.3f} in column {lane}")
         else:
-            check.expect(line - 1e-3 <= edges[0] <= line + track_pitch + 1e-3,
-                         f"bank {bank} west edge {edges[0]:.3f} within an M5 pitch east of {line:.3f} in column {lane}")
+            # A mirrored bank takes one more pitch where it would stand too close to its partner's back
+            partner = box(macros[bank - 1][1], sizes) if bank - 1 in macros else None
+            gap = edges[0] - partner[2] if partner else float("inf")
+            check.expect(line - 1e-3 <= edges[0] <= line + 2 * track_pitch + 1e-3 and gap >= PAIR_GAP_UM - 1e-6,
+                         f"bank {bank} west edge {edges[0]:.3f} within two M5 pitches east of {line:.3f} in column "
+                         f"{lane}, {gap * 1000:.0f} nm from bank {bank - 1} (least {PAIR_GAP_UM * 1000:.0f} nm)")
 
         # The pins' edge, where the macro stands, lies a set distance from an M5 track, on the macro's side
         pin_edge, side = (edges[0], "west") if orient == "N" else (edges[2], "east")

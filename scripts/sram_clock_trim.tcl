@@ -32,8 +32,9 @@ foreach buffer [get_cells sram_clock_*] {
   set sram_pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] -filter "direction == input"]
   lappend cells [list [get_full_name $buffer] [get_full_name $gate] [get_full_name $sram_pin]]
 }
-if {[llength $cells] != 2 * $lane_count} {
-  error "found [llength $cells] SRAM clock buffers, expected [expr {2 * $lane_count}]"
+set expected [expr {2 * [llength [get_cells -filter "ref_name == $sram_master" *]]}]
+if {[llength $cells] != $expected} {
+  error "found [llength $cells] SRAM clock buffers, expected $expected"
 }
 
 proc midway {pin} {
