@@ -436,9 +436,10 @@ pin-order: $(FINAL)/$(DESIGN)_pins.csv
 $(FINAL)/$(DESIGN)_pins.csv: $(FINAL)/$(DESIGN).def scripts/pin_order.py
 	python3 scripts/pin_order.py $< $@ --expect 868
 
+SIGNOFF_FLAGS ?=
 signoff: gds views pin-order
 	@status=0; \
-	signoff run signoff/$(CONFIG).toml || status=1; \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-report || status=1; \
 	$(MAKE) --no-print-directory skew || status=1; \
 	$(MAKE) -q check-own >/dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) --no-print-directory check-own || status=1; fi; \
