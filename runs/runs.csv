@@ -34,3 +34,6 @@ release-1.4-1200-repeat,2026-12-21,d937031,metal ECO,16.7,0,9.9,0,0,6241,25895,"
 2k-first-placement,2026-12-21,518103a,placement,39.6,0,16.7,,,,37242,"falakro_agg_2k, die 259.20 by 64.80 um at 54.2%; SS with derates and uncertainty, ideal clocks; instances include taps, spares and macros; spare reach 24.3 um; flow IR estimate VDD 1.60% VSS 0.74%"
 rebuild-1062,2026-12-21,c14dd61,signoff,15.6,0,9.8,0,0,6152,25755,"release 2.0 of falakro_agg at 941 ps, RTL 518103a, working tree; SIGNOFF PASS 29 checks; power 51.86 mW; skew 19.8 ps; SLVT 5.15%; own checks 7 of 7; hand-off 8 of 8; EMPTY +285.5 ps, CAPPED +285.3 ps at SS; spare reach 23.9 um; DEF sha256 ee228ddcf81a"
 rebuild-1200,2026-12-21,c14dd61,signoff,16.7,0,10.4,0,0,6151,25432,"release 2.0 of falakro_agg_1200 at 833 ps, RTL 518103a, working tree; SIGNOFF PASS 29 checks; power 57.82 mW; skew 20.5 ps; SLVT 8.87%; own checks 7 of 7; hand-off 8 of 8; EMPTY +167.4 ps, CAPPED +161.4 ps at SS; spare reach 24.0 um; DEF sha256 05dec922bd2d"
+2k-route-1,2026-12-21,47966f7,detailed route,,,,0,39,,,"falakro_agg_2k first detailed route: 6 markers between mirrored macro backs 8 nm apart, 30 M4 at SRAM pins, 3 M6 shorts; ECO extraction stopped on 15 shorted nets"
+2k-close-1,2026-12-21,47966f7,signoff,32.7,0,11.1,0,0,,,"falakro_agg_2k with pairs 56 nm apart and port gates on the taps; sign-off timing and layout; four SRAM clock pins 1.4 to 2.3 ps ahead of their banks at FF; skew 39.3 ps"
+2k-close-2,2026-12-21,47966f7,signoff,20.7,0,11.3,0,0,10163,38097,"falakro_agg_2k with port gates beside their bank gates; sign-off timing and layout 14 passed, logic and decks 7 passed; skew 35.2 ps; power 78.4 mW (estimate); IR 1.11%; SLVT 5.66%"
