@@ -434,7 +434,7 @@ skew: $(FINAL)/$(DESIGN).def
 # Pin order for the column-scan block and the result merger
 pin-order: $(FINAL)/$(DESIGN)_pins.csv
 $(FINAL)/$(DESIGN)_pins.csv: $(FINAL)/$(DESIGN).def scripts/pin_order.py
-	python3 scripts/pin_order.py $< $@ --expect 868
+	python3 scripts/pin_order.py $< $@ --expect 868 --design $(DESIGN)
 
 SIGNOFF_FLAGS ?=
 signoff: gds views pin-order

@@ -14,8 +14,9 @@ PLACED_IMAGE := doc/placed_2k.png
 PLACED_IMAGE_WIDTH := 1120
 PLACED_IMAGE_BYTES := 450000
 
-# Final DEF of release 2.0, which a clean checkout must rebuild byte for byte
-RELEASE_DEF_SHA256 :=
+# Final DEF of release 2.0 (run signoff-2k), which a clean checkout must rebuild byte for byte, and from which a
+# metal-only change of the derivative starts
+RELEASE_DEF_SHA256 := 8f6501867f88465a2658e50551ac1740c69e29860ff788ece512c92e1d37116b
 
 # Workload power in mW: reported, with no target of its own
 POWER_TARGET_MW :=
