@@ -1051,6 +1051,113 @@ metal-only change of release 2.0 is the full one (see REVISION, spare
 cells and metal-only changes). The farthest design cell lies 23.9 um
 (1.0625 GHz) and 24.0 um (1.2 GHz) from a complete cluster.
 
+The 2,048-group derivative
+--------------------------
+
+``falakro_agg_2k`` is a macro of its own, built from the same RTL with
+sixteen banks (``make BLOCK=falakro_agg_2k``, views by ``make handoff
+BLOCK=falakro_agg_2k`` in ``build/handoff_2k``). It has the block's
+ports, clocks, modes, port budgets and pin order on each edge, on a
+longer strip, so it takes the place of a 1,024-group slice in a query
+pipe whose group-by has up to 2,048 groups. Its views name the cell
+``falakro_agg_2k``, so a chip can hold both slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``falakro_agg_2k``
+   * - Outline
+     - 259.20 um by 64.80 um (16,796.2 um2), core 258.12 um by
+       63.72 um
+   * - SRAMs
+     - sixteen ``fakeregfile_128x64`` on the south edge, two back to
+       back under each lane column, the even bank in N and the odd one
+       in FN
+   * - Final DEF of release 2.0, sha256
+     - ``8f6501867f88465a2658e50551ac1740c69e29860ff788ece512c92e1d37116b``
+   * - Cells
+     - 36,942 design cells and 1,155 spare cells
+   * - ``core_clk``, ``apb_clk``
+     - 941 ps and 10 ns, as the block's 1.0625 GHz grade
+   * - Clock skew, SRAM pins counted
+     - 34.4 ps at SS, 23.5 ps at FF (80 ps allowed)
+   * - Workload power (estimate)
+     - 78.4 mW, of which the SRAMs take 67.2 mW
+   * - Static IR drop, 3 mW a macro (estimate)
+     - 1.11% on VDD and 0.67% on VSS
+
+Pins
+~~~~
+
+The derivative has the block's 868 signal pins in the block's order on
+each edge, and a VDD and a VSS pin on M9. Only the places differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span and spacing
+   * - North
+     - M5
+     - 650
+     - x from 0.732 to 258.444 um, 0.384 to 0.432 um apart,
+       ``row_valid`` at x = 129.420 um and ``row_ready`` at 129.804 um
+   * - South
+     - M5
+     - 99
+     - x from 123.036 to 136.188 um, 0.096 to 0.144 um apart, over the
+       middle row between banks 7 and 8, ``drain_tvalid``,
+       ``drain_tready`` and ``drain_tlast`` at 129.468, 129.612 and
+       129.756 um
+   * - West
+     - M4
+     - 119
+     - y from 0.792 to 64.008 um, 0.528 to 0.576 um apart,
+       ``core_clk`` at y = 20.616 um
+
+The pin-order files of the hand-off give every place. A column-scan
+block or result merger built for the 1,024-group slice's pitch does
+not abut the derivative, so each neighbour needs its own edge for it.
+
+Drain stream, GROUPS and REVISION
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain sends 2,048 beats, ``drain_tlast`` on group 2,047. The group
+index is ``drain_tdata[12]`` joined to ``drain_tdata[9:0]``, and EMPTY
+and CAPPED stay in bits 10 and 11, so a result merger that reads the
+11-bit index reads both slices alike. A merger that reads only bits 9:0
+sees index 0 again at the 1,025th beat and, by the restart rule, would
+discard groups 0 to 1,023 (interface document, "Drain stream"). GROUPS
+at 0x028 reads 2,048 and REVISION 0x0200. The radixes run from 1 to
+2,048, and START is refused above a product of 2,048. Each timing model
+has clock arcs at ``drain_tdata[10]``, ``[11]`` and ``[12]``.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clock enters on the west edge, runs unloaded to the middle of the
+strip and is balanced from there, as in the block. Each SRAM port gate
+hangs beside its bank's register clock gate, on the net that drives it,
+since the derivative's column taps carry up to 294 sinks (record "Clock
+tree, routing and closure of the 2,048-group derivative"). The supply
+straps on M8 and M9 keep the block's pitches over the longer strip. The
+sixteen macros take 48 mW of the IR estimate, 1.5 times the block's
+macro current per um of strip.
+
+Spare budget
+~~~~~~~~~~~~
+
+The derivative carries 35 clusters of 33 spare cells (1,155 in all):
+two in each lane column, side by side 12 um above the bus registers, one
+in each bank's channel at half the SRAM height, one at the crossbar's
+middle, one at the drain and one at the west end, with the REVISION tie
+pairs at the west end. The clusters are six rows tall. Every design
+cell lies within 24.3 um of a complete cluster, so a metal-only change
+of the derivative starts with the whole budget.
+
 Known limits
 ------------
 
