@@ -664,6 +664,18 @@ a die of 259.20 um by 64.80 um with a core of 258.12 um by 63.72 um, at
 - The power grid is the block's, at the same pitches, over the longer
   strip. With 3 mW for each macro (48 mW in all) the flow's static
   estimate at the first placement gave 1.60% on VDD and 0.74% on VSS.
+- The macro is 8 nm over a whole number of M5 pitches, so a pair that
+  keeps both pin edges at the block's offset from an M5 track stands
+  8 nm or 56 nm apart. At 8 nm the macros' obstructions break their
+  spacing, so a mirrored bank moves one more pitch east and every pair
+  stands 56 nm apart.
+- The clock runs unloaded from the west pin to the middle of the strip
+  and is balanced from there, as in the block. The column taps carry up
+  to 294 sinks, so the tree builder puts most bank gates behind a leaf
+  buffer, and an SRAM port gate on the tap would lead its bank's
+  registers by up to 2.3 ps at FF. Each port gate therefore stands
+  beside its bank's gate, on the net that drives it, with one buffer to
+  its SRAM clock pin.
 
 At the first placement the channels are 59 to 69% full and the middle
 row, which also holds the drain's output register, 68.6%.
