@@ -24,7 +24,8 @@ EQ_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out \
 	--lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(addprefix --lib ,$(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib.gz)) \
 	--lib $(LIB_DIR)/fakeregfile_128x64.lib \
 	-I $(abspath rtl) --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES))
-EQ_JOB = sed "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+EQ_JOB = sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" -e "s|@TOP@|$(DESIGN)|" tools/eqcheck.yaml \
+	> $(EQ_DIR)/job.yaml
 EQ_CHECK = cd $(EQ_DIR) && eqcheck --config job.yaml
 EQ_SUMMARY = grep -h "Verdict"
 
