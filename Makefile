@@ -111,7 +111,7 @@ define run_logged
 	@mkdir -p $(LOGS)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(2) > $(abspath $(LOGS))/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	$(2) > $(abspath $(LOGS))/$(1).log 2>&1 || { tail -30 $(abspath $(LOGS))/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
