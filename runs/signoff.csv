@@ -71,3 +71,21 @@ falakro_agg_1200-drain_flags,setup_slack_ns,0.016747
 falakro_agg_1200-drain_flags,synth_cells,20909
 falakro_agg_1200-drain_flags,timed_endpoints,22344
 falakro_agg_1200-drain_flags,wire_length_um,198695
+falakro_agg_2k,bench_cycles,11050
+falakro_agg_2k,bench_hot_rows_per_cycle,1
+falakro_agg_2k,bench_uniform_rows_per_lane_cycle,0.6988
+falakro_agg_2k,bench_workload_from_ns,1117
+falakro_agg_2k,bench_workload_to_ns,3810.1
+falakro_agg_2k,cell_area_um2,5668.81
+falakro_agg_2k,core_area_um2,16447.4
+falakro_agg_2k,die_area_um2,16796.2
+falakro_agg_2k,excepted_endpoints,874
+falakro_agg_2k,exceptions,12
+falakro_agg_2k,hold_slack_ns,0.011328
+falakro_agg_2k,max_delays_ns,10.941
+falakro_agg_2k,period_ns,0.941
+falakro_agg_2k,power_mw,78.4183
+falakro_agg_2k,setup_slack_ns,0.020666
+falakro_agg_2k,synth_cells,29730
+falakro_agg_2k,timed_endpoints,31598
+falakro_agg_2k,wire_length_um,353785
