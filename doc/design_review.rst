@@ -651,9 +651,11 @@ crossbar, the drain and GROUPS) before the derivative's first placement.
        taps only as its end caps, which are the kit's tap cells, so no
        site is more than 6.6 um from a tap. The derivative's floorplan
        check takes 6 um as its least row piece, with that reason in its
-       settings, and checks that every short piece has its taps.
+       settings, and checks that every short piece has its taps. The
+       routed trial found the mirrored pairs 8 nm apart, under the
+       macros' obstruction spacing, and they now stand 56 nm apart.
      - The derivative's floorplan check, early sign-off's tap check, and
-       the routed derivative's DRC at the SRAM pins
+       the routed derivative's router and sign-off DRC (0 markers)
    * - G2
      - One spare cluster a lane column, 3 um above the bus registers,
        leaves the top of the derivative's 65 um strip out of reach: the
