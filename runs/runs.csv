@@ -37,3 +37,4 @@ rebuild-1200,2026-12-21,c14dd61,signoff,16.7,0,10.4,0,0,6151,25432,"release 2.0 
 2k-route-1,2026-12-21,47966f7,detailed route,,,,0,39,,,"falakro_agg_2k first detailed route: 6 markers between mirrored macro backs 8 nm apart, 30 M4 at SRAM pins, 3 M6 shorts; ECO extraction stopped on 15 shorted nets"
 2k-close-1,2026-12-21,47966f7,signoff,32.7,0,11.1,0,0,,,"falakro_agg_2k with pairs 56 nm apart and port gates on the taps; sign-off timing and layout; four SRAM clock pins 1.4 to 2.3 ps ahead of their banks at FF; skew 39.3 ps"
 2k-close-2,2026-12-21,47966f7,signoff,20.7,0,11.3,0,0,10163,38097,"falakro_agg_2k with port gates beside their bank gates; sign-off timing and layout 14 passed, logic and decks 7 passed; skew 35.2 ps; power 78.4 mW (estimate); IR 1.11%; SLVT 5.66%"
+signoff-2k,2026-12-21,993e803,signoff,20.7,0,11.3,0,0,10163,38097,"release 2.0 of falakro_agg_2k, RTL 518103a, working tree, 8 threads; SIGNOFF PASS 28 checks with --record; power 78.42 mW (estimate, SRAMs 67.23); skew 34.4 ps SS, 23.5 ps FF; SLVT 5.66%; utilization 54.2%; spare reach 24.3 um; own checks 7 of 7; DEF sha256 8f6501867f88, equal to the closure run at 4 threads"

@@ -43,9 +43,10 @@ report, a review or a failing test.
 
 ## Targets and results
 
-The figures come from the working-tree runs rebuild-1062, rebuild-1200
-and signoff-2k of release 2.0. Figures that rest on the SRAMs'
-typical-only views are estimates.
+The figures come from the working-tree runs rebuild-1062 and
+rebuild-1200 (commit c14dd61) and signoff-2k (commit 993e803) of
+release 2.0, whose final layouts the release checksums hold. Figures
+that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Required | `falakro_agg` | `falakro_agg_1200` | `falakro_agg_2k` |
 |---|---|---|---|---|
