@@ -705,6 +705,49 @@ The longer strip stretches the wires that must cross it in one cycle.
      - Within a lane column
      - +41.9 ps
 
+The derivative's sizes and margins, beside the block's where they
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - ``falakro_agg_2k``
+   * - Row input port to lane input register
+     - 941 - 425 - 28
+     - 488 ps, as the block
+   * - Drain output register to port
+     - 941 - 375 - 28
+     - 538 ps, as the block
+   * - Accumulate loop
+     - 941 - 28 - 240 (SRAM clock-to-output with its 10%)
+     - 673 ps for mux, add and setup, as the block
+   * - Lane bus to bank B, one cycle
+     - Lane 0 to bank 15, 7/8 of 258 um
+     - about 230 um (block 175 um)
+   * - Request, grant and pop, one cycle
+     - An outer lane to the middle arbiters and back
+     - about 130 um each way (block 100 um)
+   * - Drain read select
+     - Sixteen banks over 258 um into the middle row
+     - 16:1 (block 8:1)
+   * - Skew within ``core_clk``
+     - SRAM clock pins counted
+     - 80 ps
+   * - Static IR drop
+     - 2.5% of the supply, 3 mW for each of 16 SRAMs (48 mW)
+     - 2.5% per rail
+   * - Starting utilization
+     - Cells and macros over the core
+     - 54% (54.2% at 259.20 by 64.80 um)
+   * - Cells
+     - Twice the planned 37,000 placed
+     - at most 74,000
+   * - SLVT share
+     - The product's leakage budget
+     - 28% of cells
+
 Bank grant to write-back takes four cycles, as in the block, and the
 fifth stays in reserve for a transport register on the lane bus. At the
 first placement, with scan flops, clock gates, derates and uncertainty,
