@@ -38,3 +38,7 @@ rebuild-1200,2026-12-21,c14dd61,signoff,16.7,0,10.4,0,0,6151,25432,"release 2.0 
 2k-close-1,2026-12-21,47966f7,signoff,32.7,0,11.1,0,0,,,"falakro_agg_2k with pairs 56 nm apart and port gates on the taps; sign-off timing and layout; four SRAM clock pins 1.4 to 2.3 ps ahead of their banks at FF; skew 39.3 ps"
 2k-close-2,2026-12-21,47966f7,signoff,20.7,0,11.3,0,0,10163,38097,"falakro_agg_2k with port gates beside their bank gates; sign-off timing and layout 14 passed, logic and decks 7 passed; skew 35.2 ps; power 78.4 mW (estimate); IR 1.11%; SLVT 5.66%"
 signoff-2k,2026-12-21,993e803,signoff,20.7,0,11.3,0,0,10163,38097,"release 2.0 of falakro_agg_2k, RTL 518103a, working tree, 8 threads; SIGNOFF PASS 28 checks with --record; power 78.42 mW (estimate, SRAMs 67.23); skew 34.4 ps SS, 23.5 ps FF; SLVT 5.66%; utilization 54.2%; spare reach 24.3 um; own checks 7 of 7; DEF sha256 8f6501867f88, equal to the closure run at 4 threads"
+release-2.0,2026-12-21,5518c37,signoff,15.6,0,9.8,0,0,6152,25755,"falakro_agg of release 2.0 from a fresh clone of 5518c37 into an empty build folder, 8 threads: make signoff 12.0 min, SIGNOFF PASS 29 checks, power 51.86 mW, skew 19.8 ps, own checks 7 of 7, DEF equal to ee228ddcf81a; make handoff 8 of 8"
+release-2.0-1200,2026-12-21,5518c37,signoff,16.7,0,10.4,0,0,6151,25432,"falakro_agg_1200 in the checkout of release-2.0: make signoff 11.3 min, SIGNOFF PASS 29 checks, power 57.82 mW, skew 20.5 ps, own checks 7 of 7, DEF equal to 05dec922bd2d; make handoff 8 of 8"
+release-2.0-2k,2026-12-21,5518c37,signoff,20.7,0,11.3,0,0,10163,38097,"falakro_agg_2k in the checkout of release-2.0: make signoff 16.1 min, SIGNOFF PASS 29 checks with the record, power 78.42 mW reported, skew 34.4 ps, own checks 7 of 7, DEF equal to 8f6501867f88; make handoff 7 of 7"
+ci-2.0,2026-12-21,5518c37,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 5518c37 beside the release run: 17 of 17 steps in 11.4 min, bench, flow to placement, equivalence, floorplan check and early sign-off of all three designs"

@@ -30,7 +30,7 @@ The derivative's placed picture is `doc/placed_2k.png`.
 
 | Release | Designs | Commit and command | Record |
 |---|---|---|---|
-| 2.0 | all three, the drain flags in RTL, GROUPS at 0x028, REVISION 0x0200 | see below, `make signoff` and `make handoff` with `GRADE=1200` or `BLOCK=falakro_agg_2k` | `runs/2026-12-21-release-2.0.rst` |
+| 2.0 | all three, the drain flags in RTL, GROUPS at 0x028, REVISION 0x0200 | 5518c37, `make signoff` and `make handoff`, with `GRADE=1200` or `BLOCK=falakro_agg_2k` | `runs/2026-12-21-release-2.0.rst` |
 | 1.4 | both grades of the block, a metal-only change of 1.3: EMPTY and CAPPED, REVISION 0x0104 | d937031, `make release-1.4` | `runs/2026-12-21-release-1.4.rst` |
 | 1.3 | 1.0625 GHz and 1.2 GHz | b5ee260 | `runs/2026-12-21-release-1.3.rst` |
 | 1.2 | 1.0625 GHz and 1.2 GHz | aafa745 | `runs/2026-12-21-release-1.2.rst` |
@@ -72,11 +72,12 @@ that rest on the SRAMs' typical-only views are estimates.
 
 ## What is closed and what is open
 
-Release 2.0 is signed off in all three designs in the working tree:
-each gave SIGNOFF PASS with every check, in both modes at the slow,
-typical and fast corners, and the power report, the skew report, every
-own check and the hand-off passed. The clean-checkout runs are in the
-release record. Nothing is pending in `signoff/`. Sign-off does not
+Release 2.0 is signed off in all three designs: from a clean checkout
+of 5518c37, each gave SIGNOFF PASS with every check, in both modes at
+the slow, typical and fast corners, rebuilt the release's final DEF
+byte for byte, and passed the power report, the skew report, every own
+check and the hand-off (`runs/2026-12-21-release-2.0.rst`). Nothing is
+pending in `signoff/`. Sign-off does not
 judge the following, which the records detail:
 
 - Power, IR drop and SRAM paths are estimates, and the SRAMs are black
