@@ -66,3 +66,28 @@ The grid check failed once on a real input: run after global placement,
 it found VDD and VSS cut into over 300 parts, because port buffers stood
 at their pins, off the rows. It now runs on the grid stage, where every
 placed cell is legal, and again on the placed design.
+
+Release 2.0 checks
+------------------
+
+The flow's static IR estimate at placement (``CHECKS=ir``) was run on
+the derivative's placed design with a copy of its limits that allowed
+1.0% instead of 2.5%::
+
+  FAIL VDD drops 1.59%, over 1.0%
+  FAIL VSS drops 1.16%, over 1.0%
+  2 flow checks failed on 3_4_place
+
+It exited with 1. The scan shift check was run on the derivative's
+final netlist without the bench define that picks its top, so that the
+testbench instantiated ``falakro_agg``::
+
+  /work/main/tb/scan_shift_tb.sv:40: error: no module, interface, program or primitive is named falakro_agg
+  scan shift: 0 of 16 chains reported, 0 broken [], 7155 flops, 0.2 s
+  scan shift check failed
+
+It exited with 1. The derivative's floorplan check failed on a copy of
+its placed DEF with bank 3 turned to N, on the orientation and on the
+pin-to-track offset, and exited with 1. The bench's new checks were
+each seen failing on a broken copy of the RTL (record "Model and bench
+of release 2.0").
