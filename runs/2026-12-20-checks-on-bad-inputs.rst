@@ -82,7 +82,7 @@ It exited with 1. The scan shift check was run on the derivative's
 final netlist without the bench define that picks its top, so that the
 testbench instantiated ``falakro_agg``::
 
-  /work/main/tb/scan_shift_tb.sv:40: error: no module, interface, program or primitive is named falakro_agg
+  tb/scan_shift_tb.sv:40: error: no module, interface, program or primitive is named falakro_agg
   scan shift: 0 of 16 chains reported, 0 broken [], 7155 flops, 0.2 s
   scan shift check failed
 
