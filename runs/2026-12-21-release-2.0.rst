@@ -60,6 +60,11 @@ byte. The derivative's sign-off included the record check against the
 figures that signoff-2k recorded, and its setup slack at SS is +20.7 ps
 and hold at FF +11.3 ps.
 
+``make port-report BLOCK=falakro_agg_2k`` in the same checkout gave the
+derivative's drain outputs at SS: EMPTY +311.9 ps, CAPPED +305.9 ps,
+index bit 10 +261.2 ps, count +263.0 ps and sum +231.3 ps, with the flag
+registers' clocks 0.2 ps and 0.0 ps from the mean arrival.
+
 The own checks are the scan shift through every chain, the four-state
 reset simulation with CAPPED counted, the SLVT share, the starting
 utilization, the spare cells with the REVISION wiring against 0x0200,

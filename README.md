@@ -53,7 +53,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
 | Setup, core_clk at SS, routed, 3% uncertainty | slack not negative | 941 ps, +15.6 ps | 833 ps, +16.7 ps | 941 ps, +20.7 ps |
 | Hold at FF, 8 ps uncertainty | slack not negative | +9.8 ps | +10.4 ps | +11.3 ps |
-| Row inputs 425 ps, drain outputs 375 ps, APB 5 ns outside | met at SS and FF | met; EMPTY +285.5 ps, CAPPED +285.3 ps at SS | met; EMPTY +167.4 ps, CAPPED +161.4 ps at SS | met |
+| Row inputs 425 ps, drain outputs 375 ps, APB 5 ns outside | met at SS and FF | met; EMPTY +285.5 ps, CAPPED +285.3 ps at SS | met; EMPTY +167.4 ps, CAPPED +161.4 ps at SS | met; EMPTY +311.9 ps, CAPPED +305.9 ps, bit 12 +261.2 ps at SS |
 | Skew within core_clk, SRAM pins counted | 80 ps | 19.8 ps at SS, 13.4 at FF | 20.5 ps at SS, 15.6 at FF | 34.4 ps at SS, 23.5 at FF |
 | Uniform throughput (bench; model in `runs/model_throughput.rst`) | 0.5 rows a lane a cycle | 0.5525 (model 0.550) | 0.5525 (model 0.550) | 0.6988 (model 0.702) |
 | Hot-group throughput | 1 row a cycle | 1.000 | 1.000 | 1.000 |
