@@ -607,7 +607,10 @@ reach. The lanes set a second limit of eight rows a cycle, one beat. In
 practice they take about 4.4 rows a cycle even with all eight banks of
 ``falakro_agg`` evenly loaded, because a lane whose head row waits for a
 busy bank holds back the rows behind it. Sixteen banks spread the same
-rows thinner, so ``falakro_agg_2k`` takes more.
+rows thinner, so ``falakro_agg_2k`` takes more: 5.62 rows a cycle (0.702
+rows a lane a cycle) with every group of the 2,048 equally likely, in
+the reference model's run of 100,000 cycles with seed 1. When every row
+hits one group, either slice takes 1 row a cycle.
 
 The figures in the rest of this section are those of ``falakro_agg``.
 It aggregates at least half a row a lane a cycle (4 rows a cycle
