@@ -42,3 +42,4 @@ release-2.0,2026-12-21,5518c37,signoff,15.6,0,9.8,0,0,6152,25755,"falakro_agg of
 release-2.0-1200,2026-12-21,5518c37,signoff,16.7,0,10.4,0,0,6151,25432,"falakro_agg_1200 in the checkout of release-2.0: make signoff 11.3 min, SIGNOFF PASS 29 checks, power 57.82 mW, skew 20.5 ps, own checks 7 of 7, DEF equal to 05dec922bd2d; make handoff 8 of 8"
 release-2.0-2k,2026-12-21,5518c37,signoff,20.7,0,11.3,0,0,10163,38097,"falakro_agg_2k in the checkout of release-2.0: make signoff 16.1 min, SIGNOFF PASS 29 checks with the record, power 78.42 mW reported, skew 34.4 ps, own checks 7 of 7, DEF equal to 8f6501867f88; make handoff 7 of 7"
 ci-2.0,2026-12-21,5518c37,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 5518c37 beside the release run: 17 of 17 steps in 11.4 min, bench, flow to placement, equivalence, floorplan check and early sign-off of all three designs"
+ci-2.0-docs,2026-12-21,59cd55a,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 59cd55a, which adds only documents and records to release 2.0, on an idle machine: 17 of 17 steps in 9.5 min"
