@@ -76,3 +76,8 @@ min = 0.5
 [[goal]]
 figure = "bench_hot_rows_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: a die of 259.20 um by 64.80 um, 54% starting utilization with sixteen macros
+[[goal]]
+figure = "die_area_um2"
+max = 16796.2
