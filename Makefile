@@ -2,13 +2,13 @@
 
 THREADS ?= 8
 
-# Design: falakro_agg, the 1,024-group block, in one of two speed grades (1062 for 1.0625 GHz, 1200 for 1.2 GHz), or
-# falakro_agg_2k, the 2,048-group derivative at 1.0625 GHz. Each has its own sign-off configuration, core_clk period,
-# settings and build folder, and all share the RTL, constraints and scripts.
+# Design: falakro_agg, the 1,024-group block, or falakro_agg_2k, the 2,048-group derivative, each in one of two speed
+# grades (1062 for 1.0625 GHz, 1200 for 1.2 GHz). Each has its own sign-off configuration, core_clk period, settings
+# and build folder, and all share the RTL, constraints and scripts.
 BLOCK ?= falakro_agg
 GRADE ?= 1062
 ifeq ($(BLOCK),falakro_agg_2k)
-override GRADE := 2k
+override GRADE := $(if $(filter 1200 2k_1200,$(GRADE)),2k_1200,2k)
 endif
 include grades/$(GRADE).mk
 BUILD := build/flow$(GRADE_SUFFIX)
@@ -50,14 +50,15 @@ LOGS := $(BUILD)/logs
 
 all: final
 
-# Continuous integration: every step runs, and the summary counts them. The 1.2 GHz grade and the derivative repeat
-# the steps that hang on their bench, synthesis and placement.
+# Continuous integration: every step runs, and the summary counts them. The block's 1.2 GHz grade and both grades of
+# the derivative repeat the steps that hang on their bench, synthesis and placement.
 CI_STEPS := model-test replay bench ci-flow equivalence check-floorplan early
 CI_DESIGN_STEPS := bench ci-flow equivalence check-floorplan early
+CI_GRADES := 1200 2k 2k_1200
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(addprefix 1200:,$(CI_DESIGN_STEPS)) $(addprefix 2k:,$(CI_DESIGN_STEPS)); do \
-		case $$step in 1200:*) grade=1200 ;; 2k:*) grade=2k ;; *) grade=1062 ;; esac; \
+	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix $(grade):,$(CI_DESIGN_STEPS))); do \
+		case $$step in *:*) grade=$${step%%:*} ;; *) grade=1062 ;; esac; \
 		if $(MAKE) --no-print-directory GRADE=$$grade $${step#*:}; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \

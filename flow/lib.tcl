@@ -3,9 +3,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 
-# A speed grade's own settings, read last, override the shared ones
-if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-  source $::env(FLOW_GRADE_SETTINGS)
+# A design's and speed grade's own settings, read last and in order, override the shared ones
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  foreach grade_settings $::env(FLOW_GRADE_SETTINGS) {
+    source $grade_settings
+  }
 }
 
 set build_dir $::env(FLOW_BUILD)

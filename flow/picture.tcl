@@ -1,8 +1,10 @@
 # Picture settings
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-  source $::env(FLOW_GRADE_SETTINGS)
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  foreach grade_settings $::env(FLOW_GRADE_SETTINGS) {
+    source $grade_settings
+  }
 }
 
 # Read the cell views and a layout

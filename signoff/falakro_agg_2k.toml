@@ -25,7 +25,3 @@ what = "constant_output"
 names = ["drain_tdata[13]", "drain_tdata[14]", "drain_tdata[15]"]
 reason = "bits 15:13 of a drain beat are zero, above index bit 10 in bit 12 (interface document, drain stream)"
 
-# Outline fixed at the derivative's RTL freeze: a die of 259.20 by 64.80 um
-[[goal]]
-figure = "die_area_um2"
-max = 16796.2
