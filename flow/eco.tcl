@@ -1,7 +1,10 @@
 # ECO on the routed design
 source [file join [file dirname [info script]] lib.tcl]
 
-load_clocked_stage 5_2_route
+# Start from the detailed route, or from an earlier round's ECO layout. A later round only resizes SRAM clock cells.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set sram_round [expr {$eco_from ne "5_2_route"}]
+load_clocked_stage $eco_from
 file mkdir $build_dir/reports
 
 # Time the routed design on extracted wires
@@ -32,14 +35,15 @@ apply_swaps $::env(FLOW_SRAM_SWAPS)
 # Where the SRAM port gates stand beside their bank gates, hold the clock tree and those gates in place through the
 # repairs and their legalizing, so that only new and resized cells move. A port gate that grew otherwise pushed its bank
 # gate 4.7 um aside, which made the bank's registers 2 to 3.6 ps later than the SRAM clocks had just been sized for.
+# A later round holds every cell that keeps its master.
 set held {}
-if {$sram_port_gate_parent eq "bank"} {
+if {$sram_port_gate_parent eq "bank" || $sram_round} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
       continue
     }
-    set clock_cell [string match $sram_port_gate_pattern [string map {\\ ""} $name]]
+    set clock_cell [expr {$sram_round || [string match $sram_port_gate_pattern [string map {\\ ""} $name]]}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         set clock_cell 1
@@ -59,10 +63,15 @@ foreach {mode sdc} $timing_modes {
   unset_case_analysis [get_ports $case_analysis_ports]
 }
 set_mode [lindex $timing_modes 0]
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
-read_mode_constraints
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold $eco_hold_margin
+if {$sram_round} {
+  read_mode_constraints
+  puts "SRAM clock round: every cell held but the resized SRAM clock cells, no repair"
+} else {
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+  read_mode_constraints
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_hold $eco_hold_margin
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -71,14 +80,35 @@ puts "[llength $held] clock cells held in place"
 check_placement
 connect_supplies
 
-# Tear out the wires of every net on a new, resized or moved cell, so that the detailed router routes it afresh
+# Tear out the wires of every net on a new, resized or moved cell, so that the detailed router routes it afresh. In a
+# later round a cell resized in place keeps the wires of each pin whose shapes are those of its old master, such as
+# the clock pin of every port gate size. That net is the bank's clock net, and routing it again moved the bank's
+# registers by 1 ps.
+proc pin_shapes {master pin} {
+  set shapes {}
+  foreach mpin [[[[ord::get_db] findMaster $master] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
 set torn {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
     continue
   }
+  set old_master ""
+  if {$sram_round && [dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $state 1 2]} {
+    set old_master [lindex [dict get $before $name] 0]
+  }
   foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$old_master ne "" && [pin_shapes $old_master $pin] eq [pin_shapes [lindex $state 0] $pin]} {
+      continue
+    }
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       dict set torn [$net getName] $net

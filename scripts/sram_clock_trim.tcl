@@ -2,6 +2,11 @@
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  foreach grade_settings $::env(FLOW_GRADE_SETTINGS) {
+    source $grade_settings
+  }
+}
 
 set corner $::env(TRIM_CORNER)
 switch $corner {
@@ -81,18 +86,49 @@ foreach entry $cells {
   lassign $entry buffer gate sram_pin
   dict set candidates $buffer [candidate_masters $gate $buffer]
 }
+
+# Where only some pins are resized, keep the cells of the others, and time each candidate against the registers of its
+# own bank, which the port gate's input moves where it shares their clock net
+set only [expr {[info exists ::env(TRIM_ONLY)] ? $::env(TRIM_ONLY) : ""}]
+set bank_registers {}
+if {$only ne ""} {
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $name -> bank] && ![string match *u_macro* $name]} {
+      dict lappend bank_registers $bank $pin
+    }
+  }
+}
+proc resized {sram_pin} {
+  return [expr {$::only eq "" || [string map {\\ ""} $sram_pin] in $::only}]
+}
+
 set count [llength [dict get $candidates [lindex $cells 0 0]]]
 for {set index $::env(TRIM_PART)} {$index < $count} {incr index $::env(TRIM_PARTS)} {
   foreach entry $cells {
     lassign $entry buffer gate sram_pin
-    lassign [lindex [dict get $candidates $buffer] $index] gate_master buffer_master
-    replace_cell [get_cells $gate] $gate_master
-    replace_cell [get_cells $buffer] $buffer_master
+    if {[resized $sram_pin]} {
+      lassign [lindex [dict get $candidates $buffer] $index] gate_master buffer_master
+      replace_cell [get_cells $gate] $gate_master
+      replace_cell [get_cells $buffer] $buffer_master
+    }
   }
   foreach entry $cells {
     lassign $entry buffer gate sram_pin
-    lassign [lindex [dict get $candidates $buffer] $index] gate_master buffer_master
-    puts $file [join [list sram [string map {\\ ""} $sram_pin] $gate $gate_master $buffer $buffer_master [midway [get_pins $sram_pin]]] "\t"]
+    set gate_master [get_property [get_lib_cells -of_objects [get_cells $gate]] name]
+    set buffer_master [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]
+    set name [string map {\\ ""} $sram_pin]
+    puts $file [join [list sram $name $gate $gate_master $buffer $buffer_master [midway [get_pins $sram_pin]]] "\t"]
+    if {$only ne "" && [resized $sram_pin]} {
+      regexp {^g_bank\[(\d+)\]} $name -> bank
+      set arrivals {}
+      foreach pin [dict get $bank_registers $bank] {
+        lappend arrivals [midway $pin]
+      }
+      foreach {kind arrival} [list low [tcl::mathfunc::min {*}$arrivals] high [tcl::mathfunc::max {*}$arrivals]] {
+        puts $file [join [list $kind $name $gate $gate_master $buffer $buffer_master $arrival] "\t"]
+      }
+    }
   }
 }
 close $file
