@@ -24,7 +24,8 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc
 HANDOFF_PINS := $(foreach neighbour,$(HANDOFF_NEIGHBOURS),$(HANDOFF)/$(DESIGN)_pins_$(neighbour).csv)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/README.txt
-HANDOFF_REFERENCE := handoff/release-1.0
+# Pins of each design's first release, which every later build and grade of it keeps
+HANDOFF_REFERENCE := handoff/$(if $(filter falakro_agg_2k,$(DESIGN)),release-2.0,release-1.0)
 HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/derate_model.py \
 	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
 	scripts/check_liberty.py scripts/check_provenance.py $(wildcard $(HANDOFF_REFERENCE)/*)
@@ -34,8 +35,7 @@ HANDOFF_ARCS ?= drain_tdata[10] drain_tdata[11] $(if $(filter falakro_agg_2k,$(D
 HANDOFF_STAMPS ?= $(STAMPS)
 HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_SDC_REFERENCE ?= $(LOGS)/6_1_eco.log
-# The 1,024-group block keeps release 1.0's pins; the derivative has no earlier release
-HANDOFF_CHECKS := check-handoff-pins $(if $(filter falakro_agg,$(DESIGN)),check-handoff-release) check-handoff-sdc \
+HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) $(if $(HANDOFF_ARCS),check-handoff-arcs) \
 	check-handoff-provenance
 
@@ -134,7 +134,7 @@ check-handoff-pins:
 		--design $(DESIGN)
 
 check-handoff-release:
-	python3 scripts/check_release_pins.py --reference $(HANDOFF_REFERENCE) --lef $(HANDOFF)/$(DESIGN).lef \
+	python3 scripts/check_release_pins.py --reference $(HANDOFF_REFERENCE) --design $(DESIGN) --lef $(HANDOFF)/$(DESIGN).lef \
 		--pin-order $(HANDOFF_PINS)
 
 check-handoff-sdc:
@@ -151,10 +151,11 @@ $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
 check-handoff-arcs:
 	python3 scripts/check_arcs.py $(HANDOFF_LIBS) --pins $(HANDOFF_ARCS)
 
-# Write the release reference again from release 1.0's own hand-off folder, given as RELEASE_HANDOFF
+# Write the release reference again from the release's own hand-off folder, given as RELEASE_HANDOFF
 handoff-reference:
-	@test -n "$(RELEASE_HANDOFF)" || { echo "give RELEASE_HANDOFF, the hand-off folder of release 1.0"; exit 1; }
-	python3 scripts/pin_reference.py --folder $(RELEASE_HANDOFF) --run release-1.0 --out $(HANDOFF_REFERENCE)
+	@test -n "$(RELEASE_HANDOFF)" || { echo "give RELEASE_HANDOFF, the hand-off folder of $(notdir $(HANDOFF_REFERENCE))"; exit 1; }
+	python3 scripts/pin_reference.py --folder $(RELEASE_HANDOFF) --run $(notdir $(HANDOFF_REFERENCE)) --design $(DESIGN) \
+		--out $(HANDOFF_REFERENCE)
 
 HANDOFF_PROVENANCE = python3 scripts/check_provenance.py --folder $(HANDOFF) --design $(DESIGN) \
 	--def $(HANDOFF_FINAL)/$(DESIGN).def --signoff-run build/signoff/$(SIGNOFF_RUN) --stamps $(HANDOFF_STAMPS) \
@@ -275,9 +276,9 @@ make handoff runs these checks, and a failing one fails it:
   pins         the LEF pins and the pin-order files against the final DEF:
                names, edges, layers, shapes, places and tracks, the blocked
                layers and the supply pins
-  release      (falakro_agg only) the LEF pins (name, direction, use, layer and every shape)
-               and the three pin-order files equal those of release 1.0,
-               whose reference the block's repository keeps
+  release      the LEF pins (name, direction, use, layer and every shape)
+               and the three pin-order files equal those of $(notdir $(HANDOFF_REFERENCE)),
+               the first release of $(DESIGN), whose reference the block's repository keeps
   constraints  each SDC, timed with the netlist and the SPEF in the
                layout tool, gives the flow's worst setup and hold slack
                within $(HANDOFF_TOLERANCE) ps at SS and FF, and reads no file outside this

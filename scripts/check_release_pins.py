@@ -6,7 +6,7 @@ import os
 import sys
 
 from check_pins import Result
-from pin_reference import COLUMNS, GENERATOR, LEF_PINS, lef_pins
+from pin_reference import COLUMNS, GENERATOR, lef_pins, lef_pins_name
 
 
 def read_reference(path):
@@ -95,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="folder of the released reference")
     parser.add_argument("--lef", required=True, help="abstract of the block")
+    parser.add_argument("--design", default="falakro_agg", help="cell name of the views")
     parser.add_argument("--pin-order", nargs="+", required=True, help="pin-order files, one for each neighbour")
     args = parser.parse_args()
 
@@ -102,7 +103,7 @@ def main():
         if not os.path.exists(path):
             sys.exit(f"error: {path} does not exist")
     result = Result()
-    check_lef(result, os.path.join(args.reference, LEF_PINS), args.lef)
+    check_lef(result, os.path.join(args.reference, lef_pins_name(args.design)), args.lef)
 
     # Every reference pin-order file must have its counterpart
     given = {os.path.basename(path) for path in args.pin_order}

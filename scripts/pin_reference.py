@@ -8,9 +8,7 @@ import re
 import sys
 from decimal import Decimal
 
-DESIGN = "falakro_agg"
 NEIGHBOURS = ("column_scan", "result_merger", "west")
-LEF_PINS = f"{DESIGN}_lef_pins.tsv"
 COLUMNS = ("pin", "direction", "use", "layer", "x0_um", "y0_um", "x1_um", "y1_um")
 GENERATOR = "scripts/pin_reference.py"
 
@@ -72,6 +70,10 @@ def lef_pins(path):
     return sorted(rows, key=lambda row: row[0])
 
 
+def lef_pins_name(design):
+    return f"{design}_lef_pins.tsv"
+
+
 def sha256(path):
     return hashlib.sha256(open(path, "rb").read()).hexdigest()
 
@@ -92,6 +94,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="hand-off folder of the release, with its manifest")
     parser.add_argument("--run", required=True, help="name of the release run, such as release-1.0")
+    parser.add_argument("--design", default="falakro_agg", help="cell name of the released views")
     parser.add_argument("--out", required=True, help="folder of the reference")
     args = parser.parse_args()
 
@@ -99,7 +102,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # Check each source file against the release manifest
-    sources = [f"{DESIGN}.lef"] + [f"{DESIGN}_pins_{neighbour}.csv" for neighbour in NEIGHBOURS]
+    sources = [f"{args.design}.lef"] + [f"{args.design}_pins_{neighbour}.csv" for neighbour in NEIGHBOURS]
     for name in sources:
         path = os.path.join(args.folder, name)
         if not os.path.exists(path) or digests.get(name) != sha256(path):
@@ -112,7 +115,7 @@ def main():
 
     # Pins of the abstract
     rows = lef_pins(os.path.join(args.folder, sources[0]))
-    path = os.path.join(args.out, LEF_PINS)
+    path = os.path.join(args.out, lef_pins_name(args.design))
     with open(path, "w") as table:
         table.write(header(sources[0]))
         table.write("\t".join(COLUMNS) + "\n")
