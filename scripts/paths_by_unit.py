@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed paths grouped by start and end unit"""
+"""Timing paths grouped by start and end unit, or by end unit alone"""
 
 import argparse
 import csv
@@ -12,13 +12,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("paths", help="table of the placed timing report")
     parser.add_argument("--below", type=float, default=0.0, help="count endpoints with slack under this, in ps")
+    parser.add_argument("--by-end", action="store_true", help="group by the unit of the endpoint alone")
     args = parser.parse_args()
 
     groups = defaultdict(list)
     rows = 0
     with open(args.paths) as table:
         for row in csv.DictReader(table, delimiter="\t"):
-            start = unit_of(row["startpoint"])
+            start = "any" if args.by_end else unit_of(row["startpoint"])
             end = unit_of(row["endpoint"])
             groups[(start, end, row["clock"])].append((float(row["slack_ps"]), row["startpoint"], row["endpoint"]))
             rows += 1
