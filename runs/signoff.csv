@@ -89,3 +89,21 @@ falakro_agg_2k,setup_slack_ns,0.020666
 falakro_agg_2k,synth_cells,29730
 falakro_agg_2k,timed_endpoints,31598
 falakro_agg_2k,wire_length_um,353785
+falakro_agg_2k_1200,bench_cycles,11342
+falakro_agg_2k_1200,bench_hot_rows_per_cycle,1
+falakro_agg_2k_1200,bench_uniform_rows_per_lane_cycle,0.6988
+falakro_agg_2k_1200,bench_workload_from_ns,1086.2
+falakro_agg_2k_1200,bench_workload_to_ns,3470.3
+falakro_agg_2k_1200,cell_area_um2,5703.07
+falakro_agg_2k_1200,core_area_um2,16447.4
+falakro_agg_2k_1200,die_area_um2,16796.2
+falakro_agg_2k_1200,excepted_endpoints,874
+falakro_agg_2k_1200,exceptions,12
+falakro_agg_2k_1200,hold_slack_ns,0.009631
+falakro_agg_2k_1200,max_delays_ns,10.833
+falakro_agg_2k_1200,period_ns,0.833
+falakro_agg_2k_1200,power_mw,87.9052
+falakro_agg_2k_1200,setup_slack_ns,0.023556
+falakro_agg_2k_1200,synth_cells,30166
+falakro_agg_2k_1200,timed_endpoints,31598
+falakro_agg_2k_1200,wire_length_um,357099
