@@ -1055,37 +1055,66 @@ The 2,048-group derivative
 --------------------------
 
 ``falakro_agg_2k`` is a macro of its own, built from the same RTL with
-sixteen banks (``make BLOCK=falakro_agg_2k``, views by ``make handoff
-BLOCK=falakro_agg_2k`` in ``build/handoff_2k``). It has the block's
-ports, clocks, modes, port budgets and pin order on each edge, on a
-longer strip, so it takes the place of a 1,024-group slice in a query
-pipe whose group-by has up to 2,048 groups. Its views name the cell
-``falakro_agg_2k``, so a chip can hold both slices.
+sixteen banks. It has the block's ports, clocks, modes, port budgets
+and pin order on each edge, on a longer strip, so it takes the place of
+a 1,024-group slice in a query pipe whose group-by has up to 2,048
+groups. Its views name the cell ``falakro_agg_2k``, so a chip can hold
+both slices.
+
+The derivative comes in two speed grades of one macro: 1.0625 GHz
+(``make BLOCK=falakro_agg_2k``, views by ``make handoff
+BLOCK=falakro_agg_2k`` in ``build/handoff_2k``) and 1.2 GHz (``GRADE=1200``
+beside it, views in ``build/handoff_2k_1200``). Both grades have the same
+outline, SRAM places, power grid, spare clusters, LEF pins and pin-order
+files, and their views name the same cell, so you place either grade in
+the same spot and swap one grade's views for the other's. The hand-off
+of each grade checks its LEF pins and pin-order files against those of
+release 2.0's ``falakro_agg_2k``, whose reference the repository keeps.
+The two grades differ in their timing models, their netlist and their
+layout below M9.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``falakro_agg_2k``
+     - ``falakro_agg_2k`` (release 2.0)
+     - ``falakro_agg_2k_1200`` (release 2.1)
    * - Outline
      - 259.20 um by 64.80 um (16,796.2 um2), core 258.12 um by
        63.72 um
+     - the same
    * - SRAMs
      - sixteen ``fakeregfile_128x64`` on the south edge, two back to
        back under each lane column, the even bank in N and the odd one
        in FN
-   * - Final DEF of release 2.0, sha256
+     - the same places
+   * - Final DEF, sha256
      - ``8f6501867f88465a2658e50551ac1740c69e29860ff788ece512c92e1d37116b``
+     - ``c4b5e2a1fa9965cec796cc4c427981db2e40ebdf2f0f1844ee18472f06a5f180``
    * - Cells
      - 36,942 design cells and 1,155 spare cells
+     - 37,314 design cells and 1,155 spare cells
    * - ``core_clk``, ``apb_clk``
-     - 941 ps and 10 ns, as the block's 1.0625 GHz grade
+     - 941 ps and 10 ns
+     - 833 ps and 10 ns
+   * - Setup at SS, hold at FF (sign-off)
+     - +20.7 ps, +11.3 ps
+     - +23.6 ps, +9.6 ps
+   * - Drain flags and index bit 10, output slack at SS
+     - EMPTY +311.9 ps, CAPPED +305.9 ps, bit 12 +261.2 ps
+     - EMPTY +186.1 ps, CAPPED +193.7 ps, bit 12 +161.8 ps
    * - Clock skew, SRAM pins counted
      - 34.4 ps at SS, 23.5 ps at FF (80 ps allowed)
+     - 38.7 ps at SS, 24.6 ps at FF (80 ps allowed)
    * - Workload power (estimate)
      - 78.4 mW, of which the SRAMs take 67.2 mW
-   * - Static IR drop, 3 mW a macro (estimate)
-     - 1.11% on VDD and 0.67% on VSS
+     - 87.9 mW, of which the SRAMs take 73.2 mW
+   * - Static IR drop (estimate)
+     - 1.11% on VDD and 0.67% on VSS, 3 mW a macro
+     - 1.25% on VDD and 0.75% on VSS, 3.4 mW a macro
+   * - SLVT share of design cells
+     - 5.66%
+     - 9.65%
 
 Pins
 ~~~~
@@ -1133,7 +1162,8 @@ sees index 0 again at the 1,025th beat and, by the restart rule, would
 discard groups 0 to 1,023 (interface document, "Drain stream"). GROUPS
 at 0x028 reads 2,048 and REVISION 0x0200. The radixes run from 1 to
 2,048, and START is refused above a product of 2,048. Each timing model
-has clock arcs at ``drain_tdata[10]``, ``[11]`` and ``[12]``.
+has clock arcs at ``drain_tdata[10]``, ``[11]`` and ``[12]``, in both
+grades.
 
 Clocks and power
 ~~~~~~~~~~~~~~~~
@@ -1142,10 +1172,15 @@ The clock enters on the west edge, runs unloaded to the middle of the
 strip and is balanced from there, as in the block. Each SRAM port gate
 hangs beside its bank's register clock gate, on the net that drives it,
 since the derivative's column taps carry up to 294 sinks (record "Clock
-tree, routing and closure of the 2,048-group derivative"). The supply
+tree, routing and closure of the 2,048-group derivative"). In the
+1.2 GHz grade the port gates and SRAM clock buffers come from the kit's
+full range of sizes (ICGx2 to ICGx8DC, BUFx2 to BUFx24), so that every
+SRAM clock pin lies inside its bank's register spread at SS and FF
+(record "Closure of the derivative's 1.2 GHz grade"). The supply
 straps on M8 and M9 keep the block's pitches over the longer strip. The
-sixteen macros take 48 mW of the IR estimate, 1.5 times the block's
-macro current per um of strip.
+sixteen macros take 48 mW of the IR estimate at 1.0625 GHz and
+54.4 mW at 1.2 GHz, 1.5 times the block's macro current per um of
+strip.
 
 Spare budget
 ~~~~~~~~~~~~
@@ -1154,9 +1189,12 @@ The derivative carries 35 clusters of 33 spare cells (1,155 in all):
 two in each lane column, side by side 12 um above the bus registers, one
 in each bank's channel at half the SRAM height, one at the crossbar's
 middle, one at the drain and one at the west end, with the REVISION tie
-pairs at the west end. The clusters are six rows tall. Every design
-cell lies within 24.3 um of a complete cluster, so a metal-only change
-of the derivative starts with the whole budget.
+pairs at the west end. The clusters are six rows tall. In both grades
+every design cell lies within 24.3 um of a complete cluster and no spare
+is taken, so a metal-only change of either grade starts with the whole
+budget. The spares take 2.33% of the standard-cell area at 1.0625 GHz
+and 2.32% at 1.2 GHz, against the plan's 2% within half a point, which
+leaves little room for a larger design on the same clusters.
 
 Known limits
 ------------
@@ -1214,7 +1252,19 @@ Known limits
   clock slew and the SDC's 4 fF output load. Other points of their
   tables were not compared.
 - Both grades' views name the cell ``falakro_agg``, so a chip can load
-  only one grade at a time.
+  only one grade at a time. The same holds for the derivative's two
+  grades, whose views name ``falakro_agg_2k``.
+- The router can short an SRAM pin to the macro's supply stripe through
+  a via on the M5 track inside the pin edge. The derivative's 1.2 GHz
+  grade routes with V4 blockages that keep those vias out. The block's
+  layouts and the derivative's 1.0625 GHz layout were routed without
+  them and hold no such via or marker, so they keep their released
+  layouts (record "M4 markers at the derivative's SRAM pins").
+- The ECO stage's further rounds for SRAM clock pins reach a fit by
+  trying again, up to three rounds, and a resized buffer that the
+  legalizer moves can still shift its pin by several ps. A later build
+  could end with a pin outside its bank's registers, which the skew
+  report fails.
 - The release check compares only the abstract pins and the pin-order
   files with release 1.0's. The GDS, the SRAM places and the grid below
   M9 come from each grade's own layout. The SRAM origins of both final

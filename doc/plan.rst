@@ -705,47 +705,66 @@ The longer strip stretches the wires that must cross it in one cycle.
      - Within a lane column
      - +41.9 ps
 
-The derivative's sizes and margins, beside the block's where they
-differ:
+The table gives the derivative's sizes and margins in both its grades.
+The 1.2 GHz grade keeps the neighbours' port budgets in absolute time
+and 3% of its period as setup uncertainty, so the 108 ps that it takes
+away come out of the inside budgets in full, as in the block's 1.2 GHz
+grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Derivation
-     - ``falakro_agg_2k``
+     - ``falakro_agg_2k`` (941 ps)
+     - ``falakro_agg_2k_1200`` (833 ps)
    * - Row input port to lane input register
-     - 941 - 425 - 28
-     - 488 ps, as the block
+     - Period - 425 - uncertainty
+     - 941 - 425 - 28 = 488 ps
+     - 833 - 425 - 25 = 383 ps
    * - Drain output register to port
-     - 941 - 375 - 28
-     - 538 ps, as the block
+     - Period - 375 - uncertainty
+     - 941 - 375 - 28 = 538 ps
+     - 833 - 375 - 25 = 433 ps
    * - Accumulate loop
-     - 941 - 28 - 240 (SRAM clock-to-output with its 10%)
-     - 673 ps for mux, add and setup, as the block
+     - Period - uncertainty - 240 (SRAM clock-to-output with its 10%)
+     - 673 ps for mux, add and setup
+     - 568 ps for mux, add and setup
    * - Lane bus to bank B, one cycle
      - Lane 0 to bank 15, 7/8 of 258 um
      - about 230 um (block 175 um)
+     - about 230 um
    * - Request, grant and pop, one cycle
      - An outer lane to the middle arbiters and back
      - about 130 um each way (block 100 um)
+     - about 130 um each way
    * - Drain read select
      - Sixteen banks over 258 um into the middle row
      - 16:1 (block 8:1)
+     - 16:1
    * - Skew within ``core_clk``
      - SRAM clock pins counted
      - 80 ps
+     - 80 ps
+   * - Port registers about their mean
+     - 5% of the period
+     - 47.05 ps
+     - 41.65 ps
    * - Static IR drop
-     - 2.5% of the supply, 3 mW for each of 16 SRAMs (48 mW)
-     - 2.5% per rail
+     - 2.5% of the supply, with the SRAM estimate for each of 16 macros
+     - 3 mW each (48 mW), 2.5% per rail
+     - 3.4 mW each (54.4 mW), 2.5% per rail
    * - Starting utilization
-     - Cells and macros over the core
-     - 54% (54.2% at 259.20 by 64.80 um)
+     - Cells and macros over the core of 259.20 by 64.80 um
+     - 54% (54.2% at its synthesis)
+     - 54% (54.4% at its synthesis)
    * - Cells
      - Twice the planned 37,000 placed
      - at most 74,000
+     - at most 74,000
    * - SLVT share
      - The product's leakage budget
+     - 28% of cells
      - 28% of cells
 
 Bank grant to write-back takes four cycles, as in the block, and the
@@ -753,6 +772,42 @@ fifth stays in reserve for a transport register on the lane bus. At the
 first placement, with scan flops, clock gates, derates and uncertainty,
 the worst path at SS had +39.6 ps, so the RTL was frozen with no change
 for timing.
+
+The derivative's 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``falakro_agg_2k_1200`` runs the derivative with ``core_clk`` at 833 ps
+(``make BLOCK=falakro_agg_2k GRADE=1200``, built in
+``build/flow_2k_1200``). It has the derivative's RTL, outline, pin
+places, pin order, power grid and spare clusters, so either grade drops
+into the same place in the chip, and its hand-off views name the cell
+``falakro_agg_2k``. Only the period, the synthesis, a few layout
+settings and the build differ.
+
+On release 2.0's layout at 833 ps, the paths that failed were those
+inside a lane column or a bank channel: the accumulate loop (-86.9 ps)
+and the index unit (-78.3 ps), whose sums synthesis had sized for
+941 ps. The lane bus, the request, grant and pop loop and the drain's
+16:1 select kept +10.7, +124.8 and +76.9 ps. Synthesis at the grade's
+period sizes the sums for 833 ps (SLVT 10.8% of cells at synthesis,
+against 6.2%), and that closed the grade without a change of RTL.
+
+The grade's own layout settings (``flow/settings_2k_1200.tcl``) are:
+
+- V4 blockages beside the SRAM pins that lie level with a supply stripe,
+  read from the macro's shapes, so that no via on the M5 track inside
+  the pin edge can short a pin to the stripe (run record "M4 markers at
+  the derivative's SRAM pins").
+- SRAM port gates and clock buffers from the kit's full range of sizes,
+  ICGx2 to ICGx8DC and BUFx2 to BUFx24. Each SRAM clock branch drives
+  20 to 30 um of wire from its bank's gate to the pin, which scales less
+  from SS to FF than the bank's registers do, and the stronger buffers
+  let every pin lie inside its bank's register spread at both corners.
+
+Where the flavor trim after the ECO leaves an SRAM clock pin outside its
+bank's registers, the ECO stage resizes that pin's cells again with
+every other cell held, up to three rounds in all. The released designs
+never need a second round.
 
 Power
 -----
@@ -1081,4 +1136,5 @@ and the flags' load (review rows G4 and G6). It is frozen again at
 starting utilization, and the derivative's outline is fixed there
 (The 2,048-group derivative). Every RTL change after this freeze needs a
 reason from a report, a review or a failing test, and means that all
-three designs are signed off again.
+three designs are signed off again. Release 2.1 adds the derivative's
+1.2 GHz grade on the same RTL, with no change.
