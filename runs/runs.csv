@@ -43,3 +43,8 @@ release-2.0-1200,2026-12-21,5518c37,signoff,16.7,0,10.4,0,0,6151,25432,"falakro_
 release-2.0-2k,2026-12-21,5518c37,signoff,20.7,0,11.3,0,0,10163,38097,"falakro_agg_2k in the checkout of release-2.0: make signoff 16.1 min, SIGNOFF PASS 29 checks with the record, power 78.42 mW reported, skew 34.4 ps, own checks 7 of 7, DEF equal to 8f6501867f88; make handoff 7 of 7"
 ci-2.0,2026-12-21,5518c37,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 5518c37 beside the release run: 17 of 17 steps in 11.4 min, bench, flow to placement, equivalence, floorplan check and early sign-off of all three designs"
 ci-2.0-docs,2026-12-21,59cd55a,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 59cd55a, which adds only documents and records to release 2.0, on an idle machine: 17 of 17 steps in 9.5 min"
+where-2k-833,2026-12-21,05f80c8,signoff,-86.9,-18854,26.1,0,0,10163,38097,"release 2.0's final layout of falakro_agg_2k timed at 833 ps at SS on its own extracted wires in the layout timer (flow/report_paths.tcl); 541 endpoints fail: banks 258 (accumulate loop -86.9), lanes 214 (index unit -78.3), control 41, drain 15, clock gate enables 11, registers 2; crossbar +124.8"
+2k-1200-trial-1,2026-12-21,05f80c8,signoff,18.5,0,10.6,0,0,10198,,"falakro_agg_2k_1200 in the working tree (grade files before 4dea5cc), synthesis at 833 ps (30,182 cells, SLVT 10.8%), the derivative's settings; placed +34.0, global route -14.2 before repair and +14.6 after, 21 gcell edges over the held-back share and none over their tracks; sign-off 28 passed and record failed for want of a row; skew check failed on bank 3's read clock pin, 1.68 ps ahead of its registers at SS"
+sram-markers-8nm,2026-12-21,05f80c8,detailed route,,,,0,27,,,"falakro_agg_2k at 4 threads with the mirrored banks 8 nm from their partners again: 21 M4 markers at seven SRAM pins level with a supply stripe (a short, a spacing and an end-of-line marker each) and 6 between pair backs; with the V4 blockages 0 M4 markers and the same 6"
+sram-markers-release-floorplan,2026-12-21,dadfcfd,signoff,21.2,0,11.3,0,0,,,"falakro_agg_2k's release floorplan routed with the V4 blockages at 4 threads: 0 router markers to the final layout; sign-off routing, drc, lvs and slack passed; final DEF moves from release 2.0's (2121102590bd), so the released grade keeps its layout without them"
+signoff-2k-1200,2026-12-21,ca260b6,signoff,23.6,0,9.6,0,0,10197,38469,"falakro_agg_2k_1200, RTL 518103a, working tree, 8 threads: V4 blockages at the SRAM pins, SRAM clock cells from ICGx2 to ICGx8DC and BUFx2 to BUFx24, ECO rounds 7, 1, 0 pins outside; SIGNOFF PASS 28 checks with --record; power 87.9 mW (estimate); skew 38.7 ps at SS and 24.6 at FF; own checks 6 of 6; SLVT 9.65%; IR 1.25%; spares 2.32%, reach 24.3 um; final DEF c4b5e2a1fa99, rebuilt alike from empty stamps"
