@@ -48,3 +48,5 @@ where-2k-833,2026-12-21,05f80c8,signoff,-86.9,-18854,26.1,0,0,10163,38097,"relea
 sram-markers-8nm,2026-12-21,05f80c8,detailed route,,,,0,27,,,"falakro_agg_2k at 4 threads with the mirrored banks 8 nm from their partners again: 21 M4 markers at seven SRAM pins level with a supply stripe (a short, a spacing and an end-of-line marker each) and 6 between pair backs; with the V4 blockages 0 M4 markers and the same 6"
 sram-markers-release-floorplan,2026-12-21,dadfcfd,signoff,21.2,0,11.3,0,0,,,"falakro_agg_2k's release floorplan routed with the V4 blockages at 4 threads: 0 router markers to the final layout; sign-off routing, drc, lvs and slack passed; final DEF moves from release 2.0's (2121102590bd), so the released grade keeps its layout without them"
 signoff-2k-1200,2026-12-21,ca260b6,signoff,23.6,0,9.6,0,0,10197,38469,"falakro_agg_2k_1200, RTL 518103a, working tree, 8 threads: V4 blockages at the SRAM pins, SRAM clock cells from ICGx2 to ICGx8DC and BUFx2 to BUFx24, ECO rounds 7, 1, 0 pins outside; SIGNOFF PASS 28 checks with --record; power 87.9 mW (estimate); skew 38.7 ps at SS and 24.6 at FF; own checks 6 of 6; SLVT 9.65%; IR 1.25%; spares 2.32%, reach 24.3 um; final DEF c4b5e2a1fa99, rebuilt alike from empty stamps"
+release-2.1,2026-12-21,f86b4b6,signoff,23.6,0,9.6,0,0,10197,38469,"falakro_agg_2k_1200 from a fresh clone of f86b4b6 into an empty build folder, empty home, 8 threads: make signoff 20.0 min beside CI, SIGNOFF PASS 29 checks with the record, power 87.91 mW reported, IR 1.25%, skew 38.7 ps, own checks 7 of 7, DEF equal to c4b5e2a1fa99; make handoff 8 of 8 with the LEF pins and pin order equal to release 2.0's falakro_agg_2k; make final of falakro_agg, falakro_agg_1200 and falakro_agg_2k each equal to its release 2.0 checksum"
+ci-2.1,2026-12-21,f86b4b6,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of f86b4b6 beside the release run: 22 of 22 steps in 916 s, bench, flow to placement, equivalence, floorplan check and early sign-off of all four designs"
