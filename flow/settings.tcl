@@ -164,9 +164,6 @@ set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 set route_setup_margin 5
 set route_hold_margin 5
 
-# V4 blockages beside the SRAM pins that are level with a supply stripe (1), or none (0)
-set sram_stripe_via_blockage 0
-
 # ECO repair on extracted wires, in ps
 set eco_setup_margin 5
 set eco_hold_margin 5

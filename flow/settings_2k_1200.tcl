@@ -8,9 +8,3 @@ set sram_port_gate_masters {ICGx2_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R ICGx3_ASAP7
   ICGx4DC_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 set sram_clock_buffer_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-
-# Routing. The channels between the pairs carry two SRAM pin columns, and the router can reach pins there by V4 on the
-# M5 track over the macro, which shorts the pin to a supply stripe where the two are level. The blockages keep those
-# vias out. The 1.0625 GHz grade of the derivative leaves them off, since its released layout routed clean without
-# them and any V4 blockage moves it.
-set sram_stripe_via_blockage 1
