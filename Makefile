@@ -218,34 +218,23 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 
 # ECO on the routed design
 eco: $(BUILD)/6_1_eco.odb
-SRAM_TRIM := scripts/sram_clock_trim.py scripts/sram_clock_trim.tcl
+SRAM_TRIM := scripts/sram_clock_trim.py scripts/sram_clock_trim.tcl scripts/sram_clock_fit.py
 # The trims aim each SRAM clock pin at this share of its bank's register spread, as the clock tree stage does
 SRAM_TRIM_TARGET := $(shell sed -n 's/^set sram_clock_target //p' flow/settings.tcl)
 $(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(SRAM_TRIM) tools/tools.mk $(FLOW_LIB) FORCE
 	$(stamp)
-# The ECO reroutes the SRAM clock nets of resized cells and repairs timing around them, which moves pins and registers
-# by up to a few ps. Where the flavors alone then cannot bring a pin back inside its bank's registers, the sizes of the
-# pins left outside are picked again on the ECO's wires, and a round of the ECO resizes only those cells, with every
-# other cell held and no repair, up to this many rounds in all.
-SRAM_ECO_ROUNDS := 3
 SRAM_TRIM_RUN = python3 scripts/sram_clock_trim.py $(1) --target $(SRAM_TRIM_TARGET) --sdc $(SDC_FILE) \
 	--timer "$(TRIM_TIMER)" --out $(BUILD)/reports/$(2)
+# Size the SRAM clock cells on the routed wires, resize them in place in the ECO, then time the ECO's layout in the same
+# way and compare each SRAM clock pin with its prediction
 $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
 	$(call run_logged,6_1_sram_sizes,$(call SRAM_TRIM_RUN,$(BUILD)/5_2_route.def,sram_sizes) --sizes --parts 4)
 	$(call run_logged,6_1_eco,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_sizes/swaps.tsv $(PNR) flow/eco.tcl)
-	@for round in $$(seq 2 $(SRAM_ECO_ROUNDS)); do \
-		$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_check) > $(LOGS)/6_1_sram_check.log 2>&1 \
-			|| { tail -20 $(LOGS)/6_1_sram_check.log; exit 1; }; \
-		tail -1 $(LOGS)/6_1_sram_check.log; \
-		grep -q ", 0 SRAM clock pins left outside" $(LOGS)/6_1_sram_check.log && break; \
-		echo "== ECO round $$round"; \
-		$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_sizes_$$round) --sizes --parts 4 \
-			--only $(BUILD)/reports/sram_check/outside.txt \
-			> $(LOGS)/6_1_sram_sizes_$$round.log 2>&1 || { tail -20 $(LOGS)/6_1_sram_sizes_$$round.log; exit 1; }; \
-		ECO_FROM=6_1_eco FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_sizes_$$round/swaps.tsv $(PNR) flow/eco.tcl \
-			> $(LOGS)/6_1_eco_$$round.log 2>&1 || { tail -30 $(LOGS)/6_1_eco_$$round.log; exit 1; }; \
-		grep -A7 "== extracted timing after" $(LOGS)/6_1_eco_$$round.log | grep "worst slack"; \
-	done
+	$(call run_logged,6_1_sram_check,$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_check))
+	@tail -1 $(LOGS)/6_1_sram_check.log
+	$(call run_logged,6_1_sram_fit,python3 scripts/sram_clock_fit.py --predicted $(BUILD)/reports/sram_sizes \
+		--routed $(BUILD)/reports/sram_check --layout $(BUILD)/6_1_eco.def --out $(BUILD)/reports/sram_clock_fit.tsv)
+	@tail -1 $(LOGS)/6_1_sram_fit.log
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/6_1_eco.def
 
 # Final layout, netlist and constraints

@@ -123,6 +123,7 @@ foreach tap $taps {
 }
 
 connect_supplies
+keep_sram_clock_room 1
 detailed_placement
 
 # Build the leaf trees below the taps, and keep the trunk and spine as drawn
@@ -198,6 +199,7 @@ foreach gate $sram_port_gate_masters {
   }
 }
 tune_sram_clocks $pairs
+keep_sram_clock_room 1
 detailed_placement
 
 log_step "tree timing"

@@ -9,6 +9,7 @@ log_step "repair setup"
 repair_timing -setup -setup_margin $cts_setup_margin
 log_step "repair hold"
 repair_hold $cts_hold_margin
+keep_sram_clock_room 1
 detailed_placement
 check_placement
 connect_supplies

@@ -1,10 +1,7 @@
 # ECO on the routed design
 source [file join [file dirname [info script]] lib.tcl]
 
-# Start from the detailed route, or from an earlier round's ECO layout. A later round only resizes SRAM clock cells.
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
-set sram_round [expr {$eco_from ne "5_2_route"}]
-load_clocked_stage $eco_from
+load_clocked_stage 5_2_route
 file mkdir $build_dir/reports
 
 # Time the routed design on extracted wires
@@ -28,33 +25,11 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
-# Size the SRAM port gates and their buffers as the skew report's timer picked them on the routed wires
+# Size the SRAM port gates and their buffers as the skew report's timer picked them on the routed wires. Each has kept
+# room on its right for the widest master since it was placed, so it grows in place and moves no neighbour.
 log_step "SRAM clock pins"
 apply_swaps $::env(FLOW_SRAM_SWAPS)
-
-# Where the SRAM port gates stand beside their bank gates, hold the clock tree and those gates in place through the
-# repairs and their legalizing, so that only new and resized cells move. A port gate that grew otherwise pushed its bank
-# gate 4.7 um aside, which made the bank's registers 2 to 3.6 ps later than the SRAM clocks had just been sized for.
-# A later round holds every cell that keeps its master.
-set held {}
-if {$sram_port_gate_parent eq "bank" || $sram_round} {
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      continue
-    }
-    set clock_cell [expr {$sram_round || [string match $sram_port_gate_pattern [string map {\\ ""} $name]]}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_cell 1
-      }
-    }
-    if {$clock_cell && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-}
+keep_sram_clock_room 1
 
 # Lift the case analysis on the test ports while limits are repaired, because the timer gives a constant net no slew,
 # while sign-off still holds its buffer tree to the slew limit
@@ -63,27 +38,35 @@ foreach {mode sdc} $timing_modes {
   unset_case_analysis [get_ports $case_analysis_ports]
 }
 set_mode [lindex $timing_modes 0]
-if {$sram_round} {
-  read_mode_constraints
-  puts "SRAM clock round: every cell held but the resized SRAM clock cells, no repair"
-} else {
-  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
-  read_mode_constraints
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_hold $eco_hold_margin
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+read_mode_constraints
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold $eco_hold_margin
+
+# Hold every cell that keeps its master, and the SRAM clock cells in their room, through the legalizing, so that only
+# new cells and cells resized by the repairs move. A moved register or clock cell would have its clock net routed
+# again, which shifts the arrivals that the SRAM clocks were sized for.
+set held {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set kept [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+  if {($kept || [string match sram_clock_* $name] || [string match $sram_port_gate_pattern [string map {\\ ""} $name]])
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-puts "[llength $held] clock cells held in place"
+puts "[llength $held] cells held in place"
 check_placement
 connect_supplies
 
-# Tear out the wires of every net on a new, resized or moved cell, so that the detailed router routes it afresh. In a
-# later round a cell resized in place keeps the wires of each pin whose shapes are those of its old master, such as
-# the clock pin of every port gate size. That net is the bank's clock net, and routing it again moved the bank's
-# registers by 1 ps.
+# Tear out the wires of every net on a new, resized or moved cell, so that the detailed router routes it afresh. A cell
+# resized in place keeps the wires of each pin whose shapes are those of its old master, such as the clock pin of
+# every port gate size, whose net is the bank's clock net.
 proc pin_shapes {master pin} {
   set shapes {}
   foreach mpin [[[[ord::get_db] findMaster $master] findMTerm $pin] getMPins] {
@@ -101,7 +84,7 @@ foreach inst [[block] getInsts] {
     continue
   }
   set old_master ""
-  if {$sram_round && [dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $state 1 2]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $state 1 2]} {
     set old_master [lindex [dict get $before $name] 0]
   }
   foreach iterm [$inst getITerms] {
@@ -129,6 +112,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 puts "[check_antennas] antenna violations after the ECO"
 
 log_step "fill"
+keep_sram_clock_room 0
 filler_placement $filler_cells
 connect_supplies
 check_placement

@@ -21,6 +21,7 @@ log_step "repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $route_hold_margin
+keep_sram_clock_room 1
 detailed_placement
 check_placement
 connect_supplies

@@ -278,6 +278,37 @@ proc fit_better {key other} {
   return [expr {$offset < $other_offset}]
 }
 
+# SRAM port gates and their clock buffers
+proc sram_clock_cells {} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match $::sram_port_gate_pattern $name]} {
+      lappend cells $inst $::sram_port_gate_masters
+    } elseif {[regexp {^sram_clock_\d+_(read|write)$} $name]} {
+      lappend cells $inst $::sram_clock_buffer_masters
+    }
+  }
+  return $cells
+}
+
+# Keep free sites on the right of each SRAM port gate and clock buffer, up to the width of the widest master that its
+# trims may choose, so that a resize on the routed design fits in place and the legalizer moves no cell. With keep 0
+# the room is released, for the fillers.
+proc keep_sram_clock_room {keep} {
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set sites 0
+  set count 0
+  foreach {inst masters} [sram_clock_cells] {
+    set widest [tcl::mathfunc::max {*}[lmap name $masters {[[ord::get_db] findMaster $name] getWidth}]]
+    set room [expr {$keep ? int(ceil(double($widest - [[$inst getMaster] getWidth]) / $site_width)) : 0}]
+    set_placement_padding -instances [list [$inst getName]] -right $room -left 0
+    incr sites $room
+    incr count
+  }
+  puts [expr {$keep ? "room of $sites sites kept beside $count SRAM clock cells" : "room beside $count SRAM clock cells released"}]
+}
+
 # Swap the masters that a list of instance and master names gives, and leave every place as it is
 proc apply_swaps {path} {
   set file [open $path]

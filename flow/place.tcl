@@ -24,6 +24,7 @@ estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 
 log_step "legalize"
+keep_sram_clock_room 1
 detailed_placement
 check_placement
 

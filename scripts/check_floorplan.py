@@ -38,13 +38,23 @@ def read_settings(*paths):
     settings = {}
     for path in paths:
         with open(path) as source:
-            for line in source:
-                match = re.match(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
-                if match:
-                    settings[match.group(1)] = match.group(2).strip("{}")
-                match = re.match(r"^unset\s+(\w+)\s*$", line)
-                if match:
-                    settings.pop(match.group(1), None)
+            lines = source.read().splitlines()
+
+        # Join a braced list that runs over several lines
+        joined = []
+        for line in lines:
+            if joined and joined[-1].startswith("set ") and joined[-1].count("{") > joined[-1].count("}"):
+                joined[-1] += " " + line.strip()
+            else:
+                joined.append(line)
+
+        for line in joined:
+            match = re.match(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+            match = re.match(r"^unset\s+(\w+)\s*$", line)
+            if match:
+                settings.pop(match.group(1), None)
     return settings
 
 
@@ -256,6 +266,29 @@ def check_macros(check, placed, settings, sizes, slots):
                      f"{max(counts)} taps each, no site farther than {farthest:.2f} um from one (limit {distance:g} um)")
 
 
+def check_room(check, placed, settings, sizes):
+    """Free sites on the right of each SRAM port gate for the widest gate that the trims may choose"""
+    print("room beside the SRAM port gates")
+    widest = max(sizes[name][0] for name in settings["sram_port_gate_masters"].split())
+    pattern = settings["sram_port_gate_pattern"]
+    gates = [(name, component) for name, component in placed.components.items()
+             if fnmatch.fnmatchcase(name.replace("\\", ""), pattern) and component[1] is not None]
+    rows = defaultdict(list)
+    for name, component in placed.components.items():
+        if component[1] is not None and not sizes[component[0]][2]:
+            rows[round(component[2], 3)].append((name, box(component, sizes)))
+    crowded = []
+    for name, component in gates:
+        edges = box(component, sizes)
+        room = (edges[2], edges[1], edges[0] + widest, edges[3])
+        if any(other != name and overlap(room, other_box) for other, other_box in rows[round(component[2], 3)]):
+            crowded.append(name)
+    macro_count = sum(1 for component in placed.components.values() if component[0] == settings["sram_master"])
+    check.expect(len(gates) == 2 * macro_count and not crowded,
+                 f"{len(gates)} SRAM port gates, {len(crowded)} without {widest:g} um of room from their left edge "
+                 f"{crowded[:2]}")
+
+
 def tap_reach(row, tap_xs):
     """Farthest distance from any point of a row piece to a tap in it"""
     xs = sorted(x for x in tap_xs if row[0] <= x < row[2])
@@ -448,6 +481,7 @@ def main():
     check = Check()
     check_outline(check, start, settings, sizes)
     check_macros(check, placed, settings, sizes, slots)
+    check_room(check, placed, settings, sizes)
     check_pins(check, placed, settings, sizes)
     check_scan(check, placed, chains_path, settings)
     check_thresholds(check, placed, settings)

@@ -2,9 +2,10 @@
 """SRAM clock trim
 
 Times the routed layout at SS and FF with the skew report's timer, trying every pair of flavors on the SRAM port gates
-and their buffers (or, with --sizes, every pair of the flow settings' sizes in each flavor), and writes for each SRAM clock
-pin the pair that puts it inside its bank's register spread at both corners, as near the target share of the spread as
-it can. A flavor keeps a cell's size, so the wires stay as routed; a new size needs placing and routing again.
+and their buffers (or, with --sizes, every pair of the flow settings' sizes in each flavor, a port gate only among the
+sizes with its own clock pin), and writes for each SRAM clock pin the pair that puts it inside its bank's register
+spread at both corners, as near the target share of the spread as it can. A flavor keeps a cell's size, so the wires
+stay as routed. A new size fits in the room kept beside the cell, and only the cell's own nets are routed again.
 """
 
 import argparse
@@ -29,8 +30,7 @@ def run_corners(args):
             if os.path.exists(table):
                 os.remove(table)
             env = dict(os.environ, TRIM_CORNER=corner, TRIM_DEF=args.layout, TRIM_SDC=args.sdc, TRIM_OUT=table,
-                       TRIM_SIZES="1" if args.sizes else "0", TRIM_PART=str(part), TRIM_PARTS=str(args.parts),
-                       TRIM_ONLY=" ".join(args.only or []))
+                       TRIM_SIZES="1" if args.sizes else "0", TRIM_PART=str(part), TRIM_PARTS=str(args.parts))
             log = open(os.path.join(args.out, f"trim_{corner}_{part}.log"), "w")
             process = subprocess.Popen(shlex.split(args.timer) + [script], env=env, stdout=log, stderr=subprocess.STDOUT)
             jobs.append((corner, part, process, table))
@@ -42,10 +42,9 @@ def run_corners(args):
     return tables
 
 
-def read_tables(paths, spreads):
+def read_tables(paths):
     registers = {}
     pins = {}
-    extremes = {}
     for path in paths:
         with open(path) as table:
             header = table.readline().rstrip("\n").split("\t")
@@ -69,47 +68,11 @@ def read_tables(paths, spreads):
                     registers.setdefault(match.group(1), []).append(arrival)
                 elif kind == "sram":
                     pins.setdefault(name, {})[(gate, gate_master, buffer, buffer_master)] = arrival
-                elif kind in ("low", "high"):
-                    extremes.setdefault((name, (gate, gate_master, buffer, buffer_master)), {})[kind] = arrival
                 else:
                     sys.exit(f"error: {path}:{number} has an unknown kind {kind}")
     if not registers or not pins:
         sys.exit(f"error: {' '.join(paths)} hold no registers or no SRAM pins")
-    for key, extreme in extremes.items():
-        if set(extreme) != {"low", "high"}:
-            sys.exit(f"error: {' '.join(paths)} give {key[0]} only a {' '.join(extreme)} register arrival")
-        spreads[key] = (extreme["low"], extreme["high"])
     return registers, pins
-
-
-def read_cells(table, masters):
-    """Port gate and buffer of each SRAM clock pin, from the candidates' rows"""
-    cells = {}
-    for pin, choices in table[1].items():
-        gate, _, buffer, _ = next(iter(choices))
-        for instance in (gate, buffer):
-            if instance not in masters:
-                sys.exit(f"error: {instance} is not in the layout")
-        cells[pin] = (gate, buffer)
-    return cells
-
-
-def layout_masters(path):
-    """Master of every component of a DEF, by instance name without escapes"""
-    masters = {}
-    inside = False
-    for line in open(path):
-        if line.startswith("COMPONENTS"):
-            inside = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif inside:
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
-            if match:
-                masters[match.group(1).replace("\\", "")] = match.group(2)
-    if not masters:
-        sys.exit(f"error: no components in {path}")
-    return masters
 
 
 def main():
@@ -122,8 +85,6 @@ def main():
                         help="ps by which a pin may lead its bank's earliest register, as the skew report allows")
     parser.add_argument("--sizes", action="store_true", help="try the flow settings' sizes, each pair in one flavor")
     parser.add_argument("--parts", type=int, default=1, help="timer runs at each corner, each with a share of the pairs")
-    parser.add_argument("--only", help="file of the SRAM clock pins to resize; every other pin keeps the layout's cells, "
-                        "and each candidate is judged against its bank's registers as timed with it")
     parser.add_argument("--out", required=True, help="folder for the tables and the swap list")
     args = parser.parse_args()
     if not os.path.exists(args.layout):
@@ -132,30 +93,15 @@ def main():
     args.sdc = os.path.abspath(args.sdc)
     os.makedirs(args.out, exist_ok=True)
 
-    if args.only:
-        args.only = [line.strip() for line in open(args.only) if line.strip()]
-        if not args.only:
-            sys.exit("error: no SRAM clock pin to resize")
-    spreads = {}
-    tables = {}
-    for corner, paths in run_corners(args).items():
-        spreads[corner] = {}
-        tables[corner] = read_tables(paths, spreads[corner])
-    slow_registers, slow_pins = tables["slow"]
+    tables = {corner: read_tables(paths) for corner, paths in run_corners(args).items()}
+    slow_pins = tables["slow"][1]
     if set(slow_pins) != set(tables["fast"][1]):
         sys.exit("error: the corners list different SRAM pins")
 
     swaps = []
     misses = 0
     outside_pins = []
-    if args.only:
-        current = layout_masters(args.layout)
-        cells = read_cells(tables["slow"], current)
-        for pin in sorted(set(cells) - set(args.only)):
-            for instance in cells[pin]:
-                swaps.append((instance, current[instance]))
-        print(f"{len(cells) - len(args.only)} SRAM clock pins keep the layout's cells")
-    for pin in sorted(args.only or slow_pins):
+    for pin in sorted(slow_pins):
         bank = BANK.match(pin).group(1)
         best = None
         for choice in slow_pins[pin]:
@@ -168,7 +114,7 @@ def main():
                 if choice not in pins[pin]:
                     sys.exit(f"error: {pin} has no arrival for {choice} at {corner}")
                 arrival = pins[pin][choice]
-                low, high = spreads[corner].get((pin, choice), (min(registers[bank]), max(registers[bank])))
+                low, high = min(registers[bank]), max(registers[bank])
                 outside += max(0.0, arrival - high) + max(0.0, low - args.early - arrival)
                 early += max(0.0, low - arrival)
                 offset += abs(arrival - (low + args.target * (high - low)))

@@ -46,8 +46,21 @@ proc midway {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
-# Candidates: every pair of flavors on the cells' own sizes, or on every pair of the settings' sizes. A run takes every
-# TRIM_PARTS-th candidate from TRIM_PART on.
+# Shapes of a master's pin, to keep a port gate's clock pin as routed
+proc pin_shapes {master pin} {
+  set shapes {}
+  foreach mpin [[[[ord::get_db] findMaster $master] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Candidates: every pair of flavors on the cells' own sizes, or on every pair of the settings' sizes. A port gate takes
+# only the sizes whose clock pin has its own shapes, because its clock net is the bank's, and a new pin there would
+# have that net routed again, which moves the bank's registers and its other SRAM clock pin away from their prediction.
+# A run takes every TRIM_PARTS-th candidate from TRIM_PART on.
 proc candidate_masters {gate buffer} {
   set gate_name [get_property [get_lib_cells -of_objects [get_cells $gate]] name]
   set buffer_name [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]
@@ -59,7 +72,11 @@ proc candidate_masters {gate buffer} {
       }
     }
   } else {
+    set clock_pin [pin_shapes $gate_name CLK]
     foreach gate_master $::sram_port_gate_masters {
+      if {[pin_shapes $gate_master CLK] ne $clock_pin} {
+        continue
+      }
       foreach buffer_master $::sram_clock_buffer_masters {
         foreach gate_flavor $::sram_clock_flavors {
           foreach buffer_flavor $::sram_clock_flavors {
@@ -87,31 +104,16 @@ foreach entry $cells {
   dict set candidates $buffer [candidate_masters $gate $buffer]
 }
 
-# Where only some pins are resized, keep the cells of the others, and time each candidate against the registers of its
-# own bank, which the port gate's input moves where it shares their clock net
-set only [expr {[info exists ::env(TRIM_ONLY)] ? $::env(TRIM_ONLY) : ""}]
-set bank_registers {}
-if {$only ne ""} {
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    set name [string map {\\ ""} [get_full_name $pin]]
-    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $name -> bank] && ![string match *u_macro* $name]} {
-      dict lappend bank_registers $bank $pin
-    }
-  }
-}
-proc resized {sram_pin} {
-  return [expr {$::only eq "" || [string map {\\ ""} $sram_pin] in $::only}]
-}
-
-set count [llength [dict get $candidates [lindex $cells 0 0]]]
+# Time every pin under each candidate index at once. A cell with fewer candidates than the longest list takes its
+# list again from the start.
+set count [tcl::mathfunc::max {*}[lmap entry $cells {llength [dict get $candidates [lindex $entry 0]]}]]
 for {set index $::env(TRIM_PART)} {$index < $count} {incr index $::env(TRIM_PARTS)} {
   foreach entry $cells {
     lassign $entry buffer gate sram_pin
-    if {[resized $sram_pin]} {
-      lassign [lindex [dict get $candidates $buffer] $index] gate_master buffer_master
-      replace_cell [get_cells $gate] $gate_master
-      replace_cell [get_cells $buffer] $buffer_master
-    }
+    set choices [dict get $candidates $buffer]
+    lassign [lindex $choices [expr {$index % [llength $choices]}]] gate_master buffer_master
+    replace_cell [get_cells $gate] $gate_master
+    replace_cell [get_cells $buffer] $buffer_master
   }
   foreach entry $cells {
     lassign $entry buffer gate sram_pin
@@ -119,16 +121,6 @@ for {set index $::env(TRIM_PART)} {$index < $count} {incr index $::env(TRIM_PART
     set buffer_master [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]
     set name [string map {\\ ""} $sram_pin]
     puts $file [join [list sram $name $gate $gate_master $buffer $buffer_master [midway [get_pins $sram_pin]]] "\t"]
-    if {$only ne "" && [resized $sram_pin]} {
-      regexp {^g_bank\[(\d+)\]} $name -> bank
-      set arrivals {}
-      foreach pin [dict get $bank_registers $bank] {
-        lappend arrivals [midway $pin]
-      }
-      foreach {kind arrival} [list low [tcl::mathfunc::min {*}$arrivals] high [tcl::mathfunc::max {*}$arrivals]] {
-        puts $file [join [list $kind $name $gate $gate_master $buffer $buffer_master $arrival] "\t"]
-      }
-    }
   }
 }
 close $file
