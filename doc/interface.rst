@@ -348,11 +348,13 @@ Every address not in the table, 0x020 among them, is unmapped.
      - REVISION
      - R
      - 0x0200
-     - Bits 15:8, major and bits 7:0, minor number of the release
-       (0x0103 for release 1.3, 0x0104 for release 1.4, 0x0200 for
-       release 2.0 of either design). The value is set by metal: a
-       metal-only change of the block changes it. Every write is
-       refused.
+     - Bits 15:8, major and bits 7:0, minor number of the revision of
+       the block's function. A change of the RTL or a metal-only change
+       of function sets a new value, and a release that changes only
+       the layout keeps it. It reads 0x0103 in release 1.3 and 0x0104
+       in release 1.4. Release 2.0 set 0x0200, which releases 2.1 and
+       2.2 keep on every design. The value is set by metal. Every write
+       is refused.
    * - 0x028
      - GROUPS
      - R
@@ -499,8 +501,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Rows of one beat, or of nearby beats, map to one bank
-     - The bank takes one update a cycle. The order in which lanes win
-       the bank is free, and the results do not depend on it.
+     - The bank takes one update a cycle. The results do not depend on
+       the order in which lanes win the bank. That order is free within
+       the fairness rule below.
    * - Several updates to one group in flight at once
      - Each is added exactly once. A run of updates to one group is
        taken one a cycle.
@@ -513,6 +516,19 @@ Where requests meet
      - As in the table of commands above
    * - Rows beyond the cap
      - As in the table of row outcomes above
+
+Each bank has its own round-robin arbiter, which grants one requesting
+lane a cycle. The head of a lane's queue requests the bank of its row
+until it is granted. The arbiters must keep this rule: while a lane's
+head requests a bank and is not granted, no other lane is granted that
+bank twice. Because the bank grants some lane in every cycle with a
+request, a waiting head is granted by the eighth cycle of its request.
+For example, with lanes 1 and 7 requesting one bank, lane 1 may win
+first, but it must not win again before lane 7. An arbiter whose
+pointer steps by one lane a grant breaks the rule there: from a pointer
+at lane 0, lane 1 wins at pointers 0 and 1 while lane 7 waits. The
+rule cannot be seen at the ports, so the testbench checks it at the
+arbiters.
 
 Resets
 ------

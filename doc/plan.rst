@@ -338,6 +338,42 @@ flops are reset synchronously. Each SRAM port has a gate of its own,
 described under Memories, which is open only while its port reads or
 writes. Every gate's test enable is ``scan_en``.
 
+When a gated clock may run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode, with ``scan_en`` low, a lane or bank clock may rise
+at a ``core_clk`` edge only if one of the conditions in its row below
+held just before that edge. The conditions are those that the gate's
+enable is made of, stated as the unit's function. Reset here is the
+core logic reset, one register behind the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - May rise at an edge when, just before it
+   * - Lane
+     - The lane is in reset, a beat is taken on that edge (``row_valid``
+       and ``row_ready`` both high), the input row register holds a row,
+       the queue holds a row, or the lane bus holds an update.
+   * - Bank
+     - The bank is in reset, an update from the crossbar or a clear or
+       drain step is on its way into stage B, or stage B, A or W holds a
+       valid entry.
+
+The lane's enable takes the row handshake as the beat taken, not
+``row_ready`` alone, so a lane gets no edge while ``row_ready`` is high
+and no beat is offered. A gate that opened on ``row_ready`` would need
+that term in its row of the table.
+
+The rule does not apply in scan shift, where ``scan_en`` opens every
+gate, nor in CLEAR after a core reset, nor to the banks in DRAIN. A
+correct bank gate may stay open for the whole of a clear or a drain.
+Everywhere else a lane or bank without work gets no edge, so an enable
+or a test enable stuck at 1 breaks the rule in IDLE before START and in
+any idle lane or bank during a batch. The bound assertions of the
+testbench hold every lane and bank clock to the rule.
+
 Memories
 --------
 
