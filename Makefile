@@ -225,16 +225,18 @@ $(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb flow/eco.tcl $(SRAM_TRIM) tools/tools.
 	$(stamp)
 SRAM_TRIM_RUN = python3 scripts/sram_clock_trim.py $(1) --target $(SRAM_TRIM_TARGET) --sdc $(SDC_FILE) \
 	--timer "$(TRIM_TIMER)" --out $(BUILD)/reports/$(2)
-# Size the SRAM clock cells on the routed wires, resize them in place in the ECO, then time the ECO's layout in the same
-# way and compare each SRAM clock pin with its prediction
+# Size the SRAM clock cells on the routed wires and resize them in place in the ECO. Then time the ECO's layout with its
+# own cells against the prediction, pin by pin, and pick the flavors that the final stage sets on the ECO's wires.
 $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
 	$(call run_logged,6_1_sram_sizes,$(call SRAM_TRIM_RUN,$(BUILD)/5_2_route.def,sram_sizes) --sizes --parts 4)
+	@tail -1 $(LOGS)/6_1_sram_sizes.log
 	$(call run_logged,6_1_eco,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_sizes/swaps.tsv $(PNR) flow/eco.tcl)
-	$(call run_logged,6_1_sram_check,$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_check))
-	@tail -1 $(LOGS)/6_1_sram_check.log
+	$(call run_logged,6_1_sram_placed,$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_placed) --as-placed)
 	$(call run_logged,6_1_sram_fit,python3 scripts/sram_clock_fit.py --predicted $(BUILD)/reports/sram_sizes \
-		--routed $(BUILD)/reports/sram_check --layout $(BUILD)/6_1_eco.def --out $(BUILD)/reports/sram_clock_fit.tsv)
+		--routed $(BUILD)/reports/sram_placed --layout $(BUILD)/6_1_eco.def --out $(BUILD)/reports/sram_clock_fit.tsv)
 	@tail -1 $(LOGS)/6_1_sram_fit.log
+	$(call run_logged,6_1_sram_trim,$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_trim))
+	@tail -1 $(LOGS)/6_1_sram_trim.log
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $(BUILD)/6_1_eco.def
 
 # Final layout, netlist and constraints
@@ -244,8 +246,6 @@ final: $(FINAL)/$(DESIGN).def
 $(STAMPS)/6_2_final: $(BUILD)/6_1_eco.odb flow/final.tcl $(SRAM_TRIM) tools/tools.mk $(FLOW_LIB) FORCE
 	$(stamp)
 $(FINAL)/$(DESIGN).def: $(STAMPS)/6_2_final
-	$(call run_logged,6_2_sram_trim,$(call SRAM_TRIM_RUN,$(BUILD)/6_1_eco.def,sram_trim))
-	@tail -1 $(LOGS)/6_2_sram_trim.log
 	$(call run_logged,6_2_final,FLOW_SRAM_SWAPS=$(BUILD)/reports/sram_trim/swaps.tsv $(PNR) flow/final.tcl)
 	@grep "violations in the final" $(LOGS)/6_2_final.log
 	python3 scripts/check_slots.py $(BUILD)/bitslice_slots.tsv $@

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """SRAM clock fit after the ECO
 
-Compares each SRAM clock pin's arrival as the size trim predicted it on the detailed route with its arrival on the
-ECO's wires, with the cells that the ECO placed, at SS and FF, and counts the pins outside their bank's window.
+Compares each SRAM clock pin's arrival as the size trim predicted it on the detailed route, with every chosen cell in
+place, with its arrival on the ECO's wires with the cells that the ECO placed, at SS and FF, and counts the pins
+outside their bank's window.
 """
 
 import argparse
@@ -18,7 +19,7 @@ CORNERS = (("slow", "SS"), ("fast", "FF"))
 
 def read_run(folder, corner):
     """Register arrivals by bank and SRAM pin arrivals by pin and cells, from one trim run's tables"""
-    paths = sorted(glob.glob(os.path.join(folder, f"trim_{corner}_*.tsv")))
+    paths = sorted(glob.glob(os.path.join(folder, f"confirm_{corner}_*.tsv")))
     if not paths:
         sys.exit(f"error: no {corner} tables in {folder}")
     registers = {}
@@ -88,7 +89,7 @@ def arrival_with(pins, pin, masters, where):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--predicted", required=True, help="size trim run on the detailed route, with its swaps.tsv")
-    parser.add_argument("--routed", required=True, help="trim run on the ECO's layout")
+    parser.add_argument("--routed", required=True, help="timing of the ECO's layout with its own cells")
     parser.add_argument("--layout", required=True, help="ECO DEF")
     parser.add_argument("--early", type=float, default=1.0, help="ps by which a pin may lead its bank's earliest register")
     parser.add_argument("--out", required=True, help="table to write")
@@ -111,7 +112,7 @@ def main():
             if pin not in routed_pins:
                 sys.exit(f"error: the ECO's {corner} tables have no arrival of {pin}")
             gate_master, buffer_master, predicted = arrival_with(predicted_pins, pin, chosen, "the size trim")
-            placed_gate, placed_buffer, routed = arrival_with(routed_pins, pin, placed, "the ECO's trim run")
+            placed_gate, placed_buffer, routed = arrival_with(routed_pins, pin, placed, "the timing of the ECO's layout")
             if (placed_gate, placed_buffer) != (gate_master, buffer_master):
                 sys.exit(f"error: the ECO's layout has {placed_gate} and {placed_buffer} at {pin}, "
                          f"the size trim chose {gate_master} and {buffer_master}")

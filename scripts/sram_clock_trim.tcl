@@ -65,7 +65,9 @@ proc candidate_masters {gate buffer} {
   set gate_name [get_property [get_lib_cells -of_objects [get_cells $gate]] name]
   set buffer_name [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]
   set pairs {}
-  if {!$::env(TRIM_SIZES)} {
+  if {$::env(TRIM_CONFIRM) ne ""} {
+    lappend pairs [list [dict get $::chosen [string map {\\ ""} $gate]] [dict get $::chosen [string map {\\ ""} $buffer]]]
+  } elseif {!$::env(TRIM_SIZES)} {
     foreach gate_flavor $::sram_clock_flavors {
       foreach buffer_flavor $::sram_clock_flavors {
         lappend pairs [list [regsub {_[A-Z]+$} $gate_name _$gate_flavor] [regsub {_[A-Z]+$} $buffer_name _$buffer_flavor]]
@@ -87,6 +89,21 @@ proc candidate_masters {gate buffer} {
     }
   }
   return $pairs
+}
+
+# Read the chosen masters when the choice is timed as a whole, and put them in before the registers are timed
+set chosen {}
+if {$::env(TRIM_CONFIRM) ne ""} {
+  set swap_file [open $::env(TRIM_CONFIRM)]
+  foreach line [lrange [split [string trim [read $swap_file]] "\n"] 1 end] {
+    dict set chosen {*}[split $line "\t"]
+  }
+  close $swap_file
+  foreach entry $cells {
+    foreach cell [lrange $entry 0 1] {
+      replace_cell [get_cells $cell] [dict get $chosen [string map {\\ ""} $cell]]
+    }
+  }
 }
 
 # Write the registers of each bank once, then each SRAM pin under every pair of flavors
