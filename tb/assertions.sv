@@ -93,6 +93,130 @@ module agg_lane_assertions #(
 
 endmodule
 
+// Round-robin fairness at each bank arbiter
+module agg_xbar_assertions #(
+  parameter int LANES = 8,
+  parameter int BANKS = 8
+) (
+  input logic                        clk,
+  input logic                        reset,
+  input logic [LANES-1:0][BANKS-1:0] request,
+  input logic [BANKS-1:0][LANES-1:0] bank_grant
+);
+
+  logic reset_seen_q = 1'b0;
+
+  // Judge only from the first reset edge, since the heads and the served sets are unknown before it
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic             waiting;
+      logic [LANES-1:0] others;
+      logic [LANES-1:0] served_q;
+
+      assign waiting = request[lane][bank] & ~bank_grant[bank][lane];
+      assign others = bank_grant[bank] & ~(LANES'(1) << lane);
+
+      // Collect the lanes granted this bank since this lane's head began to wait
+      always_ff @(posedge clk) begin
+        if (reset !== 1'b0 || waiting !== 1'b1) begin
+          served_q <= '0;
+        end else begin
+          served_q <= served_q | others;
+        end
+      end
+
+      no_second_grant_while_waiting: assert property (
+        @(posedge clk) disable iff (!reset_seen_q || reset !== 1'b0)
+          !(waiting && (others & served_q) != '0)
+      ) else $fatal(1, "%m: bank %0d granted lane(s) %b again while lane %0d waits for it", bank,
+                     $sampled(others & served_q), lane);
+    end
+  end
+
+endmodule
+
+// Lane clock gate rule
+module agg_lane_gate_assertions (
+  input logic       clk,
+  input logic       scan_en,
+  input logic       reset,
+  input logic       row_ready,
+  input logic       row_valid,
+  input logic       row_valid_q,
+  input logic [2:0] count_q,
+  input logic       bus_valid_q,
+  input logic       lane_clk
+);
+
+  logic reset_seen_q = 1'b0;
+  logic clearing;
+  logic may_run;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // Read the batch state from the slice's control unit by an upward name, because no port of the lane carries it
+  assign clearing = u_ctrl.clearing;
+
+  assign may_run = reset | (row_ready & row_valid) | row_valid_q | (count_q != '0) | bus_valid_q;
+
+  // Judge an unknown state only from the first reset edge, because the lane state is unknown until then
+  lane_clock_only_with_work: assert property (
+    @(posedge lane_clk) scan_en === 1'b0 && (reset_seen_q || !$isunknown({clearing, may_run}))
+      |-> clearing === 1'b1 || may_run === 1'b1
+  ) else $fatal(1, "%m: lane clock ran in functional mode with no reset, beat, held or queued row, or bus update",
+                 " (clearing %b, may run %b)", $sampled(clearing), $sampled(may_run));
+
+endmodule
+
+// Bank clock gate rule
+module agg_bank_gate_assertions (
+  input logic clk,
+  input logic scan_en,
+  input logic reset,
+  input logic update_valid,
+  input logic sweep_valid,
+  input logic b_valid_q,
+  input logic a_valid_q,
+  input logic w_valid_q,
+  input logic bank_clk
+);
+
+  logic reset_seen_q = 1'b0;
+  logic clearing;
+  logic draining;
+  logic may_run;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // Read the batch state from the slice's control unit by an upward name, because no port of the bank carries it
+  assign clearing = u_ctrl.clearing;
+  assign draining = u_ctrl.draining;
+
+  assign may_run = reset | update_valid | sweep_valid | b_valid_q | a_valid_q | w_valid_q;
+
+  // Judge an unknown state only from the first reset edge, because the bank state is unknown until then
+  bank_clock_only_with_work: assert property (
+    @(posedge bank_clk) scan_en === 1'b0 && (reset_seen_q || !$isunknown({clearing, draining, may_run}))
+      |-> clearing === 1'b1 || draining === 1'b1 || may_run === 1'b1
+  ) else $fatal(1, "%m: bank clock ran in functional mode with no reset, update, sweep step or stage in flight",
+                 " (clearing %b, draining %b, may run %b)", $sampled(clearing), $sampled(draining), $sampled(may_run));
+
+endmodule
+
 bind agg_clock_gate agg_clock_gate_assertions u_assertions (.*);
 bind agg_sram_1r1w agg_sram_port_clock_assertions u_read_assertions (
   .clk, .scan_en, .enable(read_enable), .port_clock(u_macro.rclk)
@@ -102,3 +226,6 @@ bind agg_sram_1r1w agg_sram_port_clock_assertions u_write_assertions (
 );
 bind agg_bank agg_bank_assertions u_assertions (.*);
 bind agg_lane agg_lane_assertions #(.BANKS(BANKS)) u_assertions (.*);
+bind agg_xbar agg_xbar_assertions #(.LANES(LANES), .BANKS(BANKS)) u_assertions (.*);
+bind agg_lane agg_lane_gate_assertions u_gate_assertions (.*);
+bind agg_bank agg_bank_gate_assertions u_gate_assertions (.*);
