@@ -1090,12 +1090,13 @@ module falakro_agg_tb;
 
   // The derivative's hot group is its last, in bank 15 with index bit 10 set
   localparam int HOT_GROUP = BANKS == 16 ? 2047 : 517;
+  localparam int HOT_BANK_BEATS = 120;
 
   task automatic test_hot();
     longint base;
     longint cycle_first;
     real rate;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
 
     note($sformatf("every row in group %0d of 16 x 8 x %0d", HOT_GROUP, GROUPS / 128));
     set_radixes(16, 8, GROUPS / 128);
@@ -1114,6 +1115,25 @@ module falakro_agg_tb;
     if (rate < 1.0)
       fail($sformatf("throughput into one group is %0.4f rows a cycle, below 1", rate));
     finish_batch($sformatf("hot group %0d", HOT_GROUP));
+
+    // Hold every bank to one row a cycle, with all rows of a stretch in group b of bank b
+    note($sformatf("every row in one group of each of the %0d banks in turn, %0d beats each", BANKS, HOT_BANK_BEATS));
+    set_radixes(16, 8, GROUPS / 128);
+    start_batch();
+    base = beats_taken;
+    for (int bank = 0; bank < BANKS; bank++)
+      repeat (HOT_BANK_BEATS)
+        beat_queue.push_back(group_beat(bank, random_measure()));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait (beats_taken >= base + HOT_BANK_BEATS * bank + 30);
+      cycle_first = core_cycle;
+      wait (beats_taken >= base + HOT_BANK_BEATS * bank + 110);
+      rate = 80.0 * 8.0 / real'(core_cycle - cycle_first);
+      note($sformatf("group %0d: 80 beats in %0d cycles", bank, core_cycle - cycle_first));
+      if (rate < 1.0)
+        fail($sformatf("throughput into group %0d of bank %0d is %0.4f rows a cycle, below 1", bank, bank, rate));
+    end
+    finish_batch("one group of each bank");
 
     // Close while the lanes are full, so that the drain starts on the group still being updated
     note("every row in group 0 of 1 x 1 x 1, largest positive measure, closed while rows flow");
