@@ -19,7 +19,9 @@ reviews of the change's design before its trial. F1 to F4 were found in
 the plan of release 2.0, the drain flags in RTL and the 2,048-group
 derivative, and G1 to G8 in an independent review of the team's design
 of that change (its RTL parameter, the derivative's floorplan, the
-crossbar, the drain and GROUPS) before the derivative's first placement.
+crossbar, the drain and GROUPS) before the derivative's first placement. H1 to H4 were found in
+the plan of release 2.2, which rebuilds all four designs on one flow
+and adds the bench's fairness and clock-gate rules.
 
 .. list-table::
    :header-rows: 1
@@ -732,3 +734,62 @@ crossbar, the drain and GROUPS) before the derivative's first placement.
      - The new checks join existing runs, and each design description
        keeps at most twelve runs.
      - Sign-off's design and bench checks of both designs
+   * - H1
+     - The plan took the M5 track 36 nm inside every SRAM pin edge as
+       common to all designs. Where a macro stands at another offset
+       (the block's columns are 523.125 M5 pitches, and a mirrored macro
+       differs from its partner), the first inside track lies 0 to 47 nm
+       in, and blockages written for 36 nm leave a via at 6 to 24 nm
+       open, whose M4 enclosure comes within spacing of the stripe.
+     - Medium
+     - The route stage reads the V4 enclosure, the M4 spacing and each
+       macro's stripes and obstruction, and blocks every V4 cut centre
+       from 1 nm to 123 nm inside the pin edge over each stripe's rows
+       widened by the spacing, wherever a pin lies level with or within
+       spacing of the stripe, on every macro in its own orientation and
+       in every design. It prints each macro's first track offset and
+       blocked sites. The floorplan places every pin edge 12 nm from an
+       M5 track, so all 48 macros of the four designs show 36 nm.
+     - Each design's route log and the V4 count at the SRAM pins (record
+       "SRAM pin via blockages in every design"), and sign-off DRC and
+       LVS of all four designs in the release 2.2 run
+   * - H2
+     - Room for the SRAM clock cells from placement on moves every later
+       stage, so a plan that keeps each stage to global routing as
+       released, and a keep-out that the floorplan check does not know,
+       are both wrong.
+     - Minor
+     - The room is a placement padding on the right of each port gate
+       and clock buffer, set from the first legalizing of placement, so
+       floorplan, pins, power grid, spare clusters, bit slices, global
+       placement and the scan chains, stitched before it, stay as
+       released, and every stage from the placement's legalizing on is
+       new. No keep-out is added. The floorplan check holds the room
+       beside each port gate of the placed design.
+     - The floorplan check of each design, seen failing on release 2.1's
+       placement, the scan shift check, and the hand-off's chain order,
+       equal to the release's
+   * - H3
+     - A lane gate whose enable opens on the row handshake term, held to
+       a rule written on accepted beats, runs on every edge of a batch
+       whose queues are empty while ``row_valid`` is low and
+       ``row_ready`` high, and the rule flags a correct lane.
+     - Medium
+     - The rule is written from each gate's design (for a lane its reset,
+       the handshake term as the enable takes it, a held or queued row
+       and a lane bus update, for a bank its reset, an update or sweep
+       step and its pipeline stages), in functional mode, outside the
+       SRAM clear and not for the banks through a drain.
+     - The bench's gate rule in every run of both sizes, and its failing
+       runs on copies with a gate enable or test enable stuck at 1
+       (record "Round-robin and clock-gate rules in the bench")
+   * - H4
+     - The interface document gave REVISION as the number of the release,
+       while release 2.1's grade and every release 2.2 layout read
+       0x0200, as release 2.0 does.
+     - Minor
+     - REVISION is the revision of the block's function, which a change of
+       RTL or a metal-only change of function sets. A release that
+       changes only the layout keeps it, so it stays 0x0200.
+     - The bench's REVISION check and the equivalence proof of each
+       design

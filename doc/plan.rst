@@ -324,7 +324,9 @@ Full scan covers every flop but the reset synchronizers. The scan ports
 ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``
 stand in the RTL, with ``scan_out`` tied low. The flow swaps each flop
 for its scan twin after the floorplan and stitches 16 chains by location
-after the first global placement. Chains 0 to 14 are clocked by
+after the first global placement, ahead of the room that placement
+keeps for the SRAM clock cells (see Power), so the chain order of
+release 2.2 is that of release 2.0. Chains 0 to 14 are clocked by
 ``core_clk`` and chain 15 by ``apb_clk``, so no chain mixes the clocks,
 and no chain ends on a synchronizer's first stage. ``scan_en`` gets a
 buffer tree.
@@ -425,6 +427,17 @@ their final places with their slots.
 The power grid uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and
 M9 as the main grid, with the block's supply pins on M9. M5 straps cross
 the SRAMs to reach their M4 supply pins. Signals route on M1 to M7 only.
+
+Each SRAM has its signal pins on M4 at its pin edge and M4 supply stripes
+from 48 nm inside it, so a V4 whose cut centre lies more than 1 nm inside
+the edge puts its M4 enclosure within spacing of a stripe, and shorts the
+pin to it where the two are level. The route stage therefore blocks V4
+from 1 nm to 123 nm inside the pin edge, over the rows of every stripe
+that a pin lies level with or within spacing of, on each macro in its own
+orientation. It reads the via, the spacing and the shapes from the
+technology and the macro, so the blockages cover every M5 track offset,
+and it prints the blocked sites of each macro. Every design routes with
+them from release 2.2 on.
 
 The ``core_clk`` pin is on the west edge, but the clock is carried
 unloaded to the middle of the strip and a balanced tree drives the lane
@@ -828,22 +841,14 @@ and the index unit (-78.3 ps), whose sums synthesis had sized for
 period sizes the sums for 833 ps (SLVT 10.8% of cells at synthesis,
 against 6.2%), and that closed the grade without a change of RTL.
 
-The grade's own layout settings (``flow/settings_2k_1200.tcl``) are:
-
-- V4 blockages beside the SRAM pins that lie level with a supply stripe,
-  read from the macro's shapes, so that no via on the M5 track inside
-  the pin edge can short a pin to the stripe (run record "M4 markers at
-  the derivative's SRAM pins").
-- SRAM port gates and clock buffers from the kit's full range of sizes,
-  ICGx2 to ICGx8DC and BUFx2 to BUFx24. Each SRAM clock branch drives
-  20 to 30 um of wire from its bank's gate to the pin, which scales less
-  from SS to FF than the bank's registers do, and the stronger buffers
-  let every pin lie inside its bank's register spread at both corners.
-
-Where the flavor trim after the ECO leaves an SRAM clock pin outside its
-bank's registers, the ECO stage resizes that pin's cells again with
-every other cell held, up to three rounds in all. The released designs
-never need a second round.
+The grade's own layout setting (``flow/settings_2k_1200.tcl``) gives
+its SRAM port gates and clock buffers the kit's full range of sizes,
+ICGx2 to ICGx8DC and BUFx2 to BUFx24. Each SRAM clock branch drives 20
+to 30 um of wire from its bank's gate to the pin, which scales less from
+SS to FF than the bank's registers do, and the stronger buffers let
+every pin lie inside its bank's register spread at both corners. The V4
+blockages at the SRAM pins, which this grade had first, are common to
+every design from release 2.2 (see Floorplan).
 
 Power
 -----
@@ -944,6 +949,22 @@ it runs in the layout tool as the trims do, and lets no pin trail; a
 lead stays at most 1 ps (record "SRAM clock trims in the layout
 tool").
 
+The fit is reached in one pass of the ECO, from release 2.2. Each port
+gate and clock buffer keeps free sites on its right, from the placement
+stage on, up to the width of the widest master that its trims may
+choose, so a resize on the routed design fits in place and moves no
+other cell. The ECO holds every cell that keeps its master through its
+legalizing, so only new cells and cells that its repairs resize move. A
+port gate is resized only among the sizes whose clock pin has its own
+shapes (the kit's plain ICG cells share one, its DC cells another),
+because that pin is on the bank's clock net, which would otherwise be
+routed again and move the bank's registers. Each trim times its whole
+choice once more before anything changes, and chooses again for a pin
+that this leaves outside, since a gate's clock pin load moves its
+bank's registers by a few tenths of a ps. The ECO stage then times its
+layout against the prediction pin by pin (record "SRAM clock fit in one
+pass").
+
 Clock gates for registers that load seldom were weighed on the
 workload's instance power at 1.2 GHz. The lanes already run on their own
 gates. Within them the queue entries take about 1.15 mW and load in
@@ -1042,9 +1063,11 @@ on the floorplan, before any spare exists.
 REVISION
 ~~~~~~~~
 
-REVISION at 0x024 reads the release number, 0x0103 for release 1.3,
-0x0104 for release 1.4 and 0x0200 for release 2.0 of every design, and
-refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
+REVISION at 0x024 reads the revision of the block's function, which a
+change of RTL or a metal-only change of function sets: 0x0103 in release
+1.3, 0x0104 in release 1.4 and 0x0200 from release 2.0 in every design.
+A release that changes only the layout, such as 2.1 and 2.2, keeps it.
+REVISION refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
 cells, a TIEHI and a TIELO for each bit, marked do-not-touch so that
 synthesis keeps both cells of every pair and the read-data gating
 behind them. Each bit is wired to one cell of its pair. The value is the
