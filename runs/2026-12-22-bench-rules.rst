@@ -1,12 +1,12 @@
-Fairness and clock gate rules in the bench
-==========================================
+Round-robin and clock-gate rules in the bench
+=============================================
 
 Release 2.2 puts two rules into the specification and holds the frozen
 RTL (518103a) to both in every bench run of ``falakro_agg`` and
 ``falakro_agg_2k``. Before this, mutants of the bank arbiters and of the
 lane and bank clock gates survived, because the interface document left
 the order of grants free and said nothing about when a gated clock may
-run (review row H3).
+run.
 
 The rules
 ---------
@@ -63,14 +63,14 @@ Survivors below).
 .. list-table::
    :header-rows: 1
 
-   * - Runs at the last commit
+   * - Runs at 7b7d1c0
      - ``falakro_agg``
      - ``falakro_agg_2k``
    * - ``tb/run.sh``, Verilator
-     - 12 of 12 pass, 4.8 s
-     - 12 of 12 pass, 9.4 s
+     - 12 of 12 pass, 4.8 to 5.6 s
+     - 12 of 12 pass, 9.4 to 11.1 s
    * - ``make replay``, four states
-     - 20 of 20 pass and match the model, 18 s
+     - 20 of 20 pass and match the model, 12 s
      - not run
    * - Hot run, cycles
      - 17,416 (was 7,990)
@@ -119,8 +119,8 @@ build folder::
      - as (b) for the bank
 
 The gate faults fail at the first idle edge after CLEAR, which every run
-has before its first START (the workload run starts at 608 ns).
-Verilator prints that edge as 142 ns. The pointer fault passes
+has before its first START (the workload run starts its batch at
+608 ns). Verilator prints that edge as 142 ns. The pointer fault passes
 the hot and single_row runs on both sizes and the cap run on the
 derivative. In the hot run every lane requests at once, where a pointer
 that steps by one is fair, and in single_row no two lanes wait for one
@@ -129,7 +129,8 @@ because it trusts the enable and ``scan_en`` at the gate's own pins.
 
 The four-state simulator ran the workload run of each copy of the block
 with the traced-run command of the model replay (tools guide). Each
-failed on the same assertion, the gate faults at 141.6 ns::
+failed on the rule that failed it in Verilator, the pointer fault at
+853 ns and the gate faults at 141.6 ns::
 
   FATAL: tb/assertions.sv:137: falakro_agg_tb.dut.u_xbar.u_assertions.g_bank[6].g_lane[0].no_second_grant_while_waiting: bank 6 granted lane(s) 00000100 again while lane 0 waits for it
 
@@ -196,7 +197,8 @@ requires 1 row a cycle when every row hits one group. The hot run
 measured only bank 5 (bank 15 on the derivative), so the run now gives
 every bank a stretch of its own. On copies with each mutant and without
 the bound assertions, as sign-off runs the bench, the hot run failed
-on the mutant's bank::
+on the mutant's bank. The block has no bank 14, and the copies with a
+bank 14 mutant passed every run on it::
 
   throughput into group 3 of bank 3 is 0.8889 rows a cycle, below 1     (masked_below[6], both sizes)
   throughput into group 3 of bank 3 is 0.9892 rows a cycle, below 1     (granted_below[7], both sizes)
@@ -211,8 +213,8 @@ has the mutant's bank, for example on ``granted_below[7]``::
 
   bank 3 granted lane(s) 00000001 again while lane 7 waits for it
 
-Bound rules only. Bank 2's gate with its ICG's SE pin stuck at 1 (9 and
-11 in every draw) and, on the derivative with seed 3, bank 11's gate
+Bound rules only. Bank 2's gate with its ICG's SE pin stuck at 1 (9 in
+the draws with seed 1 and 11 in those with seed 3, on both sizes) and, on the derivative with seed 3, bank 11's gate
 enable stuck at 1 only clock an idle bank, which no port shows. On
 copies with these mutations every run of each size that has the bank
 failed at 141.6 ns. For the SE mutant ``no_edge_while_idle`` fires
@@ -240,8 +242,8 @@ Not run
   DRAIN, and no copy with a fault that opens a gate only there was run.
 - No copy showed an unknown value after reset failing the new rules.
 - Sign-off cannot see the bound assertions, so its figures count only
-  the hot run's new stretches. The gate mutants (9, 11 and 25) stay
-  survivors there.
+  the hot run's new stretches. The gate mutants (9, 11 and, on the
+  derivative with seed 3, 26) stay survivors there.
 - The fairness proof is not kept in the project. It rests on the
   harness's assumptions of one bank a head and a head that stays until
   granted, which the lane's request register keeps.
