@@ -50,3 +50,12 @@ sram-markers-release-floorplan,2026-12-21,dadfcfd,signoff,21.2,0,11.3,0,0,,,"fal
 signoff-2k-1200,2026-12-21,ca260b6,signoff,23.6,0,9.6,0,0,10197,38469,"falakro_agg_2k_1200, RTL 518103a, working tree, 8 threads: V4 blockages at the SRAM pins, SRAM clock cells from ICGx2 to ICGx8DC and BUFx2 to BUFx24, ECO rounds 7, 1, 0 pins outside; SIGNOFF PASS 28 checks with --record; power 87.9 mW (estimate); skew 38.7 ps at SS and 24.6 at FF; own checks 6 of 6; SLVT 9.65%; IR 1.25%; spares 2.32%, reach 24.3 um; final DEF c4b5e2a1fa99, rebuilt alike from empty stamps"
 release-2.1,2026-12-21,f86b4b6,signoff,23.6,0,9.6,0,0,10197,38469,"falakro_agg_2k_1200 from a fresh clone of f86b4b6 into an empty build folder, empty home, 8 threads: make signoff 20.0 min beside CI, SIGNOFF PASS 29 checks with the record, power 87.91 mW reported, IR 1.25%, skew 38.7 ps, own checks 7 of 7, DEF equal to c4b5e2a1fa99; make handoff 8 of 8 with the LEF pins and pin order equal to release 2.0's falakro_agg_2k; make final of falakro_agg, falakro_agg_1200 and falakro_agg_2k each equal to its release 2.0 checksum"
 ci-2.1,2026-12-21,f86b4b6,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of f86b4b6 beside the release run: 22 of 22 steps in 916 s, bench, flow to placement, equivalence, floorplan check and early sign-off of all four designs"
+mutants-before-agg-seed1,2026-12-22,dc5c28d,function,,,,,,,,"28 of 30 caught, 19 of 20 in control; survivors 9 (bank 2 gate SE stuck at 1), 21 (EMPTY reset value), 100 (bank 7 stage A valid reset); worktree of dc5c28d, lock not applicable"
+mutants-before-agg-seed3,2026-12-22,dc5c28d,function,,,,,,,,"25 of 30 caught (under 26), 20 of 20 in control; survivors 11 (bank 2 gate SE), 14, 21, 24, 26 (bank 3, 7 and 0 arbiter priority and masks)"
+mutants-before-2k-seed1,2026-12-22,dc5c28d,function,,,,,,,,"falakro_agg_2k: 28 of 30 caught, 18 of 20 in control; survivors 9 (bank 2 gate SE), 28 (EMPTY reset value), 100 (bank 14 priority never loaded), 105 (bank 7 stage A valid reset)"
+mutants-before-2k-seed3,2026-12-22,dc5c28d,function,,,,,,,,"falakro_agg_2k: 27 of 30 caught, 19 of 20 in control; survivors 11 (bank 2 gate SE), 20 (bank 3 masked_below[6] stuck at 1), 25 (bank 11 gate enable stuck at 1), 104 (bank 14 priority load inverted)"
+mutants-rules-agg-seed1,2026-12-22,9bed9f8,function,,,,,,,,"28 of 30 caught, 19 of 20 in control, same draw and survivors as before (9, 21, 100); coverage 328 of 328 lines, 166 of 166 branches"
+mutants-rules-agg-seed3,2026-12-22,9bed9f8,function,,,,,,,,"29 of 30 caught, 20 of 20 in control; hot run's stretch for every bank catches the four arbiter survivors; survivor 11 (bank 2 gate SE, caught only by the bound gate rules)"
+mutants-rules-2k-seed1,2026-12-22,9bed9f8,function,,,,,,,,"falakro_agg_2k: 28 of 30 caught, 19 of 20 in control; survivors 9 (bank 2 gate SE), 24 (EMPTY reset value), 105 (bank 7 stage A valid reset)"
+mutants-rules-2k-seed3,2026-12-22,9bed9f8,function,,,,,,,,"falakro_agg_2k: 28 of 30 caught, 20 of 20 in control; survivors 11 (bank 2 gate SE) and 26 (bank 11 gate enable stuck at 1), both caught only by the bound gate rules"
+bench-rules,2026-12-22,3661645,function,,,,,,,,"fairness and gate rules bound in tb/assertions.sv: tb/run.sh 12 of 12 (5.3 s), BANKS=16 12 of 12 (9.2 s), make replay 20 of 20 in four states and matched by the model; broken copies: a pointer stepping by one a grant fails 10 and 9 of 12 runs, a lane or bank gate enable or test enable stuck at 1 fails 12 of 12 at 141.6 ns on both sizes"
