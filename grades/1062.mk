@@ -7,9 +7,9 @@ GRADE_SUFFIX :=
 CORE_PERIOD := 941
 GRADE_SETTINGS :=
 
-# Final DEF of release 2.0 (run rebuild-1062), which the grade must rebuild byte for byte, and from which a metal-only
-# change of the grade starts
-RELEASE_DEF_SHA256 := ee228ddcf81ae2bf8356891824652c3c92da312d82812622e005de48e8fdb201
+# Final DEF of release 2.2 (run flow-2.2-1062), which a clean checkout must rebuild byte for byte, and from which a
+# metal-only change of the grade starts
+RELEASE_DEF_SHA256 := 92e26731c1209c7cc4971243bfe9843e136c9a1eee223dfe9a546315f9bd3361
 
 # Workload power in mW, at least 15% below release 1.0's 64.9 mW
 POWER_TARGET_MW := 55.1
