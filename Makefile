@@ -44,7 +44,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all ci model-test bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
+.PHONY: all ci model-test assertions bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow equivalence early check-floorplan check-slots check-spares clean-flow spares replay report-routed-paths FORCE \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
@@ -52,7 +52,7 @@ all: final
 
 # Continuous integration: every step runs, and the summary counts them. The block's 1.2 GHz grade and both grades of
 # the derivative repeat the steps that hang on their bench, synthesis and placement.
-CI_STEPS := model-test replay bench ci-flow equivalence check-floorplan early
+CI_STEPS := model-test replay assertions bench ci-flow equivalence check-floorplan early
 CI_DESIGN_STEPS := bench ci-flow equivalence check-floorplan early
 CI_GRADES := 1200 2k 2k_1200
 ci:
@@ -93,6 +93,12 @@ replay:
 	done < $(REPLAY)/runs.txt; \
 	python3 model/replay.py $$traces || failed=$$((failed + 1)); \
 	test $$failed -eq 0
+
+# Every run of the bench with its bound assertions, the arbiters' fairness and the clock-gate rules among them, on
+# both sizes. Sign-off's bench runs without them.
+assertions:
+	tb/run.sh
+	BANKS=16 tb/run.sh
 
 # Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and the goals. The die-area goal
 # is judged on the placed design, whose outline is the final one.

@@ -240,7 +240,7 @@ document gives every field.
      - Rows dropped at the cap
    * - 0x024
      - REVISION
-     - Release number, set by metal
+     - Revision of the block's function, set by metal
 
 Clocks, resets and modes
 ------------------------

@@ -39,11 +39,11 @@ while read -r plusargs; do
   $out/obj/falakro_agg_tb $plusargs +period_ns=0.941 > "$out/runs/$name.log" 2>&1
   run_end=$(date +%s.%N)
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$out/runs/$name.log" | tail -n 1)
-  printf '%-32s %6.2f s  %s\n' "$plusargs" "$(echo "$run_end - $run_start" | bc)" "${verdict:-no verdict}"
+  printf '%-32s %6.2f s  %s\n' "$plusargs" "$(awk "BEGIN { print $run_end - $run_start }")" "${verdict:-no verdict}"
   [ "$verdict" = "BENCH PASS" ] || failed=$((failed + 1))
 done < $out/runs.txt
 end=$(date +%s.%N)
-printf 'all runs: %.2f s\n' "$(echo "$end - $start" | bc)"
+printf 'all runs: %.2f s\n' "$(awk "BEGIN { print $end - $start }")"
 
 grep -h '^FIGURE' $out/runs/*.log | grep -v 'FIGURE cycles' | sort -u
 if [ $failed -ne 0 ]; then
