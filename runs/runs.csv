@@ -59,3 +59,8 @@ mutants-rules-agg-seed3,2026-12-22,9bed9f8,function,,,,,,,,"29 of 30 caught, 20 
 mutants-rules-2k-seed1,2026-12-22,9bed9f8,function,,,,,,,,"falakro_agg_2k: 28 of 30 caught, 19 of 20 in control; survivors 9 (bank 2 gate SE), 24 (EMPTY reset value), 105 (bank 7 stage A valid reset)"
 mutants-rules-2k-seed3,2026-12-22,9bed9f8,function,,,,,,,,"falakro_agg_2k: 28 of 30 caught, 20 of 20 in control; survivors 11 (bank 2 gate SE) and 26 (bank 11 gate enable stuck at 1), both caught only by the bound gate rules"
 bench-rules,2026-12-22,3661645,function,,,,,,,,"fairness and gate rules bound in tb/assertions.sv: tb/run.sh 12 of 12 (5.3 s), BANKS=16 12 of 12 (9.2 s), make replay 20 of 20 in four states and matched by the model; broken copies: a pointer stepping by one a grant fails 10 and 9 of 12 runs, a lane or bank gate enable or test enable stuck at 1 fails 12 of 12 at 141.6 ns on both sizes"
+flow-2.2-1062,2026-12-22,ad9e4b0,signoff,23.1,0,11.3,0,0,6131.6,25531,"falakro_agg, release 2.0 synthesis, working tree, 8 threads: V4 blockages at every SRAM pin, room beside the SRAM clock cells, ECO in one pass (prediction to routed 0.13 ps at SS, 0.09 at FF, 0 pins outside); route markers 2750 to 0, final 0 routing and 0 antenna violations; sign-off placement, size, routing, slack, power, ir, constrained and exceptions passed with --record; power 51.84 mW (estimate); skew 16.5 ps at SS and 11.0 at FF; final DEF 92e26731c120"
+flow-2.2-1200,2026-12-22,ad9e4b0,signoff,16.0,0,11.7,0,0,6158.5,25467,"falakro_agg_1200 as flow-2.2-1062: prediction to routed 0.18 and 0.10 ps, 0 pins outside; the final flavor trim chose twice for bank 6 (whole-choice timing); route markers 2780 to 0; sign-off partial checks passed with --record; power 57.80 mW (estimate); skew 15.9 ps at SS and 13.4 at FF; final DEF ad836f81f107"
+flow-2.2-2k,2026-12-22,ad9e4b0,signoff,19.8,0,10.6,0,0,10149.0,37986,"falakro_agg_2k as flow-2.2-1062: prediction to routed 0.84 and 0.56 ps, 0 pins outside; route markers 4447 to 0; sign-off partial checks passed with --record; power 78.45 mW (estimate); skew 37.1 ps at SS and 25.2 at FF; final DEF 00e7b385a16a"
+flow-2.2-2k-1200,2026-12-22,ad9e4b0,signoff,18.5,0,11.0,0,0,10202.4,38588,"falakro_agg_2k_1200 as flow-2.2-1062: gate sizes within the clock pin's shapes, prediction to routed 1.29 and 0.70 ps, 0 pins outside in one pass (release 2.1: rounds with 7, 1 and 0); route markers 4604 to 0; sign-off partial checks passed with --record; power 87.88 mW (estimate); skew 40.4 ps at SS and 25.4 at FF; final DEF 7749254ef6ea"
+sram-fit-trial-1,2026-12-22,787a348,eco,,,,,0,,,"falakro_agg_2k_1200 with room beside the SRAM clock cells and gate sizes across clock pin families: no SRAM clock cell moved, but prediction to routed 5.89 ps at SS and 3.30 at FF, 7 pins outside with the ECO's cells and 3 after the flavor trim; six banks' registers 2.5 to 4.8 ps later because a gate resized across families had its bank's clock net routed again"
