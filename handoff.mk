@@ -22,20 +22,22 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corne
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_PINS := $(foreach neighbour,$(HANDOFF_NEIGHBOURS),$(HANDOFF)/$(DESIGN)_pins_$(neighbour).csv)
+HANDOFF_CHAINS := $(HANDOFF)/$(DESIGN)_scan_chains.csv
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) \
-	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF)/README.txt
+	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_CHAINS) $(HANDOFF)/README.txt
 # Pins of each design's first release, which every later build and grade of it keeps
 HANDOFF_REFERENCE := handoff/$(if $(filter falakro_agg_2k,$(DESIGN)),release-2.0,release-1.0)
 HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/derate_model.py \
 	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
-	scripts/check_liberty.py scripts/check_provenance.py $(wildcard $(HANDOFF_REFERENCE)/*)
+	scripts/check_liberty.py scripts/check_provenance.py scripts/scan_order.py scripts/check_floorplan.py \
+	$(wildcard $(HANDOFF_REFERENCE)/*)
 # Drain flags, and index bit 10 in the derivative, which every model must time from the clock, with the output pins
 # that a metal-only change gives a function
 HANDOFF_ARCS ?= drain_tdata[10] drain_tdata[11] $(if $(filter falakro_agg_2k,$(DESIGN)),drain_tdata[12])
 HANDOFF_STAMPS ?= $(STAMPS)
 HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_SDC_REFERENCE ?= $(LOGS)/6_1_eco.log
-HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-sdc \
+HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-chains check-handoff-sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) $(if $(HANDOFF_ARCS),check-handoff-arcs) \
 	check-handoff-provenance
 
@@ -113,6 +115,11 @@ $(HANDOFF_PINS) &: $(HANDOFF_FINAL)/$(DESIGN).odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(HANDOFF_FINAL)/$(DESIGN).def $(HANDOFF_WORK)/$(DESIGN)_pins.csv \
 		--expect $(HANDOFF_PIN_COUNT) --neighbours $(HANDOFF) --design $(DESIGN)
 
+# Scan chain order, flop by flop, as the final layout's chains run
+$(HANDOFF_CHAINS): $(HANDOFF_FINAL)/$(DESIGN).odb scripts/scan_order.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_order.py $(HANDOFF_FINAL)/$(DESIGN).def --chains $(BUILD)/scan_chains.tsv --out $@
+
 $(HANDOFF)/README.txt: handoff.mk
 	$(shell mkdir -p $(@D))$(file > $@,$(HANDOFF_README))
 	@echo "wrote $@"
@@ -136,6 +143,9 @@ check-handoff-pins:
 check-handoff-release:
 	python3 scripts/check_release_pins.py --reference $(HANDOFF_REFERENCE) --design $(DESIGN) --lef $(HANDOFF)/$(DESIGN).lef \
 		--pin-order $(HANDOFF_PINS)
+
+check-handoff-chains:
+	python3 scripts/scan_order.py $(HANDOFF_FINAL)/$(DESIGN).def --chains $(BUILD)/scan_chains.tsv --check $(HANDOFF_CHAINS)
 
 check-handoff-sdc:
 	python3 scripts/check_sdc.py --folder $(HANDOFF) --design $(DESIGN) --reference $(HANDOFF_SDC_REFERENCE) \
@@ -201,6 +211,7 @@ Files
   $(DESIGN)_pins_column_scan.csv       north edge, for the column-scan block
   $(DESIGN)_pins_result_merger.csv     south edge, for the result merger
   $(DESIGN)_pins_west.csv              west edge, for the chip's APB, clock, reset and scan nets
+  $(DESIGN)_scan_chains.csv            scan chain order, flop by flop
   MANIFEST.txt                         sizes, sha256, commit and sign-off run
 
 The work folder holds the logs and results of the checks and is not part of
@@ -268,6 +279,15 @@ before. Its header gives the size of the pin shapes, the block's track grid
 on that layer, and where a pin lands in the chip for a copy placed in N or
 in FN. Orientations S and FS do not fit between the two neighbours.
 
+Scan chains
+-----------
+
+The scan chains file lists each of the 16 chains from scan_in[n] to
+scan_out[n], one flop a line in shift order, with its clock. Chain 15 runs
+on apb_clk and the others on core_clk. Hold scan_en and test_mode at 1 to
+shift. Each scan flop drives the next one's scan input from its inverted
+output, so a bit is inverted at every flop that it passes.
+
 Checks
 ------
 
@@ -276,6 +296,8 @@ make handoff runs these checks, and a failing one fails it:
   pins         the LEF pins and the pin-order files against the final DEF:
                names, edges, layers, shapes, places and tracks, the blocked
                layers and the supply pins
+  chains       the scan chain file against the chains traced in the final
+               DEF from each scan_in port to its scan_out port
   release      the LEF pins (name, direction, use, layer and every shape)
                and the three pin-order files equal those of $(notdir $(HANDOFF_REFERENCE)),
                the first release of $(DESIGN), whose reference the block's repository keeps
