@@ -26,18 +26,30 @@ supply straps do not.
      - ``core_clk``
      - Sign-off configuration
      - Build and views
-     - Final DEF of release 2.0, sha256
+     - Final DEF of release 2.2, sha256
    * - 1.0625 GHz
      - 941 ps
      - ``falakro_agg``
      - ``make``, ``make handoff`` (``build/handoff``)
-     - ``ee228ddcf81ae2bf8356891824652c3c92da312d82812622e005de48e8fdb201``
+     - ``92e26731c1209c7cc4971243bfe9843e136c9a1eee223dfe9a546315f9bd3361``
    * - 1.2 GHz
      - 833 ps
      - ``falakro_agg_1200``
      - ``make GRADE=1200``, ``make handoff GRADE=1200``
        (``build/handoff_1200``)
-     - ``05dec922bd2d729aee36cebf0298cbcf0d28479cc13aa9bfa40a57d209c3b506``
+     - ``ad836f81f1070761d732a57b910bdaa6fcc7f8bea647f75faf8588ae48e47d62``
+
+Release 2.2 rebuilds both grades, and both grades of the derivative, on
+one flow from release 2.0's RTL. The route stage blocks V4 beside every
+SRAM pin that lies level with a supply stripe, and placement keeps room
+beside each SRAM clock cell so that the ECO meets the SRAM clock window
+in one pass (see SRAM clocks). Every stage from the placement's
+legalizing on is new. The floorplan, pins, pin order, power grid,
+spare clusters, bit slices, scan chains, REVISION (0x0200) and port
+budgets are those of release 2.0, so the LEF and the pin-order files do
+not change, while the GDS, netlist, models and SPEF do. The commits of
+releases 2.0 (5518c37) and 2.1 (f86b4b6) still build their own layouts,
+which are held to the checksums of those releases.
 
 Release 2.0 is a full build of both grades from new RTL, with the drain
 flags in the RTL (see Drain flags), GROUPS at 0x028 and REVISION 0x0200.
@@ -54,15 +66,14 @@ clocks), so both grades have new layouts. Release 1.2 gave each SRAM
 port a clock gate of its own (see SRAM macros). The outline, pins, power
 grid, port budgets and cell name are those of release 1.0. Neither grade
 rebuilds the layout of an earlier release. Each grade is held to its
-own final DEF of release 2.0, and a ``make signoff`` of either grade
+own final DEF of release 2.2, and a ``make signoff`` of either grade
 from a clean checkout of the release commit must give that DEF byte for
 byte (the release layout check compares the sha256 in the table).
 
 The outline, pins, pin order, SRAM places, power grid, spare clusters
-and budgets below hold for release 2.0 as for release 1.3. Release
-2.0's own sign-off figures (slack, skew, power, cells) are in the
-record "Release 2.0 of the 1,024-group block, both grades" and in the
-README. The other figures of the block's sections come from the runs
+and budgets below hold for releases 2.0 and 2.2 as for release 1.3.
+Release 2.2's own sign-off figures (slack, skew, power, cells) are in
+the record "Release 2.2" and in the README. The other figures of the block's sections come from the runs
 spares-1062 (1.0625 GHz) and spares-1200 (1.2 GHz) of release 1.3,
 unless a row names another source. They were read from the sign-off report, the skew
 report and the power report of each grade on those DEFs, or measured on
@@ -642,31 +653,34 @@ Full scan covers all flops but the eight reset synchronizer flops. The
 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. Both grades have
 the same chains, as the chain table of each grade and the scan shift
 check on each final netlist of release 1.3 show. The spare flops are in
-no chain.
+no chain. From release 2.2 the hand-off gives the order of every chain,
+flop by flop, in ``falakro_agg_scan_chains.csv`` (or
+``falakro_agg_2k_scan_chains.csv``), traced in the final layout. The chains are stitched before placement keeps its room beside
+the SRAM clock cells, so release 2.2 has release 2.0's chain order in
+every design.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops in each
-     - ``scan_out`` against ``scan_in``
-   * - 0 to 13
+     - Flops in each, block
+     - Flops in each, derivative
+   * - 0 to 14
      - core_clk
-     - 339
-     - inverted
-   * - 14
-     - core_clk
-     - 340
-     - same polarity
+     - 339, or 340 in chains 2, 4, 7, 9, 12 and 14
+     - 471, or 472 in chains 7 and 14
    * - 15
      - apb_clk
      - 88
-     - same polarity
+     - 88
 
-The 16 chains hold 5,174 flops. No chain mixes the two clocks. For
-shifting, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
-10 ns, as the shift mode's constraints time them. ``scan_en`` also opens
+The 16 chains hold 5,179 flops in the block and 7,155 in the
+derivative. Each scan flop feeds the next from its inverted output, so
+``scan_out`` gives ``scan_in`` inverted on a chain with an odd number of
+flops and with the same polarity on an even one. No chain mixes the two
+clocks. For shifting, hold ``scan_en`` and ``test_mode`` at 1 and run
+both clocks at 10 ns, as the shift mode's constraints time them. ``scan_en`` also opens
 every clock gate, the SRAM port gates included, and is distributed by a
 buffer tree.
 ``test_mode`` bypasses the reset synchronizers, so each reset follows its
@@ -750,8 +764,15 @@ trails at SS or FF in either grade, the closest by 0.37 ps (1.0625 GHz)
 and 0.25 ps (1.2 GHz), and two pins of the 1.2 GHz grade lead by
 0.04 and 0.02 ps at SS. The open timer, which ran the report up to
 release 1.3, reads every pin 0.31 to 1.93 ps later against its bank
-and put up to six pins of a grade behind their bank by up to 1.1 ps. ``scan_en`` opens the port gates as it opens every
-other clock gate. The record "SRAM port clock gates" describes the
+and put up to six pins of a grade behind their bank by up to 1.1 ps.
+From release 2.2 each port gate and buffer keeps room on its right for
+the widest cell that its trims may choose, a gate is resized only among
+the sizes with its own clock pin, and each trim times its whole choice
+before it is applied, so the ECO meets the window in one pass. The
+largest difference between the trim's prediction and the ECO's layout is
+0.13 to 1.29 ps at SS and 0.09 to 0.70 ps at FF over the four designs,
+and no pin is left outside (record "SRAM clock fit in one pass").
+``scan_en`` opens the port gates as it opens every other clock gate. The record "SRAM port clock gates" describes the
 trials that led to this branch.
 
 Because each SRAM read clock leaves its bank's clock at the column's
@@ -945,12 +966,16 @@ pessimistic, which is the safe direction.
 REVISION, spare cells and metal-only changes
 --------------------------------------------
 
-From release 1.3 the block reports its release at APB address 0x024
-(REVISION, read-only): 0x0103 in release 1.3, 0x0104 in release 1.4
-and 0x0200 in release 2.0, in both grades. Bits 15:8 are the major
-and bits 7:0 the minor number. Read it once at bring-up to tell which
-layout a chip carries. Every write to it is refused with
-``apb_pslverr``, and 0x020 stays unmapped.
+From release 1.3 the block reports the revision of its function at
+APB address 0x024 (REVISION, read-only): 0x0103 in release 1.3, 0x0104
+in release 1.4 and 0x0200 from release 2.0, in every design. Bits 15:8
+are the major and bits 7:0 the minor number. A change of RTL or a
+metal-only change of function sets it, and a release that changes only
+the layout keeps it, so releases 2.1 and 2.2 read 0x0200 as release 2.0
+does. Read it once at bring-up to tell which function a chip carries.
+To tell the layouts of releases 2.0 and 2.2 apart, compare the GDS or
+the netlist with the hand-off's manifest. Every write to it is refused
+with ``apb_pslverr``, and 0x020 stays unmapped.
 
 The value is set by metal: each bit's read gate takes one cell of a
 pair of tie cells placed side by side at the west end, so a metal-only
@@ -1077,8 +1102,8 @@ layout below M9.
    :header-rows: 1
 
    * - Item
-     - ``falakro_agg_2k`` (release 2.0)
-     - ``falakro_agg_2k_1200`` (release 2.1)
+     - ``falakro_agg_2k`` (release 2.2)
+     - ``falakro_agg_2k_1200`` (release 2.2)
    * - Outline
      - 259.20 um by 64.80 um (16,796.2 um2), core 258.12 um by
        63.72 um
@@ -1089,32 +1114,36 @@ layout below M9.
        in FN
      - the same places
    * - Final DEF, sha256
-     - ``8f6501867f88465a2658e50551ac1740c69e29860ff788ece512c92e1d37116b``
-     - ``c4b5e2a1fa9965cec796cc4c427981db2e40ebdf2f0f1844ee18472f06a5f180``
+     - ``00e7b385a16a8cfcb9f4701c7e879c6826e26ee79172a14cb365e7956b796c44``
+     - ``7749254ef6eadc32381f813916b1498c3da1ce9e86d22c8cac8e9506b6f9aa45``
    * - Cells
-     - 36,942 design cells and 1,155 spare cells
-     - 37,314 design cells and 1,155 spare cells
+     - 36,831 design cells and 1,155 spare cells
+     - 37,433 design cells and 1,155 spare cells
    * - ``core_clk``, ``apb_clk``
      - 941 ps and 10 ns
      - 833 ps and 10 ns
    * - Setup at SS, hold at FF (sign-off)
-     - +20.7 ps, +11.3 ps
-     - +23.6 ps, +9.6 ps
+     - +19.8 ps, +10.6 ps
+     - +18.5 ps, +11.0 ps
    * - Drain flags and index bit 10, output slack at SS
-     - EMPTY +311.9 ps, CAPPED +305.9 ps, bit 12 +261.2 ps
-     - EMPTY +186.1 ps, CAPPED +193.7 ps, bit 12 +161.8 ps
+     - EMPTY +301.0 ps, CAPPED +295.0 ps, bit 12 +249.9 ps
+     - EMPTY +203.4 ps, CAPPED +208.7 ps, bit 12 +174.3 ps
    * - Clock skew, SRAM pins counted
-     - 34.4 ps at SS, 23.5 ps at FF (80 ps allowed)
-     - 38.7 ps at SS, 24.6 ps at FF (80 ps allowed)
+     - 37.1 ps at SS, 25.2 ps at FF (80 ps allowed)
+     - 40.4 ps at SS, 25.4 ps at FF (80 ps allowed)
    * - Workload power (estimate)
-     - 78.4 mW, of which the SRAMs take 67.2 mW
+     - 78.4 mW, of which the SRAMs take 65.1 mW
      - 87.9 mW, of which the SRAMs take 73.2 mW
    * - Static IR drop (estimate)
      - 1.11% on VDD and 0.67% on VSS, 3 mW a macro
      - 1.25% on VDD and 0.75% on VSS, 3.4 mW a macro
-   * - SLVT share of design cells
-     - 5.66%
-     - 9.65%
+   * - SLVT share of all cells
+     - 9.49%
+     - 8.56%
+
+The figures are those of the run release-2.2. The derivative's release
+2.0 and 2.1 layouts are built by their own commits (5518c37 and
+f86b4b6).
 
 Pins
 ~~~~
@@ -1254,17 +1283,16 @@ Known limits
 - Both grades' views name the cell ``falakro_agg``, so a chip can load
   only one grade at a time. The same holds for the derivative's two
   grades, whose views name ``falakro_agg_2k``.
-- The router can short an SRAM pin to the macro's supply stripe through
-  a via on the M5 track inside the pin edge. The derivative's 1.2 GHz
-  grade routes with V4 blockages that keep those vias out. The block's
-  layouts and the derivative's 1.0625 GHz layout were routed without
-  them and hold no such via or marker, so they keep their released
-  layouts (record "M4 markers at the derivative's SRAM pins").
-- The ECO stage's further rounds for SRAM clock pins reach a fit by
-  trying again, up to three rounds, and a resized buffer that the
-  legalizer moves can still shift its pin by several ps. A later build
-  could end with a pin outside its bank's registers, which the skew
-  report fails.
+- The route stage's V4 blockages at the SRAM pins were routed at one M5
+  track offset only, the one that the floorplan gives every macro. The
+  other offsets are covered by the blocked range but were not routed
+  (record "SRAM pin via blockages in every design").
+- The SRAM clock fit holds in one pass only while the clock tree stage
+  picks a gate family whose sizes can reach the window. A build whose
+  tree picks otherwise would end with a pin outside its bank's
+  registers, which the skew report fails. A buffer's own nets are still
+  routed again when it is resized, which moved one pin 1.29 ps from its
+  prediction.
 - The release check compares only the abstract pins and the pin-order
   files with release 1.0's. The GDS, the SRAM places and the grid below
   M9 come from each grade's own layout. The SRAM origins of both final

@@ -64,3 +64,5 @@ flow-2.2-1200,2026-12-22,ad9e4b0,signoff,16.0,0,11.7,0,0,6158.5,25467,"falakro_a
 flow-2.2-2k,2026-12-22,ad9e4b0,signoff,19.8,0,10.6,0,0,10149.0,37986,"falakro_agg_2k as flow-2.2-1062: prediction to routed 0.84 and 0.56 ps, 0 pins outside; route markers 4447 to 0; sign-off partial checks passed with --record; power 78.45 mW (estimate); skew 37.1 ps at SS and 25.2 at FF; final DEF 00e7b385a16a"
 flow-2.2-2k-1200,2026-12-22,ad9e4b0,signoff,18.5,0,11.0,0,0,10202.4,38588,"falakro_agg_2k_1200 as flow-2.2-1062: gate sizes within the clock pin's shapes, prediction to routed 1.29 and 0.70 ps, 0 pins outside in one pass (release 2.1: rounds with 7, 1 and 0); route markers 4604 to 0; sign-off partial checks passed with --record; power 87.88 mW (estimate); skew 40.4 ps at SS and 25.4 at FF; final DEF 7749254ef6ea"
 sram-fit-trial-1,2026-12-22,787a348,eco,,,,,0,,,"falakro_agg_2k_1200 with room beside the SRAM clock cells and gate sizes across clock pin families: no SRAM clock cell moved, but prediction to routed 5.89 ps at SS and 3.30 at FF, 7 pins outside with the ECO's cells and 3 after the flavor trim; six banks' registers 2.5 to 4.8 ps later because a gate resized across families had its bank's clock net routed again"
+release-2.2,2026-12-22,a150af8,signoff,16.0,0,10.6,0,0,,,"all four designs from a fresh clone of a150af8 into an empty build folder, empty home, 8 threads, one after the other: make signoff (20.4, 20.2, 25.2 and 24.5 min), each SIGNOFF PASS with 29 checks including the record, own checks 7 of 7, final DEF equal to its release checksum; make handoff 8 of 8 and make port-report for each; worst setup +16.0 ps (falakro_agg_1200) and hold +10.6 ps (falakro_agg_2k)"
+ci-2.2,2026-12-22,a150af8,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of a150af8 beside the first sign-off: 23 of 23 steps in 1655 s, make assertions among them"
