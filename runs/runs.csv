@@ -66,3 +66,6 @@ flow-2.2-2k-1200,2026-12-22,ad9e4b0,signoff,18.5,0,11.0,0,0,10202.4,38588,"falak
 sram-fit-trial-1,2026-12-22,787a348,eco,,,,,0,,,"falakro_agg_2k_1200 with room beside the SRAM clock cells and gate sizes across clock pin families: no SRAM clock cell moved, but prediction to routed 5.89 ps at SS and 3.30 at FF, 7 pins outside with the ECO's cells and 3 after the flavor trim; six banks' registers 2.5 to 4.8 ps later because a gate resized across families had its bank's clock net routed again"
 release-2.2,2026-12-22,a150af8,signoff,16.0,0,10.6,0,0,,,"all four designs from a fresh clone of a150af8 into an empty build folder, empty home, 8 threads, one after the other: make signoff (20.4, 20.2, 25.2 and 24.5 min), each SIGNOFF PASS with 29 checks including the record, own checks 7 of 7, final DEF equal to its release checksum; make handoff 8 of 8 and make port-report for each; worst setup +16.0 ps (falakro_agg_1200) and hold +10.6 ps (falakro_agg_2k)"
 ci-2.2,2026-12-22,a150af8,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of a150af8 beside the first sign-off: 23 of 23 steps in 1655 s, make assertions among them"
+handoff-2.2,2026-12-22,7b97231,handoff,,,,,,,,"the release-2.2 checkout moved to 7b97231 (hand-off scan chain order and documents, no flow file changed): make check-release-layout and make handoff for all four designs, 9 of 9 checks each, the scan chain files checked against the final layouts; no flow stage ran again"
+ci-2.2-final,2026-12-22,7b97231,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 7b97231: 23 of 23 steps in 1331 s"
+rebuild-2.1-check,2026-12-22,f86b4b6,final,,,,,,,,"fresh clone of f86b4b6, empty build folder, 8 threads: make final and check-release-layout of falakro_agg_2k_1200 (release 2.1, c4b5e2a1fa99) and falakro_agg (release 2.0, ee228ddcf81a), both equal"
