@@ -13,8 +13,9 @@ SIGNOFF_RUN ?= $(CONFIG)
 LAYOUT_COMMIT ?= HEAD
 
 # Differences allowed against the flat design, in ps. Both sides are timed in the layout tool's timer, which wrote the
-# models. There the models read at most 0.55 ps less slack than the netlist (drain_tdata setup at SS) and 0.01 ps more,
-# over every corner of both grades, and the hand-off SDCs give the flow's slack exactly, so 1 ps is allowed each way.
+# models. Over the index points of the models' tables, every corner and all four designs of release 2.2, the models
+# read at most 0.90 ps less slack than the netlist and 0.60 ps more, both at drain_tdata and 4 fF, between two load
+# points, and the hand-off SDCs give the flow's slack exactly, so 1 ps is allowed each way.
 HANDOFF_TOLERANCE := 1
 HANDOFF_PESSIMISM := 1
 
@@ -27,10 +28,10 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_CHAINS) $(HANDOFF)/README.txt
 # Pins of each design's first release, which every later build and grade of it keeps
 HANDOFF_REFERENCE := handoff/$(if $(filter falakro_agg_2k,$(DESIGN)),release-2.0,release-1.0)
-HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/derate_model.py \
-	scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py scripts/check_sdc.py \
-	scripts/check_liberty.py scripts/check_provenance.py scripts/scan_order.py scripts/check_floorplan.py \
-	$(wildcard $(HANDOFF_REFERENCE)/*)
+HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/port_wires.py \
+	scripts/derate_model.py scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py \
+	scripts/check_sdc.py scripts/check_liberty.py scripts/check_provenance.py scripts/scan_order.py \
+	scripts/check_floorplan.py $(wildcard $(HANDOFF_REFERENCE)/*)
 # Drain flags, and index bit 10 in the derivative, which every model must time from the clock, with the output pins
 # that a metal-only change gives a function
 HANDOFF_ARCS ?= drain_tdata[10] drain_tdata[11] $(if $(filter falakro_agg_2k,$(DESIGN)),drain_tdata[12])
@@ -41,7 +42,7 @@ HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-chains 
 	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) $(if $(HANDOFF_ARCS),check-handoff-arcs) \
 	check-handoff-provenance
 
-.PHONY: handoff check-handoff handoff-reference check-handoff-arcs $(HANDOFF_CHECKS)
+.PHONY: handoff check-handoff handoff-reference check-handoff-arcs check-handoff-liberty-bad $(HANDOFF_CHECKS)
 
 HANDOFF_MODELS := $(HANDOFF_WORK)/models
 HANDOFF_WRITTEN := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(DESIGN)_$(corner).lib)
@@ -81,8 +82,9 @@ $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Model and parasitics at each corner, each in a session of its own, and the abstract with the slow one. The models
-# go to the work folder first, since their clock-to-output arcs still lack the derates.
+# Model, port wire delays and parasitics at each corner, each in a session of its own, and the abstract with the slow
+# one. The models go to the work folder first, since their input tables still lack the port wires' change with the
+# input transition and their clock-to-output arcs the derates.
 VIEW_INPUTS := $(HANDOFF_FINAL)/$(DESIGN).odb $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc flow/views.tcl flow/lib.tcl \
 	flow/platform.tcl
 define handoff_view
@@ -90,23 +92,29 @@ define handoff_view
 	@echo "== views at $(1)"
 	@FLOW_BUILD=$(patsubst %/,%,$(dir $(HANDOFF_FINAL))) VIEW_CORNER=$(1) \
 		VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF_MODELS)/$(DESIGN)_$(1).lib \
-		VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
+		VIEW_WIRES=$(HANDOFF_MODELS)/$(DESIGN)_$(1)_wires.tsv VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
 	@grep "^worst slack\|^wrote\|^left out" $(HANDOFF_LOGS)/views_$(1).log
 endef
 
-$(HANDOFF_MODELS)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN).lef &: $(VIEW_INPUTS)
+$(HANDOFF_MODELS)/$(DESIGN)_slow.lib $(HANDOFF_MODELS)/$(DESIGN)_slow_wires.tsv $(HANDOFF)/$(DESIGN)_slow.spef \
+		$(HANDOFF)/$(DESIGN).lef &: $(VIEW_INPUTS)
 	$(call handoff_view,slow,VIEW_LEF=$(HANDOFF)/$(DESIGN).lef)
 
-$(HANDOFF_MODELS)/$(DESIGN)_typical.lib $(HANDOFF)/$(DESIGN)_typical.spef &: $(VIEW_INPUTS)
+$(HANDOFF_MODELS)/$(DESIGN)_typical.lib $(HANDOFF_MODELS)/$(DESIGN)_typical_wires.tsv \
+		$(HANDOFF)/$(DESIGN)_typical.spef &: $(VIEW_INPUTS)
 	$(call handoff_view,typical)
 
-$(HANDOFF_MODELS)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.spef &: $(VIEW_INPUTS)
+$(HANDOFF_MODELS)/$(DESIGN)_fast.lib $(HANDOFF_MODELS)/$(DESIGN)_fast_wires.tsv $(HANDOFF)/$(DESIGN)_fast.spef &: \
+		$(VIEW_INPUTS)
 	$(call handoff_view,fast)
 
-# Derate the clock-to-output arcs of each model by the block's own derates, late and early
-$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_MODELS)/%.lib $(HANDOFF)/$(DESIGN)_func.sdc scripts/derate_model.py
-	python3 scripts/derate_model.py --sdc $(HANDOFF)/$(DESIGN)_func.sdc $< $@
+# Add each port wire's change with the input transition to the setup and hold tables, then derate the clock-to-output
+# arcs of each model by the block's own derates, late and early
+$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_MODELS)/%.lib $(HANDOFF_MODELS)/%_wires.tsv $(HANDOFF)/$(DESIGN)_func.sdc \
+		scripts/port_wires.py scripts/derate_model.py
+	python3 scripts/port_wires.py $< $(HANDOFF_MODELS)/$*_ports.lib --wires $(HANDOFF_MODELS)/$*_wires.tsv
+	python3 scripts/derate_model.py --sdc $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_MODELS)/$*_ports.lib $@
 
 # Pin order for both neighbours and the chip
 $(HANDOFF_PINS) &: $(HANDOFF_FINAL)/$(DESIGN).odb scripts/pin_order.py
@@ -153,10 +161,29 @@ check-handoff-sdc:
 		--tolerance $(HANDOFF_TOLERANCE) --timer "$(SDC_CHECK_TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
 
 $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
-	python3 scripts/check_liberty.py --top $(DESIGN) --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \
+	python3 scripts/check_liberty.py --top $(DESIGN) --design $(CONFIG) --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \
 		--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_$*.spef --sdc $(HANDOFF)/$(DESIGN)_func.sdc \
 		--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" --threads $(THREADS) \
-		--work $(HANDOFF_WORK)/liberty_$*
+		--work $(HANDOFF_WORK)/liberty_$* --table $(HANDOFF_WORK)/liberty_$*/points.tsv
+
+# Show the model check failing on a bad input: the SS model with one setup entry of row_data[0] moved by 3 ps, at the
+# last clock and data transition of its table. Only that point of the row inputs may fail.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad_model
+check-handoff-liberty-bad:
+	@mkdir -p $(HANDOFF_BAD)
+	python3 scripts/move_model_entry.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF_BAD)/$(DESIGN)_slow.lib \
+		--pin 'row_data[0]' --check setup_rising --by 3
+	@python3 scripts/check_liberty.py --top $(DESIGN) --design $(CONFIG) --corner slow \
+		--lib $(HANDOFF_BAD)/$(DESIGN)_slow.lib \
+		--lef $(HANDOFF)/$(DESIGN).lef --netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_slow.spef \
+		--sdc $(HANDOFF)/$(DESIGN)_func.sdc --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) \
+		--timer "$(TIMER)" --threads $(THREADS) --work $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.log 2>&1; \
+	status=$$?; grep "^FAIL\|^timing model" $(HANDOFF_BAD)/check.log; \
+	last=$$(awk '/^  c[0-9]+p[0-9]+:/ {point = $$1} END {sub(":", "", point); print point}' $(HANDOFF_BAD)/check.log); \
+	fails=$$(grep -c "^FAIL" $(HANDOFF_BAD)/check.log); \
+	if [ $$status -eq 1 ] && [ "$$fails" -eq 1 ] && grep -q "^FAIL $$last row inputs setup: .*(row_data\[0\])" \
+		$(HANDOFF_BAD)/check.log; then echo "the model check failed on the moved entry alone, at point $$last"; \
+	else echo "the model check did not fail on the moved entry alone (exit $$status, $$fails failures)"; exit 1; fi
 
 check-handoff-arcs:
 	python3 scripts/check_arcs.py $(HANDOFF_LIBS) --pins $(HANDOFF_ARCS)
@@ -251,6 +278,12 @@ derates. The clock-to-output arcs were written without them, so each
 output's early arc (its shortest path) was then scaled by 0.95 and its late
 arc (its longest path) by 1.05.
 
+The model writer takes the delay of each input port's wire to its first
+cell at a step input, while late analysis lengthens it as the input
+transition grows (by up to 1.3 ps). Each port's setup and hold tables
+therefore carry that wire's change at each input transition, measured on
+the routed netlist in the same session as the model.
+
 Put no derate on the models. If your constraints derate every cell, give
 the library cell $(DESIGN) an early and a late cell delay derate of 1.0
 (set_timing_derate -cell_delay on that cell), or the block counts its
@@ -308,8 +341,12 @@ make handoff runs these checks, and a failing one fails it:
   models       at each corner, the worst setup and hold slack of every
                checked port with the model, without derate, against the
                flat netlist with the block's derates, both timed in the
-               layout tool with port delays counted from the clock pin;
-               the model may give at most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less
+               layout tool with port delays counted from the clock pin,
+               at the constraints' own point and at the first, middle and
+               last index points of the model's tables: the transition at
+               core_clk and apb_clk against the transition at each data
+               input or the load at each output; the model may give at
+               most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less at every point
   arcs         every model times drain_tdata[10] and [11] (EMPTY and
                CAPPED)$(if $(filter falakro_agg_2k,$(DESIGN)), and [12] (index bit 10),) from the clock
   provenance   the sign-off run passed and judged this GDS and the final

@@ -58,10 +58,7 @@ foreach {delay check} {max setup min hold} {
 }
 
 # Report the worst setup and hold slack of the paths from each listed input and to each listed output
-if {[info exists ::env(CHECK_PORTS)]} {
-  set file [open $::env(CHECK_PORTS)]
-  set names [read $file]
-  close $file
+proc report_ports {names prefix} {
   foreach name $names {
     set port [get_ports $name]
     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
@@ -70,7 +67,28 @@ if {[info exists ::env(CHECK_PORTS)]} {
       set paths [find_timing_paths $side $port -path_delay $delay -sort_by_slack -group_path_count 1]
       lappend slacks [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
     }
-    puts "port $name setup [lindex $slacks 0] hold [lindex $slacks 1]"
+    puts "${prefix}port $name setup [lindex $slacks 0] hold [lindex $slacks 1]"
+  }
+}
+
+if {[info exists ::env(CHECK_PORTS)]} {
+  set file [open $::env(CHECK_PORTS)]
+  set names [read $file]
+  close $file
+  report_ports $names ""
+
+  # Apply each point's port transitions and loads in turn, and report the same ports again
+  if {[info exists ::env(CHECK_POINTS)]} {
+    set file [open $::env(CHECK_POINTS)]
+    set points [split [string trim [read $file]] "\n"]
+    close $file
+    foreach line $points {
+      lassign $line point script
+      set start [clock milliseconds]
+      source $script
+      report_ports $names "point $point "
+      puts "point $point took [expr {[clock milliseconds] - $start}] ms"
+    }
   }
 }
 puts "timing done"

@@ -30,6 +30,33 @@ report_worst_slack -min
 write_timing_model -library_name ${design}_$corner $lib_file
 puts "wrote $lib_file"
 
+# Measure each input port's wire to its first cells at the transitions of the model's tables. The model writer takes
+# that wire's delay at a step input only, while late analysis lengthens it with the transition (up to 1.3 ps on the
+# derivative's drain_tready net), so the hand-off adds the change to the port's setup and hold tables.
+if {[info exists ::env(VIEW_WIRES)]} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  set data_ports [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set port
+  }]
+  set wires [open $::env(VIEW_WIRES) w]
+  puts $wires "port\tload\ttransition\tmax_rise\tmax_fall\tmin_rise\tmin_fall"
+  foreach transition {0 5 10 20 40 80 160 240 320} {
+    set_input_transition $transition $data_ports
+    foreach port $data_ports {
+      foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
+        set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+          format %.4f [get_property $load $property]
+        }]
+        puts $wires [join [concat [get_full_name $port] [get_full_name $load] $transition $arrivals] "\t"]
+      }
+    }
+  }
+  close $wires
+  set_input_transition 0 $data_ports
+  puts "wrote $::env(VIEW_WIRES) for [llength $data_ports] input ports"
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
   log_step "abstract"
 
