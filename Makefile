@@ -46,13 +46,14 @@ LOGS := $(BUILD)/logs
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test assertions bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow equivalence early check-floorplan check-slots check-spares clean-flow spares replay report-routed-paths FORCE \
+	fairness-proof fairness-proof-broken \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
 all: final
 
 # Continuous integration: every step runs, and the summary counts them. The block's 1.2 GHz grade and both grades of
 # the derivative repeat the steps that hang on their bench, synthesis and placement.
-CI_STEPS := model-test replay assertions bench ci-flow equivalence check-floorplan early
+CI_STEPS := model-test replay assertions fairness-proof bench ci-flow equivalence check-floorplan early
 CI_DESIGN_STEPS := bench ci-flow equivalence check-floorplan early
 CI_GRADES := 1200 2k 2k_1200
 ci:
@@ -99,6 +100,22 @@ replay:
 assertions:
 	tb/run.sh
 	BANKS=16 tb/run.sh
+
+# The arbiters' fairness rule proved on agg_xbar at 8 and 16 banks, each size killed after 360 s. Only a proof passes.
+FAIRNESS := build/fairness_proof
+FAIRNESS_PROVE := python3 tb/formal/prove.py --sby tb/formal/fairness.sby --out $(FAIRNESS) --limit 360
+fairness-proof:
+	$(FAIRNESS_PROVE) --expect proof prove8 prove16
+
+# The same proof on a copy of agg_xbar whose pointer steps by one lane a grant. It passes only when both sizes fail
+# with a counterexample, whose steps are kept in $(FAIRNESS)/broken8_trace.txt and broken16_trace.txt.
+fairness-proof-broken:
+	@mkdir -p $(FAIRNESS)/broken
+	sed -f tb/formal/step_pointer.sed rtl/agg_xbar.sv > $(FAIRNESS)/broken/agg_xbar.sv
+	@diff rtl/agg_xbar.sv $(FAIRNESS)/broken/agg_xbar.sv > $(FAIRNESS)/broken/edit.diff; \
+		cat $(FAIRNESS)/broken/edit.diff; \
+		test "$$(grep -c '^>' $(FAIRNESS)/broken/edit.diff)" -eq 1 || { echo "the edit must change one line"; exit 1; }
+	$(FAIRNESS_PROVE) --expect counterexample broken8 broken16
 
 # Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and the goals. The die-area goal
 # is judged on the placed design, whose outline is the final one.
