@@ -30,5 +30,6 @@ EQ_CHECK = cd $(EQ_DIR) && eqcheck --config job.yaml
 EQ_SUMMARY = grep -h "Verdict"
 
 # Traced bench runs for the model replay, in four states. $(1) is the seed,
-# given to the simulator as well as to the bench's +seed.
-TRACE_SIMULATOR = poppy sim -f tb/bench.f --top falakro_agg_tb --threads 4 --seed $(1)
+# given to the simulator as well as to the bench's +seed, and $(2) the grade's
+# bench defines (FALAKRO_BANKS=16 for the derivative).
+TRACE_SIMULATOR = poppy sim -f tb/bench.f --top falakro_agg_tb --threads 4 --seed $(1) $(addprefix -D,$(2))
