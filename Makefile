@@ -53,7 +53,7 @@ all: final
 
 # Continuous integration: every step runs, and the summary counts them. The block's 1.2 GHz grade and both grades of
 # the derivative repeat the steps that hang on their bench, synthesis and placement.
-CI_STEPS := model-test replay assertions fairness-proof bench ci-flow equivalence check-floorplan early
+CI_STEPS := model-test replay 2k:replay assertions fairness-proof bench ci-flow equivalence check-floorplan early
 CI_DESIGN_STEPS := bench ci-flow equivalence check-floorplan early
 CI_GRADES := 1200 2k 2k_1200
 ci:
@@ -71,13 +71,18 @@ model-test:
 	python3 model/test_model.py
 
 # Bench runs traced at the ports and replayed through the reference model, which
-# must give every drained beat and register read of each run
-REPLAY := build/replay
+# must give every drained beat and register read of each run. The grade picks the
+# design, its runs and the core_clk period, so BLOCK=falakro_agg_2k replays the
+# derivative in build/replay_2k.
+REPLAY := build/replay$(GRADE_SUFFIX)
 REPLAY_SEEDS := 2 3 4 5 6 7 8 9
+REPLAY_PERIOD_NS = $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
+REPLAY_BANKS := $(or $(patsubst FALAKRO_BANKS=%,%,$(filter FALAKRO_BANKS=%,$(BENCH_DEFINES))),8)
 replay:
 	python3 model/test_replay.py
+	@echo "traced runs of $(DESIGN) ($(REPLAY_BANKS) banks) at $(REPLAY_PERIOD_NS) ns in $(REPLAY)"
 	@rm -rf $(REPLAY)/runs && mkdir -p $(REPLAY)/runs
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(REPLAY)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(REPLAY)/runs.txt
 	@for seed in $(REPLAY_SEEDS); do echo "+test=random +seed=$$seed"; done >> $(REPLAY)/runs.txt
 	@failed=0; traces=; \
 	while read -r plusargs; do \
@@ -86,13 +91,14 @@ replay:
 		trace=$(REPLAY)/runs/$$name.trace; \
 		traces="$$traces $$trace"; \
 		start=$$(date +%s%N); \
-		$(call TRACE_SIMULATOR,$${seed:-1}) $$plusargs +period_ns=0.941 +trace=$$trace > $(REPLAY)/runs/$$name.log 2>&1; \
+		$(call TRACE_SIMULATOR,$${seed:-1},$(BENCH_DEFINES)) $$plusargs +period_ns=$(REPLAY_PERIOD_NS) +trace=$$trace \
+			> $(REPLAY)/runs/$$name.log 2>&1; \
 		status=$$?; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(REPLAY)/runs/$$name.log | tail -n 1); \
 		echo "$$plusargs: $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status, $${verdict:-no verdict}"; \
 		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done < $(REPLAY)/runs.txt; \
-	python3 model/replay.py $$traces || failed=$$((failed + 1)); \
+	python3 model/replay.py --banks $(REPLAY_BANKS) $$traces || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 # Every run of the bench with its bound assertions, the arbiters' fairness and the clock-gate rules among them, on

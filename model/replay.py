@@ -470,9 +470,12 @@ class Replay:
             self.counts["other reads"] += 1
 
 
-def replay_trace(path):
+def replay_trace(path, banks=None):
     """Return (counts, None) on a match, or (counts, text) on the first mismatch."""
-    banks, events = read_trace(path)
+    trace_banks, events = read_trace(path)
+    if banks is not None and trace_banks != banks:
+        raise TraceError(f"line 1: the trace names a design of {trace_banks} banks, not {banks}")
+    banks = trace_banks
     replays = [Replay(banks)]
     for event in events:
         survivors = []
@@ -498,13 +501,15 @@ def replay_trace(path):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Replay bench port traces through the reference model")
     parser.add_argument("traces", nargs="+", help="trace files written with +trace=FILE")
+    parser.add_argument("--banks", type=int, choices=sorted(set(HEADERS.values())),
+                        help="bank count of the design that every trace must name")
     arguments = parser.parse_args(argv)
 
     passed = 0
     failed = 0
     for path in arguments.traces:
         try:
-            counts, problem = replay_trace(path)
+            counts, problem = replay_trace(path, arguments.banks)
         except (OSError, TraceError) as error:
             counts, problem = None, str(error)
         if counts:

@@ -358,6 +358,20 @@ def test_broken_traces_fail():
             raise AssertionError(f"{missing} was judged")
 
 
+def test_trace_of_the_other_size_fails():
+    block = batch_trace().save("block.trace")
+    derivative = batch_trace(16).save("derivative.trace")
+    assert replay_trace(block, 8)[1] is None
+    assert replay_trace(derivative, 16)[1] is None
+    for path, banks in ((block, 16), (derivative, 8)):
+        try:
+            replay_trace(path, banks)
+        except TraceError as error:
+            print(f"  {os.path.basename(path)} as {banks} banks: {error}")
+        else:
+            raise AssertionError(f"{path} was judged as {banks} banks")
+
+
 def test_trace_without_comparisons_fails():
     writer = TraceWriter()
     writer.power_on()

@@ -132,7 +132,7 @@ GRADE=1200` the derivative's 1.2 GHz grade in `build/flow_2k_1200` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | Model tests, the bench's traced runs replayed through the model, every bench run of both sizes with the bound assertions (`make assertions`), the proof of the arbiters' fairness rule at 8 and 16 banks (`make fairness-proof`), sign-off's lock, design, bench, coverage, mutant and goal checks on the RTL (die area on the placed design), the flow through global placement with its checks, the equivalence proof of that netlist, the floorplan check and early sign-off, then every step from the bench on for the block's 1.2 GHz grade and both grades of the derivative |
+| `make ci` | Model tests, the bench's traced runs of both sizes replayed through the model, every bench run of both sizes with the bound assertions (`make assertions`), the proof of the arbiters' fairness rule at 8 and 16 banks (`make fairness-proof`), sign-off's lock, design, bench, coverage, mutant and goal checks on the RTL (die area on the placed design), the flow through global placement with its checks, the equivalence proof of that netlist, the floorplan check and early sign-off, then every step from the bench on for the block's 1.2 GHz grade and both grades of the derivative |
 | `make final` | The flow from synthesis to the final DEF, netlist and GDS |
 | `make signoff` | The design from a clean checkout, the sign-off command, the power report and the own checks, which compare the final DEF with the design's release checksum |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist, an SDC for each mode, the pin order for each neighbour, the scan chain order and a manifest in `build/handoff`, `build/handoff_1200`, `build/handoff_2k` or `build/handoff_2k_1200`, each checked against the layout, and the pins against release 1.0's (block) or 2.0's (derivative) |
