@@ -48,6 +48,7 @@ The proof (sby, abc pdr) passed with 8 banks in 13 s and with 16 banks
 in 80 s. The same harness around a pointer that steps by one a grant
 fails at its second step. With lanes 1 and 7 requesting and the pointer
 at 0, lane 1 wins at pointers 0 and 1 while lane 7 waits.
+The proof now runs in the project (record "Fairness proof and derivative replay").
 
 Runs on the RTL
 ---------------

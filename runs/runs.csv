@@ -69,3 +69,4 @@ ci-2.2,2026-12-22,a150af8,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh 
 handoff-2.2,2026-12-22,7b97231,handoff,,,,,,,,"the release-2.2 checkout moved to 7b97231 (hand-off scan chain order and documents, no flow file changed): make check-release-layout and make handoff for all four designs, 9 of 9 checks each, the scan chain files checked against the final layouts; no flow stage ran again"
 ci-2.2-final,2026-12-22,7b97231,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 7b97231: 23 of 23 steps in 1331 s"
 rebuild-2.1-check,2026-12-22,f86b4b6,final,,,,,,,,"fresh clone of f86b4b6, empty build folder, 8 threads: make final and check-release-layout of falakro_agg_2k_1200 (release 2.1, c4b5e2a1fa99) and falakro_agg (release 2.0, ee228ddcf81a), both equal"
+fairness-proof,2026-12-22,95c9db1,function,,,,,,,,"make fairness-proof: the arbiters' fairness rule proved on agg_xbar by abc pdr at 8 banks (12.0 s) and 16 banks (62.9 s), both together 55 to 67 s in four runs; make fairness-proof-broken: the pointer stepping by one lane fails at both sizes with a counterexample (bank 0, lane 2 passed twice, 10 s); make replay 20 of 20 traced runs matched on falakro_agg (22 to 26 s) and on falakro_agg_2k (34 to 40 s)"
