@@ -119,7 +119,7 @@ the records detail:
 ## Using it
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, Yosys, Verilator, KLayout, Python 3.11 and the sign-off command
+OpenROAD, Yosys with sby, Verilator, KLayout, Python 3.11 and the sign-off command
 `signoff`. Only a run that ends in SIGNOFF PASS counts as signed off.
 `tools/README.rst` lists the synthesis, layout, simulation and
 equivalence tools, their versions and the step that each runs. The test
