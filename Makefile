@@ -46,7 +46,7 @@ LOGS := $(BUILD)/logs
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test assertions bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow equivalence early check-floorplan check-slots check-spares clean-flow spares replay report-routed-paths FORCE \
-	fairness-proof fairness-proof-broken \
+	fairness-proof fairness-proof-broken worst-paths \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
 all: final
@@ -487,6 +487,13 @@ power-report:
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/power_by_unit.py build/signoff/$(CONFIG) --limits signoff/$(CONFIG).limits.toml \
 		$(if $(POWER_TARGET_MW),--max $(POWER_TARGET_MW)) --out $(BUILD)/reports/power_by_unit.txt
+
+# The ten worst setup endpoints at SS and hold endpoints at FF of the last sign-off run, by unit, with the worst path
+worst-paths:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/worst_paths.py build/signoff/$(CONFIG) --work $(BUILD)/reports/worst_paths \
+		> $(BUILD)/reports/worst_paths.txt || { cat $(BUILD)/reports/worst_paths.txt; exit 1; }
+	@cat $(BUILD)/reports/worst_paths.txt
 
 # Reports and picture of the placed design
 report-paths: $(BUILD)/3_4_place.odb
