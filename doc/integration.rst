@@ -889,7 +889,9 @@ the supply pins alone on M9. Each handed-off SDC, timed with the
 netlist and SPEF in the layout tool, must give the slack of the flow's
 own constraints in the same session within 1 ps. Each model is timed
 against the flat netlist with its SPEF over 830 port bits, both in the
-layout tool, and may read at most 1 ps more or less slack. Timed in
+layout tool, and may read at most 1 ps more or less slack at every point
+of its tables that the check takes (see Timing models across their
+tables). Timed in
 the open timer, the netlist reads up to 16 ps more hold slack and 7 ps
 more setup slack than the models at ``drain_tready`` and the APB inputs,
 because the two timers take different delays for some conditional arcs
@@ -962,6 +964,172 @@ layout tool writing the models takes for some conditional arcs of
 complex cells. The shortfall at ``row_valid`` in release-1.0 was not
 traced. In every case the model is
 pessimistic, which is the safe direction.
+
+Timing models across their tables
+---------------------------------
+
+The models are tables of the transition at ``core_clk`` or ``apb_clk``
+against the transition at a data input (setup and hold) or the load at
+an output (clock to output). From release 2.3 the hand-off's model check
+times each model and the flat netlist at the first, a middle and the
+last index point of each axis, in combination, as well as at the
+constraints' own point (no transition at any input or clock, 4 fF at
+each output). Each port takes the index points of its own tables, and an
+output whose tables have several middle points takes each of them. All
+points of a corner are timed in one session of each design, so the check
+takes about as long as the single point did before (record "Release
+2.3").
+
+.. list-table:: Range over which the models were compared
+   :header-rows: 1
+
+   * - Axis
+     - Points
+   * - Transition at ``core_clk``
+     - 0, 40, 80 ps and the last index, 319.5 to 319.7 ps
+   * - Transition at ``apb_clk``
+     - 0, 40, 80 ps (where a table has it) and the last index, 313.2 to
+       317.8 ps
+   * - Transition at each data input
+     - 0, 40 ps and the last index of the port's table, 311.2 to
+       319.9 ps
+   * - Load at each output
+     - The first index of the port's tables (0.08 to 12.6 fF), each
+       middle index (5.76 to 46.08 fF) and 92.16 fF
+
+The table gives the model's slack minus the flat design's over all
+points and port bits of the run release-2.3, with setup and hold apart.
+The bound is 1 ps either way at every point, and no point is excepted.
+
+.. list-table:: Models against the flat netlist across their tables (ps)
+   :header-rows: 1
+
+   * - Design
+     - Corner
+     - Points
+     - Setup
+     - Hold
+   * - ``falakro_agg``
+     - SS
+     - 25
+     - -0.68 to +0.27
+     - -0.55 to +0.01
+   * - ``falakro_agg``
+     - TT
+     - 21
+     - -0.41 to +0.42
+     - -0.37 to +0.07
+   * - ``falakro_agg``
+     - FF
+     - 25
+     - -0.43 to +0.16
+     - -0.25 to +0.08
+   * - ``falakro_agg_1200``
+     - SS
+     - 25
+     - -0.60 to +0.01
+     - -0.59 to +0.01
+   * - ``falakro_agg_1200``
+     - TT
+     - 21
+     - -0.39 to +0.21
+     - -0.32 to +0.03
+   * - ``falakro_agg_1200``
+     - FF
+     - 25
+     - -0.40 to +0.04
+     - -0.29 to +0.05
+   * - ``falakro_agg_2k``
+     - SS
+     - 21
+     - -0.68 to +0.60
+     - -0.90 to +0.06
+   * - ``falakro_agg_2k``
+     - TT
+     - 21
+     - -0.47 to +0.41
+     - -0.47 to +0.17
+   * - ``falakro_agg_2k``
+     - FF
+     - 25
+     - -0.46 to +0.16
+     - -0.31 to +0.11
+   * - ``falakro_agg_2k_1200``
+     - SS
+     - 25
+     - -0.67 to +0.44
+     - -0.87 to +0.06
+   * - ``falakro_agg_2k_1200``
+     - TT
+     - 25
+     - -0.49 to +0.47
+     - -0.50 to +0.24
+   * - ``falakro_agg_2k_1200``
+     - FF
+     - 25
+     - -0.53 to +0.20
+     - -0.33 to +0.12
+
+The inputs read within 0.03 ps of the flat design at every point. The
+outputs carry every difference over 0.5 ps, nearly all of them with less
+slack in the model than in the flat design, up to 0.90 ps of hold at the
+drain outputs of ``falakro_agg_2k`` at SS, at the constraints' 4 fF. The
+most slack that a model adds is 0.60 ps, at the same outputs and
+point. The model writer takes the delay of an input port's wire to
+its first cell at a step input, while late analysis lengthens that wire
+as the input transition grows. At the derivative's ``drain_tready``, a
+long net of 9.5 fF, the model read 1.25 to 1.29 ps more setup slack than
+the flat design at every transition above zero, at every corner. The
+hand-off therefore measures each input wire's arrival at every
+transition in the model's own session and adds the change to the port's
+setup and hold tables, which brought every input within 0.03 ps at that
+port.
+
+The models leave the chip's side of each port out. Give your own driver
+or transition at every input and clock pin, your own load at every
+output, and your own arrival and required times. The block's
+constraints assume the following.
+
+.. list-table:: The chip's side of each port in the block's constraints
+   :header-rows: 1
+
+   * - Ports
+     - Driver or load
+     - Max delay outside
+     - Min delay outside
+   * - ``row_data``, ``row_valid``
+     - ``BUFx4_ASAP7_75t_R``
+     - 425 ps
+     - 0
+   * - ``drain_tready``
+     - ``BUFx4_ASAP7_75t_R``
+     - 375 ps
+     - 0
+   * - APB inputs
+     - ``BUFx4_ASAP7_75t_R``
+     - 5 ns
+     - 0
+   * - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
+     - ``BUFx4_ASAP7_75t_R``
+     - no input delay (resets: see Resets)
+     -
+   * - ``row_ready``
+     - 4 fF
+     - 425 ps
+     - 0
+   * - Drain outputs
+     - 4 fF
+     - 375 ps
+     - 0
+   * - APB outputs
+     - 4 fF
+     - 5 ns
+     - 0
+
+All delays count from the reference register's clock pin (see Port
+budgets). An input transition or output load beyond the last index
+point, 311 to 320 ps or 92.16 fF, is extrapolated by your timer and was
+not compared.
 
 REVISION, spare cells and metal-only changes
 --------------------------------------------
@@ -1276,10 +1444,14 @@ Known limits
 - The SPEF at SS, TT and FF come from the platform's one set of
   extraction rules and were judged only through the slack.
 - The models of release 1.0 carry no derate on their clock-to-output
-  arcs, so the chip must derate them (see Views). The derated models
-  were compared with the flat design only at zero input slew, zero
-  clock slew and the SDC's 4 fF output load. Other points of their
-  tables were not compared.
+  arcs, so the chip must derate them (see Views). From release 2.3 the
+  models are compared with the flat design at the first, middle and
+  last index points of their tables and at the constraints' own point
+  (see Timing models across their tables). Between those points your
+  timer interpolates, and beyond the last one it extrapolates; neither
+  was compared. The scan ports, the resets and ``test_mode`` are not
+  among the compared ports, although their tables carry the port wire
+  change too.
 - Both grades' views name the cell ``falakro_agg``, so a chip can load
   only one grade at a time. The same holds for the derivative's two
   grades, whose views name ``falakro_agg_2k``.
