@@ -280,7 +280,7 @@ arc (its longest path) by 1.05.
 
 The model writer takes the delay of each input port's wire to its first
 cell at a step input, while late analysis lengthens it as the input
-transition grows (by up to 1.3 ps). Each port's setup and hold tables
+transition grows (by up to 1.4 ps). Each port's setup and hold tables
 therefore carry that wire's change at each input transition, measured on
 the routed netlist in the same session as the model.
 
