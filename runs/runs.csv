@@ -70,3 +70,7 @@ handoff-2.2,2026-12-22,7b97231,handoff,,,,,,,,"the release-2.2 checkout moved to
 ci-2.2-final,2026-12-22,7b97231,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 7b97231: 23 of 23 steps in 1331 s"
 rebuild-2.1-check,2026-12-22,f86b4b6,final,,,,,,,,"fresh clone of f86b4b6, empty build folder, 8 threads: make final and check-release-layout of falakro_agg_2k_1200 (release 2.1, c4b5e2a1fa99) and falakro_agg (release 2.0, ee228ddcf81a), both equal"
 fairness-proof,2026-12-22,95c9db1,function,,,,,,,,"make fairness-proof: the arbiters' fairness rule proved on agg_xbar by abc pdr at 8 banks (12.0 s) and 16 banks (62.9 s), both together 55 to 67 s in four runs; make fairness-proof-broken: the pointer stepping by one lane fails at both sizes with a counterexample (bank 0, lane 2 passed twice, 10 s); make replay 20 of 20 traced runs matched on falakro_agg (22 to 26 s) and on falakro_agg_2k (34 to 40 s)"
+model-sweep-2.2,2026-12-22,2200a73,handoff,,,,,,,,"the hand-off model check across the index points of the models' tables on the views of the run release-2.2 (all four designs, SS, TT and FF): without the port wire step falakro_agg_2k failed 16, 16 and 20 points at drain_tready setup (+1.24 to +1.29 ps), the others passed; with it all twelve passed, within -0.90 to +0.60 ps"
+release-2.3,2026-12-22,1292a40,signoff,16.0,0,10.6,0,0,,,"clean checkout, empty build folder and home, 8 threads: make signoff, handoff, port-report, worst-paths and check-handoff-liberty-bad for all four designs; SIGNOFF PASS with 29 checks each, every sign-off figure equal to release-2.2's, final DEFs equal to the release 2.2 checksums, own checks 7 of 7, hand-off 9 of 9 with the models within -0.90 to +0.60 ps of the flat design at 21 or 25 points a corner; sign-off 17.2, 15.9, 19.3 and 19.4 min"
+ci-2.3-threads4,2026-12-22,1292a40,placement,,,,,,,,"CI (.ci/run, empty home, THREADS=4) on a fresh clone of 1292a40 beside the first two sign-off runs of release-2.3: 25 of 25 steps in 1574 s"
+ci-2.3,2026-12-22,1292a40,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 1292a40 after the release-2.3 sign-off runs: 25 of 25 steps in 983 s, the fairness proof (9.2 s and 46.3 s) and the replay of both sizes among them"
