@@ -74,3 +74,4 @@ model-sweep-2.2,2026-12-22,2200a73,handoff,,,,,,,,"the hand-off model check acro
 release-2.3,2026-12-22,1292a40,signoff,16.0,0,10.6,0,0,,,"clean checkout, empty build folder and home, 8 threads: make signoff, handoff, port-report, worst-paths and check-handoff-liberty-bad for all four designs; SIGNOFF PASS with 29 checks each, every sign-off figure equal to release-2.2's, final DEFs equal to the release 2.2 checksums, own checks 7 of 7, hand-off 9 of 9 with the models within -0.90 to +0.60 ps of the flat design at 21 or 25 points a corner; sign-off 17.2, 15.9, 19.3 and 19.4 min"
 ci-2.3-threads4,2026-12-22,1292a40,placement,,,,,,,,"CI (.ci/run, empty home, THREADS=4) on a fresh clone of 1292a40 beside the first two sign-off runs of release-2.3: 25 of 25 steps in 1574 s"
 ci-2.3,2026-12-22,1292a40,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of 1292a40 after the release-2.3 sign-off runs: 25 of 25 steps in 983 s, the fairness proof (9.2 s and 46.3 s) and the replay of both sizes among them"
+ci-2.3-head,2026-12-22,dc55e5e,placement,,,,,,,,"CI (.ci/run, empty home) on a fresh clone of dc55e5e, the release 2.3 record and README on top of 1292a40: 25 of 25 steps in 1053 s"
