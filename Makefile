@@ -44,16 +44,16 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all ci model-test assertions bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
+.PHONY: all ci model-test assertions assertions-broken bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow equivalence early check-floorplan check-slots check-spares clean-flow spares replay report-routed-paths FORCE \
-	fairness-proof fairness-proof-broken worst-paths \
+	fairness-proof fairness-proof-broken fairness-proof-granted lane-proof lane-proof-broken worst-paths \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
 all: final
 
 # Continuous integration: every step runs, and the summary counts them. The block's 1.2 GHz grade and both grades of
 # the derivative repeat the steps that hang on their bench, synthesis and placement.
-CI_STEPS := model-test replay 2k:replay assertions fairness-proof bench ci-flow equivalence check-floorplan early
+CI_STEPS := model-test replay 2k:replay assertions fairness-proof lane-proof bench ci-flow equivalence check-floorplan early
 CI_DESIGN_STEPS := bench ci-flow equivalence check-floorplan early
 CI_GRADES := 1200 2k 2k_1200
 ci:
@@ -107,21 +107,62 @@ assertions:
 	tb/run.sh
 	BANKS=16 tb/run.sh
 
+# One bench run at 8 banks on a copy of agg_lane that replaces a head that was not granted by the next queued row.
+# It passes only when the run stops on the lane's own request rules.
+LANE_BROKEN := build/tb_broken
+assertions-broken:
+	@mkdir -p $(LANE_BROKEN)
+	sed -f tb/formal/skip_head.sed rtl/agg_lane.sv > $(LANE_BROKEN)/agg_lane.sv
+	@diff rtl/agg_lane.sv $(LANE_BROKEN)/agg_lane.sv > $(LANE_BROKEN)/edit.diff; \
+		cat $(LANE_BROKEN)/edit.diff; \
+		test "$$(grep -c '^<' $(LANE_BROKEN)/edit.diff) $$(grep -c '^>' $(LANE_BROKEN)/edit.diff)" = "1 1" || { \
+			echo "the edit must change exactly one line"; exit 1; }
+	@if OUT=$(LANE_BROKEN) LANE_FILE=$(LANE_BROKEN)/agg_lane.sv tb/run.sh "+test=workload +seed=1"; then \
+		echo "the broken lane passed the bench"; exit 1; \
+	fi
+	@grep -E '(head_held_until_granted|granted_head_on_bus): (request moved from|granted request)' $(LANE_BROKEN)/runs/*.log || { \
+		echo "the broken lane failed, but not on the head request rules"; exit 1; }
+	@echo "the broken lane fails the head request rules"
+
+# Copy the RTL file $(1) into the folder $(3) through the sed script $(2), and stop unless exactly one line changed
+EDIT_ONE_LINE = mkdir -p $(3) && sed -f $(2) $(1) > $(3)/$(notdir $(1)); \
+	diff $(1) $(3)/$(notdir $(1)) > $(3)/edit.diff; \
+	cat $(3)/edit.diff; \
+	test "$$(grep -c '^<' $(3)/edit.diff) $$(grep -c '^>' $(3)/edit.diff)" = "1 1" || { \
+		echo "the edit must change exactly one line"; exit 1; }
+
 # The arbiters' fairness rule proved on agg_xbar at 8 and 16 banks, each size killed after 360 s. Only a proof passes.
+# The same job proves that the crossbar grants only a lane that asks, which the lane proof assumes.
 FAIRNESS := build/fairness_proof
-FAIRNESS_PROVE := python3 tb/formal/prove.py --sby tb/formal/fairness.sby --out $(FAIRNESS) --limit 360
+FAIRNESS_PROVE := python3 tb/formal/prove.py --sby tb/formal/fairness.sby --harness fairness --out $(FAIRNESS) \
+	--limit 360
 fairness-proof:
 	$(FAIRNESS_PROVE) --expect proof prove8 prove16
 
 # The same proof on a copy of agg_xbar whose pointer steps by one lane a grant. It passes only when both sizes fail
 # with a counterexample, whose steps are kept in $(FAIRNESS)/broken8_trace.txt and broken16_trace.txt.
 fairness-proof-broken:
-	@mkdir -p $(FAIRNESS)/broken
-	sed -f tb/formal/step_pointer.sed rtl/agg_xbar.sv > $(FAIRNESS)/broken/agg_xbar.sv
-	@diff rtl/agg_xbar.sv $(FAIRNESS)/broken/agg_xbar.sv > $(FAIRNESS)/broken/edit.diff; \
-		cat $(FAIRNESS)/broken/edit.diff; \
-		test "$$(grep -c '^>' $(FAIRNESS)/broken/edit.diff)" -eq 1 || { echo "the edit must change one line"; exit 1; }
-	$(FAIRNESS_PROVE) --expect counterexample broken8 broken16
+	@$(call EDIT_ONE_LINE,rtl/agg_xbar.sv,tb/formal/step_pointer.sed,$(FAIRNESS)/broken)
+	$(FAIRNESS_PROVE) --expect counterexample --assertion no_second_grant broken8 broken16
+
+# The same proof on a copy of agg_xbar that grants lane 0 while no lane asks. It passes only when both sizes fail on
+# granted_only_asked.
+fairness-proof-granted:
+	@$(call EDIT_ONE_LINE,rtl/agg_xbar.sv,tb/formal/grant_idle.sed,$(FAIRNESS)/granted)
+	$(FAIRNESS_PROVE) --expect counterexample --assertion granted_only_asked granted8 granted16
+
+# The lane's request rules, which the fairness proof assumes, proved on agg_lane at 8 and 16 banks with its clock gate
+# and the batch control's credits, each size killed after 360 s. Only a proof passes.
+LANE_PROOF := build/lane_proof
+LANE_PROVE := python3 tb/formal/prove.py --sby tb/formal/lane.sby --harness lane --out $(LANE_PROOF) --limit 360
+lane-proof:
+	$(LANE_PROVE) --expect proof prove8 prove16
+
+# The same proof on a copy of agg_lane that replaces a head that was not granted by the next queued row. It passes
+# only when both sizes fail on head_kept, whose cycles are kept in $(LANE_PROOF)/skip8_trace.txt and skip16_trace.txt.
+lane-proof-broken:
+	@$(call EDIT_ONE_LINE,rtl/agg_lane.sv,tb/formal/skip_head.sed,$(LANE_PROOF)/skip_head)
+	$(LANE_PROVE) --expect counterexample --assertion head_kept skip8 skip16
 
 # Function sign-off on the RTL: lock, design description, testbench, coverage, mutants and the goals. The die-area goal
 # is judged on the placed design, whose outline is the final one.

@@ -530,6 +530,15 @@ at lane 0, lane 1 wins at pointers 0 and 1 while lane 7 waits. The
 rule cannot be seen at the ports, so the testbench checks it at the
 arbiters.
 
+The rule rests on the lanes' side of it, which each lane keeps. From the
+first reset edge on, a lane's request names at most one bank. A head
+that asked outside reset and was not granted asks for the same bank on
+the next cycle, and a granted head is on the lane bus, bound for the
+bank that it asked for, on the cycle after its grant. On the edge after
+an edge with the core reset asserted the request is 0, so in the cycle
+in which the reset is first seen a lane may still ask for a bank. The
+arbiter grants a lane only while it asks.
+
 Resets
 ------
 

@@ -66,19 +66,24 @@ module agg_bank_assertions (
 
 endmodule
 
-// Lane reset
+// Lane reset and head request
 module agg_lane_assertions #(
-  parameter int BANKS = 8
+  parameter int BANKS = 8,
+  localparam int BANK_BITS = $clog2(BANKS)
 ) (
-  input logic             clk,
-  input logic             scan_en,
-  input logic             reset,
-  input logic             row_valid_q,
-  input logic             bus_valid_q,
-  input logic [1:0]       write_pointer_q,
-  input logic [1:0]       read_pointer_q,
-  input logic [2:0]       count_q,
-  input logic [BANKS-1:0] request_q
+  input logic                 clk,
+  input logic                 scan_en,
+  input logic                 reset,
+  input logic                 row_valid_q,
+  input logic                 bus_valid_q,
+  input logic [1:0]           write_pointer_q,
+  input logic [1:0]           read_pointer_q,
+  input logic [2:0]           count_q,
+  input logic [BANKS-1:0]     request_q,
+  input logic [BANKS-1:0]     request,
+  input logic                 grant,
+  input logic                 bus_valid,
+  input logic [BANK_BITS-1:0] bus_bank
 );
 
   // Check the valids and the queue on the edge after each reset edge
@@ -90,6 +95,78 @@ module agg_lane_assertions #(
     @(posedge clk) disable iff (scan_en)
       reset |=> {write_pointer_q, read_pointer_q, count_q, request_q} === '0
   ) else $fatal(1, "%m: queue pointers, count or request not cleared by a reset edge");
+
+  logic        reset_seen_q = 1'b0;
+  int unsigned edges = 0;
+
+  always_ff @(posedge clk) begin
+    edges <= edges + 1;
+    if (reset === 1'b1) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // Start one edge after the first reset edge, because the request sampled on that edge still comes from before it
+  request_one_bank: assert property (
+    @(posedge clk) disable iff (scan_en)
+      reset_seen_q |-> !$isunknown(request) && $onehot0(request)
+  ) else $fatal(1, "%m: request %b is unknown or names more than one bank at core_clk edge %0d", $sampled(request),
+                 $sampled(edges));
+
+  // Take reset from the first edge only, because it decides the request on the second
+  head_held_until_granted: assert property (
+    @(posedge clk) disable iff (scan_en)
+      reset_seen_q && reset === 1'b0 && request !== '0 && grant === 1'b0 |=> request === $past(request)
+  ) else $fatal(1, "%m: request moved from %b to %b without a grant, core_clk edges %0d and %0d", $past(request),
+                 $sampled(request), $sampled(edges) - 1, $sampled(edges));
+
+  granted_head_on_bus: assert property (
+    @(posedge clk) disable iff (scan_en)
+      reset_seen_q && reset === 1'b0 && grant === 1'b1
+        |=> bus_valid === 1'b1 && (BANKS'(1) << bus_bank) === $past(request)
+  ) else $fatal(1, "%m: granted request %b at core_clk edge %0d, then bus valid %b and bank %0d", $past(request),
+                 $sampled(edges) - 1, $sampled(bus_valid), $sampled(bus_bank));
+
+  request_clear_in_reset: assert property (
+    @(posedge clk) disable iff (scan_en)
+      reset === 1'b1 |=> request === '0
+  ) else $fatal(1, "%m: request %b at core_clk edge %0d, after a reset edge", $sampled(request), $sampled(edges));
+
+  grant_only_with_request: assert property (
+    @(posedge clk) disable iff (scan_en)
+      reset_seen_q && reset === 1'b0 && grant !== 1'b0 |-> grant === 1'b1 && request !== '0
+  ) else $fatal(1, "%m: grant %b with request %b at core_clk edge %0d", $sampled(grant), $sampled(request),
+                 $sampled(edges));
+
+  // Count the antecedents for the run summary
+  int unsigned judged_edges = 0;
+  int unsigned waiting_edges = 0;
+  int unsigned granted_edges = 0;
+  int unsigned reset_edges = 0;
+  int unsigned reset_requests = 0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en === 1'b0 && reset === 1'b1) begin
+      reset_edges <= reset_edges + 1;
+    end
+    if (scan_en === 1'b0 && reset_seen_q) begin
+      judged_edges <= judged_edges + 1;
+      if (reset === 1'b0 && request !== '0 && grant === 1'b0) begin
+        waiting_edges <= waiting_edges + 1;
+      end
+      if (reset === 1'b0 && grant === 1'b1) begin
+        granted_edges <= granted_edges + 1;
+      end
+      if (reset === 1'b1 && request !== '0) begin
+        reset_requests <= reset_requests + 1;
+      end
+    end
+  end
+
+  final begin
+    $display("LANE RULES %m judged %0d waiting %0d granted %0d resets %0d resets_with_request %0d", judged_edges,
+             waiting_edges, granted_edges, reset_edges, reset_requests);
+  end
 
 endmodule
 

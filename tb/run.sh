@@ -13,10 +13,23 @@ case $banks in
 esac
 mkdir -p $out
 
+# Swap in another copy of the lane when LANE_FILE names one, through file lists written to the build folder
+files=tb/bench.f
+if [ -n "${LANE_FILE:-}" ]; then
+  echo "lane taken from $LANE_FILE"
+  sed "s|^rtl/agg_lane.sv\$|$LANE_FILE|" tb/rtl.f > $out/rtl.f
+  sed "s|^-f tb/rtl.f\$|-f $out/rtl.f|" tb/bench.f > $out/bench.f
+  grep -qx "$LANE_FILE" $out/rtl.f && grep -qx -- "-f $out/rtl.f" $out/bench.f || {
+    echo "could not swap rtl/agg_lane.sv for $LANE_FILE in the file lists"
+    exit 1
+  }
+  files=$out/bench.f
+fi
+
 # Build with unknown values randomized, as sign-off does
 echo "building the testbench for $banks banks in $out/obj"
 verilator --binary --timing -Wno-fatal -j 4 --x-initial unique --x-assign unique -DFALAKRO_BANKS=$banks \
-  --top-module falakro_agg_tb -f tb/bench.f -o falakro_agg_tb --Mdir $out/obj > $out/build.log 2>&1 || {
+  --top-module falakro_agg_tb -f $files -o falakro_agg_tb --Mdir $out/obj > $out/build.log 2>&1 || {
   echo "build failed, see $out/build.log"
   exit 1
 }
@@ -24,8 +37,10 @@ verilator --binary --timing -Wno-fatal -j 4 --x-initial unique --x-assign unique
 # Run the plusargs given as arguments, else every entry of the design description, with the core_clk period appended
 rm -rf $out/runs
 mkdir -p $out/runs
+full_list=yes
 if [ $# -gt 0 ]; then
   printf '%s\n' "$@" > $out/runs.txt
+  full_list=no
 else
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $design \
     > $out/runs.txt
@@ -46,8 +61,37 @@ end=$(date +%s.%N)
 printf 'all runs: %.2f s\n' "$(awk "BEGIN { print $end - $start }")"
 
 grep -h '^FIGURE' $out/runs/*.log | grep -v 'FIGURE cycles' | sort -u
+
+# Sum the lane request rule counts of each run over its lanes. A passed run must report all 8 lanes, and the whole
+# list must wait, grant and reset a lane with a pending request at least once.
+printf '%-32s %8s %8s %8s %8s %8s\n' "lane request rules" judged waiting granted resets pending
+totals="0 0 0 0 0"
+while read -r plusargs; do
+  name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')
+  counts=$(awk '$1 == "LANE" && $2 == "RULES" { lanes++; for (i = 4; i < NF; i += 2) sum[$i] += $(i + 1) }
+    END { printf "%d %d %d %d %d %d", lanes, sum["judged"], sum["waiting"], sum["granted"], sum["resets"],
+          sum["resets_with_request"] }' "$out/runs/$name.log")
+  set -- $counts
+  lanes=$1
+  shift
+  printf '%-32s %8s %8s %8s %8s %8s\n' "$plusargs" "$@"
+  totals=$(echo "$totals $*" | awk '{ for (i = 1; i <= 5; i++) printf "%d ", $i + $(i + 5) }')
+  if [ "$lanes" -ne 8 ] && grep -qx 'BENCH PASS' "$out/runs/$name.log"; then
+    echo "$plusargs passed but reported the request rules of $lanes lanes, not 8"
+    failed=$((failed + 1))
+  fi
+done < $out/runs.txt
+set -- $totals
+printf '%-32s %8s %8s %8s %8s %8s\n' "all runs" "$@"
+idle_rule=no
+if [ $full_list = yes ] && { [ "$2" -eq 0 ] || [ "$3" -eq 0 ] || [ "$5" -eq 0 ]; }; then
+  echo "the run list left a lane request rule without work"
+  idle_rule=yes
+fi
+
 if [ $failed -ne 0 ]; then
   echo "$failed runs failed, logs in $out/runs"
   exit 1
 fi
+[ $idle_rule = no ] || exit 1
 echo "all runs passed"

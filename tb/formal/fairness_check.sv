@@ -44,14 +44,25 @@ module fairness_check #(
     grant_q <= grant;
   end
 
-  // Reset first, one bank a head, and a head stays until granted
+  // Reset first, then the lane's own request rules. A lane's request is a
+  // register, so it is cleared one edge after reset rises and can still name
+  // a bank in the cycle in which reset rises.
   always_comb begin
     if (!initialized) assume (reset);
     for (int lane = 0; lane < LANES; lane++) begin
-      assume ((request[lane] & (request[lane] - 1'b1)) == '0);
-      if (reset) assume (request[lane] == '0);
-      if (initialized && !reset_q && !reset && request_q[lane] != '0 && !grant_q[lane]) begin
+      if (initialized) assume ((request[lane] & (request[lane] - 1'b1)) == '0);
+      if (initialized && reset_q) assume (request[lane] == '0);
+      if (initialized && !reset_q && request_q[lane] != '0 && !grant_q[lane]) begin
         assume (request[lane] == request_q[lane]);
+      end
+    end
+  end
+
+  // Grant only a lane that asks, which the lane proof assumes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    always_comb begin
+      if (!reset) begin
+        granted_only_asked: assert (!grant[lane] || request[lane] != '0);
       end
     end
   end
