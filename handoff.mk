@@ -20,15 +20,18 @@ HANDOFF_TOLERANCE := 1
 HANDOFF_PESSIMISM := 1
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
+# Inputs whose paths a max delay that ignores clock latency bounds
+HANDOFF_BOUNDED_PORTS := core_rst_n apb_rst_n
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_PINS := $(foreach neighbour,$(HANDOFF_NEIGHBOURS),$(HANDOFF)/$(DESIGN)_pins_$(neighbour).csv)
 HANDOFF_CHAINS := $(HANDOFF)/$(DESIGN)_scan_chains.csv
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) \
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_CHAINS) $(HANDOFF)/README.txt
 # Pins of each design's first release, which every later build and grade of it keeps
 HANDOFF_REFERENCE := handoff/$(if $(filter falakro_agg_2k,$(DESIGN)),release-2.0,release-1.0)
-HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/port_wires.py \
+HANDOFF_SCRIPTS := handoff.mk flow/views.tcl flow/check_timing.tcl scripts/pin_order.py scripts/port_wires.py scripts/bounded_arcs.py \
 	scripts/derate_model.py scripts/check_pins.py scripts/pin_reference.py scripts/check_release_pins.py \
 	scripts/check_sdc.py scripts/check_liberty.py scripts/check_provenance.py scripts/scan_order.py \
 	scripts/check_floorplan.py $(wildcard $(HANDOFF_REFERENCE)/*)
@@ -39,13 +42,15 @@ HANDOFF_STAMPS ?= $(STAMPS)
 HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_SDC_REFERENCE ?= $(LOGS)/6_1_eco.log
 HANDOFF_CHECKS := check-handoff-pins check-handoff-release check-handoff-chains check-handoff-sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner)) $(if $(HANDOFF_ARCS),check-handoff-arcs) \
+	$(foreach corner,$(HANDOFF_CORNERS),check-handoff-liberty-$(corner) check-handoff-liberty-shift-$(corner)) \
+	$(if $(HANDOFF_ARCS),check-handoff-arcs) \
 	check-handoff-provenance
 
 .PHONY: handoff check-handoff handoff-reference check-handoff-arcs check-handoff-liberty-bad $(HANDOFF_CHECKS)
 
 HANDOFF_MODELS := $(HANDOFF_WORK)/models
-HANDOFF_WRITTEN := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(DESIGN)_$(corner).lib)
+HANDOFF_WRITTEN := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(DESIGN)_$(corner).lib \
+	$(HANDOFF_MODELS)/$(DESIGN)_shift_$(corner).lib)
 
 $(HANDOFF_VIEWS) $(HANDOFF_WRITTEN) handoff check-handoff $(HANDOFF_CHECKS): THREADS := 4
 $(HANDOFF_VIEWS) $(HANDOFF_WRITTEN) handoff check-handoff $(HANDOFF_CHECKS): export FLOW_THREADS := 4
@@ -82,39 +87,65 @@ $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Model, port wire delays and parasitics at each corner, each in a session of its own, and the abstract with the slow
-# one. The models go to the work folder first, since their input tables still lack the port wires' change with the
-# input transition and their clock-to-output arcs the derates.
-VIEW_INPUTS := $(HANDOFF_FINAL)/$(DESIGN).odb $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc flow/views.tcl flow/lib.tcl \
-	flow/platform.tcl
+# Write the shift models from the shift constraints, which hold scan_en and test_mode at 1
+$(HANDOFF_WORK)/$(DESIGN)_shift_views.sdc: $(HANDOFF)/$(DESIGN)_shift.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Model, port wire delays, bounded paths and parasitics at each corner, each in a session of its own, and the abstract
+# with the slow one. The models go to the work folder first, since their bounded setup arcs still hold the clock
+# latency, their input tables lack the port wires' change with the input transition and their output arcs the derates.
+VIEW_SCRIPTS := $(HANDOFF_FINAL)/$(DESIGN).odb flow/views.tcl flow/lib.tcl flow/platform.tcl
 define handoff_view
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_MODELS)
-	@echo "== views at $(1)"
-	@FLOW_BUILD=$(patsubst %/,%,$(dir $(HANDOFF_FINAL))) VIEW_CORNER=$(1) \
-		VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc VIEW_LIB=$(HANDOFF_MODELS)/$(DESIGN)_$(1).lib \
-		VIEW_WIRES=$(HANDOFF_MODELS)/$(DESIGN)_$(1)_wires.tsv VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef $(2) $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
-		|| { tail -20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
-	@grep "^worst slack\|^wrote\|^left out" $(HANDOFF_LOGS)/views_$(1).log
+	@echo "== $(1) views at $(2)"
+	@FLOW_BUILD=$(patsubst %/,%,$(dir $(HANDOFF_FINAL))) VIEW_CORNER=$(2) \
+		VIEW_SDC=$(HANDOFF_WORK)/$(DESIGN)_$(1)_views.sdc VIEW_LIB=$(HANDOFF_MODELS)/$(3).lib \
+		VIEW_WIRES=$(HANDOFF_MODELS)/$(3)_wires.tsv VIEW_BOUNDED=$(HANDOFF_MODELS)/$(3)_bounded.tsv \
+		VIEW_BOUNDED_PORTS="$(HANDOFF_BOUNDED_PORTS)" VIEW_SPEF=$(4) $(5) $(PNR) flow/views.tcl \
+		> $(HANDOFF_LOGS)/views_$(3).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$(3).log; exit 1; }
+	@grep "^worst slack\|^wrote\|^left out" $(HANDOFF_LOGS)/views_$(3).log
 endef
 
-$(HANDOFF_MODELS)/$(DESIGN)_slow.lib $(HANDOFF_MODELS)/$(DESIGN)_slow_wires.tsv $(HANDOFF)/$(DESIGN)_slow.spef \
-		$(HANDOFF)/$(DESIGN).lef &: $(VIEW_INPUTS)
-	$(call handoff_view,slow,VIEW_LEF=$(HANDOFF)/$(DESIGN).lef)
+$(HANDOFF_MODELS)/$(DESIGN)_slow.lib $(HANDOFF_MODELS)/$(DESIGN)_slow_wires.tsv \
+		$(HANDOFF_MODELS)/$(DESIGN)_slow_bounded.tsv $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN).lef &: \
+		$(VIEW_SCRIPTS) $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc
+	$(call handoff_view,func,slow,$(DESIGN)_slow,$(HANDOFF)/$(DESIGN)_slow.spef,VIEW_LEF=$(HANDOFF)/$(DESIGN).lef)
 
 $(HANDOFF_MODELS)/$(DESIGN)_typical.lib $(HANDOFF_MODELS)/$(DESIGN)_typical_wires.tsv \
-		$(HANDOFF)/$(DESIGN)_typical.spef &: $(VIEW_INPUTS)
-	$(call handoff_view,typical)
+		$(HANDOFF_MODELS)/$(DESIGN)_typical_bounded.tsv $(HANDOFF)/$(DESIGN)_typical.spef &: \
+		$(VIEW_SCRIPTS) $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc
+	$(call handoff_view,func,typical,$(DESIGN)_typical,$(HANDOFF)/$(DESIGN)_typical.spef)
 
-$(HANDOFF_MODELS)/$(DESIGN)_fast.lib $(HANDOFF_MODELS)/$(DESIGN)_fast_wires.tsv $(HANDOFF)/$(DESIGN)_fast.spef &: \
-		$(VIEW_INPUTS)
-	$(call handoff_view,fast)
+$(HANDOFF_MODELS)/$(DESIGN)_fast.lib $(HANDOFF_MODELS)/$(DESIGN)_fast_wires.tsv \
+		$(HANDOFF_MODELS)/$(DESIGN)_fast_bounded.tsv $(HANDOFF)/$(DESIGN)_fast.spef &: \
+		$(VIEW_SCRIPTS) $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc
+	$(call handoff_view,func,fast,$(DESIGN)_fast,$(HANDOFF)/$(DESIGN)_fast.spef)
 
-# Add each port wire's change with the input transition to the setup and hold tables, then derate the clock-to-output
-# arcs of each model by the block's own derates, late and early
-$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_MODELS)/%.lib $(HANDOFF_MODELS)/%_wires.tsv $(HANDOFF)/$(DESIGN)_func.sdc \
-		scripts/port_wires.py scripts/derate_model.py
-	python3 scripts/port_wires.py $< $(HANDOFF_MODELS)/$*_ports.lib --wires $(HANDOFF_MODELS)/$*_wires.tsv
-	python3 scripts/derate_model.py --sdc $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_MODELS)/$*_ports.lib $@
+# The shift sessions extract the same wires again, into the work folder
+$(HANDOFF_MODELS)/$(DESIGN)_shift_%.lib $(HANDOFF_MODELS)/$(DESIGN)_shift_%_wires.tsv \
+		$(HANDOFF_MODELS)/$(DESIGN)_shift_%_bounded.tsv: $(VIEW_SCRIPTS) $(HANDOFF_WORK)/$(DESIGN)_shift_views.sdc
+	$(call handoff_view,shift,$*,$(DESIGN)_shift_$*,$(HANDOFF_MODELS)/$(DESIGN)_shift_$*.spef)
+
+# Add each port wire's change with the input transition to the setup and hold tables, write the bounded setup arcs
+# again from the flat paths, which hold the wires already, then derate the output arcs by the block's own derates
+define handoff_model
+	python3 scripts/port_wires.py $(HANDOFF_MODELS)/$(1).lib $(HANDOFF_MODELS)/$(1)_ports.lib \
+		--wires $(HANDOFF_MODELS)/$(1)_wires.tsv
+	python3 scripts/bounded_arcs.py $(HANDOFF_MODELS)/$(1)_ports.lib $(HANDOFF_MODELS)/$(1)_bounded.lib \
+		--paths $(HANDOFF_MODELS)/$(1)_bounded.tsv --sdc $(2) --ports $(HANDOFF_BOUNDED_PORTS)
+	python3 scripts/derate_model.py --sdc $(3) $(HANDOFF_MODELS)/$(1)_bounded.lib $(HANDOFF)/$(1).lib
+endef
+
+MODEL_SCRIPTS := scripts/bounded_arcs.py scripts/port_wires.py scripts/derate_model.py
+$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_MODELS)/%.lib $(HANDOFF_MODELS)/%_wires.tsv $(HANDOFF_MODELS)/%_bounded.tsv \
+		$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc $(HANDOFF)/$(DESIGN)_func.sdc $(MODEL_SCRIPTS)
+	$(call handoff_model,$*,$(HANDOFF_WORK)/$(DESIGN)_func_views.sdc,$(HANDOFF)/$(DESIGN)_func.sdc)
+
+$(HANDOFF)/$(DESIGN)_shift_%.lib: $(HANDOFF_MODELS)/$(DESIGN)_shift_%.lib $(HANDOFF_MODELS)/$(DESIGN)_shift_%_wires.tsv \
+		$(HANDOFF_MODELS)/$(DESIGN)_shift_%_bounded.tsv $(HANDOFF_WORK)/$(DESIGN)_shift_views.sdc \
+		$(HANDOFF)/$(DESIGN)_shift.sdc $(MODEL_SCRIPTS)
+	$(call handoff_model,$(DESIGN)_shift_$*,$(HANDOFF_WORK)/$(DESIGN)_shift_views.sdc,$(HANDOFF)/$(DESIGN)_shift.sdc)
 
 # Pin order for both neighbours and the chip
 $(HANDOFF_PINS) &: $(HANDOFF_FINAL)/$(DESIGN).odb scripts/pin_order.py
@@ -160,11 +191,22 @@ check-handoff-sdc:
 		$(foreach sdc,$(SDC_FILES),$(if $(filter func shift,$(basename $(notdir $(sdc)))),--flow-sdc $(basename $(notdir $(sdc)))=$(sdc))) \
 		--tolerance $(HANDOFF_TOLERANCE) --timer "$(SDC_CHECK_TIMER)" --threads $(THREADS) --work $(HANDOFF_WORK)/sdc
 
+# Compare each model with the flat design in the constraints it was written from. The functional mode holds scan_en
+# and test_mode at 0, so that no path starts at either and scan_out stays at 0, and the shift mode holds both at 1.
+HANDOFF_MODEL_CHECK = python3 scripts/check_liberty.py --top $(DESIGN) --design $(CONFIG) --lef $(HANDOFF)/$(DESIGN).lef \
+	--netlist $(HANDOFF)/$(DESIGN).v --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" \
+	--threads $(THREADS)
+
 $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%:
-	python3 scripts/check_liberty.py --top $(DESIGN) --design $(CONFIG) --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --lef $(HANDOFF)/$(DESIGN).lef \
-		--netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_$*.spef --sdc $(HANDOFF)/$(DESIGN)_func.sdc \
-		--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --timer "$(TIMER)" --threads $(THREADS) \
+	$(HANDOFF_MODEL_CHECK) --corner $* --lib $(HANDOFF)/$(DESIGN)_$*.lib --spef $(HANDOFF)/$(DESIGN)_$*.spef \
+		--sdc $(HANDOFF)/$(DESIGN)_func.sdc --untimed scan_en --untimed test_mode --untimed scan_out \
 		--work $(HANDOFF_WORK)/liberty_$* --table $(HANDOFF_WORK)/liberty_$*/points.tsv
+
+$(addprefix check-handoff-liberty-shift-,$(HANDOFF_CORNERS)): check-handoff-liberty-shift-%:
+	$(HANDOFF_MODEL_CHECK) --corner $* --lib $(HANDOFF)/$(DESIGN)_shift_$*.lib --spef $(HANDOFF)/$(DESIGN)_$*.spef \
+		--sdc $(HANDOFF)/$(DESIGN)_shift.sdc --untimed scan_en --untimed test_mode \
+		--work $(HANDOFF_WORK)/liberty_shift_$* --table $(HANDOFF_WORK)/liberty_shift_$*/points.tsv
+
 
 # Show the model check failing on a bad input: the SS model with one setup entry of row_data[0] moved by 3 ps, at the
 # last clock and data transition of its table. Only that point of the row inputs may fail.
@@ -177,6 +219,7 @@ check-handoff-liberty-bad:
 		--lib $(HANDOFF_BAD)/$(DESIGN)_slow.lib \
 		--lef $(HANDOFF)/$(DESIGN).lef --netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN)_slow.spef \
 		--sdc $(HANDOFF)/$(DESIGN)_func.sdc --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) \
+		--untimed scan_en --untimed test_mode --untimed scan_out \
 		--timer "$(TIMER)" --threads $(THREADS) --work $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.log 2>&1; \
 	status=$$?; grep "^FAIL\|^timing model" $(HANDOFF_BAD)/check.log; \
 	last=$$(awk '/^  c[0-9]+p[0-9]+:/ {point = $$1} END {sub(":", "", point); print point}' $(HANDOFF_BAD)/check.log); \
@@ -230,6 +273,9 @@ Files
   $(DESIGN)_slow.lib                   timing model at SS (0.63 V, 100 C)
   $(DESIGN)_typical.lib                timing model at TT (0.70 V, 25 C)
   $(DESIGN)_fast.lib                   timing model at FF (0.77 V, 0 C)
+  $(DESIGN)_shift_slow.lib             timing model of the scan shift mode at SS
+  $(DESIGN)_shift_typical.lib          timing model of the scan shift mode at TT
+  $(DESIGN)_shift_fast.lib             timing model of the scan shift mode at FF
   $(DESIGN)_slow.spef                  parasitics for SS
   $(DESIGN)_typical.spef               parasitics for TT
   $(DESIGN)_fast.spef                  parasitics for FF
@@ -265,11 +311,27 @@ layers are blocked too.
 Timing models
 -------------
 
-Each model was written in a session with one corner alone, from the
-functional constraints with the clock tree built and without the port
-driving cells. It gives the setup and hold of each input and the delay of
-each output against core_clk or apb_clk at the block's pin, with the
-block's clock insertion inside. Scan shift is not modelled.
+Each model was written in a session with one corner alone, with the
+clock tree built and without the port driving cells. It gives the setup
+and hold of each input and the delay of each output against core_clk or
+apb_clk at the block's pin, with the block's clock insertion inside. The
+models without a mode in their name come from the functional
+constraints, which hold scan_en and test_mode at 0, so they time no path
+from either port and scan_out stays at 0. The shift models come from the
+shift constraints, which hold both at 1 and run both clocks at 10 ns.
+Use each set only with its own mode's constraints. No model times
+scan_en or test_mode as data, because neither mode of the block does.
+
+The resets are bounded by a max delay from the pin that ignores clock
+latency (see the SDC files). The model writer counts the capture clock's
+latency into their setup arcs all the same, which made them optimistic
+by up to the clock's insertion delay. The setup tables of core_rst_n and apb_rst_n are therefore
+written again from the routed netlist's own paths in the same session:
+each entry is the path's delay from the pin less its required time
+without the bound, over the clock transition and the pin's transition.
+Time the reset pins with the block's max delays, measured from the pin
+without clock latency, as the SDC files give them. The resets have no
+hold arc, since their hold and removal checks are cut.
 
 Every model holds the block's 5% on-chip variation (late 1.05, early 0.95)
 in its arcs, so it is safe for setup and for hold at its own corner as it
@@ -338,15 +400,19 @@ make handoff runs these checks, and a failing one fails it:
                layout tool, gives the flow's worst setup and hold slack
                within $(HANDOFF_TOLERANCE) ps at SS and FF, and reads no file outside this
                folder
-  models       at each corner, the worst setup and hold slack of every
-               checked port with the model, without derate, against the
+  models       at each corner and in each mode, the worst setup and hold
+               slack of every port but the clocks with the model, without
+               derate, against the
                flat netlist with the block's derates, both timed in the
                layout tool with port delays counted from the clock pin,
                at the constraints' own point and at the first, middle and
                last index points of the model's tables: the transition at
                core_clk and apb_clk against the transition at each data
                input or the load at each output; the model may give at
-               most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less at every point
+               most $(HANDOFF_TOLERANCE) ps more slack and $(HANDOFF_PESSIMISM) ps less at every point;
+               the ports that a mode holds constant must be untimed in
+               both designs (scan_en, test_mode and scan_out in the
+               functional mode, scan_en and test_mode in the shift mode)
   arcs         every model times drain_tdata[10] and [11] (EMPTY and
                CAPPED)$(if $(filter falakro_agg_2k,$(DESIGN)), and [12] (index bit 10),) from the clock
   provenance   the sign-off run passed and judged this GDS and the final

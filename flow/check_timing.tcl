@@ -57,14 +57,16 @@ foreach {delay check} {max setup min hold} {
   puts [format "worst %s slack %.2f at %s" $check [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 }
 
-# Report the worst setup and hold slack of the paths from each listed input and to each listed output
+# Report the worst setup and hold slack of the paths from each listed input and to each listed output. An input's
+# paths must end at a clocked check, because a max delay from a reset port also ends at every gate that a constant
+# closes, where the flat design has an unclocked endpoint and the model none.
 proc report_ports {names prefix} {
   foreach name $names {
     set port [get_ports $name]
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set ends [expr {[get_property $port direction] eq "input" ? [list -from $port -to [all_clocks]] : [list -to $port]}]
     set slacks {}
     foreach delay {max min} {
-      set paths [find_timing_paths $side $port -path_delay $delay -sort_by_slack -group_path_count 1]
+      set paths [find_timing_paths {*}$ends -path_delay $delay -sort_by_slack -group_path_count 1]
       lappend slacks [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
     }
     puts "${prefix}port $name setup [lindex $slacks 0] hold [lindex $slacks 1]"

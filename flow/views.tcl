@@ -30,6 +30,44 @@ report_worst_slack -min
 write_timing_model -library_name ${design}_$corner $lib_file
 puts "wrote $lib_file"
 
+# Measure the paths of the listed inputs at the clock transitions of the model's tables, from the port to each clock's
+# checks. A max delay that ignores clock latency bounds the resets, and the test ports where they cross into the other
+# clock, while the model writer counts the capture clock's latency into those setup arcs, so the hand-off writes them
+# again from the delay and the required time of these paths.
+if {[info exists ::env(VIEW_BOUNDED)]} {
+  set clock_ports [get_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]]
+  set bounded_ports [get_ports $::env(VIEW_BOUNDED_PORTS)]
+  set bounded [open $::env(VIEW_BOUNDED) w]
+  puts $bounded "port\tedge\tclock\tclock_transition\tdata_transition\tdelay\trequired"
+
+  # Sweep the clock transition with a step at the data, then the data transition with a step at the clock
+  set sweep {0 5 10 20 40 80 160 320}
+  set points [concat [lmap transition $sweep {list $transition 0}] [lmap transition [lrange $sweep 1 end] {list 0 $transition}]]
+  foreach point $points {
+    lassign $point clock_transition data_transition
+    set_input_transition $clock_transition $clock_ports
+    set_input_transition $data_transition $bounded_ports
+    foreach port $::env(VIEW_BOUNDED_PORTS) {
+      foreach edge {rise fall} {
+        foreach clock [all_clocks] {
+          set paths [find_timing_paths -${edge}_from [get_ports $port] -to $clock -path_delay max \
+            -sort_by_slack -group_path_count 1]
+          if {![llength $paths]} continue
+          set path [lindex $paths 0]
+          set start [get_property [lindex [get_property $path points] 0] arrival]
+          set delay [format %.4f [expr {[get_property $path arrival] - $start}]]
+          set required [format %.4f [get_property $path required]]
+          puts $bounded [join [list $port $edge [get_name $clock] $clock_transition $data_transition $delay $required] "\t"]
+        }
+      }
+    }
+  }
+  set_input_transition 0 $clock_ports
+  set_input_transition 0 $bounded_ports
+  close $bounded
+  puts "wrote $::env(VIEW_BOUNDED) for $::env(VIEW_BOUNDED_PORTS)"
+}
+
 # Measure each input port's wire to its first cells at the transitions of the model's tables. The model writer takes
 # that wire's delay at a step input only, while late analysis lengthens it with the transition (up to 1.3 ps on the
 # derivative's drain_tready net), so the hand-off adds the change to the port's setup and hold tables.

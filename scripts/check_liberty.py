@@ -9,8 +9,10 @@ import subprocess
 import sys
 
 # Ports whose paths the model must give, by name
-INPUTS = ("row_data", "row_valid", "drain_tready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata")
-OUTPUTS = ("row_ready", "drain_tvalid", "drain_tdata", "drain_tlast", "apb_prdata", "apb_pready", "apb_pslverr")
+INPUTS = ("row_data", "row_valid", "drain_tready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
+          "scan_en", "test_mode", "scan_in", "core_rst_n", "apb_rst_n")
+OUTPUTS = ("row_ready", "drain_tvalid", "drain_tdata", "drain_tlast", "apb_prdata", "apb_pready", "apb_pslverr",
+           "scan_out")
 GROUPS = [
     ("row inputs", ("row_data", "row_valid")),
     ("drain_tready", ("drain_tready",)),
@@ -18,6 +20,11 @@ GROUPS = [
     ("row_ready", ("row_ready",)),
     ("drain outputs", ("drain_tvalid", "drain_tdata", "drain_tlast")),
     ("APB outputs", ("apb_prdata", "apb_pready", "apb_pslverr")),
+    ("scan_en", ("scan_en",)),
+    ("test_mode", ("test_mode",)),
+    ("scan_in", ("scan_in",)),
+    ("scan_out", ("scan_out",)),
+    ("resets", ("core_rst_n", "apb_rst_n")),
 ]
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", re.M)
@@ -168,11 +175,17 @@ def write_frame(path, top, ports):
         frame.write("\n".join(lines) + "\n")
 
 
-def write_constraints(source, flat_path, model_path):
+def write_constraints(source, flat_path, model_path, free):
     """Both designs get the same port delays, with no driving cell and no reference pin inside the block. The flat
-    design keeps the derates, and the model gets none, as the chip must time it."""
+    design keeps the derates, and the model gets none, as the chip must time it. Ports set free lose their case
+    analysis in both."""
     text = open(source).read().replace("\\\n", " ")
     lines = [line for line in text.splitlines() if not line.startswith("set_driving_cell")]
+    for port in free:
+        held = [line for line in lines if re.match(rf"set_case_analysis\s+\S+\s+\[get_ports\s+\{{?{re.escape(port)}\}}?\]", line)]
+        if len(held) != 1:
+            sys.exit(f"error: {source} holds {port} by {len(held)} case analysis lines, not one")
+        lines.remove(held[0])
     lines = [REFERENCE.sub("", line) for line in lines]
     inside = [line for line in lines if re.search(r"\[get_(pins|cells|nets)\b", line)]
     if inside:
@@ -231,8 +244,15 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", help="table of differences by group and point, written as tab-separated values")
+    parser.add_argument("--free", action="append", default=[],
+                        help="port whose case analysis is taken out of the constraints, for both designs")
+    parser.add_argument("--untimed", action="append", default=[],
+                        help="port group that the constraints hold constant, so that neither design may time it")
     args = parser.parse_args()
     design = args.design or args.top
+    unknown = set(args.untimed) - {label for label, _ in GROUPS}
+    if unknown:
+        sys.exit(f"error: no port group {', '.join(sorted(unknown))}")
 
     for path in (args.lib, args.lef, args.netlist, args.spef, args.sdc):
         if not os.path.exists(path):
@@ -277,7 +297,9 @@ def main():
     print(f"{len(labels)} points, each timed in both designs in one session a design", flush=True)
 
     write_frame(work("frame.v"), args.top, ports)
-    derates = write_constraints(args.sdc, work("flat.sdc"), work("model.sdc"))
+    derates = write_constraints(args.sdc, work("flat.sdc"), work("model.sdc"), args.free)
+    if args.free:
+        print(f"set free in both designs: {', '.join(args.free)}", flush=True)
     print(f"the netlist with the derates of the constraints (late {derates['late']:g}, early {derates['early']:g}), "
           "the model without derate", flush=True)
 
@@ -293,6 +315,7 @@ def main():
     # Compare the worst setup and hold slack of every port bit at every point; a positive difference is optimism
     failures = 0
     exceptions_seen = set()
+    untimed_seen = set()
     rows = []
     print(f"model minus flat slack in ps at {args.corner}, lowest and highest of each group, setup | hold")
     print(f"{'point':6s} " + " ".join(f"{label:>27s}" for label, _ in GROUPS))
@@ -316,6 +339,15 @@ def main():
                     difference = (round(theirs[index] - ours[index], 2), bit)
                     low, high = spread.get(check, (difference, difference))
                     spread[check] = (min(low, difference), max(high, difference))
+            if group_label in args.untimed:
+                if unpaired or spread:
+                    failures += 1
+                    print(f"FAIL {point} {group_label}: held constant in this mode, yet timed: "
+                          f"{unpaired[:3] or sorted(spread)}")
+                else:
+                    untimed_seen.add(group_label)
+                cells.append("untimed in both".rjust(27))
+                continue
             if unpaired or not spread:
                 failures += 1
                 print(f"FAIL {point} {group_label}: {len(unpaired)} checks in one design only {unpaired[:3]}")
@@ -355,6 +387,8 @@ def main():
         print(f"wrote {args.table}")
     for point, label in labels:
         print(f"  {point}: {label}")
+    if untimed_seen:
+        print(f"held constant and untimed in both designs: {', '.join(label for label, _ in GROUPS if label in untimed_seen)}")
     print(f"timing model at {args.corner}: {len(labels)} points, {failures} failed, {len(exceptions_seen)} known "
           f"exceptions; the model may give {args.tolerance:.1f} ps more slack and {args.pessimism:.1f} ps less than the "
           "flat design at each point")

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Derated clock-to-output arcs of a timing model"""
+"""Derated output arcs of a timing model, from a clock or from an input"""
 
 import argparse
 import math
 import re
 import sys
 
-OUTPUT_ARCS = ("rising_edge", "falling_edge")
+OUTPUT_ARCS = ("rising_edge", "falling_edge", "combinational")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 TRANSITION = "input_net_transition"
 LOAD = "total_output_net_capacitance"
@@ -168,13 +168,13 @@ def main():
     print(f"smallest gap between an early and a late arc: {closest[0]:.2f} ps, at {closest[1]}")
 
     # Note the derates in the library
-    note = (f"  /* Clock-to-output delays derated by {derates['late']:g} (late) and {derates['early']:g} (early), "
+    note = (f"  /* Clock-to-output and input-to-output delays derated by {derates['late']:g} (late) and {derates['early']:g} (early), "
             "the block's own derates, by scripts/derate_model.py. */\n")
     head = next(number for number, line in enumerate(lines) if line.lstrip().startswith("library"))
     lines.insert(head + 1, note)
     with open(args.out, "w") as out:
         out.writelines(lines)
-    print(f"derated {scaled} clock-to-output arcs of {len(groups)} pins and clocks, late by {derates['late']:g} and "
+    print(f"derated {scaled} clock-to-output and input-to-output arcs of {len(groups)} pins and related pins, late by {derates['late']:g} and "
           f"early by {derates['early']:g}; wrote {args.out}")
     return 0
 
