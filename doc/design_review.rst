@@ -21,7 +21,9 @@ derivative, and G1 to G8 in an independent review of the team's design
 of that change (its RTL parameter, the derivative's floorplan, the
 crossbar, the drain and GROUPS) before the derivative's first placement. H1 to H4 were found in
 the plan of release 2.2, which rebuilds all four designs on one flow
-and adds the bench's fairness and clock-gate rules.
+and adds the bench's fairness and clock-gate rules. J1 was found in the
+fairness proof's harness by reading it against the lane's RTL for
+release 2.4.
 
 .. list-table::
    :header-rows: 1
@@ -793,3 +795,16 @@ and adds the bench's fairness and clock-gate rules.
        changes only the layout keeps it, so it stays 0x0200.
      - The bench's REVISION check and the equivalence proof of each
        design
+   * - J1
+     - The fairness harness assumed that a lane asks for no bank while
+       ``reset`` is high. A lane's request is a register that the reset
+       edge clears, so in the cycle in which ``reset`` rises a lane can
+       still ask for a bank, and the proof did not cover that cycle.
+     - Minor
+     - The harness assumes of each lane exactly what the lane proof
+       shows: the request is 0 on the edge after a reset edge, so in the
+       cycle in which ``reset`` rises it may name any one bank. The RTL
+       is unchanged.
+     - The fairness proof at 8 and 16 banks with the changed harness,
+       the lane proof of the request rules and the bench's lane
+       assertions (record "Release 2.4", run release-2.4)

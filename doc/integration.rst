@@ -834,6 +834,9 @@ so one grade's folder replaces the other's.
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
      - Timing model of the ports, one corner per file, written without
        the port driving cells
+   * - Liberty, shift
+     - SS, TT, FF
+     - Timing model of the scan shift mode, one corner per file
    * - Netlist
      -
      - Final Verilog netlist, without taps and fillers
@@ -851,15 +854,18 @@ so one grade's folder replaces the other's.
      - Size and sha256 of each file, the git commit and the sign-off run
        that the views come from
 
-Each Liberty model was written in a session of its own corner from the
-functional constraints, with the clock tree built. It gives the setup
-and hold of each input and the delay of each output against
-``core_clk`` or ``apb_clk`` at the block's pin, with the block's clock
-insertion inside. Because the models leave out the port driving cells,
+Each Liberty model was written in a session of its own corner, with the
+clock tree built. It gives the setup and hold of each input and the
+delay of each output against ``core_clk`` or ``apb_clk`` at the block's
+pin, with the block's clock insertion inside. The functional models
+come from the functional constraints and, from release 2.4, the shift
+models (``falakro_agg_shift_slow.lib`` and so on) from the shift
+constraints, with both clocks at 10 ns. Use each set only with its own
+mode's constraints. Because the models leave out the port driving cells,
 the chip's constraints must give the real drivers and loads at the
-block's pins. Scan shift has no model. The models also leave out the
-path exceptions given with ``-through`` or ``-to``, so they can be
-tighter than the block on such a path.
+block's pins. The models also leave out the path exceptions given with
+``-through`` or ``-to``, so they can be tighter than the block on such a
+path.
 
 The block's 5% on-chip variation is held in the setup and hold checks
 of every model. The models of a hand-off built from the current
@@ -888,10 +894,13 @@ match the final DEF in all 868 signal pins, with M1 to M8 blocked and
 the supply pins alone on M9. Each handed-off SDC, timed with the
 netlist and SPEF in the layout tool, must give the slack of the flow's
 own constraints in the same session within 1 ps. Each model is timed
-against the flat netlist with its SPEF over 830 port bits, both in the
-layout tool, and may read at most 1 ps more or less slack at every point
-of its tables that the check takes (see Timing models across their
-tables). Timed in
+against the flat netlist with its SPEF over 866 port bits, every port
+but the two clocks, both in the layout tool and in the model's own
+mode, and may read at most 1 ps more or less slack at every point of
+its tables that the check takes (see Timing models across their tables,
+and Scan, test and reset ports). Before release 2.4 the check took 830
+port bits, the functional models only and no scan, test or reset port.
+Timed in
 the open timer, the netlist reads up to 16 ps more hold slack and 7 ps
 more setup slack than the models at ``drain_tready`` and the APB inputs,
 because the two timers take different delays for some conditional arcs
@@ -1085,6 +1094,71 @@ transition in the model's own session and adds the change to the port's
 setup and hold tables, which brought every input within 0.03 ps at that
 port.
 
+Scan, test and reset ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.4 the check compares every port but the clocks, in both
+modes. Each mode holds ``scan_en`` and ``test_mode`` constant, so a
+port that a mode holds, or holds at a constant level, must have no
+timed path in either design, and the check fails if one design times
+it.
+
+.. list-table:: Ports compared in each mode
+   :header-rows: 1
+
+   * - Ports
+     - Functional models
+     - Shift models
+   * - Data and APB ports
+     - Setup and hold
+     - Setup and hold
+   * - ``scan_in[15:0]``
+     - Setup and hold of the first flop of each chain, whose scan input
+       keeps its check with ``scan_en`` at 0
+     - Setup and hold
+   * - ``scan_out[15:0]``
+     - Untimed in both, held at 0 by ``scan_en``
+     - Clock to output
+   * - ``scan_en``, ``test_mode``
+     - Untimed in both, held at 0
+     - Untimed in both, held at 1
+   * - ``core_rst_n``, ``apb_rst_n``
+     - Setup (recovery) against each clock, no hold
+     - Setup against each clock, through the synchronizer bypass to the
+       flops as well, no hold
+
+The resets are bounded from the pin by a max delay that ignores clock
+latency (see Resets), with their hold and removal checks cut. The model
+writer counts the capture clock's latency into their setup arcs all the
+same, which made them optimistic by up to the clock insertion. On the
+1.0625 GHz grade at SS, before the fix (run models-2.4-trial), the models read ``core_rst_n``
+59 ps to 115 ps and ``apb_rst_n`` 60 ps to 116 ps more slack than the
+flat design, growing with the clock transition. The hand-off therefore
+writes the setup tables of both reset pins again from the routed
+netlist's own paths, in the model's session: each entry is the worst
+path's delay from the pin less its required time without the bound,
+over the clock transition and the pin's transition. In the run
+release-2.4 every model then read the reset pins within -0.36 to
++0.41 ps of the flat design, over all four designs, both modes and the
+three corners. Time the reset
+pins with the block's max delays, from the pin and without clock
+latency, as the hand-off SDC files give them: 941 ps or 833 ps for
+``core_rst_n`` by grade in the functional mode, 10 ns for ``apb_rst_n``
+and for both in the shift mode. The models carry no hold arc at either
+reset pin.
+
+No model times ``scan_en`` or ``test_mode`` as data, because neither
+mode of the block does, so the budgets of half the clock period in the
+table above are not timed by the block or its models. A trial with
+both ports left free at the shift mode's clocks timed them in the flat
+design, and the block does not meet those budgets (record "Release
+2.4"). The path from ``scan_en`` through each chain's output gate to
+``scan_out`` is short by about 1 ns, since the two budgets add up to the
+whole period, and the hold from ``scan_en`` to the scan enables of
+some flops is short by up to 12 ps at SS with a minimum outside delay
+of 0. Hold ``scan_en`` steady around each capture edge and set
+``test_mode`` before a test starts, as a tester does.
+
 The models leave the chip's side of each port out. Give your own driver
 or transition at every input and clock pin, your own load at every
 output, and your own arrival and required times. The block's
@@ -1113,6 +1187,19 @@ constraints assume the following.
      - ``BUFx4_ASAP7_75t_R``
      - no input delay (resets: see Resets)
      -
+   * - ``scan_in[14:0]``, and ``scan_en`` and ``test_mode`` where a
+       mode does not hold them
+     - ``BUFx4_ASAP7_75t_R``
+     - half the ``core_clk`` period
+     - 0
+   * - ``scan_in[15]``
+     - ``BUFx4_ASAP7_75t_R``
+     - half the ``apb_clk`` period
+     - 0
+   * - ``scan_out[14:0]``, ``scan_out[15]``
+     - 4 fF
+     - half the period of ``core_clk`` or ``apb_clk``
+     - 0
    * - ``row_ready``
      - 4 fF
      - 425 ps

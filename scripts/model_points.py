@@ -6,8 +6,10 @@ import csv
 import os
 import sys
 
-GROUPS = ("row inputs", "drain_tready", "APB inputs", "row_ready", "drain outputs", "APB outputs")
+GROUPS = ("row inputs", "drain_tready", "APB inputs", "row_ready", "drain outputs", "APB outputs", "scan_en",
+          "test_mode", "scan_in", "scan_out", "resets")
 CORNERS = ("slow", "typical", "fast")
+MODES = {"func": "liberty_{corner}", "shift": "liberty_shift_{corner}"}
 
 
 def main():
@@ -19,15 +21,15 @@ def main():
 
     lines = []
     for folder in args.handoffs:
-        for corner in CORNERS:
-            table = os.path.join(folder, "work", f"liberty_{corner}", "points.tsv")
+        for mode, corner in ((mode, corner) for mode in MODES for corner in CORNERS):
+            table = os.path.join(folder, "work", MODES[mode].format(corner=corner), "points.tsv")
             if not os.path.exists(table):
                 sys.exit(f"error: {table} is missing")
             largest = {}
             conditions = {}
             with open(table) as rows:
                 for row in csv.DictReader(rows, delimiter="\t"):
-                    key = (row["design"], corner, row["point"])
+                    key = (row["design"], mode, corner, row["point"])
                     conditions[key] = row["conditions"]
                     low, high = float(row["lowest_ps"]), float(row["highest_ps"])
                     largest[key + (row["group"], row["check"])] = low if abs(low) > abs(high) else high
@@ -40,9 +42,10 @@ def main():
 
     with open(args.out, "w") as out:
         out.write(f"# Written by scripts/model_points.py from the model checks of the run {args.run}: the model's "
-                  "slack minus the flat netlist's, the value of largest size in each port group, in ps\n")
+                  "slack minus the flat netlist's, the value of largest size in each port group, in ps; a group that the "
+                  "mode holds constant is untimed in both and left empty\n")
         writer = csv.writer(out, delimiter="\t", lineterminator="\n")
-        writer.writerow(["design", "corner", "point", "conditions"] +
+        writer.writerow(["design", "mode", "corner", "point", "conditions"] +
                         [f"{group} {check}" for group in GROUPS for check in ("setup", "hold")])
         writer.writerows(lines)
     print(f"wrote {len(lines)} points of {len(args.handoffs)} hand-offs to {args.out}")

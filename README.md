@@ -20,7 +20,7 @@ four designs:
 
 ![Routed layout](doc/routed.png)
 
-The final layout of `falakro_agg` in releases 2.2 and 2.3, which are
+The final layout of `falakro_agg` in releases 2.2 to 2.4, which are
 the same (run release-2.2),
 drawn by `make routed-image` with the wiring dimmed. The SRAMs (green,
 by bank) stand on the south edge, bit-slice columns are coloured by
@@ -34,6 +34,7 @@ and `doc/placed_2k_1200.png` (1.2 GHz).
 
 | Release | Designs | Commit and command | Record |
 |---|---|---|---|
+| 2.4 | all four, the layouts of 2.2 unchanged: the lanes' request rules proved and asserted in every bench run, the fairness harness assuming them as proved, shift-mode models, and the models compared at the scan, test and reset ports, with the reset arcs written from the netlist's own paths | b5fc12f, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-22-release-2.4.rst` |
 | 2.3 | all four, the layouts of 2.2 unchanged: hand-off models compared across their tables, with each input port's wire change added to its setup and hold tables, the arbiters' fairness proof and the derivative's model replay in the project | 1292a40, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-22-release-2.3.rst` |
 | 2.2 | all four, rebuilt on one flow: V4 blockages at every SRAM pin edge, the SRAM clock fit in one ECO pass, the scan chain order in the hand-off, and the bench's fairness and clock-gate rules; RTL and REVISION 0x0200 as in 2.0 | 7b97231, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-22-release-2.2.rst` |
 | 2.1 | `falakro_agg_2k_1200`, the derivative at 1.2 GHz, beside release 2.0's three designs | f86b4b6, `make signoff` and `make handoff` with `BLOCK=falakro_agg_2k GRADE=1200` | `runs/2026-12-21-release-2.1.rst` |
@@ -79,24 +80,29 @@ are estimates.
 | Die area | 10,088.2 um2 (block), 16,796.2 um2 (derivative, fixed at RTL freeze) | 200.88 by 50.22 um | 200.88 by 50.22 um | 259.20 by 64.80 um | 259.20 by 64.80 um |
 | Pins | LEF pins and pin order equal to release 1.0's (block) or 2.0's (derivative) | equal, flag arcs in every model | equal, flag arcs in every model | equal, flag and bit 12 arcs in every model | equal to `falakro_agg_2k`'s, flag and bit 12 arcs in every model |
 | REVISION, GROUPS | 0x0200, 1,024 or 2,048 | bench and equivalence | bench and equivalence | bench and equivalence | bench and equivalence |
-| Hand-off models against the flat design, at their tables' index points | within 1 ps either way | -0.68 to +0.42 ps over 71 points | -0.60 to +0.21 ps over 71 points | -0.90 to +0.60 ps over 67 points | -0.87 to +0.47 ps over 75 points |
+| Hand-off models against the flat design, at their tables' index points, functional and shift models, every port but the clocks | within 1 ps either way | -0.68 to +0.42 ps over 142 points | -0.66 to +0.21 ps over 142 points | -0.90 to +0.60 ps over 134 points | -0.87 to +0.47 ps over 150 points |
 | Coverage and mutants (sign-off's draw) | 90% and 26 of 30, 14 of 20 | 100%, 28 of 30, 19 of 20 | 100%, 28 of 30, 19 of 20 | 100%, 28 of 30, 19 of 20 | 100%, 28 of 30, 19 of 20 |
 
 ## What is closed and what is open
 
-Release 2.3 is signed off in all four designs: from one clean checkout,
-each gave SIGNOFF PASS with every check, in both modes at the slow,
-typical and fast corners, passed the power report, the skew report with
-every SRAM clock pin inside its bank's window, and every own check, and
-its hand-off passed every check, its LEF pins and pin-order files equal
+Release 2.4 is signed off in all four designs: from one clean checkout,
+each gave SIGNOFF PASS, in both modes at the slow, typical and fast
+corners, with its final DEF equal to the release checksum, and its
+hand-off passed all 12 checks, its LEF pins and pin-order files equal
 to release 1.0's (block) or 2.0's (derivative)
-(`runs/2026-12-22-release-2.3.rst`). Each hand-off model now stays
-within 1 ps of the flat design at the first, middle and last index
-points of its tables, at every corner, with no point excepted. The
+(`runs/2026-12-22-release-2.4.rst`, figures from run release-2.4 of
+commit b5fc12f). That checkout had no locked limits beside it to
+compare, so sign-off's lock check ran apart on a second clone of the
+same commit and passed. Each hand-off model, functional or shift, stays within 1 ps of
+the flat design at the first, middle and last index points of its
+tables, at every corner and every port but the clocks, with no point
+excepted. The
 arbiters' fairness rule is proved at 8 and 16 banks by `make
-fairness-proof`, and the bench's traced runs of both sizes replay
-through the model in four states, all in CI. The project's bench runs
-of both sizes (`make assertions`) also check the arbiters' fairness and
+fairness-proof`, whose harness assumes of the lanes exactly what `make
+lane-proof` proves on `agg_lane` at both sizes, and the bench's traced
+runs of both sizes replay through the model in four states, all in CI.
+The project's bench runs of both sizes (`make assertions`) also check
+the arbiters' fairness, the lanes' request rules and
 the clock-gate rule, which sign-off's bench may not bind into the
 design. Nothing is pending in `signoff/`. Sign-off does not judge the following, which
 the records detail:
@@ -117,13 +123,16 @@ the records detail:
   by up to 1.3 ps from the prediction.
 - The hand-off models are derated, and their input tables take the port
   wires' change with the input transition, by steps after the model
-  writer. They were compared at the index points of their tables, not
-  between or beyond them, and only at the data and APB ports. The
+  writer, and their reset arcs are written from the netlist's own paths.
+  They were compared at the index points of their tables, not between
+  or beyond them. `scan_en` and `test_mode` are held constant in both
+  modes, so no model times them and their budgets as data are not met
+  by the block. The
   block's two grades share the cell name `falakro_agg`, and the
   derivative's two `falakro_agg_2k`.
-- The fairness proof rests on its harness's assumptions of one bank a
-  head and a head that stays until it is granted, which no proof or
-  assertion on the lanes covers.
+- The lane proof takes the batch control with the lane under test but
+  leaves the other lanes' inputs to it free, and the grant rule is
+  proved on the crossbar with idle lane buses.
 - The SLVT share moves by several points from build to build, hold
   repair puts delay cells on the row inputs, CI stops at placement, and
   the derivative's spare share (2.3%) leaves little room for growth.
@@ -144,13 +153,14 @@ GRADE=1200` the derivative's 1.2 GHz grade in `build/flow_2k_1200` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | Model tests, the bench's traced runs of both sizes replayed through the model, every bench run of both sizes with the bound assertions (`make assertions`), the proof of the arbiters' fairness rule at 8 and 16 banks (`make fairness-proof`), sign-off's lock, design, bench, coverage, mutant and goal checks on the RTL (die area on the placed design), the flow through global placement with its checks, the equivalence proof of that netlist, the floorplan check and early sign-off, then every step from the bench on for the block's 1.2 GHz grade and both grades of the derivative |
+| `make ci` | Model tests, the bench's traced runs of both sizes replayed through the model, every bench run of both sizes with the bound assertions (`make assertions`), the proofs of the arbiters' fairness rule and of the lanes' request rules at 8 and 16 banks (`make fairness-proof`, `make lane-proof`), sign-off's lock, design, bench, coverage, mutant and goal checks on the RTL (die area on the placed design), the flow through global placement with its checks, the equivalence proof of that netlist, the floorplan check and early sign-off, then every step from the bench on for the block's 1.2 GHz grade and both grades of the derivative |
 | `make final` | The flow from synthesis to the final DEF, netlist and GDS |
 | `make signoff` | The design from a clean checkout, the sign-off command, the power report and the own checks, which compare the final DEF with the design's release checksum |
-| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist, an SDC for each mode, the pin order for each neighbour, the scan chain order and a manifest in `build/handoff`, `build/handoff_1200`, `build/handoff_2k` or `build/handoff_2k_1200`, each checked against the layout, the models against the flat design at the index points of their tables, and the pins against release 1.0's (block) or 2.0's (derivative) |
+| `make handoff` | GDS, LEF, functional and shift Liberty and SPEF at SS, TT and FF, the final netlist, an SDC for each mode, the pin order for each neighbour, the scan chain order and a manifest in `build/handoff`, `build/handoff_1200`, `build/handoff_2k` or `build/handoff_2k_1200`, each checked against the layout, the models against the flat design at the index points of their tables, and the pins against release 1.0's (block) or 2.0's (derivative) |
 | `make port-report` | Drain output slack by bit group and the clock arrival of the drain's output registers at SS and FF |
 | `make worst-paths` | The ten worst setup endpoints at SS and hold endpoints at FF of the last sign-off run, grouped by unit, with the worst path of each |
-| `make fairness-proof` | The proof of the arbiters' fairness rule at 8 and 16 banks; `make fairness-proof-broken` shows it failing on a copy whose pointer steps by one lane |
+| `make fairness-proof` | The proof of the arbiters' fairness rule at 8 and 16 banks; `make fairness-proof-broken` shows it failing on a copy whose pointer steps by one lane, and `make fairness-proof-granted` its grant rule failing on a copy that grants an idle lane |
+| `make lane-proof` | The proof of the lanes' request rules on `agg_lane` at 8 and 16 banks; `make lane-proof-broken` and `make assertions-broken` show the proof and the bench failing on a copy that replaces a waiting head by the next queued row |
 | `make check-handoff-liberty-bad` | The hand-off's model check on an SS model with one setup entry moved by 3 ps, which must fail at that point alone |
 | `make metal-eco ECO=NAME` | A metal-only change in `eco/NAME/` on the design's released final layout (`doc/plan.rst`, Metal-only changes) |
 
