@@ -332,10 +332,13 @@ CI
 --
 
 CI (``.ci/run``, empty home, ``THREADS=4``) ran on a fresh clone of
-b5fc12f beside the release run's first sign-off and passed 26 of 26
-steps in 2,245 s, the lane proof among them. The machine was shared
-with the 8-thread sign-off for the whole run, so the time is not the
-time of CI alone (see the runs table).
+b5fc12f beside the release run's first two sign-offs and passed 26 of 26
+steps in 2,245 s, the lane proof among them. Alone, on a fresh clone of
+85df778 (this record and the documents on top of the release), it
+passed 26 of 26 in 2,316 s, against 983 s for release 2.3. The two
+proofs took 190.7 s (fairness) and 176.0 s (lane), each with its two
+sizes side by side, and sign-off's mutant runs 155 to 221 s a design.
+The rest of the growth was not traced.
 
 Known limits
 ------------

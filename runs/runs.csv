@@ -78,3 +78,4 @@ ci-2.3-head,2026-12-22,dc55e5e,placement,,,,,,,,"CI (.ci/run, empty home) on a f
 models-2.4-trial,2026-12-22,056b443,handoff,,,,,,,,"the hand-off model check at the scan, test and reset ports on a rebuild of the release 2.3 layouts (final DEFs equal to their checksums): the functional models read core_rst_n 59.1 to 115.1 ps and apb_rst_n 59.8 to 115.9 ps optimistic at SS of falakro_agg, the writer's clock latency under the resets' latency-free max delay; with the reset arcs written from the netlist's paths every point passed; a capture model with scan_en and test_mode free showed the flat design 1022 ps short at scan_en to scan_out and 12 ps short of hold at scan_en, and was not kept"
 release-2.4,2026-12-22,b5fc12f,signoff,16.0,0,10.6,0,0,,,"clean checkout, empty build folder and home, 8 threads: make signoff, handoff, port-report, check-handoff-liberty-bad and check-release-layout for all four designs, then lane-proof, fairness-proof and their broken copies, assertions and assertions-broken; SIGNOFF PASS with 28 checks each (the lock check ran apart on the same commit and passed in all four), every sign-off figure equal to release-2.3's, final DEFs equal to the release checksums, hand-off 12 of 12 with functional and shift models within -0.90 to +0.60 ps of the flat design at every port but the clocks; lane proof 39.3 s and 96.0 s, fairness proof 20.1 s and 103.1 s; sign-off 27.7, 18.1, 21.9 and 30.6 min"
 ci-2.4-threads4,2026-12-22,b5fc12f,placement,,,,,,,,"CI (.ci/run, empty home, THREADS=4) on a fresh clone of b5fc12f beside the release-2.4 sign-off runs: 26 of 26 steps in 2245 s, the lane proof among them"
+ci-2.4-head,2026-12-22,85df778,placement,,,,,,,,"CI (.ci/run, empty home) alone on a fresh clone of 85df778, the release 2.4 record and documents on top of b5fc12f: 26 of 26 steps in 2316 s; the fairness proof took 190.7 s and the lane proof 176.0 s with both sizes side by side, and sign-off's mutant runs 155 to 221 s a design"
