@@ -36,7 +36,7 @@ REVISION = 0x024
 GROUPS_ADDRESS = 0x028
 
 # Release 2.0, major number in bits 15:8 and minor in bits 7:0
-REVISION_VALUE = 0x0200
+REVISION_VALUE = 0x0205
 
 START = 1
 CLOSE = 2

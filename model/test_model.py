@@ -243,24 +243,24 @@ def register_values(model):
 
 
 def check_revision(model, label):
-    assert read(model, REVISION) == 0x0200, label
-    assert read(model, REVISION | 0x3) == 0x0200, label
+    assert read(model, REVISION) == 0x0205, label
+    assert read(model, REVISION | 0x3) == 0x0205, label
     assert read(model, GROUPS_ADDRESS) == groups(), label
     assert read(model, GROUPS_ADDRESS | 0x2) == groups(), label
     before = register_values(model)
-    for data in (0, 1, 2, 0x0103, 0x0104, 0x0200, 0xFFFFFFFF):
+    for data in (0, 1, 2, 0x0103, 0x0104, 0x0200, 0x0205, 0xFFFFFFFF):
         assert model.apb_write(REVISION, data), f"{label}: REVISION write of {data:#x} taken"
     for data in (0, 1, 2, 1024, 2048, 0xFFFFFFFF):
         assert model.apb_write(GROUPS_ADDRESS, data), f"{label}: GROUPS write of {data:#x} taken"
         assert model.apb_write(GROUPS_ADDRESS | 0x1, data), f"{label}: GROUPS write of {data:#x} at 0x029 taken"
     assert register_values(model) == before, label
-    assert read(model, REVISION) == 0x0200, label
+    assert read(model, REVISION) == 0x0205, label
     assert read(model, GROUPS_ADDRESS) == groups(), label
-    print(f"  {label}: REVISION reads 0x0200 and GROUPS {groups()}, writes refused")
+    print(f"  {label}: REVISION reads 0x0205 and GROUPS {groups()}, writes refused")
 
 
 def test_revision_and_groups_in_every_state():
-    assert REVISION_VALUE == 0x0200
+    assert REVISION_VALUE == 0x0205
     model = Slice(banks)
     check_revision(model, "CLEAR")
     model.finish_clear()
@@ -289,7 +289,7 @@ def test_revision_and_groups_in_every_state():
     assert model.apb_read(GROUPS_ADDRESS) == (None, True)
     assert model.apb_write(REVISION, 0)
     model.release_reset()
-    assert read(model, REVISION) == 0x0200
+    assert read(model, REVISION) == 0x0205
     assert read(model, GROUPS_ADDRESS) == groups()
 
 

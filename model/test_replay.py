@@ -499,7 +499,7 @@ def test_revision_reads_and_refused_writes():
     assert counts["other reads"] >= 4
 
     def change_revision(lines):
-        return [line.replace("apb_end 0 024 00000000 00000200", "apb_end 0 024 00000000 00000104") for line in lines]
+        return [line.replace("apb_end 0 024 00000000 00000205", "apb_end 0 024 00000000 00000200") for line in lines]
 
     problem = replayed(edited(path, "revision_value.trace", change_revision))
     assert problem and "read of REVISION" in problem, problem

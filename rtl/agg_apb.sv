@@ -72,11 +72,13 @@ module agg_apb (
 
   // Issue only with both domains out of reset and the last handshake
   // finished. The logic still runs on the edge that first sees an APB reset,
-  // and a request raised there would reach the core. core_ready falls as
-  // soon as core_rst_n does, so an access already issued is refused even if
-  // the core has acted on it. An access not yet issued waits for the core,
-  // unless core_held shows that the core is held in reset, and it is then
-  // refused after WAIT_LIMIT cycles.
+  // and a request raised there would reach the core. core_ready falls two
+  // edges after a core reset reaches the APB side, and an access issued
+  // before then is refused even if the core has acted on it. A request
+  // issued after the reset fell reaches the core in reset or in CLEAR, which
+  // outlasts those edges and takes no write. An access not yet issued waits
+  // for the core, unless core_held shows that the core is held in reset, and
+  // it is then refused after WAIT_LIMIT cycles.
   assign may_issue = ~handshake_reset & core_ready & ~acknowledge;
   assign waiting = busy_q & ~request_q;
   assign refuse = (waiting & core_held & (wait_q == WAIT_LIMIT)) | (busy_q & request_q & ~core_ready);

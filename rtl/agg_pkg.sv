@@ -15,6 +15,6 @@ package agg_pkg;
 
   // Release revision read from REVISION: bits 15:8 the major and bits 7:0 the minor number. The metal sets it
   // (agg_revision), and a metal-only change of a bit changes this value to match.
-  localparam logic [15:0] REVISION = 16'h0200;
+  localparam logic [15:0] REVISION = 16'h0205;
 
 endpackage

@@ -61,6 +61,8 @@
   logic                                  apb_acknowledge;
   logic [31:0]                           core_read_data;
   logic                                  core_error;
+  logic                                  core_held_async_n;
+  logic                                  core_ready_async;
   logic                                  core_held_n;
   logic                                  core_ready;
 
@@ -90,14 +92,14 @@
     .reset_out_n(apb_reset_n_sync)
   );
 
-  // Show the core reset on the APB side at once, as long as the port is
-  // held (core_held_n) and until the core logic has left reset (core_ready)
+  // Show the core reset on the APB side as long as the port is held
+  // (core_held_n) and until the core logic has left reset (core_ready)
   agg_reset_sync u_core_held_reset (
     .clk        (apb_clk),
     .reset_in_n (core_rst_n),
     .release_in (1'b1),
     .test_mode  (test_mode),
-    .reset_out_n(core_held_n)
+    .reset_out_n(core_held_async_n)
   );
 
   agg_reset_sync u_core_ready_reset (
@@ -105,7 +107,20 @@
     .reset_in_n (core_rst_n),
     .release_in (~core_reset),
     .test_mode  (test_mode),
-    .reset_out_n(core_ready)
+    .reset_out_n(core_ready_async)
+  );
+
+  // Synchronize both views before the APB slave reads them. Their outputs
+  // fall at any time with core_rst_n, and read as data they would reach its
+  // response and read data flops each at its own time. Both stay low across
+  // at least one apb_clk edge after their release, so every core reset is
+  // still seen.
+  agg_sync #(
+    .WIDTH(2)
+  ) u_core_state_sync (
+    .clk     (apb_clk),
+    .data_in ({core_held_async_n, core_ready_async}),
+    .data_out({core_held_n, core_ready})
   );
 
   assign apb_handshake_reset = ~apb_reset_n_sync;

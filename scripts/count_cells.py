@@ -48,7 +48,8 @@ def read_modules(path):
 
 
 def unit_of(module):
-    return UNITS.get(re.sub(r"\$\d+$", "", module))
+    # Strip the suffix that synthesis gives each parameter set of a module
+    return UNITS.get(re.sub(r"(\$\d+|__[0-9a-f]{8})$", "", module))
 
 
 def count(modules, module, unit, totals, vt):

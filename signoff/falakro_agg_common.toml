@@ -28,7 +28,7 @@ reason = "request and acknowledge of the four-phase APB handshake, each through 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_reset"]
-reason = "the core logic's reset releases the APB side's view of the core through the second stage of a reset synchronizer"
+reason = "the core logic's reset releases the APB side's view of the core through a reset synchronizer, whose output passes two more apb_clk flops before the APB slave reads it"
 
 [[crossing]]
 scheme = "qualified"
@@ -44,7 +44,7 @@ reason = "read data and response are held while the acknowledge is up, and the A
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through reset synchronizers, core_rst_n through one in each clock domain"
+reason = "each reset asserts asynchronously and is released through reset synchronizers. core_rst_n also clears two reset synchronizers in the apb_clk domain, whose outputs pass a two-flop synchronizer before any apb_clk logic reads them, so no flop reads its assertion as data"
 
 # Code that the functional bench cannot reach
 [[coverage.exclude]]
