@@ -46,7 +46,7 @@ LOGS := $(BUILD)/logs
 .DELETE_ON_ERROR:
 .PHONY: all ci model-test assertions assertions-broken bench synth floorplan pdn pins scan bitslice gplace stitch place image report-paths \
 	ci-flow equivalence early check-floorplan check-slots check-spares clean-flow spares replay report-routed-paths FORCE \
-	fairness-proof fairness-proof-broken fairness-proof-granted lane-proof lane-proof-broken worst-paths \
+	fairness-proof fairness-proof-broken fairness-proof-granted lane-proof lane-proof-broken worst-paths reset-view-broken \
 	cts cts-repair grt route eco final gds views routed-image skew signoff pin-order power-report
 
 all: final
@@ -130,6 +130,19 @@ EDIT_ONE_LINE = mkdir -p $(3) && sed -f $(2) $(1) > $(3)/$(notdir $(1)); \
 	cat $(3)/edit.diff; \
 	test "$$(grep -c '^<' $(3)/edit.diff) $$(grep -c '^>' $(3)/edit.diff)" = "1 1" || { \
 		echo "the edit must change exactly one line"; exit 1; }
+
+# One bench run at 8 banks on a copy of the RTL folder whose APB slave reads the core ready view before its
+# synchronizer. It passes only when the core reset run stops on the reset view rule.
+RESET_VIEW := build/tb_reset_view
+reset-view-broken:
+	@rm -rf $(RESET_VIEW)/rtl && mkdir -p $(RESET_VIEW)/rtl && cp rtl/*.sv rtl/*.svh $(RESET_VIEW)/rtl/
+	@$(call EDIT_ONE_LINE,rtl/agg_slice.svh,tb/reset_view.sed,$(RESET_VIEW)/rtl)
+	@if OUT=$(RESET_VIEW) RTL_DIR=$(RESET_VIEW)/rtl tb/run.sh "+test=core_reset"; then \
+		echo "the unsynchronized reset view passed the bench"; exit 1; \
+	fi
+	@grep 'u_apb\.u_assertions.*: core_held and core_ready moved from' $(RESET_VIEW)/runs/*.log || { \
+		echo "the unsynchronized reset view failed, but not on the reset view rule"; exit 1; }
+	@echo "the unsynchronized reset view fails the reset view rule"
 
 # The arbiters' fairness rule proved on agg_xbar at 8 and 16 banks, each size killed after 360 s. Only a proof passes.
 # The same job proves that the crossbar grants only a lane that asks, which the lane proof assumes.

@@ -49,6 +49,11 @@ CLEAR_SLACK = 12
 # Cut writes whose effect is unknown each double the replays kept
 CANDIDATE_LIMIT = 64
 
+# The APB side sees a core reset on the second apb_clk edge after core_rst_n falls, so an access set up within two
+# apb_clk periods of the fall may still be refused for it. 26 cycles hold those 20 ns and one more core_clk period at
+# the fastest grade's 833 ps.
+RESET_REACH = 26
+
 REGISTER_NAMES = {
     COMMAND: "COMMAND",
     STATUS: "STATUS",
@@ -345,7 +350,9 @@ class Replay:
         write, address, data = event.fields
         survivors = self.close_cut_access(event.cycle)
         for replay in survivors:
-            replay.pending = Access(event.cycle, write, address, data, replay.model.in_reset, replay.apb_in_reset)
+            core_reset_near = replay.model.in_reset or (replay.core_reset_cycle is not None
+                                                        and event.cycle - replay.core_reset_cycle <= RESET_REACH)
+            replay.pending = Access(event.cycle, write, address, data, core_reset_near, replay.apb_in_reset)
         return survivors
 
     def on_end(self, event):

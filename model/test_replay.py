@@ -559,6 +559,37 @@ def test_read_across_a_core_reset_pulse():
     assert problem and "read of RADIX0" in problem, problem
 
 
+def late_refusal_trace(name, gap):
+    writer = TraceWriter()
+    writer.power_on()
+    writer.access(True, RADIX0, 9)
+    writer.add("core_reset 0")
+    writer.cycle += 1
+    writer.add("core_reset 1")
+    writer.model.assert_reset()
+    writer.model.release_reset()
+    writer.cycle += gap - 1
+    writer.add("apb_begin 0 008 00000000")
+    writer.cycle += 30
+    writer.add("apb_end 0 008 00000000 00000000 1")
+    writer.cycle += 200
+    writer.model.finish_clear()
+    writer.access(False, RADIX0)
+    writer.access(True, COMMAND, START)
+    writer.access(False, ROWS)
+    writer.access(True, COMMAND, CLOSE)
+    writer.drain()
+    return writer.save(name)
+
+
+def test_refusal_set_up_after_a_core_reset_pulse():
+    problem = replayed(late_refusal_trace("refused_near.trace", 21))
+    assert problem is None, problem
+
+    problem = replayed(late_refusal_trace("refused_far.trace", 60))
+    assert problem and "read of RADIX0" in problem, problem
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     passed = 0

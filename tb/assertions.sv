@@ -294,6 +294,44 @@ module agg_bank_gate_assertions (
 
 endmodule
 
+// Core reset view at the APB slave
+module agg_apb_assertions (
+  input logic clk,
+  input logic core_held,
+  input logic core_ready
+);
+
+  realtime     edge_time = -1.0;
+  logic [1:0]  view_q;
+  int unsigned judged_changes = 0;
+  int unsigned reset_falls = 0;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  // Both views fall with core_rst_n at any time before their synchronizer. The slave reads them in its response
+  // and read data flops, which would each see such a fall at its own wire delay, so every change must come from a
+  // flop on this clock. The values set at time zero are not judged.
+  always @(core_held or core_ready) begin
+    if ($realtime > 0.0 && {core_held, core_ready} !== view_q) begin
+      changes_on_clock_edge: assert ($realtime == edge_time)
+      else $fatal(1, "%m: core_held and core_ready moved from %b to %b at %0t, between clk edges (last at %0t)",
+                  view_q, {core_held, core_ready}, $realtime, edge_time);
+      judged_changes++;
+      if (view_q[0] === 1'b1 && core_ready === 1'b0) begin
+        reset_falls++;
+      end
+    end
+    view_q = {core_held, core_ready};
+  end
+
+  final begin
+    $display("RESET VIEW RULES %m judged %0d resets %0d", judged_changes, reset_falls);
+  end
+
+endmodule
+
 bind agg_clock_gate agg_clock_gate_assertions u_assertions (.*);
 bind agg_sram_1r1w agg_sram_port_clock_assertions u_read_assertions (
   .clk, .scan_en, .enable(read_enable), .port_clock(u_macro.rclk)
@@ -306,3 +344,4 @@ bind agg_lane agg_lane_assertions #(.BANKS(BANKS)) u_assertions (.*);
 bind agg_xbar agg_xbar_assertions #(.LANES(LANES), .BANKS(BANKS)) u_assertions (.*);
 bind agg_lane agg_lane_gate_assertions u_gate_assertions (.*);
 bind agg_bank agg_bank_gate_assertions u_gate_assertions (.*);
+bind agg_apb agg_apb_assertions u_assertions (.*);

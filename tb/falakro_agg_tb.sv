@@ -23,7 +23,7 @@ module falakro_agg_tb;
   localparam logic [11:0] DROPPED_ADDRESS = 12'h01C;
   localparam logic [11:0] REVISION_ADDRESS = 12'h024;
   localparam logic [11:0] GROUPS_ADDRESS = 12'h028;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0205;
 
   // Commands and batch states
   localparam logic [31:0] COMMAND_START = 32'd1;
@@ -45,6 +45,8 @@ module falakro_agg_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int SLOW_PERIOD_PS = 100000;
   localparam int WRITE_BACK_EDGES = 6;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real APB_FIRST_EDGE_NS = 3.217;
 
   // Run options
   string test_name = "workload";
@@ -70,14 +72,27 @@ module falakro_agg_tb;
 
   // Start apb_clk at an odd phase so that its edges walk across core_clk
   initial begin
-    #3.217;
+    #APB_FIRST_EDGE_NS;
     forever begin
       apb_clk = 1'b1;
-      #5.0;
+      #(APB_PERIOD_NS / 2);
       apb_clk = 1'b0;
-      #5.0;
+      #(APB_PERIOD_NS / 2);
     end
   end
+
+  // Rising apb_clk edges by time. A time on an edge gives the next one.
+  function automatic realtime apb_edge_after(realtime time_ns, int later = 0);
+    return APB_FIRST_EDGE_NS + APB_PERIOD_NS * ($floor((time_ns - APB_FIRST_EDGE_NS) / APB_PERIOD_NS + 1.0e-6) + 1
+                                                + later);
+  endfunction
+
+  function automatic realtime apb_edge_distance(realtime time_ns);
+    real phase;
+    phase = (time_ns - APB_FIRST_EDGE_NS) / APB_PERIOD_NS;
+    phase = phase - $floor(phase);
+    return APB_PERIOD_NS * (phase < 0.5 ? phase : 1.0 - phase);
+  endfunction
 
   // Design ports
   logic row_valid = 1'b0;
@@ -135,9 +150,11 @@ module falakro_agg_tb;
   bit apb_reset_done = 1'b0;
   longint core_release_cycle = 0;
   realtime apb_release_time = 0.0;
+  realtime core_edge_time = 0.0;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_time = $realtime;
     if (!core_rst_n)
       core_reset_edges++;
     else
@@ -524,6 +541,8 @@ module falakro_agg_tb;
   bit apb_abandoned = 1'b0;
   realtime apb_ready_time = 0.0;
   longint apb_ready_cycle = 0;
+  realtime apb_setup_edge = 0.0;
+  realtime apb_ready_edge = 0.0;
 
   always @(negedge apb_clk) begin
     #0.01;
@@ -563,6 +582,8 @@ module falakro_agg_tb;
   logic [31:0] apb_follow_data;
   logic [31:0] apb_first_data;
   bit apb_first_error;
+  realtime apb_first_setup_edge;
+  realtime apb_first_ready_edge;
 
   task automatic apb_transfer_pair(input bit first_write, input logic [11:0] first_address,
                                    input logic [31:0] first_data, input bit second_write,
@@ -583,6 +604,7 @@ module falakro_agg_tb;
   task automatic drive_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
                               output bit error);
     int waited;
+    apb_setup_edge = apb_edge_after($realtime);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -621,6 +643,7 @@ module falakro_agg_tb;
       error = apb_pslverr;
       apb_ready_time = $realtime;
       apb_ready_cycle = core_cycle;
+      apb_ready_edge = apb_edge_after($realtime, -1);
       @(posedge apb_clk);
       @(negedge apb_clk);
     end
@@ -635,6 +658,8 @@ module falakro_agg_tb;
     if (apb_follow) begin
       apb_first_data = apb_response_data;
       apb_first_error = apb_response_error;
+      apb_first_setup_edge = apb_setup_edge;
+      apb_first_ready_edge = apb_ready_edge;
       if (apb_abandoned) begin
         apb_response_data = '0;
         apb_response_error = 1'b1;
@@ -838,14 +863,26 @@ module falakro_agg_tb;
   // Resets
   //--------------------------------------------------------------------------
 
-  bit pready_at_core_reset = 1'b0;
-  bit waiting_at_core_reset = 1'b0;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = 0.0;
 
+  function automatic real core_period_ns();
+    return core_period_ps / 1000.0;
+  endfunction
+
+  // Rising core_clk edges by time, at the present period. A time on an edge gives the next one.
+  function automatic realtime core_edge_after(realtime time_ns, int later = 0);
+    return core_edge_time + core_period_ns() * ($floor((time_ns - core_edge_time) / core_period_ns() + 1.0e-6) + 1
+                                                + later);
+  endfunction
+
+  // The core logic leaves reset on the third core_clk edge after core_rst_n rises, and the APB side sees it ready
+  // after the fourth apb_clk edge from there, so an access waiting for it is issued on the fifth
+  function automatic realtime issue_edge_after_reset(realtime rise);
+    return apb_edge_after(core_edge_after(rise, 2), 4);
+  endfunction
+
   function automatic void assert_core_reset();
-    pready_at_core_reset = (apb_pready === 1'b1);
-    waiting_at_core_reset = apb_waiting;
     core_fall_time = $realtime;
     core_rst_n = 1'b0;
     core_reset_edges = 0;
@@ -856,16 +893,21 @@ module falakro_agg_tb;
   endfunction
 
   // Assert on a rising edge and release just after an apb_clk rising edge, so that an access begun at once
-  // has its setup phase in the first apb_clk cycle after the release
+  // has its setup phase in the first apb_clk cycle after the release. That edge comes more than one apb_clk and one
+  // core_clk period after the fall, so that such an access meets the reset before the second edge before its issue
+  // edge and is served in CLEAR.
   task automatic core_reset(int cycles);
     @(posedge core_clk);
     #0.01;
     assert_core_reset();
     repeat (cycles) @(posedge core_clk);
-    @(posedge apb_clk);
+    do
+      @(posedge apb_clk);
+    while ($realtime - core_fall_time < APB_PERIOD_NS + core_period_ns() + 0.05);
     @(posedge core_clk);
     #0.01;
     core_rst_n = 1'b1;
+    core_rise_time = $realtime;
     core_release_cycle = core_cycle;
     core_reset_done = 1'b1;
   endtask
@@ -881,6 +923,111 @@ module falakro_agg_tb;
     core_rise_time = $realtime;
     core_release_cycle = core_cycle;
   endtask
+
+  // Setup edge of an access asked for now. The master sets up on the next falling edge.
+  function automatic realtime setup_edge_from_now();
+    return apb_edge_after($realtime - APB_PERIOD_NS / 2) + APB_PERIOD_NS;
+  endfunction
+
+  // Hold back an access until the last core reset falls before the second edge before its issue edge, clear of
+  // that edge, so that the access waits for the core and is served in CLEAR
+  task automatic wait_access_clear_of_reset();
+    while (setup_edge_from_now() - 2 * APB_PERIOD_NS - core_fall_time < core_period_ns() + 0.05)
+      @(posedge apb_clk);
+  endtask
+
+  // An APB answer: apb_pslverr, the read data, and the edge that raises apb_pready
+  typedef struct {
+    bit          error;
+    logic [31:0] data;
+    realtime     ready_edge;
+  } apb_answer_t;
+
+  function automatic apb_answer_t apb_answer(bit error, logic [31:0] data = 'x);
+    apb_answer_t answer;
+    answer.error = error;
+    answer.data = data;
+    answer.ready_edge = 0.0;
+    return answer;
+  endfunction
+
+  // Answer that the table of APB accesses at a core reset gives, from the core's answer before the reset and its
+  // answer in CLEAR. A reset still held has its rise far ahead.
+  function automatic apb_answer_t answer_at_core_reset(realtime setup_edge, bit back_to_back, realtime fall,
+                                                       realtime rise, apb_answer_t before_reset, apb_answer_t in_clear);
+    realtime issue_edge;
+    apb_answer_t answer;
+    issue_edge = setup_edge + (back_to_back ? APB_PERIOD_NS : 0.0);
+    if (fall >= issue_edge + APB_PERIOD_NS) begin
+      answer = before_reset;
+      answer.ready_edge = issue_edge + 3 * APB_PERIOD_NS;
+    end else if (fall > issue_edge - 2 * APB_PERIOD_NS) begin
+      answer = apb_answer(1'b1);
+      answer.ready_edge = apb_edge_after(fall, 2);
+    end else if (rise < setup_edge + APB_PERIOD_NS) begin
+      answer = in_clear;
+      answer.ready_edge = (issue_edge_after_reset(rise) > issue_edge ? issue_edge_after_reset(rise) : issue_edge)
+                          + 3 * APB_PERIOD_NS;
+    end else begin
+      answer = apb_answer(1'b1);
+      answer.ready_edge = setup_edge + 5 * APB_PERIOD_NS;
+    end
+    return answer;
+  endfunction
+
+  function automatic string answer_text(bit write, apb_answer_t answer, realtime count_edge);
+    string text;
+    text = answer.error ? "refused" : write ? "OKAY" : $sformatf("OKAY with %0d", answer.data);
+    return $sformatf("%s on edge %0d after the edge at %0.3f ns", text,
+                     int'((answer.ready_edge - count_edge) / APB_PERIOD_NS), count_edge);
+  endfunction
+
+  function automatic bit answer_matches(bit write, apb_answer_t expected, apb_answer_t seen);
+    if (seen.error != expected.error)
+      return 1'b0;
+    if (seen.ready_edge < expected.ready_edge - 0.5 || seen.ready_edge > expected.ready_edge + 0.5)
+      return 1'b0;
+    return write || expected.error || seen.data === expected.data;
+  endfunction
+
+  // Check an access that met one core reset against the table. Where core_rst_n changes within one core_clk period
+  // of an edge, the table allows the outcome on either side, so the reset is also judged one period earlier and
+  // later. Only a case with near_edge set may place it there.
+  function automatic void check_access_at_core_reset(string label, bit write, realtime setup_edge, bit back_to_back,
+                                                    realtime fall, realtime rise, apb_answer_t before_reset,
+                                                    apb_answer_t in_clear, apb_answer_t seen, bit near_edge = 1'b0);
+    apb_answer_t allowed [$];
+    apb_answer_t answer;
+    string expected_text;
+    bit known;
+    bit matched;
+    for (int fall_step = -1; fall_step <= 1; fall_step++) begin
+      for (int rise_step = -1; rise_step <= 1; rise_step++) begin
+        answer = answer_at_core_reset(setup_edge, back_to_back, fall + fall_step * core_period_ns(),
+                                      rise + rise_step * core_period_ns(), before_reset, in_clear);
+        known = 1'b0;
+        foreach (allowed[index])
+          if (answer_matches(write, allowed[index], answer))
+            known = 1'b1;
+        if (!known)
+          allowed.push_back(answer);
+      end
+    end
+
+    expected_text = "";
+    matched = 1'b0;
+    foreach (allowed[index]) begin
+      expected_text = {expected_text, index == 0 ? "" : " or ", answer_text(write, allowed[index], setup_edge)};
+      if (answer_matches(write, allowed[index], seen))
+        matched = 1'b1;
+    end
+    if (allowed.size() > 1 && !near_edge)
+      fail($sformatf("%s: bench: the reset at %0.3f to %0.3f ns lies within one core_clk period of an edge", label,
+                     fall, rise));
+    if (!matched)
+      fail($sformatf("%s: %s, expected %s", label, answer_text(write, seen, setup_edge), expected_text));
+    note($sformatf("%s: %s", label, answer_text(write, seen, setup_edge)));
+  endfunction
 
   task automatic apb_reset(int cycles);
     @(posedge apb_clk);
@@ -900,6 +1047,7 @@ module falakro_agg_tb;
     bit capped;
     bit first;
     first = 1'b1;
+    wait_access_clear_of_reset();
     forever begin
       read_status(state, capped);
       if (first && first_read_in_clear && state != STATE_CLEAR)
@@ -1834,11 +1982,13 @@ module falakro_agg_tb;
   // Core reset
   //--------------------------------------------------------------------------
 
-  // Reset the core while an access waits, some cycles into its access phase
+  // Reset the core while an access waits, some cycles into its access phase. The fall is moved to the next core_clk
+  // edge that lies more than one core_clk period from every apb_clk edge.
   task automatic core_reset_during_access(bit write, logic [11:0] address, logic [31:0] data, int delay_cycles,
                                           bit pulse);
     logic [31:0] read_data;
     bit error;
+    apb_answer_t seen;
     string label;
     label = $sformatf("%s of 0x%03h with a core reset %s %0d cycles into the access phase",
                       write ? "write" : "read", address, pulse ? "pulse" : "", delay_cycles);
@@ -1849,76 +1999,227 @@ module falakro_agg_tb;
       begin
         wait (apb_waiting);
         repeat (delay_cycles) @(posedge core_clk);
+
+        // Step past the edge, so that core_edge_time holds it
+        #0.001;
+        while (apb_edge_distance(core_edge_time + core_period_ns() + 0.01) < core_period_ns() + 0.05) begin
+          @(posedge core_clk);
+          #0.001;
+        end
         if (pulse)
           core_reset_pulse();
         else
           core_reset(3);
       end
     join
-    if (waiting_at_core_reset && !pready_at_core_reset) begin
-      if (!error)
-        fail($sformatf("%s: ended without apb_pslverr", label));
-      note($sformatf("%s: refused", label));
-    end else begin
-      if (error)
-        fail($sformatf("%s: answered before the reset, but refused", label));
-      note($sformatf("%s: answered before the reset", label));
-    end
+
+    // Each access is taken in IDLE and refused in CLEAR, and ROWS reads 0 in both
+    seen = apb_answer(error, read_data);
+    seen.ready_edge = apb_ready_edge;
+    check_access_at_core_reset(label, write, apb_setup_edge, 1'b0, core_fall_time, core_rise_time,
+                               apb_answer(1'b0, 32'd0), apb_answer(write, 32'd0), seen);
     core_reset_done = 1'b1;
     wait_clear_done(1'b0);
     check_reset_values($sformatf("after the %s", label));
   endtask
 
-  // Write RADIX0 and read it back with no idle cycle. The read is issued one edge after its setup edge, so a
-  // one-cycle reset between those two edges comes before the issue and the read is served in CLEAR, while the same
-  // reset one edge later refuses it. The reset falls at least 4 ns after the apb_clk edge, well inside the window,
-  // because either outcome may occur where it changes close to an edge.
-  task automatic reset_behind_back_to_back_write(int edges_after_setup);
+  // Write RADIX0 and read it back with no idle cycle, so that the read is issued one edge after its setup edge. A
+  // one-cycle reset falls 4 to 5 ns after the apb_clk edge that lies edges_from_read_setup edges from the read's setup
+  // edge. At -2 it falls between the edge that raises apb_pready for the write and the next edge.
+  task automatic reset_behind_back_to_back_write(int edges_from_read_setup);
     int setups;
     logic [31:0] write_data;
     logic [31:0] read_data;
     bit write_error;
     bit read_error;
-    realtime window_start;
+    apb_answer_t seen;
     string label;
-    label = $sformatf("RADIX0 read right behind its write, core reset pulse %0d edges after the read's setup edge",
-                      edges_after_setup);
+    label = $sformatf("RADIX0 write of 9 and its read with no idle cycle, core reset pulse after edge %0d %s",
+                      edges_from_read_setup, "from the read's setup edge");
     setups = apb_setup_edges;
-    radix_view[0] = 9;
     fork
       apb_transfer_pair(1'b1, RADIX0_ADDRESS, 32'd9, 1'b0, RADIX0_ADDRESS, 32'd0, write_data, write_error,
                         read_data, read_error);
       begin
-        wait (apb_setup_edges == setups + 2);
-        window_start = apb_setup_time + 10.0 * edges_after_setup;
-        if (!apb_setup_back_to_back)
-          fail($sformatf("%s: bench: the read did not follow the write with no idle cycle", label));
-        repeat (edges_after_setup) @(posedge apb_clk);
+        // The write ends on the fourth edge after its setup edge, so the read's setup edge is the fifth
+        wait (apb_setup_edges == setups + 1);
+        repeat (5 + edges_from_read_setup) @(posedge apb_clk);
         #4.0;
         core_reset_pulse();
-        if (core_fall_time < window_start + 1.0 || core_rise_time > window_start + 9.0)
-          fail($sformatf("%s: bench: the reset from %0.3f to %0.3f ns is not inside the window from %0.3f ns",
-                         label, core_fall_time, core_rise_time, window_start));
       end
     join
-    if (write_error)
-      fail($sformatf("%s: the RADIX0 write was refused in IDLE", label));
-    if (edges_after_setup == 0) begin
-      if (read_error)
-        fail($sformatf("%s: the read was refused, expected OKAY after the reset", label));
-      else if (read_data !== 32'd1)
-        fail($sformatf("%s: the read gave %0d, expected 1 from after the reset", label, read_data));
-    end else begin
-      if (!read_error)
-        fail($sformatf("%s: the read ended with OKAY and %0d, expected apb_pslverr", label, read_data));
-      // The master sees apb_pready 5.01 ns after the edge that raises it
-      if (apb_ready_time > core_fall_time + 15.02)
-        fail($sformatf("%s: apb_pready rose %0.3f ns after core_rst_n fell, expected on the first apb_clk edge",
-                       label, apb_ready_time - 5.01 - core_fall_time));
-    end
-    note($sformatf("%s: %s, read data %0d", label, taken_text(read_error), read_data));
+    if (!apb_setup_back_to_back || apb_setup_edge - apb_first_setup_edge < 4.5 * APB_PERIOD_NS
+        || apb_setup_edge - apb_first_setup_edge > 5.5 * APB_PERIOD_NS)
+      fail($sformatf("%s: bench: the read's setup edge is %0.3f ns after the write's, with no idle cycle %0b", label,
+                     apb_setup_edge - apb_first_setup_edge, apb_setup_back_to_back));
+
+    seen = apb_answer(write_error);
+    seen.ready_edge = apb_first_ready_edge;
+    check_access_at_core_reset({label, ", write"}, 1'b1, apb_first_setup_edge, 1'b0, core_fall_time,
+                               core_rise_time, apb_answer(1'b0), apb_answer(1'b1), seen);
+    seen = apb_answer(read_error, read_data);
+    seen.ready_edge = apb_ready_edge;
+    check_access_at_core_reset({label, ", read"}, 1'b0, apb_setup_edge, 1'b1, core_fall_time, core_rise_time,
+                               apb_answer(1'b0, 32'd9), apb_answer(1'b0, 32'd1), seen);
     wait_clear_done(1'b0);
     check_reset_values($sformatf("after the %s", label));
+  endtask
+
+  // RADIX0 holds 5 and the next access, after an idle cycle, reads it. core_rst_n falls on a core_clk edge 20 to 90
+  // ps before the apb_clk edge edges_before earlier than the one that raises apb_pready (the third after the issue
+  // edge). Within one core_clk period of the edge after the issue edge the table allows either outcome. The
+  // outputs must hold their answer through the whole cycle in which apb_pready is high.
+  task automatic reset_before_read_ready(int edges_before);
+    realtime setup_edge;
+    realtime target_edge;
+    realtime fall_edge;
+    logic [31:0] read_data;
+    bit error;
+    apb_answer_t seen;
+    int tries;
+    string label;
+    label = $sformatf("RADIX0 read of 5, core reset pulse just before edge %0d after the issue edge",
+                      3 - edges_before);
+    write_register(RADIX0_ADDRESS, 32'd5, 1'b0, "RADIX0 write of 5 in IDLE");
+    radix_view[0] = 5;
+
+    // Start the read when a core_clk edge lies 30 to 100 ps ahead of the target edge. At 833 ps the two clocks
+    // move only 4 ps a cycle against each other, so this can take 200 apb_clk cycles.
+    tries = 0;
+    do begin
+      @(posedge apb_clk);
+      #0.1;
+      setup_edge = setup_edge_from_now();
+      target_edge = setup_edge + (3 - edges_before) * APB_PERIOD_NS;
+      fall_edge = core_edge_time + core_period_ns() * $floor((target_edge - 0.03 - core_edge_time) / core_period_ns());
+      tries++;
+    end while (fall_edge < target_edge - 0.1 && tries < 1000);
+
+    fork
+      apb_transfer(1'b0, RADIX0_ADDRESS, 32'd0, read_data, error);
+      begin
+        #(fall_edge - 0.2 - $realtime);
+        core_reset_pulse();
+      end
+      begin
+        logic [33:0] outputs;
+        int cycles;
+        wait (apb_waiting);
+        cycles = 0;
+        do begin
+          @(posedge apb_clk);
+          #0.01;
+          cycles++;
+        end while (apb_pready !== 1'b1 && cycles < APB_TIMEOUT_CYCLES);
+        outputs = {apb_pready, apb_pslverr, apb_prdata};
+        #(APB_PERIOD_NS - 0.02);
+        if ({apb_pready, apb_pslverr, apb_prdata} !== outputs)
+          fail($sformatf("%s: apb_pready, apb_pslverr and apb_prdata moved from %b, %b, 0x%0h to %b, %b, 0x%0h %s",
+                         label, outputs[33], outputs[32], outputs[31:0], apb_pready, apb_pslverr, apb_prdata,
+                         "within the cycle"));
+        #0.02;
+        if (apb_pready !== 1'b0)
+          fail($sformatf("%s: apb_pready is still high on the next edge", label));
+      end
+    join
+    if (apb_setup_edge < setup_edge - 0.5 || apb_setup_edge > setup_edge + 0.5
+        || core_fall_time < target_edge - 0.09 || core_fall_time > target_edge - 0.02)
+      fail($sformatf("%s: bench: setup edge at %0.3f ns and fall at %0.3f ns, expected %0.3f ns and %s %0.3f ns",
+                     label, apb_setup_edge, core_fall_time, setup_edge, "20 to 90 ps before", target_edge));
+
+    seen = apb_answer(error, read_data);
+    seen.ready_edge = apb_ready_edge;
+    check_access_at_core_reset(label, 1'b0, apb_setup_edge, 1'b0, core_fall_time, core_rise_time,
+                               apb_answer(1'b0, 32'd5), apb_answer(1'b0, 32'd1), seen, 1'b1);
+    wait_clear_done(1'b0);
+    check_reset_values($sformatf("after the %s", label));
+  endtask
+
+  // Read RADIX0 behind a one-cycle core reset that falls 4 to 5 ns after an apb_clk edge (base_edge). The read's
+  // setup edge is the third edge after it, so the reset comes before the second edge before the issue edge and is
+  // over before the edge after the setup edge, and the read waits for the core. A second reset falls second_fall
+  // after base_edge, or after the edge on which the read is issued behind the first reset, if second_fall is above
+  // 0. It is a pulse or is held for 600 core_clk cycles.
+  task automatic read_behind_reset(realtime second_fall, bit from_issue_edge, bit second_held,
+                                   output realtime first_fall, output realtime first_rise, output apb_answer_t seen);
+    realtime base_edge;
+    logic [31:0] read_data;
+    bit error;
+    @(posedge apb_clk);
+    base_edge = $realtime;
+    fork
+      begin
+        #4.0;
+        core_reset_pulse();
+        first_fall = core_fall_time;
+        first_rise = core_rise_time;
+        if (second_fall > 0.0) begin
+          #((from_issue_edge ? issue_edge_after_reset(first_rise) : base_edge) + second_fall - $realtime);
+          if (second_held)
+            core_reset(600);
+          else
+            core_reset_pulse();
+        end
+      end
+      begin
+        repeat (2) @(posedge apb_clk);
+        #0.1;
+        apb_transfer(1'b0, RADIX0_ADDRESS, 32'd0, read_data, error);
+      end
+    join
+    seen = apb_answer(error, read_data);
+    seen.ready_edge = apb_ready_edge;
+  endtask
+
+  // An access that meets several core resets ends as the table gives for the last one, with the issue edge taken as
+  // the edge on which the access would be issued after the others
+  task automatic read_meets_two_resets();
+    realtime first_fall;
+    realtime first_rise;
+    realtime count_edge;
+    apb_answer_t seen;
+    string label;
+
+    label = "RADIX0 read behind a one-cycle core reset";
+    read_behind_reset(0.0, 1'b0, 1'b0, first_fall, first_rise, seen);
+    check_access_at_core_reset(label, 1'b0, apb_setup_edge, 1'b0, first_fall, first_rise,
+                               apb_answer(1'b0, 32'd1), apb_answer(1'b0, 32'd1), seen);
+    wait_clear_done(1'b0);
+
+    // Second pulse 4 ns after the read's issue edge behind the first, then one edge later
+    for (int edges = 0; edges <= 1; edges++) begin
+      label = $sformatf("RADIX0 read behind a one-cycle core reset, second pulse after edge %0d from its issue edge",
+                        edges);
+      read_behind_reset(edges * APB_PERIOD_NS + 4.0, 1'b1, 1'b0, first_fall, first_rise, seen);
+      check_access_at_core_reset(label, 1'b0, issue_edge_after_reset(first_rise), 1'b0, core_fall_time,
+                                 core_rise_time, apb_answer(1'b0, 32'd1), apb_answer(1'b0, 32'd1), seen);
+      wait_clear_done(1'b0);
+      check_reset_values($sformatf("after the %s", label));
+    end
+
+    // A held reset that falls before the APB side sees the pulse end joins it into one reset, counted from the later
+    // of the setup edge and the second edge after the first fall
+    label = "RADIX0 read behind a one-cycle core reset joined by a held reset";
+    read_behind_reset(14.0, 1'b0, 1'b1, first_fall, first_rise, seen);
+    if (apb_edge_after(core_fall_time, 1) > apb_edge_after(first_rise, 3))
+      fail($sformatf("%s: bench: the APB side sees a break between the resets", label));
+    count_edge = apb_edge_after(first_fall, 1) > apb_setup_edge ? apb_edge_after(first_fall, 1) : apb_setup_edge;
+    check_access_at_core_reset(label, 1'b0, count_edge, 1'b0, first_fall, core_rise_time,
+                               apb_answer(1'b0, 32'd1), apb_answer(1'b0, 32'd1), seen);
+    wait_clear_done();
+    check_reset_values($sformatf("after the %s", label));
+  endtask
+
+  // An access while core_rst_n is held, which must be refused on the fifth edge after its setup edge
+  task automatic access_in_held_reset(bit write, logic [11:0] address, logic [31:0] data, string label);
+    logic [31:0] read_data;
+    bit error;
+    apb_answer_t seen;
+    apb_transfer(write, address, data, read_data, error);
+    seen = apb_answer(error, read_data);
+    seen.ready_edge = apb_ready_edge;
+    check_access_at_core_reset(label, write, apb_setup_edge, 1'b0, core_fall_time, core_fall_time + 1.0e6,
+                               apb_answer(1'b0, 32'd0), apb_answer(write, 32'd0), seen);
   endtask
 
   // Pairs of accesses with no idle cycle, and no reset
@@ -1949,8 +2250,6 @@ module falakro_agg_tb;
 
   task automatic test_core_reset();
     int delays [10];
-    logic [31:0] data;
-    bit error;
     watchdog_ns = 100000.0;
 
     note("core reset while rows flow");
@@ -2010,8 +2309,15 @@ module falakro_agg_tb;
     back_to_back_accesses();
 
     note("one-cycle core reset behind a RADIX0 write and its read with no idle cycle");
-    reset_behind_back_to_back_write(0);
-    reset_behind_back_to_back_write(1);
+    for (int edges = -2; edges <= 1; edges++)
+      reset_behind_back_to_back_write(edges);
+
+    note("one-cycle core reset just before an apb_clk edge of a RADIX0 read");
+    for (int edges_before = 0; edges_before <= 2; edges_before++)
+      reset_before_read_ready(edges_before);
+
+    note("two core resets in one RADIX0 read");
+    read_meets_two_resets();
 
     note("accesses while the core is held in reset");
     fork
@@ -2019,14 +2325,10 @@ module falakro_agg_tb;
       begin
         wait (!core_rst_n);
         wait_core_cycles(20);
-        read_register(STATUS_ADDRESS, data, error);
-        if (!error)
-          fail("STATUS read in core reset ended without apb_pslverr");
-        write_register(RADIX1_ADDRESS, 32'd5, 1'b1, "RADIX1 write in core reset");
-        write_register(COMMAND_ADDRESS, COMMAND_START, 1'b1, "START in core reset");
-        read_register(ROWS_ADDRESS, data, error);
-        if (!error)
-          fail("ROWS read in core reset ended without apb_pslverr");
+        access_in_held_reset(1'b0, STATUS_ADDRESS, 32'd0, "STATUS read in core reset");
+        access_in_held_reset(1'b1, RADIX1_ADDRESS, 32'd5, "RADIX1 write in core reset");
+        access_in_held_reset(1'b1, COMMAND_ADDRESS, COMMAND_START, "START in core reset");
+        access_in_held_reset(1'b0, ROWS_ADDRESS, 32'd0, "ROWS read in core reset");
       end
     join
     wait_clear_done();

@@ -13,14 +13,30 @@ case $banks in
 esac
 mkdir -p $out
 
-# Swap in another copy of the lane when LANE_FILE names one, through file lists written to the build folder
+# Swap in another copy of the lane when LANE_FILE names one, and another copy of the whole RTL folder, include files
+# among them, when RTL_DIR does, through file lists written to the build folder
 files=tb/bench.f
-if [ -n "${LANE_FILE:-}" ]; then
-  echo "lane taken from $LANE_FILE"
-  sed "s|^rtl/agg_lane.sv\$|$LANE_FILE|" tb/rtl.f > $out/rtl.f
+if [ -n "${LANE_FILE:-}" ] || [ -n "${RTL_DIR:-}" ]; then
+  cp tb/rtl.f $out/rtl.f
+  if [ -n "${LANE_FILE:-}" ]; then
+    echo "lane taken from $LANE_FILE"
+    sed -i "s|^rtl/agg_lane.sv\$|$LANE_FILE|" $out/rtl.f
+    grep -qx "$LANE_FILE" $out/rtl.f || {
+      echo "could not swap rtl/agg_lane.sv for $LANE_FILE in the file list"
+      exit 1
+    }
+  fi
+  if [ -n "${RTL_DIR:-}" ]; then
+    echo "RTL taken from $RTL_DIR"
+    sed -i -e "s|^rtl/|$RTL_DIR/|" -e "s|^+incdir+rtl\$|+incdir+$RTL_DIR|" $out/rtl.f
+    ! grep -q -e '^rtl/' -e '^+incdir+rtl$' $out/rtl.f && grep -qx "+incdir+$RTL_DIR" $out/rtl.f || {
+      echo "could not move the file list from rtl to $RTL_DIR"
+      exit 1
+    }
+  fi
   sed "s|^-f tb/rtl.f\$|-f $out/rtl.f|" tb/bench.f > $out/bench.f
-  grep -qx "$LANE_FILE" $out/rtl.f && grep -qx -- "-f $out/rtl.f" $out/bench.f || {
-    echo "could not swap rtl/agg_lane.sv for $LANE_FILE in the file lists"
+  grep -qx -- "-f $out/rtl.f" $out/bench.f || {
+    echo "could not point the bench file list at $out/rtl.f"
     exit 1
   }
   files=$out/bench.f
@@ -86,6 +102,32 @@ printf '%-32s %8s %8s %8s %8s %8s\n' "all runs" "$@"
 idle_rule=no
 if [ $full_list = yes ] && { [ "$2" -eq 0 ] || [ "$3" -eq 0 ] || [ "$5" -eq 0 ]; }; then
   echo "the run list left a lane request rule without work"
+  idle_rule=yes
+fi
+
+# Sum the reset view counts of each run: changes of the slave's core_held and core_ready judged, and falls of
+# core_ready. A passed run must report the slave's checker, and the whole list must see a core reset there.
+printf '%-32s %8s %8s\n' "reset view rule" judged resets
+totals="0 0"
+while read -r plusargs; do
+  name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')
+  counts=$(awk '$1 == "RESET" && $2 == "VIEW" && $3 == "RULES" {
+      reports++; for (i = 5; i < NF; i += 2) sum[$i] += $(i + 1) }
+    END { printf "%d %d %d", reports, sum["judged"], sum["resets"] }' "$out/runs/$name.log")
+  set -- $counts
+  reports=$1
+  shift
+  printf '%-32s %8s %8s\n' "$plusargs" "$@"
+  totals=$(echo "$totals $*" | awk '{ printf "%d %d", $1 + $3, $2 + $4 }')
+  if [ "$reports" -ne 1 ] && grep -qx 'BENCH PASS' "$out/runs/$name.log"; then
+    echo "$plusargs passed but reported the reset view rule $reports times, not once"
+    failed=$((failed + 1))
+  fi
+done < $out/runs.txt
+set -- $totals
+printf '%-32s %8s %8s\n' "all runs" "$@"
+if [ $full_list = yes ] && { [ "$1" -eq 0 ] || [ "$2" -eq 0 ]; }; then
+  echo "the run list left the reset view rule without a change or a core reset"
   idle_rule=yes
 fi
 
