@@ -142,11 +142,15 @@ set clock_cluster_size 20
 # SRAM port gates hang on their column's tap (tap) or on their bank gate's net (bank), each with one buffer to its SRAM
 # clock pin. The clock tree stage picks their sizes from these lists on estimated wires, aiming at this share of the
 # bank's register spread at SS and FF. The skew report's timer picks them again on the routed wires, and the flavors
-# once more after the ECO.
+# once more after the ECO. A bank's registers spread over only 2 to 6 ps, and wire delay shrinks less from SS to FF
+# than cell delay does, so the plain gates and buffers up to BUFx6f left some pins just outside at one corner with
+# every choice. The kit's other gate sizes and the stronger buffers fill the steps between them.
 set sram_port_gate_pattern {g_bank*.u_sram.u_*_gate.u_icg}
 set sram_port_gate_parent tap
-set sram_port_gate_masters {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-set sram_clock_buffer_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set sram_port_gate_masters {ICGx2_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx4DC_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+set sram_clock_buffer_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set sram_clock_flavors {R L SL}
 set sram_clock_target 0.3
 

@@ -1,5 +1,5 @@
 # The 1.2 GHz grade of the 2,048-group derivative: core_clk at 833 ps, with the derivative's RTL, outline, pins, power
-# grid and spare clusters, and its own synthesis and layout settings, read after the derivative's
+# grid, spare clusters and layout settings
 DESIGN := falakro_agg_2k
 CONFIG := falakro_agg_2k_1200
 DESIGN_JSON := design_2k_1200.json
@@ -7,7 +7,7 @@ BENCH_DEFINES := FALAKRO_BANKS=16
 GRADE_SUFFIX := _2k_1200
 OUTLINE := 259.20 um by 64.80 um
 CORE_PERIOD := 833
-GRADE_SETTINGS := flow/settings_2k.tcl flow/settings_2k_1200.tcl
+GRADE_SETTINGS := flow/settings_2k.tcl
 
 # Both grades of the derivative share one picture of each kind, from their own runs
 PLACED_IMAGE := doc/placed_2k_1200.png
