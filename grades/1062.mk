@@ -7,9 +7,9 @@ GRADE_SUFFIX :=
 CORE_PERIOD := 941
 GRADE_SETTINGS :=
 
-# Final DEF of release 2.2 (run flow-2.2-1062), which a clean checkout must rebuild byte for byte, and from which a
-# metal-only change of the grade starts
-RELEASE_DEF_SHA256 := 92e26731c1209c7cc4971243bfe9843e136c9a1eee223dfe9a546315f9bd3361
+# Final DEF of release 2.5 (run record-2.5-1062, 8 threads), which a clean checkout must rebuild byte
+# for byte, and from which a metal-only change of the grade starts
+RELEASE_DEF_SHA256 := 716851865d8af8ebf05e28ea053f683cf3a7119614f73304b626bc35f975524c
 
 # Workload power in mW, at least 15% below release 1.0's 64.9 mW
 POWER_TARGET_MW := 55.1

@@ -9,9 +9,9 @@ OUTLINE := 200.88 um by 50.22 um
 CORE_PERIOD := 833
 GRADE_SETTINGS := flow/settings_1200.tcl
 
-# Final DEF of release 2.2 (run flow-2.2-1200), which a clean checkout must rebuild byte for byte, and from which a
-# metal-only change of the grade starts
-RELEASE_DEF_SHA256 := ad836f81f1070761d732a57b910bdaa6fcc7f8bea647f75faf8588ae48e47d62
+# Final DEF of release 2.5 (run record-2.5-1200, 8 threads), which a clean checkout must rebuild byte
+# for byte, and from which a metal-only change of the grade starts
+RELEASE_DEF_SHA256 := 01f8487e63ce6f2c08148a7af852856dac9f095830eaabe4e708e4b67361e41a
 
 # Workload power in mW, at least 15% below release 1.1's 72.1 mW
 POWER_TARGET_MW := 61.3

@@ -14,9 +14,9 @@ PLACED_IMAGE := doc/placed_2k.png
 PLACED_IMAGE_WIDTH := 1120
 PLACED_IMAGE_BYTES := 450000
 
-# Final DEF of release 2.2 (run flow-2.2-2k), which a clean checkout must rebuild byte for byte, and from which a
-# metal-only change of the derivative starts
-RELEASE_DEF_SHA256 := 00e7b385a16a8cfcb9f4701c7e879c6826e26ee79172a14cb365e7956b796c44
+# Final DEF of release 2.5 (run record-2.5-2k, 8 threads), which a clean checkout must rebuild byte for byte, and
+# from which a metal-only change of the derivative starts
+RELEASE_DEF_SHA256 := 891d5e4711f2fd7b53279a770f49479db7c560f830912a7d8b44a3b81f009ea7
 
 # Workload power in mW: reported, with no target of its own
 POWER_TARGET_MW :=

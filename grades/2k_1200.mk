@@ -14,9 +14,9 @@ PLACED_IMAGE := doc/placed_2k_1200.png
 PLACED_IMAGE_WIDTH := 1120
 PLACED_IMAGE_BYTES := 450000
 
-# Final DEF of release 2.2 (run flow-2.2-2k-1200), which a clean checkout must rebuild byte for byte, and from which a
-# metal-only change of the grade starts
-RELEASE_DEF_SHA256 := 7749254ef6eadc32381f813916b1498c3da1ce9e86d22c8cac8e9506b6f9aa45
+# Final DEF of release 2.5 (run record-2.5-2k-1200, 8 threads), which a clean checkout must rebuild byte for byte,
+# and from which a metal-only change of the grade starts
+RELEASE_DEF_SHA256 := 0fdd07fe789b8dabbfce319478444d71e4de2146ddde990379487ff5ed62a603
 
 # Workload power in mW: reported, with no target of its own
 POWER_TARGET_MW :=
