@@ -23,7 +23,8 @@ crossbar, the drain and GROUPS) before the derivative's first placement. H1 to H
 the plan of release 2.2, which rebuilds all four designs on one flow
 and adds the bench's fairness and clock-gate rules. J1 was found in the
 fairness proof's harness by reading it against the lane's RTL for
-release 2.4.
+release 2.4. K1 and K2 were found by reading the released designs of
+release 2.4 against the requirements, and are fixed in release 2.5.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +142,8 @@ release 2.4.
      - Serious
      - The core reset clears two reset synchronizers in the
        ``apb_clk`` domain asynchronously, so any pulse is seen there, and
-       an access already issued ends with ``apb_pslverr``. A flag held
+       an access already issued ends with ``apb_pslverr``. Their outputs
+       reach the APB slave through a two-flop synchronizer (K1). A flag held
        until acknowledged was tried first, and the bench showed a reset
        up to about 32 ns before ``apb_pready`` still answered OKAY.
      - Bench run of the core reset, with a one-cycle reset pulse during
@@ -152,8 +154,9 @@ release 2.4.
        ``apb_penable`` high through the reset, and a slave that waits for
        a setup phase hangs, while one that restarts repeats the command.
      - Serious
-     - An access phase open when the APB reset ends is ended at once with
-       ``apb_pslverr`` and not issued, and the interrupted write may have
+     - An access phase open when the APB reset ends is ended with
+       ``apb_pslverr`` on the third ``apb_clk`` edge after the release
+       and not issued, and the interrupted write may have
        taken effect, so you read STATUS.
      - Bench run of the APB reset, with the master holding its access
        through the reset
@@ -808,3 +811,33 @@ release 2.4.
      - The fairness proof at 8 and 16 banks with the changed harness,
        the lane proof of the request rules and the bench's lane
        assertions (record "Release 2.4", run release-2.4)
+   * - K1
+     - A core reset falls tens of picoseconds before the ``apb_clk`` edge
+       that completes a read of RADIX0 (5). The asynchronous fall of the
+       APB side's view of the core (``core_ready``) reaches the 32
+       enables of ``prdata_q`` before that edge and ``pslverr_q`` after
+       it, so ``apb_pready`` rises with OKAY and a word that mixes 5 with
+       the previous read. The same fall can make ``apb_pready`` miss the
+       edge while ``busy_q`` clears.
+     - Serious
+     - Both views of the core reset pass a two-flop synchronizer in the
+       ``apb_clk`` domain before the APB slave reads them, so every flop
+       of the slave sees them change on the same edge. The slave answers
+       a core reset two edges later, and the interface document gives
+       the new edges. REVISION is 0x0205.
+     - The bench's reset-domain assertion on the APB slave, its directed
+       read with the reset just before the completing edge, and the
+       bench run on a copy without the synchronizer, which fails
+   * - K2
+     - The SRAM's only Liberty view is typical, and timing derated it by
+       1.10 late and 0.90 early. The kit's own flop slows by up to 1.59
+       times from TT to SS, so the read into the accumulate loop could
+       take 347 ps at SS against the 240 ps timed, more than the slack of
+       16 to 23 ps that every design had.
+     - Serious
+     - The SRAM's late delays are derated by 1.59, its setup checks by
+       2.01 and its early delays by 0.67, the largest SS/TT and smallest
+       FF/TT ratios of DFFHQNx1_ASAP7_75t_R's tables. Every design is
+       synthesized and laid out again with these derates, and the
+       accumulate loop stays one cycle.
+     - Sign-off of all four designs in release 2.5

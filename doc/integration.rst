@@ -26,18 +26,30 @@ supply straps do not.
      - ``core_clk``
      - Sign-off configuration
      - Build and views
-     - Final DEF of release 2.2, sha256
+     - Final DEF of release 2.5, sha256
    * - 1.0625 GHz
      - 941 ps
      - ``falakro_agg``
      - ``make``, ``make handoff`` (``build/handoff``)
-     - ``92e26731c1209c7cc4971243bfe9843e136c9a1eee223dfe9a546315f9bd3361``
+     - ``716851865d8af8ebf05e28ea053f683cf3a7119614f73304b626bc35f975524c``
    * - 1.2 GHz
      - 833 ps
      - ``falakro_agg_1200``
      - ``make GRADE=1200``, ``make handoff GRADE=1200``
        (``build/handoff_1200``)
-     - ``ad836f81f1070761d732a57b910bdaa6fcc7f8bea647f75faf8588ae48e47d62``
+     - ``01f8487e63ce6f2c08148a7af852856dac9f095830eaabe4e708e4b67361e41a``
+
+Release 2.5 changes the RTL of release 2.0 in two places, so every
+design is synthesized and laid out again. The APB slave reads the core
+reset's view through a two-flop synchronizer, which moves its answer to
+a core reset by two ``apb_clk`` edges (interface document, APB accesses
+at a core reset), and REVISION reads 0x0205. The SRAMs are timed with
+the kit's own ratios between the corners in place of a 10% derate (see
+SRAM macros), so the SRAM read into the accumulate loop takes 347 ps at
+SS. The outline, pins, pin order, power grid, spare clusters, scan
+chains and port budgets are those of release 2.0, so the LEF and the
+pin-order files do not change, while the GDS, netlist, models and SPEF
+do.
 
 Release 2.2 rebuilds both grades, and both grades of the derivative, on
 one flow from release 2.0's RTL. The route stage blocks V4 beside every
@@ -66,14 +78,14 @@ clocks), so both grades have new layouts. Release 1.2 gave each SRAM
 port a clock gate of its own (see SRAM macros). The outline, pins, power
 grid, port budgets and cell name are those of release 1.0. Neither grade
 rebuilds the layout of an earlier release. Each grade is held to its
-own final DEF of release 2.2, and a ``make signoff`` of either grade
+own final DEF of release 2.5, and a ``make signoff`` of either grade
 from a clean checkout of the release commit must give that DEF byte for
 byte (the release layout check compares the sha256 in the table).
 
 The outline, pins, pin order, SRAM places, power grid, spare clusters
-and budgets below hold for releases 2.0 and 2.2 as for release 1.3.
-Release 2.2's own sign-off figures (slack, skew, power, cells) are in
-the record "Release 2.2" and in the README. The other figures of the block's sections come from the runs
+and budgets below hold for releases 2.0 to 2.5 as for release 1.3.
+Release 2.5's own sign-off figures (slack, skew, power, cells) are in
+the record "Release 2.5" and in the README. The other figures of the block's sections come from the runs
 spares-1062 (1.0625 GHz) and spares-1200 (1.2 GHz) of release 1.3,
 unless a row names another source. They were read from the sign-off report, the skew
 report and the power report of each grade on those DEFs, or measured on
@@ -514,21 +526,26 @@ its pin.
      - ``row_ready`` falls at the first ``core_clk`` edge at which the
        reset is seen. A beat taken on that edge is lost with the rest of
        the batch. ``row_ready`` stays low through the reset, the
-       128-cycle SRAM clear and IDLE, until the next START.
+       SRAM clear and IDLE, until the next START. The slice enters IDLE
+       on the 135th ``core_clk`` edge after the release.
      - ``drain_tvalid`` falls at the same edge. A drain in progress stops
        without ``drain_tlast`` (R14).
-     - An access already issued ends with ``apb_pslverr``, even for a
-       pulse too short for ``apb_clk`` to sample (R12). One that starts
-       during the reset is refused after five ``apb_clk`` cycles. One
-       that starts while the core leaves reset waits and is served. In
-       CLEAR only reads are taken.
+     - The APB side sees the reset through a synchronizer, from the
+       second ``apb_clk`` edge after ``core_rst_n`` falls, even for a
+       pulse too short for ``apb_clk`` to sample (R12). An access issued
+       by then ends with ``apb_pslverr`` on the next edge. One that
+       starts during the reset is refused after five ``apb_clk``
+       cycles. One that starts while the core leaves reset waits and is
+       served. In CLEAR only reads are taken. The interface document
+       gives the edges (APB accesses at a core reset).
    * - ``apb_rst_n`` alone
      - No change
      - No change
      - ``apb_pready`` falls at the first ``apb_clk`` edge at which the
        reset is seen. An access cut by it may or may not have taken
        effect. An access phase still open when the reset ends is refused
-       at once with ``apb_pslverr`` and not issued (R13).
+       with ``apb_pslverr`` on the third ``apb_clk`` edge after the
+       release and not issued (R13).
    * - Both, or with the neighbours
      - As for ``core_rst_n``
      - As for ``core_rst_n``
@@ -734,14 +751,14 @@ alike, at the origins of release 1.0, which the final DEFs of release
 The platform ships the macro without a layout, and its timing and power
 views are typical only. The block's GDS therefore holds an empty cell
 named ``fakeregfile_128x64``, placed eight times, and the block's DRC
-and LVS took each macro as its LEF pins alone. Timing derates the macro
-by 10% for want of slow and fast views, so each path through an SRAM
-(the accumulate loop from the read data, and the 50 ps hold on its
-inputs, met by delay cells) is an estimate. At 1.0625 GHz sign-off's
-worst setup path at SS starts at an SRAM's read data, with 23.0 ps of
-slack. At 1.2 GHz it also starts at an SRAM's read data, with 16.4 ps.
-The path from ``row_valid`` (see Port budgets) is the worst at TT and FF
-in that grade.
+and LVS took each macro as its LEF pins alone. For want of slow and
+fast views, timing scales the macro by the kit's own flop
+(DFFHQNx1_ASAP7_75t_R): its delays by 1.59 late and 0.67 early and its
+setup checks by 2.01, the largest SS/TT and smallest FF/TT ratios of
+that flop's tables. The read then takes 347 ps at SS and 146 ps at FF,
+and the setup is 100.5 ps. The hold check keeps the view's 50 ps. Each
+path through an SRAM (the accumulate loop from the read data, and the
+hold on its inputs, met by delay cells) is an estimate.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -1314,8 +1331,8 @@ result from CAPPED without an APB read of every slice. It must still
 take every beat: EMPTY removes none, and ``drain_tlast`` comes on the
 beat of group 1,023, which is EMPTY whenever no row hit that group.
 Both flags hold while ``drain_tready`` is low, as the rest of
-``drain_tdata`` does. CAPPED reads 0 from the first cycle after a core
-reset, and EMPTY has no meaning until ``drain_tvalid`` rises.
+``drain_tdata`` does. CAPPED reads 0 from the second ``core_clk`` edge
+after ``core_rst_n`` falls, and EMPTY has no meaning until ``drain_tvalid`` rises.
 
 In release 2.0 both flags are bits of the drain's output register under
 the pins, loaded with each beat, so every drain pin is driven from a
@@ -1357,8 +1374,8 @@ layout below M9.
    :header-rows: 1
 
    * - Item
-     - ``falakro_agg_2k`` (release 2.2)
-     - ``falakro_agg_2k_1200`` (release 2.2)
+     - ``falakro_agg_2k`` (release 2.5)
+     - ``falakro_agg_2k_1200`` (release 2.5)
    * - Outline
      - 259.20 um by 64.80 um (16,796.2 um2), core 258.12 um by
        63.72 um
@@ -1369,36 +1386,36 @@ layout below M9.
        in FN
      - the same places
    * - Final DEF, sha256
-     - ``00e7b385a16a8cfcb9f4701c7e879c6826e26ee79172a14cb365e7956b796c44``
-     - ``7749254ef6eadc32381f813916b1498c3da1ce9e86d22c8cac8e9506b6f9aa45``
+     - ``891d5e4711f2fd7b53279a770f49479db7c560f830912a7d8b44a3b81f009ea7``
+     - ``0fdd07fe789b8dabbfce319478444d71e4de2146ddde990379487ff5ed62a603``
    * - Cells
-     - 36,831 design cells and 1,155 spare cells
-     - 37,433 design cells and 1,155 spare cells
+     - 37,056 design cells and 1,155 spare cells
+     - 38,004 design cells and 1,155 spare cells
    * - ``core_clk``, ``apb_clk``
      - 941 ps and 10 ns
      - 833 ps and 10 ns
    * - Setup at SS, hold at FF (sign-off)
-     - +19.8 ps, +10.6 ps
-     - +18.5 ps, +11.0 ps
+     - +23.4 ps, +11.2 ps
+     - +12.2 ps, +10.4 ps
    * - Drain flags and index bit 10, output slack at SS
-     - EMPTY +301.0 ps, CAPPED +295.0 ps, bit 12 +249.9 ps
-     - EMPTY +203.4 ps, CAPPED +208.7 ps, bit 12 +174.3 ps
+     - EMPTY +302.8 ps, CAPPED +282.9 ps, bit 12 +245.9 ps
+     - EMPTY +180.9 ps, CAPPED +170.9 ps, bit 12 +163.5 ps
    * - Clock skew, SRAM pins counted
-     - 37.1 ps at SS, 25.2 ps at FF (80 ps allowed)
-     - 40.4 ps at SS, 25.4 ps at FF (80 ps allowed)
+     - 36.2 ps at SS, 20.4 ps at FF (80 ps allowed)
+     - 39.8 ps at SS, 27.5 ps at FF (80 ps allowed)
    * - Workload power (estimate)
-     - 78.4 mW, of which the SRAMs take 65.1 mW
-     - 87.9 mW, of which the SRAMs take 73.2 mW
+     - 78.3 mW, of which the SRAMs take 67.1 mW
+     - 88.0 mW, of which the SRAMs take 75.3 mW
    * - Static IR drop (estimate)
      - 1.11% on VDD and 0.67% on VSS, 3 mW a macro
      - 1.25% on VDD and 0.75% on VSS, 3.4 mW a macro
-   * - SLVT share of all cells
-     - 9.49%
-     - 8.56%
+   * - SLVT share of the design cells
+     - 5.80%
+     - 12.28%
 
-The figures are those of the run release-2.2. The derivative's release
-2.0 and 2.1 layouts are built by their own commits (5518c37 and
-f86b4b6).
+The figures are those of the run release-2.5. The derivative's release
+2.0, 2.1 and 2.2 layouts are built by their own commits (5518c37,
+f86b4b6 and 7b97231).
 
 Pins
 ~~~~

@@ -268,8 +268,8 @@ Every group is still sent and must be handshaken, and ``drain_tlast``
 is valid on an EMPTY beat. The last beat is EMPTY whenever no row hit
 group ``N - 1``, which is the usual case when the radix product is below
 ``N``, so a merger that drops EMPTY beats must still act on
-``drain_tlast``. CAPPED reads 0 from the first ``core_clk`` cycle after
-a core reset. EMPTY, like the rest of ``drain_tdata``, has no meaning
+``drain_tlast``. CAPPED reads 0 from the second ``core_clk`` edge after
+``core_rst_n`` falls. EMPTY, like the rest of ``drain_tdata``, has no meaning
 until ``drain_tvalid`` rises. On ``falakro_agg`` a merger that ignores
 bits 15:10 sees no difference between releases. On ``falakro_agg_2k``
 the group index is bit 12 joined to bits 9:0, and a merger must read
@@ -347,13 +347,13 @@ Every address not in the table, 0x020 among them, is unmapped.
    * - 0x024
      - REVISION
      - R
-     - 0x0200
+     - 0x0205
      - Bits 15:8, major and bits 7:0, minor number of the revision of
        the block's function. A change of the RTL or a metal-only change
        of function sets a new value, and a release that changes only
        the layout keeps it. It reads 0x0103 in release 1.3 and 0x0104
-       in release 1.4. Release 2.0 set 0x0200, which releases 2.1 and
-       2.2 keep on every design. The value is set by metal. Every write
+       in release 1.4. Release 2.0 set 0x0200, which releases 2.1 to
+       2.4 keep on every design, and release 2.5 sets 0x0205. The value is set by metal. Every write
        is refused.
    * - 0x028
      - GROUPS
@@ -369,9 +369,10 @@ to ``N``, so a value of ``N + 1`` or with any bit set above bit 10
 takes exactly the values 1 and 2.
 
 ROWS, ERRORS and DROPPED count the rows of the current batch, or of the
-last one until the next START. They follow the rows as they are taken,
-so a read while rows are flowing returns a value from within the last
-few cycles.
+last one until the next START, and follow the rows as they are taken.
+The core acts on an access, and a read samples its register, at one
+``core_clk`` edge between the issue edge and the ``apb_clk`` edge that
+raises ``apb_pready`` (APB port).
 
 Batch states
 ------------
@@ -385,8 +386,9 @@ Batch states
      - Leaves for
    * - 0
      - CLEAR
-     - The banks write zeros to all 128 entries, 128 cycles after each
-       core reset
+     - The banks write zeros to all 128 entries after each core reset.
+       The slice enters IDLE on the 135th ``core_clk`` edge after the
+       release.
      - IDLE
    * - 1
      - IDLE
@@ -478,8 +480,7 @@ APB port
 --------
 
 The APB port follows the APB3 protocol, with wait states. Every access
-crosses into the core clock domain and back, so ``apb_pready`` rises
-about five ``apb_clk`` cycles after the setup phase. Start an access
+crosses into the core clock domain and back. Start an access
 only with ``apb_psel`` high and ``apb_penable`` low for one cycle (the
 setup phase), then raise ``apb_penable`` and hold every APB input until
 ``apb_pready`` is high.
@@ -489,8 +490,10 @@ samples its setup phase (the setup edge). When the setup edge comes
 directly after the edge that ended the previous access, with no idle
 cycle between them, the access is issued one edge later, because the
 core must first drop its answer to the previous access. This wait does
-not apply after an access refused for a reset. No access is issued
-while the core is in reset or leaving it.
+not apply after an access refused for a reset. ``apb_pready`` rises on
+the third ``apb_clk`` edge after the issue edge. No access is issued
+while the APB side sees the core in reset or leaving it (APB accesses
+at a core reset).
 
 Where requests meet
 -------------------
@@ -557,8 +560,9 @@ as short as one cycle of its clock.
        that edge is the last one, and its rows are dropped with the rest.
        The batch ends, and every row in flight and every group sum is
        lost. The radixes return to 1 and every counter to 0. A drain in
-       progress stops without ``drain_tlast``. After the release, the
-       slice spends 128 cycles in CLEAR and then enters IDLE.
+       progress stops without ``drain_tlast``. The slice enters IDLE on
+       the 135th ``core_clk`` edge after the release, having written
+       zeros to all 128 entries in CLEAR.
    * - APB access when ``core_rst_n`` asserts
      - As in the table of APB accesses at a core reset below
    * - ``apb_rst_n`` asserted alone
@@ -568,53 +572,72 @@ as short as one cycle of its clock.
        read STATUS before you repeat it.
    * - Access phase open when ``apb_rst_n`` is released
      - If ``apb_psel`` and ``apb_penable`` are both high when the APB
-       reset ends, the slave ends that access with ``apb_pslverr`` at
-       once and does not issue it.
+       reset ends, the slave ends that access with ``apb_pslverr`` on the
+       third ``apb_clk`` edge after the release and does not issue it.
    * - First access after a reset ends
-     - Served normally, from the first ``apb_clk`` cycle after the
-       release. In CLEAR, only reads are taken.
+     - Served, from the first ``apb_clk`` cycle after the release. After
+       an APB reset, ``apb_pready`` can rise up to three edges later than
+       usual. In CLEAR, only reads are taken.
 
 APB accesses at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The issue edge of an access decides whether it meets the core before or
-after a core reset. The reset clears the APB side's view of the core
-asynchronously, so even a reset too short for ``apb_clk`` to sample acts
-at the next ``apb_clk`` edge. The core never acts on a request from
-before its reset. Edges in the table are rising edges of ``apb_clk``,
-counted from the setup edge of the access.
+The APB side sees a core reset through a two-flop synchronizer in the
+``apb_clk`` domain. It sees the core held in reset from the second
+rising edge of ``apb_clk`` after ``core_rst_n`` falls to the fourth edge
+after it rises. It sees the core not ready from that same second edge
+to the fourth edge after the core logic has left reset, which happens
+on the third ``core_clk`` edge after ``core_rst_n`` rises, and issues a
+waiting access on the fifth. A reset as short as one ``core_clk`` cycle
+is still seen. Edges in the table are rising edges of ``apb_clk``. The
+issue edge is the edge on which the access is issued when it meets no
+reset: its setup edge, or the edge after it when it follows the
+previous access with no idle cycle. In the last two rows, X is the later
+of the setup edge and the second edge after ``core_rst_n`` falls, which
+for a single reset is the setup edge.
 
 .. list-table::
    :header-rows: 1
 
    * - When ``core_rst_n`` falls
      - Outcome
-   * - After the issue edge, before the edge that raises ``apb_pready``
-     - Refused. ``apb_pready`` rises with ``apb_pslverr`` on the first
-       edge after ``core_rst_n`` falls. The core may have acted on the
-       access, but the reset undoes what it did.
-   * - On or after the edge that raises ``apb_pready``
+   * - On or after the edge after the issue edge
      - The access ends as the core answered it before the reset, with
-       the read data from before the reset.
-   * - Before the issue edge, and ``core_rst_n`` is high again at the
-       third edge after the setup edge
-     - The access waits for the core to leave reset and is served in
-       CLEAR. A read ends with OKAY and the values after the reset
-       (RADIXn reads 1, STATUS reads CLEAR, the counters read 0). A
-       write is refused, as every write is in CLEAR, and changes
+       the read data from before the reset, and ``apb_pready`` rises on
+       the third edge after the issue edge.
+   * - After the second edge before the issue edge, and before the edge
+       after the issue edge
+     - Refused. ``apb_pready`` rises with ``apb_pslverr`` on the third
+       edge after ``core_rst_n`` falls. Where the core acted on the
+       access before the reset, the reset undoes what it did. Where the
+       access reaches the core after the reset, the core is in reset or
+       in CLEAR and a write changes nothing.
+   * - Before the second edge before the issue edge, and ``core_rst_n``
+       is high again at the edge after X
+     - The access waits for the APB side to see the core ready and is
+       served in CLEAR. A read ends with OKAY and the values after the
+       reset (RADIXn reads 1, STATUS reads CLEAR, the counters read 0).
+       A write is refused, as every write is in CLEAR, and changes
        nothing.
-   * - Before the issue edge, and ``core_rst_n`` is still low at the
-       third edge after the setup edge
+   * - Before the second edge before the issue edge, and ``core_rst_n``
+       is still low at the edge after X
      - Refused. ``apb_pready`` rises with ``apb_pslverr`` on the fifth
-       edge after the setup edge.
+       edge after X.
 
-Note that "before the issue edge" includes the cycle in which an access
-waits after the previous one. For example, you write RADIX0 and read it
-back in the next access with no idle cycle between them. A core reset of
-one ``core_clk`` cycle that falls between the read's setup edge and the
-next edge comes before the read is issued, so the read returns 1 with
-OKAY. The same reset one edge later refuses the read. Where
-``core_rst_n`` changes close to one of the edges above, either
+An access that meets several core resets ends as the table gives for
+the last of them, with the issue edge taken as the edge on which the
+access would be issued after the resets before it. Resets that the APB
+side sees as held without a break between them act as one reset, from
+the first fall to the last rise.
+
+For example, you write RADIX0 and read it back in the next access with
+no idle cycle between them, so the read is issued one edge after its
+setup edge. A core reset of one ``core_clk`` cycle that falls between
+the edge that raises ``apb_pready`` for the write and the next edge
+comes before the read is issued, so the write ends with OKAY and the
+read returns 1 with OKAY. The same reset one edge later refuses the
+read. Where ``core_rst_n`` changes, or the core logic leaves reset,
+within one ``core_clk`` period of one of the edges above, either
 neighbouring outcome can occur.
 
 Throughput
@@ -634,8 +657,9 @@ practice they take about 4.4 rows a cycle even with all eight banks of
 busy bank holds back the rows behind it. Sixteen banks spread the same
 rows thinner, so ``falakro_agg_2k`` takes more: 5.62 rows a cycle (0.702
 rows a lane a cycle) with every group of the 2,048 equally likely, in
-the reference model's run of 100,000 cycles with seed 1. When every row
-hits one group, either slice takes 1 row a cycle.
+the reference model's run of 100,000 cycles with seed 1.
+``falakro_agg_2k`` takes at least 4 rows a cycle when ``P`` is 7 or
+more. When every row hits one group, either slice takes 1 row a cycle.
 
 The figures in the rest of this section are those of ``falakro_agg``.
 It aggregates at least half a row a lane a cycle (4 rows a cycle

@@ -187,7 +187,7 @@ changes nothing.
      - Left
    * - CLEAR
      - On each core reset. Every bank writes zeros to its 128 entries.
-     - After 128 cycles, to IDLE
+     - On the 135th ``core_clk`` edge after the release, to IDLE
    * - IDLE
      - After CLEAR or a drain
      - On START, to OPEN
@@ -301,20 +301,29 @@ request or acknowledge is up, so they cross as qualified data. The core
 reset also clears two reset synchronizers in the ``apb_clk`` domain
 asynchronously, so even a pulse too short for ``apb_clk`` to sample is
 seen there. The first follows the reset port, and the second is released
-only once the core logic has left reset. An access already issued when
-the second falls ends with ``apb_pslverr``, even if the core had acted on
-it. An access that starts while the first shows the reset waits five
-``apb_clk`` cycles and is then refused, and one that starts while the
-core is leaving reset waits for the second and is served. After its
-reset, ``agg_regs`` takes a request only after it has seen the request
-low, so a request from before the reset never runs after it. The read
-data and response registers of the APB side are not cleared by the core
-reset.
+only once the core logic has left reset. Both outputs pass a two-flop
+synchronizer (``u_core_state_sync``) before the APB slave reads them,
+because their fall is asynchronous and would otherwise reach some forty
+``apb_clk`` flops of the slave, its response and read data among them,
+each at its own delay. Each output stays low across at least one
+``apb_clk`` edge after its own release, so every core reset still
+reaches the slave, two edges after the first synchronizer sees it. An
+access already issued when the slave sees the second fall ends with
+``apb_pslverr``, even if the core had acted on it. An access raised in
+those two edges reaches the core in reset or in CLEAR, which lasts far
+longer and takes no write. An access that starts while the slave sees
+the first view low waits five ``apb_clk`` cycles and is then refused,
+and one that starts while the core is leaving reset waits for the second
+and is served. After its reset, ``agg_regs`` takes a request only after
+it has seen the request low, so a request from before the reset never
+runs after it. The read data and response registers of the APB side are
+not cleared by the core reset.
 
 An ``apb_clk`` reset alone leaves the batch running. An access cut by it
 may or may not have taken effect. If ``apb_psel`` and ``apb_penable``
-are both high when the reset ends, the slave ends that access at once
-with ``apb_pslverr`` and issues nothing, and it never raises a new
+are both high when the reset ends, the slave ends that access with
+``apb_pslverr`` on the third ``apb_clk`` edge after the release and
+issues nothing, and it never raises a new
 request while the acknowledge of the last one is still up.
 
 Scan and clock gating
@@ -382,8 +391,18 @@ Memories
 Each bank is one ``fakeregfile_128x64``, the platform's 1R1W 128x64
 register file (8.36 um by 33.6 um, 280.9 um2; its Liberty gives 275.2).
 All its pins are on the west edge on M4. It has only a typical timing
-view, so timing derates it by 10%. Its clock-to-output is 218 ps, and
-its setup and hold are 50 ps at every corner. Each clock pin has its
+view (0.7 V, 25 C), with a clock-to-output of 218 ps and a setup and
+hold of 50 ps. Timing scales it to the slow and fast corners by the
+kit's own flop, DFFHQNx1_ASAP7_75t_R in the RVT sequential library,
+over its whole tables. Its clock-to-output grows from TT to SS by up to
+1.59 times (1.47 at the first table entry) and shrinks to FF by down to
+0.67 times, and its setup at SS grows by up to 2.01 times over the
+entries of 10 ps and more. The late delays are derated by 1.59 and the
+setup checks by 2.01, so the read takes 347 ps at SS and the setup is
+100.5 ps. The early delays are derated by 0.67, so the read takes 146 ps
+at FF. The hold check keeps its 50 ps, because the flop's hold at FF is
+not a fixed share of its hold at TT and a smaller check would be
+optimistic. Each clock pin has its
 own gate in ``agg_sram_1r1w``, fed by the core clock beside the bank
 gate. ``rclk`` runs only on edges where stage B's valid is set, which is
 the read enable, and ``wclk`` only on edges where stage W's valid is set,
@@ -469,8 +488,8 @@ Sizes and margins
      - 538 ps
    * - Accumulate loop
      - 941 - 28, of which the SRAM's clock-to-output takes
-       218 x 1.1 = 240
-     - 673 ps for mux, add and setup
+       218 x 1.59 = 347 at SS
+     - 566 ps for mux, add and setup
    * - ``row_ready`` fan-out
      - About 128 um each way from the middle of the strip
      - One cycle
@@ -585,9 +604,9 @@ out of the inside budgets in full.
    * - Drain output register to port
      - 941 - 375 - 28 = 538 ps
      - 833 - 375 - 25 = 433 ps
-   * - Accumulate loop, after the SRAM's 240 ps
-     - 941 - 28 - 240 = 673 ps
-     - 833 - 25 - 240 = 568 ps
+   * - Accumulate loop, after the SRAM's 347 ps
+     - 941 - 28 - 347 = 566 ps
+     - 833 - 25 - 347 = 461 ps
    * - Skew within ``core_clk``
      - 80 ps
      - 80 ps
@@ -597,8 +616,9 @@ out of the inside budgets in full.
 
 Synthesis sizes the sums and products for the clock that it is given,
 so the faster grade is synthesized at its own period and needs no
-change of RTL. The 48-bit accumulate add then ends 81 ps earlier than in
-the released grade, and the index unit's sums 74 ps earlier. Every
+change of RTL. In the synthesis of release 2.5 the 48-bit accumulate add
+then ends 57 ps earlier than in the 1.0625 GHz grade, and the index
+unit's sums 74 ps earlier. Every
 other figure of this document holds for both grades, the accumulate
 loop of one cycle, the grant to write-back of at most five cycles and
 the throughput in rows a lane a cycle included. In rows a second the
@@ -633,8 +653,9 @@ the accumulate loop.
 The drain sends 2,048 beats in index order, group ``g`` from bank
 ``g[3:0]`` through a 16:1 select, with ``drain_tlast`` on group 2,047
 and index bit 10 in ``drain_tdata[12]``. The SRAM clear after a core
-reset still takes 128 cycles, every bank in parallel. GROUPS reads
-2,048 and REVISION 0x0200.
+reset still writes the 128 entries of every bank in parallel, and the
+slice enters IDLE on the 135th ``core_clk`` edge after the release, as
+the block does. GROUPS reads 2,048 and REVISION 0x0205.
 
 Size
 ~~~~
@@ -740,19 +761,24 @@ The longer strip stretches the wires that must cross it in one cycle.
 
    * - Path
      - Length
-     - First placement, SS
-   * - Accumulate loop, after the SRAM's 240 ps
+     - First placement, SS, SRAM read at 240 ps
+     - Placement of release 2.5, SS, SRAM read at 347 ps
+   * - Accumulate loop
      - Within a bank's channel
      - +39.6 to +61.1 ps over the sixteen banks
+     - +49.6 to +58.8 ps over the sixteen banks
    * - Lane bus to bank B
      - Up to about 230 um (lane 0 to bank 15)
      - +87.4 ps
+     - Above +150 ps
    * - Request, grant and pop
      - About 130 um each way between an outer lane and the arbiters
+     - Not among the worst paths
      - Not among the worst paths
    * - Index unit, row register to queue entry
      - Within a lane column
      - +41.9 ps
+     - +52.5 ps
 
 The table gives the derivative's sizes and margins in both its grades.
 The 1.2 GHz grade keeps the neighbours' port budgets in absolute time
@@ -776,9 +802,9 @@ grade.
      - 941 - 375 - 28 = 538 ps
      - 833 - 375 - 25 = 433 ps
    * - Accumulate loop
-     - Period - uncertainty - 240 (SRAM clock-to-output with its 10%)
-     - 673 ps for mux, add and setup
-     - 568 ps for mux, add and setup
+     - Period - uncertainty - 347 (SRAM clock-to-output at SS)
+     - 566 ps for mux, add and setup
+     - 461 ps for mux, add and setup
    * - Lane bus to bank B, one cycle
      - Lane 0 to bank 15, 7/8 of 258 um
      - about 230 um (block 175 um)
@@ -841,14 +867,20 @@ and the index unit (-78.3 ps), whose sums synthesis had sized for
 period sizes the sums for 833 ps (SLVT 10.8% of cells at synthesis,
 against 6.2%), and that closed the grade without a change of RTL.
 
-The grade's own layout setting (``flow/settings_2k_1200.tcl``) gives
-its SRAM port gates and clock buffers the kit's full range of sizes,
-ICGx2 to ICGx8DC and BUFx2 to BUFx24. Each SRAM clock branch drives 20
-to 30 um of wire from its bank's gate to the pin, which scales less from
-SS to FF than the bank's registers do, and the stronger buffers let
-every pin lie inside its bank's register spread at both corners. The V4
-blockages at the SRAM pins, which this grade had first, are common to
-every design from release 2.2 (see Floorplan).
+The SRAM port gates and clock buffers take the kit's full range of
+sizes, ICGx2 to ICGx8DC and BUFx2 to BUFx24, which this grade had
+first. Each SRAM clock branch drives 20 to 30 um of wire from its bank's
+gate to the pin, which scales less from SS to FF than the bank's
+registers do, and the stronger buffers and the gate sizes between the
+plain ones let every pin lie inside its bank's register spread at both
+corners. From release 2.5 ``falakro_agg`` and ``falakro_agg_2k`` take
+the same range, because the plain sizes left one or two of their pins
+just outside at one corner. ``falakro_agg_1200`` keeps the plain sizes
+(``flow/settings_1200.tcl``), because with the DC gates the clock tree
+stage gave two of its banks a gate family that could not reach their
+window on the routed wires. The V4 blockages at the
+SRAM pins, which this grade had first, are common to every design from
+release 2.2 (see Floorplan).
 
 Power
 -----

@@ -79,3 +79,8 @@ models-2.4-trial,2026-12-22,056b443,handoff,,,,,,,,"the hand-off model check at 
 release-2.4,2026-12-22,b5fc12f,signoff,16.0,0,10.6,0,0,,,"clean checkout, empty build folder and home, 8 threads: make signoff, handoff, port-report, check-handoff-liberty-bad and check-release-layout for all four designs, then lane-proof, fairness-proof and their broken copies, assertions and assertions-broken; SIGNOFF PASS with 28 checks each (the lock check ran apart on the same commit and passed in all four), every sign-off figure equal to release-2.3's, final DEFs equal to the release checksums, hand-off 12 of 12 with functional and shift models within -0.90 to +0.60 ps of the flat design at every port but the clocks; lane proof 39.3 s and 96.0 s, fairness proof 20.1 s and 103.1 s; sign-off 27.7, 18.1, 21.9 and 30.6 min"
 ci-2.4-threads4,2026-12-22,b5fc12f,placement,,,,,,,,"CI (.ci/run, empty home, THREADS=4) on a fresh clone of b5fc12f beside the release-2.4 sign-off runs: 26 of 26 steps in 2245 s, the lane proof among them"
 ci-2.4-head,2026-12-22,85df778,placement,,,,,,,,"CI (.ci/run, empty home) alone on a fresh clone of 85df778, the release 2.4 record and documents on top of b5fc12f: 26 of 26 steps in 2316 s; the fairness proof took 190.7 s and the lane proof 176.0 s with both sizes side by side, and sign-off's mutant runs 155 to 221 s a design"
+derate-2.5-trial,2026-12-22,a36ce33,final,,,,,0,,,"working tree before a36ce33 (core reset view synchronized, SRAM derated 1.59 late, 2.01 on setup checks, 0.67 early), REVISION still 0x0200, 7 threads, make final for all four designs: final stage's own setup at SS +47.9, +16.1, +14.4 and +13.5 ps; SRAM clock pins outside their window 0, 0, 0 and 3; synthesis estimate +4 and +2 ps at 941 and 833 ps; record 'Core reset view and SRAM derate'"
+fit-2.5-plain,2026-12-23,a36ce33,final,,,,,0,,,"a36ce33 with REVISION 0x0205, 8 threads, plain SRAM clock sizes (the derivative's 1.2 GHz grade its full range): setup at SS +24.4, +15.0, +23.5 and +8.6 ps; SRAM clock pins outside 1 (falakro_agg bank 4 wclk, 1.14 ps early at FF, skew report FAIL), 0, 2 and 0; no candidate of the 180 inside for the block's pin"
+fit-2.5-full,2026-12-23,a36ce33,final,,,,,0,,,"working tree of a36ce33, as fit-2.5-plain but with the kit's full range of SRAM clock sizes in every design: setup at SS +14.1, +5.1, +18.0 and +8.6 ps; SRAM clock pins outside 0, 3 (banks 6 and 7 on ICGx5p33DC, up to 1.09 ps late at SS), 0 and 0; the 1.2 GHz block keeps the plain sizes (f76d412)"
+ci-2.5-threads4,2026-12-23,f76d412,placement,,,,,,,,"CI (.ci/run, empty home, THREADS=4) on a fresh clone of f76d412 beside the record-2.5 sign-off runs: 26 of 26 steps in 1271 s"
+record-2.5,2026-12-23,f76d412,signoff,12.2,0,9.9,0,0,,,"working tree of f76d412, 8 threads, make signoff with sign-off's --record for each design in turn, which wrote runs/signoff.csv: SIGNOFF PASS with 28 checks each and the record not compared; setup at SS +15.9, +21.9, +23.4 and +12.2 ps, hold at FF +9.9, +11.2, +11.2 and +10.4 ps; power 51.62, 57.94, 78.30 and 88.03 mW; every own check but the release layout check, whose checksums these runs then set (sha256 716851865d8a, 01f8487e63ce, 891d5e4711f2 and 0fdd07fe789b); 12.6, 10.0, 15.1 and 14.3 min"
