@@ -20,8 +20,7 @@ four designs:
 
 ![Routed layout](doc/routed.png)
 
-The final layout of `falakro_agg` in releases 2.2 to 2.4, which are
-the same (run release-2.2),
+The final layout of `falakro_agg` in release 2.5 (run release-2.5),
 drawn by `make routed-image` with the wiring dimmed. The SRAMs (green,
 by bank) stand on the south edge, bit-slice columns are coloured by
 group, the 19 spare clusters are blue and the REVISION tie pairs dark
@@ -34,6 +33,7 @@ and `doc/placed_2k_1200.png` (1.2 GHz).
 
 | Release | Designs | Commit and command | Record |
 |---|---|---|---|
+| 2.5 | all four, laid out again: the APB slave reads the core reset's view through a synchronizer, the SRAMs are timed with the kit's own ratios between the corners, and REVISION 0x0205 | 1d66ec7, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-23-release-2.5.rst` |
 | 2.4 | all four, the layouts of 2.2 unchanged: the lanes' request rules proved and asserted in every bench run, the fairness harness assuming them as proved, shift-mode models, and the models compared at the scan, test and reset ports, with the reset arcs written from the netlist's own paths | b5fc12f, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-22-release-2.4.rst` |
 | 2.3 | all four, the layouts of 2.2 unchanged: hand-off models compared across their tables, with each input port's wire change added to its setup and hold tables, the arbiters' fairness proof and the derivative's model replay in the project | 1292a40, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-22-release-2.3.rst` |
 | 2.2 | all four, rebuilt on one flow: V4 blockages at every SRAM pin edge, the SRAM clock fit in one ECO pass, the scan chain order in the hand-off, and the bench's fairness and clock-gate rules; RTL and REVISION 0x0200 as in 2.0 | 7b97231, `make signoff` and `make handoff`, with `GRADE=1200`, `BLOCK=falakro_agg_2k` or both | `runs/2026-12-22-release-2.2.rst` |
@@ -46,68 +46,75 @@ and `doc/placed_2k_1200.png` (1.2 GHz).
 | 1.0 | 1.0625 GHz | 97dbd38 | `runs/2026-12-21-release-1.0.rst` |
 
 Each commit still builds its release: the release layout check holds
-each design to the final DEF of its commit's release. Release 2.0's RTL
-is frozen at 518103a for all four designs, and a change to it needs a
+each design to the final DEF of its commit's release. Release 2.5
+changes release 2.0's RTL (518103a) in the APB side's view of the core
+reset and in REVISION, for a fault found by reading the released design
+(design review K1). The RTL stays frozen, and a change to it needs a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the run release-2.3: a clean checkout of
-1292a40, whose `make signoff`, `make handoff`, `make port-report` and own
-checks ran for each design from an empty build folder. Each final DEF
-equals its release 2.2 checksum, so the layouts and their figures are
-those of release 2.2. Figures that rest on the SRAMs' typical-only views
-are estimates.
+Every figure comes from the run release-2.5: a clean checkout of
+1d66ec7, whose `make signoff`, `make handoff`, `make port-report` and own
+checks ran for each design from an empty build folder. Figures that
+rest on the SRAMs' typical-only views are estimates. The SRAMs are
+timed with their late delays derated by 1.59, their setup checks by
+2.01 and their early delays by 0.67, the kit's own ratios between the
+corners (`constraints/derates.sdc`).
 
 | Target | Required | `falakro_agg` | `falakro_agg_1200` | `falakro_agg_2k` | `falakro_agg_2k_1200` |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
-| Setup, core_clk at SS, routed, 3% uncertainty | slack not negative | 941 ps, +23.1 ps | 833 ps, +16.0 ps | 941 ps, +19.8 ps | 833 ps, +18.5 ps |
-| Hold at FF, 8 ps uncertainty | slack not negative | +11.3 ps | +11.7 ps | +10.6 ps | +11.0 ps |
-| Row inputs 425 ps, drain outputs 375 ps, APB 5 ns outside | met at SS and FF | met; EMPTY +286.4 ps, CAPPED +259.1 ps at SS | met; EMPTY +168.0 ps, CAPPED +160.9 ps at SS | met; EMPTY +301.0 ps, CAPPED +295.0 ps, bit 12 +249.9 ps at SS | met; EMPTY +203.4 ps, CAPPED +208.7 ps, bit 12 +174.3 ps at SS |
-| Skew within core_clk, SRAM pins counted | 80 ps | 16.5 ps at SS, 11.0 at FF | 15.9 ps at SS, 13.4 at FF | 37.1 ps at SS, 25.2 at FF | 40.4 ps at SS, 25.4 at FF |
+| Setup, core_clk at SS, routed, 3% uncertainty | slack not negative | 941 ps, +15.9 ps | 833 ps, +21.9 ps | 941 ps, +23.4 ps | 833 ps, +12.2 ps |
+| Hold at FF, 8 ps uncertainty | slack not negative | +9.9 ps | +11.2 ps | +11.2 ps | +10.4 ps |
+| Row inputs 425 ps, drain outputs 375 ps, APB 5 ns outside | met at SS and FF | met; EMPTY +329.2 ps, CAPPED +330.9 ps at SS | met; EMPTY +186.1 ps, CAPPED +209.1 ps at SS | met; EMPTY +302.8 ps, CAPPED +282.9 ps, bit 12 +245.9 ps at SS | met; EMPTY +180.9 ps, CAPPED +170.9 ps, bit 12 +163.5 ps at SS |
+| Skew within core_clk, SRAM pins counted | 80 ps | 30.4 ps at SS, 21.4 at FF | 19.8 ps at SS, 15.9 at FF | 36.2 ps at SS, 20.4 at FF | 39.8 ps at SS, 27.5 at FF |
 | Uniform throughput (bench; model in `runs/model_throughput.rst`) | 0.5 rows a lane a cycle | 0.5525 (model 0.550) | 0.5525 (model 0.550) | 0.6988 (model 0.702) | 0.6988 (model 0.702) |
 | Hot-group throughput | 1 row a cycle | 1.000, and in each bank | 1.000, and in each bank | 1.000, and in each bank | 1.000, and in each bank |
-| Starting utilization | 54% | 54.2% | 54.4% | 54.2% | 54.4% |
-| SLVT share | at most 28% of cells | 5.15% | 4.79% | 9.49% | 8.56% |
+| Starting utilization | 54% | 54.2% | 54.6% | 54.3% | 54.8% |
+| SLVT share | at most 28% of cells | 6.55% | 7.28% | 5.80% | 12.28% |
 | Static IR drop, 3 mW a macro, 3.4 mW at 1.2 GHz (estimate) | 2.5% per rail | 0.94% | 1.05% | 1.11% | 1.25% |
 | Routed on M1 to M7, power on M8 and M9 | no violation | 0 | 0 | 0 | 0 |
 | Bit slices | no displaced register | 0 of 1,896 | 0 of 1,896 | 0 of 2,808 | 0 of 2,808 |
-| Spare cells | every cell within 25 um of a complete cluster | 23.8 um, 19 clusters | 24.0 um, 19 clusters | 24.3 um, 35 clusters | 24.3 um, 35 clusters |
+| Spare cells | every cell within 25 um of a complete cluster | 23.9 um, 19 clusters | 23.8 um, 19 clusters | 24.3 um, 35 clusters | 24.3 um, 35 clusters |
 | SRAM clock pins after the ECO, in one pass | inside their bank's window | 16 of 16 | 16 of 16 | 32 of 32 | 32 of 32 |
-| Workload power (estimate) | at most 55.1 mW and 61.3 mW; reported for the derivative | 51.84 mW | 57.80 mW | 78.45 mW | 87.88 mW |
-| Cells | at most 52,600 (block) and 74,000 (derivative) | 24,904 and 627 spares | 24,840 and 627 spares | 36,831 and 1,155 spares | 37,433 and 1,155 spares |
+| Workload power (estimate) | at most 55.1 mW and 61.3 mW; reported for the derivative | 51.62 mW | 57.94 mW | 78.30 mW | 88.03 mW |
+| Cells | at most 52,600 (block) and 74,000 (derivative) | 25,305 and 627 spares | 25,335 and 627 spares | 37,056 and 1,155 spares | 38,004 and 1,155 spares |
 | Die area | 10,088.2 um2 (block), 16,796.2 um2 (derivative, fixed at RTL freeze) | 200.88 by 50.22 um | 200.88 by 50.22 um | 259.20 by 64.80 um | 259.20 by 64.80 um |
 | Pins | LEF pins and pin order equal to release 1.0's (block) or 2.0's (derivative) | equal, flag arcs in every model | equal, flag arcs in every model | equal, flag and bit 12 arcs in every model | equal to `falakro_agg_2k`'s, flag and bit 12 arcs in every model |
-| REVISION, GROUPS | 0x0200, 1,024 or 2,048 | bench and equivalence | bench and equivalence | bench and equivalence | bench and equivalence |
-| Hand-off models against the flat design, at their tables' index points, functional and shift models, every port but the clocks | within 1 ps either way | -0.68 to +0.42 ps over 142 points | -0.66 to +0.21 ps over 142 points | -0.90 to +0.60 ps over 134 points | -0.87 to +0.47 ps over 150 points |
+| REVISION, GROUPS | 0x0205, 1,024 or 2,048 | bench and equivalence | bench and equivalence | bench and equivalence | bench and equivalence |
+| Hand-off models against the flat design, at their tables' index points, functional and shift models, every port but the clocks | within 1 ps either way | -0.66 to +0.58 ps over 134 points | -0.70 to +0.10 ps over 142 points | -0.73 to +0.45 ps over 142 points | -0.80 to +0.48 ps over 134 points |
 | Coverage and mutants (sign-off's draw) | 90% and 26 of 30, 14 of 20 | 100%, 28 of 30, 19 of 20 | 100%, 28 of 30, 19 of 20 | 100%, 28 of 30, 19 of 20 | 100%, 28 of 30, 19 of 20 |
 
 ## What is closed and what is open
 
-Release 2.4 is signed off in all four designs: from one clean checkout,
+Release 2.5 is signed off in all four designs: from one clean checkout,
 each gave SIGNOFF PASS, in both modes at the slow, typical and fast
 corners, with its final DEF equal to the release checksum, and its
 hand-off passed all 12 checks, its LEF pins and pin-order files equal
 to release 1.0's (block) or 2.0's (derivative)
-(`runs/2026-12-22-release-2.4.rst`, figures from run release-2.4 of
-commit b5fc12f). That checkout had no locked limits beside it to
-compare, so sign-off's lock check ran apart on a second clone of the
-same commit and passed. Each hand-off model, functional or shift, stays within 1 ps of
-the flat design at the first, middle and last index points of its
-tables, at every corner and every port but the clocks, with no point
-excepted. The
-arbiters' fairness rule is proved at 8 and 16 banks by `make
-fairness-proof`, whose harness assumes of the lanes exactly what `make
-lane-proof` proves on `agg_lane` at both sizes, and the bench's traced
-runs of both sizes replay through the model in four states, all in CI.
-The project's bench runs of both sizes (`make assertions`) also check
-the arbiters' fairness, the lanes' request rules and
-the clock-gate rule, which sign-off's bench may not bind into the
-design. Nothing is pending in `signoff/`. Sign-off does not judge the following, which
+(`runs/2026-12-23-release-2.5.rst`, figures from run release-2.5 of
+commit 1d66ec7). The APB slave reads the core reset's view through a
+two-flop synchronizer, so no `apb_clk` flop takes the reset's
+asynchronous fall as data, and the bench holds every access that meets
+a core reset to the interface document's table, edge by edge. The SRAMs
+are timed with the kit's own ratios between the corners, and the
+accumulate loop stays one cycle in every design. Each hand-off model,
+functional or shift, stays within 1 ps of the flat design at the first,
+middle and last index points of its tables, at every corner and every
+port but the clocks, with no point excepted. The arbiters' fairness rule
+is proved at 8 and 16 banks by `make fairness-proof`, whose harness
+assumes of the lanes exactly what `make lane-proof` proves on `agg_lane`
+at both sizes, and the bench's traced runs of both sizes replay through
+the model in four states, all in CI. The project's bench runs of both
+sizes (`make assertions`) also check the arbiters' fairness, the lanes'
+request rules, the clock-gate rule and the APB slave's reset view, which
+sign-off's bench may not bind into the design. Nothing is pending in
+`signoff/`. Sign-off does not judge the following, which
 the records detail:
 
-- Power, IR drop and SRAM paths are estimates, and the SRAMs are black
+- Power, IR drop and SRAM paths are estimates, the SRAM timing is its
+  typical view scaled by the kit's flop, and the SRAMs are black
   boxes in the GDS, DRC and LVS. DRC covers a sample of windows, and
   the RTL check rests some hundred compare points on random cycles.
 - Sign-off's mutant draw leaves three survivors in each design: a clock
@@ -119,8 +126,16 @@ the records detail:
 - The V4 blockages were routed at the one M5 track offset that the
   floorplan gives every macro. The SRAM clock fit holds in one pass
   only while the clock tree stage picks a gate family whose sizes can
-  reach the window, and a resized buffer's own nets still move its pin
-  by up to 1.3 ps from the prediction.
+  reach the window. The block's 1.2 GHz grade needs the plain sizes and
+  the other designs the full range, and a change of synthesis that moved
+  only the REVISION tie cells once left a pin 0.14 ps outside
+  (`runs/2026-12-23-reset-view-and-sram-derate.rst`).
+- A zero-delay simulation cannot show the torn read word that the
+  unsynchronized reset view allowed, so the bench checks its cause, the
+  view changing between clock edges. An access that waits after one core
+  reset and meets a second, separate held reset in the one `apb_clk`
+  edge between them was not simulated. The bench keeps every reset
+  fall a `core_clk` period away from the `apb_clk` edges.
 - The hand-off models are derated, and their input tables take the port
   wires' change with the input transition, by steps after the model
   writer, and their reset arcs are written from the netlist's own paths.
@@ -161,6 +176,7 @@ GRADE=1200` the derivative's 1.2 GHz grade in `build/flow_2k_1200` (see
 | `make worst-paths` | The ten worst setup endpoints at SS and hold endpoints at FF of the last sign-off run, grouped by unit, with the worst path of each |
 | `make fairness-proof` | The proof of the arbiters' fairness rule at 8 and 16 banks; `make fairness-proof-broken` shows it failing on a copy whose pointer steps by one lane, and `make fairness-proof-granted` its grant rule failing on a copy that grants an idle lane |
 | `make lane-proof` | The proof of the lanes' request rules on `agg_lane` at 8 and 16 banks; `make lane-proof-broken` and `make assertions-broken` show the proof and the bench failing on a copy that replaces a waiting head by the next queued row |
+| `make reset-view-broken` | The core reset bench run on a copy of the RTL whose APB slave reads the core reset's view without its synchronizer, which must stop on the bench's reset view rule |
 | `make check-handoff-liberty-bad` | The hand-off's model check on an SS model with one setup entry moved by 3 ps, which must fail at that point alone |
 | `make metal-eco ECO=NAME` | A metal-only change in `eco/NAME/` on the design's released final layout (`doc/plan.rst`, Metal-only changes) |
 
