@@ -158,3 +158,5 @@ Not run here: the lane and fairness proofs, whose RTL did not change
 (CI proves them), and the derivative's 1.2 GHz model replay. CI ran on
 a fresh clone of f76d412, which builds the same designs as 1d66ec7,
 beside the recording sign-offs: 26 of 26 steps in 1271 s at 4 threads.
+On a fresh clone of 60d97b0, this record's first commit, it ran alone
+at the default threads and passed 26 of 26 steps in 1197 s.
