@@ -795,7 +795,8 @@ release 2.4 against the requirements, and are fixed in release 2.5.
      - Minor
      - REVISION is the revision of the block's function, which a change of
        RTL or a metal-only change of function sets. A release that
-       changes only the layout keeps it, so it stays 0x0200.
+       changes only the layout keeps it, so releases 2.1 to 2.4 read
+       0x0200.
      - The bench's REVISION check and the equivalence proof of each
        design
    * - J1

@@ -532,12 +532,9 @@ its pin.
        without ``drain_tlast`` (R14).
      - The APB side sees the reset through a synchronizer, from the
        second ``apb_clk`` edge after ``core_rst_n`` falls, even for a
-       pulse too short for ``apb_clk`` to sample (R12). An access issued
-       by then ends with ``apb_pslverr`` on the next edge. One that
-       starts during the reset is refused after five ``apb_clk``
-       cycles. One that starts while the core leaves reset waits and is
-       served. In CLEAR only reads are taken. The interface document
-       gives the edges (APB accesses at a core reset).
+       pulse too short for ``apb_clk`` to sample (R12). An access that
+       meets the reset ends as the interface document's table of APB
+       accesses at a core reset gives. In CLEAR only reads are taken.
    * - ``apb_rst_n`` alone
      - No change
      - No change
@@ -1240,12 +1237,11 @@ REVISION, spare cells and metal-only changes
 
 From release 1.3 the block reports the revision of its function at
 APB address 0x024 (REVISION, read-only): 0x0103 in release 1.3, 0x0104
-in release 1.4 and 0x0200 from release 2.0, in every design. Bits 15:8
-are the major and bits 7:0 the minor number. A change of RTL or a
-metal-only change of function sets it, and a release that changes only
-the layout keeps it, so releases 2.1 and 2.2 read 0x0200 as release 2.0
-does. Read it once at bring-up to tell which function a chip carries.
-To tell the layouts of releases 2.0 and 2.2 apart, compare the GDS or
+in release 1.4, 0x0200 in releases 2.0 to 2.4 and 0x0205 in release
+2.5, in every design. Bits 15:8 are the major and bits 7:0 the minor
+number. A change of RTL or a metal-only change of function sets it, and
+a release that changes only the layout keeps it. Read it once at
+bring-up to tell which function a chip carries. To tell the layouts of releases 2.0 and 2.2 apart, compare the GDS or
 the netlist with the hand-off's manifest. Every write to it is refused
 with ``apb_pslverr``, and 0x020 stays unmapped.
 
@@ -1461,8 +1457,8 @@ and CAPPED stay in bits 10 and 11, so a result merger that reads the
 11-bit index reads both slices alike. A merger that reads only bits 9:0
 sees index 0 again at the 1,025th beat and, by the restart rule, would
 discard groups 0 to 1,023 (interface document, "Drain stream"). GROUPS
-at 0x028 reads 2,048 and REVISION 0x0200. The radixes run from 1 to
-2,048, and START is refused above a product of 2,048. Each timing model
+at 0x028 reads 2,048 and REVISION 0x0205 in release 2.5. The radixes
+run from 1 to 2,048, and START is refused above a product of 2,048. Each timing model
 has clock arcs at ``drain_tdata[10]``, ``[11]`` and ``[12]``, in both
 grades.
 

@@ -353,8 +353,8 @@ Every address not in the table, 0x020 among them, is unmapped.
        of function sets a new value, and a release that changes only
        the layout keeps it. It reads 0x0103 in release 1.3 and 0x0104
        in release 1.4. Release 2.0 set 0x0200, which releases 2.1 to
-       2.4 keep on every design, and release 2.5 sets 0x0205. The value is set by metal. Every write
-       is refused.
+       2.4 keep on every design, and release 2.5 sets 0x0205. The value
+       is set by metal. Every write is refused.
    * - 0x028
      - GROUPS
      - R
@@ -489,11 +489,11 @@ The slice issues an access to the core on the ``apb_clk`` edge that
 samples its setup phase (the setup edge). When the setup edge comes
 directly after the edge that ended the previous access, with no idle
 cycle between them, the access is issued one edge later, because the
-core must first drop its answer to the previous access. This wait does
-not apply after an access refused for a reset. ``apb_pready`` rises on
-the third ``apb_clk`` edge after the issue edge. No access is issued
-while the APB side sees the core in reset or leaving it (APB accesses
-at a core reset).
+core must first drop its answer to the previous access. After an
+access refused for a reset, the next access is issued on its setup edge
+or on the edge after it. ``apb_pready`` rises on the third ``apb_clk``
+edge after the issue edge. No access is issued while the APB side sees
+the core in reset or leaving it (APB accesses at a core reset).
 
 Where requests meet
 -------------------
@@ -576,8 +576,13 @@ as short as one cycle of its clock.
        third ``apb_clk`` edge after the release and does not issue it.
    * - First access after a reset ends
      - Served, from the first ``apb_clk`` cycle after the release. After
-       an APB reset, ``apb_pready`` can rise up to three edges later than
-       usual. In CLEAR, only reads are taken.
+       a core reset, an access whose issue edge is the first or second
+       edge after ``core_rst_n`` falls is refused, as the table of APB
+       accesses at a core reset gives. After an APB reset, an access set
+       up on one of the first three ``apb_clk`` edges after the release
+       begins on the fourth, which that table takes as its setup edge,
+       so ``apb_pready`` rises up to three edges later than usual. In
+       CLEAR, only reads are taken.
 
 APB accesses at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

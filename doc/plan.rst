@@ -1097,8 +1097,9 @@ REVISION
 
 REVISION at 0x024 reads the revision of the block's function, which a
 change of RTL or a metal-only change of function sets: 0x0103 in release
-1.3, 0x0104 in release 1.4 and 0x0200 from release 2.0 in every design.
-A release that changes only the layout, such as 2.1 and 2.2, keeps it.
+1.3, 0x0104 in release 1.4, 0x0200 in releases 2.0 to 2.4 and 0x0205
+in release 2.5, in every design. A release that changes only the
+layout, such as 2.1 to 2.4, keeps it.
 REVISION refuses every write. ``agg_revision`` holds sixteen pairs of kit tie
 cells, a TIEHI and a TIELO for each bit, marked do-not-touch so that
 synthesis keeps both cells of every pair and the read-data gating
@@ -1228,4 +1229,6 @@ starting utilization, and the derivative's outline is fixed there
 (The 2,048-group derivative). Every RTL change after this freeze needs a
 reason from a report, a review or a failing test, and means that all
 three designs are signed off again. Release 2.1 adds the derivative's
-1.2 GHz grade on the same RTL, with no change.
+1.2 GHz grade on the same RTL, with no change. Release 2.5 changes the
+RTL for the synchronized core reset view and REVISION 0x0205 (review
+row K1), and all four designs are signed off again.
