@@ -56,8 +56,10 @@ reason from a report, a review or a failing test.
 
 Every figure comes from the run release-2.5: a clean checkout of
 1d66ec7, whose `make signoff`, `make handoff`, `make port-report` and own
-checks ran for each design from an empty build folder. Figures that
-rest on the SRAMs' typical-only views are estimates. The SRAMs are
+checks ran for each design from an empty build folder. The commits
+after 1d66ec7 change only the documents, run records and pictures.
+Figures that rest on the SRAMs' typical-only views are estimates. The
+SRAMs are
 timed with their late delays derated by 1.59, their setup checks by
 2.01 and their early delays by 0.67, the kit's own ratios between the
 corners (`constraints/derates.sdc`).
