@@ -86,3 +86,4 @@ ci-2.5-threads4,2026-12-23,f76d412,placement,,,,,,,,"CI (.ci/run, empty home, TH
 record-2.5,2026-12-23,f76d412,signoff,12.2,0,9.9,0,0,,,"working tree of f76d412, 8 threads, make signoff with sign-off's --record for each design in turn, which wrote runs/signoff.csv: SIGNOFF PASS with 28 checks each and the record not compared; setup at SS +15.9, +21.9, +23.4 and +12.2 ps, hold at FF +9.9, +11.2, +11.2 and +10.4 ps; power 51.62, 57.94, 78.30 and 88.03 mW; every own check but the release layout check, whose checksums these runs then set (sha256 716851865d8a, 01f8487e63ce, 891d5e4711f2 and 0fdd07fe789b); 12.6, 10.0, 15.1 and 14.3 min"
 release-2.5,2026-12-23,1d66ec7,signoff,12.2,0,9.9,0,0,,,"clean checkout beside the locked limits, empty build folder and home, 8 threads: make signoff, handoff, port-report, check-handoff-liberty-bad and check-release-layout for all four designs, then reset-view-broken, assertions and assertions-broken; SIGNOFF PASS with 29 checks each, lock and record included, every figure equal to record-2.5's, final DEFs equal to the release checksums, own checks 7 of 7, hand-off 12 of 12 with the models within -0.80 to +0.58 ps over 552 points; make signoff 10.9, 11.1, 17.2 and 17.7 min"
 ci-2.5-head,2026-12-23,60d97b0,placement,,,,,,,,"CI (.ci/run, empty home, default threads) alone on a fresh clone of 60d97b0, the release 2.5 record and README on top of 1d66ec7: 26 of 26 steps in 1197 s"
+ci-docs-2.5,2026-12-23,bc0a01d,placement,,,,,,,,"CI (.ci/run, empty home, default threads) alone on a fresh clone of bc0a01d, release 2.5 with the interface, integration notes, plan and review corrected (documents only): 26 of 26 steps in 1110 s"
